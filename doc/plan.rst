@@ -1,0 +1,341 @@
+=====================================
+giraffe-ics: design specification
+=====================================
+
+giraffe-ics is the interference-cancellation block of the tunnel repeater.
+It carries four independent paths (two bands, two directions). Each path
+takes 12-bit real IF samples from its ADC port at 61.44 MS/s, mixes them by
+fs/4 to complex baseband, decimates them to 7.68 MS/s, cancels the echoes of
+its own transmitted signal, delays the residual in a 1,024-sample delay line
+and sends it back up the mirrored chain to its DAC port. The canceller of one
+path is the hardened partition ``ics_canceller``, placed four times in the
+top level ``ics_top``.
+
+This document is the specification that the RTL, the reference model in
+``model/`` and the testbench are written from. The port and register tables
+are in the interface description (``doc/interface.rst``).
+
+Frame and clocks
+================
+
+The block runs in a 16-cycle frame of clk_mac. One frame is 16 clk_mac
+cycles, 8 clk_conv cycles, 4 clk_bb cycles and exactly one complex sample of
+every path. Every domain keeps its own copy of the frame position, and the
+three copies agree at every edge:
+
+============  =========  ===========  =====================================
+domain        counter    range        relation
+============  =========  ===========  =====================================
+clk_mac       ``slot``   0 to 15      reference
+clk_conv      ``conv_cycle`` 0 to 7   equals ``slot / 2``
+clk_bb        ``bb_cycle``   0 to 3   equals ``slot / 4``
+============  =========  ===========  =====================================
+
+The dividers are registers on clk_mac. clk_conv is high in even slots and
+clk_bb is high in slots 4k and 4k + 1, so a clk_conv edge starts every even
+slot and a clk_bb edge starts slots 0, 4, 8 and 12. In the text below
+"the edge of slot s" is the clk_mac edge that starts slot s.
+
+=========  ==================  ===========  ==============  ===============
+clock      source              frequency    SDC period, ns  uncertainty, ns
+=========  ==================  ===========  ==============  ===============
+clk_mac    port                122.88 MHz   8.138           0.25 / 0.05
+clk_conv   clk_mac / 2         61.44 MHz    16.276          0.5 / 0.05
+clk_bb     clk_mac / 4         30.72 MHz    32.552          1.0 / 0.05
+clk_ring   port                20 MHz       50.0            1.5 / 0.05
+clk_test   port (shift only)   25 MHz       40.0            1.0 / 0.05
+=========  ==================  ===========  ==============  ===============
+
+The clock generator (``clock_generator``) sits in the north channel at
+mid-width. It holds the two dividers (``clock_divider``) and one
+``clock_mux`` per clock, which selects clk_test in shift mode. clk_mac passes
+through a multiplexer of the same cell as the divided clocks. Generated clocks
+are declared on the multiplexer outputs.
+
+Divider stop and restart
+------------------------
+
+A functional reset must never cut a clock pulse short, because the settings
+registers on clk_bb keep their values through it. The dividers are cleared
+synchronously. While the synchronized clk_mac reset is asserted a divider
+keeps counting until both clk_conv and clk_bb are low (the state of slot 3)
+and holds there. The frame counter holds slot 15 during reset, so both restart
+together: the first edge after the reset ends starts slot 0 with rising edges
+of clk_conv and clk_bb. Every pulse of a divided clock is therefore at least
+one clk_mac period long.
+
+Converter clocks
+----------------
+
+The converters take their sample clock from the block. clk_conv is forwarded
+to two output ports, ``clk_adc`` on the west edge and ``clk_dac`` on the east
+edge, each from the clock tree through a clock buffer beside the port. The ADC
+port budgets and the DAC port budgets refer to these forwarded clocks, so the
+converters see the same phase after every reset. The testbench clocks its ADC
+models and samples the DAC ports on these outputs.
+
+Resets
+======
+
+``rst_n`` is asynchronous and active low. It is synchronized once, in clk_mac,
+by a two-register ``reset_synchronizer``. The clk_conv and clk_bb resets
+(``rst_conv_n``, ``rst_bb_n``) are made from the synchronized signal by
+registers in their own domains, so every domain leaves reset on a fixed clk_mac
+cycle. ``rst_ring_n`` is synchronized in clk_ring (``rst_ring_sync_n``) and,
+separately, in clk_bb (``rst_ring_bb_n``). The partitions receive
+``rst_mac_n``, ``rst_bb_n``, ``rst_ring_n`` and ``rst_ring_bb_n`` as ports, so
+all four leave reset on the same cycle. In shift mode (``test_mode`` high) the
+synchronizers are bypassed and the resets are held inactive.
+
+==================  ===================================================
+reset               clears
+==================  ===================================================
+functional (rst_n)  datapath, filters, alignment, delay-line pointers and
+                    written-sample count, coefficients, datapath status
+ring (rst_ring_n)   ring shift and update registers, handshake, ring-side
+                    status; functional shadow registers only when the
+                    functional reset is also asserted
+==================  ===================================================
+
+A functional reset alone leaves every setting as it was. A ring reset alone
+returns the update registers to their defaults and applies them through the
+normal handshake at a frame boundary, so a sample never mixes old and new
+settings. While rst_n is low the clocks clk_conv and clk_bb are stopped, and a
+ring reset alone then takes effect when they run again.
+
+Minimum reset lengths: rst_n must be held low for at least 8 clk_mac cycles
+(two for the synchronizer, up to four for the dividers to reach their stop
+state, two for the domain reset registers). rst_ring_n must be held low for at
+least 3 clk_ring cycles (two for the synchronizer and one for the ring
+registers) and, when clk_bb is running, for at least 3 clk_bb cycles. With the
+slower of the two clocks, 150 ns covers both; the testbench uses exactly these
+lengths.
+
+Receive chain
+=============
+
+All arithmetic is two's complement. ``round(x / 2^s)`` means
+``(x + 2^(s-1)) >>> s`` (arithmetic shift), ``sat_b(x)`` clamps to the
+``b``-bit signed range, and indexes before the first sample of a sequence
+read as zero.
+
+Alignment
+---------
+
+The converters may start at any clk_conv cycle. ``adc_interface`` captures
+``adcN_data`` and ``adcN_valid`` on clk_conv. The first cycle with valid high
+after a functional reset gives the path its frame phase p (the conv_cycle of
+that sample, 0 to 7). The path delays its input by 8 - p cycles, so the first
+valid sample becomes sample a[0] of aligned frame 0, and every later conv
+cycle gives the next sample a[c], valid or not. A cycle with valid low (after
+the first) enters a[c] = 0 and sets the path's sticky valid-gap status bit.
+The transmit side delays its output by p cycles, so the latency from ADC port
+to DAC port in clk_conv cycles is the same for every p.
+
+Mixer and half-band stages
+--------------------------
+
+The fs/4 mix gives xm[c] = a[c] (-j)^c:
+
+=========  ===========  ===========
+c mod 4    real         imaginary
+=========  ===========  ===========
+0          a[c]         0
+1          0            -a[c]
+2          -a[c]        0
+3          0            a[c]
+=========  ===========  ===========
+
+Three half-band decimate-by-2 stages follow, each applied to the real and
+imaginary parts alike:
+
+=====  ==================  ======  =====================================================  =========
+stage  rate in to out      taps    coefficients (symmetric, listed in full)               sum
+=====  ==================  ======  =====================================================  =========
+HB1    61.44 to 30.72      7       -1 0 9 16 9 0 -1                                       32
+HB2    30.72 to 15.36      11      1 0 -11 0 74 128 74 0 -11 0 1                          256
+HB3    15.36 to 7.68       19      3 0 -31 0 114 0 -328 0 1266 2048 1266 0 -328 0 114     4096
+                                   0 -31 0 3
+=====  ==================  ======  =====================================================  =========
+
+- y1[m] = sat16(sum over i of h1[i] xm[2m + 1 - i]), with no shift. HB1 has a
+  gain of 32, which takes the 12-bit input to the top of 16 bits after the
+  mixer's factor of one half.
+- y2[q] = sat16(round(sum over i of h2[i] y1[2q + 1 - i] / 2^8)).
+- rx[n] = sat16(round(sum over i of h3[i] y2[2n + 1 - i] / 2^12)).
+
+So rx[n] is the decimator output of aligned frame n. Its newest input is
+a[8n + 7], the last sample of that frame. In the passband the gain from the
+ADC amplitude A (real) to the complex amplitude of rx is 16A.
+
+Transmit chain
+--------------
+
+The transmit chain mirrors the receive chain with the same coefficients.
+Interpolation by two inserts a zero after every sample and filters with twice
+the coefficients:
+
+- z1[t] = sat16(round(sum over i of h3[i] v1[t - i] / 2^11)), with
+  v1[2n] = u_tx[n] and v1[2n + 1] = 0 (15.36 MS/s).
+- z2[t] = sat16(round(sum over i of h2[i] v2[t - i] / 2^7)), with v2 the
+  zero-stuffed z1 (30.72 MS/s).
+- z3[t] = sat16(round(sum over i of h1[i] v3[t - i] / 2^4)), with v3 the
+  zero-stuffed z2 (61.44 MS/s).
+- r[c] = Re(z3[c] j^c): I, -Q, -I, Q for c mod 4 = 0, 1, 2, 3.
+- d[c] = sat12(round(r[c] / 2^4)), driven on ``dacN_data``.
+
+u_tx[n] is the forward sample of aligned transmit frame n. The passband gain
+from the complex amplitude of u_tx to the real DAC amplitude is 1/16, so the
+whole chain from ADC to DAC has unity gain when the canceller is transparent.
+``dacN_valid`` is low until the path is aligned and the transmit pipeline
+holds data, then high in every cycle.
+
+Latencies
+---------
+
+The chains are frame-synchronous pipelines. Their exact latencies in frames
+and clk_conv cycles are fixed by the RTL and given in the integration notes
+(``doc/integration.rst``), with the loop latency N0 derived from them. The
+reference model takes the same figures from ``model/latency.py``.
+
+Canceller
+=========
+
+Samples are indexed by MAC frame. In frame n the canceller computes the
+residual of sample n:
+
+    e(n) = sat16(rx(n) - round((acc_near(n) + acc_far(n)) / 2^6))
+
+    acc_near(n) = sum for k = 0 to 15 of w_near(k) x10(u(n - N0 - k))
+
+    acc_far(n) = sum for k = 0 to T - 1 of w_far(k) x10(u(n - F - k))
+
+where the products are complex, T is FAR_TAPS, the coefficients are 14-bit
+complex (Q1.12, so 4096 is a gain of one), and the forward sample is
+u(m) = e(m - D), read from the delay line. A near or far filter whose enable
+bit is clear contributes zero to the sum. rx(n) is the receive sample that the
+top presents for frame n.
+
+The MAC operands are rounded and saturated to 10 bits, symmetric:
+
+    x10(v) = min(511, max(-511, round(v / 2^6)))
+
+applied to the real and imaginary parts. Saturation to -511 rather than -512
+keeps the range symmetric, and rounding +32,767 gives +511, never a wrapped
+-512.
+
+LMS update
+----------
+
+The update is a delayed, partial-update LMS with update delay UD = 2 samples.
+An update of tap k of a filter in frame t uses the residual e(t - UD) and the
+reference that the filter used for that sample:
+
+    p = e10 conj(x)            with e10 = x10(e(t - UD)), x = x10(reference)
+
+    w(k) = sat14(w(k) + round(p / 2^(mu + 8)))
+
+computed for the real and imaginary parts (re = e_re x_re + e_im x_im,
+im = e_im x_re - e_re x_im). mu is the filter's step setting (0 to 15). The
+near reference of tap k for sample t - UD is u(t - UD - N0 - k), the far one
+u(t - UD - F - k).
+
+Leakage. A filter whose leak setting L is not zero pulls each updated tap one
+LSB toward zero (real and imaginary parts separately, after the update and
+its saturation) in every update that falls in a leak rotation. Rotation r
+(r = 0, 1, ... counted from the functional reset) is a leak rotation when
+r mod 2^L = 0. A part that is zero is left at zero.
+
+Partial-update schedule. Every frame makes 16 update slots. The taps are
+listed near 0 to 15, then far 0 to T - 1, and cut into groups of 16; frame t
+updates group (t mod R), with R = ceil((16 + T) / 16), and the last group may
+leave slots idle. Rotation r is the set of frames rR to rR + R - 1.
+
+=========  ========  ===========================================
+FAR_TAPS   R         groups
+=========  ========  ===========================================
+8          2         near 0-15; far 0-7 (8 slots idle)
+16         2         near 0-15; far 0-15
+24         3         near 0-15; far 0-15; far 16-23 (8 idle)
+=========  ========  ===========================================
+
+A filter whose adapt bit is clear skips its updates (its taps keep their
+values, no leakage). Each tap is written at a fixed slot of its frame, after
+the filter has read it for the current sample, so an update made in frame t
+is first used by sample t + 1 for every tap. The coefficients are cleared by
+the functional reset.
+
+Delay line
+==========
+
+The delay line of each path holds 1,024 complex samples in two SRAMs (SRAM A
+even indexes, SRAM B odd indexes, address = index / 2 mod 512). A word holds
+I in bits 31 to 16 and Q in bits 15 to 0. The residual e(n) is written at
+index n on clk_bb. Reads are on clk_mac: in the reads for frame n the
+forward word (index n - D) and the far words (index n - D - F - k for
+k = 0 to T + UD - 1) are read, at most one read per SRAM in a cycle.
+
+After a functional reset the write index restarts at 0 and the delay line
+counts the samples written, saturating at 1,024. A read of an index that was
+not written since the reset (a negative index) returns zero in its read
+register, so neither stale nor unwritten words reach the canceller.
+
+Settings and their range
+------------------------
+
+========  ==========  ========  =============================================
+setting   bits        default   accepted range
+========  ==========  ========  =============================================
+D         10          32        2 <= D
+F         10          48        N0 + 16 <= F
+D and F                         D + F + T + UD <= 1,023
+========  ==========  ========  =============================================
+
+An apply whose D or F is out of range is refused whole. The previous D and F
+(and every other setting of that update) stay in force, and the sticky
+refused bit is set in the status. New settings govern every read issued for
+the first frame after the apply and every later one, so one sample never
+mixes old and new addresses.
+
+Register ring
+=============
+
+The ring is eight bits wide and runs ``ring_in``, the top's head segment,
+canceller 0, 1, 2, 3, the top's tail segment, ``ring_out``. Each segment is a
+chain of byte registers in the IEEE 1149.1 discipline (IEEE Std 1149.1,
+data-register capture, shift and update). The controls ``ring_capture``,
+``ring_shift`` and ``ring_update`` and the data ``ring_in`` are sampled on
+the rising edge of clk_ring, and ring outputs change on the falling edge.
+The register map, the control timing and the status bits are given in the
+interface description.
+
+Settings handshake
+------------------
+
+An update that the ring accepts copies the shift registers into the update
+registers and toggles a request, which the top synchronizes into clk_bb once.
+At the next frame boundary the top pulses ``ring_apply`` (one clk_bb cycle,
+bb_cycle 0) to its own settings and to all four partitions, which copy their
+update registers into the functional shadow registers. The acknowledge returns
+to clk_ring after the shadow registers and the range check have settled.
+Between the update and the acknowledge the handshake is busy.
+
+An update that arrives while the handshake is busy is refused: the update
+registers keep the pending values and a sticky refused-while-busy bit is set.
+The host must read the busy bit and repeat the update. The busy bit is read
+live in clk_ring.
+
+Status
+------
+
+Status bits are sticky single bits. Each is carried into clk_ring by its own
+two-register synchronizer, and capture loads the synchronized bits, so a
+capture always returns status no older than three clk_ring cycles, with or
+without a settings update. The refused bit of a range check is the result of
+a handshake and is loaded into clk_ring with its acknowledge.
+
+Sizing
+======
+
+The sizing parameter is ``FAR_TAPS`` in the package ``ics_pkg`` (accepted 8 to
+24, planned 16). The partition is instantiated with no parameter override.
