@@ -1,0 +1,219 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+got only the requirements and the plan. Each row below is a fault that they
+showed with a concrete case, the fix that the specification now carries, and
+the test or run that covers it. Rows C1 to C6 come from a second reading of
+the plan and are entered the same way. The state column says what the last
+recorded run showed (see ``runs/``); "open" means that the covering test or
+run has not passed yet.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 8 30 25 10
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - R1
+     - The feedback of a forward sample reaches rx about 14 samples later, so
+       a near window at lags 0 to 15 sees only its last two taps and adapts on
+       the carrier's own correlation.
+     - high
+     - The near reference is u(n - N0 - k), with N0 the design's own loop
+       latency, and the near shift register is N0 entries deeper. F is at
+       least N0 + 16.
+     - bench run ``echo_near`` (DAC looped to ADC through echoes at lags N0
+       to N0 + 15, depth checked against the model)
+     - open
+   * - R2
+     - With 40 taps and 16 updates a frame, a round-robin update drifts, writes
+       taps before the MAC reads them and needs 21 reads from one SRAM.
+     - high
+     - Each updated tap is written at a fixed slot after its filter read, with
+       references at a fixed lag. The set of taps rotates between the filters
+       by frame.
+     - bench runs bit-exact against the model at FAR_TAPS = 16, and the
+       variant runs at 8 and 24 (``make bench-far-taps``); assertion in the
+       coefficient bank that no tap is written before its read in a frame
+     - open
+   * - R3
+     - At FAR_TAPS = 24 with taps 16 to 23 in lane 1, words 16 apart share
+       their parity, so slots 0 to 7 need two reads from one SRAM.
+     - medium
+     - Lane 0 takes the words of SRAM A and lane 1 those of SRAM B, so every
+       slot reads one word from each.
+     - assertion in the delay line (one read per SRAM per cycle), the variant
+       bench at FAR_TAPS = 24, synthesis at 24
+     - open
+   * - R4
+     - The forward word moves between the two streams with the parity of D,
+       and the far words with the parity of D + F, so the partition cannot
+       tell which stream carries which word.
+     - medium
+     - The delay line gives the partition the frame's parities on
+       ``ref_parity``.
+     - bench runs ``limits`` and ``settings_midtraffic`` with odd and even D
+       and F, bit-exact against the model
+     - open
+   * - R5
+     - A status snapshot loaded on apply shows a refused setting as accepted,
+       a capture right after an update races the load, and a back-to-back
+       update inside the round trip is lost unseen.
+     - medium
+     - Busy is read live. Status is carried into clk_ring bit by bit and is
+       always current (see C6). The refused bit of a range check is loaded
+       with the acknowledge. An update while busy is refused and flagged (see
+       C3).
+     - bench run ``ring`` (refused setting then capture, back-to-back updates
+       at the minimum spacing, capture straight after an update)
+     - open
+   * - R6
+     - After a reset, a read of a word that was never written gives X, which
+       the LMS spreads to every coefficient, and after a reset in mid-traffic
+       the DAC replays old samples.
+     - high
+     - The delay line counts the samples written since the reset, saturating
+       at 1,024, and a read of an older word returns zero in its read
+       register. The model does the same.
+     - bench run ``resets`` (reset in mid-traffic), gate-level runs from
+       random start states with no X at the DAC
+     - open
+   * - R7
+     - A ring reset after an even number of updates leaves the request toggle
+       unchanged, a functional reset reloads a refused D, and the reload
+       copies clk_ring registers without a synchronizer.
+     - high
+     - The whole settings path is reset by the ring reset, synchronized into
+       clk_ring and clk_bb. A functional reset leaves the settings alone. Ring
+       reset defaults go through the same handshake.
+     - bench run ``resets`` (each reset alone in mid-traffic and during a
+       transfer), crossings check in sign-off
+     - open
+   * - R8
+     - Rounding a residual of +32,767 to 10 bits gives 512, which wraps to
+       -512, so the LMS steps the wrong way on its largest errors.
+     - medium
+     - Round and saturate to -511 to +511, in the RTL and in the model.
+     - bench run ``overload`` against the model, model self-test
+     - open
+   * - R9
+     - A clk_mac stage of 5.5 ns ending on a clk_bb register, with 1.0 ns
+       uncertainty and derate on two trees, fails by 0.41 ns. A clk_bb port
+       driven from a clk_mac register fails by 9.1 ns at the partition.
+     - medium
+     - Steps between ratios carry at most 3 ns of logic. Every clk_bb port is
+       clk_bb register to clk_bb register. Divided leaves arrive 0 to 0.5 ns
+       after clk_mac, with hold delay budgeted.
+     - placed timing at the slow corner from the first trial netlist, flat
+       timing and the related-clock spread report at both corners
+     - open
+   * - R10
+     - Built as single-stage FIRs, the 16 filters of the chains need about
+       96,000 cells against 15,000.
+     - medium
+     - Three cascaded half-band stages a chain, folded shift-and-add
+       coefficients and shared adders, about 2,500 cells a path.
+     - cell count per unit at the first synthesis, in the runs table
+     - open
+   * - R11
+     - A change of F while the reads for slots 0 to 2 were issued in the
+       previous frame mixes two windows in one sample.
+     - low
+     - New settings govern every read issued for the first frame after the
+       apply.
+     - bench run ``settings_midtraffic`` against the model
+     - open
+   * - R12
+     - ADC inputs appear to fail hold at the fast corner by 1.2 ns with a
+       1.0 ns minimum input delay against an ideal port clock.
+     - not a fault
+     - None. Port budgets count from the mean clock arrival at the port
+       registers, so the outside launch moves with the tree.
+     - port hold in the sign-off timing at the fast corner
+     - open
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 8 30 25 10
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - C1
+     - The converters cannot know the phase of clk_conv. A reset released one
+       clk_mac cycle later moves clk_conv by 8.14 ns against the converter
+       clock, and a DAC sampling on its own clock can take corrupt data while
+       sign-off, which times against the internal clk_conv, stays clean.
+     - high
+     - clk_conv is forwarded to the converters on ``clk_adc`` (west) and
+       ``clk_dac`` (east). The port budgets and the testbench refer to these
+       outputs.
+     - every bench run clocks its converter models from the forwarded clocks;
+       port timing against the forwarded clocks in sign-off
+     - open
+   * - C2
+     - A functional reset that clears the divider 0.3 ns after a clk_bb edge
+       cuts the high pulse to 0.3 ns, so some branches load ``ring_apply``
+       and others miss it.
+     - high
+     - The dividers are cleared synchronously and stop only once clk_conv and
+       clk_bb are both low, so no pulse is shorter than one clk_mac period.
+     - bench run ``resets`` (functional reset at every slot, pulse widths of
+       the forwarded clocks, equal settings in all paths afterwards)
+     - open
+   * - C3
+     - An update held while busy lives only in the shift registers, so the
+       host's next capture and shift replace it with status bytes, which are
+       then applied to all four paths.
+     - high
+     - An update that arrives while busy is refused, leaves the update
+       registers unchanged and sets a sticky refused-while-busy bit. The host
+       repeats it.
+     - bench run ``ring`` (update during a functional reset, capture and shift
+       while busy)
+     - open
+   * - C4
+     - Without leakage, rounding noise drives the weakly excited part of the
+       coefficients to saturation within minutes in the field, which a 10 ms
+       simulation cannot show.
+     - medium
+     - A leak setting per filter pulls each updated tap one LSB toward zero in
+       every 2^L-th rotation. It is in the specification and the model.
+     - bench run ``ring`` (coefficients grown with leakage off decay once it
+       is on), model self-test
+     - open
+   * - C5
+     - A ring reset clears the functional shadows at once, so a far window
+       changes in the middle of a sample, close to a clk_mac edge at the read
+       address registers.
+     - medium
+     - The shadows are cleared directly only while the functional reset is
+       also asserted. A ring reset alone loads the defaults with
+       ``ring_apply`` at a frame boundary.
+     - bench run ``resets`` (ring reset alone in mid-traffic, against the
+       model)
+     - open
+   * - C6
+     - The status snapshot is loaded only after an apply, so a fault that
+       appears an hour after configuration never shows in a capture.
+     - medium
+     - Status bits are sticky and each is synchronized into clk_ring on its
+       own, so a capture returns current status without an update.
+     - bench run ``ring`` (valid gap after configuration, seen at the next
+       capture)
+     - open
