@@ -1,8 +1,8 @@
 // Settings handshake between the ring (clk_ring) and the datapath (clk_bb).
 // An accepted update toggles a request that is synchronized into clk_bb, where
 // D and F are copied and range-checked, and ring_apply is pulsed in bb_cycle 0
-// of the next frame if they are in range. The acknowledge toggles one frame
-// phase after the partitions' shadows have loaded and returns through its own
+// of the next frame if they are in range. The acknowledge toggles one clk_bb
+// cycle after the cancellers' shadows have loaded and returns through its own
 // synchronizer. Updates that arrive while busy are refused and flagged.
 module ring_handshake
   import ics_pkg::*;
