@@ -1,0 +1,40 @@
+# ics_canceller layout settings
+
+set design ics_canceller
+
+# floorplan
+set core_utilization 58.0
+set core_aspect [expr {810.0 / 700.0}]
+set core_margin 5.0
+
+# pins
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+set pin_sides {
+  top    {clk_mac clk_bb clk_ring rst_mac_n rst_bb_n rst_ring_n rst_ring_bb_n
+          frame_start ref_parity* ref_a_data* rx_data* rx_valid res_data* res_valid
+          ring_apply ring_capture ring_shift ring_update}
+  bottom {ref_b_data* fwd_data* fwd_valid scan_en test_mode scan_in* scan_out*}
+  left   {ring_in*}
+  right  {ring_out*}
+}
+
+# routing
+set min_routing_layer Metal2
+set max_routing_layer Metal4
+set routing_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
+
+# power grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.2
+set strap_pitch 50.4
+set strap_offset 12.6
+set supply_pin_layers {TopMetal1}
+
+# scan
+set scan_enable_port scan_en
+set scan_exclude {}
+
+# placement
+set place_density 0.68

@@ -1,0 +1,63 @@
+# ics_top layout settings
+
+set design ics_top
+
+# partitions
+set partition_master ics_canceller
+set partition_pattern {u_canceller[0-9]}
+set partition_channel 30.0
+set partition_halo 5.0
+
+# memories
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_a_pattern {u_delay_line([0-9])\..*sram_a}
+set sram_b_pattern {u_delay_line([0-9])\..*sram_b}
+set sram_a_orient R0
+set sram_b_orient MX
+set sram_halo 10.0
+
+# floorplan
+set core_margin 10.0
+set edge_strip 75.0
+set north_channel 120.0
+set south_channel 120.0
+
+# clock generator in the north channel at mid-width, under the clk_mac port
+set clock_generator_pattern u_clock_generator*
+set clock_generator_size {120.0 60.0}
+
+# pins
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+set centre_pin clk_mac
+set pin_sides {
+  top    {clk_mac clk_ring clk_test rst_n rst_ring_n ring_in* ring_capture ring_shift ring_update ring_out*}
+  left   {adc* clk_adc}
+  right  {dac* clk_dac}
+  bottom {scan_en test_mode scan_in* scan_out*}
+}
+
+# routing
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# power grid
+set rail_width 0.44
+set logic_strap_layer TopMetal1
+set die_strap_layer TopMetal2
+set strap_width 2.2
+set strap_pitch 50.4
+set strap_offset 12.6
+set sram_strap_layer Metal5
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+set supply_pin_layers {TopMetal2}
+
+# scan
+set scan_enable_port scan_en
+# The dividers run on the clk_mac port ahead of the clock muxes, so clk_test never reaches them in shift.
+set scan_exclude {u_clock_generator*u_clock_divider* u_clock_generator*count*}
+
+# placement
+set place_density 0.60

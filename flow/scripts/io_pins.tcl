@@ -1,0 +1,43 @@
+# pins by edge
+
+set placed_ports {}
+foreach {side patterns} $pin_sides {
+  set ports {}
+  foreach pattern $patterns {
+    set matched [get_ports -quiet $pattern]
+    if {[llength $matched] == 0} {
+      error "no port matches $pattern"
+    }
+    foreach port $matched {
+      lappend ports [get_name $port]
+    }
+  }
+  set_io_pin_constraint -pin_names $ports -region $side:*
+  set placed_ports [concat $placed_ports $ports]
+}
+
+foreach port [get_ports *] {
+  if {[lsearch -exact $placed_ports [get_name $port]] < 0} {
+    error "port [get_name $port] has no edge"
+  }
+}
+
+# Ports never sit over an SRAM row, where the macro blocks the way down to the channel.
+set excluded {}
+if {$level eq "ics_top"} {
+  foreach inst $srams {
+    set box [$inst getBBox]
+    set span [format "%.2f-%.2f" [expr {double([$box xMin]) / $dbu - 2.0}] [expr {double([$box xMax]) / $dbu + 2.0}]]
+    if {[regexp $sram_a_pattern [$inst getName]]} {
+      lappend excluded -exclude top:$span
+    } else {
+      lappend excluded -exclude bottom:$span
+    }
+  }
+  set die_top [expr {double([$die yMax]) / $dbu}]
+  place_pin -pin_name $centre_pin -layer $pin_layer_vertical -location [list $die_centre $die_top] \
+    -force_to_die_boundary
+}
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -corner_avoidance 10 {*}$excluded

@@ -1,0 +1,91 @@
+# partitions, SRAM rows, halos and the clock generator region
+
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set sram_width [expr {double([$sram getWidth]) / $dbu}]
+
+proc snap {value pitch} {
+  return [expr {round($value / $pitch) * $pitch}]
+}
+
+proc slice_left {path} {
+  global core_left edge_strip slice_width
+  return [expr {$core_left + $edge_strip + $path * $slice_width}]
+}
+
+proc block_box {inst margin} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {[$box xMin] - round($margin * $dbu)}] [expr {[$box yMin] - round($margin * $dbu)}] \
+              [expr {[$box xMax] + round($margin * $dbu)}] [expr {[$box yMax] + round($margin * $dbu)}]]
+}
+
+# partitions, path 0 at the west
+set partition_bottom [snap [expr {$core_bottom + $sram_height + $south_channel}] $row_height]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} continue
+  if {![regexp "^${partition_pattern}\$" [$inst getName]]} {
+    error "partition [$inst getName] does not match $partition_pattern"
+  }
+  regexp {([0-9]+)$} [$inst getName] -> path
+  set x [snap [expr {[slice_left $path] + $partition_channel / 2.0}] $site_width]
+  place_macro -macro_name [$inst getName] -location [list $x $partition_bottom] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  lappend partitions $inst
+}
+if {[llength $partitions] != 4} {
+  error "expected four partitions, found [llength $partitions]"
+}
+
+# SRAM A along the north core edge, pins down; SRAM B along the south edge, mirrored so its pins face up
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set name [$inst getName]
+  if {[regexp $sram_a_pattern $name -> path]} {
+    set x [snap [expr {[slice_left $path] + ($slice_width - $sram_width) / 2.0}] $site_width]
+    set y [expr {$core_top - $sram_height}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $sram_a_orient -exact
+  } elseif {[regexp $sram_b_pattern $name -> path]} {
+    set x [snap [expr {[slice_left $path] + ($slice_width - $sram_width) / 2.0}] $site_width]
+    place_macro -macro_name $name -location [list $x $core_bottom] -orientation $sram_b_orient -exact
+  } else {
+    error "SRAM $name matches neither row"
+  }
+  $inst setPlacementStatus FIRM
+  lappend srams $inst
+}
+if {[llength $srams] != 8} {
+  error "expected eight SRAMs, found [llength $srams]"
+}
+
+# keep-outs: rows stop at the SRAM halo, and the partitions keep theirs by a blockage
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+foreach inst $partitions {
+  odb::dbBlockage_create $block {*}[block_box $inst $partition_halo]
+}
+
+# clock generator under the clk_mac port
+set sram_row_bottom [expr {$core_top - $sram_height - $sram_halo}]
+lassign $clock_generator_size generator_width generator_height
+set die [$block getDieArea]
+set die_centre [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set generator_box [list [expr {round(($die_centre - $generator_width / 2.0) * $dbu)}] \
+                        [expr {round(($sram_row_bottom - $generator_height) * $dbu)}] \
+                        [expr {round(($die_centre + $generator_width / 2.0) * $dbu)}] \
+                        [expr {round($sram_row_bottom * $dbu)}]]
+set region [odb::dbRegion_create $block clock_generator]
+odb::dbBox_create $region {*}$generator_box
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region clock_generator]
+set generator_cells 0
+foreach inst [$block getInsts] {
+  if {[string match $clock_generator_pattern [$inst getName]]} {
+    $group addInst $inst
+    incr generator_cells
+  }
+}
+puts "clock generator region: $generator_cells cells"

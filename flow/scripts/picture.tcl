@@ -1,0 +1,27 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_lefs
+read_def $results/place_detail.def
+
+# The offscreen view has no size of its own, so every image names its area.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+set width 1400
+
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Misc/Instances/Names" visible true
+gui::set_display_controls "Misc/Instances/Blockages" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+save_image -area $area -width $width $results/place_detail.png
+
+# congestion estimate over the placement
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+gui::set_heatmap RUDY ShowLegend 1
+save_image -area $area -width $width $results/place_detail_congestion.png

@@ -1,0 +1,19 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage place_global
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage place_detail
+
+# routing estimate
+check_routability -allow_congestion -report_file $results/place_detail.congestion.rpt
+
+source [file join $flow_dir scripts report_timing.tcl]
