@@ -1,0 +1,1088 @@
+`timescale 1ns/1ps
+
+// Top-level testbench of ics_top
+module ics_tb;
+  import ics_pkg::*;
+
+  localparam int PATHS = 4;
+  localparam int RING_BYTES = 22;
+  localparam int LOG_DEPTH = 1 << 18;
+  localparam int VECTOR_DEPTH = 1 << 18;
+
+  // ring positions
+  localparam int POS_D_LOW = 0;
+  localparam int POS_D_HIGH = 1;
+  localparam int POS_F_LOW = 2;
+  localparam int POS_F_HIGH = 3;
+  localparam int POS_CANCELLER = 4;
+  localparam int POS_STATUS = 20;
+  localparam int POS_ALIGNED = 21;
+
+  // status bits of the tail segment
+  localparam int STATUS_BUSY = 0;
+  localparam int STATUS_REFUSED_RANGE = 1;
+  localparam int STATUS_REFUSED_BUSY = 2;
+
+  // The top registers every ring control once before the segments act on it.
+  localparam int RING_PIPE = 1;
+  localparam real RING_INPUT_DELAY = 20.0;
+  localparam real RING_PERIOD = 50.0;
+  localparam real TEST_PERIOD = 40.0;
+
+  localparam real ADC_DELAY_MIN = 1.0;
+  localparam real ADC_DELAY_MAX = 7.0;
+  localparam real DAC_DELAY_MAX = 7.0;
+
+  localparam real RING_RESET_NS = 150.0;
+  localparam int FUNCTIONAL_RESET_CYCLES = 8;
+
+  // stimulus kinds
+  localparam int STIM_ZERO = 0;
+  localparam int STIM_IMPULSE = 1;
+  localparam int STIM_NOISE = 2;
+  localparam int STIM_VECTOR = 3;
+  localparam int STIM_ECHO = 4;
+
+  typedef struct packed {
+    logic [9:0] d;
+    logic [9:0] f;
+    logic [PATHS-1:0][7:0] control;
+    logic [PATHS-1:0][7:0] step;
+    logic [PATHS-1:0][7:0] leak;
+  } settings_t;
+
+  typedef logic [RING_BYTES*8-1:0] ring_image_t;
+
+  // ports
+  logic clk_mac = 1'b0;
+  logic clk_ring = 1'b0;
+  logic clk_test = 1'b0;
+  logic rst_n = 1'b1;
+  logic rst_ring_n = 1'b1;
+  logic [7:0] ring_in = 8'h00;
+  logic ring_capture = 1'b0;
+  logic ring_shift = 1'b0;
+  logic ring_update = 1'b0;
+  wire [7:0] ring_out;
+  logic [11:0] adc_data [PATHS];
+  logic adc_valid [PATHS];
+  wire [11:0] dac_data [PATHS];
+  wire dac_valid [PATHS];
+  wire clk_adc;
+  wire clk_dac;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = 8'h00;
+  wire [7:0] scan_out;
+
+  ics_top dut (
+    .clk_mac      (clk_mac),
+    .clk_ring     (clk_ring),
+    .clk_test     (clk_test),
+    .rst_n        (rst_n),
+    .rst_ring_n   (rst_ring_n),
+    .ring_in      (ring_in),
+    .ring_capture (ring_capture),
+    .ring_shift   (ring_shift),
+    .ring_update  (ring_update),
+    .ring_out     (ring_out),
+    .adc0_data    (adc_data[0]),
+    .adc0_valid   (adc_valid[0]),
+    .adc1_data    (adc_data[1]),
+    .adc1_valid   (adc_valid[1]),
+    .adc2_data    (adc_data[2]),
+    .adc2_valid   (adc_valid[2]),
+    .adc3_data    (adc_data[3]),
+    .adc3_valid   (adc_valid[3]),
+    .clk_adc      (clk_adc),
+    .dac0_data    (dac_data[0]),
+    .dac0_valid   (dac_valid[0]),
+    .dac1_data    (dac_data[1]),
+    .dac1_valid   (dac_valid[1]),
+    .dac2_data    (dac_data[2]),
+    .dac2_valid   (dac_valid[2]),
+    .dac3_data    (dac_data[3]),
+    .dac3_valid   (dac_valid[3]),
+    .clk_dac      (clk_dac),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // run state
+  string test_name = "";
+  real mac_period = 8.138;
+  real conv_period = 16.276;
+  real frame_period = 130.208;
+  int error_count = 0;
+  int unsigned random_state = 32'h2545_f491;
+  bit outputs_judged = 1'b0;
+  bit bench_done = 1'b0;
+
+  // Loops that wait take their bounds from variables, which keeps the
+  // simulator from unrolling them into very long code.
+  int ring_length = RING_BYTES;
+  int slot_count = 16;
+  int response_length = 64;
+  int repeat_count [5] = '{3, 4, 10, 16, 64};
+
+  // pseudo-random numbers, own generator so that every simulator draws the same
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random_word() % 32'(high - low + 1));
+  endfunction
+
+  function automatic real random_real(input real low, input real high);
+    return low + (high - low) * real'(random_word() % 32'd100001) / 100000.0;
+  endfunction
+
+  // noise that depends only on its seed and index, the same in every path
+  function automatic int noise_value(input int unsigned seed, input int index, input int amplitude);
+    int unsigned hash;
+    hash = seed ^ (32'(index) * 32'h9e37_79b9);
+    hash ^= hash >> 16;
+    hash *= 32'h7feb_352d;
+    hash ^= hash >> 15;
+    hash *= 32'h846c_a68b;
+    hash ^= hash >> 16;
+    return int'(hash % 32'(2 * amplitude + 1)) - amplitude;
+  endfunction
+
+  task automatic fail(input string message);
+    error_count++;
+    if (error_count <= 40)
+      $display("ERROR at %0.1f ns: %s", $realtime, message);
+  endtask
+
+  task automatic finish_bench();
+    bench_done = 1'b1;
+    if (error_count == 0) begin
+      $display("test %s: no errors", test_name);
+      $display("BENCH PASS");
+    end else begin
+      $display("test %s: %0d errors", test_name, error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", mac_period));
+    conv_period = 2.0 * mac_period;
+    frame_period = 16.0 * mac_period;
+    fork
+      forever #(mac_period / 2.0) clk_mac = ~clk_mac;
+      begin
+        #(random_real(0.0, RING_PERIOD));
+        forever #(RING_PERIOD / 2.0) clk_ring = ~clk_ring;
+      end
+      forever #(TEST_PERIOD / 2.0) clk_test = ~clk_test;
+    join_none
+  end
+
+  // ------------------------------------------------------------------
+  // frame position and forwarded clock checks
+  // ------------------------------------------------------------------
+
+  // The first clk_adc edge after a functional reset starts slot 0.
+  int conv_index = -1;
+  realtime conv_edge_time = 0.0;
+  realtime dac_rise_time = 0.0;
+  realtime reset_change_time = 0.0;
+  realtime adc_edge_last = 0.0;
+  realtime dac_edge_last = 0.0;
+
+  always @(rst_n)
+    reset_change_time = $realtime;
+
+  // Every pulse lasts one clk_mac period, and only a functional reset stretches one.
+  task automatic check_clock_edge(input string name, input realtime last);
+    realtime width;
+    width = $realtime - last;
+    if (!outputs_judged || last == 0.0)
+      return;
+    if (width < mac_period - 0.01)
+      fail($sformatf("%s pulse of %0.3f ns, shorter than one clk_mac period", name, width));
+    else if (width > mac_period + 0.01 && reset_change_time < last)
+      fail($sformatf("%s pulse of %0.3f ns without a reset", name, width));
+  endtask
+
+  always @(posedge clk_adc or negedge clk_adc) begin
+    check_clock_edge("clk_adc", adc_edge_last);
+    adc_edge_last = $realtime;
+  end
+
+  always @(posedge clk_dac or negedge clk_dac) begin
+    check_clock_edge("clk_dac", dac_edge_last);
+    dac_edge_last = $realtime;
+  end
+
+  always @(posedge clk_dac)
+    dac_rise_time = $realtime;
+
+  // no unknown output once both resets have acted
+  always @(negedge clk_mac) begin
+    if (outputs_judged) begin
+      if ($isunknown({clk_adc, clk_dac}))
+        fail("forwarded clock unknown");
+      if ($isunknown(ring_out))
+        fail("ring_out unknown");
+      if ($isunknown(scan_out))
+        fail("scan_out unknown");
+      for (int p = 0; p < PATHS; p++)
+        if ($isunknown({dac_valid[p], dac_data[p]}))
+          fail($sformatf("dac%0d unknown", p));
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // converter models, clocked by clk_adc only
+  // ------------------------------------------------------------------
+
+  int adc_kind [PATHS];
+  bit adc_running [PATHS];
+  int adc_start_cycle [PATHS];
+  int adc_gap_index [PATHS];
+  int adc_sent [PATHS];
+  realtime adc_first_time [PATHS];
+  int impulse_index = 40;
+  int impulse_amplitude = 1024;
+  int unsigned noise_seed = 32'h1357_9bdf;
+  int noise_amplitude = 600;
+  logic [12:0] vector_adc [PATHS][VECTOR_DEPTH];
+  int vector_adc_count [PATHS];
+
+  // echo loop, defined with the model's vectors
+  int echo_lag [4];
+  int echo_gain [4];
+  int echo_taps = 0;
+  int echo_shift = 0;
+  int echo_base_amplitude = 0;
+
+  function automatic logic [12:0] converter_word(input int path, input int index);
+    int value;
+    case (adc_kind[path])
+      STIM_IMPULSE: value = (index == impulse_index) ? impulse_amplitude : 0;
+      STIM_NOISE: value = noise_value(noise_seed, index, noise_amplitude);
+      STIM_VECTOR: begin
+        if (index < vector_adc_count[path])
+          return vector_adc[path][index];
+        value = 0;
+      end
+      STIM_ECHO: value = echo_input(path, index);
+      default: value = 0;
+    endcase
+    if (index == adc_gap_index[path])
+      return {1'b0, 12'(random_word())};
+    return {1'b1, 12'(value)};
+  endfunction
+
+  always @(posedge clk_adc) begin
+    logic [12:0] word [PATHS];
+    conv_index++;
+    conv_edge_time = $realtime;
+    for (int p = 0; p < PATHS; p++) begin
+      // value for the cycle that this edge starts, captured at the next edge
+      int index;
+      index = conv_index - adc_start_cycle[p];
+      if (adc_running[p] && index >= 0) begin
+        if (index == 0)
+          adc_first_time[p] = $realtime + conv_period;
+        word[p] = converter_word(p, index);
+        adc_sent[p] = index + 1;
+      end else begin
+        word[p] = {1'b0, 12'(random_word())};
+      end
+    end
+    for (int p = 0; p < PATHS; p++) begin
+      automatic int path = p;
+      automatic logic [12:0] value = word[p];
+      automatic real delay = random_real(ADC_DELAY_MIN, ADC_DELAY_MAX);
+      fork
+        begin
+          #(delay);
+          adc_valid[path] = value[12];
+          adc_data[path] = value[11:0];
+        end
+      join_none
+    end
+  end
+
+  // Start every converter in the frame that begins with cycle base_cycle, each at
+  // its own random phase, or over four frames when spread is set.
+  task automatic converters_start(input int kind, input int base_cycle, input bit spread);
+    for (int p = 0; p < PATHS; p++) begin
+      adc_kind[p] = kind;
+      adc_start_cycle[p] = base_cycle + (spread ? random_range(0, 31) : random_range(0, 7));
+      adc_gap_index[p] = -1;
+      adc_sent[p] = 0;
+      adc_running[p] = 1'b1;
+    end
+  endtask
+
+  task automatic converters_stop();
+    for (int p = 0; p < PATHS; p++) begin
+      adc_running[p] = 1'b0;
+      adc_valid[p] = 1'b0;
+    end
+  endtask
+
+  // first cycle of a coming frame
+  function automatic int next_frame_cycle(input int frames_ahead);
+    return ((conv_index + 8) / 8 + frames_ahead) * 8;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // DAC monitors, sampling in the middle of the clk_dac cycle
+  // ------------------------------------------------------------------
+
+  logic [11:0] dac_log [PATHS][LOG_DEPTH];
+  int dac_count [PATHS];
+  realtime dac_first_time [PATHS];
+  bit dac_logging = 1'b0;
+  realtime dac_change_time [PATHS];
+
+  for (genvar p = 0; p < PATHS; p++) begin : dac_monitor
+    always @(dac_data[p] or dac_valid[p])
+      dac_change_time[p] = $realtime;
+
+    always @(negedge clk_dac) begin
+      if (outputs_judged && rst_n && dac_change_time[p] > dac_rise_time + DAC_DELAY_MAX)
+        fail($sformatf("dac%0d changed %0.3f ns after the clk_dac edge", p, dac_change_time[p] - dac_rise_time));
+      if (dac_logging && rst_n) begin
+        if (dac_valid[p] === 1'b1) begin
+          if (dac_count[p] == 0)
+            dac_first_time[p] = dac_rise_time;
+          if (dac_count[p] < LOG_DEPTH)
+            dac_log[p][dac_count[p]] = dac_data[p];
+          dac_count[p]++;
+        end else if (dac_count[p] > 0) begin
+          fail($sformatf("dac%0d valid fell after %0d samples", p, dac_count[p]));
+          dac_count[p] = 0;
+        end
+      end
+    end
+  end
+
+  task automatic dac_clear();
+    for (int p = 0; p < PATHS; p++)
+      dac_count[p] = 0;
+  endtask
+
+  function automatic int dac_sample(input int path, input int index);
+    if (index < 0 || index >= dac_count[path] || index >= LOG_DEPTH)
+      return 0;
+    return int'($signed(dac_log[path][index]));
+  endfunction
+
+  // wait until every path has logged at least count samples
+  task automatic wait_dac_samples(input int count);
+    int limit;
+    limit = 4 * count + 4000;
+    for (int p = 0; p < PATHS; p++)
+      while (dac_count[p] < count) begin
+        @(negedge clk_mac);
+        limit--;
+        if (limit == 0) begin
+          fail($sformatf("dac%0d gave %0d of %0d samples", p, dac_count[p], count));
+          return;
+        end
+      end
+  endtask
+
+  // All four paths got the same input at their own phase, so their outputs must match.
+  task automatic compare_paths(input string context_name);
+    int count;
+    count = dac_count[0];
+    for (int p = 1; p < PATHS; p++)
+      if (dac_count[p] < count)
+        count = dac_count[p];
+    if (count == 0)
+      fail($sformatf("%s: no DAC samples", context_name));
+    for (int p = 1; p < PATHS; p++) begin
+      for (int i = 0; i < count && i < LOG_DEPTH; i++)
+        if (dac_log[p][i] !== dac_log[0][i]) begin
+          fail($sformatf("%s: dac%0d sample %0d is %0d, dac0 gives %0d", context_name, p, i,
+                         $signed(dac_log[p][i]), $signed(dac_log[0][i])));
+          break;
+        end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // echo loop from the DAC back to the ADC
+  // ------------------------------------------------------------------
+
+  function automatic int echo_input(input int path, input int index);
+    int sum;
+    int value;
+    sum = 0;
+    for (int k = 0; k < echo_taps; k++)
+      sum += echo_gain[k] * dac_sample(path, index - echo_lag[k]);
+    value = noise_value(noise_seed + 32'(path), index, echo_base_amplitude);
+    value += (sum + (echo_shift > 0 ? (1 <<< (echo_shift - 1)) : 0)) >>> echo_shift;
+    if (value > 2047)
+      value = 2047;
+    if (value < -2048)
+      value = -2048;
+    return value;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // resets
+  // ------------------------------------------------------------------
+
+  // Hold rst_n low for exactly the minimum length, from a point inside slot
+  // start_slot (or at once when start_slot < 0).
+  task automatic functional_reset(input int start_slot, input bit keep_converters);
+    functional_reset_for(start_slot, keep_converters, FUNCTIONAL_RESET_CYCLES);
+  endtask
+
+  task automatic functional_reset_for(input int start_slot, input bit keep_converters, input int cycles);
+    if (start_slot >= 0) begin
+      wait_slot(start_slot);
+      #(random_real(0.05, mac_period - 0.05));
+    end
+    rst_n = 1'b0;
+    dac_logging = 1'b0;
+    if (!keep_converters)
+      converters_stop();
+    #(cycles * mac_period);
+    rst_n = 1'b1;
+    conv_index = -1;
+    dac_clear();
+    dac_logging = 1'b1;
+  endtask
+
+  task automatic ring_reset();
+    rst_ring_n = 1'b0;
+    #(RING_RESET_NS);
+    rst_ring_n = 1'b1;
+  endtask
+
+  // both at once, each for its own minimum length
+  task automatic both_resets(input int start_slot);
+    if (start_slot >= 0) begin
+      wait_slot(start_slot);
+      #(random_real(0.05, mac_period - 0.05));
+    end
+    fork
+      ring_reset();
+      functional_reset(-1, 1'b0);
+    join
+  endtask
+
+  // wait for the clk_mac edge that starts the given slot
+  task automatic wait_slot(input int slot);
+    @(posedge clk_adc);
+    while (conv_index % 8 != 0)
+      @(posedge clk_adc);
+    repeat (slot) @(posedge clk_mac);
+  endtask
+
+  // ------------------------------------------------------------------
+  // ring host
+  // ------------------------------------------------------------------
+
+  function automatic ring_image_t settings_image(input settings_t settings);
+    ring_image_t image;
+    image = '0;
+    image[POS_D_LOW*8 +: 8] = settings.d[7:0];
+    image[POS_D_HIGH*8 +: 8] = {6'b0, settings.d[9:8]};
+    image[POS_F_LOW*8 +: 8] = settings.f[7:0];
+    image[POS_F_HIGH*8 +: 8] = {6'b0, settings.f[9:8]};
+    for (int p = 0; p < PATHS; p++) begin
+      image[(POS_CANCELLER + 4*p)*8 +: 8] = settings.control[p];
+      image[(POS_CANCELLER + 4*p + 1)*8 +: 8] = settings.step[p];
+      image[(POS_CANCELLER + 4*p + 2)*8 +: 8] = settings.leak[p];
+    end
+    return image;
+  endfunction
+
+  function automatic settings_t default_settings();
+    settings_t settings;
+    settings.d = 10'(D_DEFAULT);
+    settings.f = 10'(F_DEFAULT);
+    for (int p = 0; p < PATHS; p++) begin
+      settings.control[p] = CONTROL_DEFAULT;
+      settings.step[p] = STEP_DEFAULT;
+      settings.leak[p] = LEAK_DEFAULT;
+    end
+    return settings;
+  endfunction
+
+  // near and far filters off, so the canceller passes rx straight through
+  function automatic settings_t transparent_settings(input int d);
+    settings_t settings;
+    settings = default_settings();
+    settings.d = 10'(d);
+    for (int p = 0; p < PATHS; p++)
+      settings.control[p] = 8'h00;
+    return settings;
+  endfunction
+
+  function automatic logic [7:0] ring_byte(input ring_image_t image, input int position);
+    return image[position*8 +: 8];
+  endfunction
+
+  // One clk_ring cycle: controls are driven 20 ns after an edge (the ring input
+  // budget) and sampled at the next one. Returns ring_out as seen at that edge.
+  task automatic ring_step(input bit capture, input bit shift, input bit update,
+                           input logic [7:0] data, output logic [7:0] seen);
+    #(RING_INPUT_DELAY);
+    ring_capture = capture;
+    ring_shift = shift;
+    ring_update = update;
+    ring_in = data;
+    @(posedge clk_ring);
+    seen = ring_out;
+  endtask
+
+  task automatic ring_idle(input int cycles);
+    logic [7:0] seen;
+    for (int i = 0; i < cycles; i++)
+      ring_step(1'b0, 1'b0, 1'b0, 8'h00, seen);
+  endtask
+
+  // Shift the whole ring through, after a capture when asked, then update when
+  // asked. The byte captured at position 21 - j leaves ring_out at step j + 2 + pipe.
+  task automatic ring_scan(input ring_image_t write_image, output ring_image_t read_image,
+                           input bit capture, input bit update);
+    logic [7:0] seen;
+    read_image = '0;
+    @(posedge clk_ring);
+    ring_step(capture, 1'b0, 1'b0, 8'h00, seen);
+    for (int i = 1; i <= ring_length + 2 + RING_PIPE; i++) begin
+      int position;
+      if (i <= RING_BYTES)
+        ring_step(1'b0, 1'b1, 1'b0, write_image[(RING_BYTES - i)*8 +: 8], seen);
+      else if (i == RING_BYTES + 1)
+        ring_step(1'b0, 1'b0, update, 8'h00, seen);
+      else
+        ring_step(1'b0, 1'b0, 1'b0, 8'h00, seen);
+      position = RING_BYTES - 1 - (i - 1 - RING_PIPE);
+      if (position >= 0 && position < RING_BYTES)
+        read_image[position*8 +: 8] = seen;
+    end
+  endtask
+
+  // capture and one shift bring out the two tail bytes
+  task automatic ring_status(output logic [7:0] status, output logic [7:0] aligned);
+    logic [7:0] seen;
+    @(posedge clk_ring);
+    ring_step(1'b1, 1'b0, 1'b0, 8'h00, seen);
+    ring_step(1'b0, 1'b1, 1'b0, 8'h00, seen);
+    repeat (RING_PIPE) ring_step(1'b0, 1'b0, 1'b0, 8'h00, seen);
+    aligned = seen;
+    ring_step(1'b0, 1'b0, 1'b0, 8'h00, seen);
+    status = seen;
+  endtask
+
+  task automatic ring_write(input settings_t settings);
+    ring_image_t unused;
+    ring_scan(settings_image(settings), unused, 1'b0, 1'b1);
+  endtask
+
+  task automatic ring_read(output ring_image_t image);
+    ring_scan('0, image, 1'b1, 1'b0);
+  endtask
+
+  // poll busy until the handshake is idle
+  task automatic ring_wait_idle(input int limit);
+    logic [7:0] status;
+    logic [7:0] aligned;
+    for (int i = 0; i < limit; i++) begin
+      ring_status(status, aligned);
+      if (status[STATUS_BUSY] === 1'b0)
+        return;
+    end
+    fail($sformatf("ring handshake still busy after %0d polls", limit));
+  endtask
+
+  task automatic configure(input settings_t settings);
+    ring_write(settings);
+    ring_wait_idle(40);
+  endtask
+
+  // settings bytes of a capture read back the update registers
+  task automatic check_readback(input ring_image_t image, input settings_t settings, input string context_name);
+    ring_image_t expected;
+    expected = settings_image(settings);
+    for (int position = 0; position < ring_length - 2; position++) begin
+      if (position >= POS_CANCELLER && (position - POS_CANCELLER) % 4 == 3)
+        continue;
+      if (image[position*8 +: 8] !== expected[position*8 +: 8]) begin
+        fail($sformatf("%s: ring byte %0d reads %02h, expected %02h", context_name, position,
+                       image[position*8 +: 8], expected[position*8 +: 8]));
+        break;
+      end
+    end
+  endtask
+
+  // status bytes of a capture against the expected values, each byte under a mask
+  task automatic check_status(input logic [7:0] status, input logic [7:0] status_mask,
+                              input logic [7:0] expected, input string context_name);
+    if ($isunknown(status) || (status & status_mask) !== (expected & status_mask))
+      fail($sformatf("%s: status reads %02h, expected %02h under mask %02h", context_name, status,
+                     expected, status_mask));
+  endtask
+
+  // ------------------------------------------------------------------
+  // latency by impulse, with the canceller transparent
+  // ------------------------------------------------------------------
+
+  real worst_latency_ns = 0.0;
+  int latency_cycles_min = 1 << 30;
+  int latency_cycles_max = -(1 << 30);
+  logic [11:0] reference_response [64];
+  bit reference_taken = 1'b0;
+
+  // One impulse per path after a functional reset, converters at random phases
+  // (path 0 in the first cycle when first_cycle is set, the others in the same
+  // frame; otherwise over four frames). The DAC peak gives each path's latency.
+  task automatic impulse_latency(input int d, input string context_name, input bit first_cycle,
+                                 output int cycles_out);
+    int wait_samples;
+    cycles_out = 0;
+    converters_start(STIM_IMPULSE, 0, !first_cycle);
+    if (first_cycle)
+      adc_start_cycle[0] = 0;
+    wait_samples = impulse_index + 64 + d * 8 + 3000 / 16;
+    wait_dac_samples(wait_samples);
+    for (int p = 0; p < PATHS; p++) begin
+      int peak_index;
+      int peak_value;
+      realtime peak_time;
+      real latency_ns;
+      int cycles;
+      peak_index = -1;
+      peak_value = 0;
+      for (int i = 0; i < dac_count[p] && i < LOG_DEPTH; i++) begin
+        int value;
+        value = dac_sample(p, i);
+        if (value < 0)
+          value = -value;
+        if (value > peak_value) begin
+          peak_value = value;
+          peak_index = i;
+        end
+      end
+      if (peak_value < 8) begin
+        fail($sformatf("%s: no impulse at dac%0d (peak %0d)", context_name, p, peak_value));
+        continue;
+      end
+      peak_time = dac_first_time[p] + peak_index * conv_period;
+      latency_ns = peak_time - adc_first_time[p] - impulse_index * conv_period - d * frame_period;
+      cycles = int'($floor(latency_ns / mac_period + 0.5));
+      if (latency_ns > worst_latency_ns)
+        worst_latency_ns = latency_ns;
+      if (cycles < latency_cycles_min)
+        latency_cycles_min = cycles;
+      if (cycles > latency_cycles_max)
+        latency_cycles_max = cycles;
+      if (p == 0)
+        cycles_out = cycles;
+      else if (cycles != cycles_out)
+        fail($sformatf("%s: path %0d latency %0d cycles, path 0 %0d", context_name, p, cycles, cycles_out));
+      $display("%s: path %0d phase %0d, peak %0d at DAC sample %0d, %0d cycles less D (%0.1f ns)",
+               context_name, p, adc_start_cycle[p] % 8, peak_value, peak_index, cycles, latency_ns);
+
+      // impulse response shape against the first measurement
+      if (!reference_taken) begin
+        reference_taken = 1'b1;
+        for (int i = 0; i < response_length; i++)
+          reference_response[i] = 12'(dac_sample(p, peak_index - 32 + i));
+      end else begin
+        for (int i = 0; i < response_length; i++)
+          if (12'(dac_sample(p, peak_index - 32 + i)) !== reference_response[i]) begin
+            fail($sformatf("%s: dac%0d impulse response differs at offset %0d", context_name, p, i - 32));
+            break;
+          end
+      end
+    end
+    compare_paths(context_name);
+  endtask
+
+  task automatic measure_latency(input int d, input string context_name, output int cycles_out);
+    functional_reset(random_range(-1, 15), 1'b0);
+    impulse_latency(d, context_name, 1'b0, cycles_out);
+  endtask
+
+  // ------------------------------------------------------------------
+  // runs
+  // ------------------------------------------------------------------
+
+  task automatic power_up();
+    #(random_real(1.0, 20.0));
+    both_resets(-1);
+    outputs_judged = 1'b1;
+    ring_idle(4);
+  endtask
+
+  task automatic run_latency();
+    int cycles;
+    power_up();
+    for (int r = 0; r < repeat_count[2]; r++) begin
+      int d;
+      d = (r < 5) ? D_DEFAULT : D_DEFAULT + 5;
+      if (r == 0 || r == 5)
+        configure(transparent_settings(d));
+      measure_latency(d, $sformatf("reset %0d, D %0d", r, d), cycles);
+    end
+    $display("FIGURE fixed_latency_ns %0d", int'($ceil(worst_latency_ns)));
+    $display("FIGURE latency_spread_cycles %0d", latency_cycles_max - latency_cycles_min);
+    if (worst_latency_ns > 2500.0)
+      fail($sformatf("latency %0.1f ns less D exceeds 2500 ns", worst_latency_ns));
+    if (latency_cycles_max != latency_cycles_min)
+      fail($sformatf("latency less D ranges from %0d to %0d cycles", latency_cycles_min, latency_cycles_max));
+  endtask
+
+  // switch the running converters to noise without moving their phase
+  task automatic converters_noise();
+    for (int p = 0; p < PATHS; p++)
+      adc_kind[p] = STIM_NOISE;
+  endtask
+
+  task automatic check_idle_status(input string context_name, input logic [7:0] aligned_expected);
+    logic [7:0] status;
+    logic [7:0] aligned;
+    ring_status(status, aligned);
+    check_status(status, 8'hf7, 8'h00, {context_name, ", tail status"});
+    check_status(aligned, 8'hff, aligned_expected, {context_name, ", aligned"});
+  endtask
+
+  task automatic run_resets();
+    settings_t kept;
+    ring_image_t image;
+    int reference;
+    int cycles;
+
+    power_up();
+    kept = transparent_settings(40);
+    for (int p = 0; p < PATHS; p++) begin
+      kept.step[p] = 8'(8'h35 + 8'(p));
+      kept.leak[p] = 8'h21;
+    end
+    configure(kept);
+    measure_latency(40, "reference", reference);
+
+    // functional reset alone in mid-traffic, asserted in every slot
+    for (int slot = 0; slot < slot_count; slot++) begin
+      string name;
+      name = $sformatf("functional reset in slot %0d", slot);
+      converters_noise();
+      repeat (16 * 12) @(posedge clk_mac);
+      functional_reset(slot, 1'b0);
+      impulse_latency(40, name, 1'b1, cycles);
+      if (cycles != reference)
+        fail($sformatf("%s: latency %0d cycles less D, %0d before", name, cycles, reference));
+      ring_read(image);
+      check_readback(image, kept, name);
+      check_idle_status(name, 8'h0f);
+    end
+
+    // ring reset alone in mid-traffic, stepped over the handshake of an update
+    for (int step = 0; step < repeat_count[2]; step++) begin
+      string name;
+      settings_t changed;
+      name = $sformatf("ring reset %0d cycles after an update", step);
+      changed = kept;
+      changed.d = 10'd44;
+      configure(kept);
+      functional_reset(random_range(0, 15), 1'b0);
+      impulse_latency(40, name, 1'b1, cycles);
+      converters_noise();
+      ring_write(changed);
+      ring_idle(step);
+      #(RING_INPUT_DELAY);
+      ring_reset();
+      repeat (16 * 30) @(posedge clk_mac);
+      compare_paths(name);
+      ring_wait_idle(40);
+      ring_read(image);
+      check_readback(image, default_settings(), name);
+      check_idle_status(name, 8'h0f);
+      functional_reset(random_range(0, 15), 1'b0);
+      impulse_latency(D_DEFAULT, {name, ", defaults"}, 1'b1, cycles);
+      if (cycles != reference)
+        fail($sformatf("%s: latency %0d cycles less D, defaults not in force", name, cycles));
+    end
+
+    // both resets, asserted in every slot
+    for (int slot = 0; slot < slot_count; slot++) begin
+      string name;
+      name = $sformatf("both resets in slot %0d", slot);
+      configure(kept);
+      converters_noise();
+      repeat (16 * 8) @(posedge clk_mac);
+      both_resets(slot);
+      impulse_latency(D_DEFAULT, name, 1'b1, cycles);
+      if (cycles != reference)
+        fail($sformatf("%s: latency %0d cycles less D, defaults not in force", name, cycles));
+      ring_read(image);
+      check_readback(image, default_settings(), name);
+      check_idle_status(name, 8'h0f);
+    end
+
+    // capture, shift or update in the first clk_ring cycle after a ring reset
+    for (int access = 0; access < repeat_count[0]; access++) begin
+      string name;
+      logic [7:0] seen;
+      name = $sformatf("ring %s in the first cycle after a ring reset",
+                       access == 0 ? "capture" : access == 1 ? "shift" : "update");
+      configure(kept);
+      @(posedge clk_ring);
+      #(RING_INPUT_DELAY);
+      ring_reset();
+      ring_capture = (access == 0);
+      ring_shift = (access == 1);
+      ring_update = (access == 2);
+      ring_in = 8'ha5;
+      @(posedge clk_ring);
+      ring_idle(2);
+      ring_wait_idle(40);
+      ring_read(image);
+      check_readback(image, default_settings(), name);
+      check_idle_status(name, 8'h0f);
+    end
+    functional_reset(random_range(0, 15), 1'b0);
+    impulse_latency(D_DEFAULT, "after the ring accesses", 1'b1, cycles);
+    if (cycles != reference)
+      fail($sformatf("after the ring accesses: latency %0d cycles less D, defaults not in force", cycles));
+  endtask
+
+  task automatic run_ring();
+    ring_image_t image;
+    logic [7:0] status;
+    logic [7:0] aligned;
+    logic [7:0] seen;
+    settings_t pending;
+    settings_t changed;
+    int reference;
+    int cycles;
+    int refused_d [4];
+    int refused_f [4];
+
+    power_up();
+    ring_read(image);
+    check_readback(image, default_settings(), "after power-up");
+    for (int p = 0; p < PATHS; p++)
+      check_status(ring_byte(image, POS_CANCELLER + 4*p + 3), 8'hff, 8'h00,
+                   $sformatf("after power-up, canceller %0d status", p));
+    check_status(ring_byte(image, POS_STATUS), 8'hff, 8'h00, "after power-up, tail status");
+    check_status(ring_byte(image, POS_ALIGNED), 8'hff, 8'h00, "after power-up, aligned");
+
+    configure(transparent_settings(D_DEFAULT));
+    measure_latency(D_DEFAULT, "ring reference", reference);
+    check_idle_status("after alignment", 8'h0f);
+
+    // back-to-back updates: 22 shifts, update, 22 shifts, update, ...
+    @(posedge clk_ring);
+    for (int i = 0; i < repeat_count[1]; i++) begin
+      ring_image_t write_image;
+      changed = transparent_settings(D_DEFAULT);
+      for (int p = 0; p < PATHS; p++) begin
+        changed.step[p] = 8'(8'h11 * (i + p + 1));
+        changed.leak[p] = 8'(8'h21 + 8'(i));
+      end
+      write_image = settings_image(changed);
+      for (int j = 1; j <= ring_length; j++)
+        ring_step(1'b0, 1'b1, 1'b0, write_image[(RING_BYTES - j)*8 +: 8], seen);
+      ring_step(1'b0, 1'b0, 1'b1, 8'h00, seen);
+    end
+    ring_idle(2);
+    ring_wait_idle(40);
+    ring_status(status, aligned);
+    check_status(status, 8'h07, 8'h00, "back-to-back updates");
+    ring_read(image);
+    check_readback(image, changed, "back-to-back updates");
+
+    // capture straight after an update: new values, busy live
+    pending = transparent_settings(D_DEFAULT + 4);
+    begin
+      ring_image_t write_image;
+      write_image = settings_image(pending);
+      @(posedge clk_ring);
+      for (int j = 1; j <= ring_length; j++)
+        ring_step(1'b0, 1'b1, 1'b0, write_image[(RING_BYTES - j)*8 +: 8], seen);
+      ring_step(1'b0, 1'b0, 1'b1, 8'h00, seen);
+      ring_step(1'b1, 1'b0, 1'b0, 8'h00, seen);
+      for (int j = 1; j <= ring_length + 1 + RING_PIPE; j++) begin
+        int position;
+        ring_step(1'b0, j <= RING_BYTES, 1'b0, 8'h00, seen);
+        position = RING_BYTES - 1 - (j - 1 - RING_PIPE);
+        if (position >= 0 && position < RING_BYTES)
+          image[position*8 +: 8] = seen;
+      end
+      check_readback(image, pending, "capture straight after an update");
+      check_status(ring_byte(image, POS_STATUS), 8'h07, 8'h01, "capture straight after an update");
+    end
+    ring_wait_idle(40);
+
+    // update while busy: refused, update registers keep the pending values
+    changed = transparent_settings(D_DEFAULT + 9);
+    begin
+      ring_image_t write_image;
+      write_image = settings_image(changed);
+      @(posedge clk_ring);
+      for (int j = 1; j <= ring_length; j++)
+        ring_step(1'b0, 1'b1, 1'b0, write_image[(RING_BYTES - j)*8 +: 8], seen);
+      ring_step(1'b0, 1'b0, 1'b1, 8'h00, seen);
+      ring_step(1'b0, 1'b1, 1'b0, 8'h5a, seen);
+      ring_step(1'b0, 1'b0, 1'b1, 8'h00, seen);
+      ring_idle(2);
+    end
+    ring_status(status, aligned);
+    check_status(status, 8'h04, 8'h04, "update while busy, refused_busy");
+    ring_wait_idle(40);
+    ring_read(image);
+    check_readback(image, changed, "update while busy, then capture and shift");
+    ring_status(status, aligned);
+    check_status(status, 8'h05, 8'h04, "refused_busy stays set");
+    measure_latency(D_DEFAULT + 9, "pending values in force", cycles);
+    if (cycles != reference)
+      fail($sformatf("update while busy: latency %0d cycles less D, D %0d not in force", cycles, D_DEFAULT + 9));
+    configure(transparent_settings(D_DEFAULT));
+    ring_status(status, aligned);
+    check_status(status, 8'h07, 8'h00, "repeated update accepted, refused_busy cleared");
+
+    // update while the functional reset stops the clocks
+    changed = transparent_settings(D_DEFAULT + 3);
+    fork
+      functional_reset_for(random_range(0, 15), 1'b0, 600);
+      begin
+        #(3 * RING_PERIOD);
+        ring_write(changed);
+        ring_idle(6);
+        ring_status(status, aligned);
+        check_status(status, 8'h01, 8'h01, "update during a functional reset, busy");
+        ring_write(transparent_settings(D_DEFAULT + 6));
+        ring_idle(2);
+        ring_status(status, aligned);
+        check_status(status, 8'h05, 8'h05, "second update during a functional reset, refused_busy");
+      end
+    join
+    ring_wait_idle(40);
+    ring_read(image);
+    check_readback(image, changed, "update during a functional reset");
+    impulse_latency(D_DEFAULT + 3, "update applied after a functional reset", 1'b0, cycles);
+    if (cycles != reference)
+      fail($sformatf("update during a functional reset: latency %0d cycles less D", cycles));
+    configure(transparent_settings(D_DEFAULT));
+
+    // refused settings: capture shows refused_range, the old settings stay in force
+    refused_d = '{1, 0, D_DEFAULT, 500};
+    refused_f = '{F_DEFAULT, F_DEFAULT, NEAR_OFFSET + 15, 1024 - 500 - FAR_TAPS - UPDATE_DELAY};
+    for (int i = 0; i < repeat_count[1]; i++) begin
+      string name;
+      settings_t refused;
+      name = $sformatf("refused D %0d F %0d", refused_d[i], refused_f[i]);
+      refused = default_settings();
+      refused.d = 10'(refused_d[i]);
+      refused.f = 10'(refused_f[i]);
+      configure(refused);
+      ring_read(image);
+      check_status(ring_byte(image, POS_STATUS), 8'h07, 8'h02, name);
+      check_readback(image, refused, name);
+    end
+    measure_latency(D_DEFAULT, "after refused settings", cycles);
+    if (cycles != reference)
+      fail($sformatf("refused settings: latency %0d cycles less D, old D not in force", cycles));
+
+    // accepted limits
+    configure(transparent_settings(2));
+    measure_latency(2, "D 2", cycles);
+    if (cycles != reference)
+      fail($sformatf("D 2: latency %0d cycles less D", cycles));
+    changed = transparent_settings(1023 - (NEAR_OFFSET + 16) - FAR_TAPS - UPDATE_DELAY);
+    changed.f = 10'(NEAR_OFFSET + 16);
+    configure(changed);
+    measure_latency(int'(changed.d), "largest D", cycles);
+    if (cycles != reference)
+      fail($sformatf("largest D: latency %0d cycles less D", cycles));
+
+    // status without an update: a valid gap after configuration
+    configure(transparent_settings(D_DEFAULT));
+    measure_latency(D_DEFAULT, "before the valid gap", cycles);
+    check_idle_status("before the valid gap", 8'h0f);
+    adc_gap_index[2] = adc_sent[2] + 20;
+    repeat (16 * 8) @(posedge clk_mac);
+    ring_status(status, aligned);
+    check_status(status, 8'hf7, 8'h40, "valid gap on path 2 without an update");
+    check_status(aligned, 8'hff, 8'h0f, "aligned after the valid gap");
+    functional_reset(random_range(0, 15), 1'b0);
+    ring_idle(4);
+    ring_status(status, aligned);
+    check_status(status, 8'hf0, 8'h00, "valid gap cleared by the functional reset");
+    check_status(aligned, 8'hff, 8'h00, "aligned cleared by the functional reset");
+
+    // ring reset alone: defaults through the handshake
+    impulse_latency(D_DEFAULT + 0, "before the ring reset", 1'b0, cycles);
+    configure(transparent_settings(D_DEFAULT + 7));
+    ring_reset();
+    ring_wait_idle(40);
+    ring_read(image);
+    check_readback(image, default_settings(), "ring reset alone");
+    check_status(ring_byte(image, POS_STATUS), 8'h07, 8'h00, "ring reset alone");
+    measure_latency(D_DEFAULT, "ring reset alone", cycles);
+    if (cycles != reference)
+      fail($sformatf("ring reset alone: latency %0d cycles less D, defaults not in force", cycles));
+  endtask
+
+  // ------------------------------------------------------------------
+  // run selection
+  // ------------------------------------------------------------------
+
+  task automatic run_test(input string name);
+    case (name)
+      "latency": run_latency();
+      "resets": run_resets();
+      "ring": run_ring();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+
+  initial begin
+    int seed;
+    real watchdog_us;
+    for (int p = 0; p < PATHS; p++) begin
+      adc_data[p] = 12'h000;
+      adc_valid[p] = 1'b0;
+      adc_kind[p] = STIM_ZERO;
+      adc_running[p] = 1'b0;
+      adc_start_cycle[p] = 0;
+      adc_gap_index[p] = -1;
+      adc_sent[p] = 0;
+      dac_count[p] = 0;
+      dac_change_time[p] = 0.0;
+    end
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state ^= 32'(seed) * 32'h9e37_79b9;
+    noise_seed ^= 32'(seed);
+    watchdog_us = 4000.0;
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: %s still running after %0.0f us", test_name, watchdog_us));
+        finish_bench();
+      end
+    join_none
+    #1;
+    run_test(test_name);
+    finish_bench();
+  end
+
+endmodule
