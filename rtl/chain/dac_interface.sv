@@ -1,0 +1,51 @@
+// DAC port of one path. The transmit stream is delayed by the path's phase p
+// before the port registers, which restores the converter's phase and makes
+// the ADC-to-DAC latency the same for every p.
+module dac_interface (
+  input  logic        clk_conv,
+  input  logic        rst_conv_n,
+  input  logic [2:0]  phase,
+  input  logic        aligned,
+  input  logic [11:0] tx_sample,
+  input  logic        tx_sample_valid,
+  output logic [11:0] dac_data,
+  output logic        dac_valid
+);
+
+  logic [12:0] delay_line [1:7];
+  logic [12:0] tap_word;
+
+  // phase delay
+  always_ff @(posedge clk_conv or negedge rst_conv_n) begin
+    if (!rst_conv_n) begin
+      for (int i = 1; i <= 7; i++) begin
+        delay_line[i] <= '0;
+      end
+    end else begin
+      delay_line[1] <= {tx_sample_valid, tx_sample};
+      for (int i = 2; i <= 7; i++) begin
+        delay_line[i] <= delay_line[i - 1];
+      end
+    end
+  end
+
+  always_comb begin
+    if (phase == 3'd0) begin
+      tap_word = {tx_sample_valid, tx_sample};
+    end else begin
+      tap_word = delay_line[phase];
+    end
+  end
+
+  // port registers
+  always_ff @(posedge clk_conv or negedge rst_conv_n) begin
+    if (!rst_conv_n) begin
+      dac_data <= '0;
+      dac_valid <= 1'b0;
+    end else begin
+      dac_data <= tap_word[11:0];
+      dac_valid <= tap_word[12] && aligned;
+    end
+  end
+
+endmodule

@@ -1,0 +1,107 @@
+// fs/4 mix and first half-band decimator of the receive chain. The mix only
+// swaps and negates, so the real output is sixteen times one delayed sample
+// and the imaginary output is the folded 4-tap sum of the odd samples. One
+// complex sample is computed in every even conv cycle from the history
+// registers, held by a clk_conv register and taken into clk_bb at the next
+// clk_bb edge without logic between the two.
+module downconverter (
+  input  logic               clk_conv,
+  input  logic               rst_conv_n,
+  input  logic               clk_bb,
+  input  logic               rst_bb_n,
+  input  logic [1:0]         mix_phase,
+  input  logic [11:0]        aligned_sample,
+  output logic signed [15:0] y1_i,
+  output logic signed [15:0] y1_q
+);
+
+  logic signed [11:0] history [1:7];
+  logic               odd_output;
+  logic signed [11:0] center;
+  logic signed [15:0] real_part;
+  logic signed [11:0] inner_left;
+  logic signed [11:0] inner_right;
+  logic signed [11:0] outer_left;
+  logic signed [11:0] outer_right;
+  logic signed [17:0] inner_difference;
+  logic signed [17:0] outer_difference;
+  logic signed [17:0] folded_sum;
+  logic signed [15:0] imaginary_part;
+  logic signed [15:0] conv_i;
+  logic signed [15:0] conv_q;
+
+  // sample history
+  always_ff @(posedge clk_conv or negedge rst_conv_n) begin
+    if (!rst_conv_n) begin
+      for (int i = 1; i <= 7; i++) begin
+        history[i] <= '0;
+      end
+    end else begin
+      history[1] <= aligned_sample;
+      for (int i = 2; i <= 7; i++) begin
+        history[i] <= history[i - 1];
+      end
+    end
+  end
+
+  // In an even conv cycle history[1] holds a[2m + 1]. mix_phase is
+  // conv_cycle mod 4, and output m is odd where it is 0.
+  assign odd_output = (mix_phase == 2'd0);
+
+  // real part, 16 a[2m - 2] with the mixer's sign
+  assign center = history[4];
+
+  always_comb begin
+    if (odd_output) begin
+      real_part = {center, 4'd0};
+    end else if (center == -12'sd2048) begin
+      real_part = 16'sd32767;
+    end else begin
+      real_part = {-center, 4'd0};
+    end
+  end
+
+  // imaginary part, 9 (a[2m - 3] - a[2m - 1]) + a[2m - 5] - a[2m + 1]
+  // The mixer's sign swaps the operands of each difference.
+  assign inner_left = odd_output ? history[5] : history[3];
+  assign inner_right = odd_output ? history[3] : history[5];
+  assign outer_left = odd_output ? history[7] : history[1];
+  assign outer_right = odd_output ? history[1] : history[7];
+  assign inner_difference = 18'(inner_left) - 18'(inner_right);
+  assign outer_difference = 18'(outer_left) - 18'(outer_right);
+  assign folded_sum = (inner_difference <<< 3) + inner_difference + outer_difference;
+
+  always_comb begin
+    if (folded_sum > 18'sd32767) begin
+      imaginary_part = 16'sd32767;
+    end else if (folded_sum < -18'sd32768) begin
+      imaginary_part = -16'sd32768;
+    end else begin
+      imaginary_part = folded_sum[15:0];
+    end
+  end
+
+  // Loaded in every conv cycle. The value loaded at the start of an odd conv
+  // cycle is the one that clk_bb takes at its next edge.
+  always_ff @(posedge clk_conv or negedge rst_conv_n) begin
+    if (!rst_conv_n) begin
+      conv_i <= '0;
+      conv_q <= '0;
+    end else begin
+      conv_i <= real_part;
+      conv_q <= imaginary_part;
+    end
+  end
+
+  // clk_bb capture
+  always_ff @(posedge clk_bb or negedge rst_bb_n) begin
+    if (!rst_bb_n) begin
+      y1_i <= '0;
+      y1_q <= '0;
+    end else begin
+      y1_i <= conv_i;
+      y1_q <= conv_q;
+    end
+  end
+
+endmodule
