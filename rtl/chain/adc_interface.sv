@@ -80,11 +80,16 @@ module adc_interface (
   assign tap = 3'd7 - select_phase;
 
   always_comb begin
-    if (tap == 3'd0) begin
-      tap_word = {started, sample};
-    end else begin
-      tap_word = delay_line[tap];
-    end
+    case (tap)
+      3'd0: tap_word = {started, sample};
+      3'd1: tap_word = delay_line[1];
+      3'd2: tap_word = delay_line[2];
+      3'd3: tap_word = delay_line[3];
+      3'd4: tap_word = delay_line[4];
+      3'd5: tap_word = delay_line[5];
+      3'd6: tap_word = delay_line[6];
+      default: tap_word = delay_line[7];
+    endcase
   end
 
   // aligned output

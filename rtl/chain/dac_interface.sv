@@ -30,11 +30,16 @@ module dac_interface (
   end
 
   always_comb begin
-    if (phase == 3'd0) begin
-      tap_word = {tx_sample_valid, tx_sample};
-    end else begin
-      tap_word = delay_line[phase];
-    end
+    case (phase)
+      3'd0: tap_word = {tx_sample_valid, tx_sample};
+      3'd1: tap_word = delay_line[1];
+      3'd2: tap_word = delay_line[2];
+      3'd3: tap_word = delay_line[3];
+      3'd4: tap_word = delay_line[4];
+      3'd5: tap_word = delay_line[5];
+      3'd6: tap_word = delay_line[6];
+      default: tap_word = delay_line[7];
+    endcase
   end
 
   // port registers

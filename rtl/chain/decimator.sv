@@ -1,23 +1,23 @@
 // Second and third half-band decimators of the receive chain, 30.72 to
-// 7.68 MS/s. The second stage computes one real output word per clk_bb cycle,
-// I and Q in turn, from a complex history. Its words form a 16-bit stream,
-// I before Q, in which the third stage finds every tap at a fixed position:
-// I of rx(n) is computed in bb_cycle 2 and Q in bb_cycle 3 from the same
-// positions, and both are loaded into rx_data at the frame boundary.
+// 7.68 MS/s. Both stages work on 16-bit word streams, I before Q, so each
+// finds its taps at fixed positions and computes one real word per clk_bb
+// cycle. The second stage reads the odd y1 words at every other position
+// and its centre tap from the even words. Its output is the stream of the
+// third stage, which computes I of rx(n) in bb_cycle 2 and Q in bb_cycle 3;
+// both are loaded into rx_data at the frame boundary.
 module decimator (
   input  logic               clk_bb,
   input  logic               rst_bb_n,
   input  logic [1:0]         bb_cycle,
   input  logic               aligned,
-  input  logic signed [15:0] y1_i,
-  input  logic signed [15:0] y1_q,
+  input  logic signed [15:0] y1_odd,
+  input  logic signed [15:0] y1_even,
   output logic [31:0]        rx_data,
   output logic               rx_valid
 );
 
-  logic signed [15:0] history_i [1:10];
-  logic signed [15:0] history_q [1:11];
-  logic signed [15:0] tap [0:10];
+  logic signed [15:0] odd_stream [0:10];
+  logic signed [15:0] even_stream [0:5];
   logic signed [24:0] pair_outer;
   logic signed [24:0] pair_middle;
   logic signed [24:0] pair_inner;
@@ -33,47 +33,34 @@ module decimator (
   logic               aligned_bb;
   logic               frame_seen;
 
-  // complex history of y1
+  // y1 word streams
+  assign odd_stream[0] = y1_odd;
+  assign even_stream[0] = y1_even;
+
   always_ff @(posedge clk_bb or negedge rst_bb_n) begin
     if (!rst_bb_n) begin
       for (int i = 1; i <= 10; i++) begin
-        history_i[i] <= '0;
+        odd_stream[i] <= '0;
       end
-      for (int i = 1; i <= 11; i++) begin
-        history_q[i] <= '0;
+      for (int i = 1; i <= 5; i++) begin
+        even_stream[i] <= '0;
       end
     end else begin
-      history_i[1] <= y1_i;
-      history_q[1] <= y1_q;
-      for (int i = 2; i <= 10; i++) begin
-        history_i[i] <= history_i[i - 1];
-      end
-      for (int i = 2; i <= 11; i++) begin
-        history_q[i] <= history_q[i - 1];
-      end
-    end
-  end
-
-  // Taps of the second stage. y1(2q + 1) arrives in bb_cycle 1 or 3, where
-  // I is computed; Q follows one cycle later from the positions one deeper.
-  always_comb begin
-    if (bb_cycle[0]) begin
-      tap[0] = y1_i;
       for (int i = 1; i <= 10; i++) begin
-        tap[i] = history_i[i];
+        odd_stream[i] <= odd_stream[i - 1];
       end
-    end else begin
-      for (int i = 0; i <= 10; i++) begin
-        tap[i] = history_q[i + 1];
+      for (int i = 1; i <= 5; i++) begin
+        even_stream[i] <= even_stream[i - 1];
       end
     end
   end
 
-  // second stage, taps 1 0 -11 0 74 128 74 0 -11 0 1
-  assign pair_outer = 25'(tap[0]) + 25'(tap[10]);
-  assign pair_middle = 25'(tap[2]) + 25'(tap[8]);
-  assign pair_inner = 25'(tap[4]) + 25'(tap[6]);
-  assign sum_second = pair_outer - (pair_middle <<< 3) - (pair_middle <<< 1) - pair_middle + (pair_inner <<< 6) + (pair_inner <<< 3) + (pair_inner <<< 1) + (25'(tap[5]) <<< 7);
+  // Second stage, taps 1 0 -11 0 74 128 74 0 -11 0 1. y1(2q + 1) enters
+  // in bb_cycles 1 and 3, so I of y2(q) is computed there and Q one later.
+  assign pair_outer = 25'(odd_stream[0]) + 25'(odd_stream[10]);
+  assign pair_middle = 25'(odd_stream[2]) + 25'(odd_stream[8]);
+  assign pair_inner = 25'(odd_stream[4]) + 25'(odd_stream[6]);
+  assign sum_second = pair_outer - (pair_middle <<< 3) - (pair_middle <<< 1) - pair_middle + (pair_inner <<< 6) + (pair_inner <<< 3) + (pair_inner <<< 1) + (25'(even_stream[5]) <<< 7);
   assign rounded_second = (sum_second + 25'sd128) >>> 8;
 
   always_comb begin

@@ -1,9 +1,10 @@
 // fs/4 mix and first half-band decimator of the receive chain. The mix only
 // swaps and negates, so the real output is sixteen times one delayed sample
 // and the imaginary output is the folded 4-tap sum of the odd samples. One
-// complex sample is computed in every even conv cycle from the history
-// registers, held by a clk_conv register and taken into clk_bb at the next
-// clk_bb edge without logic between the two.
+// complex sample y1(m) is computed in every even conv cycle. The outputs are
+// two word streams, I before Q, one of odd and one of even y1, so the next
+// stage finds its taps at fixed positions. A clk_conv register holds the
+// pair of words and clk_bb takes it at its next edge without logic between.
 module downconverter (
   input  logic               clk_conv,
   input  logic               rst_conv_n,
@@ -11,8 +12,8 @@ module downconverter (
   input  logic               rst_bb_n,
   input  logic [1:0]         mix_phase,
   input  logic [11:0]        aligned_sample,
-  output logic signed [15:0] y1_i,
-  output logic signed [15:0] y1_q
+  output logic signed [15:0] y1_odd,
+  output logic signed [15:0] y1_even
 );
 
   logic signed [11:0] history [1:7];
@@ -27,8 +28,9 @@ module downconverter (
   logic signed [17:0] outer_difference;
   logic signed [17:0] folded_sum;
   logic signed [15:0] imaginary_part;
-  logic signed [15:0] conv_i;
-  logic signed [15:0] conv_q;
+  logic signed [15:0] previous_q;
+  logic signed [15:0] conv_odd;
+  logic signed [15:0] conv_even;
 
   // sample history
   always_ff @(posedge clk_conv or negedge rst_conv_n) begin
@@ -81,26 +83,39 @@ module downconverter (
     end
   end
 
-  // Loaded in every conv cycle. The value loaded at the start of an odd conv
-  // cycle is the one that clk_bb takes at its next edge.
+  // Q of the previous output
   always_ff @(posedge clk_conv or negedge rst_conv_n) begin
     if (!rst_conv_n) begin
-      conv_i <= '0;
-      conv_q <= '0;
+      previous_q <= '0;
+    end else if (!mix_phase[0]) begin
+      previous_q <= imaginary_part;
+    end
+  end
+
+  // Word pair, I of y1(m) with Q of y1(m - 1) for an odd m, and the other
+  // way round for an even m. It is loaded in every conv cycle, and the value
+  // loaded at the start of an odd conv cycle is the one that clk_bb takes.
+  always_ff @(posedge clk_conv or negedge rst_conv_n) begin
+    if (!rst_conv_n) begin
+      conv_odd <= '0;
+      conv_even <= '0;
+    end else if (odd_output) begin
+      conv_odd <= real_part;
+      conv_even <= previous_q;
     end else begin
-      conv_i <= real_part;
-      conv_q <= imaginary_part;
+      conv_odd <= previous_q;
+      conv_even <= real_part;
     end
   end
 
   // clk_bb capture
   always_ff @(posedge clk_bb or negedge rst_bb_n) begin
     if (!rst_bb_n) begin
-      y1_i <= '0;
-      y1_q <= '0;
+      y1_odd <= '0;
+      y1_even <= '0;
     end else begin
-      y1_i <= conv_i;
-      y1_q <= conv_q;
+      y1_odd <= conv_odd;
+      y1_even <= conv_even;
     end
   end
 
