@@ -33,8 +33,9 @@ if {$level eq "ics_canceller"} {
   set sram [[ord::get_db] findMaster $sram_master]
   set partition_width [expr {double([$partition getWidth]) / $dbu}]
   set partition_height [expr {double([$partition getHeight]) / $dbu}]
+  set sram_width [expr {double([$sram getWidth]) / $dbu}]
   set sram_height [expr {double([$sram getHeight]) / $dbu}]
-  set slice_width [expr {$partition_width + $partition_channel}]
+  set slice_width [expr {max($partition_width + $partition_channel, $sram_width + 2 * $sram_halo)}]
   set core_width [expr {2 * $edge_strip + 4 * $slice_width}]
   set core_height [expr {2 * $sram_height + $north_channel + $south_channel + $partition_height}]
 }

@@ -4,7 +4,6 @@ set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
-set sram_width [expr {double([$sram getWidth]) / $dbu}]
 
 proc snap {value pitch} {
   return [expr {round($value / $pitch) * $pitch}]
@@ -31,7 +30,7 @@ foreach inst [$block getInsts] {
     error "partition [$inst getName] does not match $partition_pattern"
   }
   regexp {([0-9]+)$} [$inst getName] -> path
-  set x [snap [expr {[slice_left $path] + $partition_channel / 2.0}] $site_width]
+  set x [snap [expr {[slice_left $path] + ($slice_width - $partition_width) / 2.0}] $site_width]
   place_macro -macro_name [$inst getName] -location [list $x $partition_bottom] -orientation R0 -exact
   $inst setPlacementStatus FIRM
   lappend partitions $inst

@@ -28,12 +28,12 @@ if {$level eq "ics_canceller"} {
   add_pdn_connect -grid core -layers [list Metal1 $logic_strap_layer]
   add_pdn_connect -grid core -layers [list $logic_strap_layer $die_strap_layer]
 
-  # SRAMs: Metal5 across their Metal4 supply pins, up to TopMetal2
+  # SRAMs: Metal5 across their Metal4 supply pins, up to the TopMetal1 straps
   define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE
   add_pdn_stripe -grid sram -layer $sram_strap_layer -width $sram_strap_width -pitch $sram_strap_pitch \
     -offset [expr {$sram_strap_pitch / 2.0}]
   add_pdn_connect -grid sram -layers [list Metal4 $sram_strap_layer]
-  add_pdn_connect -grid sram -layers [list $sram_strap_layer $die_strap_layer]
+  add_pdn_connect -grid sram -layers [list $sram_strap_layer $logic_strap_layer]
 
   # partitions: their TopMetal1 pins joined from TopMetal2
   define_pdn_grid -name partition -macro -cells $partition_master -voltage_domains CORE
