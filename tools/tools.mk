@@ -1,0 +1,43 @@
+# Tools, libraries and commands of the flow
+
+PDK_ROOT ?= /opt/pdk
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+THREADS ?= 4
+
+# programs
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+SIGNOFF := signoff
+
+# slow-corner views for synthesis
+STD_LIB_SLOW := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_MACRO := RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_LIB_SLOW := $(KIT_REF)/sg13g2_sram/lib/$(SRAM_MACRO)_slow_1p08V_125C.lib
+TECH_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+# helper that the constraints source for port budgets
+SDC_HELPER_DIR := /opt/signoff
+
+# Synthesis of one level. Arguments: level, file list, SDC, output folder, black boxes, extra Liberty.
+SYNTH_RUN = $(SYNTH) --run-record $(4)/synth.record tools/synth.tcl \
+	top=$(1) files=$(2) sdc=$(3) out=$(4) boxes="$(5)" \
+	libs="$(STD_LIB_SLOW) $(SRAM_LIB_SLOW) $(6)" lef=$(TECH_LEF) \
+	sdc_dir=$(SDC_HELPER_DIR) threads=$(THREADS)
+
+# Reference of one level for the equivalence check. Arguments: level, file list, output file, black boxes.
+EQUIV_REF = $(SYNTH) ref --top $(1) -f $(2) $(foreach box,$(4),--blackbox $(box)) \
+	--lib $(STD_LIB_SLOW) --lib $(SRAM_LIB_SLOW) --threads $(THREADS) \
+	--findings $(3).findings -o $(3)
+
+# Equivalence job, run inside its own folder. Argument: job file.
+EQUIV_RUN = $(EQUIV) --config $(1)
+
+# Sign-off
+SIGNOFF_RUN = $(SIGNOFF) run
+SIGNOFF_VALIDATE = $(SIGNOFF) validate
+
+# Equivalence job from its template. Arguments: level, job file to write.
+EQUIV_JOB = sed -e 's|@STD_LIB@|$(STD_LIB_SLOW)|' -e 's|@SRAM_LIB@|$(SRAM_LIB_SLOW)|' \
+	-e 's|@THREADS@|$(THREADS)|' tools/eqcheck/$(1).yaml > $(2)
