@@ -1,0 +1,92 @@
+# giraffe-ics build: synthesis, layout, equivalence and sign-off of both levels
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+BUILD := build
+FILE_LIST := rtl/files.f
+RTL_FILES := $(filter-out +% -%,$(shell sed -e 's|//.*||' -e 's|#.*||' $(FILE_LIST) 2>/dev/null))
+
+.PHONY: all synth synth-canceller synth-top equiv equiv-canceller equiv-top \
+	validate design-signoff bench-signoff early-signoff early-canceller early-top \
+	signoff signoff-canceller signoff-top ci clean-synth
+
+all: synth
+
+# synthesis
+# The partition is built alone, and the top sees it as a black box with the
+# partition's ports until layout gives it a timing view.
+synth: synth-canceller synth-top
+synth-canceller: $(BUILD)/ics_canceller/synth.v
+synth-top: $(BUILD)/ics_top/synth.v
+
+$(BUILD)/ics_canceller/synth.v: $(RTL_FILES) $(FILE_LIST) constraints/ics_canceller.sdc tools/synth.tcl tools/tools.mk
+	mkdir -p $(BUILD)/synth/ics_canceller $(@D)
+	rm -f $(BUILD)/synth/ics_canceller/synth.record
+	$(call SYNTH_RUN,ics_canceller,$(FILE_LIST),constraints/ics_canceller.sdc,$(BUILD)/synth/ics_canceller,,) \
+		2>&1 | tee $(BUILD)/synth/ics_canceller/synth.log
+	cp $(BUILD)/synth/ics_canceller/synth.v $@
+
+$(BUILD)/ics_top/synth.v: $(RTL_FILES) $(FILE_LIST) constraints/ics_top.sdc tools/synth.tcl tools/tools.mk
+	mkdir -p $(BUILD)/synth/ics_top $(@D)
+	rm -f $(BUILD)/synth/ics_top/synth.record
+	$(call SYNTH_RUN,ics_top,$(FILE_LIST),constraints/ics_top.sdc,$(BUILD)/synth/ics_top,ics_canceller,) \
+		2>&1 | tee $(BUILD)/synth/ics_top/synth.log
+	cp $(BUILD)/synth/ics_top/synth.v $@
+
+# layout stages
+-include flow/layout.mk
+
+# equivalence of each synthesized level with its RTL
+# The checker refuses paths through a link and inputs in its working folder,
+# so it runs in the real build folder with its inputs one folder below.
+EQUIV_ROOT = $(realpath $(BUILD))/equiv
+equiv: equiv-canceller equiv-top
+equiv-canceller: $(BUILD)/ics_canceller/synth.v
+	$(call equiv_level,ics_canceller,)
+equiv-top: $(BUILD)/ics_top/synth.v
+	$(call equiv_level,ics_top,ics_canceller)
+
+define equiv_level
+	rm -rf $(EQUIV_ROOT)/$(1)
+	mkdir -p $(EQUIV_ROOT)/$(1)/in
+	$(call EQUIV_REF,$(1),$(FILE_LIST),$(EQUIV_ROOT)/$(1)/in/ref.v,$(2))
+	cp $(BUILD)/$(1)/synth.v $(EQUIV_ROOT)/$(1)/in/synth.v
+	cp -r $(BUILD)/synth/$(1)/stages $(EQUIV_ROOT)/$(1)/in/stages
+	$(call EQUIV_JOB,$(1),$(EQUIV_ROOT)/$(1)/job.yaml)
+	cd $(EQUIV_ROOT)/$(1) && $(call EQUIV_RUN,job.yaml) 2>&1 | tee run.log
+endef
+
+# sign-off
+validate:
+	$(SIGNOFF_VALIDATE) signoff/ics_canceller.toml
+	$(SIGNOFF_VALIDATE) signoff/ics_top.toml
+
+design-signoff:
+	$(SIGNOFF_RUN) signoff/ics_top.toml --only lock,design
+	$(SIGNOFF_RUN) signoff/ics_canceller.toml --only lock,design
+
+bench-signoff:
+	$(SIGNOFF_RUN) signoff/ics_top.toml --only lock,design,bench
+
+early-signoff: early-canceller early-top
+early-canceller: $(BUILD)/ics_canceller/synth.v
+	$(SIGNOFF_RUN) signoff/ics_canceller.toml --early $<
+early-top: $(BUILD)/ics_top/synth.v
+	$(SIGNOFF_RUN) signoff/ics_top.toml --early $<
+
+# Each level whole, the partition first, since the top reads its verdict.
+signoff: signoff-canceller signoff-top
+signoff-canceller:
+	$(SIGNOFF_RUN) signoff/ics_canceller.toml
+signoff-top: signoff-canceller
+	$(SIGNOFF_RUN) signoff/ics_top.toml
+
+ci:
+	tests/ci.sh
+
+clean-synth:
+	rm -rf $(BUILD)/synth $(BUILD)/ics_canceller/synth.v $(BUILD)/ics_top/synth.v $(EQUIV_ROOT)

@@ -1,0 +1,77 @@
+{
+  "top": "ics_top",
+  "files": [
+    "rtl/ics_pkg.sv",
+    "rtl/clocking/clock_gate.sv",
+    "rtl/clocking/clock_mux.sv",
+    "rtl/clocking/synchronizer.sv",
+    "rtl/clocking/reset_synchronizer.sv",
+    "rtl/clocking/clock_divider.sv",
+    "rtl/clocking/clock_generator.sv",
+    "rtl/clocking/reset_control.sv",
+    "rtl/clocking/frame_counter.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_mac",
+      "period_ns": 8.138,
+      "target_ns": 8.138
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    },
+    {
+      "port": "clk_test",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ics_tb",
+    "files": [
+      "tb/ics_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=latency",
+      "+test=resets",
+      "+test=ring"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "ics_canceller"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/ics_top/settings.tcl",
+    "sdc": [
+      "constraints/ics_top.sdc",
+      "constraints/ics_top_shift.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

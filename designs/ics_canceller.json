@@ -1,0 +1,85 @@
+{
+  "top": "ics_canceller",
+  "files": [
+    "rtl/ics_pkg.sv",
+    "rtl/clocking/clock_gate.sv",
+    "rtl/clocking/synchronizer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_mac",
+      "period_ns": 8.138,
+      "target_ns": 8.138
+    },
+    {
+      "port": "clk_bb",
+      "period_ns": 32.552,
+      "target_ns": 32.552
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_mac_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_bb_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ring_bb_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ics_tb",
+    "files": [
+      "rtl/clocking/clock_mux.sv",
+      "rtl/clocking/reset_synchronizer.sv",
+      "rtl/clocking/clock_divider.sv",
+      "rtl/clocking/clock_generator.sv",
+      "rtl/clocking/reset_control.sv",
+      "rtl/clocking/frame_counter.sv",
+      "tb/ics_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_canceller0",
+    "plusargs": [
+      "+test=latency",
+      "+test=resets",
+      "+test=ring"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/ics_canceller/settings.tcl",
+    "sdc": [
+      "constraints/ics_canceller.sdc",
+      "constraints/ics_canceller_shift.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

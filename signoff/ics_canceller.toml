@@ -1,0 +1,86 @@
+# ics_canceller: the partition, hardened once and placed four times
+include = "signoff/ics_canceller.limits.toml"
+design = "designs/ics_canceller.json"
+
+# clk_bb is the top's divide-by-4 of clk_mac and keeps its phase.
+related_clocks = [["clk_mac", "clk_bb"]]
+
+[files]
+synth = "build/ics_canceller/synth.v"
+def = "build/ics_canceller/layout/final.def"
+gds = "build/ics_canceller/layout/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ics_canceller.sdc"]
+vars = { HOLD_TEST_INPUTS = "1" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ics_canceller_shift.sdc"]
+
+# port budgets, from the partition's share of each period
+[[timing.port]]
+name = ["frame_start", "ref_parity", "ref_a_data", "ref_b_data", "rst_mac_n"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["rx_data", "rx_valid", "ring_apply", "rst_bb_n", "rst_ring_bb_n"]
+modes = ["func"]
+input_ns = [0.0, 16.276]
+
+[[timing.port]]
+name = ["res_data", "res_valid", "fwd_data", "fwd_valid"]
+modes = ["func"]
+output_ns = [0.0, 16.276]
+
+[[timing.port]]
+name = ["ring_capture", "ring_shift", "ring_update", "rst_ring_n"]
+modes = ["func"]
+input_ns = [0.0, 25.0]
+
+# ring_out leaves on the falling edge and ring_in is sampled on the rising one,
+# so the ring data has half a period, shared equally.
+[[timing.port]]
+name = ["ring_in"]
+modes = ["func"]
+input_ns = [0.0, 12.5]
+
+[[timing.port]]
+name = ["ring_out"]
+modes = ["func"]
+output_ns = [0.0, 12.5]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_mac_n", "rst_bb_n", "rst_ring_n", "rst_ring_bb_n"]
+modes = ["func"]
+reason = "each reset port is released by a synchronizer of its own domain at the top"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*coef_saturated*", "*residual_saturated*"]
+reason = "sticky datapath status carried into clk_ring by a two-register synchronizer per bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_canceller_ring.control_update*", "u_canceller_ring.step_update*", "u_canceller_ring.leak_update*"]
+gated_by = ["ring_apply"]
+reason = "update registers hold still between an accepted update and its acknowledge, and the shadows load them on ring_apply, which the top makes from its request synchronizer"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in during layout, and the RTL ties scan_out low"

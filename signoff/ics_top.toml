@@ -1,0 +1,72 @@
+# ics_top: the top level with the four partitions as hardened blocks
+include = "signoff/ics_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ics_top/synth.v"
+def = "build/ics_top/layout/final.def"
+gds = "build/ics_top/layout/final.gds"
+
+# macros
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "ics_canceller"
+lef = "build/ics_canceller/layout/ics_canceller.lef"
+gds = "build/ics_canceller/layout/final.gds"
+lib = { slow = "build/ics_canceller/layout/ics_canceller_slow.lib", typical = "build/ics_canceller/layout/ics_canceller_typ.lib", fast = "build/ics_canceller/layout/ics_canceller_fast.lib" }
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ics_top.sdc"]
+vars = { HOLD_TEST_INPUTS = "1" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ics_top_shift.sdc"]
+
+# forwarded converter clocks, which capture the DAC ports
+[[timing.clock]]
+name = ["clk_adc", "clk_dac"]
+modes = ["func"]
+uncertainty_ns = [0.05, 0.5]
+
+# scan, reset and clock ports
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_ring_n"]
+modes = ["func"]
+reason = "outside pins, released by the reset synchronizers in clk_mac, clk_ring and clk_bb"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift, and the raw resets reach only their clear pins"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_handshake.request*", "u_ring_handshake.acknowledge*"]
+reason = "settings handshake: the request toggle into clk_bb and the acknowledge back into clk_ring, each through a two-register synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*valid_gap*", "*aligned*"]
+reason = "sticky path status carried into clk_ring by a two-register synchronizer per bit"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in during layout, and the RTL ties scan_out low"
