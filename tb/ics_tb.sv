@@ -23,8 +23,10 @@ module ics_tb;
   localparam int STATUS_REFUSED_RANGE = 1;
   localparam int STATUS_REFUSED_BUSY = 2;
 
-  // The top registers every ring control once before the segments act on it.
-  localparam int RING_PIPE = 1;
+  // The top and then every segment register each ring control, so a segment
+  // acts two clk_ring edges after the edge that samples the control.
+  localparam int RING_PIPE = 2;
+  localparam int RING_MIN_SPACING = 13;
   localparam real RING_INPUT_DELAY = 20.0;
   localparam real RING_PERIOD = 50.0;
   localparam real TEST_PERIOD = 40.0;
@@ -225,8 +227,11 @@ module ics_tb;
     dac_edge_last = $realtime;
   end
 
-  always @(posedge clk_dac)
+  // cycle count from the first clk_dac edge after the functional reset
+  always @(posedge clk_dac) begin
     dac_rise_time = $realtime;
+    dac_cycle++;
+  end
 
   // no unknown output once both resets have acted
   always @(negedge clk_mac) begin
@@ -260,12 +265,12 @@ module ics_tb;
   logic [12:0] vector_adc [PATHS][VECTOR_DEPTH];
   int vector_adc_count [PATHS];
 
-  // echo loop, defined with the model's vectors
-  int echo_lag [4];
-  int echo_gain [4];
+  // echo loop: lags in clk_conv cycles and integer gains over 2^echo_shift
+  localparam int ECHO_TAPS_MAX = 32;
+  int echo_lag [ECHO_TAPS_MAX];
+  int echo_gain [ECHO_TAPS_MAX];
   int echo_taps = 0;
   int echo_shift = 0;
-  int echo_base_amplitude = 0;
 
   function automatic logic [12:0] converter_word(input int path, input int index);
     int value;
@@ -277,7 +282,11 @@ module ics_tb;
           return vector_adc[path][index];
         value = 0;
       end
-      STIM_ECHO: value = echo_input(path, index);
+      STIM_ECHO: begin
+        if (index >= vector_adc_count[path])
+          return 13'h0000;
+        return {vector_adc[path][index][12], 12'(echo_input(path, index))};
+      end
       default: value = 0;
     endcase
     if (index == adc_gap_index[path])
@@ -285,10 +294,14 @@ module ics_tb;
     return {1'b1, 12'(value)};
   endfunction
 
+  realtime conv_zero_time = 0.0;
+
   always @(posedge clk_adc) begin
     logic [12:0] word [PATHS];
     conv_index++;
     conv_edge_time = $realtime;
+    if (conv_index == 0)
+      conv_zero_time = $realtime;
     for (int p = 0; p < PATHS; p++) begin
       // value for the cycle that this edge starts, captured at the next edge
       int index;
@@ -319,6 +332,8 @@ module ics_tb;
   // Start every converter in the frame that begins with cycle base_cycle, each at
   // its own random phase, or over four frames when spread is set.
   task automatic converters_start(input int kind, input int base_cycle, input bit spread);
+    if (base_cycle <= conv_index)
+      base_cycle = next_frame_cycle(0);
     for (int p = 0; p < PATHS; p++) begin
       adc_kind[p] = kind;
       adc_start_cycle[p] = base_cycle + (spread ? random_range(0, 31) : random_range(0, 7));
@@ -345,8 +360,11 @@ module ics_tb;
   // ------------------------------------------------------------------
 
   logic [11:0] dac_log [PATHS][LOG_DEPTH];
+  logic [12:0] dac_cycle_log [PATHS][LOG_DEPTH];
+  int dac_cycle = -1;
   int dac_count [PATHS];
   realtime dac_first_time [PATHS];
+  realtime dac_last_time [PATHS];
   bit dac_logging = 1'b0;
   realtime dac_change_time [PATHS];
 
@@ -357,10 +375,13 @@ module ics_tb;
     always @(negedge clk_dac) begin
       if (outputs_judged && rst_n && dac_change_time[p] > dac_rise_time + DAC_DELAY_MAX)
         fail($sformatf("dac%0d changed %0.3f ns after the clk_dac edge", p, dac_change_time[p] - dac_rise_time));
+      if (dac_logging && rst_n && dac_cycle >= 0 && dac_cycle < LOG_DEPTH)
+        dac_cycle_log[p][dac_cycle] = {dac_valid[p], dac_valid[p] === 1'b1 ? dac_data[p] : 12'h000};
       if (dac_logging && rst_n) begin
         if (dac_valid[p] === 1'b1) begin
           if (dac_count[p] == 0)
             dac_first_time[p] = dac_rise_time;
+          dac_last_time[p] = dac_rise_time;
           if (dac_count[p] < LOG_DEPTH)
             dac_log[p][dac_count[p]] = dac_data[p];
           dac_count[p]++;
@@ -421,14 +442,27 @@ module ics_tb;
   // echo loop from the DAC back to the ADC
   // ------------------------------------------------------------------
 
-  function automatic int echo_input(input int path, input int index);
-    int sum;
+  // DAC port value of a cycle, zero while valid is low
+  function automatic int dac_port_value(input int path, input int cycle);
+    if (cycle < 0 || cycle > dac_cycle || cycle >= LOG_DEPTH)
+      return 0;
+    if (dac_cycle_log[path][cycle][12] !== 1'b1)
+      return 0;
+    return int'($signed(dac_cycle_log[path][cycle][11:0]));
+  endfunction
+
+  function automatic int round_shift(input longint value, input int shift);
+    if (shift == 0)
+      return int'(value);
+    return int'((value + (64'sd1 <<< (shift - 1))) >>> shift);
+  endfunction
+
+  // carrier plus the echoes of the path's own DAC output, each tap rounded
+  function automatic int echo_input(input int path, input int cycle);
     int value;
-    sum = 0;
+    value = int'($signed(vector_adc[path][cycle][11:0]));
     for (int k = 0; k < echo_taps; k++)
-      sum += echo_gain[k] * dac_sample(path, index - echo_lag[k]);
-    value = noise_value(noise_seed + 32'(path), index, echo_base_amplitude);
-    value += (sum + (echo_shift > 0 ? (1 <<< (echo_shift - 1)) : 0)) >>> echo_shift;
+      value += round_shift(longint'(echo_gain[k]) * longint'(dac_port_value(path, cycle - echo_lag[k])), echo_shift);
     if (value > 2047)
       value = 2047;
     if (value < -2048)
@@ -458,6 +492,7 @@ module ics_tb;
     #(cycles * mac_period);
     rst_n = 1'b1;
     conv_index = -1;
+    dac_cycle = -1;
     dac_clear();
     dac_logging = 1'b1;
   endtask
@@ -586,9 +621,40 @@ module ics_tb;
     status = seen;
   endtask
 
-  task automatic ring_write(input settings_t settings);
+  task automatic ring_write(input ring_image_t image);
     ring_image_t unused;
-    ring_scan(settings_image(settings), unused, 1'b0, 1'b1);
+    ring_scan(image, unused, 1'b0, 1'b1);
+  endtask
+
+  // Update so that the handshake applies the image in the given frame. The
+  // request toggles two clk_ring edges after the update is sampled, and the
+  // apply falls in the frame after the one in which the request has passed
+  // its synchronizer and the range check. A toggle between the slot-8 edge of
+  // frame - 2 and the slot-0 edge of frame - 1 keeps a clk_bb cycle of margin
+  // on either side.
+  task automatic ring_write_for_frame(input ring_image_t image, input int frame);
+    realtime window_start;
+    realtime window_end;
+    realtime now;
+    int update_step;
+    logic [7:0] seen;
+    window_start = conv_zero_time + (frame - 2) * frame_period + 8 * mac_period + 2.0;
+    window_end = conv_zero_time + (frame - 1) * frame_period - 2.0;
+    @(posedge clk_ring);
+    now = $realtime;
+    update_step = RING_BYTES + 1;
+    while (now + (update_step + RING_PIPE) * RING_PERIOD < window_start)
+      update_step++;
+    if (now + (update_step + RING_PIPE) * RING_PERIOD > window_end) begin
+      fail($sformatf("update for frame %0d comes too late", frame));
+      return;
+    end
+    for (int j = 1; j < update_step - RING_BYTES; j++)
+      ring_step(1'b0, 1'b0, 1'b0, 8'h00, seen);
+    for (int j = 1; j <= ring_length; j++)
+      ring_step(1'b0, 1'b1, 1'b0, image[(RING_BYTES - j)*8 +: 8], seen);
+    ring_step(1'b0, 1'b0, 1'b1, 8'h00, seen);
+    ring_idle(2);
   endtask
 
   task automatic ring_read(output ring_image_t image);
@@ -608,18 +674,38 @@ module ics_tb;
   endtask
 
   task automatic configure(input settings_t settings);
-    ring_write(settings);
+    ring_write(settings_image(settings));
     ring_wait_idle(40);
   endtask
 
+  // writable bits of each settings position; status positions are left out
+  function automatic logic [7:0] settings_mask(input int position);
+    if (position == POS_D_HIGH || position == POS_F_HIGH)
+      return 8'h03;
+    if (position < POS_CANCELLER || position >= POS_STATUS)
+      return (position < POS_CANCELLER) ? 8'hff : 8'h00;
+    case ((position - POS_CANCELLER) % 4)
+      0: return 8'h0f;
+      3: return 8'h00;
+      default: return 8'hff;
+    endcase
+  endfunction
+
   // settings bytes of a capture read back the update registers
   task automatic check_readback(input ring_image_t image, input settings_t settings, input string context_name);
-    ring_image_t expected;
-    expected = settings_image(settings);
+    check_readback_image(image, settings_image(settings), context_name);
+  endtask
+
+  task automatic check_readback_image(input ring_image_t image, input ring_image_t expected, input string context_name);
     for (int position = 0; position < ring_length - 2; position++) begin
-      if (position >= POS_CANCELLER && (position - POS_CANCELLER) % 4 == 3)
-        continue;
-      if (image[position*8 +: 8] !== expected[position*8 +: 8]) begin
+      logic [7:0] mask;
+      mask = settings_mask(position);
+      if ((image[position*8 +: 8] & ~mask) !== 8'h00 && mask != 8'h00) begin
+        fail($sformatf("%s: ring byte %0d reads %02h, reserved bits set", context_name, position,
+                       image[position*8 +: 8]));
+        break;
+      end
+      if ((image[position*8 +: 8] & mask) !== (expected[position*8 +: 8] & mask)) begin
         fail($sformatf("%s: ring byte %0d reads %02h, expected %02h", context_name, position,
                        image[position*8 +: 8], expected[position*8 +: 8]));
         break;
@@ -762,6 +848,8 @@ module ics_tb;
   task automatic run_resets();
     settings_t kept;
     ring_image_t image;
+    logic [7:0] status;
+    logic [7:0] aligned;
     int reference;
     int cycles;
 
@@ -800,7 +888,7 @@ module ics_tb;
       functional_reset(random_range(0, 15), 1'b0);
       impulse_latency(40, name, 1'b1, cycles);
       converters_noise();
-      ring_write(changed);
+      ring_write(settings_image(changed));
       ring_idle(step);
       #(RING_INPUT_DELAY);
       ring_reset();
@@ -851,7 +939,11 @@ module ics_tb;
       ring_wait_idle(40);
       ring_read(image);
       check_readback(image, default_settings(), name);
-      check_idle_status(name, 8'h0f);
+
+      // an update there meets the busy handshake of the default apply
+      ring_status(status, aligned);
+      check_status(status, 8'hf7, access == 2 ? 8'h04 : 8'h00, {name, ", tail status"});
+      check_status(aligned, 8'hff, 8'h0f, {name, ", aligned"});
     end
     functional_reset(random_range(0, 15), 1'b0);
     impulse_latency(D_DEFAULT, "after the ring accesses", 1'b1, cycles);
@@ -884,26 +976,40 @@ module ics_tb;
     measure_latency(D_DEFAULT, "ring reference", reference);
     check_idle_status("after alignment", 8'h0f);
 
-    // back-to-back updates: 22 shifts, update, 22 shifts, update, ...
-    @(posedge clk_ring);
-    for (int i = 0; i < repeat_count[1]; i++) begin
-      ring_image_t write_image;
-      changed = transparent_settings(D_DEFAULT);
-      for (int p = 0; p < PATHS; p++) begin
-        changed.step[p] = 8'(8'h11 * (i + p + 1));
-        changed.leak[p] = 8'(8'h21 + 8'(i));
-      end
-      write_image = settings_image(changed);
+    // updates at the minimum spacing, 13 cycles apart with 12 shifts between
+    // them, each of which must be accepted
+    begin
+      ring_image_t expected;
+      expected = settings_image(transparent_settings(D_DEFAULT));
+      @(posedge clk_ring);
       for (int j = 1; j <= ring_length; j++)
-        ring_step(1'b0, 1'b1, 1'b0, write_image[(RING_BYTES - j)*8 +: 8], seen);
+        ring_step(1'b0, 1'b1, 1'b0, expected[(RING_BYTES - j)*8 +: 8], seen);
       ring_step(1'b0, 1'b0, 1'b1, 8'h00, seen);
+      for (int i = 0; i < repeat_count[1]; i++) begin
+        logic [7:0] shifted [RING_MIN_SPACING - 1];
+        int d_next;
+        d_next = D_DEFAULT + 1 + i;
+
+        // the last four bytes shifted end in F high, F low, D high and D low
+        for (int m = 0; m < RING_MIN_SPACING - 5; m++)
+          shifted[m] = 8'(random_word());
+        shifted[RING_MIN_SPACING - 5] = 8'(F_DEFAULT >> 8);
+        shifted[RING_MIN_SPACING - 4] = 8'(F_DEFAULT);
+        shifted[RING_MIN_SPACING - 3] = 8'(d_next >> 8);
+        shifted[RING_MIN_SPACING - 2] = 8'(d_next);
+        for (int m = 0; m < RING_MIN_SPACING - 1; m++) begin
+          ring_step(1'b0, 1'b1, 1'b0, shifted[m], seen);
+          expected = {expected[(RING_BYTES - 1)*8 - 1:0], shifted[m]};
+        end
+        ring_step(1'b0, 1'b0, 1'b1, 8'h00, seen);
+      end
+      ring_idle(2);
+      ring_wait_idle(40);
+      ring_status(status, aligned);
+      check_status(status, 8'h07, 8'h00, "updates at the minimum spacing");
+      ring_read(image);
+      check_readback_image(image, expected, "updates at the minimum spacing");
     end
-    ring_idle(2);
-    ring_wait_idle(40);
-    ring_status(status, aligned);
-    check_status(status, 8'h07, 8'h00, "back-to-back updates");
-    ring_read(image);
-    check_readback(image, changed, "back-to-back updates");
 
     // capture straight after an update: new values, busy live
     pending = transparent_settings(D_DEFAULT + 4);
@@ -960,11 +1066,11 @@ module ics_tb;
       functional_reset_for(random_range(0, 15), 1'b0, 600);
       begin
         #(3 * RING_PERIOD);
-        ring_write(changed);
+        ring_write(settings_image(changed));
         ring_idle(6);
         ring_status(status, aligned);
         check_status(status, 8'h01, 8'h01, "update during a functional reset, busy");
-        ring_write(transparent_settings(D_DEFAULT + 6));
+        ring_write(settings_image(transparent_settings(D_DEFAULT + 6)));
         ring_idle(2);
         ring_status(status, aligned);
         check_status(status, 8'h05, 8'h05, "second update during a functional reset, refused_busy");
@@ -999,6 +1105,8 @@ module ics_tb;
 
     // accepted limits
     configure(transparent_settings(2));
+    ring_status(status, aligned);
+    check_status(status, 8'h07, 8'h00, "accepted update after refused ones, refused_range cleared");
     measure_latency(2, "D 2", cycles);
     if (cycles != reference)
       fail($sformatf("D 2: latency %0d cycles less D", cycles));
@@ -1038,6 +1146,190 @@ module ics_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // model vectors
+  // ------------------------------------------------------------------
+
+  localparam int SETTINGS_RECORD = 24;
+  localparam int SETTINGS_RECORDS = 16;
+  localparam int STATUS_BYTES = 6;
+
+  logic [15:0] load_buffer [VECTOR_DEPTH];
+  logic [15:0] settings_words [SETTINGS_RECORD * SETTINGS_RECORDS];
+  logic [31:0] echo_words [2 + 2 * ECHO_TAPS_MAX];
+  logic [15:0] status_words [STATUS_BYTES];
+  logic [12:0] expected_dac [PATHS][VECTOR_DEPTH];
+  int expected_dac_count [PATHS];
+  int case_cycles = 0;
+  int case_records = 0;
+  string case_directory;
+
+  function automatic bit file_exists(input string name);
+    int handle;
+    handle = $fopen(name, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  // one word per line, the count ends at the first line not read
+  task automatic load_words(input string name, output int count);
+    count = 0;
+    if (!file_exists(name)) begin
+      fail($sformatf("vector file %s missing", name));
+      return;
+    end
+    for (int i = 0; i < VECTOR_DEPTH; i++)
+      load_buffer[i] = 'x;
+    $readmemh(name, load_buffer);
+    while (count < VECTOR_DEPTH && !$isunknown(load_buffer[count]))
+      count++;
+  endtask
+
+  task automatic load_case(input string name, input bit echo);
+    int count;
+    case_directory = {"tests/cases/", name, "/"};
+    case_cycles = 0;
+    for (int p = 0; p < PATHS; p++) begin
+      load_words($sformatf("%sadc%0d.hex", case_directory, p), count);
+      vector_adc_count[p] = count;
+      for (int i = 0; i < count; i++)
+        vector_adc[p][i] = load_buffer[i][12:0];
+      load_words($sformatf("%sdac%0d.hex", case_directory, p), count);
+      expected_dac_count[p] = count;
+      for (int i = 0; i < count; i++)
+        expected_dac[p][i] = load_buffer[i][12:0];
+      if (p == 0 || count < case_cycles)
+        case_cycles = count;
+    end
+    if (case_cycles == 0)
+      fail($sformatf("case %s has no vectors", name));
+
+    // settings before the reset and the applies that follow
+    for (int i = 0; i < SETTINGS_RECORD * SETTINGS_RECORDS; i++)
+      settings_words[i] = 'x;
+    if (file_exists({case_directory, "settings.hex"}))
+      $readmemh({case_directory, "settings.hex"}, settings_words);
+    else
+      fail($sformatf("case %s has no settings", name));
+    case_records = 0;
+    while (case_records < SETTINGS_RECORDS && !$isunknown(settings_words[case_records * SETTINGS_RECORD]))
+      case_records++;
+
+    for (int i = 0; i < STATUS_BYTES; i++)
+      status_words[i] = 'x;
+    if (file_exists({case_directory, "status.hex"}))
+      $readmemh({case_directory, "status.hex"}, status_words);
+
+    echo_taps = 0;
+    if (echo) begin
+      if (!file_exists({case_directory, "echo.hex"})) begin
+        fail($sformatf("case %s has no echo path", name));
+        return;
+      end
+      $readmemh({case_directory, "echo.hex"}, echo_words);
+      echo_shift = int'(echo_words[0]);
+      echo_taps = int'(echo_words[1]);
+      if (echo_taps > ECHO_TAPS_MAX)
+        fail($sformatf("case %s has %0d echo taps", name, echo_taps));
+      for (int k = 0; k < echo_taps && k < ECHO_TAPS_MAX; k++) begin
+        echo_lag[k] = int'(echo_words[2 + 2*k]);
+        echo_gain[k] = int'($signed(echo_words[3 + 2*k]));
+      end
+    end
+    $display("case %s: %0d cycles, %0d settings records, %0d echo taps", name, case_cycles, case_records, echo_taps);
+  endtask
+
+  function automatic ring_image_t record_image(input int record);
+    ring_image_t image;
+    for (int position = 0; position < RING_BYTES; position++)
+      image[position*8 +: 8] = settings_words[record * SETTINGS_RECORD + 1 + position][7:0];
+    return image;
+  endfunction
+
+  function automatic int record_frame(input int record);
+    return int'(settings_words[record * SETTINGS_RECORD]);
+  endfunction
+
+  // every DAC cycle against the model, first mismatch of each path
+  task automatic compare_case(input string name);
+    for (int p = 0; p < PATHS; p++) begin
+      int mismatches;
+      mismatches = 0;
+      for (int c = 0; c < case_cycles && c < LOG_DEPTH; c++)
+        if (dac_cycle_log[p][c] !== expected_dac[p][c]) begin
+          if (mismatches == 0)
+            fail($sformatf("%s: dac%0d cycle %0d (frame %0d) is %s %0d, model %s %0d", name, p, c, c / 8,
+                           dac_cycle_log[p][c][12] ? "valid" : "invalid", $signed(dac_cycle_log[p][c][11:0]),
+                           expected_dac[p][c][12] ? "valid" : "invalid", $signed(expected_dac[p][c][11:0])));
+          mismatches++;
+        end
+      if (mismatches > 0)
+        $display("%s: dac%0d differs from the model in %0d of %0d cycles", name, p, mismatches, case_cycles);
+    end
+  endtask
+
+  // Settings first, then a functional reset (which keeps them), then the
+  // vectors from the first cycle after the reset, with the applies timed to
+  // the frames that the model assumes.
+  task automatic run_case(input string name, input bit echo);
+    ring_image_t image;
+    load_case(name, echo);
+    if (case_cycles == 0)
+      return;
+    power_up();
+    for (int r = 0; r < case_records; r++)
+      if (record_frame(r) == 16'hffff) begin
+        ring_write(record_image(r));
+        ring_wait_idle(40);
+      end
+    functional_reset(random_range(0, 15), 1'b0);
+    for (int p = 0; p < PATHS; p++) begin
+      adc_kind[p] = echo ? STIM_ECHO : STIM_VECTOR;
+      adc_start_cycle[p] = 0;
+      adc_gap_index[p] = -1;
+      adc_running[p] = 1'b1;
+    end
+    for (int r = 0; r < case_records; r++)
+      if (record_frame(r) != 16'hffff)
+        ring_write_for_frame(record_image(r), record_frame(r));
+    while (dac_cycle < case_cycles)
+      @(negedge clk_dac);
+    compare_case(name);
+
+    // sticky status against the model
+    ring_read(image);
+    for (int i = 0; i < STATUS_BYTES; i++) begin
+      int position;
+      position = (i < PATHS) ? POS_CANCELLER + 4*i + 3 : POS_STATUS + i - PATHS;
+      if (!$isunknown(status_words[i]))
+        check_status(ring_byte(image, position), i == PATHS ? 8'hf6 : 8'hff, status_words[i][7:0],
+                     $sformatf("%s: status byte %0d", name, position));
+    end
+  endtask
+
+  // Sustained traffic in every path against the model. The DAC valid samples
+  // of the slowest path give the throughput.
+  task automatic run_workload();
+    real worst;
+    run_case("workload", 1'b0);
+    worst = 0.0;
+    for (int p = 0; p < PATHS; p++) begin
+      real cycles_per_sample;
+      if (dac_count[p] < 64) begin
+        fail($sformatf("workload: dac%0d gave %0d samples", p, dac_count[p]));
+        continue;
+      end
+      cycles_per_sample = (dac_last_time[p] - dac_first_time[p]) / mac_period * 8.0 / real'(dac_count[p] - 1);
+      if (cycles_per_sample > worst)
+        worst = cycles_per_sample;
+    end
+    $display("FIGURE cycles_per_sample %0d", int'($ceil(worst - 0.001)));
+    if (worst > 16.001)
+      fail($sformatf("%0.3f clk_mac cycles per sample", worst));
+  endtask
+
+  // ------------------------------------------------------------------
   // run selection
   // ------------------------------------------------------------------
 
@@ -1046,6 +1338,13 @@ module ics_tb;
       "latency": run_latency();
       "resets": run_resets();
       "ring": run_ring();
+      "workload": run_workload();
+      "limits": run_case("limits", 1'b0);
+      "overload": run_case("overload", 1'b0);
+      "settings_midtraffic": run_case("settings_midtraffic", 1'b0);
+      "echo_near": run_case("echo_near", 1'b1);
+      "echo_far": run_case("echo_far", 1'b1);
+      "leakage": run_case("leakage", 1'b1);
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
