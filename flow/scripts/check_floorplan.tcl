@@ -335,6 +335,16 @@ if {[catch {
     judge centre_pin [expr {$offset <= 25.0}] [format "%s %.1f um from mid-width" $centre_pin $offset]
   }
 
+  # constraints: every endpoint timed, every SDC object found
+  set report [open $results/place_global.constraints.rpt]
+  set gaps [regexp -all -inline -line {^Warning:.*$} [read $report]]
+  close $report
+  judge constraints_complete [expr {[llength $gaps] == 0}] "setup check at global placement; [join $gaps {; }]"
+  set log [open $results/place_global.log]
+  set unmatched [regexp -all -inline -line {^\[WARNING STA-[0-9]+\] .*(not found|does nothing).*$} [read $log]]
+  close $log
+  judge constraints_matched [expr {[llength $unmatched] == 0}] "SDC objects found; [join [lrange $unmatched 0 4] {; }]"
+
   # scan flops
   set plain {}
   set unjoined {}

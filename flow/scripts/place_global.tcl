@@ -13,3 +13,7 @@ estimate_parasitics -placement
 repair_design
 
 save_stage place_global
+
+# constraint gaps, judged by the floorplan check
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks \
+  > $results/place_global.constraints.rpt
