@@ -107,7 +107,9 @@ module decimator (
     end
   end
 
-  // output word, valid from the second frame boundary after alignment
+  // Output word, valid from the second frame boundary after alignment.
+  // aligned comes from clk_conv and rises on a frame boundary, so it is taken
+  // into a clk_bb register first to keep the step between clocks free of logic.
   always_ff @(posedge clk_bb or negedge rst_bb_n) begin
     if (!rst_bb_n) begin
       held_i <= '0;
