@@ -12,8 +12,13 @@ module dac_interface (
   output logic        dac_valid
 );
 
+  logic        sample_valid;
   logic [12:0] delay_line [1:7];
   logic [12:0] tap_word;
+
+  // The valid flag passes through the phase delay with the data, so it
+  // rises at the same distance from the first ADC word for every phase.
+  assign sample_valid = tx_sample_valid && aligned;
 
   // phase delay
   always_ff @(posedge clk_conv or negedge rst_conv_n) begin
@@ -22,7 +27,7 @@ module dac_interface (
         delay_line[i] <= '0;
       end
     end else begin
-      delay_line[1] <= {tx_sample_valid, tx_sample};
+      delay_line[1] <= {sample_valid, tx_sample};
       for (int i = 2; i <= 7; i++) begin
         delay_line[i] <= delay_line[i - 1];
       end
@@ -31,7 +36,7 @@ module dac_interface (
 
   always_comb begin
     case (phase)
-      3'd0: tap_word = {tx_sample_valid, tx_sample};
+      3'd0: tap_word = {sample_valid, tx_sample};
       3'd1: tap_word = delay_line[1];
       3'd2: tap_word = delay_line[2];
       3'd3: tap_word = delay_line[3];
@@ -49,7 +54,7 @@ module dac_interface (
       dac_valid <= 1'b0;
     end else begin
       dac_data <= tap_word[11:0];
-      dac_valid <= tap_word[12] && aligned;
+      dac_valid <= tap_word[12];
     end
   end
 
