@@ -23,7 +23,7 @@ set north_channel 120.0
 set south_channel 120.0
 
 # clock generator in the north channel at mid-width, under the clk_mac port
-set clock_generator_pattern u_clock_generator*
+set clock_generator_pattern *clock_generator*
 set clock_generator_size {120.0 60.0}
 
 # pins
@@ -57,7 +57,7 @@ set supply_pin_layers {TopMetal2}
 # scan
 set scan_enable_port scan_en
 # The dividers run on the clk_mac port ahead of the clock muxes, so clk_test never reaches them in shift.
-set scan_exclude {u_clock_generator*u_clock_divider* u_clock_generator*count*}
+set scan_exclude {*clock_generator*.u_divider.*}
 
 # placement
 set place_density 0.60
