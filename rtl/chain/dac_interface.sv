@@ -4,6 +4,7 @@
 module dac_interface (
   input  logic        clk_conv,
   input  logic        rst_conv_n,
+  input  logic [2:0]  conv_cycle,
   input  logic [2:0]  phase,
   input  logic        aligned,
   input  logic [11:0] tx_sample,
@@ -12,13 +13,24 @@ module dac_interface (
   output logic        dac_valid
 );
 
+  logic        transmit_aligned;
   logic        sample_valid;
   logic [12:0] delay_line [1:7];
   logic [12:0] tap_word;
 
-  // The valid flag passes through the phase delay with the data, so it
-  // rises at the same distance from the first ADC word for every phase.
-  assign sample_valid = tx_sample_valid && aligned;
+  // The transmit stream starts a frame in conv_cycle 7, so the path counts
+  // as aligned from there. The valid flag then passes through the phase
+  // delay with the data, which makes it rise on the first word of a frame at
+  // the same distance from the first ADC word for every phase.
+  always_ff @(posedge clk_conv or negedge rst_conv_n) begin
+    if (!rst_conv_n) begin
+      transmit_aligned <= 1'b0;
+    end else if (aligned && conv_cycle == 3'd6) begin
+      transmit_aligned <= 1'b1;
+    end
+  end
+
+  assign sample_valid = tx_sample_valid && transmit_aligned;
 
   // phase delay
   always_ff @(posedge clk_conv or negedge rst_conv_n) begin
