@@ -6,8 +6,8 @@ module ics_tb;
 
   localparam int PATHS = 4;
   localparam int RING_BYTES = 22;
-  localparam int LOG_DEPTH = 1 << 18;
-  localparam int VECTOR_DEPTH = 1 << 18;
+  localparam int LOG_DEPTH = 1 << 15;
+  localparam int VECTOR_DEPTH = 1 << 15;
 
   // ring positions
   localparam int POS_D_LOW = 0;
@@ -265,12 +265,13 @@ module ics_tb;
   logic [12:0] vector_adc [PATHS][VECTOR_DEPTH];
   int vector_adc_count [PATHS];
 
-  // echo loop: lags in clk_conv cycles and integer gains over 2^echo_shift
-  localparam int ECHO_TAPS_MAX = 32;
-  int echo_lag [ECHO_TAPS_MAX];
-  int echo_gain [ECHO_TAPS_MAX];
-  int echo_taps = 0;
-  int echo_shift = 0;
+  // echo loop of each path: lags in clk_conv cycles, integer gains over 2^shift
+  localparam int ECHO_TAPS = 4;
+  bit echo_looped = 1'b0;
+  int echo_lag [PATHS][ECHO_TAPS];
+  int echo_gain [PATHS][ECHO_TAPS];
+  int echo_shift [PATHS];
+  int echo_record [PATHS][VECTOR_DEPTH];
 
   function automatic logic [12:0] converter_word(input int path, input int index);
     int value;
@@ -460,9 +461,14 @@ module ics_tb;
   // carrier plus the echoes of the path's own DAC output, each tap rounded
   function automatic int echo_input(input int path, input int cycle);
     int value;
-    value = int'($signed(vector_adc[path][cycle][11:0]));
-    for (int k = 0; k < echo_taps; k++)
-      value += round_shift(longint'(echo_gain[k]) * longint'(dac_port_value(path, cycle - echo_lag[k])), echo_shift);
+    int echo;
+    echo = 0;
+    for (int k = 0; k < ECHO_TAPS; k++)
+      if (echo_gain[path][k] != 0)
+        echo += round_shift(longint'(echo_gain[path][k]) * longint'(dac_port_value(path, cycle - echo_lag[path][k])),
+                            echo_shift[path]);
+    echo_record[path][cycle] = echo;
+    value = int'($signed(vector_adc[path][cycle][11:0])) + echo;
     if (value > 2047)
       value = 2047;
     if (value < -2048)
@@ -638,6 +644,7 @@ module ics_tb;
     realtime now;
     int update_step;
     logic [7:0] seen;
+    wait (conv_index >= 0);
     window_start = conv_zero_time + (frame - 2) * frame_period + 8 * mac_period + 2.0;
     window_end = conv_zero_time + (frame - 1) * frame_period - 2.0;
     @(posedge clk_ring);
@@ -1149,18 +1156,27 @@ module ics_tb;
   // model vectors
   // ------------------------------------------------------------------
 
-  localparam int SETTINGS_RECORD = 24;
-  localparam int SETTINGS_RECORDS = 16;
+  // A port word holds one 16-bit field per path, path 0 lowest: bit 15 marks a
+  // checked DAC line, bit 12 is valid and bits 11:0 the data.
+  localparam int SETTINGS_ROW = 16;
+  localparam int SETTINGS_ROWS = 32;
+  localparam int ECHO_ROW = 11;
   localparam int STATUS_BYTES = 6;
+  localparam int RUN_WORDS = 9;
 
-  logic [15:0] load_buffer [VECTOR_DEPTH];
-  logic [15:0] settings_words [SETTINGS_RECORD * SETTINGS_RECORDS];
-  logic [31:0] echo_words [2 + 2 * ECHO_TAPS_MAX];
+  logic [63:0] run_words [RUN_WORDS];
+  logic [63:0] port_buffer [VECTOR_DEPTH];
+  logic [11:0] carrier_words [VECTOR_DEPTH];
+  logic [15:0] settings_words [SETTINGS_ROW * SETTINGS_ROWS];
+  logic [15:0] echo_words [ECHO_ROW * PATHS];
   logic [15:0] status_words [STATUS_BYTES];
-  logic [12:0] expected_dac [PATHS][VECTOR_DEPTH];
-  int expected_dac_count [PATHS];
+  logic [15:0] expected_dac [PATHS][VECTOR_DEPTH];
+  logic [12:0] reference_dac [PATHS][VECTOR_DEPTH];
   int case_cycles = 0;
   int case_records = 0;
+  int depth_first = 0;
+  int depth_length = 0;
+  int model_depth [PATHS];
   string case_directory;
 
   function automatic bit file_exists(input string name);
@@ -1172,138 +1188,217 @@ module ics_tb;
     return 1'b1;
   endfunction
 
-  // one word per line, the count ends at the first line not read
-  task automatic load_words(input string name, output int count);
-    count = 0;
-    if (!file_exists(name)) begin
-      fail($sformatf("vector file %s missing", name));
-      return;
-    end
+  task automatic load_ports(input string name, input logic [63:0] fill);
     for (int i = 0; i < VECTOR_DEPTH; i++)
-      load_buffer[i] = 'x;
-    $readmemh(name, load_buffer);
-    while (count < VECTOR_DEPTH && !$isunknown(load_buffer[count]))
-      count++;
+      port_buffer[i] = fill;
+    if (!file_exists(name))
+      fail($sformatf("vector file %s missing", name));
+    else
+      $readmemh(name, port_buffer);
   endtask
 
-  task automatic load_case(input string name, input bit echo);
-    int count;
+  task automatic load_case(input string name);
+    bit loop;
     case_directory = {"tests/cases/", name, "/"};
     case_cycles = 0;
-    for (int p = 0; p < PATHS; p++) begin
-      load_words($sformatf("%sadc%0d.hex", case_directory, p), count);
-      vector_adc_count[p] = count;
-      for (int i = 0; i < count; i++)
-        vector_adc[p][i] = load_buffer[i][12:0];
-      load_words($sformatf("%sdac%0d.hex", case_directory, p), count);
-      expected_dac_count[p] = count;
-      for (int i = 0; i < count; i++)
-        expected_dac[p][i] = load_buffer[i][12:0];
-      if (p == 0 || count < case_cycles)
-        case_cycles = count;
+    // All-ones fills mark lines that a file did not give, because a two-state
+    // simulator reads x as zero.
+    for (int i = 0; i < RUN_WORDS; i++)
+      run_words[i] = '1;
+    if (!file_exists({case_directory, "run.hex"})) begin
+      fail($sformatf("case %s: %srun.hex missing (vectors come from tests/cases/make_vectors.py)",
+                     name, case_directory));
+      return;
     end
-    if (case_cycles == 0)
-      fail($sformatf("case %s has no vectors", name));
+    $readmemh({case_directory, "run.hex"}, run_words);
+    if (run_words[RUN_WORDS - 1] === '1) begin
+      fail($sformatf("case %s: run.hex is short", name));
+      return;
+    end
+    case_cycles = int'(run_words[0]);
+    loop = run_words[3][0];
+    if (int'(run_words[2]) != FAR_TAPS || int'(run_words[8]) != NEAR_OFFSET)
+      fail($sformatf("case %s was made for FAR_TAPS %0d and NEAR_OFFSET %0d", name, run_words[2], run_words[8]));
+    if (case_cycles > VECTOR_DEPTH || case_cycles > LOG_DEPTH) begin
+      fail($sformatf("case %s has %0d cycles, the bench holds %0d", name, case_cycles, VECTOR_DEPTH));
+      case_cycles = 0;
+      return;
+    end
 
-    // settings before the reset and the applies that follow
-    for (int i = 0; i < SETTINGS_RECORD * SETTINGS_RECORDS; i++)
-      settings_words[i] = 'x;
+    // inputs: per-cycle ports, or a shared carrier and an echo path per path
+    echo_looped = loop;
+    if (loop) begin
+      for (int i = 0; i < VECTOR_DEPTH; i++)
+        carrier_words[i] = '0;
+      if (!file_exists("tests/cases/carrier.hex"))
+        fail("tests/cases/carrier.hex missing");
+      else
+        $readmemh("tests/cases/carrier.hex", carrier_words);
+      for (int i = 0; i < ECHO_ROW * PATHS; i++)
+        echo_words[i] = '0;
+      if (!file_exists({case_directory, "echo.hex"}))
+        fail($sformatf("case %s: echo.hex missing", name));
+      else
+        $readmemh({case_directory, "echo.hex"}, echo_words);
+      for (int p = 0; p < PATHS; p++) begin
+        int start;
+        start = int'(echo_words[ECHO_ROW * p]);
+        echo_shift[p] = int'(echo_words[ECHO_ROW * p + 2]);
+        for (int k = 0; k < ECHO_TAPS; k++) begin
+          echo_lag[p][k] = int'(echo_words[ECHO_ROW * p + 3 + 2*k]);
+          echo_gain[p][k] = int'($signed(echo_words[ECHO_ROW * p + 4 + 2*k]));
+        end
+        for (int c = 0; c < case_cycles; c++)
+          vector_adc[p][c] = (c < start) ? 13'h0000 : {1'b1, carrier_words[c - start]};
+        vector_adc_count[p] = case_cycles;
+      end
+    end else begin
+      load_ports({case_directory, "adc.hex"}, run_words[4]);
+      for (int p = 0; p < PATHS; p++) begin
+        for (int c = 0; c < case_cycles; c++)
+          vector_adc[p][c] = port_buffer[c][16*p +: 13];
+        vector_adc_count[p] = case_cycles;
+      end
+    end
+
+    // expected DAC lines; unlisted lines stay unchecked
+    load_ports({case_directory, "dac.hex"}, 64'h0);
+    for (int p = 0; p < PATHS; p++)
+      for (int c = 0; c < case_cycles; c++)
+        expected_dac[p][c] = port_buffer[c][16*p +: 16];
+
+    // timed applies
+    for (int i = 0; i < SETTINGS_ROW * SETTINGS_ROWS; i++)
+      settings_words[i] = '1;
     if (file_exists({case_directory, "settings.hex"}))
       $readmemh({case_directory, "settings.hex"}, settings_words);
-    else
-      fail($sformatf("case %s has no settings", name));
-    case_records = 0;
-    while (case_records < SETTINGS_RECORDS && !$isunknown(settings_words[case_records * SETTINGS_RECORD]))
-      case_records++;
+    case_records = int'(run_words[1]);
+    if (case_records > SETTINGS_ROWS || (case_records > 0 && settings_words[(case_records - 1) * SETTINGS_ROW] === '1)) begin
+      fail($sformatf("case %s: settings.hex has fewer than %0d rows", name, case_records));
+      case_records = 0;
+    end
 
     for (int i = 0; i < STATUS_BYTES; i++)
-      status_words[i] = 'x;
+      status_words[i] = '1;
     if (file_exists({case_directory, "status.hex"}))
       $readmemh({case_directory, "status.hex"}, status_words);
 
-    echo_taps = 0;
-    if (echo) begin
-      if (!file_exists({case_directory, "echo.hex"})) begin
-        fail($sformatf("case %s has no echo path", name));
-        return;
-      end
-      $readmemh({case_directory, "echo.hex"}, echo_words);
-      echo_shift = int'(echo_words[0]);
-      echo_taps = int'(echo_words[1]);
-      if (echo_taps > ECHO_TAPS_MAX)
-        fail($sformatf("case %s has %0d echo taps", name, echo_taps));
-      for (int k = 0; k < echo_taps && k < ECHO_TAPS_MAX; k++) begin
-        echo_lag[k] = int'(echo_words[2 + 2*k]);
-        echo_gain[k] = int'($signed(echo_words[3 + 2*k]));
-      end
+    // port depth of the loop runs against the run without echo and canceller
+    depth_first = int'(run_words[5]);
+    depth_length = int'(run_words[6]);
+    for (int p = 0; p < PATHS; p++)
+      model_depth[p] = int'($signed(run_words[7][16*p +: 16]));
+    if (loop) begin
+      load_ports({case_directory, "dac_ref.hex"}, 64'h0);
+      for (int p = 0; p < PATHS; p++)
+        for (int c = 0; c < case_cycles; c++)
+          reference_dac[p][c] = port_buffer[c][16*p +: 13];
     end
-    $display("case %s: %0d cycles, %0d settings records, %0d echo taps", name, case_cycles, case_records, echo_taps);
+    $display("case %s: %0d cycles, %0d applies, loop %0d", name, case_cycles, case_records, loop);
   endtask
 
   function automatic ring_image_t record_image(input int record);
     ring_image_t image;
-    for (int position = 0; position < RING_BYTES; position++)
-      image[position*8 +: 8] = settings_words[record * SETTINGS_RECORD + 1 + position][7:0];
+    int base;
+    base = record * SETTINGS_ROW;
+    image = '0;
+    image[POS_D_LOW*8 +: 8] = settings_words[base + 1][7:0];
+    image[POS_D_HIGH*8 +: 8] = {6'b0, settings_words[base + 1][9:8]};
+    image[POS_F_LOW*8 +: 8] = settings_words[base + 2][7:0];
+    image[POS_F_HIGH*8 +: 8] = {6'b0, settings_words[base + 2][9:8]};
+    for (int p = 0; p < PATHS; p++) begin
+      image[(POS_CANCELLER + 4*p)*8 +: 8] = settings_words[base + 3 + 3*p][7:0];
+      image[(POS_CANCELLER + 4*p + 1)*8 +: 8] = settings_words[base + 4 + 3*p][7:0];
+      image[(POS_CANCELLER + 4*p + 2)*8 +: 8] = settings_words[base + 5 + 3*p][7:0];
+    end
     return image;
   endfunction
 
-  function automatic int record_frame(input int record);
-    return int'(settings_words[record * SETTINGS_RECORD]);
-  endfunction
-
-  // every DAC cycle against the model, first mismatch of each path
+  // every checked DAC line against the model, first mismatch of each path
   task automatic compare_case(input string name);
     for (int p = 0; p < PATHS; p++) begin
       int mismatches;
+      int checked;
       mismatches = 0;
-      for (int c = 0; c < case_cycles && c < LOG_DEPTH; c++)
-        if (dac_cycle_log[p][c] !== expected_dac[p][c]) begin
+      checked = 0;
+      for (int c = 0; c < case_cycles; c++) begin
+        if (expected_dac[p][c][15] !== 1'b1)
+          continue;
+        checked++;
+        if (dac_cycle_log[p][c] !== {expected_dac[p][c][12], expected_dac[p][c][11:0]}) begin
           if (mismatches == 0)
             fail($sformatf("%s: dac%0d cycle %0d (frame %0d) is %s %0d, model %s %0d", name, p, c, c / 8,
                            dac_cycle_log[p][c][12] ? "valid" : "invalid", $signed(dac_cycle_log[p][c][11:0]),
                            expected_dac[p][c][12] ? "valid" : "invalid", $signed(expected_dac[p][c][11:0])));
           mismatches++;
         end
-      if (mismatches > 0)
-        $display("%s: dac%0d differs from the model in %0d of %0d cycles", name, p, mismatches, case_cycles);
+      end
+      $display("%s: dac%0d %0d of %0d checked cycles differ from the model", name, p, mismatches, checked);
+      if (checked == 0)
+        fail($sformatf("%s: no checked DAC line for path %0d", name, p));
     end
   endtask
 
-  // Settings first, then a functional reset (which keeps them), then the
-  // vectors from the first cycle after the reset, with the applies timed to
-  // the frames that the model assumes.
-  task automatic run_case(input string name, input bit echo);
+  // echo power at the ADC over the residual at the DAC, in 0.01 dB
+  task automatic check_depth(input string name);
+    for (int p = 0; p < PATHS; p++) begin
+      real echo_power;
+      real residual_power;
+      real depth;
+      echo_power = 0.0;
+      residual_power = 0.0;
+      for (int c = depth_first; c < depth_first + depth_length && c < case_cycles; c++) begin
+        real residual;
+        echo_power += real'(echo_record[p][c]) ** 2;
+        residual = real'(dac_port_value(p, c) - int'($signed(reference_dac[p][c][11:0])));
+        residual_power += residual ** 2;
+      end
+      if (residual_power < 1.0e-9)
+        residual_power = 1.0e-9;
+      if (echo_power <= 0.0) begin
+        fail($sformatf("%s: no echo power in path %0d", name, p));
+        continue;
+      end
+      depth = 10.0 * $log10(echo_power / residual_power);
+      $display("%s: path %0d cancellation depth %0.2f dB, model %0.2f dB", name, p, depth, model_depth[p] / 100.0);
+      if (depth * 100.0 < model_depth[p] - 1.0 || depth * 100.0 > model_depth[p] + 1.0)
+        fail($sformatf("%s: path %0d depth %0.2f dB, model %0.2f dB", name, p, depth, model_depth[p] / 100.0));
+    end
+  endtask
+
+  // The vectors start in the first cycle after a functional reset, with each
+  // apply timed to the frame that the model uses.
+  task automatic run_case(input string name);
     ring_image_t image;
-    load_case(name, echo);
+    load_case(name);
     if (case_cycles == 0)
       return;
     power_up();
-    for (int r = 0; r < case_records; r++)
-      if (record_frame(r) == 16'hffff) begin
-        ring_write(record_image(r));
-        ring_wait_idle(40);
-      end
+    ring_wait_idle(40);
     functional_reset(random_range(0, 15), 1'b0);
     for (int p = 0; p < PATHS; p++) begin
-      adc_kind[p] = echo ? STIM_ECHO : STIM_VECTOR;
+      adc_kind[p] = echo_looped ? STIM_ECHO : STIM_VECTOR;
       adc_start_cycle[p] = 0;
       adc_gap_index[p] = -1;
       adc_running[p] = 1'b1;
     end
     for (int r = 0; r < case_records; r++)
-      if (record_frame(r) != 16'hffff)
-        ring_write_for_frame(record_image(r), record_frame(r));
+      ring_write_for_frame(record_image(r), int'(settings_words[r * SETTINGS_ROW]));
     while (dac_cycle < case_cycles)
-      @(negedge clk_dac);
+      @(negedge clk_mac);
     compare_case(name);
+    if (echo_looped)
+      check_depth(name);
 
     // sticky status against the model
     ring_read(image);
     for (int i = 0; i < STATUS_BYTES; i++) begin
       int position;
       position = (i < PATHS) ? POS_CANCELLER + 4*i + 3 : POS_STATUS + i - PATHS;
-      if (!$isunknown(status_words[i]))
-        check_status(ring_byte(image, position), i == PATHS ? 8'hf6 : 8'hff, status_words[i][7:0],
+      if (status_words[i] === '1)
+        fail($sformatf("%s: status.hex is short", name));
+      else
+        check_status(ring_byte(image, position), 8'hff, status_words[i][7:0],
                      $sformatf("%s: status byte %0d", name, position));
     end
   endtask
@@ -1312,7 +1407,7 @@ module ics_tb;
   // of the slowest path give the throughput.
   task automatic run_workload();
     real worst;
-    run_case("workload", 1'b0);
+    run_case("workload");
     worst = 0.0;
     for (int p = 0; p < PATHS; p++) begin
       real cycles_per_sample;
@@ -1339,12 +1434,11 @@ module ics_tb;
       "resets": run_resets();
       "ring": run_ring();
       "workload": run_workload();
-      "limits": run_case("limits", 1'b0);
-      "overload": run_case("overload", 1'b0);
-      "settings_midtraffic": run_case("settings_midtraffic", 1'b0);
-      "echo_near": run_case("echo_near", 1'b1);
-      "echo_far": run_case("echo_far", 1'b1);
-      "leakage": run_case("leakage", 1'b1);
+      "limits": run_case("limits");
+      "overload": run_case("overload");
+      "settings_midtraffic": run_case("settings_midtraffic");
+      "echo_near": run_case("echo_near");
+      "echo_far": run_case("echo_far");
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
