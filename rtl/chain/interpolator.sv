@@ -1,10 +1,9 @@
 // Third and second half-band interpolators of the transmit chain, 7.68 to
-// 30.72 MS/s. Both stages work on one 16-bit word stream, I before Q: u(n)
-// enters in bb_cycles 3 and 0 and leaves two free words per frame, which
-// the third stage's outputs z1(2n) fill once u(n - 4), their successor in
-// z1, has passed. The second stage then finds z1 at every other position and
-// computes one output word per cycle. The odd outputs of both stages are
-// plain delayed words of the stream.
+// 30.72 MS/s. Both stages work on one 16-bit word stream, I before Q. u(n)
+// enters in bb_cycles 3 and 0 and leaves two free words per frame, and the
+// third stage writes z1(2n) into the free words just behind u(n - 4), which
+// is z1(2n + 1). From there on the stream is z1, in which the second stage
+// finds its taps at every other position and computes one word per cycle.
 module interpolator (
   input  logic               clk_bb,
   input  logic               rst_bb_n,
