@@ -13,7 +13,7 @@ top level ``ics_top``.
 
 This document is the specification that the RTL, the reference model in
 ``model/`` and the testbench are written from. The port and register tables
-are in the interface description (``doc/interface.rst``).
+are in the interface description.
 
 Frame and clocks
 ================
@@ -195,8 +195,8 @@ Latencies
 
 The chains are frame-synchronous pipelines. Their exact latencies in frames
 and clk_conv cycles are fixed by the RTL and given in the integration notes
-(``doc/integration.rst``), with the loop latency N0 derived from them. The
-reference model takes the same figures from ``model/latency.py``.
+(section "Pipeline latencies"), with the loop latency N0 derived from them.
+The reference model takes the same figures.
 
 Canceller
 =========
@@ -215,6 +215,10 @@ complex (Q1.12, so 4096 is a gain of one), and the forward sample is
 u(m) = e(m - D), read from the delay line. A near or far filter whose enable
 bit is clear contributes zero to the sum. rx(n) is the receive sample that the
 top presents for frame n.
+
+Canceller settings (enables, adapt bits, mu and leak) that are applied in frame
+t govern sample t + 1 and every later one, and every update made from frame
+t + 1 on.
 
 The MAC operands are rounded and saturated to 10 bits, symmetric:
 
