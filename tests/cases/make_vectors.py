@@ -1,0 +1,327 @@
+#!/usr/bin/env python3
+"""Generate the bench vectors of tests/cases from the reference model."""
+
+import argparse
+import math
+import pathlib
+import re
+import sys
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(ROOT))
+
+from model import latency  # noqa: E402
+from model.block import Apply, EchoPath, loop_response, run_block  # noqa: E402
+from model.canceller import PathSettings, Settings  # noqa: E402
+from model.signals import carrier, power, tone  # noqa: E402
+
+GENERATOR = "tests/cases/make_vectors.py"
+BEFORE_RESET = 0xFFFF
+ECHO_SHIFT = 8
+RUNS = ("workload", "overload", "settings_midtraffic", "limits", "echo_near", "echo_far", "leakage")
+
+
+def package_value(name):
+    text = (ROOT / "rtl" / "ics_pkg.sv").read_text()
+    match = re.search(r"parameter\s+int\s+%s\s*=\s*(\d+)\s*;" % name, text)
+    if not match:
+        raise SystemExit("ics_pkg.sv has no parameter %s" % name)
+    return int(match.group(1))
+
+
+def minimum_far_start():
+    return latency.NEAR_OFFSET + 16
+
+
+def longest_reach(far_taps):
+    return 1023 - far_taps - latency.UPDATE_DELAY
+
+
+# stimulus
+
+def start_cycles(rng, first_frame=2):
+    phases = rng.permutation(8)[:4]
+    frames = rng.integers(first_frame, first_frame + 4, size=4)
+    return [int(8 * f + p) for f, p in zip(frames, phases)]
+
+
+def stream(samples, start, cycles):
+    return [(0, 0)] * start + [(samples[c], 1) for c in range(cycles - start)]
+
+
+def traffic(rng, cycles, start, rms, offset, extra=None):
+    samples = carrier(rng, cycles, rms, offset=offset)
+    if extra is not None:
+        samples = [max(-2048, min(2047, a + b)) for a, b in zip(samples, extra)]
+    return stream(samples, start, cycles)
+
+
+def settings(delay, far_start, controls, steps, leaks):
+    paths = [PathSettings(c, s, l) for c, s, l in zip(controls, steps, leaks)]
+    return Settings(delay, far_start, paths)
+
+
+def uniform(delay, far_start, control=0x0F, step=0x44, leak=0xCC):
+    return settings(delay, far_start, [control] * 4, [step] * 4, [leak] * 4)
+
+
+def echo_lag(target):
+    """Echo lag in clk_conv cycles that centres an echo on canceller lag target (in samples)."""
+    energy = [(lag, v[0] ** 2 + v[1] ** 2) for lag, v in loop_response(1)]
+    centre = sum(lag * e for lag, e in energy) / sum(e for _, e in energy)
+    lag = int(round(1 + 8 * (target - centre)))
+    if lag < 1:
+        raise SystemExit("echo target %.2f lies inside the loop latency" % target)
+    return lag
+
+
+def bursts(rng, cycles, starts, rms, period, length):
+    """Carrier bursts of length frames every period frames, so that echoes return while the carrier is off."""
+    samples = carrier(rng, cycles, rms)
+    gated = [v if (c // 8) % period < length else 0 for c, v in enumerate(samples)]
+    return [stream(gated, s, cycles) for s in starts]
+
+
+# runs
+
+def run_workload(far_taps, rng):
+    frames = 128
+    cycles = 8 * frames
+    starts = start_cycles(rng)
+    inputs = [
+        traffic(rng, cycles, starts[0], 380, 0.0),
+        traffic(rng, cycles, starts[1], 520, 0.6e6),
+        traffic(rng, cycles, starts[2], 260, -0.8e6),
+        traffic(rng, cycles, starts[3], 400, 0.3e6, extra=tone(cycles, 300, 1.1e6)),
+    ]
+    initial = settings(32, 48, [0x0F, 0x0F, 0x0F, 0x0D], [0x44, 0x10, 0x32, 0x21], [0xCC, 0x21, 0x03, 0x10])
+    return dict(frames=frames, inputs=inputs, initial=initial, applies=[])
+
+
+def run_overload(far_taps, rng):
+    frames = 80
+    cycles = 8 * frames
+    starts = start_cycles(rng)
+    full = [(2047 if v >= 0 else -2048) for v in carrier(rng, cycles, 900)]
+    square = [(2047, 2047, -2048, -2048)[c % 4] for c in range(cycles)]
+    inputs = [
+        stream(full, starts[0], cycles),
+        stream(tone(cycles, 2047, 1.0e6), starts[1], cycles),
+        stream(square, starts[2], cycles),
+        stream([-2048] * cycles, starts[3], cycles),
+    ]
+    initial = uniform(2, minimum_far_start(), step=0x00, leak=0x11)
+    return dict(frames=frames, inputs=inputs, initial=initial, applies=[])
+
+
+def run_settings_midtraffic(far_taps, rng):
+    frames = 152
+    cycles = 8 * frames
+    starts = start_cycles(rng)
+    inputs = [traffic(rng, cycles, s, rms, offset) for s, rms, offset in
+              zip(starts, (420, 300, 500, 350), (0.2e6, -0.5e6, 0.9e6, 0.0))]
+    low = minimum_far_start()
+    plan = [
+        (24, 3, low + 1, 0x0F, 0x11),
+        (40, 2, low, 0x0F, 0x22),
+        (56, 100, 47, 0x07, 0x11),
+        (72, 33, 64, 0x0B, 0x10),
+        (88, 7, 101, 0x0F, 0x01),
+        (104, 64, low, 0x0C, 0x11),
+        (120, 2, 45, 0x0F, 0x00),
+        (136, 45, 45, 0x0F, 0x33),
+    ]
+    applies = []
+    for frame, delay, far_start, control, step in plan:
+        controls = [control, control ^ 0x01, control, control | 0x0C]
+        steps = [step, step ^ 0x11, (step + 0x10) & 0xFF, step]
+        leaks = [0x11, 0x22, 0xCC, 0x00]
+        applies.append(Apply(frame, settings(delay, far_start, controls, steps, leaks)))
+    initial = uniform(32, 48, step=0x11, leak=0x21)
+    return dict(frames=frames, inputs=inputs, initial=initial, applies=applies)
+
+
+def run_limits(far_taps, rng):
+    frames = 160
+    cycles = 8 * frames
+    starts = start_cycles(rng)
+    inputs = [traffic(rng, cycles, s, 350 + 50 * p, 0.2e6 * p) for p, s in enumerate(starts)]
+    # valid gaps in path 2: one cycle, then three
+    for c in (8 * 30 + 3, 8 * 90 + 5, 8 * 90 + 6, 8 * 90 + 7):
+        inputs[2][c] = (inputs[2][c][0], 0)
+
+    low = minimum_far_start()
+    reach = longest_reach(far_taps)
+    kept = dict(controls=[0x0F] * 4, steps=[0x11, 0x22, 0x11, 0x33], leaks=[0xCC] * 4)
+    refused = dict(controls=[0x00] * 4, steps=[0xFF] * 4, leaks=[0x00] * 4)
+    applies = [
+        Apply(24, settings(1, low, **refused)),
+        Apply(40, settings(2, low - 1, **refused)),
+        Apply(56, settings(2, reach - 2, **kept)),
+        Apply(72, settings(3, reach - 2, **refused)),
+        Apply(88, settings(1023, 1023, **refused)),
+        Apply(104, settings(reach - low, low, **kept)),
+        Apply(120, settings(reach - low + 1, low, **refused)),
+        Apply(136, settings(3, low + 1, **kept)),
+        Apply(152, settings(0, low, **refused)),
+    ]
+    return dict(frames=frames, inputs=inputs, initial=settings(2, low, **kept), applies=applies)
+
+
+def run_echo(far_taps, rng, kind):
+    starts = start_cycles(rng)
+    low = minimum_far_start()
+    n0 = latency.NEAR_OFFSET
+    if kind == "near":
+        targets = [(n0 + 7, 0.6), (n0 + 10.5, -0.25)]
+        controls = [0x0F, 0x05, 0x0F, 0x07]
+        period = 64
+        frames = 288
+    else:
+        targets = [(low + 0.5 * far_taps - 0.5, 0.6), (low + 0.2 * far_taps, -0.25)]
+        controls = [0x0F, 0x0A, 0x0F, 0x0B]
+        period = 80
+        frames = 320
+    cycles = 8 * frames
+    echo = EchoPath(ECHO_SHIFT, [(echo_lag(t), int(round(g * (1 << ECHO_SHIFT)))) for t, g in targets])
+    initial = settings(2, low, controls, [0x00] * 4, [0xCC] * 4)
+    applies = [Apply(2 * period + 16, settings(2, low, controls, [0x11] * 4, [0xCC] * 4))]
+    reference = settings(2, low, [0x00] * 4, [0x00] * 4, [0xCC] * 4)
+    return dict(frames=frames, carriers=bursts(rng, cycles, starts, 600, period, 24), echo=echo,
+                initial=initial, applies=applies, reference=reference, window=(cycles - 8 * period, 8 * period))
+
+
+def run_leakage(far_taps, rng):
+    frames = 64
+    cycles = 8 * frames
+    starts = start_cycles(rng)
+    low = minimum_far_start()
+    echo = EchoPath(ECHO_SHIFT, [(echo_lag(latency.NEAR_OFFSET + 5), 150)])
+    initial = settings(2, low, [0x0F] * 4, [0x22] * 4, [0x11, 0x21, 0x00, 0x13])
+    applies = [Apply(32, settings(2, low, [0x0F, 0x0F, 0x0C, 0x0F], [0xFF] * 4, [0x11, 0x12, 0x11, 0x31]))]
+    return dict(frames=frames, carriers=bursts(rng, cycles, starts, 600, 40, 16), echo=echo,
+                initial=initial, applies=applies)
+
+
+# files
+
+def header(text, far_taps):
+    return "// %s; generated by %s from model/ (FAR_TAPS %d, NEAR_OFFSET %d)\n" % (
+        text, GENERATOR, far_taps, latency.NEAR_OFFSET)
+
+
+def write(path, first_line, lines):
+    path.write_text(first_line + "".join(line + "\n" for line in lines))
+
+
+def port_word(data, valid):
+    return "%04x" % ((valid << 12) | (data & 0xFFF if valid else 0))
+
+
+def ring_image(s):
+    image = [s.delay & 0xFF, s.delay >> 8, s.far_start & 0xFF, s.far_start >> 8]
+    for p in s.paths:
+        image += [p.control & 0x0F, p.step, p.leak, 0]
+    return image + [0, 0]
+
+
+def record(frame, s, refused):
+    return " ".join("%04x" % w for w in [frame] + ring_image(s) + [int(refused)])
+
+
+def port_depth(result, reference, first, length):
+    depths = []
+    for path, ref in zip(result.paths, reference.paths):
+        echo = path.echo[first:first + length]
+        residual = [a[0] - b[0] for a, b in zip(path.dac[first:first + length], ref.dac[first:first + length])]
+        depths.append(10 * math.log10(power(echo) / max(power(residual), 1e-12)))
+    return depths
+
+
+def canceller_depth(result, reference, first_frame):
+    depths = []
+    for path, ref in zip(result.paths, reference.paths):
+        clean = np.array([complex(*v) for v in ref.rx[first_frame:]])
+        echo = np.array([complex(*v) for v in path.rx[first_frame:]]) - clean
+        residual = np.array([complex(*v) for v in path.residual[first_frame:]]) - clean
+        depths.append(10 * math.log10(np.mean(np.abs(echo) ** 2) / np.mean(np.abs(residual) ** 2)))
+    return depths
+
+
+def write_run(directory, spec, far_taps):
+    directory.mkdir(parents=True, exist_ok=True)
+    frames = spec["frames"]
+    cycles = 8 * frames
+    loop = "echo" in spec
+    echoes = [spec["echo"]] * 4 if loop else None
+    result = run_block(frames, far_taps, inputs=spec.get("inputs"), carriers=spec.get("carriers"), echoes=echoes,
+                       applies=spec["applies"], settings=spec["initial"])
+
+    for p, path in enumerate(result.paths):
+        if loop:
+            lines = [port_word(d, v) for d, v in spec["carriers"][p]]
+            write(directory / ("adc%d.hex" % p), header("carrier of path %d per clk_conv cycle, {valid, data}" % p, far_taps), lines)
+        else:
+            lines = [port_word(d, v) for d, v in path.adc]
+            write(directory / ("adc%d.hex" % p), header("ADC port of path %d per clk_conv cycle, {valid, data}" % p, far_taps), lines)
+        lines = [port_word(d, v) for d, v in path.dac]
+        write(directory / ("dac%d.hex" % p), header("expected DAC port of path %d per clk_conv cycle, {valid, data}" % p, far_taps), lines)
+
+    records = [record(BEFORE_RESET, spec["initial"], False)]
+    records += [record(a.frame, a.settings, not a.accepted) for a in result.applies]
+    write(directory / "settings.hex", header("frame (ffff before the reset), ring positions 0 to 21, refused", far_taps), records)
+    write(directory / "status.hex", header("C3 of cancellers 0 to 3, T0, T1 after the last cycle", far_taps),
+          [" ".join("%02x" % b for b in result.status())])
+
+    summary = dict(status=" ".join("%02x" % b for b in result.status()), phases=[p.phase for p in result.paths])
+    if loop:
+        echo = spec["echo"]
+        words = [echo.shift, len(echo.taps)]
+        for lag, gain in echo.taps:
+            words += [lag, gain & 0xFFFFFFFF]
+        write(directory / "echo.hex", header("shift, tap count, then lag and gain of each tap", far_taps), ["%08x" % w for w in words])
+        summary["echo"] = echo.taps
+
+    if "window" in spec:
+        first, length = spec["window"]
+        reference = run_block(frames, far_taps, carriers=spec["carriers"], echoes=[EchoPath(ECHO_SHIFT, [])] * 4,
+                              settings=spec["reference"])
+        depths = port_depth(result, reference, first, length)
+        for p, path in enumerate(reference.paths):
+            lines = [port_word(d, v) for d, v in path.dac[first:first + length]]
+            write(directory / ("ref%d.hex" % p), header("DAC port of path %d without echo and canceller, from cycle %d" % (p, first), far_taps), lines)
+        words = [first, length] + [int(round(100 * d)) & 0xFFFF for d in depths]
+        write(directory / "depth.hex", header("depth window first cycle and length, port depth of paths 0 to 3 in 0.01 dB", far_taps),
+              ["%04x" % w for w in words])
+        summary["port_depth_db"] = ["%.2f" % d for d in depths]
+        summary["canceller_depth_db"] = ["%.2f" % d for d in canceller_depth(result, reference, first // 8)]
+    return summary
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    parser.add_argument("--far-taps", type=int, default=None)
+    parser.add_argument("--runs", default=",".join(RUNS))
+    args = parser.parse_args()
+
+    far_taps = args.far_taps or package_value("FAR_TAPS")
+    if package_value("NEAR_OFFSET") != latency.NEAR_OFFSET:
+        raise SystemExit("ics_pkg NEAR_OFFSET %d differs from NEAR_OFFSET %d in model/latency.py"
+                         % (package_value("NEAR_OFFSET"), latency.NEAR_OFFSET))
+    out = pathlib.Path(args.out)
+
+    builders = dict(workload=run_workload, overload=run_overload, settings_midtraffic=run_settings_midtraffic,
+                    limits=run_limits, echo_near=lambda t, r: run_echo(t, r, "near"),
+                    echo_far=lambda t, r: run_echo(t, r, "far"), leakage=run_leakage)
+    for name in args.runs.split(","):
+        rng = np.random.default_rng(100 + RUNS.index(name))
+        summary = write_run(out / name, builders[name](far_taps, rng), far_taps)
+        print(name, " ".join("%s=%s" % (k, str(v).replace(" ", "")) for k, v in summary.items()))
+
+
+if __name__ == "__main__":
+    main()
