@@ -1,0 +1,219 @@
+// Reference words of both filters. The two delay-line streams are registered
+// at the port, and each slot's word is taken from SRAM A or B by the parity of
+// its index, which follows from ref_parity and the slot. The forward word goes
+// out as fwd_data and into the near shift register, the far words go to the
+// far lanes and the LMS engine.
+//
+// Read schedule, in slots of the read frame n (negative slots are in frame
+// n - 1), with S = min(FAR_TAPS, 16) - 1. A word issued at slot x is in the
+// input register at slot x + 3.
+//   low far words m(j) = index n - D - F - j, j = S + 2 down to 0: issued at
+//   slots -8 to S - 6, one a slot, oldest first. Lane 0 takes m(j) at slot
+//   S - j for tap j, after three pipeline registers. The LMS engine takes
+//   m(j) on arrival as the reference of tap j - 2.
+//   high far words m(16 + j), j = 0 to FAR_TAPS - 15 (FAR_TAPS > 16 only):
+//   issued at slots -2 to FAR_TAPS - 17. Lane 1 and the LMS engine take them
+//   on arrival, lane 1 at slot 1 + j for tap 16 + j.
+//   forward word u(n) = index n - D: issued at slot -4 when F + S is odd,
+//   otherwise at slot -3, so that it never meets the low word on one SRAM.
+// ref_parity[0] is the parity of n - D and ref_parity[1] that of n - D - F
+// (1 selects SRAM B). The delay line presents them for read frame n from slot
+// 7 of frame n - 1 to slot 6 of frame n.
+module reference_path
+  import ics_pkg::*;
+(
+  input  logic                          clk_mac,
+  input  logic                          clk_bb,
+  input  logic                          rst_mac_n,
+  input  logic                          rst_bb_n,
+  input  logic [3:0]                    slot,
+  input  logic                          frame_live,
+  input  logic                          output_window,
+  input  logic [1:0]                    ref_parity,
+  input  logic [2*SAMPLE_WIDTH-1:0]     ref_a_data,
+  input  logic [2*SAMPLE_WIDTH-1:0]     ref_b_data,
+  output logic [2*OPERAND_WIDTH-1:0]    near_operand,
+  output logic [2*OPERAND_WIDTH-1:0]    low_operand,
+  output logic [2*OPERAND_WIDTH-1:0]    high_operand,
+  output logic [2*OPERAND_WIDTH-1:0]    near_reference,
+  output logic [2*OPERAND_WIDTH-1:0]    low_reference,
+  output logic [2*SAMPLE_WIDTH-1:0]     fwd_data,
+  output logic                          fwd_valid
+);
+
+  localparam int LOW_LAST = (FAR_TAPS < 16 ? FAR_TAPS : 16) - 1;
+  localparam logic LOW_LAST_ODD = LOW_LAST % 2 == 1;
+  localparam int NEAR_DEPTH = NEAR_OFFSET + NEAR_TAPS + 1;
+  localparam int WORD_WIDTH = 2 * SAMPLE_WIDTH;
+  localparam int OPERAND_PAIR = 2 * OPERAND_WIDTH;
+
+  logic [WORD_WIDTH-1:0]   ref_a_q;
+  logic [WORD_WIDTH-1:0]   ref_b_q;
+  logic [1:0]              parity_q;
+  logic [1:0]              parity_next;
+  logic                    parity_current;
+
+  // input registers
+  always_ff @(posedge clk_mac or negedge rst_mac_n) begin
+    if (!rst_mac_n) begin
+      ref_a_q <= '0;
+      ref_b_q <= '0;
+      parity_q <= '0;
+    end else begin
+      ref_a_q <= ref_a_data;
+      ref_b_q <= ref_b_data;
+      parity_q <= ref_parity;
+    end
+  end
+
+  // read frame parities
+  // From the slot-11 edge parity_next belongs to the next read frame and
+  // parity_current to this one; only the last low words of this frame, in
+  // slots 11 and 12, still need parity_current.
+  always_ff @(posedge clk_mac or negedge rst_mac_n) begin
+    if (!rst_mac_n) begin
+      parity_next <= '0;
+      parity_current <= 1'b0;
+    end else if (slot == 4'd10) begin
+      parity_next <= parity_q;
+      parity_current <= parity_next[1];
+    end
+  end
+
+  // stream selection
+  // Consecutive low words alternate between the SRAMs, so the slot parity and
+  // the parity of m(0) give the stream of each.
+  logic                    low_present;
+  logic                    low_b;
+  logic                    lms_present;
+  logic                    lms_b;
+  logic                    high_present;
+  logic                    high_b;
+  logic                    forward_early;
+  logic                    forward_here;
+  logic [WORD_WIDTH-1:0]   low_word;
+  logic [WORD_WIDTH-1:0]   lms_word;
+  logic [WORD_WIDTH-1:0]   high_word;
+  logic [WORD_WIDTH-1:0]   forward_word;
+
+  always_comb begin
+    low_present = 1'b0;
+    low_b = parity_next[1] ^ LOW_LAST_ODD ^ slot[0] ^ 1'b1;
+    if (int'(slot) <= LOW_LAST - 3) begin
+      low_present = 1'b1;
+      if (slot >= 4'd11) begin
+        low_b = parity_current ^ LOW_LAST_ODD ^ slot[0] ^ 1'b1;
+      end
+    end else if (slot >= 4'd13) begin
+      low_present = 1'b1;
+    end
+
+    lms_present = (int'(slot) <= LOW_LAST - 5) || (slot >= 4'd11);
+    lms_b = parity_next[1] ^ LOW_LAST_ODD ^ slot[0] ^ 1'b1;
+
+    high_present = (FAR_TAPS > 16) && (slot >= 4'd1) && (int'(slot) <= FAR_TAPS - 14);
+    high_b = parity_next[1] ^ slot[0] ^ 1'b1;
+
+    forward_early = parity_next[0] ^ parity_next[1] ^ LOW_LAST_ODD;
+    forward_here = forward_early ? (slot == 4'd15) : (slot == 4'd0);
+  end
+
+  assign low_word = !low_present ? '0 : (low_b ? ref_b_q : ref_a_q);
+  assign lms_word = !lms_present ? '0 : (lms_b ? ref_b_q : ref_a_q);
+  assign high_word = !high_present ? '0 : (high_b ? ref_b_q : ref_a_q);
+  assign forward_word = parity_next[0] ? ref_b_q : ref_a_q;
+
+  // lane 0 pipeline
+  logic [OPERAND_PAIR-1:0]         low_rounded;
+  logic [2:0][OPERAND_PAIR-1:0]    low_pipe;
+
+  operand_round u_low_round (
+    .word(low_word),
+    .operand(low_rounded)
+  );
+
+  always_ff @(posedge clk_mac or negedge rst_mac_n) begin
+    if (!rst_mac_n) begin
+      low_pipe <= '0;
+    end else begin
+      low_pipe <= {low_pipe[1:0], low_rounded};
+    end
+  end
+
+  assign low_operand = low_pipe[2];
+
+  // LMS and lane 1 operands on arrival
+  operand_round u_lms_round (
+    .word(lms_word),
+    .operand(low_reference)
+  );
+
+  operand_round u_high_round (
+    .word(high_word),
+    .operand(high_operand)
+  );
+
+  // forward word
+  // It is held from its arrival at the slot-0 or slot-1 edge for a whole frame.
+  // The near shift register takes the previous one at the frame end.
+  logic [WORD_WIDTH-1:0]   forward_hold;
+  logic [OPERAND_PAIR-1:0] forward_rounded;
+
+  always_ff @(posedge clk_mac or negedge rst_mac_n) begin
+    if (!rst_mac_n) begin
+      forward_hold <= '0;
+    end else if (forward_here) begin
+      forward_hold <= forward_word;
+    end
+  end
+
+  operand_round u_forward_round (
+    .word(forward_hold),
+    .operand(forward_rounded)
+  );
+
+  // near shift register
+  // In frame n entry i holds u(n - 1 - i).
+  logic [NEAR_DEPTH-1:0][OPERAND_PAIR-1:0] near_shift;
+
+  always_ff @(posedge clk_mac or negedge rst_mac_n) begin
+    if (!rst_mac_n) begin
+      near_shift <= '0;
+    end else if (slot == 4'd15) begin
+      near_shift <= {near_shift[NEAR_DEPTH-2:0], forward_rounded};
+    end
+  end
+
+  // near operands
+  // The filter reads u(n - N0 - k) in slot k. The LMS engine takes
+  // u(t - 2 - N0 - k) five slots before it writes tap k in slot k of frame t,
+  // which for taps 0 to 4 is in slots 11 to 15 of frame t - 1.
+  always_comb begin
+    near_operand = '0;
+    near_reference = '0;
+    for (int k = 0; k < NEAR_TAPS; k++) begin
+      if (int'(slot) == k) begin
+        near_operand = near_shift[NEAR_OFFSET + k - 1];
+      end
+    end
+    for (int c = 0; c < 16; c++) begin
+      if (int'(slot) == c) begin
+        near_reference = near_shift[c <= 10 ? NEAR_OFFSET + c + 6 : NEAR_OFFSET + c - 11];
+      end
+    end
+  end
+
+  // clk_bb output registers
+  always_ff @(posedge clk_bb or negedge rst_bb_n) begin
+    if (!rst_bb_n) begin
+      fwd_data <= '0;
+      fwd_valid <= 1'b0;
+    end else begin
+      if (output_window) begin
+        fwd_data <= forward_hold;
+      end
+      fwd_valid <= output_window && frame_live;
+    end
+  end
+
+endmodule
