@@ -102,7 +102,7 @@ def run_workload(far_taps, rng):
 
 
 def run_overload(far_taps, rng):
-    frames = 80
+    frames = 128
     cycles = 8 * frames
     starts = start_cycles(rng)
     full = [(2047 if v >= 0 else -2048) for v in carrier(rng, cycles, 900)]
@@ -113,7 +113,8 @@ def run_overload(far_taps, rng):
         stream(square, starts[2], cycles),
         stream([-2048] * cycles, starts[3], cycles),
     ]
-    initial = uniform(2, minimum_far_start(), step=0x00, leak=0x11)
+    # path 1 does not adapt, so its coefficient status stays clear
+    initial = settings(2, minimum_far_start(), [0x0F, 0x0C, 0x0F, 0x0F], [0x00] * 4, [0x11] * 4)
     return dict(frames=frames, inputs=inputs, initial=initial, applies=[])
 
 
@@ -259,6 +260,18 @@ def write_run(directory, spec, far_taps):
     echoes = [spec["echo"]] * 4 if loop else None
     result = run_block(frames, far_taps, inputs=spec.get("inputs"), carriers=spec.get("carriers"), echoes=echoes,
                        applies=spec["applies"], settings=spec["initial"])
+
+    # The status is captured a few frames after the last line, so it must not change there.
+    extra = 24
+    tail = [(0, 1)] * (8 * extra)
+    if loop:
+        longer = run_block(frames + extra, far_taps, carriers=[c + tail for c in spec["carriers"]], echoes=echoes,
+                           applies=spec["applies"], settings=spec["initial"])
+    else:
+        longer = run_block(frames + extra, far_taps, inputs=[i + tail for i in spec["inputs"]],
+                           applies=spec["applies"], settings=spec["initial"])
+    if longer.status() != result.status():
+        raise SystemExit("%s: status changes after the last cycle (%s, then %s)" % (directory.name, result.status(), longer.status()))
 
     for p, path in enumerate(result.paths):
         if loop:
