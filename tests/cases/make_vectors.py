@@ -113,8 +113,8 @@ def run_overload(far_taps, rng):
         stream(square, starts[2], cycles),
         stream([-2048] * cycles, starts[3], cycles),
     ]
-    # path 1 does not adapt, so its coefficient status stays clear
-    initial = settings(2, minimum_far_start(), [0x0F, 0x0C, 0x0F, 0x0F], [0x00] * 4, [0x11] * 4)
+    # Paths 1 and 2 adapt one filter or none, so their sticky bits settle within the run.
+    initial = settings(2, minimum_far_start(), [0x0F, 0x0C, 0x0D, 0x0F], [0x00] * 4, [0x11] * 4)
     return dict(frames=frames, inputs=inputs, initial=initial, applies=[])
 
 
