@@ -1,8 +1,8 @@
 // Frame position in each related domain. slot counts clk_mac cycles of the
-// 16-cycle frame, and conv_cycle and bb_cycle are separate counters on clk_conv
-// and clk_bb that equal slot / 2 and slot / 4 at every edge. Reset holds slot
-// 15, so the first edge after the release starts slot 0 together with the
-// first edges of the divided clocks.
+// 16-cycle frame, and conv_cycle and bb_cycle are registers on clk_conv and
+// clk_bb that equal slot / 2 and slot / 4 at every edge. Reset holds slot 15,
+// so the first edge after the release starts slot 0 together with the first
+// edges of the divided clocks.
 module frame_counter (
   input  logic       clk_mac,
   input  logic       clk_conv,
@@ -14,25 +14,35 @@ module frame_counter (
   output logic       frame_start
 );
 
-  // clk_mac slot and frame start
+  logic [2:0] conv_next;
+  logic [1:0] bb_next;
+
+  // clk_mac slot, frame start and the values of slot + 2 for the divided counters
   always_ff @(posedge clk_mac or negedge rst_mac_n) begin
     if (!rst_mac_n) begin
       slot <= 4'd15;
       frame_start <= 1'b1;
+      conv_next <= 3'd0;
+      bb_next <= 2'd0;
     end else begin
       slot <= slot + 4'd1;
       frame_start <= (slot == 4'd14);
+      conv_next <= slot[3:1] + 3'd1;
+      bb_next <= slot[3:2] + {1'b0, slot[1]};
     end
   end
 
-  // The divided counters are also cleared by the clk_mac reset, because it is
-  // released one clk_mac period before the first divided edge. A domain reset
-  // would hold them through that edge.
+  // The divided counters copy a clk_mac register that already holds their
+  // value for the coming edge, so no logic sits between the ratios, and a
+  // counter that an event-driven simulator left unreset (its clock is stopped
+  // and its reset constant from time zero) is right after its first edge.
+  // They are cleared by the clk_mac reset, which is released one clk_mac
+  // period before the first divided edge.
   always_ff @(posedge clk_conv or negedge rst_mac_n) begin
     if (!rst_mac_n) begin
       conv_cycle <= 3'd7;
     end else begin
-      conv_cycle <= conv_cycle + 3'd1;
+      conv_cycle <= conv_next;
     end
   end
 
@@ -40,7 +50,7 @@ module frame_counter (
     if (!rst_mac_n) begin
       bb_cycle <= 2'd3;
     end else begin
-      bb_cycle <= bb_cycle + 2'd1;
+      bb_cycle <= bb_next;
     end
   end
 

@@ -381,6 +381,7 @@ module ics_top
   dac_interface u_dac_interface0 (
     .clk_conv        (clk_conv_root),
     .rst_conv_n      (rst_conv_n),
+    .conv_cycle      (conv_cycle),
     .phase           (phase0),
     .aligned         (aligned[0]),
     .tx_sample       (tx_sample0),
@@ -499,6 +500,7 @@ module ics_top
   dac_interface u_dac_interface1 (
     .clk_conv        (clk_conv_root),
     .rst_conv_n      (rst_conv_n),
+    .conv_cycle      (conv_cycle),
     .phase           (phase1),
     .aligned         (aligned[1]),
     .tx_sample       (tx_sample1),
@@ -617,6 +619,7 @@ module ics_top
   dac_interface u_dac_interface2 (
     .clk_conv        (clk_conv_root),
     .rst_conv_n      (rst_conv_n),
+    .conv_cycle      (conv_cycle),
     .phase           (phase2),
     .aligned         (aligned[2]),
     .tx_sample       (tx_sample2),
@@ -735,6 +738,7 @@ module ics_top
   dac_interface u_dac_interface3 (
     .clk_conv        (clk_conv_root),
     .rst_conv_n      (rst_conv_n),
+    .conv_cycle      (conv_cycle),
     .phase           (phase3),
     .aligned         (aligned[3]),
     .tx_sample       (tx_sample3),
