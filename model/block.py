@@ -13,8 +13,6 @@ PATHS = 4
 
 @dataclass
 class EchoPath:
-    """adc[c] = sat12(carrier[c] + sum of round(gain * dac[c - lag] / 2^shift))."""
-
     shift: int
     taps: list  # (lag in clk_conv cycles, integer gain)
 
@@ -37,6 +35,8 @@ class PathResult:
     first_aligned_frame: int = None
     valid_gap: bool = False
     status_byte: int = 0
+    near: list = field(default_factory=list)      # final coefficients
+    far: list = field(default_factory=list)
 
 
 class Path:
@@ -174,6 +174,8 @@ def run_block(frames, far_taps, inputs=None, carriers=None, echoes=None, applies
     refused_range = False
     records = []
     schedule = sorted(applies, key=lambda a: a.frame)
+    if schedule and schedule[-1].frame >= frames:
+        raise ValueError("apply in frame %d lies beyond the run" % schedule[-1].frame)
 
     # transmit frames ahead of the first forward sample
     for path in paths:

@@ -141,6 +141,23 @@ def update_first_used_by_next_sample():
     assert changed and changed[0] == 19, changed[:3]
 
 
+@test
+def settings_apply_timing():
+    frames = 80
+    cycles = 8 * frames
+    rng = np.random.default_rng(9)
+    inputs = [[(0, 0)] * 11 + [(v, 1) for v in carrier(rng, cycles - 11, 400)]] * 4
+    change = Settings(delay=5, far_start=40, paths=[PathSettings(control=0x0F, step=0x00) for _ in range(4)])
+    refused = Settings(delay=1, far_start=40, paths=[PathSettings(control=0x00, step=0x00) for _ in range(4)])
+    result = run_block(frames, 16, inputs=inputs, applies=[Apply(40, change), Apply(60, refused)])
+    path = result.paths[0]
+    assert path.forward[40] == path.residual[40 - 32] and path.forward[41] == path.residual[41 - 5]
+    # a refused apply changes nothing, so the filters stay enabled after frame 60
+    assert path.forward[70] == path.residual[65] and result.refused_range
+    assert any(path.residual[n] != path.rx[n] for n in range(62, frames))
+    assert [a.accepted for a in result.applies] == [True, False]
+
+
 def echo_depth(frames, gain, mu):
     """Near-only canceller, one echo in the middle of the near window, depth over the last quarter."""
     target = latency.NEAR_OFFSET + 7
