@@ -1,13 +1,13 @@
 // One complex tap product per clk_mac cycle, accumulated over the frame.
-// Operands are registered first, the partial products of both real products of
-// each part are compressed to four rows and registered, then the rows are added
-// and the product is accumulated. The accumulator restarts on the product of a
-// first tap and holds the full sum for the cycle after the last tap's
-// accumulation.
+// Operands are registered first, then the partial products of both real
+// products of each part are compressed to four rows and registered, and the
+// accumulator adds them in carry-save form, so no stage holds a carry chain.
+// The accumulator restarts on the rows of a first tap; its two rows hold the
+// sample's sum modulo 2^ACC_WIDTH in the cycle after the last tap's rows.
 module complex_mac
   import ics_pkg::*;
 #(
-  parameter int ACC_WIDTH = 28
+  parameter int ACC_WIDTH = 30
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -15,11 +15,9 @@ module complex_mac
   input  logic                          first,
   input  logic [2*COEF_WIDTH-1:0]       coefficient,
   input  logic [2*OPERAND_WIDTH-1:0]    operand,
-  output logic signed [ACC_WIDTH-1:0]   acc_re,
-  output logic signed [ACC_WIDTH-1:0]   acc_im
+  output logic [1:0][ACC_WIDTH-1:0]     acc_re,
+  output logic [1:0][ACC_WIDTH-1:0]     acc_im
 );
-
-  localparam int PRODUCT_WIDTH = COEF_WIDTH + OPERAND_WIDTH;
 
   logic [COEF_WIDTH-1:0]                  coef_re;
   logic [COEF_WIDTH-1:0]                  coef_im;
@@ -27,14 +25,11 @@ module complex_mac
   logic [OPERAND_WIDTH-1:0]               data_im;
   logic [OPERAND_WIDTH-1:0]               data_im_negated;
   logic                                   first_operand;
-  logic [3:0][PRODUCT_WIDTH-1:0]          rows_re;
-  logic [3:0][PRODUCT_WIDTH-1:0]          rows_im;
-  logic [3:0][PRODUCT_WIDTH-1:0]          rows_re_q;
-  logic [3:0][PRODUCT_WIDTH-1:0]          rows_im_q;
+  logic [3:0][ACC_WIDTH-1:0]              rows_re;
+  logic [3:0][ACC_WIDTH-1:0]              rows_im;
+  logic [3:0][ACC_WIDTH-1:0]              rows_re_q;
+  logic [3:0][ACC_WIDTH-1:0]              rows_im_q;
   logic                                   first_rows;
-  logic signed [PRODUCT_WIDTH-1:0]        product_re;
-  logic signed [PRODUCT_WIDTH-1:0]        product_im;
-  logic                                   first_product;
 
   // operand registers
   // The operand range is symmetric, so the negated imaginary part always fits
@@ -61,7 +56,7 @@ module complex_mac
   signed_dot_product #(
     .A_WIDTH(COEF_WIDTH),
     .B_WIDTH(OPERAND_WIDTH),
-    .WIDTH(PRODUCT_WIDTH),
+    .WIDTH(ACC_WIDTH),
     .OUT_ROWS(4)
   ) u_product_re (
     .a0(coef_re),
@@ -74,7 +69,7 @@ module complex_mac
   signed_dot_product #(
     .A_WIDTH(COEF_WIDTH),
     .B_WIDTH(OPERAND_WIDTH),
-    .WIDTH(PRODUCT_WIDTH),
+    .WIDTH(ACC_WIDTH),
     .OUT_ROWS(4)
   ) u_product_im (
     .a0(coef_re),
@@ -96,30 +91,40 @@ module complex_mac
     end
   end
 
-  // carry-propagate add
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_re <= '0;
-      product_im <= '0;
-      first_product <= 1'b0;
-    end else begin
-      product_re <= rows_re_q[0] + rows_re_q[1] + rows_re_q[2] + rows_re_q[3];
-      product_im <= rows_im_q[0] + rows_im_q[1] + rows_im_q[2] + rows_im_q[3];
-      first_product <= first_rows;
-    end
-  end
+  // carry-save accumulate
+  logic [5:0][ACC_WIDTH-1:0] addends_re;
+  logic [5:0][ACC_WIDTH-1:0] addends_im;
+  logic [1:0][ACC_WIDTH-1:0] next_re;
+  logic [1:0][ACC_WIDTH-1:0] next_im;
 
-  // accumulate
+  assign addends_re = {first_rows ? '0 : acc_re, rows_re_q};
+  assign addends_im = {first_rows ? '0 : acc_im, rows_im_q};
+
+  carry_save_tree #(
+    .ROWS(6),
+    .WIDTH(ACC_WIDTH),
+    .OUT_ROWS(2)
+  ) u_accumulate_re (
+    .rows_in(addends_re),
+    .rows_out(next_re)
+  );
+
+  carry_save_tree #(
+    .ROWS(6),
+    .WIDTH(ACC_WIDTH),
+    .OUT_ROWS(2)
+  ) u_accumulate_im (
+    .rows_in(addends_im),
+    .rows_out(next_im)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_re <= '0;
       acc_im <= '0;
-    end else if (first_product) begin
-      acc_re <= ACC_WIDTH'(product_re);
-      acc_im <= ACC_WIDTH'(product_im);
     end else begin
-      acc_re <= acc_re + ACC_WIDTH'(product_re);
-      acc_im <= acc_im + ACC_WIDTH'(product_im);
+      acc_re <= next_re;
+      acc_im <= next_im;
     end
   end
 

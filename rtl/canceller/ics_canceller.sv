@@ -34,7 +34,7 @@ module ics_canceller
   output logic [1:0]                scan_out
 );
 
-  localparam int ACC_WIDTH = 28;
+  localparam int ACC_WIDTH = 30;
   localparam int INDEX_WIDTH = 5;
   localparam int LOW_LAST = (FAR_TAPS < 16 ? FAR_TAPS : 16) - 1;
   localparam int CP = 2 * COEF_WIDTH;
@@ -225,12 +225,12 @@ module ics_canceller
   );
 
   // filters
-  logic signed [ACC_WIDTH-1:0] near_re;
-  logic signed [ACC_WIDTH-1:0] near_im;
-  logic signed [ACC_WIDTH-1:0] low_re;
-  logic signed [ACC_WIDTH-1:0] low_im;
-  logic signed [ACC_WIDTH-1:0] high_re;
-  logic signed [ACC_WIDTH-1:0] high_im;
+  logic [1:0][ACC_WIDTH-1:0] near_re;
+  logic [1:0][ACC_WIDTH-1:0] near_im;
+  logic [1:0][ACC_WIDTH-1:0] low_re;
+  logic [1:0][ACC_WIDTH-1:0] low_im;
+  logic [1:0][ACC_WIDTH-1:0] high_re;
+  logic [1:0][ACC_WIDTH-1:0] high_im;
 
   complex_mac #(
     .ACC_WIDTH(ACC_WIDTH)

@@ -1,12 +1,14 @@
 // Residual of each sample: the near and far estimates are summed, rounded by
 // 2^6 and subtracted from rx, and the difference is saturated to 16 bits. The
-// accumulators hold their totals in slot 3 of the next frame, the sum is
-// registered at the slot-4 edge and the residual at the slot-5 edge, and the
-// clk_bb output register takes it at the slot-8 edge.
+// accumulators hold their carry-save totals in slot 2 of the next frame. They
+// are compressed with the rounding constant at the slot-3 edge, added in two
+// halves at the slot-4 and slot-5 edges, and the residual is registered at the
+// slot-6 edge, five cycles after the last tap's partial products. The clk_bb
+// output register takes it at the slot-8 edge.
 module residual_unit
   import ics_pkg::*;
 #(
-  parameter int ACC_WIDTH = 28
+  parameter int ACC_WIDTH = 30
 ) (
   input  logic                          clk_mac,
   input  logic                          clk_bb,
@@ -17,21 +19,24 @@ module residual_unit
   input  logic                          output_window,
   input  logic [2*SAMPLE_WIDTH-1:0]     rx_data,
   input  logic                          rx_valid,
-  input  logic signed [ACC_WIDTH-1:0]   near_re,
-  input  logic signed [ACC_WIDTH-1:0]   near_im,
-  input  logic signed [ACC_WIDTH-1:0]   low_re,
-  input  logic signed [ACC_WIDTH-1:0]   low_im,
-  input  logic signed [ACC_WIDTH-1:0]   high_re,
-  input  logic signed [ACC_WIDTH-1:0]   high_im,
+  input  logic [1:0][ACC_WIDTH-1:0]     near_re,
+  input  logic [1:0][ACC_WIDTH-1:0]     near_im,
+  input  logic [1:0][ACC_WIDTH-1:0]     low_re,
+  input  logic [1:0][ACC_WIDTH-1:0]     low_im,
+  input  logic [1:0][ACC_WIDTH-1:0]     high_re,
+  input  logic [1:0][ACC_WIDTH-1:0]     high_im,
   output logic [2*SAMPLE_WIDTH-1:0]     residual,
   output logic                          residual_saturated,
   output logic [2*SAMPLE_WIDTH-1:0]     res_data,
   output logic                          res_valid
 );
 
-  localparam int SUM_WIDTH = ACC_WIDTH + 2;
-  localparam int ESTIMATE_WIDTH = SUM_WIDTH - 6;
+  localparam int LOW_WIDTH = ACC_WIDTH / 2;
+  localparam int HIGH_WIDTH = ACC_WIDTH - LOW_WIDTH;
+  localparam int ESTIMATE_WIDTH = SAMPLE_WIDTH + 2;
   localparam int DIFFERENCE_WIDTH = ESTIMATE_WIDTH + 1;
+  localparam logic signed [ACC_WIDTH-7:0] ESTIMATE_MAXIMUM = (1 <<< (ESTIMATE_WIDTH - 1)) - 1;
+  localparam logic signed [ACC_WIDTH-7:0] ESTIMATE_MINIMUM = -(1 <<< (ESTIMATE_WIDTH - 1));
   localparam logic signed [DIFFERENCE_WIDTH-1:0] MAXIMUM = (1 <<< (SAMPLE_WIDTH - 1)) - 1;
   localparam logic signed [DIFFERENCE_WIDTH-1:0] MINIMUM = -(1 <<< (SAMPLE_WIDTH - 1));
 
@@ -51,8 +56,8 @@ module residual_unit
     end
   end
 
-  // rx(n) for the residual in slot 4 of frame n + 1; a frame without valid
-  // data counts as zero
+  // rx(n) for the residual in slot 5 of frame n + 1, which this register
+  // still holds at its slot-6 edge; a frame without valid data counts as zero
   always_ff @(posedge clk_mac or negedge rst_mac_n) begin
     if (!rst_mac_n) begin
       rx_hold <= '0;
@@ -61,25 +66,100 @@ module residual_unit
     end
   end
 
-  // estimate sum with the rounding constant
-  logic signed [SUM_WIDTH-1:0] sum_re;
-  logic signed [SUM_WIDTH-1:0] sum_im;
+  // compression with the rounding constant
+  // Every accumulator row is kept modulo 2^ACC_WIDTH, which holds the total.
+  logic [6:0][ACC_WIDTH-1:0] addends_re;
+  logic [6:0][ACC_WIDTH-1:0] addends_im;
+  logic [1:0][ACC_WIDTH-1:0] total_re;
+  logic [1:0][ACC_WIDTH-1:0] total_im;
+  logic [1:0][ACC_WIDTH-1:0] total_re_q;
+  logic [1:0][ACC_WIDTH-1:0] total_im_q;
+
+  assign addends_re = {ACC_WIDTH'(32), near_re, low_re, high_re};
+  assign addends_im = {ACC_WIDTH'(32), near_im, low_im, high_im};
+
+  carry_save_tree #(
+    .ROWS(7),
+    .WIDTH(ACC_WIDTH),
+    .OUT_ROWS(2)
+  ) u_total_re (
+    .rows_in(addends_re),
+    .rows_out(total_re)
+  );
+
+  carry_save_tree #(
+    .ROWS(7),
+    .WIDTH(ACC_WIDTH),
+    .OUT_ROWS(2)
+  ) u_total_im (
+    .rows_in(addends_im),
+    .rows_out(total_im)
+  );
 
   always_ff @(posedge clk_mac or negedge rst_mac_n) begin
     if (!rst_mac_n) begin
-      sum_re <= '0;
-      sum_im <= '0;
+      total_re_q <= '0;
+      total_im_q <= '0;
+    end else if (slot == 4'd2) begin
+      total_re_q <= total_re;
+      total_im_q <= total_im;
+    end
+  end
+
+  // lower half of the sum
+  logic [LOW_WIDTH:0]        low_sum_re;
+  logic [LOW_WIDTH:0]        low_sum_im;
+  logic [1:0][HIGH_WIDTH-1:0] high_rows_re;
+  logic [1:0][HIGH_WIDTH-1:0] high_rows_im;
+
+  always_ff @(posedge clk_mac or negedge rst_mac_n) begin
+    if (!rst_mac_n) begin
+      low_sum_re <= '0;
+      low_sum_im <= '0;
+      high_rows_re <= '0;
+      high_rows_im <= '0;
     end else if (slot == 4'd3) begin
-      sum_re <= SUM_WIDTH'(near_re) + SUM_WIDTH'(low_re) + SUM_WIDTH'(high_re) + SUM_WIDTH'(32);
-      sum_im <= SUM_WIDTH'(near_im) + SUM_WIDTH'(low_im) + SUM_WIDTH'(high_im) + SUM_WIDTH'(32);
+      low_sum_re <= (LOW_WIDTH+1)'(total_re_q[0][LOW_WIDTH-1:0]) + (LOW_WIDTH+1)'(total_re_q[1][LOW_WIDTH-1:0]);
+      low_sum_im <= (LOW_WIDTH+1)'(total_im_q[0][LOW_WIDTH-1:0]) + (LOW_WIDTH+1)'(total_im_q[1][LOW_WIDTH-1:0]);
+      high_rows_re <= {total_re_q[1][ACC_WIDTH-1:LOW_WIDTH], total_re_q[0][ACC_WIDTH-1:LOW_WIDTH]};
+      high_rows_im <= {total_im_q[1][ACC_WIDTH-1:LOW_WIDTH], total_im_q[0][ACC_WIDTH-1:LOW_WIDTH]};
+    end
+  end
+
+  // upper half and the estimate, clamped to 18 bits
+  // Clamping changes no residual, because an estimate beyond 18 bits
+  // saturates the difference with any 16-bit rx.
+  function automatic logic [ESTIMATE_WIDTH-1:0] estimate(input logic [1:0][HIGH_WIDTH-1:0] high_rows, input logic [LOW_WIDTH:0] low_sum);
+    logic [HIGH_WIDTH-1:0]        high;
+    logic signed [ACC_WIDTH-7:0]  rounded;
+    high = high_rows[0] + high_rows[1] + HIGH_WIDTH'(low_sum[LOW_WIDTH]);
+    rounded = $signed({high, low_sum[LOW_WIDTH-1:6]});
+    if (rounded > ESTIMATE_MAXIMUM) begin
+      rounded = ESTIMATE_MAXIMUM;
+    end else if (rounded < ESTIMATE_MINIMUM) begin
+      rounded = ESTIMATE_MINIMUM;
+    end
+    return rounded[ESTIMATE_WIDTH-1:0];
+  endfunction
+
+  logic [ESTIMATE_WIDTH-1:0] estimate_re;
+  logic [ESTIMATE_WIDTH-1:0] estimate_im;
+
+  always_ff @(posedge clk_mac or negedge rst_mac_n) begin
+    if (!rst_mac_n) begin
+      estimate_re <= '0;
+      estimate_im <= '0;
+    end else if (slot == 4'd4) begin
+      estimate_re <= estimate(high_rows_re, low_sum_re);
+      estimate_im <= estimate(high_rows_im, low_sum_im);
     end
   end
 
   // subtract and saturate
-  function automatic logic [SAMPLE_WIDTH:0] subtract(input logic [SAMPLE_WIDTH-1:0] rx_part, input logic [ESTIMATE_WIDTH-1:0] estimate);
+  function automatic logic [SAMPLE_WIDTH:0] subtract(input logic [SAMPLE_WIDTH-1:0] rx_part, input logic [ESTIMATE_WIDTH-1:0] estimate_part);
     logic signed [DIFFERENCE_WIDTH-1:0] difference;
     logic saturated;
-    difference = DIFFERENCE_WIDTH'($signed(rx_part)) - DIFFERENCE_WIDTH'($signed(estimate));
+    difference = DIFFERENCE_WIDTH'($signed(rx_part)) - DIFFERENCE_WIDTH'($signed(estimate_part));
     saturated = 1'b0;
     if (difference > MAXIMUM) begin
       difference = MAXIMUM;
@@ -94,14 +174,14 @@ module residual_unit
   logic [SAMPLE_WIDTH:0] result_re;
   logic [SAMPLE_WIDTH:0] result_im;
 
-  assign result_re = subtract(rx_hold[2*SAMPLE_WIDTH-1:SAMPLE_WIDTH], sum_re[SUM_WIDTH-1:6]);
-  assign result_im = subtract(rx_hold[SAMPLE_WIDTH-1:0], sum_im[SUM_WIDTH-1:6]);
+  assign result_re = subtract(rx_hold[2*SAMPLE_WIDTH-1:SAMPLE_WIDTH], estimate_re);
+  assign result_im = subtract(rx_hold[SAMPLE_WIDTH-1:0], estimate_im);
 
   always_ff @(posedge clk_mac or negedge rst_mac_n) begin
     if (!rst_mac_n) begin
       residual <= '0;
       residual_saturated <= 1'b0;
-    end else if (slot == 4'd4) begin
+    end else if (slot == 4'd5) begin
       residual <= {result_re[SAMPLE_WIDTH-1:0], result_im[SAMPLE_WIDTH-1:0]};
       if (result_re[SAMPLE_WIDTH] || result_im[SAMPLE_WIDTH]) begin
         residual_saturated <= 1'b1;
