@@ -65,6 +65,10 @@ read_rtl -top $top {*}$includes {*}$boxes {*}$sources
 # constraints
 read_sdc -read_dir $option(sdc_dir) $option(sdc)
 
+# Synthesis builds 5% slower than the sign-off derate, to leave room for scan
+# muxes and placement.
+set_timing_derate -late 1.10 -cell_delay
+
 # build
 synthesize -stages $out/stages
 
