@@ -65,8 +65,7 @@
   "flow": {
     "config": "flow/ics_top/settings.tcl",
     "sdc": [
-      "constraints/ics_top.sdc",
-      "constraints/ics_top_shift.sdc"
+      "constraints/ics_top.sdc"
     ]
   },
   "goal": null,

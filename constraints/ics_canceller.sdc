@@ -50,12 +50,22 @@ set_input_delay {*}$bb_clock -min 0.0 $bb_inputs
 set_output_delay {*}$bb_clock -max 16.276 $bb_outputs
 set_output_delay {*}$bb_clock -min 0.0 $bb_outputs
 
-# register ring ports, half the period on each side
+# register ring controls, half the period on each side
 set ring_clock [at_mean_arrival clk_ring]
-set ring_inputs [get_ports {ring_in* ring_capture ring_shift ring_update rst_ring_n}]
-set_input_delay {*}$ring_clock -max 25.0 $ring_inputs
-set_input_delay {*}$ring_clock -min 0.0 $ring_inputs
-set_output_delay {*}$ring_clock -max 25.0 [get_ports ring_out*]
+set ring_controls [get_ports {ring_capture ring_shift ring_update}]
+set_input_delay {*}$ring_clock -max 25.0 $ring_controls
+set_input_delay {*}$ring_clock -min 0.0 $ring_controls
+
+# register ring data and reset
+# Each segment launches ring_out on the falling edge and the next one samples
+# ring_in on the rising edge, so the half period between is shared equally.
+# rst_ring_n also clears the falling-edge output registers, so it gets the same
+# share of half a period.
+set_input_delay {*}$ring_clock -max 12.5 [get_ports rst_ring_n]
+set_input_delay {*}$ring_clock -min 0.0 [get_ports rst_ring_n]
+set_input_delay {*}$ring_clock -clock_fall -max 12.5 [get_ports ring_in*]
+set_input_delay {*}$ring_clock -clock_fall -min 0.0 [get_ports ring_in*]
+set_output_delay {*}$ring_clock -max 12.5 [get_ports ring_out*]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports ring_out*]
 
 # clk_ring crossings

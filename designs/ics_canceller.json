@@ -73,8 +73,7 @@
   "flow": {
     "config": "flow/ics_canceller/settings.tcl",
     "sdc": [
-      "constraints/ics_canceller.sdc",
-      "constraints/ics_canceller_shift.sdc"
+      "constraints/ics_canceller.sdc"
     ]
   },
   "goal": null,

@@ -37,14 +37,15 @@ modes = ["func"]
 output_ns = [0.0, 16.276]
 
 [[timing.port]]
-name = ["ring_capture", "ring_shift", "ring_update", "rst_ring_n"]
+name = ["ring_capture", "ring_shift", "ring_update"]
 modes = ["func"]
 input_ns = [0.0, 25.0]
 
 # ring_out leaves on the falling edge and ring_in is sampled on the rising one,
-# so the ring data has half a period, shared equally.
+# so the ring data has half a period, shared equally. rst_ring_n also clears
+# the falling-edge registers.
 [[timing.port]]
-name = ["ring_in"]
+name = ["ring_in", "rst_ring_n"]
 modes = ["func"]
 input_ns = [0.0, 12.5]
 
