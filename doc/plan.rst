@@ -241,8 +241,11 @@ reference that the filter used for that sample:
 
 computed for the real and imaginary parts (re = e_re x_re + e_im x_im,
 im = e_im x_re - e_re x_im). mu is the filter's step setting (0 to 15). The
-near reference of tap k for sample t - UD is u(t - UD - N0 - k), the far one
-u(t - UD - F - k).
+near reference of tap k is u(t - UD - N0 - k), the far one u(t - UD - F - k).
+Both are taken from the streams that the filters read in frame t, with the D
+and F in force in frame t: the near shift register is UD entries deeper than
+the filter needs, and the far window is read UD words longer. Right after a
+change of D or F the far reference therefore comes from the new window.
 
 Leakage. A filter whose leak setting L is not zero pulls each updated tap one
 LSB toward zero (real and imaginary parts separately, after the update and
