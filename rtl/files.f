@@ -19,6 +19,7 @@ rtl/chain/interpolator.sv
 rtl/chain/upconverter.sv
 rtl/canceller/canceller_ring.sv
 rtl/canceller/canceller_sequencer.sv
+rtl/canceller/carry_save_tree.sv
 rtl/canceller/coefficient_bank.sv
 rtl/canceller/complex_mac.sv
 rtl/canceller/lms_engine.sv
