@@ -135,6 +135,7 @@ module ics_canceller
     .clk_bb(clk_bb),
     .rst_mac_n(rst_mac_n),
     .rst_bb_n(rst_bb_n),
+    .test_enable(scan_en),
     .slot(slot),
     .frame_live(frame_live),
     .output_window(output_window),
@@ -154,7 +155,6 @@ module ics_canceller
   // Near tap k is read in slot k, far tap k < 16 in slot LOW_LAST - k and far
   // tap 16 + j in slot 1 + j.
   logic                   frame_end;
-  logic                   first_tap;
   logic                   low_read;
   logic                   high_read;
   logic [INDEX_WIDTH-1:0] near_index;
@@ -162,7 +162,6 @@ module ics_canceller
   logic [INDEX_WIDTH-1:0] high_index;
 
   assign frame_end = (slot == 4'd15);
-  assign first_tap = (slot == 4'd0);
   assign low_read = (int'(slot) <= LOW_LAST);
   assign high_read = (FAR_TAPS > 16) && (slot >= 4'd1) && (int'(slot) <= FAR_TAPS - 16);
   assign near_index = INDEX_WIDTH'(slot);
@@ -238,11 +237,10 @@ module ics_canceller
     .clk(clk_mac),
     .rst_n(rst_mac_n),
     .active(near_enable_frame),
-    .first(first_tap),
     .coefficient(near_coefficient),
     .operand(near_operand),
-    .acc_re(near_re),
-    .acc_im(near_im)
+    .product_re(near_re),
+    .product_im(near_im)
   );
 
   complex_mac #(
@@ -251,11 +249,10 @@ module ics_canceller
     .clk(clk_mac),
     .rst_n(rst_mac_n),
     .active(far_enable_frame && low_read),
-    .first(first_tap),
     .coefficient(low_coefficient),
     .operand(low_operand),
-    .acc_re(low_re),
-    .acc_im(low_im)
+    .product_re(low_re),
+    .product_im(low_im)
   );
 
   if (FAR_TAPS > 16) begin : g_far_lane_1
@@ -265,11 +262,10 @@ module ics_canceller
       .clk(clk_mac),
       .rst_n(rst_mac_n),
       .active(far_enable_frame && high_read),
-      .first(first_tap),
-      .coefficient(high_coefficient),
+        .coefficient(high_coefficient),
       .operand(high_operand),
-      .acc_re(high_re),
-      .acc_im(high_im)
+      .product_re(high_re),
+      .product_im(high_im)
     );
   end else begin : g_one_lane
     assign high_re = '0;

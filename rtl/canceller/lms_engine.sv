@@ -39,12 +39,14 @@ module lms_engine
   localparam int ROTATION_WIDTH = 15;
   localparam int OW = OPERAND_WIDTH;
   localparam int CW = COEF_WIDTH;
-  localparam int PRODUCT_WIDTH = 2 * OPERAND_WIDTH;
-  localparam int DELTA_WIDTH = PRODUCT_WIDTH - 7;
+  localparam int PRODUCT_WIDTH = 2 * OPERAND_WIDTH + 2;
+  localparam int DELTA_WIDTH = 2 * OPERAND_WIDTH - 7;
+  localparam int STEP_LIMIT = 2 * OPERAND_WIDTH - 7;
 
   // frame settings
   logic [2*OW-1:0]             error_operand;
   logic [2*OW-1:0]             error_frame;
+  logic [OW-1:0]               error_re_negated_frame;
   logic [1:0]                  group;
   logic [ROTATION_WIDTH-1:0]   rotation;
   logic [1:0]                  group_next;
@@ -82,6 +84,7 @@ module lms_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_frame <= '0;
+      error_re_negated_frame <= '0;
       group <= '0;
       rotation <= '0;
       adapt_near_frame <= 1'b0;
@@ -92,6 +95,7 @@ module lms_engine
       leak_far_frame <= 1'b0;
     end else if (slot == 4'd10) begin
       error_frame <= error_operand;
+      error_re_negated_frame <= -error_operand[2*OW-1:OW];
       group <= group_next;
       rotation <= rotation_next;
       adapt_near_frame <= near_adapt;
@@ -142,11 +146,13 @@ module lms_engine
   end
 
   // stage 1: operands
+  // The error range is symmetric, so e conj(x) takes the negated real error
+  // part, which is formed once a frame, off the capture path.
   logic [OW-1:0]           error_re_1;
   logic [OW-1:0]           error_im_1;
   logic [OW-1:0]           reference_re_1;
   logic [OW-1:0]           reference_im_1;
-  logic [OW-1:0]           reference_im_negated_1;
+  logic [OW-1:0]           error_re_negated_1;
   logic                    valid_1;
   logic                    far_1;
   logic [INDEX_WIDTH-1:0]  tap_1;
@@ -159,7 +165,7 @@ module lms_engine
       error_im_1 <= '0;
       reference_re_1 <= '0;
       reference_im_1 <= '0;
-      reference_im_negated_1 <= '0;
+      error_re_negated_1 <= '0;
       valid_1 <= 1'b0;
       far_1 <= 1'b0;
       tap_1 <= '0;
@@ -170,7 +176,7 @@ module lms_engine
       error_im_1 <= error_frame[OW-1:0];
       reference_re_1 <= capture_reference[2*OW-1:OW];
       reference_im_1 <= capture_reference[OW-1:0];
-      reference_im_negated_1 <= -capture_reference[OW-1:0];
+      error_re_negated_1 <= error_re_negated_frame;
       valid_1 <= capture_valid;
       far_1 <= capture_far;
       tap_1 <= capture_tap;
@@ -180,10 +186,10 @@ module lms_engine
   end
 
   // stage 2: partial products of e conj(x)
-  logic [3:0][PRODUCT_WIDTH-1:0] rows_re;
-  logic [3:0][PRODUCT_WIDTH-1:0] rows_im;
-  logic [3:0][PRODUCT_WIDTH-1:0] rows_re_2;
-  logic [3:0][PRODUCT_WIDTH-1:0] rows_im_2;
+  logic [1:0][PRODUCT_WIDTH-1:0] rows_re;
+  logic [1:0][PRODUCT_WIDTH-1:0] rows_im;
+  logic [1:0][PRODUCT_WIDTH-1:0] rows_re_2;
+  logic [1:0][PRODUCT_WIDTH-1:0] rows_im_2;
   logic                          valid_2;
   logic                          far_2;
   logic [INDEX_WIDTH-1:0]        tap_2;
@@ -194,7 +200,7 @@ module lms_engine
     .A_WIDTH(OW),
     .B_WIDTH(OW),
     .WIDTH(PRODUCT_WIDTH),
-    .OUT_ROWS(4)
+    .OUT_ROWS(2)
   ) u_product_re (
     .a0(error_re_1),
     .b0(reference_re_1),
@@ -207,12 +213,12 @@ module lms_engine
     .A_WIDTH(OW),
     .B_WIDTH(OW),
     .WIDTH(PRODUCT_WIDTH),
-    .OUT_ROWS(4)
+    .OUT_ROWS(2)
   ) u_product_im (
     .a0(error_im_1),
     .b0(reference_re_1),
-    .a1(error_re_1),
-    .b1(reference_im_negated_1),
+    .a1(error_re_negated_1),
+    .b1(reference_im_1),
     .rows(rows_im)
   );
 
@@ -236,7 +242,13 @@ module lms_engine
     end
   end
 
-  // stage 3: carry-propagate add
+  // stage 3: carry-propagate add with the rounding bit 2^(mu + 7)
+  // A step of mu + 8 beyond 20 bits rounds every product to zero, so no
+  // rounding bit is added there and stage 4 clears the step.
+  logic [PRODUCT_WIDTH-1:0]        rounding;
+
+  assign rounding = (int'(mu_2) < STEP_LIMIT) ? PRODUCT_WIDTH'(1) << (5'(mu_2) + 5'd7) : '0;
+
   logic signed [PRODUCT_WIDTH-1:0] product_re_3;
   logic signed [PRODUCT_WIDTH-1:0] product_im_3;
   logic                            valid_3;
@@ -255,8 +267,8 @@ module lms_engine
       mu_3 <= '0;
       leak_3 <= 1'b0;
     end else begin
-      product_re_3 <= rows_re_2[0] + rows_re_2[1] + rows_re_2[2] + rows_re_2[3];
-      product_im_3 <= rows_im_2[0] + rows_im_2[1] + rows_im_2[2] + rows_im_2[3];
+      product_re_3 <= rows_re_2[0] + rows_re_2[1] + rounding;
+      product_im_3 <= rows_im_2[0] + rows_im_2[1] + rounding;
       valid_3 <= valid_2;
       far_3 <= far_2;
       tap_3 <= tap_2;
@@ -266,14 +278,13 @@ module lms_engine
   end
 
   // stage 4: step round(p / 2^(mu + 8)) and the old coefficient
-  // We shift by mu + 7 and round the last bit, (t + 1) >>> 1, which equals
-  // (p + 2^(mu + 7)) >>> (mu + 8).
-  function automatic logic [DELTA_WIDTH-1:0] step(input logic signed [PRODUCT_WIDTH-1:0] product, input logic [3:0] mu);
+  function automatic logic [DELTA_WIDTH-1:0] step(input logic signed [PRODUCT_WIDTH-1:0] rounded, input logic [3:0] mu);
     logic signed [PRODUCT_WIDTH-1:0] shifted;
-    logic signed [DELTA_WIDTH:0]     halved;
-    shifted = product >>> (5'd7 + 5'(mu));
-    halved = $signed(shifted[DELTA_WIDTH:0]) + 1;
-    return DELTA_WIDTH'(halved >>> 1);
+    shifted = rounded >>> (5'd8 + 5'(mu));
+    if (int'(mu) >= STEP_LIMIT) begin
+      shifted = '0;
+    end
+    return shifted[DELTA_WIDTH-1:0];
   endfunction
 
   logic signed [DELTA_WIDTH-1:0]   delta_re_4;

@@ -26,6 +26,7 @@ module reference_path
   input  logic                          clk_bb,
   input  logic                          rst_mac_n,
   input  logic                          rst_bb_n,
+  input  logic                          test_enable,
   input  logic [3:0]                    slot,
   input  logic                          frame_live,
   input  logic                          output_window,
@@ -173,13 +174,22 @@ module reference_path
   );
 
   // near shift register
-  // In frame n entry i holds u(n - 1 - i).
+  // In frame n entry i holds u(n - 1 - i). It shifts once a frame, so its
+  // clock is gated rather than every bit given a hold multiplexer.
   logic [NEAR_DEPTH-1:0][OPERAND_PAIR-1:0] near_shift;
+  logic                                    shift_clk;
 
-  always_ff @(posedge clk_mac or negedge rst_mac_n) begin
+  clock_gate u_shift_gate (
+    .clk(clk_mac),
+    .enable(slot == 4'd15),
+    .test_enable(test_enable),
+    .gated_clk(shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_mac_n) begin
     if (!rst_mac_n) begin
       near_shift <= '0;
-    end else if (slot == 4'd15) begin
+    end else begin
       near_shift <= {near_shift[NEAR_DEPTH-2:0], forward_rounded};
     end
   end

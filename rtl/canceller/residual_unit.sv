@@ -1,9 +1,9 @@
 // Residual of each sample: the near and far estimates are summed, rounded by
 // 2^6 and subtracted from rx, and the difference is saturated to 16 bits. The
-// accumulators hold their carry-save totals in slot 2 of the next frame. They
-// are compressed with the rounding constant at the slot-3 edge, added in two
-// halves at the slot-4 and slot-5 edges, and the residual is registered at the
-// slot-6 edge, five cycles after the last tap's partial products. The clk_bb
+// product rows of all lanes are accumulated in carry-save form, and the total
+// of sample n is complete in slot 2 of frame n + 1. It is added in two halves
+// at the slot-3 and slot-4 edges, and the residual is registered at the
+// slot-5 edge, four cycles after the last tap's partial products. The clk_bb
 // output register takes it at the slot-8 edge.
 module residual_unit
   import ics_pkg::*;
@@ -56,8 +56,8 @@ module residual_unit
     end
   end
 
-  // rx(n) for the residual in slot 5 of frame n + 1, which this register
-  // still holds at its slot-6 edge; a frame without valid data counts as zero
+  // rx(n) for the residual in slot 4 of frame n + 1; a frame without valid
+  // data counts as zero
   always_ff @(posedge clk_mac or negedge rst_mac_n) begin
     if (!rst_mac_n) begin
       rx_hold <= '0;
@@ -66,43 +66,49 @@ module residual_unit
     end
   end
 
-  // compression with the rounding constant
-  // Every accumulator row is kept modulo 2^ACC_WIDTH, which holds the total.
-  logic [6:0][ACC_WIDTH-1:0] addends_re;
-  logic [6:0][ACC_WIDTH-1:0] addends_im;
-  logic [1:0][ACC_WIDTH-1:0] total_re;
-  logic [1:0][ACC_WIDTH-1:0] total_im;
+  // carry-save accumulation of all lanes
+  // The product rows of tap 0 arrive in slot 2, so the accumulator restarts
+  // there, with the rounding constant in place of its own rows. Every row is
+  // kept modulo 2^ACC_WIDTH, which holds the sum of all taps.
+  logic                      first_tap;
+  logic [7:0][ACC_WIDTH-1:0] addends_re;
+  logic [7:0][ACC_WIDTH-1:0] addends_im;
+  logic [1:0][ACC_WIDTH-1:0] start;
+  logic [1:0][ACC_WIDTH-1:0] next_re;
+  logic [1:0][ACC_WIDTH-1:0] next_im;
   logic [1:0][ACC_WIDTH-1:0] total_re_q;
   logic [1:0][ACC_WIDTH-1:0] total_im_q;
 
-  assign addends_re = {ACC_WIDTH'(32), near_re, low_re, high_re};
-  assign addends_im = {ACC_WIDTH'(32), near_im, low_im, high_im};
+  assign first_tap = (slot == 4'd2);
+  assign start = {ACC_WIDTH'(0), ACC_WIDTH'(32)};
+  assign addends_re = {first_tap ? start : total_re_q, near_re, low_re, high_re};
+  assign addends_im = {first_tap ? start : total_im_q, near_im, low_im, high_im};
 
   carry_save_tree #(
-    .ROWS(7),
+    .ROWS(8),
     .WIDTH(ACC_WIDTH),
     .OUT_ROWS(2)
-  ) u_total_re (
+  ) u_accumulate_re (
     .rows_in(addends_re),
-    .rows_out(total_re)
+    .rows_out(next_re)
   );
 
   carry_save_tree #(
-    .ROWS(7),
+    .ROWS(8),
     .WIDTH(ACC_WIDTH),
     .OUT_ROWS(2)
-  ) u_total_im (
+  ) u_accumulate_im (
     .rows_in(addends_im),
-    .rows_out(total_im)
+    .rows_out(next_im)
   );
 
   always_ff @(posedge clk_mac or negedge rst_mac_n) begin
     if (!rst_mac_n) begin
       total_re_q <= '0;
       total_im_q <= '0;
-    end else if (slot == 4'd2) begin
-      total_re_q <= total_re;
-      total_im_q <= total_im;
+    end else begin
+      total_re_q <= next_re;
+      total_im_q <= next_im;
     end
   end
 
@@ -118,7 +124,7 @@ module residual_unit
       low_sum_im <= '0;
       high_rows_re <= '0;
       high_rows_im <= '0;
-    end else if (slot == 4'd3) begin
+    end else if (slot == 4'd2) begin
       low_sum_re <= (LOW_WIDTH+1)'(total_re_q[0][LOW_WIDTH-1:0]) + (LOW_WIDTH+1)'(total_re_q[1][LOW_WIDTH-1:0]);
       low_sum_im <= (LOW_WIDTH+1)'(total_im_q[0][LOW_WIDTH-1:0]) + (LOW_WIDTH+1)'(total_im_q[1][LOW_WIDTH-1:0]);
       high_rows_re <= {total_re_q[1][ACC_WIDTH-1:LOW_WIDTH], total_re_q[0][ACC_WIDTH-1:LOW_WIDTH]};
@@ -149,7 +155,7 @@ module residual_unit
     if (!rst_mac_n) begin
       estimate_re <= '0;
       estimate_im <= '0;
-    end else if (slot == 4'd4) begin
+    end else if (slot == 4'd3) begin
       estimate_re <= estimate(high_rows_re, low_sum_re);
       estimate_im <= estimate(high_rows_im, low_sum_im);
     end
@@ -181,7 +187,7 @@ module residual_unit
     if (!rst_mac_n) begin
       residual <= '0;
       residual_saturated <= 1'b0;
-    end else if (slot == 4'd5) begin
+    end else if (slot == 4'd4) begin
       residual <= {result_re[SAMPLE_WIDTH-1:0], result_im[SAMPLE_WIDTH-1:0]};
       if (result_re[SAMPLE_WIDTH] || result_im[SAMPLE_WIDTH]) begin
         residual_saturated <= 1'b1;

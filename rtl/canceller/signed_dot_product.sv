@@ -1,13 +1,15 @@
 // Sum of two signed products a0 * b0 + a1 * b1, left in carry-save form.
-// The partial products follow the modified Baugh-Wooley scheme, so every row is
-// positive and the sign corrections fold into one constant row. Rows of 3:2
-// compressors then reduce them to OUT_ROWS rows, whose sum modulo 2^WIDTH is
-// the result. A WIDTH beyond the largest sum gives it sign-extended.
+// Each multiplier is recoded in radix-4 Booth digits (-2 to 2), so a product
+// takes B_WIDTH / 2 rows. The sign bit of every row is inverted and the
+// sign extensions fold into one constant row; the +1 of a negative digit goes
+// into the empty low bits of the next row. Rows of 3:2 compressors then reduce
+// everything to OUT_ROWS rows, whose sum modulo 2^WIDTH is the result.
+// B_WIDTH must be even.
 module signed_dot_product #(
   parameter int A_WIDTH = 14,
   parameter int B_WIDTH = 10,
   parameter int WIDTH = 24,
-  parameter int OUT_ROWS = 4
+  parameter int OUT_ROWS = 2
 ) (
   input  logic [A_WIDTH-1:0]             a0,
   input  logic [B_WIDTH-1:0]             b0,
@@ -16,36 +18,74 @@ module signed_dot_product #(
   output logic [OUT_ROWS-1:0][WIDTH-1:0] rows
 );
 
-  localparam int IN_ROWS = 2 * B_WIDTH + 1;
+  localparam int DIGITS = B_WIDTH / 2;
+  localparam int ROW_WIDTH = A_WIDTH + 1;
+  localparam int IN_ROWS = 2 * DIGITS + 2;
 
-  // correction of both products, 2^(A-1) + 2^(B-1) - 2^(A+B-1) each
-  localparam longint CORRECTION = 2 * ((longint'(1) << (A_WIDTH - 1)) + (longint'(1) << (B_WIDTH - 1)) - (longint'(1) << (A_WIDTH + B_WIDTH - 1)));
-  localparam logic [WIDTH-1:0] CORRECTION_ROW = CORRECTION[WIDTH-1:0];
+  // sign-extension correction of both products
+  function automatic logic [WIDTH-1:0] correction();
+    longint value;
+    value = 0;
+    for (int i = 0; i < DIGITS; i++) begin
+      value = value - 2 * (longint'(1) << (ROW_WIDTH - 1 + 2 * i));
+    end
+    return value[WIDTH-1:0];
+  endfunction
 
-  function automatic logic [WIDTH-1:0] product_row(input logic [A_WIDTH-1:0] a, input logic b_bit, input int i);
-    logic [WIDTH-1:0] row;
-    logic bit_value;
+  // one Booth row, digit i of b, without its +1
+  function automatic logic [WIDTH-1:0] booth_row(input logic [A_WIDTH-1:0] a, input logic [B_WIDTH-1:0] b, input int i);
+    logic                 low;
+    logic                 one;
+    logic                 two;
+    logic                 negative;
+    logic [ROW_WIDTH-1:0] magnitude;
+    logic [ROW_WIDTH-1:0] value;
+    logic [WIDTH-1:0]     row;
+    low = (i == 0) ? 1'b0 : b[2 * i - 1];
+    one = b[2 * i] ^ low;
+    two = (b[2 * i + 1] & ~b[2 * i] & ~low) | (~b[2 * i + 1] & b[2 * i] & low);
+    negative = b[2 * i + 1];
+    magnitude = '0;
+    if (one) begin
+      magnitude = {a[A_WIDTH-1], a};
+    end else if (two) begin
+      magnitude = {a, 1'b0};
+    end
+    value = magnitude ^ {ROW_WIDTH{negative}};
+    value[ROW_WIDTH-1] = ~value[ROW_WIDTH-1];
     row = '0;
-    for (int j = 0; j < A_WIDTH; j++) begin
-      bit_value = a[j] & b_bit;
-      if ((j == A_WIDTH - 1) != (i == B_WIDTH - 1)) begin
-        bit_value = ~bit_value;
+    for (int j = 0; j < ROW_WIDTH; j++) begin
+      if (2 * i + j < WIDTH) begin
+        row[2 * i + j] = value[j];
       end
-      if (i + j < WIDTH) begin
-        row[i + j] = bit_value;
-      end
+    end
+    // the +1 of the previous digit
+    if (i > 0) begin
+      row[2 * i - 2] = b[2 * i - 1];
     end
     return row;
   endfunction
 
   // partial products
   logic [IN_ROWS-1:0][WIDTH-1:0] products;
+  logic [WIDTH-1:0]              last_plus_0;
+  logic [WIDTH-1:0]              last_plus_1;
 
-  for (genvar i = 0; i < B_WIDTH; i++) begin : g_rows
-    assign products[i] = product_row(a0, b0[i], i);
-    assign products[B_WIDTH + i] = product_row(a1, b1[i], i);
+  for (genvar i = 0; i < DIGITS; i++) begin : g_rows
+    assign products[i] = booth_row(a0, b0, i);
+    assign products[DIGITS + i] = booth_row(a1, b1, i);
   end
-  assign products[2 * B_WIDTH] = CORRECTION_ROW;
+
+  always_comb begin
+    last_plus_0 = '0;
+    last_plus_1 = '0;
+    last_plus_0[2 * DIGITS - 2] = b0[B_WIDTH-1];
+    last_plus_1[2 * DIGITS - 2] = b1[B_WIDTH-1];
+  end
+
+  // The correction has no bits below ROW_WIDTH - 1, so it carries one +1.
+  assign products[2 * DIGITS] = correction() | last_plus_0;
+  assign products[2 * DIGITS + 1] = last_plus_1;
 
   // compression
   carry_save_tree #(
