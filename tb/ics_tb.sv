@@ -202,9 +202,6 @@ module ics_tb;
   realtime adc_edge_last = 0.0;
   realtime dac_edge_last = 0.0;
 
-  always @(rst_n)
-    reset_change_time = $realtime;
-
   // Every pulse lasts one clk_mac period, and only a functional reset stretches one.
   task automatic check_clock_edge(input string name, input realtime last);
     realtime width;
@@ -296,6 +293,7 @@ module ics_tb;
   endfunction
 
   realtime conv_zero_time = 0.0;
+  int converter_epoch = 0;
 
   always @(posedge clk_adc) begin
     logic [12:0] word [PATHS];
@@ -316,15 +314,20 @@ module ics_tb;
         word[p] = {1'b0, 12'(random_word())};
       end
     end
+    // A stop in the meantime cancels the pending drive, so no sample from
+    // before a reset waits at the port while the clocks are stopped.
     for (int p = 0; p < PATHS; p++) begin
       automatic int path = p;
       automatic logic [12:0] value = word[p];
       automatic real delay = random_real(ADC_DELAY_MIN, ADC_DELAY_MAX);
+      automatic int epoch = converter_epoch;
       fork
         begin
           #(delay);
-          adc_valid[path] = value[12];
-          adc_data[path] = value[11:0];
+          if (epoch == converter_epoch) begin
+            adc_valid[path] = value[12];
+            adc_data[path] = value[11:0];
+          end
         end
       join_none
     end
@@ -345,6 +348,7 @@ module ics_tb;
   endtask
 
   task automatic converters_stop();
+    converter_epoch++;
     for (int p = 0; p < PATHS; p++) begin
       adc_running[p] = 1'b0;
       adc_valid[p] = 1'b0;
@@ -492,11 +496,13 @@ module ics_tb;
       #(random_real(0.05, mac_period - 0.05));
     end
     rst_n = 1'b0;
+    reset_change_time = $realtime;
     dac_logging = 1'b0;
     if (!keep_converters)
       converters_stop();
     #(cycles * mac_period);
     rst_n = 1'b1;
+    reset_change_time = $realtime;
     conv_index = -1;
     dac_cycle = -1;
     dac_clear();
@@ -813,9 +819,14 @@ module ics_tb;
   // runs
   // ------------------------------------------------------------------
 
+  // Power-up holds rst_n until after rst_ring_n has risen. Both at their
+  // minimum lengths is a case of the resets run.
   task automatic power_up();
     #(random_real(1.0, 20.0));
-    both_resets(-1);
+    fork
+      ring_reset();
+      functional_reset_for(-1, 1'b0, 30);
+    join
     outputs_judged = 1'b1;
     ring_idle(4);
   endtask
@@ -971,6 +982,7 @@ module ics_tb;
     int refused_f [4];
 
     power_up();
+    ring_wait_idle(40);
     ring_read(image);
     check_readback(image, default_settings(), "after power-up");
     for (int p = 0; p < PATHS; p++)
@@ -1439,6 +1451,7 @@ module ics_tb;
       "settings_midtraffic": run_case("settings_midtraffic");
       "echo_near": run_case("echo_near");
       "echo_far": run_case("echo_far");
+      "leakage": run_case("leakage");
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
