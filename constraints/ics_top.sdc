@@ -60,6 +60,13 @@ set_input_delay {*}$ring_clock -min 0.0 $ring_inputs
 set_output_delay {*}$ring_clock -max 10.0 [get_ports ring_out*]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports ring_out*]
 
+# scan ports
+# Only shift uses them, but in this mode scan_in still reaches the partitions'
+# chains, so it gets the top's share of a clk_mac period like other inputs.
+set mac_clock [at_mean_arrival clk_mac]
+set_input_delay {*}$mac_clock -max 4.0 [get_ports scan_in*]
+set_input_delay {*}$mac_clock -min 0.0 [get_ports scan_in*]
+
 # asynchronous resets
 # rst_n and rst_ring_n only reach the clear pins of their reset synchronizers.
 # They are bounded to one clk_mac period so that assertion reaches every

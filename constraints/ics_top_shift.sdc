@@ -22,6 +22,11 @@ set_case_analysis 1 [get_ports {test_mode scan_en}]
 # which run on clk_mac ahead of the multiplexers, stand still.
 set_case_analysis 0 [get_ports {clk_mac clk_ring}]
 
+# forwarded converter clocks, which carry clk_test in shift
+set conv_root [get_pins -hierarchical *u_conv_mux?u_cell/X]
+create_generated_clock -name clk_adc -source $conv_root -master_clock clk_test -divide_by 1 [get_ports clk_adc]
+create_generated_clock -name clk_dac -source $conv_root -master_clock clk_test -divide_by 1 [get_ports clk_dac]
+
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

@@ -33,6 +33,12 @@ name = ["clk_adc", "clk_dac"]
 modes = ["func"]
 uncertainty_ns = [0.05, 0.5]
 
+# scan inputs in the functional mode, the top's share of a clk_mac period
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
 # scan, reset and clock ports
 [[timing.port]]
 name = ["*"]
