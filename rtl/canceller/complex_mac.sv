@@ -20,26 +20,21 @@ module complex_mac
   logic [COEF_WIDTH-1:0]                  coef_im;
   logic [OPERAND_WIDTH-1:0]               data_re;
   logic [OPERAND_WIDTH-1:0]               data_im;
-  logic [OPERAND_WIDTH-1:0]               data_im_negated;
   logic [1:0][ACC_WIDTH-1:0]              rows_re;
   logic [1:0][ACC_WIDTH-1:0]              rows_im;
 
   // operand registers
-  // The operand range is symmetric, so the negated imaginary part always fits
-  // and the real part needs no subtraction later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_re <= '0;
       coef_im <= '0;
       data_re <= '0;
       data_im <= '0;
-      data_im_negated <= '0;
     end else begin
       coef_re <= active ? coefficient[2*COEF_WIDTH-1:COEF_WIDTH] : '0;
       coef_im <= active ? coefficient[COEF_WIDTH-1:0] : '0;
       data_re <= operand[2*OPERAND_WIDTH-1:OPERAND_WIDTH];
       data_im <= operand[OPERAND_WIDTH-1:0];
-      data_im_negated <= -operand[OPERAND_WIDTH-1:0];
     end
   end
 
@@ -48,12 +43,13 @@ module complex_mac
     .A_WIDTH(COEF_WIDTH),
     .B_WIDTH(OPERAND_WIDTH),
     .WIDTH(ACC_WIDTH),
-    .OUT_ROWS(2)
+    .OUT_ROWS(2),
+    .SUBTRACT(1'b1)
   ) u_product_re (
     .a0(coef_re),
     .b0(data_re),
     .a1(coef_im),
-    .b1(data_im_negated),
+    .b1(data_im),
     .rows(rows_re)
   );
 
@@ -61,7 +57,8 @@ module complex_mac
     .A_WIDTH(COEF_WIDTH),
     .B_WIDTH(OPERAND_WIDTH),
     .WIDTH(ACC_WIDTH),
-    .OUT_ROWS(2)
+    .OUT_ROWS(2),
+    .SUBTRACT(1'b0)
   ) u_product_im (
     .a0(coef_re),
     .b0(data_im),

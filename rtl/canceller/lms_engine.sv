@@ -46,7 +46,6 @@ module lms_engine
   // frame settings
   logic [2*OW-1:0]             error_operand;
   logic [2*OW-1:0]             error_frame;
-  logic [OW-1:0]               error_re_negated_frame;
   logic [1:0]                  group;
   logic [ROTATION_WIDTH-1:0]   rotation;
   logic [1:0]                  group_next;
@@ -84,7 +83,6 @@ module lms_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_frame <= '0;
-      error_re_negated_frame <= '0;
       group <= '0;
       rotation <= '0;
       adapt_near_frame <= 1'b0;
@@ -95,7 +93,6 @@ module lms_engine
       leak_far_frame <= 1'b0;
     end else if (slot == 4'd10) begin
       error_frame <= error_operand;
-      error_re_negated_frame <= -error_operand[2*OW-1:OW];
       group <= group_next;
       rotation <= rotation_next;
       adapt_near_frame <= near_adapt;
@@ -146,13 +143,10 @@ module lms_engine
   end
 
   // stage 1: operands
-  // The error range is symmetric, so e conj(x) takes the negated real error
-  // part, which is formed once a frame, off the capture path.
   logic [OW-1:0]           error_re_1;
   logic [OW-1:0]           error_im_1;
   logic [OW-1:0]           reference_re_1;
   logic [OW-1:0]           reference_im_1;
-  logic [OW-1:0]           error_re_negated_1;
   logic                    valid_1;
   logic                    far_1;
   logic [INDEX_WIDTH-1:0]  tap_1;
@@ -165,7 +159,6 @@ module lms_engine
       error_im_1 <= '0;
       reference_re_1 <= '0;
       reference_im_1 <= '0;
-      error_re_negated_1 <= '0;
       valid_1 <= 1'b0;
       far_1 <= 1'b0;
       tap_1 <= '0;
@@ -176,7 +169,6 @@ module lms_engine
       error_im_1 <= error_frame[OW-1:0];
       reference_re_1 <= capture_reference[2*OW-1:OW];
       reference_im_1 <= capture_reference[OW-1:0];
-      error_re_negated_1 <= error_re_negated_frame;
       valid_1 <= capture_valid;
       far_1 <= capture_far;
       tap_1 <= capture_tap;
@@ -200,7 +192,8 @@ module lms_engine
     .A_WIDTH(OW),
     .B_WIDTH(OW),
     .WIDTH(PRODUCT_WIDTH),
-    .OUT_ROWS(2)
+    .OUT_ROWS(2),
+    .SUBTRACT(1'b0)
   ) u_product_re (
     .a0(error_re_1),
     .b0(reference_re_1),
@@ -213,11 +206,12 @@ module lms_engine
     .A_WIDTH(OW),
     .B_WIDTH(OW),
     .WIDTH(PRODUCT_WIDTH),
-    .OUT_ROWS(2)
+    .OUT_ROWS(2),
+    .SUBTRACT(1'b1)
   ) u_product_im (
     .a0(error_im_1),
     .b0(reference_re_1),
-    .a1(error_re_negated_1),
+    .a1(error_re_1),
     .b1(reference_im_1),
     .rows(rows_im)
   );

@@ -1,10 +1,10 @@
 // Residual of each sample: the near and far estimates are summed, rounded by
 // 2^6 and subtracted from rx, and the difference is saturated to 16 bits. The
 // product rows of all lanes are accumulated in carry-save form, and the total
-// of sample n is complete in slot 2 of frame n + 1. It is added in two halves
-// at the slot-3 and slot-4 edges, and the residual is registered at the
-// slot-5 edge, four cycles after the last tap's partial products. The clk_bb
-// output register takes it at the slot-8 edge.
+// of sample n is complete in slot 2 of frame n + 1. In that slot rx joins it
+// and the lower half is added, the upper half follows at the slot-4 edge and
+// the saturated residual at the slot-5 edge, four cycles after the last tap's
+// partial products. The clk_bb output register takes it at the slot-8 edge.
 module residual_unit
   import ics_pkg::*;
 #(
@@ -33,12 +33,6 @@ module residual_unit
 
   localparam int LOW_WIDTH = ACC_WIDTH / 2;
   localparam int HIGH_WIDTH = ACC_WIDTH - LOW_WIDTH;
-  localparam int ESTIMATE_WIDTH = SAMPLE_WIDTH + 2;
-  localparam int DIFFERENCE_WIDTH = ESTIMATE_WIDTH + 1;
-  localparam logic signed [ACC_WIDTH-7:0] ESTIMATE_MAXIMUM = (1 <<< (ESTIMATE_WIDTH - 1)) - 1;
-  localparam logic signed [ACC_WIDTH-7:0] ESTIMATE_MINIMUM = -(1 <<< (ESTIMATE_WIDTH - 1));
-  localparam logic signed [DIFFERENCE_WIDTH-1:0] MAXIMUM = (1 <<< (SAMPLE_WIDTH - 1)) - 1;
-  localparam logic signed [DIFFERENCE_WIDTH-1:0] MINIMUM = -(1 <<< (SAMPLE_WIDTH - 1));
 
   logic [2*SAMPLE_WIDTH-1:0]      rx_q;
   logic                           rx_valid_q;
@@ -56,7 +50,7 @@ module residual_unit
     end
   end
 
-  // rx(n) for the residual in slot 4 of frame n + 1; a frame without valid
+  // rx(n) for the residual in slot 2 of frame n + 1; a frame without valid
   // data counts as zero
   always_ff @(posedge clk_mac or negedge rst_mac_n) begin
     if (!rst_mac_n) begin
@@ -68,21 +62,19 @@ module residual_unit
 
   // carry-save accumulation of all lanes
   // The product rows of tap 0 arrive in slot 2, so the accumulator restarts
-  // there, with the rounding constant in place of its own rows. Every row is
-  // kept modulo 2^ACC_WIDTH, which holds the sum of all taps.
+  // there. Every row is kept modulo 2^ACC_WIDTH, which holds the sum of all
+  // taps.
   logic                      first_tap;
   logic [7:0][ACC_WIDTH-1:0] addends_re;
   logic [7:0][ACC_WIDTH-1:0] addends_im;
-  logic [1:0][ACC_WIDTH-1:0] start;
   logic [1:0][ACC_WIDTH-1:0] next_re;
   logic [1:0][ACC_WIDTH-1:0] next_im;
   logic [1:0][ACC_WIDTH-1:0] total_re_q;
   logic [1:0][ACC_WIDTH-1:0] total_im_q;
 
   assign first_tap = (slot == 4'd2);
-  assign start = {ACC_WIDTH'(0), ACC_WIDTH'(32)};
-  assign addends_re = {first_tap ? start : total_re_q, near_re, low_re, high_re};
-  assign addends_im = {first_tap ? start : total_im_q, near_im, low_im, high_im};
+  assign addends_re = {first_tap ? '0 : total_re_q, near_re, low_re, high_re};
+  assign addends_im = {first_tap ? '0 : total_im_q, near_im, low_im, high_im};
 
   carry_save_tree #(
     .ROWS(8),
@@ -112,9 +104,43 @@ module residual_unit
     end
   end
 
+  // difference rows
+  // With the estimate sum s, rx - ((s + 32) >>> 6) equals
+  // (64 rx + 31 - s) >>> 6, and -s is the sum of both inverted rows plus 2. So rx joins the inverted accumulator rows as one more row, and no
+  // subtraction follows the addition.
+  function automatic logic [ACC_WIDTH-1:0] rx_row(input logic [SAMPLE_WIDTH-1:0] rx_part);
+    return {{(ACC_WIDTH-SAMPLE_WIDTH-6){rx_part[SAMPLE_WIDTH-1]}}, rx_part, 6'd33};
+  endfunction
+
+  logic [2:0][ACC_WIDTH-1:0] difference_in_re;
+  logic [2:0][ACC_WIDTH-1:0] difference_in_im;
+  logic [1:0][ACC_WIDTH-1:0] difference_re;
+  logic [1:0][ACC_WIDTH-1:0] difference_im;
+
+  assign difference_in_re = {rx_row(rx_hold[2*SAMPLE_WIDTH-1:SAMPLE_WIDTH]), ~total_re_q[1], ~total_re_q[0]};
+  assign difference_in_im = {rx_row(rx_hold[SAMPLE_WIDTH-1:0]), ~total_im_q[1], ~total_im_q[0]};
+
+  carry_save_tree #(
+    .ROWS(3),
+    .WIDTH(ACC_WIDTH),
+    .OUT_ROWS(2)
+  ) u_difference_re (
+    .rows_in(difference_in_re),
+    .rows_out(difference_re)
+  );
+
+  carry_save_tree #(
+    .ROWS(3),
+    .WIDTH(ACC_WIDTH),
+    .OUT_ROWS(2)
+  ) u_difference_im (
+    .rows_in(difference_in_im),
+    .rows_out(difference_im)
+  );
+
   // lower half of the sum
-  logic [LOW_WIDTH:0]        low_sum_re;
-  logic [LOW_WIDTH:0]        low_sum_im;
+  logic [LOW_WIDTH:0]         low_sum_re;
+  logic [LOW_WIDTH:0]         low_sum_im;
   logic [1:0][HIGH_WIDTH-1:0] high_rows_re;
   logic [1:0][HIGH_WIDTH-1:0] high_rows_im;
 
@@ -125,63 +151,42 @@ module residual_unit
       high_rows_re <= '0;
       high_rows_im <= '0;
     end else if (slot == 4'd2) begin
-      low_sum_re <= (LOW_WIDTH+1)'(total_re_q[0][LOW_WIDTH-1:0]) + (LOW_WIDTH+1)'(total_re_q[1][LOW_WIDTH-1:0]);
-      low_sum_im <= (LOW_WIDTH+1)'(total_im_q[0][LOW_WIDTH-1:0]) + (LOW_WIDTH+1)'(total_im_q[1][LOW_WIDTH-1:0]);
-      high_rows_re <= {total_re_q[1][ACC_WIDTH-1:LOW_WIDTH], total_re_q[0][ACC_WIDTH-1:LOW_WIDTH]};
-      high_rows_im <= {total_im_q[1][ACC_WIDTH-1:LOW_WIDTH], total_im_q[0][ACC_WIDTH-1:LOW_WIDTH]};
+      low_sum_re <= (LOW_WIDTH+1)'(difference_re[0][LOW_WIDTH-1:0]) + (LOW_WIDTH+1)'(difference_re[1][LOW_WIDTH-1:0]);
+      low_sum_im <= (LOW_WIDTH+1)'(difference_im[0][LOW_WIDTH-1:0]) + (LOW_WIDTH+1)'(difference_im[1][LOW_WIDTH-1:0]);
+      high_rows_re <= {difference_re[1][ACC_WIDTH-1:LOW_WIDTH], difference_re[0][ACC_WIDTH-1:LOW_WIDTH]};
+      high_rows_im <= {difference_im[1][ACC_WIDTH-1:LOW_WIDTH], difference_im[0][ACC_WIDTH-1:LOW_WIDTH]};
     end
   end
 
-  // upper half and the estimate, clamped to 18 bits
-  // Clamping changes no residual, because an estimate beyond 18 bits
-  // saturates the difference with any 16-bit rx.
-  function automatic logic [ESTIMATE_WIDTH-1:0] estimate(input logic [1:0][HIGH_WIDTH-1:0] high_rows, input logic [LOW_WIDTH:0] low_sum);
-    logic [HIGH_WIDTH-1:0]        high;
-    logic signed [ACC_WIDTH-7:0]  rounded;
-    high = high_rows[0] + high_rows[1] + HIGH_WIDTH'(low_sum[LOW_WIDTH]);
-    rounded = $signed({high, low_sum[LOW_WIDTH-1:6]});
-    if (rounded > ESTIMATE_MAXIMUM) begin
-      rounded = ESTIMATE_MAXIMUM;
-    end else if (rounded < ESTIMATE_MINIMUM) begin
-      rounded = ESTIMATE_MINIMUM;
-    end
-    return rounded[ESTIMATE_WIDTH-1:0];
-  endfunction
-
-  logic [ESTIMATE_WIDTH-1:0] estimate_re;
-  logic [ESTIMATE_WIDTH-1:0] estimate_im;
+  // upper half and shift
+  logic [ACC_WIDTH-7:0] shifted_re;
+  logic [ACC_WIDTH-7:0] shifted_im;
 
   always_ff @(posedge clk_mac or negedge rst_mac_n) begin
     if (!rst_mac_n) begin
-      estimate_re <= '0;
-      estimate_im <= '0;
+      shifted_re <= '0;
+      shifted_im <= '0;
     end else if (slot == 4'd3) begin
-      estimate_re <= estimate(high_rows_re, low_sum_re);
-      estimate_im <= estimate(high_rows_im, low_sum_im);
+      shifted_re <= {high_rows_re[0] + high_rows_re[1] + HIGH_WIDTH'(low_sum_re[LOW_WIDTH]), low_sum_re[LOW_WIDTH-1:6]};
+      shifted_im <= {high_rows_im[0] + high_rows_im[1] + HIGH_WIDTH'(low_sum_im[LOW_WIDTH]), low_sum_im[LOW_WIDTH-1:6]};
     end
   end
 
-  // subtract and saturate
-  function automatic logic [SAMPLE_WIDTH:0] subtract(input logic [SAMPLE_WIDTH-1:0] rx_part, input logic [ESTIMATE_WIDTH-1:0] estimate_part);
-    logic signed [DIFFERENCE_WIDTH-1:0] difference;
+  // saturation to 16 bits
+  function automatic logic [SAMPLE_WIDTH:0] saturate(input logic [ACC_WIDTH-7:0] value);
     logic saturated;
-    difference = DIFFERENCE_WIDTH'($signed(rx_part)) - DIFFERENCE_WIDTH'($signed(estimate_part));
-    saturated = 1'b0;
-    if (difference > MAXIMUM) begin
-      difference = MAXIMUM;
-      saturated = 1'b1;
-    end else if (difference < MINIMUM) begin
-      difference = MINIMUM;
-      saturated = 1'b1;
+    saturated = (value[ACC_WIDTH-7:SAMPLE_WIDTH-1] != '0) && (value[ACC_WIDTH-7:SAMPLE_WIDTH-1] != '1);
+    if (saturated) begin
+      return {1'b1, value[ACC_WIDTH-7], {(SAMPLE_WIDTH-1){~value[ACC_WIDTH-7]}}};
     end
-    return {saturated, difference[SAMPLE_WIDTH-1:0]};
+    return {1'b0, value[SAMPLE_WIDTH-1:0]};
   endfunction
 
   logic [SAMPLE_WIDTH:0] result_re;
   logic [SAMPLE_WIDTH:0] result_im;
 
-  assign result_re = subtract(rx_hold[2*SAMPLE_WIDTH-1:SAMPLE_WIDTH], estimate_re);
-  assign result_im = subtract(rx_hold[SAMPLE_WIDTH-1:0], estimate_im);
+  assign result_re = saturate(shifted_re);
+  assign result_im = saturate(shifted_im);
 
   always_ff @(posedge clk_mac or negedge rst_mac_n) begin
     if (!rst_mac_n) begin

@@ -1,15 +1,18 @@
-// Sum of two signed products a0 * b0 + a1 * b1, left in carry-save form.
+// Sum or difference of two signed products, a0 * b0 + a1 * b1 or, with
+// SUBTRACT set, a0 * b0 - a1 * b1, left in carry-save form.
 // Each multiplier is recoded in radix-4 Booth digits (-2 to 2), so a product
 // takes B_WIDTH / 2 rows. The sign bit of every row is inverted and the
 // sign extensions fold into one constant row; the +1 of a negative digit goes
-// into the empty low bits of the next row. Rows of 3:2 compressors then reduce
+// into the empty low bits of the next row. The difference negates the Booth
+// digits of b1, which costs no logic. Rows of 3:2 compressors then reduce
 // everything to OUT_ROWS rows, whose sum modulo 2^WIDTH is the result.
 // B_WIDTH must be even.
 module signed_dot_product #(
   parameter int A_WIDTH = 14,
   parameter int B_WIDTH = 10,
   parameter int WIDTH = 24,
-  parameter int OUT_ROWS = 2
+  parameter int OUT_ROWS = 2,
+  parameter bit SUBTRACT = 1'b0
 ) (
   input  logic [A_WIDTH-1:0]             a0,
   input  logic [B_WIDTH-1:0]             b0,
@@ -33,7 +36,7 @@ module signed_dot_product #(
   endfunction
 
   // one Booth row, digit i of b, without its +1
-  function automatic logic [WIDTH-1:0] booth_row(input logic [A_WIDTH-1:0] a, input logic [B_WIDTH-1:0] b, input int i);
+  function automatic logic [WIDTH-1:0] booth_row(input logic [A_WIDTH-1:0] a, input logic [B_WIDTH-1:0] b, input logic flip, input int i);
     logic                 low;
     logic                 one;
     logic                 two;
@@ -44,7 +47,7 @@ module signed_dot_product #(
     low = (i == 0) ? 1'b0 : b[2 * i - 1];
     one = b[2 * i] ^ low;
     two = (b[2 * i + 1] & ~b[2 * i] & ~low) | (~b[2 * i + 1] & b[2 * i] & low);
-    negative = b[2 * i + 1];
+    negative = b[2 * i + 1] ^ flip;
     magnitude = '0;
     if (one) begin
       magnitude = {a[A_WIDTH-1], a};
@@ -61,7 +64,7 @@ module signed_dot_product #(
     end
     // the +1 of the previous digit
     if (i > 0) begin
-      row[2 * i - 2] = b[2 * i - 1];
+      row[2 * i - 2] = b[2 * i - 1] ^ flip;
     end
     return row;
   endfunction
@@ -72,15 +75,15 @@ module signed_dot_product #(
   logic [WIDTH-1:0]              last_plus_1;
 
   for (genvar i = 0; i < DIGITS; i++) begin : g_rows
-    assign products[i] = booth_row(a0, b0, i);
-    assign products[DIGITS + i] = booth_row(a1, b1, i);
+    assign products[i] = booth_row(a0, b0, 1'b0, i);
+    assign products[DIGITS + i] = booth_row(a1, b1, SUBTRACT, i);
   end
 
   always_comb begin
     last_plus_0 = '0;
     last_plus_1 = '0;
     last_plus_0[2 * DIGITS - 2] = b0[B_WIDTH-1];
-    last_plus_1[2 * DIGITS - 2] = b1[B_WIDTH-1];
+    last_plus_1[2 * DIGITS - 2] = b1[B_WIDTH-1] ^ SUBTRACT;
   end
 
   // The correction has no bits below ROW_WIDTH - 1, so it carries one +1.
