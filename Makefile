@@ -40,6 +40,9 @@ $(BUILD)/ics_top/synth.v: $(RTL_FILES) $(FILE_LIST) constraints/ics_top.sdc tool
 # layout stages
 -include flow/layout.mk
 
+# model vectors and the model's own test
+-include tests/cases/vectors.mk
+
 # equivalence of each synthesized level with its RTL
 # The checker refuses paths through a link and inputs in its working folder,
 # so it runs in the real build folder with its inputs one folder below.

@@ -71,12 +71,21 @@
       "tb/ics_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
+      "+test=workload",
       "+test=latency",
       "+test=resets",
-      "+test=ring"
+      "+test=ring",
+      "+test=limits",
+      "+test=overload",
+      "+test=settings_midtraffic",
+      "+test=echo_near",
+      "+test=echo_far",
+      "+test=leakage"
     ]
   },
   "spec": "doc/plan.rst",
