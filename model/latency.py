@@ -8,9 +8,9 @@ ADC_CAPTURE_CYCLES = 1   # cycles from the ADC port to the register whose conv_c
 RX_FRAMES = 2            # rx(n) is the decimator output of the aligned frame that entered in frame n - RX_FRAMES
 
 # transmit side
-TX_FRAMES = 1            # u_tx[m] = u(m - TX_FRAMES)
-DAC_OUTPUT_CYCLES = 1    # transmit sample c is on the DAC port in cycle c + p + DAC_OUTPUT_CYCLES
-DAC_VALID_FRAMES = RX_FRAMES + TX_FRAMES  # dac valid rises with transmit frame (first aligned frame + this)
+TX_FRAMES = 2            # u_tx[m] = u(m - TX_FRAMES)
+DAC_OUTPUT_CYCLES = 0    # transmit sample c is on the DAC port in cycle c + p + DAC_OUTPUT_CYCLES
+DAC_VALID_FRAMES = 1     # dac valid rises with transmit frame (first aligned frame + this)
 
 # canceller
 NEAR_OFFSET = 14         # N0, must equal ics_pkg NEAR_OFFSET
