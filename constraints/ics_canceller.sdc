@@ -41,6 +41,16 @@ set mac_inputs [get_ports {frame_start ref_parity* ref_a_data* ref_b_data* rst_m
 set_input_delay {*}$mac_clock -max 4.0 $mac_inputs
 set_input_delay {*}$mac_clock -min 0.0 $mac_inputs
 
+# test inputs in the flow
+# Outside sign-off scan_en and test_mode stay free (see above), and then reach
+# every scan enable and clock-gate test enable. They are timed as clk_mac inputs
+# with the top's share of the period, so that no endpoint is left unconstrained
+# and the scan enable gets a buffer tree that settles within a functional cycle.
+if {![info exists ::HOLD_TEST_INPUTS]} {
+    set_input_delay {*}$mac_clock -max 4.0 [get_ports {scan_en test_mode}]
+    set_input_delay {*}$mac_clock -min 0.0 [get_ports {scan_en test_mode}]
+}
+
 # clk_bb ports, half the period on each side
 set bb_clock [at_mean_arrival clk_bb]
 set bb_inputs [get_ports {rx_data* rx_valid ring_apply rst_bb_n rst_ring_bb_n}]

@@ -67,6 +67,16 @@ set mac_clock [at_mean_arrival clk_mac]
 set_input_delay {*}$mac_clock -max 4.0 [get_ports scan_in*]
 set_input_delay {*}$mac_clock -min 0.0 [get_ports scan_in*]
 
+# test inputs in the flow
+# Outside sign-off scan_en and test_mode stay free (see above), and then reach
+# every scan enable and clock-gate test enable. They are timed as clk_mac inputs
+# with the top's share of the period, so that no endpoint is left unconstrained
+# and the scan enable gets a buffer tree that settles within a functional cycle.
+if {![info exists ::HOLD_TEST_INPUTS]} {
+    set_input_delay {*}$mac_clock -max 4.0 [get_ports {scan_en test_mode}]
+    set_input_delay {*}$mac_clock -min 0.0 [get_ports {scan_en test_mode}]
+}
+
 # asynchronous resets
 # rst_n and rst_ring_n only reach the clear pins of their reset synchronizers.
 # They are bounded to one clk_mac period so that assertion reaches every
