@@ -6,56 +6,111 @@ LAYOUT_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 LAYOUT_VIEWER ?= openroad
 LAYOUT_SDC_ics_canceller ?= constraints/ics_canceller.sdc
 LAYOUT_SDC_ics_top ?= constraints/ics_top.sdc
+LAYOUT_SHIFT_SDC_ics_canceller ?= constraints/ics_canceller_shift.sdc
+LAYOUT_SHIFT_SDC_ics_top ?= constraints/ics_top_shift.sdc
 
 layout_levels := ics_canceller ics_top
 layout_stages := floorplan pdn place_global place_detail
-layout_partition_views := $(LAYOUT_ROOT)/ics_canceller/ics_canceller.lef $(LAYOUT_ROOT)/ics_canceller/ics_canceller_slow.lib
+layout_dir = $(LAYOUT_ROOT)/$(1)/layout
+layout_partition_dir := $(call layout_dir,ics_canceller)
+layout_corners := slow typ fast
+layout_partition_views := $(layout_partition_dir)/ics_canceller.lef \
+  $(foreach corner,$(layout_corners),$(layout_partition_dir)/ics_canceller_$(corner).lib)
 
-layout_env = LAYOUT_LEVEL=$(1) LAYOUT_DIR=$(LAYOUT_ROOT)/$(1) LAYOUT_NETLIST=$(LAYOUT_ROOT)/$(1)/synth.v \
-  LAYOUT_SDC=$(LAYOUT_SDC_$(1)) LAYOUT_PARTITION_DIR=$(LAYOUT_ROOT)/ics_canceller PLATFORM_DIR=$(LAYOUT_PLATFORM)
+layout_env = LAYOUT_LEVEL=$(1) LAYOUT_DIR=$(call layout_dir,$(1)) LAYOUT_NETLIST=$(LAYOUT_ROOT)/$(1)/synth.v \
+  LAYOUT_SDC=$(LAYOUT_SDC_$(1)) LAYOUT_PARTITION_DIR=$(layout_partition_dir) PLATFORM_DIR=$(LAYOUT_PLATFORM)
 
 # The router comes from the tools include; a missing one must stop the stage, not skip it.
 define layout_run
 	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
-	$(call layout_env,$(1)) $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS) \
-	  -log $(LAYOUT_ROOT)/$(1)/$(2).log flow/scripts/$(2).tcl
+	@mkdir -p $(call layout_dir,$(1))
+	$(call layout_env,$(1)) $(3) $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS) \
+	  -log $(call layout_dir,$(1))/$(2)$(4).log flow/scripts/$(2).tcl
 endef
 
 define layout_level
-$(LAYOUT_ROOT)/$(1)/floorplan.odb: $(LAYOUT_ROOT)/$(1)/synth.v $(LAYOUT_SDC_$(1)) flow/$(1)/settings.tcl \
+$(call layout_dir,$(1))/floorplan.odb: $(LAYOUT_ROOT)/$(1)/synth.v $(LAYOUT_SDC_$(1)) flow/$(1)/settings.tcl \
   flow/scripts/common.tcl flow/scripts/floorplan.tcl flow/scripts/macro_place.tcl flow/scripts/io_pins.tcl \
   flow/scripts/scan_swap.tcl $(2)
 	$(call layout_run,$(1),floorplan)
 
-$(LAYOUT_ROOT)/$(1)/pdn.odb: $(LAYOUT_ROOT)/$(1)/floorplan.odb flow/scripts/pdn.tcl
+$(call layout_dir,$(1))/pdn.odb: $(call layout_dir,$(1))/floorplan.odb flow/scripts/pdn.tcl
 	$(call layout_run,$(1),pdn)
 
-$(LAYOUT_ROOT)/$(1)/place_global.odb: $(LAYOUT_ROOT)/$(1)/pdn.odb flow/scripts/place_global.tcl
+$(call layout_dir,$(1))/place_global.odb: $(call layout_dir,$(1))/pdn.odb flow/scripts/place_global.tcl \
+  flow/scripts/check_placed.tcl
 	$(call layout_run,$(1),place_global)
 
-$(LAYOUT_ROOT)/$(1)/place_detail.odb: $(LAYOUT_ROOT)/$(1)/place_global.odb flow/scripts/place_detail.tcl \
-  flow/scripts/report_timing.tcl
+$(call layout_dir,$(1))/place_detail.odb: $(call layout_dir,$(1))/place_global.odb flow/scripts/place_detail.tcl
 	$(call layout_run,$(1),place_detail)
 
-$(LAYOUT_ROOT)/$(1)/place_detail.png: $(LAYOUT_ROOT)/$(1)/place_detail.odb flow/scripts/picture.tcl
-	$(call layout_env,$(1)) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_splash -gui -exit \
-	  -log $(LAYOUT_ROOT)/$(1)/picture.log flow/scripts/picture.tcl
+# placed timing in each mode, slow corner
+$(call layout_dir,$(1))/place_detail.func.timing.rpt: $(call layout_dir,$(1))/place_detail.odb \
+  flow/scripts/report_timing.tcl $(LAYOUT_SDC_$(1))
+	$(call layout_run,$(1),report_timing,LAYOUT_MODE=func,.func)
 
-$(foreach stage,$(layout_stages),$(eval $(stage)-$(1): $(LAYOUT_ROOT)/$(1)/$(stage).odb))
-picture-$(1): $(LAYOUT_ROOT)/$(1)/place_detail.png
-check-floorplan-$(1): $(LAYOUT_ROOT)/$(1)/place_detail.odb flow/scripts/check_floorplan.tcl
-	$(call layout_env,$(1)) LAYOUT_DEF=$(LAYOUT_ROOT)/$(1)/place_detail.def \
-	  $(LAYOUT_VIEWER) -no_splash -exit flow/scripts/check_floorplan.tcl
-.PHONY: $(foreach stage,$(layout_stages),$(stage)-$(1)) picture-$(1) check-floorplan-$(1)
+$(call layout_dir,$(1))/place_detail.shift.timing.rpt: $(call layout_dir,$(1))/place_detail.odb \
+  flow/scripts/report_timing.tcl $(LAYOUT_SHIFT_SDC_$(1))
+	$(call layout_run,$(1),report_timing,LAYOUT_MODE=shift LAYOUT_SDC=$(LAYOUT_SHIFT_SDC_$(1)),.shift)
+
+$(call layout_dir,$(1))/place_detail.png: $(call layout_dir,$(1))/place_detail.odb flow/scripts/picture.tcl
+	$(call layout_env,$(1)) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_splash -gui -exit \
+	  -threads $(LAYOUT_THREADS) -log $(call layout_dir,$(1))/picture.log flow/scripts/picture.tcl
+
+$(foreach stage,$(layout_stages),$(eval $(stage)-$(1): $(call layout_dir,$(1))/$(stage).odb))
+timing-$(1): $(call layout_dir,$(1))/place_detail.func.timing.rpt $(call layout_dir,$(1))/place_detail.shift.timing.rpt
+picture-$(1): $(call layout_dir,$(1))/place_detail.png
+.PHONY: $(foreach stage,$(layout_stages),$(stage)-$(1)) timing-$(1) picture-$(1)
 endef
 
 $(eval $(call layout_level,ics_canceller,))
 $(eval $(call layout_level,ics_top,$(layout_partition_views)))
 
-$(layout_partition_views) &: $(LAYOUT_ROOT)/ics_canceller/place_detail.odb flow/scripts/abstract.tcl
-	$(call layout_run,ics_canceller,abstract)
+# Partition views, each timing corner in a session of its own, because with
+# several corners loaded every view gets the slow clock-to-output.
+$(layout_partition_views) &: $(layout_partition_dir)/place_detail.odb flow/scripts/abstract.tcl \
+  $(LAYOUT_SDC_ics_canceller)
+	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
+	for corner in $(layout_corners); do \
+	  $(call layout_env,ics_canceller) LAYOUT_CORNER=$$corner $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS) \
+	    -log $(layout_partition_dir)/abstract.$$corner.log flow/scripts/abstract.tcl || exit 1; \
+	done
+abstract-ics_canceller: $(layout_partition_views)
 
-layout: place_detail-ics_canceller place_detail-ics_top
+layout: timing-ics_canceller abstract-ics_canceller timing-ics_top
 pictures: picture-ics_canceller picture-ics_top
-check-floorplan: check-floorplan-ics_canceller check-floorplan-ics_top
-.PHONY: layout pictures check-floorplan
+.PHONY: layout pictures abstract-ics_canceller
+
+# CI: the partition from synthesis through global placement, which stops on
+# an unconstrained endpoint, an unmatched constraint, an illegal macro or an
+# unconnected supply pin
+place-canceller: $(layout_partition_dir)/place_global.odb
+
+# Floorplan check on what was placed. CI places only the partition, so the
+# top's part runs only where the top has a global placement, and says so when
+# it is left out. Nothing is rebuilt here: a missing input fails the check.
+check_floorplan_inputs = floorplan.def place_global.def place_global.log place_global.constraints.rpt
+define check_floorplan_level
+	@for file in $(check_floorplan_inputs); do \
+	  test -f $(call layout_dir,$(1))/$$file || { echo "FAIL check-floorplan $(1): missing $(call layout_dir,$(1))/$$file"; exit 1; }; \
+	done
+	$(call layout_env,$(1)) LAYOUT_DEF=$(call layout_dir,$(1))/place_global.def \
+	  $(LAYOUT_VIEWER) -no_splash -exit -threads $(LAYOUT_THREADS) flow/scripts/check_floorplan.tcl \
+	  2>&1 | tee $(call layout_dir,$(1))/check_floorplan.out
+endef
+
+check-floorplan-ics_canceller:
+	$(call check_floorplan_level,ics_canceller)
+
+check-floorplan-ics_top:
+	@test -s $(layout_partition_dir)/ics_canceller.lef || { echo "FAIL check-floorplan ics_top: missing partition LEF"; exit 1; }
+	$(call check_floorplan_level,ics_top)
+
+check-floorplan: check-floorplan-ics_canceller
+	@if [ -e $(call layout_dir,ics_top)/place_global.def ]; then \
+	  $(MAKE) --no-print-directory check-floorplan-ics_top; \
+	else \
+	  echo "SKIP check-floorplan ics_top: $(call layout_dir,ics_top)/place_global.def does not exist, because this run placed only the partition (CI does); the top's macro, channel, keep-out and pin checks did not run"; \
+	fi
+
+.PHONY: place-canceller check-floorplan check-floorplan-ics_canceller check-floorplan-ics_top

@@ -1,8 +1,27 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage place_detail
+set corner $::env(LAYOUT_CORNER)
 
-# block view for the top: outline, pins and obstructions, and a slow-corner timing model
-write_abstract_lef -bloat_occupied_layers $results/$design.lef
+# The views are timed without input drivers, because the model would count the
+# driving cell of the clock ports into every arc, and the top gives its own.
+set abstract_sdc $results/abstract.$corner.sdc
+set source [open $sdc_file]
+set target [open $abstract_sdc w]
+foreach line [split [read $source] \n] {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    puts $target $line
+  }
+}
+close $source
+close $target
+set sdc_file $abstract_sdc
+
+load_stage place_detail $corner
 estimate_parasitics -placement
-write_timing_model -library_name ${design}_slow -cell_name $design $results/${design}_slow.lib
+
+# block outline, pins and obstructions, once
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $results/$design.lef
+}
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $results/${design}_$corner.lib

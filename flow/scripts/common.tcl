@@ -30,16 +30,30 @@ proc read_lefs {} {
   }
 }
 
-proc read_libraries {} {
-  global kit sram_views level dont_use_cells
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Liberty corners of the cells and of the SRAM, by the flow's short names
+set corner_views {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typ  {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+proc read_libraries {{corner slow}} {
+  global kit sram_views level dont_use_cells corner_views
+  lassign [dict get $corner_views $corner] cell_corner sram_corner
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${cell_corner}.lib
   if {$level eq "ics_top"} {
     foreach view $sram_views {
-      read_liberty $kit/sg13g2_sram/lib/${view}_slow_1p08V_125C.lib
+      read_liberty $kit/sg13g2_sram/lib/${view}_${sram_corner}.lib
     }
-    read_liberty $::env(LAYOUT_PARTITION_DIR)/ics_canceller_slow.lib
+    read_liberty $::env(LAYOUT_PARTITION_DIR)/ics_canceller_${corner}.lib
   }
   set_dont_use $dont_use_cells
+}
+
+# Reads the SDC and keeps its messages, so that a stage can refuse names that match nothing.
+proc read_constraints {path} {
+  tee -variable ::sdc_messages -quiet [list read_sdc $path]
+  puts -nonewline $::sdc_messages
 }
 
 proc scan_excluded {name} {
@@ -52,11 +66,11 @@ proc scan_excluded {name} {
   return 0
 }
 
-proc load_stage {name} {
+proc load_stage {name {corner slow}} {
   global results sdc_file platform
-  read_libraries
+  read_libraries $corner
   read_db $results/$name.odb
-  read_sdc $sdc_file
+  read_constraints $sdc_file
   source $platform/setRC.tcl
 }
 

@@ -4,7 +4,7 @@ read_lefs
 read_libraries
 read_verilog $::env(LAYOUT_NETLIST)
 link_design $design
-read_sdc $sdc_file
+read_constraints $sdc_file
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -15,5 +15,3 @@ save_stage place_detail
 
 # routing estimate
 check_routability -allow_congestion -report_file $results/place_detail.congestion.rpt
-
-source [file join $flow_dir scripts report_timing.tcl]

@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage pdn
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $routing_adjustments {
@@ -14,6 +16,4 @@ repair_design
 
 save_stage place_global
 
-# constraint gaps, judged by the floorplan check
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks \
-  > $results/place_global.constraints.rpt
+source [file join $flow_dir scripts check_placed.tcl]

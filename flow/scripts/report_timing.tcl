@@ -1,21 +1,32 @@
-# placed timing at the slow corner with 5% OCV
+# placed timing of one mode at the slow corner, 5% OCV from the SDC
 
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+source [file join [file dirname [info script]] common.tcl]
+
+set mode $::env(LAYOUT_MODE)
+load_stage place_detail
 estimate_parasitics -placement
 
-set report $results/place_detail.timing.rpt
+set report $results/place_detail.$mode.timing.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $report
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_failing_paths -slack_max 0 -max_count 50 -file $results/place_detail.failing.json
+report_failing_paths -slack_max 0 -max_count 50 -file $results/place_detail.$mode.failing.json
 
+set summary [open $results/place_detail.$mode.summary w]
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set paths [find_timing_paths -path_delay max -to [get_clocks $name] -group_path_count 1]
-  if {[llength $paths] > 0} {
-    puts [format "worst setup slack %s: %.3f ns" $name [get_property [lindex $paths 0] slack]]
+  foreach {delay kind} {max setup min hold} {
+    set paths [find_timing_paths -path_delay $delay -to [get_clocks $name] -group_path_count 1]
+    if {[llength $paths] > 0} {
+      set line [format "%s %s %s worst slack %.3f ns" $mode $name $kind [get_property [lindex $paths 0] slack]]
+      puts $line
+      puts $summary $line
+    }
   }
 }
-report_wns -digits 3
-report_tns -digits 3
+foreach {delay kind} {max setup min hold} {
+  set line [format "%s %s wns %.3f tns %.3f" $mode $kind [sta::worst_slack_cmd $delay] [sta::total_negative_slack_cmd $delay]]
+  puts $line
+  puts $summary $line
+}
+close $summary
