@@ -12,7 +12,7 @@ vectors:
 vectors-check:
 	rm -rf $(BUILD)/model/cases
 	$(PYTHON) tests/cases/make_vectors.py --out $(BUILD)/model/cases
-	diff -r -q -x '*.py' -x '*.mk' -x __pycache__ tests/cases $(BUILD)/model/cases
+	diff -r -q -x '*.py' -x '*.mk' -x '*.rst' -x __pycache__ tests/cases $(BUILD)/model/cases
 
 model-test:
 	$(PYTHON) tests/model/test_model.py
