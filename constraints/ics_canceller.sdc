@@ -22,9 +22,13 @@ set_timing_derate -late 1.05 -net_delay
 
 # test inputs
 if {[info exists ::HOLD_TEST_INPUTS]} {
-    # Sign-off holds scan_en and test_mode low in this mode. The flow leaves them
-    # free, so that the shift paths get their hold repair as well.
+    # Sign-off holds scan_en and test_mode low in this mode.
     set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+    # The flow holds only test_mode low, which selects the functional clocks and
+    # resets. It leaves scan_en free, so that the shift paths get their hold
+    # repair as well.
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # drivers and loads
@@ -41,14 +45,19 @@ set mac_inputs [get_ports {frame_start ref_parity* ref_a_data* ref_b_data* rst_m
 set_input_delay {*}$mac_clock -max 4.0 $mac_inputs
 set_input_delay {*}$mac_clock -min 0.0 $mac_inputs
 
-# test inputs in the flow
-# Outside sign-off scan_en and test_mode stay free (see above), and then reach
-# every scan enable and clock-gate test enable. They are timed as clk_mac inputs
-# with the top's share of the period, so that no endpoint is left unconstrained
-# and the scan enable gets a buffer tree that settles within a functional cycle.
+# scan enable in the flow
+# Outside sign-off scan_en is free (see above) and reaches every scan flop. The
+# tester changes it on clk_test, which this mode does not have, so it gets the
+# shift mode's budget for test inputs: 10.0 ns of a 40.0 ns clk_test period
+# outside, the rest inside. The delay names clk_mac only so that the scan
+# enables are timed, and the bound of one clk_test period from that edge
+# replaces its one-cycle check. There is no hold check, because the tester holds
+# scan_en for whole clk_test cycles.
 if {![info exists ::HOLD_TEST_INPUTS]} {
-    set_input_delay {*}$mac_clock -max 4.0 [get_ports {scan_en test_mode}]
-    set_input_delay {*}$mac_clock -min 0.0 [get_ports {scan_en test_mode}]
+    set_input_delay {*}$mac_clock -max 10.0 [get_ports scan_en]
+    set_input_delay {*}$mac_clock -min 0.0 [get_ports scan_en]
+    set_max_delay 40.0 -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
 }
 
 # clk_bb ports, half the period on each side
