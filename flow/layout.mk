@@ -89,7 +89,7 @@ place-canceller: $(layout_partition_dir)/place_global.odb
 # Floorplan check on what was placed. CI places only the partition, so the
 # top's part runs only where the top has a global placement, and says so when
 # it is left out. Nothing is rebuilt here: a missing input fails the check.
-check_floorplan_inputs = floorplan.def place_global.def place_global.log place_global.constraints.rpt
+check_floorplan_inputs = floorplan.def place_global.def place_global.log place_global.gates.rpt
 define check_floorplan_level
 	@for file in $(check_floorplan_inputs); do \
 	  test -f $(call layout_dir,$(1))/$$file || { echo "FAIL check-floorplan $(1): missing $(call layout_dir,$(1))/$$file"; exit 1; }; \

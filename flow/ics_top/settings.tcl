@@ -19,8 +19,14 @@ set sram_halo 10.0
 # floorplan
 set core_margin 10.0
 set edge_strip 75.0
-set north_channel 120.0
-set south_channel 120.0
+# Channels from the top's cells with scan flops (813,000 um2 from 34,642 cells),
+# split by unit: north 422,000 (receive chains, delay lines A, clock generator,
+# ring), south 327,000 (delay lines B, transmit chains), strips 63,000. At 58%
+# in each channel, with 42,000 um2 of each lost to the macro halos, over a core
+# 3,047 um wide: north (422/0.58 + 42)/3.047 = 253 um, south
+# (327/0.58 + 42)/3.047 = 199 um.
+set north_channel 253.0
+set south_channel 199.0
 
 # clock generator in the north channel at mid-width, under the clk_mac port
 set clock_generator_pattern *clock_generator*

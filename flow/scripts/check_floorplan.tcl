@@ -336,10 +336,12 @@ if {[catch {
   }
 
   # constraints: every endpoint timed, every SDC object found
-  set report [open $results/place_global.constraints.rpt]
-  set gaps [regexp -all -inline -line {^Warning:.*$} [read $report]]
+  set report [open $results/place_global.gates.rpt]
+  set gates [read $report]
   close $report
-  judge constraints_complete [expr {[llength $gaps] == 0}] "setup check at global placement; [join $gaps {; }]"
+  set gaps [regexp -all -inline -line {^FAULT constraints:.*$} $gates]
+  judge constraints_complete [expr {[llength $gaps] == 0 && [regexp -line {^[0-9]+ faults$} $gates]}] \
+    "setup check at global placement; [join [lrange $gaps 0 4] {; }]"
   set log [open $results/place_global.log]
   set unmatched [regexp -all -inline -line {^\[WARNING STA-[0-9]+\] .*(not found|does nothing).*$} [read $log]]
   close $log

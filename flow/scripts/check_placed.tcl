@@ -5,13 +5,37 @@ set faults {}
 # every endpoint timed
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks \
   > $results/place_global.constraints.rpt
+# An output port that carries a forwarded clock has a generated clock, not an
+# output delay, and sign-off's check takes it as a clock, so it is left out here.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 set report [open $results/place_global.constraints.rpt]
+set listed {}
 foreach line [split [read $report] \n] {
   if {[string match Warning:* $line]} {
-    lappend faults "constraints: [string range $line 9 end]"
+    set warning [string range $line 9 end]
+    dict set listed $warning {}
+  } elseif {[regexp {^\s+(\S+)} $line -> name] && [info exists warning]} {
+    dict lappend listed $warning $name
   }
 }
 close $report
+dict for {warning names} $listed {
+  if {[llength $names] == 0} {
+    lappend faults "constraints: $warning"
+  }
+  foreach name $names {
+    if {[string match "*unconstrained endpoints*" $warning] && $name in $clock_ports} {
+      puts "left out: $name carries a generated clock"
+    } else {
+      lappend faults "constraints: $warning: $name"
+    }
+  }
+}
 
 # every SDC name found
 foreach line [split $::sdc_messages \n] {
@@ -76,10 +100,16 @@ foreach net_name {VDD VSS} {
   }
 }
 
+set gates [open $results/place_global.gates.rpt w]
 foreach fault $faults {
+  puts $gates "FAULT $fault"
+}
+puts $gates "[llength $faults] faults"
+close $gates
+foreach fault [lrange $faults 0 19] {
   puts "FAULT $fault"
 }
 if {[llength $faults] > 0} {
-  error "[llength $faults] faults at global placement"
+  error "[llength $faults] faults at global placement, listed in $results/place_global.gates.rpt"
 }
 puts "placed-stage gates: no faults"

@@ -18,10 +18,12 @@ set scan_twins {
 }
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# The platform's technology LEF, not the kit's, because sign-off reads the
+# layout with it and the kit's names its via rules differently.
 proc read_lefs {} {
-  global kit sram_views level results
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  global kit sram_views level results platform
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
   if {$level eq "ics_top"} {
     foreach view $sram_views {
       read_lef $kit/sg13g2_sram/lef/$view.lef

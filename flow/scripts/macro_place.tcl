@@ -67,6 +67,17 @@ foreach inst $partitions {
   odb::dbBlockage_create $block {*}[block_box $inst $partition_halo]
 }
 
+# The wires between the channels, the ring and the odd residuals to SRAM B pass
+# through the gaps between partitions. Soft blockages keep the placer's cells
+# out of them, which crowded their mouths, and still let repair put buffers there.
+set partitions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partitions]
+for {set index 1} {$index < [llength $partitions]} {incr index} {
+  set west [[lindex $partitions [expr {$index - 1}]] getBBox]
+  set east [[lindex $partitions $index] getBBox]
+  set gap [odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$east yMax]]
+  $gap setSoft
+}
+
 # clock generator under the clk_mac port
 set sram_row_bottom [expr {$core_top - $sram_height - $sram_halo}]
 lassign $clock_generator_size generator_width generator_height

@@ -13,19 +13,20 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_failing_paths -slack_max 0 -max_count 50 -file $results/place_detail.$mode.failing.json
 
 set summary [open $results/place_detail.$mode.summary w]
-foreach clock [all_clocks] {
-  set name [get_name $clock]
+foreach group [sta::path_group_names] {
+  if {[llength [get_clocks -quiet $group]] == 0} continue
   foreach {delay kind} {max setup min hold} {
-    set paths [find_timing_paths -path_delay $delay -to [get_clocks $name] -group_path_count 1]
+    set paths [find_timing_paths -path_delay $delay -path_group $group -group_path_count 1]
     if {[llength $paths] > 0} {
-      set line [format "%s %s %s worst slack %.3f ns" $mode $name $kind [get_property [lindex $paths 0] slack]]
+      set line [format "%s %s %s worst slack %.3f ns" $mode $group $kind [get_property [lindex $paths 0] slack]]
       puts $line
       puts $summary $line
     }
   }
 }
 foreach {delay kind} {max setup min hold} {
-  set line [format "%s %s wns %.3f tns %.3f" $mode $kind [sta::worst_slack_cmd $delay] [sta::total_negative_slack_cmd $delay]]
+  set line [format "%s %s worst %.3f tns %.3f ns" $mode $kind [sta::time_sta_ui [sta::worst_slack_cmd $delay]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd $delay]]]
   puts $line
   puts $summary $line
 }
