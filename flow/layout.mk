@@ -1,6 +1,7 @@
 # layout stages through placement, partition first, then the top on its abstract
 
-LAYOUT_ROOT ?= build
+BUILD ?= build
+LAYOUT_ROOT ?= $(BUILD)
 LAYOUT_THREADS ?= 4
 LAYOUT_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 LAYOUT_VIEWER ?= openroad
@@ -17,19 +18,20 @@ layout_corners := slow typ fast
 layout_partition_views := $(layout_partition_dir)/ics_canceller.lef \
   $(foreach corner,$(layout_corners),$(layout_partition_dir)/ics_canceller_$(corner).lib)
 
-layout_env = LAYOUT_LEVEL=$(1) LAYOUT_DIR=$(call layout_dir,$(1)) LAYOUT_NETLIST=$(LAYOUT_ROOT)/$(1)/synth.v \
+layout_env = LAYOUT_LEVEL=$(1) LAYOUT_DIR=$(call layout_dir,$(1)) LAYOUT_NETLIST=$(BUILD)/$(1)/synth.v \
   LAYOUT_SDC=$(LAYOUT_SDC_$(1)) LAYOUT_PARTITION_DIR=$(layout_partition_dir) PLATFORM_DIR=$(LAYOUT_PLATFORM)
 
 # The router comes from the tools include; a missing one must stop the stage, not skip it.
 define layout_run
 	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
+	@test -f $(LAYOUT_PLATFORM)/setRC.tcl || { echo "no layout platform at $(LAYOUT_PLATFORM): set FLOW_HOME"; exit 1; }
 	@mkdir -p $(call layout_dir,$(1))
 	$(call layout_env,$(1)) $(3) $(PNR) -exit -no_splash -threads $(LAYOUT_THREADS) \
 	  -log $(call layout_dir,$(1))/$(2)$(4).log flow/scripts/$(2).tcl
 endef
 
 define layout_level
-$(call layout_dir,$(1))/floorplan.odb: $(LAYOUT_ROOT)/$(1)/synth.v $(LAYOUT_SDC_$(1)) flow/$(1)/settings.tcl \
+$(call layout_dir,$(1))/floorplan.odb: $(BUILD)/$(1)/synth.v $(LAYOUT_SDC_$(1)) flow/$(1)/settings.tcl \
   flow/scripts/common.tcl flow/scripts/floorplan.tcl flow/scripts/macro_place.tcl flow/scripts/io_pins.tcl \
   flow/scripts/scan_swap.tcl $(2)
 	$(call layout_run,$(1),floorplan)
@@ -86,15 +88,19 @@ pictures: picture-ics_canceller picture-ics_top
 # unconnected supply pin
 place-canceller: $(layout_partition_dir)/place_global.odb
 
-# Floorplan check on what was placed. CI places only the partition, so the
-# top's part runs only where the top has a global placement, and says so when
-# it is left out. Nothing is rebuilt here: a missing input fails the check.
+# Floorplan check on what was placed, the legalized placement where it is newer
+# than the global one. CI places only the partition, so the top's part runs
+# only where the top has a global placement, and says so when it is left out.
+# Nothing is rebuilt here: a missing input fails the check.
 check_floorplan_inputs = floorplan.def place_global.def place_global.log place_global.gates.rpt
 define check_floorplan_level
 	@for file in $(check_floorplan_inputs); do \
 	  test -f $(call layout_dir,$(1))/$$file || { echo "FAIL check-floorplan $(1): missing $(call layout_dir,$(1))/$$file"; exit 1; }; \
 	done
-	$(call layout_env,$(1)) LAYOUT_DEF=$(call layout_dir,$(1))/place_global.def \
+	@placed=$(call layout_dir,$(1))/place_global.def; \
+	if [ $(call layout_dir,$(1))/place_detail.def -nt $$placed ]; then placed=$(call layout_dir,$(1))/place_detail.def; fi; \
+	echo "check-floorplan $(1): checking $$placed"; \
+	$(call layout_env,$(1)) LAYOUT_DEF=$$placed \
 	  $(LAYOUT_VIEWER) -no_splash -exit -threads $(LAYOUT_THREADS) flow/scripts/check_floorplan.tcl \
 	  2>&1 | tee $(call layout_dir,$(1))/check_floorplan.out
 endef

@@ -29,6 +29,7 @@ set targets {
     sram_a_orient R0
     sram_b_orient MX
     min_halo 5.0
+    max_channel_utilization 70.0
     pin_sides {
       top    {clk_mac clk_ring clk_test rst_n rst_ring_n ring_in* ring_capture ring_shift ring_update ring_out*}
       left   {adc* clk_adc}
@@ -333,6 +334,29 @@ if {[catch {
     set box [lindex [[lindex [[$block findBTerm $centre_pin] getBPins] 0] getBoxes] 0]
     set offset [expr {abs([microns [expr {([$box xMin] + [$box xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2}]])}]
     judge centre_pin [expr {$offset <= 25.0}] [format "%s %.1f um from mid-width" $centre_pin $offset]
+
+    # channels between the SRAM rows and the partitions, by the cells whose centre lies in them
+    set partition_low [tcl::mathfunc::min {*}[lmap inst $partitions {[$inst getBBox] yMin}]]
+    set partition_high [tcl::mathfunc::max {*}[lmap inst $partitions {[$inst getBBox] yMax}]]
+    set sram_low [tcl::mathfunc::min {*}[lmap inst $srams {expr {[regexp $sram_a_pattern [$inst getName]] ? [[$inst getBBox] yMin] : [$core yMax]}}]]
+    set sram_high [tcl::mathfunc::max {*}[lmap inst $srams {expr {[regexp $sram_b_pattern [$inst getName]] ? [[$inst getBBox] yMax] : [$core yMin]}}]]
+    set bands [list north $partition_high $sram_low south $sram_high $partition_low]
+    foreach {name low high} $bands {
+      set area 0.0
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$centre >= $low && $centre < $high} {
+          set area [expr {$area + [microns [$box getDX]] * [microns [$box getDY]]}]
+        }
+      }
+      set band_area [expr {[microns [$core dx]] * [microns [expr {$high - $low}]]}]
+      set percent [expr {100.0 * $area / $band_area}]
+      set ceiling [dict get $target max_channel_utilization]
+      judge ${name}_channel [expr {$percent <= $ceiling}] \
+        [format "%.0f um high, cells %.1f%% of it, at most %.1f%%" [microns [expr {$high - $low}]] $percent $ceiling]
+    }
   }
 
   # constraints: every endpoint timed, every SDC object found
