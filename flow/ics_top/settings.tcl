@@ -32,6 +32,12 @@ set south_channel 199.0
 set clock_generator_pattern *clock_generator*
 set clock_generator_size {120.0 60.0}
 
+# converter interfaces in the edge strips, beside their ports
+set edge_units {
+  west {u_adc_interface*}
+  east {u_dac_interface*}
+}
+
 # pins
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3

@@ -99,3 +99,30 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock generator region: $generator_cells cells"
+
+# Converter interfaces in the edge strips. Left to the placer, each path's
+# interface sat in its own slice, up to 2 mm from its ports.
+set core_right [expr {double([$core xMax]) / $dbu}]
+foreach {side pattern} $edge_units {
+  if {$side eq "west"} {
+    set strip [list $core_left $core_bottom [expr {$core_left + $edge_strip}] $core_top]
+  } else {
+    set strip [list [expr {$core_right - $edge_strip}] $core_bottom $core_right $core_top]
+  }
+  set region [odb::dbRegion_create $block ${side}_strip]
+  odb::dbBox_create $region {*}[lmap value $strip {expr {round($value * $dbu)}}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region ${side}_strip]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "no cell matches $pattern for the $side strip"
+  }
+  puts "$side strip: $members cells"
+}
+
