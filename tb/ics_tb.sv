@@ -261,6 +261,7 @@ module ics_tb;
   int noise_amplitude = 600;
   logic [12:0] vector_adc [PATHS][VECTOR_DEPTH];
   int vector_adc_count [PATHS];
+  int noise_from = -1;
 
   // echo loop of each path: lags in clk_conv cycles, integer gains over 2^shift
   localparam int ECHO_TAPS = 4;
@@ -271,7 +272,9 @@ module ics_tb;
 
   function automatic logic [12:0] converter_word(input int path, input int index);
     int value;
-    case (adc_kind[path])
+    int kind;
+    kind = (noise_from >= 0 && index >= noise_from) ? STIM_NOISE : adc_kind[path];
+    case (kind)
       STIM_IMPULSE: value = (index == impulse_index) ? impulse_amplitude : 0;
       STIM_NOISE: value = noise_value(noise_seed, index, noise_amplitude);
       STIM_VECTOR: begin
@@ -339,6 +342,7 @@ module ics_tb;
   task automatic converters_start(input int kind, input int base_cycle, input bit spread);
     if (base_cycle <= conv_index)
       base_cycle = next_frame_cycle(0);
+    noise_from = -1;
     for (int p = 0; p < PATHS; p++) begin
       adc_kind[p] = kind;
       adc_start_cycle[p] = base_cycle + (spread ? random_range(0, 31) : random_range(0, 7));
@@ -513,13 +517,18 @@ module ics_tb;
     dac_logging = 1'b1;
   endtask
 
+  realtime ring_release_time = 0.0;
+
   task automatic ring_reset();
     rst_ring_n = 1'b0;
     #(RING_RESET_NS);
     rst_ring_n = 1'b1;
+    ring_release_time = $realtime;
   endtask
 
-  // both at once, each for its own minimum length
+  // Both at once, each for its own minimum length. The task returns when rst_n
+  // rises and the ring reset ends on its own 85 ns later, so the converters
+  // can still be started in cycle 0.
   task automatic both_resets(input int start_slot);
     if (start_slot >= 0) begin
       wait_slot(start_slot);
@@ -527,8 +536,8 @@ module ics_tb;
     end
     fork
       ring_reset();
-      functional_reset(-1, 1'b0);
-    join
+    join_none
+    functional_reset(-1, 1'b0);
   endtask
 
   // wait for the clk_mac edge that starts the given slot
@@ -678,10 +687,14 @@ module ics_tb;
     ring_scan('0, image, 1'b1, 1'b0);
   endtask
 
-  // poll busy until the handshake is idle
+  // Poll busy until the handshake is idle. The ring ignores its controls for up
+  // to three clk_ring edges after a ring reset, and a capture there would read
+  // the cleared shift registers as idle, so the first poll comes later.
   task automatic ring_wait_idle(input int limit);
     logic [7:0] status;
     logic [7:0] aligned;
+    while (rst_ring_n !== 1'b1 || $realtime < ring_release_time + 3.0 * RING_PERIOD)
+      @(posedge clk_ring);
     for (int i = 0; i < limit; i++) begin
       ring_status(status, aligned);
       if (status[STATUS_BUSY] === 1'b0)
@@ -755,6 +768,8 @@ module ics_tb;
                                  output int cycles_out);
     int wait_samples;
     cycles_out = 0;
+    if (first_cycle && conv_index >= 0)
+      fail($sformatf("%s: cycle 0 has passed before the converters start", context_name));
     converters_start(STIM_IMPULSE, 0, !first_cycle);
     if (first_cycle)
       adc_start_cycle[0] = 0;
@@ -853,10 +868,14 @@ module ics_tb;
       fail($sformatf("latency less D ranges from %0d to %0d cycles", latency_cycles_min, latency_cycles_max));
   endtask
 
-  // switch the running converters to noise without moving their phase
+  // Switch the running converters to noise without moving their phase. Every
+  // path switches at the same sample index, past the last one sent, because
+  // the paths run at different phases and their outputs are compared.
   task automatic converters_noise();
+    noise_from = 0;
     for (int p = 0; p < PATHS; p++)
-      adc_kind[p] = STIM_NOISE;
+      if (adc_sent[p] > noise_from)
+        noise_from = adc_sent[p];
   endtask
 
   task automatic check_idle_status(input string context_name, input logic [7:0] aligned_expected);
@@ -942,19 +961,30 @@ module ics_tb;
       check_idle_status(name, 8'h0f);
     end
 
-    // capture, shift or update in the first clk_ring cycle after a ring reset
-    for (int access = 0; access < repeat_count[0]; access++) begin
+    // Capture, shift or update in the first cycle after a ring reset, which the
+    // ring ignores, and in the first sampling cycle. The rise comes 30 ns
+    // before an edge, clear of the synchronizer's setup window, so the ring
+    // ignores the first two edges and samples the third.
+    for (int access = 0; access < 2 * repeat_count[0]; access++) begin
       string name;
       logic [7:0] seen;
-      name = $sformatf("ring %s in the first cycle after a ring reset",
-                       access == 0 ? "capture" : access == 1 ? "shift" : "update");
+      bit sampled;
+      sampled = access < repeat_count[0];
+      name = $sformatf("ring %s in the first %scycle after a ring reset",
+                       access % 3 == 0 ? "capture" : access % 3 == 1 ? "shift" : "update",
+                       sampled ? "sampling " : "");
       configure(kept);
       @(posedge clk_ring);
       #(RING_INPUT_DELAY);
       ring_reset();
-      ring_capture = (access == 0);
-      ring_shift = (access == 1);
-      ring_update = (access == 2);
+      if (sampled) begin
+        @(posedge clk_ring);
+        @(posedge clk_ring);
+        #(RING_INPUT_DELAY);
+      end
+      ring_capture = (access % 3 == 0);
+      ring_shift = (access % 3 == 1);
+      ring_update = (access % 3 == 2);
       ring_in = 8'ha5;
       @(posedge clk_ring);
       ring_idle(2);
@@ -962,9 +992,9 @@ module ics_tb;
       ring_read(image);
       check_readback(image, default_settings(), name);
 
-      // an update there meets the busy handshake of the default apply
+      // an update at the sampling edge meets the busy handshake of the default apply
       ring_status(status, aligned);
-      check_status(status, 8'hf7, access == 2 ? 8'h04 : 8'h00, {name, ", tail status"});
+      check_status(status, 8'hf7, (access == 2) ? 8'h04 : 8'h00, {name, ", tail status"});
       check_status(aligned, 8'hff, 8'h0f, {name, ", aligned"});
     end
     functional_reset(random_range(0, 15), 1'b0);
@@ -1490,6 +1520,7 @@ module ics_tb;
     end
 
     functional_reset(random_range(0, 15), 1'b0);
+    noise_from = -1;
     for (int p = 0; p < PATHS; p++) begin
       adc_kind[p] = loop ? STIM_ECHO : STIM_VECTOR;
       adc_start_cycle[p] = 0;
