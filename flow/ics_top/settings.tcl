@@ -19,14 +19,15 @@ set sram_halo 10.0
 # floorplan
 set core_margin 10.0
 set edge_strip 75.0
-# Channels from the top's cells with scan flops (813,000 um2 from 34,642 cells),
-# split by unit: north 422,000 (receive chains, delay lines A, clock generator,
-# ring), south 327,000 (delay lines B, transmit chains), strips 63,000. At 58%
-# in each channel, with 42,000 um2 of each lost to the macro halos, over a core
-# 3,047 um wide: north (422/0.58 + 42)/3.047 = 253 um, south
-# (327/0.58 + 42)/3.047 = 199 um.
-set north_channel 253.0
-set south_channel 199.0
+# Channels from the top's placed cells, scan flops and repair buffers included,
+# measured at global placement of 34,634 cells: north 493,000 um2 (receive
+# chains, delay lines A, clock generator, ring), south 385,000 um2 (delay lines
+# B, transmit chains). Each um of channel height gives about 2,800 um2 of rows
+# (2,750 in the south) after the halos. At 62%, which leaves room for the clock
+# tree and hold buffers under the floorplan check's 70%: north
+# 493,000 / 0.62 / 2,800 = 284 um, south 385,000 / 0.62 / 2,750 = 226 um.
+set north_channel 284.0
+set south_channel 226.0
 
 # clock generator in the north channel at mid-width, under the clk_mac port
 set clock_generator_pattern *clock_generator*

@@ -351,11 +351,18 @@ if {[catch {
           set area [expr {$area + [microns [$box getDX]] * [microns [$box getDY]]}]
         }
       }
-      set band_area [expr {[microns [$core dx]] * [microns [expr {$high - $low}]]}]
-      set percent [expr {100.0 * $area / $band_area}]
+      set row_area 0.0
+      foreach row [$block getRows] {
+        set box [$row getBBox]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$centre >= $low && $centre < $high} {
+          set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+        }
+      }
+      set percent [expr {100.0 * $area / $row_area}]
       set ceiling [dict get $target max_channel_utilization]
       judge ${name}_channel [expr {$percent <= $ceiling}] \
-        [format "%.0f um high, cells %.1f%% of it, at most %.1f%%" [microns [expr {$high - $low}]] $percent $ceiling]
+        [format "%.0f um high, cells %.0f of %.0f um2 of rows, %.1f%%, at most %.1f%%" [microns [expr {$high - $low}]] $area $row_area $percent $ceiling]
     }
   }
 
