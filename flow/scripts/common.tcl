@@ -80,6 +80,7 @@ proc save_stage {name} {
   global results stage_start
   write_db $results/$name.odb
   write_def $results/$name.def
+  write_verilog $results/$name.v
   set seconds [expr {([clock milliseconds] - $stage_start) / 1000.0}]
   puts [format "stage %s: %.1f s" $name $seconds]
   report_design_area
