@@ -18,6 +18,7 @@ module downconverter (
 
   logic signed [11:0] history [1:7];
   logic               odd_output;
+  logic               even_cycle;
   logic signed [11:0] center;
   logic signed [15:0] real_part;
   logic signed [11:0] inner_left;
@@ -48,7 +49,18 @@ module downconverter (
 
   // In an even conv cycle history[1] holds a[2m + 1]. mix_phase is
   // conv_cycle mod 4, and output m is odd where it is 0.
-  assign odd_output = (mix_phase == 2'd0);
+  // The phase is decoded a cycle ahead into registers of this path, because
+  // the shared conv_cycle register would otherwise drive every operand
+  // multiplexer of all four paths. Reset gives the values of conv cycle 0.
+  always_ff @(posedge clk_conv or negedge rst_conv_n) begin
+    if (!rst_conv_n) begin
+      odd_output <= 1'b1;
+      even_cycle <= 1'b1;
+    end else begin
+      odd_output <= (mix_phase == 2'd3);
+      even_cycle <= mix_phase[0];
+    end
+  end
 
   // real part, 16 a[2m - 2] with the mixer's sign
   assign center = history[4];
@@ -87,7 +99,7 @@ module downconverter (
   always_ff @(posedge clk_conv or negedge rst_conv_n) begin
     if (!rst_conv_n) begin
       previous_q <= '0;
-    end else if (!mix_phase[0]) begin
+    end else if (even_cycle) begin
       previous_q <= imaginary_part;
     end
   end
