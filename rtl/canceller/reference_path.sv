@@ -8,9 +8,11 @@
 // n - 1), with S = min(FAR_TAPS, 16) - 1. A word issued at slot x is in the
 // input register at slot x + 3.
 //   low far words m(j) = index n - D - F - j, j = S + 2 down to 0: issued at
-//   slots -8 to S - 6, one a slot, oldest first. Lane 0 takes m(j) at slot
-//   S - j for tap j, after three pipeline registers. The LMS engine takes
-//   m(j) on arrival as the reference of tap j - 2.
+//   slots -8 to S - 6, one a slot, oldest first, but with m(1) and m(0)
+//   in the opposite order when the next read frame's n - D - F has the same
+//   parity. Lane 0 takes m(j) at slot S - j for tap j, after three pipeline
+//   registers. The LMS engine takes m(j) on arrival as the reference of tap
+//   j - 2.
 //   high far words m(16 + j), j = 0 to FAR_TAPS - 15 (FAR_TAPS > 16 only):
 //   issued at slots -2 to FAR_TAPS - 17. Lane 1 and the LMS engine take them
 //   on arrival, lane 1 at slot 1 + j for tap 16 + j.
@@ -70,61 +72,129 @@ module reference_path
   // read frame parities
   // From the slot-11 edge parity_next belongs to the next read frame and
   // parity_current to this one; only the last low words of this frame, in
-  // slots 11 and 12, still need parity_current.
+  // slots 11 and 12, still need parity_current. When the two read frames give
+  // n - D - F the same parity, their low words would meet on one SRAM in
+  // slots 8 and 9, so the delay line reads m(1) and m(0) of this frame in the
+  // opposite order, and swap records it from the slot-10 edge.
+  logic swap;
+  logic swap_new;
+
+  assign swap_new = LOW_LAST >= 14 && (parity_next[1] == parity_q[1]);
+
   always_ff @(posedge clk_mac or negedge rst_mac_n) begin
     if (!rst_mac_n) begin
       parity_next <= '0;
       parity_current <= 1'b0;
-    end else if (slot == 4'd10) begin
-      parity_next <= parity_q;
-      parity_current <= parity_next[1];
+      swap <= 1'b0;
+    end else begin
+      if (slot == 4'd9) begin
+        swap <= swap_new;
+      end
+      if (slot == 4'd10) begin
+        parity_next <= parity_q;
+        parity_current <= parity_next[1];
+      end
     end
   end
 
   // stream selection
   // Consecutive low words alternate between the SRAMs, so the slot parity and
-  // the parity of m(0) give the stream of each.
+  // the parity of m(0) give the stream of each. The selects are decoded for
+  // the coming slot from the values that the parity registers will hold then,
+  // and registered, so that no decode sits in front of the operand rounding.
+  logic [3:0]              upcoming;
+  logic [1:0]              parity_next_up;
+  logic                    parity_current_up;
+  logic                    swap_up;
+  logic                    low_present_up;
+  logic                    low_b_up;
+  logic                    lms_present_up;
+  logic                    lms_b_up;
+  logic                    high_present_up;
+  logic                    high_b_up;
+  logic                    forward_early_up;
+  logic                    forward_here_up;
+  logic                    pipe_swap_up;
+
+  assign upcoming = slot + 4'd1;
+  assign parity_next_up = (slot == 4'd10) ? parity_q : parity_next;
+  assign parity_current_up = (slot == 4'd10) ? parity_next[1] : parity_current;
+  assign swap_up = (slot == 4'd9) ? swap_new : swap;
+
+  always_comb begin
+    low_present_up = 1'b0;
+    low_b_up = parity_next_up[1] ^ LOW_LAST_ODD ^ upcoming[0] ^ 1'b1;
+    if (int'(upcoming) <= LOW_LAST - 3) begin
+      low_present_up = 1'b1;
+      if (upcoming >= 4'd11) begin
+        low_b_up = parity_current_up ^ LOW_LAST_ODD ^ upcoming[0] ^ 1'b1;
+      end
+    end else if (upcoming >= 4'd13) begin
+      low_present_up = 1'b1;
+    end
+    if (swap_up && (int'(upcoming) == LOW_LAST - 4 || int'(upcoming) == LOW_LAST - 3)) begin
+      low_b_up = ~low_b_up;
+    end
+
+    lms_present_up = (int'(upcoming) <= LOW_LAST - 5) || (upcoming >= 4'd11);
+    lms_b_up = parity_next_up[1] ^ LOW_LAST_ODD ^ upcoming[0] ^ 1'b1;
+
+    high_present_up = (FAR_TAPS > 16) && (upcoming >= 4'd1) && (int'(upcoming) <= FAR_TAPS - 14);
+    high_b_up = parity_next_up[1] ^ upcoming[0] ^ 1'b1;
+
+    forward_early_up = parity_next_up[0] ^ parity_next_up[1] ^ LOW_LAST_ODD;
+    forward_here_up = forward_early_up ? (upcoming == 4'd15) : (upcoming == 4'd0);
+
+    pipe_swap_up = swap_up && (int'(upcoming) == LOW_LAST - 2);
+  end
+
   logic                    low_present;
   logic                    low_b;
   logic                    lms_present;
   logic                    lms_b;
   logic                    high_present;
   logic                    high_b;
-  logic                    forward_early;
   logic                    forward_here;
+  logic                    forward_b;
+  logic                    pipe_swap;
+
+  always_ff @(posedge clk_mac or negedge rst_mac_n) begin
+    if (!rst_mac_n) begin
+      low_present <= 1'b0;
+      low_b <= 1'b0;
+      lms_present <= 1'b0;
+      lms_b <= 1'b0;
+      high_present <= 1'b0;
+      high_b <= 1'b0;
+      forward_here <= 1'b0;
+      forward_b <= 1'b0;
+      pipe_swap <= 1'b0;
+    end else begin
+      low_present <= low_present_up;
+      low_b <= low_b_up;
+      lms_present <= lms_present_up;
+      lms_b <= lms_b_up;
+      high_present <= high_present_up;
+      high_b <= high_b_up;
+      forward_here <= forward_here_up;
+      forward_b <= parity_next_up[0];
+      pipe_swap <= pipe_swap_up;
+    end
+  end
+
   logic [WORD_WIDTH-1:0]   low_word;
   logic [WORD_WIDTH-1:0]   lms_word;
   logic [WORD_WIDTH-1:0]   high_word;
   logic [WORD_WIDTH-1:0]   forward_word;
 
-  always_comb begin
-    low_present = 1'b0;
-    low_b = parity_next[1] ^ LOW_LAST_ODD ^ slot[0] ^ 1'b1;
-    if (int'(slot) <= LOW_LAST - 3) begin
-      low_present = 1'b1;
-      if (slot >= 4'd11) begin
-        low_b = parity_current ^ LOW_LAST_ODD ^ slot[0] ^ 1'b1;
-      end
-    end else if (slot >= 4'd13) begin
-      low_present = 1'b1;
-    end
-
-    lms_present = (int'(slot) <= LOW_LAST - 5) || (slot >= 4'd11);
-    lms_b = parity_next[1] ^ LOW_LAST_ODD ^ slot[0] ^ 1'b1;
-
-    high_present = (FAR_TAPS > 16) && (slot >= 4'd1) && (int'(slot) <= FAR_TAPS - 14);
-    high_b = parity_next[1] ^ slot[0] ^ 1'b1;
-
-    forward_early = parity_next[0] ^ parity_next[1] ^ LOW_LAST_ODD;
-    forward_here = forward_early ? (slot == 4'd15) : (slot == 4'd0);
-  end
-
   assign low_word = !low_present ? '0 : (low_b ? ref_b_q : ref_a_q);
   assign lms_word = !lms_present ? '0 : (lms_b ? ref_b_q : ref_a_q);
   assign high_word = !high_present ? '0 : (high_b ? ref_b_q : ref_a_q);
-  assign forward_word = parity_next[0] ? ref_b_q : ref_a_q;
+  assign forward_word = forward_b ? ref_b_q : ref_a_q;
 
   // lane 0 pipeline
+  // After a swap m(1) is one stage behind m(0), so it overtakes m(0) into
+  // the last stage while m(0) waits a slot.
   logic [OPERAND_PAIR-1:0]         low_rounded;
   logic [2:0][OPERAND_PAIR-1:0]    low_pipe;
 
@@ -136,6 +206,8 @@ module reference_path
   always_ff @(posedge clk_mac or negedge rst_mac_n) begin
     if (!rst_mac_n) begin
       low_pipe <= '0;
+    end else if (pipe_swap) begin
+      low_pipe <= {low_pipe[0], low_pipe[1], low_rounded};
     end else begin
       low_pipe <= {low_pipe[1:0], low_rounded};
     end

@@ -1,19 +1,20 @@
 // Frame position in each related domain. slot counts clk_mac cycles of the
 // 16-cycle frame, and conv_cycle and bb_cycle are registers on clk_conv and
-// clk_bb that equal slot / 2 and slot / 4 at every edge. Reset holds slot 15,
-// so the first edge after the release starts slot 0 together with the first
-// edges of the divided clocks.
+// clk_bb that equal slot / 2 and slot / 4 at every edge. slot stays inside:
+// the partitions and delay lines keep their own counters, locked by the
+// frame_start register. Reset holds slot 15, so the first edge after the
+// release starts slot 0 together with the first edges of the divided clocks.
 module frame_counter (
   input  logic       clk_mac,
   input  logic       clk_conv,
   input  logic       clk_bb,
   input  logic       rst_mac_n,
-  output logic [3:0] slot,
   output logic [2:0] conv_cycle,
   output logic [1:0] bb_cycle,
   output logic       frame_start
 );
 
+  logic [3:0] slot;
   logic [2:0] conv_next;
   logic [1:0] bb_next;
 

@@ -13,13 +13,22 @@
 // A word read in slot x reaches ref_a_data or ref_b_data in slot x + 2.
 // Within each stream the index steps by one a slot, so the streams alternate
 // between the SRAMs, and the offsets above put the low and high words of one
-// slot on different SRAMs and give the forward word a free SRAM. The low words
-// of two read frames meet in slots 8 and 9, again on different SRAMs.
+// slot on different SRAMs and give the forward word a free SRAM.
 //
-// D and F are taken from the clk_bb shadows at the slot-6 edge of frame n - 1,
-// before the first read for frame n, so every read of one frame uses one
-// setting. ref_parity gives the parities of n - D (bit 0) and n - D - F
+// The low words of two read frames meet in slots 8 and 9. Their indexes
+// differ by an odd number only while D + F keeps its parity, so after an
+// apply that changes it the last two low words of the older frame, m(1) and
+// m(0), are read in the opposite order. The partition sees the same parities
+// on ref_parity and swaps them back.
+//
+// D and F are taken from the clk_bb shadows at the slot-5 edge of frame
+// n - 1, before the first read for frame n, so every read of one frame uses
+// one setting. ref_parity gives the parities of n - D (bit 0) and n - D - F
 // (bit 1) from slot 7 of frame n - 1 to slot 6 of frame n; 1 means SRAM B.
+//
+// The delay line keeps its own slot counter, locked by frame_start, and
+// decodes each read two slots ahead, the stream indexes in one slot and the
+// SRAM address registers in the next.
 module delay_line
   import ics_pkg::*;
 (
@@ -27,7 +36,7 @@ module delay_line
   input  logic                      clk_bb,
   input  logic                      rst_mac_n,
   input  logic                      rst_bb_n,
-  input  logic [3:0]                slot,
+  input  logic                      frame_start,
   input  logic [SETTING_WIDTH-1:0]  d_setting,
   input  logic [SETTING_WIDTH-1:0]  f_setting,
   input  logic [31:0]               res_data,
@@ -41,6 +50,8 @@ module delay_line
   localparam int IW = SETTING_WIDTH + 1;
   localparam logic [IW-1:0] LOW_AGE = IW'(LOW_LAST + 2);
   localparam logic [IW-1:0] HIGH_AGE = IW'(16);
+  localparam bit STREAMS_MEET = LOW_LAST - 6 >= 8;
+  localparam int STREAMS = 5;
 
   // write port
   logic [SETTING_WIDTH-1:0] write_index;
@@ -50,6 +61,31 @@ module delay_line
       write_index <= '0;
     end else if (res_valid) begin
       write_index <= write_index + 1'b1;
+    end
+  end
+
+  // local slot and issue slot
+  // frame_start is high in the frame counter's slot 15, so its register is
+  // high in slot 0. The issue slot runs two slots ahead, and the issue frame
+  // starts two slots before the frame.
+  logic       frame_start_q;
+  logic [3:0] slot;
+  logic [3:0] issue_slot;
+
+  always_ff @(posedge clk_mac or negedge rst_mac_n) begin
+    if (!rst_mac_n) begin
+      frame_start_q <= 1'b0;
+      slot <= 4'd15;
+      issue_slot <= 4'd1;
+    end else begin
+      frame_start_q <= frame_start;
+      if (frame_start_q) begin
+        slot <= 4'd1;
+        issue_slot <= 4'd3;
+      end else begin
+        slot <= slot + 4'd1;
+        issue_slot <= issue_slot + 4'd1;
+      end
     end
   end
 
@@ -81,6 +117,8 @@ module delay_line
   end
 
   // settings of the next read frame
+  // The shadows change at the slot-4 edge, and the copy follows one slot
+  // later, so the bases are ready for the first decode of the next frame.
   logic [SETTING_WIDTH-1:0] d_frame;
   logic [SETTING_WIDTH-1:0] f_frame;
 
@@ -88,7 +126,7 @@ module delay_line
     if (!rst_mac_n) begin
       d_frame <= SETTING_WIDTH'(D_DEFAULT);
       f_frame <= SETTING_WIDTH'(F_DEFAULT);
-    end else if (slot == 4'd5) begin
+    end else if (slot == 4'd4) begin
       d_frame <= d_setting;
       f_frame <= f_setting;
     end
@@ -96,120 +134,139 @@ module delay_line
 
   // read frame bases
   // Indexes carry a sign bit: n - age is negative before the word was written.
-  // Two banks alternate by read frame, because the low words of two read
-  // frames are read together in slots 8 and 9.
+  // The bases of the next read frame are loaded at the slot-6 edge, and they
+  // become those of the issue frame when it starts, two slots before the
+  // frame. Read frame 0 is never loaded and has no reads, because all its
+  // words are unwritten.
   logic [IW-1:0] next_number;
   logic [IW-1:0] delay_total;
-  logic [1:0][IW-1:0] low_base;
-  logic [1:0][IW-1:0] high_base;
-  logic [1:0][IW-1:0] forward_index;
-  logic [1:0]         forward_early;
-  logic [1:0]         bank_filled;
-  logic [1:0]         bank_loaded;
+  logic [IW-1:0] low_base_next;
+  logic [IW-1:0] high_base_next;
+  logic [IW-1:0] forward_index;
+  logic          forward_early;
+  logic          filled_next;
+  logic          loaded_next;
+  logic [IW-1:0] low_base_issue;
+  logic [IW-1:0] high_base_issue;
+  logic          filled_issue;
+  logic          loaded_issue;
 
   assign next_number = {1'b0, frame_number + 1'b1};
   assign delay_total = IW'(d_frame) + IW'(f_frame);
 
   always_ff @(posedge clk_mac or negedge rst_mac_n) begin
     if (!rst_mac_n) begin
-      low_base <= {2{1'b1, {SETTING_WIDTH{1'b0}}}};
-      high_base <= {2{1'b1, {SETTING_WIDTH{1'b0}}}};
-      forward_index <= {2{1'b1, {SETTING_WIDTH{1'b0}}}};
-      forward_early <= '0;
-      bank_filled <= '0;
-      bank_loaded <= '0;
+      low_base_next <= {1'b1, {SETTING_WIDTH{1'b0}}};
+      high_base_next <= {1'b1, {SETTING_WIDTH{1'b0}}};
+      forward_index <= {1'b1, {SETTING_WIDTH{1'b0}}};
+      forward_early <= 1'b0;
+      filled_next <= 1'b0;
+      loaded_next <= 1'b0;
+    end else if (slot == 4'd5) begin
+      low_base_next <= next_number - delay_total - LOW_AGE;
+      high_base_next <= next_number - delay_total - HIGH_AGE;
+      forward_index <= next_number - IW'(d_frame);
+      forward_early <= f_frame[0] ^ LOW_LAST[0];
+      filled_next <= filled || (&frame_number);
+      loaded_next <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_mac or negedge rst_mac_n) begin
+    if (!rst_mac_n) begin
+      low_base_issue <= {1'b1, {SETTING_WIDTH{1'b0}}};
+      high_base_issue <= {1'b1, {SETTING_WIDTH{1'b0}}};
+      filled_issue <= 1'b0;
+      loaded_issue <= 1'b0;
+    end else if (issue_slot == 4'd15) begin
+      low_base_issue <= low_base_next;
+      high_base_issue <= high_base_next;
+      filled_issue <= filled_next;
+      loaded_issue <= loaded_next;
+    end
+  end
+
+  always_ff @(posedge clk_mac or negedge rst_mac_n) begin
+    if (!rst_mac_n) begin
       ref_parity <= '0;
     end else if (slot == 4'd6) begin
-      low_base[~frame_number[0]] <= next_number - delay_total - LOW_AGE;
-      high_base[~frame_number[0]] <= next_number - delay_total - HIGH_AGE;
-      forward_index[~frame_number[0]] <= next_number - IW'(d_frame);
-      forward_early[~frame_number[0]] <= f_frame[0] ^ LOW_LAST[0];
-      bank_filled[~frame_number[0]] <= filled || (&frame_number);
-      bank_loaded[~frame_number[0]] <= 1'b1;
       ref_parity <= {next_number[0] ^ delay_total[0], next_number[0] ^ d_frame[0]};
     end
   end
 
-  // read requests for the next slot
-  // bank current is the read frame of that slot, bank next the one after.
-  // Read frame 0 has no bank and no reads, because all its words are
-  // unwritten.
-  logic [3:0]    issue_slot;
-  logic          current;
-  logic [4:0]    request;
-  logic [4:0][IW-1:0] index;
+  // swap of the last two low words of the issue frame
+  // The next read frame's base has the parity of n + 1 - D - F - age from the
+  // slot-5 edge on, one slot before the first swapped word is decoded. The
+  // swapped words are m(0) and m(1) of the issue frame, taken from their own
+  // adders so that the swap only selects after the sums.
+  logic          swap;
+  logic [IW-1:0] low_sum;
+  logic [IW-1:0] first_word;
+  logic [IW-1:0] last_word;
 
-  assign issue_slot = slot + 4'd1;
-  assign current = frame_number[0] ^ (slot == 4'd15);
+  assign swap = STREAMS_MEET
+      && !(low_base_issue[0] ^ next_number[0] ^ d_frame[0] ^ f_frame[0] ^ LOW_AGE[0]);
+  assign low_sum = low_base_issue + IW'(issue_slot) + IW'(8);
+  assign first_word = low_base_issue + IW'(LOW_LAST + 1);
+  assign last_word = low_base_issue + IW'(LOW_LAST + 2);
+
+  // stream decode for the issue slot
+  // Streams: 0 low words of the issue frame, 1 low words of the next read
+  // frame, 2 and 3 the high words of both, 4 the forward word of the next.
+  logic [STREAMS-1:0]           request;
+  logic [STREAMS-1:0][IW-1:0]   index;
+  logic [STREAMS-1:0]           request_filled;
 
   always_comb begin
     request = '0;
     index = '0;
 
-    // low words of this read frame
-    if (bank_loaded[current] && int'(issue_slot) <= LOW_LAST - 6) begin
+    if (loaded_issue && int'(issue_slot) <= LOW_LAST - 6) begin
       request[0] = 1'b1;
-      index[0] = low_base[current] + IW'(issue_slot) + IW'(8);
+      if (swap && int'(issue_slot) == LOW_LAST - 7) begin
+        index[0] = last_word;
+      end else if (swap && int'(issue_slot) == LOW_LAST - 6) begin
+        index[0] = first_word;
+      end else begin
+        index[0] = low_sum;
+      end
     end
 
-    // low words of the next read frame
-    if (bank_loaded[~current] && issue_slot >= 4'd8) begin
+    if (loaded_next && issue_slot >= 4'd8) begin
       request[1] = 1'b1;
-      index[1] = low_base[~current] + IW'(issue_slot) - IW'(8);
+      index[1] = low_base_next + IW'(issue_slot - 4'd8);
     end
 
-    // high words of this read frame
-    if (bank_loaded[current] && FAR_TAPS > 16 && int'(issue_slot) <= FAR_TAPS - 17) begin
+    if (loaded_issue && FAR_TAPS > 16 && int'(issue_slot) <= FAR_TAPS - 17) begin
       request[2] = 1'b1;
-      index[2] = high_base[current] - IW'(issue_slot) - IW'(2);
+      index[2] = high_base_issue - IW'(issue_slot) - IW'(2);
     end
 
-    // high words of the next read frame
-    if (bank_loaded[~current] && FAR_TAPS > 16 && issue_slot >= 4'd14) begin
+    if (loaded_next && FAR_TAPS > 16 && issue_slot >= 4'd14) begin
       request[3] = 1'b1;
-      index[3] = high_base[~current] - IW'(issue_slot) + IW'(14);
+      index[3] = high_base_next - IW'(issue_slot) + IW'(14);
     end
 
-    // forward word of the next read frame
-    if (bank_loaded[~current] && issue_slot == (forward_early[~current] ? 4'd12 : 4'd13)) begin
+    if (loaded_next && issue_slot == (forward_early ? 4'd12 : 4'd13)) begin
       request[4] = 1'b1;
-      index[4] = forward_index[~current];
+      index[4] = forward_index;
     end
   end
 
-  // route to the SRAMs
-  logic                      read_a;
-  logic                      read_b;
-  logic                      written_a;
-  logic                      written_b;
-  logic [8:0]                address_a;
-  logic [8:0]                address_b;
-  logic [2:0]                count_a;
-  logic [2:0]                count_b;
-  logic [4:0]                request_filled;
+  assign request_filled = {filled_next, filled_next, filled_issue, filled_next, filled_issue};
 
-  assign request_filled = {bank_filled[~current], bank_filled[~current], bank_filled[current], bank_filled[~current], bank_filled[current]};
+  // Two requests for one SRAM in one slot would leave one read unserved.
+  logic [2:0] count_a;
+  logic [2:0] count_b;
 
   always_comb begin
-    read_a = 1'b0;
-    read_b = 1'b0;
-    written_a = 1'b0;
-    written_b = 1'b0;
-    address_a = '0;
-    address_b = '0;
     count_a = '0;
     count_b = '0;
-    for (int r = 0; r < 5; r++) begin
+    for (int r = 0; r < STREAMS; r++) begin
       if (request[r] && !index[r][0]) begin
-        read_a = 1'b1;
-        written_a = request_filled[r] || !index[r][IW-1];
-        address_a = index[r][9:1];
         count_a = count_a + 1'b1;
       end
       if (request[r] && index[r][0]) begin
-        read_b = 1'b1;
-        written_b = request_filled[r] || !index[r][IW-1];
-        address_b = index[r][9:1];
         count_b = count_b + 1'b1;
       end
     end
@@ -218,6 +275,50 @@ module delay_line
   one_read_per_sram : assert property (@(posedge clk_mac) disable iff (!rst_mac_n)
     count_a <= 3'd1 && count_b <= 3'd1);
 
+  // stream registers
+  // A read is live when its word was written since the reset. Only live reads
+  // enable an SRAM, and the others load zero into the port.
+  logic [STREAMS-1:0]           live;
+  logic [STREAMS-1:0]           stream_b;
+  logic [STREAMS-1:0][8:0]      stream_address;
+
+  always_ff @(posedge clk_mac or negedge rst_mac_n) begin
+    if (!rst_mac_n) begin
+      live <= '0;
+      stream_b <= '0;
+      stream_address <= '0;
+    end else begin
+      for (int r = 0; r < STREAMS; r++) begin
+        live[r] <= request[r] && (request_filled[r] || !index[r][IW-1]);
+        stream_b[r] <= index[r][0];
+        stream_address[r] <= index[r][9:1];
+      end
+    end
+  end
+
+  // route to the SRAMs
+  logic       read_a;
+  logic       read_b;
+  logic [8:0] address_a;
+  logic [8:0] address_b;
+
+  always_comb begin
+    read_a = 1'b0;
+    read_b = 1'b0;
+    address_a = '0;
+    address_b = '0;
+    for (int r = 0; r < STREAMS; r++) begin
+      if (live[r] && !stream_b[r]) begin
+        read_a = 1'b1;
+      end
+      if (live[r] && stream_b[r]) begin
+        read_b = 1'b1;
+      end
+      address_a = address_a | ({9{live[r] && !stream_b[r]}} & stream_address[r]);
+      address_b = address_b | ({9{live[r] && stream_b[r]}} & stream_address[r]);
+    end
+  end
+
   // read address registers
   logic       enable_a;
   logic       enable_b;
@@ -225,6 +326,8 @@ module delay_line
   logic [8:0] read_address_b;
   logic       data_valid_a;
   logic       data_valid_b;
+  logic       keep_a;
+  logic       keep_b;
 
   always_ff @(posedge clk_mac or negedge rst_mac_n) begin
     if (!rst_mac_n) begin
@@ -234,13 +337,17 @@ module delay_line
       read_address_b <= '0;
       data_valid_a <= 1'b0;
       data_valid_b <= 1'b0;
+      keep_a <= 1'b0;
+      keep_b <= 1'b0;
     end else begin
-      enable_a <= read_a && written_a;
-      enable_b <= read_b && written_b;
+      enable_a <= read_a;
+      enable_b <= read_b;
       read_address_a <= address_a;
       read_address_b <= address_b;
       data_valid_a <= enable_a;
       data_valid_b <= enable_b;
+      keep_a <= data_valid_a;
+      keep_b <= data_valid_b;
     end
   end
 
@@ -271,16 +378,23 @@ module delay_line
   );
 
   // read registers beside the SRAMs
-  // An unwritten or idle read loads zero, which costs one AND gate after the
-  // SRAM output.
+  // The SRAM output arrives late in the cycle, so it goes straight into its
+  // register, and an unwritten or idle read is zeroed after the register by
+  // the keep flag of the same slot.
+  logic [31:0] read_word_a;
+  logic [31:0] read_word_b;
+
   always_ff @(posedge clk_mac or negedge rst_mac_n) begin
     if (!rst_mac_n) begin
-      ref_a_data <= '0;
-      ref_b_data <= '0;
+      read_word_a <= '0;
+      read_word_b <= '0;
     end else begin
-      ref_a_data <= data_valid_a ? read_data_a : '0;
-      ref_b_data <= data_valid_b ? read_data_b : '0;
+      read_word_a <= read_data_a;
+      read_word_b <= read_data_b;
     end
   end
+
+  assign ref_a_data = read_word_a & {32{keep_a}};
+  assign ref_b_data = read_word_b & {32{keep_b}};
 
 endmodule

@@ -57,7 +57,6 @@ module ics_top
   logic rst_bb_n;
   logic rst_ring_sync_n;
   logic rst_ring_bb_n;
-  logic [3:0] slot;
   logic [2:0] conv_cycle;
   logic [1:0] bb_cycle;
   logic frame_start;
@@ -217,7 +216,6 @@ module ics_top
     .clk_conv    (clk_conv_root),
     .clk_bb      (clk_bb_root),
     .rst_mac_n   (rst_mac_n),
-    .slot        (slot),
     .conv_cycle  (conv_cycle),
     .bb_cycle    (bb_cycle),
     .frame_start (frame_start)
@@ -308,18 +306,18 @@ module ics_top
 
   // path 0: canceller and delay line
   delay_line u_delay_line0 (
-    .clk_mac    (clk_mac_root),
-    .clk_bb     (clk_bb_root),
-    .rst_mac_n  (rst_mac_n),
-    .rst_bb_n   (rst_bb_n),
-    .slot       (slot),
-    .d_setting  (d_setting),
-    .f_setting  (f_setting),
-    .res_data   (res_data0),
-    .res_valid  (res_valid0),
-    .ref_a_data (ref_a_data0),
-    .ref_b_data (ref_b_data0),
-    .ref_parity (ref_parity0)
+    .clk_mac     (clk_mac_root),
+    .clk_bb      (clk_bb_root),
+    .rst_mac_n   (rst_mac_n),
+    .rst_bb_n    (rst_bb_n),
+    .frame_start (frame_start),
+    .d_setting   (d_setting),
+    .f_setting   (f_setting),
+    .res_data    (res_data0),
+    .res_valid   (res_valid0),
+    .ref_a_data  (ref_a_data0),
+    .ref_b_data  (ref_b_data0),
+    .ref_parity  (ref_parity0)
   );
 
   ics_canceller u_canceller0 (
@@ -427,18 +425,18 @@ module ics_top
 
   // path 1: canceller and delay line
   delay_line u_delay_line1 (
-    .clk_mac    (clk_mac_root),
-    .clk_bb     (clk_bb_root),
-    .rst_mac_n  (rst_mac_n),
-    .rst_bb_n   (rst_bb_n),
-    .slot       (slot),
-    .d_setting  (d_setting),
-    .f_setting  (f_setting),
-    .res_data   (res_data1),
-    .res_valid  (res_valid1),
-    .ref_a_data (ref_a_data1),
-    .ref_b_data (ref_b_data1),
-    .ref_parity (ref_parity1)
+    .clk_mac     (clk_mac_root),
+    .clk_bb      (clk_bb_root),
+    .rst_mac_n   (rst_mac_n),
+    .rst_bb_n    (rst_bb_n),
+    .frame_start (frame_start),
+    .d_setting   (d_setting),
+    .f_setting   (f_setting),
+    .res_data    (res_data1),
+    .res_valid   (res_valid1),
+    .ref_a_data  (ref_a_data1),
+    .ref_b_data  (ref_b_data1),
+    .ref_parity  (ref_parity1)
   );
 
   ics_canceller u_canceller1 (
@@ -546,18 +544,18 @@ module ics_top
 
   // path 2: canceller and delay line
   delay_line u_delay_line2 (
-    .clk_mac    (clk_mac_root),
-    .clk_bb     (clk_bb_root),
-    .rst_mac_n  (rst_mac_n),
-    .rst_bb_n   (rst_bb_n),
-    .slot       (slot),
-    .d_setting  (d_setting),
-    .f_setting  (f_setting),
-    .res_data   (res_data2),
-    .res_valid  (res_valid2),
-    .ref_a_data (ref_a_data2),
-    .ref_b_data (ref_b_data2),
-    .ref_parity (ref_parity2)
+    .clk_mac     (clk_mac_root),
+    .clk_bb      (clk_bb_root),
+    .rst_mac_n   (rst_mac_n),
+    .rst_bb_n    (rst_bb_n),
+    .frame_start (frame_start),
+    .d_setting   (d_setting),
+    .f_setting   (f_setting),
+    .res_data    (res_data2),
+    .res_valid   (res_valid2),
+    .ref_a_data  (ref_a_data2),
+    .ref_b_data  (ref_b_data2),
+    .ref_parity  (ref_parity2)
   );
 
   ics_canceller u_canceller2 (
@@ -665,18 +663,18 @@ module ics_top
 
   // path 3: canceller and delay line
   delay_line u_delay_line3 (
-    .clk_mac    (clk_mac_root),
-    .clk_bb     (clk_bb_root),
-    .rst_mac_n  (rst_mac_n),
-    .rst_bb_n   (rst_bb_n),
-    .slot       (slot),
-    .d_setting  (d_setting),
-    .f_setting  (f_setting),
-    .res_data   (res_data3),
-    .res_valid  (res_valid3),
-    .ref_a_data (ref_a_data3),
-    .ref_b_data (ref_b_data3),
-    .ref_parity (ref_parity3)
+    .clk_mac     (clk_mac_root),
+    .clk_bb      (clk_bb_root),
+    .rst_mac_n   (rst_mac_n),
+    .rst_bb_n    (rst_bb_n),
+    .frame_start (frame_start),
+    .d_setting   (d_setting),
+    .f_setting   (f_setting),
+    .res_data    (res_data3),
+    .res_valid   (res_valid3),
+    .ref_a_data  (ref_a_data3),
+    .ref_b_data  (ref_b_data3),
+    .ref_parity  (ref_parity3)
   );
 
   ics_canceller u_canceller3 (
