@@ -415,7 +415,8 @@ n - 1), with S = min(FAR_TAPS, 16) - 1 and m(j) = n - D - F - j.
      - issued
    * - low far words
      - m(j), j = S + 2 down to 0
-     - slots -8 to S - 6, one a slot, oldest first
+     - slots -8 to S - 6, one a slot, oldest first (m(1) and m(0)
+       swapped after a change of the parity of D + F, see below)
    * - high far words (FAR_TAPS above 16 only)
      - m(16 + j), j = 0 to FAR_TAPS - 15
      - slots -2 to FAR_TAPS - 17
@@ -428,10 +429,19 @@ and an odd one in SRAM B, at address (index / 2) mod 512. ``ref_parity[0]``
 is the parity of n - D and ``ref_parity[1]`` that of n - D - F, where 1 means
 SRAM B. The top presents them for read frame n from slot 7 of frame n - 1 to
 slot 6 of frame n. A word with a negative index, or one not written since the
-last functional reset, reads as zero in its read register.
+last functional reset, reads as zero on ``ref_a_data`` or ``ref_b_data``. The
+SRAM output goes straight into its read register and the zero is applied after
+it, so the SRAM's clock-to-output has the whole period.
+
+In slots 8 and 9 the last two low words of one read frame (m(1), m(0)) meet the
+first two of the next. While D + F keeps its parity they fall on different
+SRAMs. In the frame after an apply that changes the parity of D + F they would
+fall on one SRAM, so the delay line then reads m(0) in slot S - 7 and m(1) in
+slot S - 6. The partition sees the change on ``ref_parity`` and takes the two
+words in that order, so the filter still uses each word for its own tap.
 
 The top's D and F shadows change at the slot-4 edge of the applying frame a.
-The delay line copies them at the slot-6 edge of every frame for the reads of
+The delay line copies them at the slot-5 edge of every frame for the reads of
 the next frame, before the first of those is issued in slot 8. Every read of
 one frame therefore uses one setting, and frame a + 1 is the first to use the
 new one. Reads for frame a that are still issued after the slot-4 edge (slots

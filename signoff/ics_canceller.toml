@@ -5,6 +5,11 @@ design = "designs/ics_canceller.json"
 # clk_bb is the top's divide-by-4 of clk_mac and keeps its phase.
 related_clocks = [["clk_mac", "clk_bb"]]
 
+# The bench tests the partition where it stands in the top, whose delay lines
+# hold the SRAMs.
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 [files]
 synth = "build/ics_canceller/synth.v"
 def = "build/ics_canceller/layout/final.def"
