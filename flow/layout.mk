@@ -120,3 +120,20 @@ check-floorplan: check-floorplan-ics_canceller
 	fi
 
 .PHONY: place-canceller check-floorplan check-floorplan-ics_canceller check-floorplan-ics_top
+
+# clock tree and repair after it, both timing corners loaded
+define layout_backend
+$(call layout_dir,$(1))/cts.odb: $(call layout_dir,$(1))/place_detail.odb flow/scripts/cts.tcl \
+  flow/scripts/clock_report.tcl
+	$(call layout_run,$(1),cts)
+
+$(call layout_dir,$(1))/repair_timing.odb: $(call layout_dir,$(1))/cts.odb flow/scripts/repair_timing.tcl
+	$(call layout_run,$(1),repair_timing)
+
+$(foreach stage,$(layout_backend_stages),$(eval $(stage)-$(1): $(call layout_dir,$(1))/$(stage).odb))
+.PHONY: $(foreach stage,$(layout_backend_stages),$(stage)-$(1))
+endef
+
+layout_backend_stages := cts repair_timing
+$(eval $(call layout_backend,ics_canceller))
+$(eval $(call layout_backend,ics_top))

@@ -39,15 +39,25 @@ set corner_views {
   fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
 
-proc read_libraries {{corner slow}} {
+# One corner reads plainly; several are defined first and each library is read into its own.
+proc read_libraries {{corners slow}} {
   global kit sram_views level dont_use_cells corner_views
-  lassign [dict get $corner_views $corner] cell_corner sram_corner
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${cell_corner}.lib
-  if {$level eq "ics_top"} {
-    foreach view $sram_views {
-      read_liberty $kit/sg13g2_sram/lib/${view}_${sram_corner}.lib
+  set scene {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set scene [list -corner $corner]
     }
-    read_liberty $::env(LAYOUT_PARTITION_DIR)/ics_canceller_${corner}.lib
+    lassign [dict get $corner_views $corner] cell_corner sram_corner
+    read_liberty {*}$scene $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${cell_corner}.lib
+    if {$level eq "ics_top"} {
+      foreach view $sram_views {
+        read_liberty {*}$scene $kit/sg13g2_sram/lib/${view}_${sram_corner}.lib
+      }
+      read_liberty {*}$scene $::env(LAYOUT_PARTITION_DIR)/ics_canceller_${corner}.lib
+    }
   }
   set_dont_use $dont_use_cells
 }
@@ -68,9 +78,9 @@ proc scan_excluded {name} {
   return 0
 }
 
-proc load_stage {name {corner slow}} {
+proc load_stage {name {corners slow}} {
   global results sdc_file platform
-  read_libraries $corner
+  read_libraries $corners
   read_db $results/$name.odb
   read_constraints $sdc_file
   source $platform/setRC.tcl

@@ -1,0 +1,93 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir scripts clock_report.tcl]
+
+load_stage place_detail $timing_corners
+set block [ord::get_db_block]
+
+# Repairs would otherwise buffer nets against crosstalk, which no limit asks for.
+set_signoff_parts -noise_cures 0
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+estimate_parasitics -placement
+
+# trees
+# The fanout limit of the library binds clock nets too, so no cluster drives more
+# than that many leaves.
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
+  -max_sink_slew $clock_max_sink_slew
+
+# small clocks
+# The tree builder may leave a clock of a few registers on its port net, which
+# sign-off counts as a clock without a tree, so such a net gets one buffer.
+set register_clocks {}
+foreach pin [all_registers -clock_pins] {
+  dict set register_clocks [get_full_name $pin] 1
+}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [$block findBTerm [get_full_name $source]]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} continue
+    set net [$port getNet]
+    set leaves 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $register_clocks [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]} {
+        incr leaves
+      }
+    }
+    if {$leaves > 0} {
+      set name [get_name $clock]
+      puts "clock $name: $leaves leaves on its port net, buffered"
+      insert_buffer -net [$net getName] -buffer_cell $clock_small_tree_buffer \
+        -buffer_name ${name}_tree -net_name ${name}_tree
+    }
+  }
+}
+
+# The related clocks follow from the tree from here on, and so do the port budgets.
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# related clocks
+# Each tree is balanced on its own, so the smaller one comes out early. Delay
+# cells behind its port bring its leaves into the window after the larger
+# tree's, judged at the slow corner, which the repairs see first.
+set delay_corner [lindex $timing_corners 0]
+foreach {lead follower low high} $related_clocks {
+  set port [$block findBTerm [get_full_name [lindex [get_property [get_clocks $follower] sources] 0]]]
+  set target [expr {$low + 0.4 * ($high - $low)}]
+  for {set added 0} {$added < $clock_delay_limit} {incr added} {
+    set offset [expr {[dict get [clock_leaf_figures $follower $delay_corner] mean] - \
+      [dict get [clock_leaf_figures $lead $delay_corner] mean]}]
+    puts [format "clock %s after %s: %.3f ns with %d delay cells" $follower $lead $offset $added]
+    if {$offset >= $target} break
+    set cell $clock_delay_cells(short)
+    if {$target - $offset > $clock_delay_long_from} {
+      set cell $clock_delay_cells(long)
+    }
+    insert_buffer -net [[$port getNet] getName] -buffer_cell $cell \
+      -buffer_name ${follower}_delay$added -net_name ${follower}_delay$added
+    estimate_parasitics -placement
+  }
+  if {$offset < $low || $offset > $high} {
+    puts [format "clock %s after %s: %.3f ns is outside %.2f to %.2f ns" $follower $lead $offset $low $high]
+  }
+}
+
+# Port budgets count from the mean arrival, which the delay cells moved.
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_cts -out_file $results/cts.tree.rpt
+report_clock_figures cts $timing_corners
+report_slack_figures cts $timing_corners
+
+save_stage cts

@@ -1,0 +1,27 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir scripts clock_report.tcl]
+
+# The port budgets follow the tree, whose mean arrival the constraints read.
+set ::clock_tree_built 1
+load_stage cts $timing_corners
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+estimate_parasitics -placement
+
+# limits, then setup and hold at every corner
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_figures repair_timing $timing_corners
+report_slack_figures repair_timing $timing_corners
+
+save_stage repair_timing
