@@ -43,6 +43,9 @@ $(BUILD)/ics_top/synth.v: $(RTL_FILES) $(FILE_LIST) constraints/ics_top.sdc tool
 # model vectors and the model's own test
 -include tests/cases/vectors.mk
 
+# project checks beside sign-off
+-include scripts/checks.mk
+
 # equivalence of each synthesized level with its RTL
 # The checker refuses paths through a link and inputs in its working folder,
 # so it runs in the real build folder with its inputs one folder below.
@@ -72,8 +75,10 @@ design-signoff:
 	$(SIGNOFF_RUN) signoff/ics_top.toml --only lock,design
 	$(SIGNOFF_RUN) signoff/ics_canceller.toml --only lock,design
 
+# Each partial run gets its own folder, since a run empties its folder first.
 bench-signoff:
-	$(SIGNOFF_RUN) signoff/ics_top.toml --only lock,design,bench
+	$(SIGNOFF_RUN) signoff/ics_top.toml -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ics_top.function
+	$(SIGNOFF_RUN) signoff/ics_canceller.toml -j 4 --only lock,design,bench --out $(BUILD)/signoff/ics_canceller.function
 
 early-signoff: early-canceller early-top
 early-canceller: $(BUILD)/ics_canceller/synth.v
