@@ -11,7 +11,7 @@ LAYOUT_SHIFT_SDC_ics_canceller ?= constraints/ics_canceller_shift.sdc
 LAYOUT_SHIFT_SDC_ics_top ?= constraints/ics_top_shift.sdc
 
 layout_levels := ics_canceller ics_top
-layout_stages := floorplan pdn place_global place_detail
+layout_stages := floorplan pdn place_global scan_stitch place_detail
 layout_dir = $(LAYOUT_ROOT)/$(1)/layout
 layout_partition_dir := $(call layout_dir,ics_canceller)
 layout_corners := slow typ fast
@@ -43,7 +43,11 @@ $(call layout_dir,$(1))/place_global.odb: $(call layout_dir,$(1))/pdn.odb flow/s
   flow/scripts/check_placed.tcl
 	$(call layout_run,$(1),place_global)
 
-$(call layout_dir,$(1))/place_detail.odb: $(call layout_dir,$(1))/place_global.odb flow/scripts/place_detail.tcl
+# scan chains stitched by location after the first global placement
+$(call layout_dir,$(1))/scan_stitch.odb: $(call layout_dir,$(1))/place_global.odb flow/scripts/scan_stitch.tcl $(3)
+	$(call layout_run,$(1),scan_stitch)
+
+$(call layout_dir,$(1))/place_detail.odb: $(call layout_dir,$(1))/scan_stitch.odb flow/scripts/place_detail.tcl
 	$(call layout_run,$(1),place_detail)
 
 # placed timing in each mode, slow corner
@@ -66,7 +70,7 @@ picture-$(1): $(call layout_dir,$(1))/place_detail.png
 endef
 
 $(eval $(call layout_level,ics_canceller,))
-$(eval $(call layout_level,ics_top,$(layout_partition_views)))
+$(eval $(call layout_level,ics_top,$(layout_partition_views),$(layout_partition_dir)/scan_stitch.odb))
 
 # Partition views, each timing corner in a session of its own, because with
 # several corners loaded every view gets the slow clock-to-output.

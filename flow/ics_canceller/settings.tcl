@@ -35,6 +35,7 @@ set supply_pin_layers {TopMetal1}
 # scan
 set scan_enable_port scan_en
 set scan_exclude {}
+set scan_first_stages {*.stage1*}
 
 # placement
 set place_density 0.68

@@ -71,6 +71,8 @@ set supply_pin_layers {TopMetal2}
 set scan_enable_port scan_en
 # The dividers run on the clk_mac port ahead of the clock muxes, so clk_test never reaches them in shift.
 set scan_exclude {*clock_generator*.u_divider.*}
+set scan_clock_port clk_test
+set scan_first_stages {*.stage1*}
 
 # placement
 set place_density 0.60
