@@ -1,0 +1,71 @@
+====
+Runs
+====
+
+One row a run that decided something. Slack is at the slow corner with 5%
+derates, hold at the fast corner where a tree exists. Records are in the
+files named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - 001 (first synthesis)
+     - 9013709
+     - ics_canceller
+     - synthesis
+     - +0.22
+     - 0
+     - not timed
+     - none
+     - none
+     - 16,415 cells
+   * - 001
+     - 9013709
+     - ics_top
+     - synthesis
+     - -0.92
+     - -18.6
+     - not timed
+     - none
+     - none
+     - 34,734 cells
+   * - 002 (trial placement)
+     - 1f2f1ea, 72b2625
+     - ics_canceller
+     - detailed placement
+     - +1.907
+     - 0
+     - +0.158 (ideal clocks)
+     - 0.0996 (placement)
+     - not routed
+     - 324,611 um2 cells, 59.3%
+   * - 002
+     - 1f2f1ea, 72b2625
+     - ics_top
+     - detailed placement
+     - +0.635
+     - 0
+     - -0.427 (ideal clocks)
+     - 0.0928 (placement)
+     - not routed
+     - 898,981 um2 cells, die 3,080 x 1,788 um
+   * - 003 (function checks)
+     - 7e27fcd
+     - both
+     - RTL bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
