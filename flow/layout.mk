@@ -72,9 +72,10 @@ endef
 $(eval $(call layout_level,ics_canceller,))
 $(eval $(call layout_level,ics_top,$(layout_partition_views),$(layout_partition_dir)/scan_stitch.odb))
 
-# Partition views, each timing corner in a session of its own, because with
-# several corners loaded every view gets the slow clock-to-output.
-$(layout_partition_views) &: $(layout_partition_dir)/place_detail.odb flow/scripts/abstract.tcl \
+# Partition views from the routed database, each timing corner in a session of
+# its own, because with several corners loaded every view gets the slow
+# clock-to-output.
+$(layout_partition_views) &: $(layout_partition_dir)/final.odb flow/scripts/abstract.tcl \
   $(LAYOUT_SDC_ics_canceller)
 	@test -n "$(PNR)" || { echo "PNR is not set: include tools/tools.mk"; exit 1; }
 	for corner in $(layout_corners); do \
@@ -126,6 +127,16 @@ check-floorplan: check-floorplan-ics_canceller
 .PHONY: place-canceller check-floorplan check-floorplan-ics_canceller check-floorplan-ics_top
 
 # clock tree and repair after it, both timing corners loaded
+LAYOUT_ROUTE_THREADS ?= 8
+LAYOUT_STREAM ?= strm2gds
+layout_cell_gds := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+layout_gds_lefs_ics_top := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+  $(layout_partition_dir)/ics_canceller.lef
+layout_gds_cells_ics_top := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds \
+  $(layout_partition_dir)/final.gds
+comma := ,
+space := $(subst ,, )
+
 define layout_backend
 $(call layout_dir,$(1))/cts.odb: $(call layout_dir,$(1))/place_detail.odb flow/scripts/cts.tcl \
   flow/scripts/clock_report.tcl
@@ -134,10 +145,36 @@ $(call layout_dir,$(1))/cts.odb: $(call layout_dir,$(1))/place_detail.odb flow/s
 $(call layout_dir,$(1))/repair_timing.odb: $(call layout_dir,$(1))/cts.odb flow/scripts/repair_timing.tcl
 	$(call layout_run,$(1),repair_timing)
 
+$(call layout_dir,$(1))/route_global.odb: $(call layout_dir,$(1))/repair_timing.odb flow/scripts/route_global.tcl
+	$(call layout_run,$(1),route_global)
+
+# The router runs on a thread count of its own.
+$(call layout_dir,$(1))/route_detail.odb: $(call layout_dir,$(1))/route_global.odb flow/scripts/route_detail.tcl
+	$(call layout_env,$(1)) $(PNR) -exit -no_splash -threads $(LAYOUT_ROUTE_THREADS) \
+	  -log $(call layout_dir,$(1))/route_detail.log flow/scripts/route_detail.tcl
+
+$(call layout_dir,$(1))/final.odb: $(call layout_dir,$(1))/route_detail.odb flow/scripts/final.tcl
+	$(call layout_run,$(1),final)
+
+# Cells come from the kit's GDS as they are, wires and vias from the DEF.
+$(call layout_dir,$(1))/final.gds: $(call layout_dir,$(1))/final.odb $(layout_gds_cells_$(1))
+	$(LAYOUT_STREAM) --lefdef-no-implicit-lef \
+	  --lefdef-lefs $$(subst $$(space),$$(comma),$(strip $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef \
+	    $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef $(layout_gds_lefs_$(1)))) \
+	  --lefdef-map $(LAYOUT_PLATFORM)/sg13g2.map --lefdef-macro-resolution-mode 2 \
+	  --lefdef-lef-layouts $$(subst $$(space),$$(comma),$(strip $(layout_cell_gds) $(layout_gds_cells_$(1)))) \
+	  $(call layout_dir,$(1))/final.def $$@
+
+$(call layout_dir,$(1))/final.png: $(call layout_dir,$(1))/final.odb flow/scripts/picture.tcl
+	$(call layout_env,$(1)) LAYOUT_STAGE=final QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_splash -gui -exit \
+	  -threads $(LAYOUT_THREADS) -log $(call layout_dir,$(1))/picture.final.log flow/scripts/picture.tcl
+
 $(foreach stage,$(layout_backend_stages),$(eval $(stage)-$(1): $(call layout_dir,$(1))/$(stage).odb))
-.PHONY: $(foreach stage,$(layout_backend_stages),$(stage)-$(1))
+gds-$(1): $(call layout_dir,$(1))/final.gds
+picture-final-$(1): $(call layout_dir,$(1))/final.png
+.PHONY: $(foreach stage,$(layout_backend_stages),$(stage)-$(1)) gds-$(1) picture-final-$(1)
 endef
 
-layout_backend_stages := cts repair_timing
+layout_backend_stages := cts repair_timing route_global route_detail final
 $(eval $(call layout_backend,ics_canceller))
 $(eval $(call layout_backend,ics_top))

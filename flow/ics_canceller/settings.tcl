@@ -50,9 +50,7 @@ set clock_max_sink_slew 0.5
 set clock_small_tree_buffer sg13g2_buf_4
 # clk_bb leaves trail the clk_mac leaves that they exchange with by 0 to 0.25 ns.
 set related_clocks {clk_mac clk_bb 0.0 0.25}
-set clock_delay_cells(short) sg13g2_buf_2
-set clock_delay_cells(long) sg13g2_dlygate4sd3_1
-set clock_delay_long_from 0.5
+set clock_delay_cell sg13g2_buf_2
 set clock_delay_limit 12
 
 # repair after the tree
@@ -60,3 +58,10 @@ set setup_margin 0.0
 # Blocks read about 5 ps worse in flat timing at the top than alone, and hold
 # slack below this has been lost by sign-off before.
 set hold_margin 0.05
+
+# antennas
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -16,8 +16,13 @@ close $source
 close $target
 set sdc_file $abstract_sdc
 
-load_stage place_detail $corner
-estimate_parasitics -placement
+# routed partition, one corner a session, on its extracted wires
+set ::clock_tree_built 1
+load_stage final $corner
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/abstract.$corner.spef
+read_spef $results/abstract.$corner.spef
 
 # block outline, pins and obstructions, once
 if {$corner eq "slow"} {
@@ -25,3 +30,4 @@ if {$corner eq "slow"} {
 }
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $results/${design}_$corner.lib
+report_clock_latency -digits 3 > $results/abstract.$corner.latency.rpt

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir scripts clock_report.tcl]
 
 load_stage place_detail $timing_corners
+set_extraction_rules_file $platform/rcx_patterns.rules
 set block [ord::get_db_block]
 
 # Repairs would otherwise buffer nets against crosstalk, which no limit asks for.
@@ -53,28 +54,39 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # related clocks
-# Each tree is balanced on its own, so the smaller one comes out early. Delay
-# cells behind its port bring its leaves into the window after the larger
-# tree's, judged at the slow corner, which the repairs see first.
-set delay_corner [lindex $timing_corners 0]
+# Each tree is balanced on its own, so the smaller one comes out early. Buffers
+# behind its port bring its leaves into the window after the larger tree's at
+# every corner. Delay cells slow down far more than the tree from the fast to
+# the slow corner, so plain buffers do it.
 foreach {lead follower low high} $related_clocks {
   set port [$block findBTerm [get_full_name [lindex [get_property [get_clocks $follower] sources] 0]]]
-  set target [expr {$low + 0.4 * ($high - $low)}]
-  for {set added 0} {$added < $clock_delay_limit} {incr added} {
-    set offset [expr {[dict get [clock_leaf_figures $follower $delay_corner] mean] - \
-      [dict get [clock_leaf_figures $lead $delay_corner] mean]}]
-    puts [format "clock %s after %s: %.3f ns with %d delay cells" $follower $lead $offset $added]
-    if {$offset >= $target} break
-    set cell $clock_delay_cells(short)
-    if {$target - $offset > $clock_delay_long_from} {
-      set cell $clock_delay_cells(long)
+  set middle [expr {($low + $high) / 2.0}]
+  set previous {}
+  for {set added 0} {1} {incr added} {
+    set offsets {}
+    foreach corner $timing_corners {
+      lappend offsets [expr {[dict get [clock_leaf_figures $follower $corner] mean] - \
+        [dict get [clock_leaf_figures $lead $corner] mean]}]
     }
-    insert_buffer -net [[$port getNet] getName] -buffer_cell $cell \
+    puts [format "clock %s after %s: %s ns with %d delay cells" $follower $lead \
+      [join [lmap offset $offsets {format %.3f $offset}] /] $added]
+
+    # Stops where one more buffer, by the step of the last one, would take the
+    # corner farthest from the middle of the window farther still.
+    set distance [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset - $middle)}}]]
+    if {$previous ne {}} {
+      set next [lmap offset $offsets before $previous {expr {2 * $offset - $before}}]
+      set next_distance [tcl::mathfunc::max {*}[lmap offset $next {expr {abs($offset - $middle)}}]]
+      if {$next_distance >= $distance} break
+    }
+    if {$added >= $clock_delay_limit} break
+    set previous $offsets
+    insert_buffer -net [[$port getNet] getName] -buffer_cell $clock_delay_cell \
       -buffer_name ${follower}_delay$added -net_name ${follower}_delay$added
     estimate_parasitics -placement
   }
-  if {$offset < $low || $offset > $high} {
-    puts [format "clock %s after %s: %.3f ns is outside %.2f to %.2f ns" $follower $lead $offset $low $high]
+  if {[tcl::mathfunc::min {*}$offsets] < $low || [tcl::mathfunc::max {*}$offsets] > $high} {
+    puts [format "clock %s after %s leaves the window %.2f to %.2f ns" $follower $lead $low $high]
   }
 }
 

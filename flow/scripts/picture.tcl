@@ -1,7 +1,11 @@
 source [file join [file dirname [info script]] common.tcl]
 
+set stage place_detail
+if {[info exists ::env(LAYOUT_STAGE)]} {
+  set stage $::env(LAYOUT_STAGE)
+}
 read_lefs
-read_def $results/place_detail.def
+read_def $results/$stage.def
 
 # The offscreen view has no size of its own, so every image names its area.
 set block [ord::get_db_block]
@@ -21,7 +25,7 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -area $area -width $width $results/place_detail.png
+save_image -area $area -width $width $results/$stage.png
 
 # congestion estimate over the placement, macros as outlines only
 gui::set_display_controls "*" visible false
@@ -29,4 +33,4 @@ gui::set_display_controls "Instances/Macro" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
 gui::set_heatmap RUDY ShowLegend 1
-save_image -area $area -width $width $results/place_detail_congestion.png
+save_image -area $area -width $width $results/${stage}_congestion.png

@@ -4,6 +4,7 @@ source [file join $flow_dir scripts clock_report.tcl]
 # The port budgets follow the tree, whose mean arrival the constraints read.
 set ::clock_tree_built 1
 load_stage cts $timing_corners
+set_extraction_rules_file $platform/rcx_patterns.rules
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -11,6 +12,10 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 estimate_parasitics -placement
+
+# A buffer beside each data port, so that the outside sees one cell and the
+# port's wire stays short.
+buffer_ports -inputs -outputs
 
 # limits, then setup and hold at every corner
 repair_design

@@ -1,0 +1,36 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir scripts clock_report.tcl]
+
+set ::clock_tree_built 1
+load_stage repair_timing $timing_corners
+set_extraction_rules_file $platform/rcx_patterns.rules
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route -congestion_report_file $results/route_global.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_slack_figures route_global_first $timing_corners
+
+# repair on the routes, then route the touched nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/route_global.congestion.rpt
+estimate_parasitics -global_routing
+
+# antennas
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+check_placement -verbose
+global_connect
+check_antennas -report_file $results/route_global.antenna.rpt
+
+report_clock_figures route_global $timing_corners
+report_slack_figures route_global $timing_corners
+
+save_stage route_global
