@@ -51,10 +51,16 @@ $(BUILD)/ics_top/synth.v: $(RTL_FILES) $(FILE_LIST) constraints/ics_top.sdc tool
 # so it runs in the real build folder with its inputs one folder below.
 EQUIV_ROOT = $(realpath $(BUILD))/equiv
 equiv: equiv-canceller equiv-top
+.PHONY: equiv-placed-canceller
 equiv-canceller: $(BUILD)/ics_canceller/synth.v
 	$(call equiv_level,ics_canceller,)
 equiv-top: $(BUILD)/ics_top/synth.v
 	$(call equiv_level,ics_top,ics_canceller)
+
+# The partition's last netlist of the flow that CI runs, after global placement
+# with the scan flops in, compared with scan_en held low.
+equiv-placed-canceller: $(BUILD)/ics_canceller/layout/place_global.odb
+	$(call equiv_netlist,ics_canceller,$(BUILD)/ics_canceller/layout/place_global.v,placed)
 
 define equiv_level
 	rm -rf $(EQUIV_ROOT)/$(1)
@@ -64,6 +70,16 @@ define equiv_level
 	cp -r $(BUILD)/synth/$(1)/stages $(EQUIV_ROOT)/$(1)/in/stages
 	$(call EQUIV_JOB,$(1),$(EQUIV_ROOT)/$(1)/job.yaml)
 	cd $(EQUIV_ROOT)/$(1) && $(call EQUIV_RUN,job.yaml) 2>&1 | tee run.log
+endef
+
+define equiv_netlist
+	rm -rf $(EQUIV_ROOT)/$(1).$(3)
+	mkdir -p $(EQUIV_ROOT)/$(1).$(3)/in
+	$(call EQUIV_REF,$(1),$(FILE_LIST),$(EQUIV_ROOT)/$(1).$(3)/in/ref.v,)
+	cp $(2) $(EQUIV_ROOT)/$(1).$(3)/in/synth.v
+	$(call EQUIV_JOB,$(1),$(EQUIV_ROOT)/$(1).$(3)/job.full.yaml)
+	grep -v '^hints:' $(EQUIV_ROOT)/$(1).$(3)/job.full.yaml > $(EQUIV_ROOT)/$(1).$(3)/job.yaml
+	cd $(EQUIV_ROOT)/$(1).$(3) && $(call EQUIV_RUN,job.yaml) 2>&1 | tee run.log
 endef
 
 # sign-off

@@ -3,7 +3,7 @@
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-steps=(${CI_STEPS:-model-test bench-signoff synth-canceller place-canceller equiv-canceller early-signoff check-floorplan})
+steps=(${CI_STEPS:-model-test bench-signoff synth-canceller place-canceller equiv-placed-canceller early-signoff check-floorplan})
 passed=0
 failed=0
 failures=""
