@@ -34,6 +34,9 @@ EQUIV_REF = $(SYNTH) ref --top $(1) -f $(2) $(foreach box,$(4),--blackbox $(box)
 # Equivalence job, run inside its own folder. Argument: job file.
 EQUIV_RUN = $(EQUIV) --config $(1)
 
+# Gate-level simulation with the cells' timing off. Argument: top module; the file list follows.
+SIM_NETLIST = $(SIM) sim -nospecify --threads $(THREADS) --top $(1) -f
+
 # Sign-off
 SIGNOFF_RUN = $(SIGNOFF) run
 SIGNOFF_VALIDATE = $(SIGNOFF) validate
