@@ -40,6 +40,9 @@ $(BUILD)/ics_top/synth.v: $(RTL_FILES) $(FILE_LIST) constraints/ics_top.sdc tool
 # layout stages
 -include flow/layout.mk
 
+# scan shift simulation of the stitched netlists
+include tests/scan/scan.mk
+
 # model vectors and the model's own test
 -include tests/cases/vectors.mk
 

@@ -212,9 +212,17 @@ set follower {}
 dict for {inst info} $registers {
   if {![scan_first_stage [$inst getName]]} continue
   set next {}
-  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "D" && [dict exists $registers [$iterm getInst]]} {
-      lappend next [$iterm getInst]
+  set nets [list [[$inst findITerm Q] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set cell [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+        lappend nets [[$cell findITerm X] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "D" && [dict exists $registers $cell]} {
+        lappend next $cell
+      }
     }
   }
   if {[llength $next] != 1} {

@@ -1,0 +1,24 @@
+# scan shift simulation of the stitched netlists, and the check's own test
+
+SCAN_STAGE ?= place_detail
+SCAN_WORK ?= $(BUILD)/scan/check
+scan_netlist = $(call layout_dir,$(1))/$(SCAN_STAGE).v
+scan_chains = $(call layout_dir,$(1))/scan_stitch.chains
+scan_simulator = SCAN_SIM="$(call SIM_NETLIST,scan_shift_tb)"
+
+# Nothing is rebuilt here: a missing netlist or chain report fails the check.
+scan-check: scan-check-ics_canceller scan-check-ics_top
+
+scan-check-ics_canceller:
+	$(scan_simulator) tests/scan/scan_check.sh ics_canceller $(SCAN_WORK)/ics_canceller \
+	  $(call scan_chains,ics_canceller) $(call scan_netlist,ics_canceller)
+
+scan-check-ics_top:
+	$(scan_simulator) tests/scan/scan_check.sh ics_top $(SCAN_WORK)/ics_top \
+	  $(call scan_chains,ics_top) $(call scan_netlist,ics_top) $(call scan_netlist,ics_canceller)
+
+scan-selftest:
+	$(scan_simulator) tests/scan/scan_selftest.sh $(SCAN_WORK)/selftest $(call scan_chains,ics_canceller) \
+	  $(call layout_dir,ics_canceller)/scan_stitch.order $(call scan_netlist,ics_canceller)
+
+.PHONY: scan-check scan-check-ics_canceller scan-check-ics_top scan-selftest
