@@ -399,6 +399,65 @@ if {[catch {
     "$scan_count scan flops; plain: [join [lrange $plain 0 4] {, }]"
   judge scan_enable [expr {[llength $unjoined] == 0}] \
     "scan enable from $scan_enable_port; not joined: [join [lrange $unjoined 0 4] {, }]"
+
+  # scan chains, once stitched
+  if {[file tail $::env(LAYOUT_DEF)] eq "place_global.def"} {
+    puts "SKIP scan chains: [file tail $::env(LAYOUT_DEF)] is placed before stitching, so chains, balance and lockup latches were not checked"
+  } else {
+    set report [open $results/scan_stitch.chains]
+    set chains {}
+    set reported_latches -1
+    foreach line [split [read $report] \n] {
+      if {[regexp {^chain (\d+) \S+ \S+ flops (\d+) } $line -> index flops]} {
+        dict set chains $index $flops
+      } elseif {[regexp {^lockup latches (\d+)$} $line -> count]} {
+        set reported_latches $count
+      }
+    }
+    close $report
+    set ports 0
+    foreach bterm [$block getBTerms] {
+      if {[string match {scan_in\[*\]} [$bterm getName]]} {
+        incr ports
+      }
+    }
+    judge scan_chains [expr {[dict size $chains] == $ports && $ports > 0}] "[dict size $chains] chains stitched, $ports scan_in ports"
+    set lengths [expr {[dict size $chains] > 0 ? [dict values $chains] : 0}]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set spread [expr {$longest > 0 ? 100.0 * ($longest - $shortest) / $longest : 100.0}]
+    judge scan_balance [expr {$spread <= 10.0}] [format "%d to %d registers a chain, %.1f%% apart, at most 10%%" $shortest $longest $spread]
+
+    # stitched registers and lockup latches in the placed design
+    set unstitched {}
+    set latches 0
+    set loose_latches {}
+    foreach inst [$block getInsts] {
+      set master_name [[$inst getMaster] getName]
+      if {[lsearch -exact [dict values $scan_twins] $master_name] >= 0} {
+        if {[[$inst findITerm SCD] getNet] eq [[$inst findITerm Q] getNet]} {
+          lappend unstitched [$inst getName]
+        }
+      } elseif {$master_name eq "sg13g2_dllrq_1"} {
+        incr latches
+        set reset [[$inst findITerm RESET_B] getNet]
+        set tied 0
+        if {$reset ne "NULL"} {
+          foreach iterm [$reset getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_tiehi"} {
+              set tied 1
+            }
+          }
+        }
+        if {!$tied || [[$inst findITerm GATE_N] getNet] eq "NULL" || [[$inst findITerm Q] getNet] eq "NULL"} {
+          lappend loose_latches [$inst getName]
+        }
+      }
+    }
+    judge scan_stitched [expr {[llength $unstitched] == 0}] "scan input on the own output: [join [lrange $unstitched 0 4] {, }]"
+    judge scan_lockups [expr {$latches == $reported_latches && [llength $loose_latches] == 0}] \
+      "$latches lockup latches placed, $reported_latches stitched; reset not tied high or pins open: [join [lrange $loose_latches 0 4] {, }]"
+  }
 } message]} {
   puts "FAIL check: $message"
   incr failed
