@@ -14,11 +14,17 @@ foreach {layer adjustment} $routing_adjustments {
 }
 estimate_parasitics -placement
 
+# level's own roots and tree options
+set clock_tree_options {}
+if {[info exists clock_prepare_script]} {
+  source [file join $flow_dir scripts $clock_prepare_script]
+}
+
 # trees
 # The fanout limit of the library binds clock nets too, so no cluster drives more
 # than that many leaves.
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
-  -max_sink_slew $clock_max_sink_slew
+  -max_sink_slew $clock_max_sink_slew {*}$clock_tree_options
 
 # small clocks
 # The tree builder may leave a clock of a few registers on its port net, which
@@ -88,6 +94,11 @@ foreach {lead follower low high} $related_clocks {
   if {[tcl::mathfunc::min {*}$offsets] < $low || [tcl::mathfunc::max {*}$offsets] > $high} {
     puts [format "clock %s after %s leaves the window %.2f to %.2f ns" $follower $lead $low $high]
   }
+}
+
+# level's own balance after the trees
+if {[info exists clock_finish_script]} {
+  source [file join $flow_dir scripts $clock_finish_script]
 }
 
 # Port budgets count from the mean arrival, which the delay cells moved.
