@@ -439,9 +439,11 @@ set enable_cells 0
 set enable_depth 0
 set enable_sinks 0
 set inverted_sinks 0
+set enable_fanout 0
 while {[llength $frontier] > 0} {
   set next {}
   foreach {net inverted} $frontier {
+    set enable_fanout [expr {max($enable_fanout, [net_loads $net])}]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set cell [$iterm getInst]
@@ -481,10 +483,10 @@ foreach item $summary {
 }
 puts $report [format "balance %d to %d registers, spread %.2f%%" $shortest $longest $spread]
 puts $report "lockup latches $latch_count"
-puts $report "scan_en cells $enable_cells depth $enable_depth sinks $enable_sinks"
+puts $report "scan_en cells $enable_cells depth $enable_depth sinks $enable_sinks fanout $enable_fanout"
 close $report
 puts "scan stitch: $chain_count chains of $shortest to $longest registers ([format %.2f $spread]%), $latch_count lockup latches, $added cells added"
-puts "scan stitch: scan_en tree of $enable_cells buffers and inverters, $enable_depth levels, $enable_sinks sinks"
+puts "scan stitch: scan_en tree of $enable_cells buffers and inverters, $enable_depth levels, $enable_sinks sinks, fanout at most $enable_fanout"
 if {$spread > 10.0} {
   error "scan chains differ by [format %.1f $spread]%, more than 10%"
 }

@@ -35,6 +35,9 @@ done
 
 rm -rf "$work"
 mkdir -p "$work"
+work=$(realpath "$work")
+netlist=$(realpath "$netlist")
+[ -z "$partition_netlist" ] || partition_netlist=$(realpath "$partition_netlist")
 
 # Registers and latches get 1 ns from clock to Q. With the kit's zero delays a
 # register behind a longer clock path (a gate, an inverter, the partition's

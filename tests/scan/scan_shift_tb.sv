@@ -64,6 +64,7 @@ module scan_shift_tb;
   int compared [CHAINS];
   int mismatches [CHAINS];
   int unknown [CHAINS];
+  int given;
   int cycles;
   int failed;
   logic expected;
@@ -71,9 +72,10 @@ module scan_shift_tb;
   initial begin
     cycles = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (!$value$plusargs($sformatf("shift%0d=%%d", chain), shift[chain])) begin
+      if (!$value$plusargs($sformatf("shift%0d=%%d", chain), given)) begin
         $fatal(1, "SCAN FAIL: no +shift%0d= given", chain);
       end
+      shift[chain] = given;
       if (shift[chain] <= 0) begin
         $fatal(1, "SCAN FAIL: chain %0d has shift %0d", chain, shift[chain]);
       end
