@@ -290,8 +290,8 @@ foreach unit $units {
   incr counted [llength [lindex $unit 2]]
 }
 
-# Falling-edge registers lead each chain: from them into a rising-edge register
-# is half a period, which needs no latch.
+# Falling-edge registers lead each chain. A passage between opposite edges has
+# half a period of hold margin, so only passages between like edges get a latch.
 proc tree_order {a b} {
   set edge_a [lindex $a 1]
   set edge_b [lindex $b 1]
