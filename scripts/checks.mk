@@ -1,0 +1,65 @@
+# project checks beside sign-off: flat timing, clock spread, four-state reset, outline
+
+CHECKS_DIR := $(BUILD)/checks
+STA ?= sta
+CHECKS_THREADS ?= 4
+
+# Routed inputs are sign-off's export of each level's final layout, whose net
+# names match its SPEF. Before the top is routed the placed netlists stand in,
+# without parasitics, and every report says so.
+flat_stage = $(if $(wildcard $(BUILD)/ics_top/layout/final.def),routed,placed)
+flat_corners := slow fast
+flat_liberty_slow := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_REF)/sg13g2_sram/lib/$(SRAM_MACRO)_slow_1p08V_125C.lib
+flat_liberty_fast := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT_REF)/sg13g2_sram/lib/$(SRAM_MACRO)_fast_1p32V_m55C.lib
+flat_spef_corner_slow := slow_1p08V_125C
+flat_spef_corner_fast := fast_1p32V_m40C
+flat_netlist_routed = $(BUILD)/signoff/$(1)/layout/final.v
+flat_netlist_placed = $(BUILD)/$(1)/layout/place_detail.v
+flat_sdc_func := constraints/ics_top.sdc
+flat_sdc_shift := constraints/ics_top_shift.sdc
+
+# Environment of one sta session. Arguments: mode, corner, report.
+flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(flat_sdc_$(1)) FLAT_STAGE=$(flat_stage) \
+  FLAT_LIBERTY="$(flat_liberty_$(2))" FLAT_REPORT=$(3) \
+  FLAT_TOP_NETLIST=$(call flat_netlist_$(flat_stage),ics_top) \
+  FLAT_PARTITION_NETLIST=$(call flat_netlist_$(flat_stage),ics_canceller) \
+  FLAT_TOP_SPEF=$(BUILD)/signoff/ics_top/parasitics/$(flat_spef_corner_$(2)).spef \
+  FLAT_PARTITION_SPEF=$(BUILD)/signoff/ics_canceller/parasitics/$(flat_spef_corner_$(2)).spef
+
+# A sign-off export older than the layout would time the previous database.
+define flat_fresh
+	@if [ $(flat_stage) = routed ]; then \
+	  for level in ics_top ics_canceller; do \
+	    test -f $(BUILD)/$$level/layout/final.def || { echo "FAIL $(1): $(BUILD)/$$level/layout/final.def is missing"; exit 1; }; \
+	    test $(BUILD)/signoff/$$level/layout/final.v -nt $(BUILD)/$$level/layout/final.def || \
+	      { echo "FAIL $(1): $(BUILD)/signoff/$$level/layout/final.v is missing or older than the layout; run sign-off on $$level first"; exit 1; }; \
+	  done; \
+	fi
+endef
+
+# One sta session; it passes only with a PASS line for setup and for hold.
+# Arguments: check, script, mode, corner.
+define flat_session
+rm -f $(CHECKS_DIR)/$(1).$(3).$(4).rpt; \
+passed=1; \
+env $(call flat_env,$(3),$(4),$(CHECKS_DIR)/$(1).$(3).$(4).rpt) \
+  $(STA) -no_splash -no_init -threads $(CHECKS_THREADS) -exit scripts/$(2) > $(CHECKS_DIR)/$(1).$(3).$(4).log 2>&1 \
+  || passed=0; \
+grep -E '^(PASS|FAIL|note:)' $(CHECKS_DIR)/$(1).$(3).$(4).log || echo "FAIL $(subst _,-,$(1)): $(3) $(4) printed no result"; \
+grep -q '^PASS.* setup ' $(CHECKS_DIR)/$(1).$(3).$(4).log && grep -q '^PASS.* hold ' $(CHECKS_DIR)/$(1).$(3).$(4).log \
+  || passed=0; \
+[ $$passed = 1 ] || failed=$$((failed + 1));
+endef
+
+# flat timing, both modes at both corners
+flat-timing:
+	@mkdir -p $(CHECKS_DIR)
+	$(call flat_fresh,flat-timing)
+	@failed=0; \
+	$(foreach mode,func shift,$(foreach corner,$(flat_corners),$(call flat_session,flat_timing,flat_timing.tcl,$(mode),$(corner)))) \
+	echo "flat-timing: $(flat_stage) netlists, $$failed of 4 mode and corner runs failed"; \
+	test $$failed -eq 0
+
+.PHONY: flat-timing
