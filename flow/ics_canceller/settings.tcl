@@ -49,7 +49,13 @@ set clock_max_skew 0.25
 set clock_max_sink_slew 0.5
 set clock_small_tree_buffer sg13g2_buf_4
 # clk_bb leaves trail the clk_mac leaves that they exchange with by 0 to 0.25 ns.
-set related_clocks {clk_mac clk_bb 0.0 0.25}
+# clk_ring is asynchronous in the functional mode, but in shift all three clock
+# pins carry clk_test, and the paths from the ring's update registers into the
+# shadow registers are then timed for hold, so clk_ring gets the same window.
+set related_clocks {
+  clk_mac clk_bb   0.0 0.25
+  clk_mac clk_ring 0.0 0.25
+}
 set clock_delay_cell sg13g2_buf_2
 set clock_delay_limit 12
 

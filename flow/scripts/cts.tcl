@@ -59,6 +59,35 @@ read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# fanout of clock nets
+# The leaf clusters keep to the fanout limit, but a root may drive more leaf
+# buffers than that, so its loads are split under new buffers from west to east.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set count [llength $loads]
+  if {$count <= $clock_cluster_size} continue
+  set groups [expr {($count + $clock_cluster_size - 1) / $clock_cluster_size}]
+  set size [expr {($count + $groups - 1) / $groups}]
+  set loads [lsort -integer -index 0 $loads]
+  set name [$net getName]
+  puts "clock net $name: $count loads split into $groups groups"
+  for {set group 0} {$group < $groups} {incr group} {
+    set pins {}
+    foreach load [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+      lappend pins [get_pins [string map {[ \\[ ] \\]} [lindex $load 1]]]
+    }
+    insert_buffer -load_pins $pins -buffer_cell $clock_small_tree_buffer \
+      -buffer_name ${name}_split$group -net_name ${name}_split$group
+  }
+}
+
 # related clocks
 # Each tree is balanced on its own, so the smaller one comes out early. Buffers
 # behind its port bring its leaves into the window after the larger tree's at
