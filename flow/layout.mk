@@ -178,3 +178,6 @@ endef
 layout_backend_stages := cts repair_timing route_global route_detail final
 $(eval $(call layout_backend,ics_canceller))
 $(eval $(call layout_backend,ics_top))
+
+# top: its own clock roots and balance
+$(call layout_dir,ics_top)/cts.odb: flow/scripts/top_clock_roots.tcl flow/scripts/top_clock.tcl

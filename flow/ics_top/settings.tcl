@@ -76,3 +76,45 @@ set scan_first_stages {*.stage1*}
 
 # placement
 set place_density 0.60
+
+# timing corners of the repairs after the tree
+set timing_corners {slow fast}
+
+# clock tree
+set clock_cluster_size 8
+set clock_max_skew 0.3
+set clock_max_sink_slew 0.5
+set clock_small_tree_buffer sg13g2_buf_4
+set clock_delay_cell sg13g2_buf_2
+set clock_delay_limit 12
+# The divided roots are pins behind the divider, not ports, so the top balances
+# them in its own step.
+set related_clocks {}
+set clock_prepare_script top_clock_roots.tcl
+set clock_finish_script top_clock.tcl
+set clock_root_muxes {
+  clk_mac  u_clock_generator.u_mac_mux.u_cell
+  clk_conv u_clock_generator.u_conv_mux.u_cell
+  clk_bb   u_clock_generator.u_bb_mux.u_cell
+  clk_ring u_clock_generator.u_ring_mux.u_cell
+}
+set sram_clock_lead 0.5
+# divided leaves 0 to 0.5 ns after the clk_mac leaves
+set top_related_clocks {clk_mac clk_conv 0.0 0.5 clk_mac clk_bb 0.0 0.5}
+set forwarded_clocks {
+  clk_adc u_clk_adc_buffer {adc*_data* adc*_valid}
+  clk_dac u_clk_dac_buffer {dac*_data* dac*_valid}
+}
+set forwarded_clock_tolerance 0.1
+
+# repair after the tree
+set setup_margin 0.0
+# Hold into the SRAMs was lost by sign-off below 0.1 ns of margin.
+set hold_margin 0.1
+
+# antennas
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

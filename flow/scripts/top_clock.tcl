@@ -1,0 +1,180 @@
+# top clock balance: divided clocks after clk_mac, forwarded clocks at the converter registers
+
+set clock_figures [open $results/cts.top_clocks.rpt w]
+
+proc worst_distance {offsets middle} {
+  return [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset - $middle)}}]]
+}
+
+proc root_net {clock} {
+  global block clock_root_muxes
+  return [[[$block findInst [dict get $clock_root_muxes $clock]] findITerm X] getNet]
+}
+
+# Mean leaf arrival of each clock at each corner.
+proc leaf_means {clocks} {
+  set means {}
+  foreach clock $clocks {
+    dict for {corner pins} [clock_leaf_latencies $clock] {
+      set times [dict values $pins]
+      dict set means $clock $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+  }
+  return $means
+}
+
+# Offsets of every related pair at every corner, and the largest distance from
+# the middle of a window.
+proc related_state {} {
+  global top_related_clocks timing_corners
+  set clocks {}
+  foreach {lead follower low high} $top_related_clocks {
+    lappend clocks $lead $follower
+  }
+  set means [leaf_means [lsort -unique $clocks]]
+  set offsets {}
+  set distance 0.0
+  foreach {lead follower low high} $top_related_clocks {
+    foreach corner $timing_corners {
+      set offset [expr {[dict get $means $follower $corner] - [dict get $means $lead $corner]}]
+      lappend offsets $follower $lead $corner $offset
+      set distance [expr {max($distance, abs($offset - ($low + $high) / 2.0))}]
+    }
+  }
+  return [list $distance $offsets]
+}
+
+# related clocks
+# The divided trees start one clock-to-output later than clk_mac but need not
+# be as deep as its tree. Plain buffers at the roots bring the divided leaves
+# into their window after the clk_mac leaves at both corners, since delay cells
+# slow down far more than the tree from the fast to the slow corner. Each step
+# tries a buffer at every root and keeps the one that brings the pair farthest
+# from the middle of its window nearest to it.
+set related_roots {}
+foreach {lead follower low high} $top_related_clocks {
+  lappend related_roots $lead $follower
+}
+set related_roots [lsort -unique $related_roots]
+for {set added 0} {1} {incr added} {
+  lassign [related_state] distance offsets
+  foreach {follower lead corner offset} $offsets {
+    puts [format "clock %s after %s at %s: %.3f ns with %d root buffers" $follower $lead $corner $offset $added]
+  }
+  if {$added >= $clock_delay_limit} break
+  set best {}
+  foreach clock $related_roots {
+    begin_trial
+    insert_buffer -net [[root_net $clock] getName] -buffer_cell $clock_delay_cell \
+      -buffer_name ${clock}_trial -net_name ${clock}_trial
+    estimate_parasitics -placement
+    set trial [lindex [related_state] 0]
+    end_trial -undo
+    if {$trial < $distance - 0.005 && ($best eq {} || $trial < [lindex $best 1])} {
+      set best [list $clock $trial]
+    }
+  }
+  if {$best eq {}} break
+  set clock [lindex $best 0]
+  insert_buffer -net [[root_net $clock] getName] -buffer_cell $clock_delay_cell \
+    -buffer_name ${clock}_delay$added -net_name ${clock}_delay$added
+  estimate_parasitics -placement
+}
+foreach {follower lead corner offset} $offsets {
+  puts $clock_figures [format "%s after %s at %s: %.3f ns" $follower $lead $corner $offset]
+}
+foreach {lead follower low high} $top_related_clocks {
+  foreach {other_follower other_lead corner offset} $offsets {
+    if {$other_follower eq $follower && ($offset < $low || $offset > $high)} {
+      puts $clock_figures [format "%s after %s at %s leaves the window %.2f to %.2f ns" $follower $lead $corner $low $high]
+    }
+  }
+}
+
+# forwarded clocks
+# The forwarded clock carries the name of its port.
+proc port_clock_arrival {port corner} {
+  set clock $port
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_ports $port]]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    error "no rising arrival of $clock at $port"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc register_mean {registers corner} {
+  set times {}
+  dict for {pin time} [dict get [clock_leaf_latencies clk_conv] $corner] {
+    set name [get_full_name $pin]
+    if {[dict exists $registers [string range $name 0 [string last / $name]-1]]} {
+      lappend times $time
+    }
+  }
+  if {[llength $times] == 0} {
+    error "no converter register among the clk_conv leaves"
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# The converters sample on clk_adc and clk_dac, so each port buffer moves up the
+# clk_conv tree, or gets plain buffers ahead of it, until the port's edge comes
+# nearest the mean of the registers that drive or capture its data.
+foreach {port buffer data_ports} $forwarded_clocks {
+  set registers {}
+  if {$port eq "clk_adc"} {
+    set cells [get_fanout -from [get_ports $data_ports] -endpoints_only -only_cells]
+  } else {
+    set cells [get_fanin -to [get_ports $data_ports] -startpoints_only -only_cells]
+  }
+  foreach cell $cells {
+    if {[get_full_name $cell] ne ""} {
+      dict set registers [get_full_name $cell] 1
+    }
+  }
+  set input [[$block findInst $buffer] findITerm A]
+  set previous {}
+  for {set step 0} {$step <= $clock_delay_limit} {incr step} {
+    set offsets [lmap corner $timing_corners {
+      expr {[port_clock_arrival $port $corner] - [register_mean $registers $corner]}
+    }]
+    set line [format "%s after its %d registers: %s ns after %d steps" $port [dict size $registers] \
+      [join [lmap offset $offsets {format %.3f $offset}] /] $step]
+    puts "clock $line"
+    set distance [worst_distance $offsets 0.0]
+    if {$previous ne {} && $distance >= [lindex $previous 0]} {
+      # the last step made it worse: undo it
+      lassign $previous distance line undo
+      {*}$undo
+      estimate_parasitics -placement
+      break
+    }
+    if {$distance <= $forwarded_clock_tolerance} break
+    set net [$input getNet]
+    if {[lindex $offsets 0] > 0} {
+      # one level up the tree
+      set driver {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq {} || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+      set upper [[$driver findITerm A] getNet]
+      set undo [list apply {{iterm net} {$iterm disconnect; $iterm connect $net}} $input $net]
+      $input disconnect
+      $input connect $upper
+    } else {
+      set added [insert_buffer -load_pins [list $buffer/A] -buffer_cell $clock_delay_cell \
+        -buffer_name ${port}_delay$step -net_name ${port}_delay$step]
+      set undo [list remove_buffers [$added getName]]
+    }
+    set previous [list $distance $line]
+    lappend previous $undo
+    estimate_parasitics -placement
+  }
+  puts $clock_figures $line
+}
+
+close $clock_figures

@@ -1,0 +1,33 @@
+# top clock roots and SRAM clock lead, ahead of the trees
+
+# The trees start at the root multiplexers. The port nets ahead of them keep
+# no tree, so the dividers sit at the root and the three related roots differ
+# only by the divider's clock-to-output delay.
+set clock_roots {}
+foreach mux [dict values $clock_root_muxes] {
+  set inst [$block findInst $mux]
+  if {$inst eq "NULL"} {
+    error "clock root $mux not found"
+  }
+  lappend clock_roots [[[$inst findITerm X] getNet] getName]
+}
+puts "clock roots: $clock_roots"
+
+# The partitions' clock pins are sinks with the insertion delay of their timing
+# views, so the tree balances their registers against the top's.
+
+# The read data of an SRAM leaves about 0.7 ns of a clk_mac period, so both
+# SRAM clocks are built ahead of the registers. The tree removes these
+# latencies once it has built them as skew.
+set sram_clock_pins {}
+foreach sram [get_cells -hierarchical -filter "ref_name == $sram_master"] {
+  foreach port {A_CLK B_CLK} {
+    lappend sram_clock_pins [get_pins [get_full_name $sram]/$port]
+  }
+}
+if {[llength $sram_clock_pins] != 16} {
+  error "expected 16 SRAM clock pins, found [llength $sram_clock_pins]"
+}
+set_clock_latency [expr {-$sram_clock_lead}] $sram_clock_pins
+
+set clock_tree_options [list -clk_nets $clock_roots -latency_as_skew -no_tree_balance]
