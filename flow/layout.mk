@@ -142,8 +142,9 @@ $(call layout_dir,$(1))/cts.odb: $(call layout_dir,$(1))/place_detail.odb flow/s
   flow/scripts/clock_report.tcl
 	$(call layout_run,$(1),cts)
 
-$(call layout_dir,$(1))/repair_timing.odb: $(call layout_dir,$(1))/cts.odb flow/scripts/repair_timing.tcl
-	$(call layout_run,$(1),repair_timing)
+$(call layout_dir,$(1))/repair_timing.odb: $(call layout_dir,$(1))/cts.odb flow/scripts/repair_timing.tcl \
+  $(LAYOUT_SHIFT_SDC_$(1))
+	$(call layout_run,$(1),repair_timing,LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC_$(1)))
 
 $(call layout_dir,$(1))/route_global.odb: $(call layout_dir,$(1))/repair_timing.odb flow/scripts/route_global.tcl
 	$(call layout_run,$(1),route_global)

@@ -39,9 +39,22 @@ set corner_views {
   fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
 
+proc corner_libraries {corner} {
+  global kit sram_views level corner_views
+  lassign [dict get $corner_views $corner] cell_corner sram_corner
+  set files [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${cell_corner}.lib]
+  if {$level eq "ics_top"} {
+    foreach view $sram_views {
+      lappend files $kit/sg13g2_sram/lib/${view}_${sram_corner}.lib
+    }
+    lappend files $::env(LAYOUT_PARTITION_DIR)/ics_canceller_${corner}.lib
+  }
+  return $files
+}
+
 # One corner reads plainly; several are defined first and each library is read into its own.
 proc read_libraries {{corners slow}} {
-  global kit sram_views level dont_use_cells corner_views
+  global dont_use_cells
   set scene {}
   if {[llength $corners] > 1} {
     define_corners {*}$corners
@@ -50,16 +63,25 @@ proc read_libraries {{corners slow}} {
     if {[llength $corners] > 1} {
       set scene [list -corner $corner]
     }
-    lassign [dict get $corner_views $corner] cell_corner sram_corner
-    read_liberty {*}$scene $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${cell_corner}.lib
-    if {$level eq "ics_top"} {
-      foreach view $sram_views {
-        read_liberty {*}$scene $kit/sg13g2_sram/lib/${view}_${sram_corner}.lib
-      }
-      read_liberty {*}$scene $::env(LAYOUT_PARTITION_DIR)/ics_canceller_${corner}.lib
+    foreach file [corner_libraries $corner] {
+      read_liberty {*}$scene $file
     }
   }
   set_dont_use $dont_use_cells
+}
+
+# A second mode beside the first one, timed at the same corners. Its
+# constraints are read again once it has scenes, because the port budgets take
+# the tree's arrival from them.
+proc add_mode {name sdc corners} {
+  global sdc_file
+  read_sdc -mode func $sdc_file
+  read_sdc -mode $name $sdc
+  foreach corner $corners {
+    define_scene ${name}_$corner -mode $name -liberty [corner_libraries $corner]
+  }
+  read_sdc -mode $name $sdc
+  set_mode func
 }
 
 # Reads the SDC and keeps its messages, so that a stage can refuse names that match nothing.

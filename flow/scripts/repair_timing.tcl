@@ -7,6 +7,11 @@ load_stage cts $timing_corners
 set_extraction_rules_file $platform/rcx_patterns.rules
 set_propagated_clock [all_clocks]
 
+# Shift mode beside the functional one, because paths between the clock trees
+# that the functional mode leaves to their synchronizers are timed for hold there.
+add_mode shift $::env(LAYOUT_SHIFT_SDC) $timing_corners
+set_propagated_clock [all_clocks]
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -27,6 +32,6 @@ check_placement -verbose
 estimate_parasitics -placement
 
 report_clock_figures repair_timing $timing_corners
-report_slack_figures repair_timing $timing_corners
+report_slack_figures repair_timing [lmap scene [sta::scenes] {$scene name}]
 
 save_stage repair_timing
