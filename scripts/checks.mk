@@ -39,17 +39,17 @@ define flat_fresh
 	fi
 endef
 
-# One sta session; it passes only with a PASS line for setup and for hold.
-# Arguments: check, script, mode, corner.
+# One sta session. It passes on exit code 0 with no FAIL line and a PASS line
+# for each word given. Arguments: check, script, mode, corner, words.
 define flat_session
 rm -f $(CHECKS_DIR)/$(1).$(3).$(4).rpt; \
 passed=1; \
+log=$(CHECKS_DIR)/$(1).$(3).$(4).log; \
 env $(call flat_env,$(3),$(4),$(CHECKS_DIR)/$(1).$(3).$(4).rpt) \
-  $(STA) -no_splash -no_init -threads $(CHECKS_THREADS) -exit scripts/$(2) > $(CHECKS_DIR)/$(1).$(3).$(4).log 2>&1 \
-  || passed=0; \
-grep -E '^(PASS|FAIL|note:)' $(CHECKS_DIR)/$(1).$(3).$(4).log || echo "FAIL $(subst _,-,$(1)): $(3) $(4) printed no result"; \
-grep -q '^PASS.* setup ' $(CHECKS_DIR)/$(1).$(3).$(4).log && grep -q '^PASS.* hold ' $(CHECKS_DIR)/$(1).$(3).$(4).log \
-  || passed=0; \
+  $(STA) -no_splash -no_init -threads $(CHECKS_THREADS) -exit scripts/$(2) > $$log 2>&1 || passed=0; \
+grep -E '^(PASS|FAIL|note:)' $$log || echo "FAIL $(subst _,-,$(1)): $(3) $(4) printed no result"; \
+! grep -q '^FAIL' $$log || passed=0; \
+for word in $(5); do grep -q "^PASS.* $$word " $$log || passed=0; done; \
 [ $$passed = 1 ] || failed=$$((failed + 1));
 endef
 
@@ -58,8 +58,19 @@ flat-timing:
 	@mkdir -p $(CHECKS_DIR)
 	$(call flat_fresh,flat-timing)
 	@failed=0; \
-	$(foreach mode,func shift,$(foreach corner,$(flat_corners),$(call flat_session,flat_timing,flat_timing.tcl,$(mode),$(corner)))) \
+	$(foreach mode,func shift,$(foreach corner,$(flat_corners),$(call flat_session,flat_timing,flat_timing.tcl,$(mode),$(corner),setup hold))) \
 	echo "flat-timing: $(flat_stage) netlists, $$failed of 4 mode and corner runs failed"; \
 	test $$failed -eq 0
 
 .PHONY: flat-timing
+
+# related-clock spread, skew and insertion delay at both corners, functional mode
+clock-spread:
+	@mkdir -p $(CHECKS_DIR)
+	$(call flat_fresh,clock-spread)
+	@failed=0; \
+	$(foreach corner,$(flat_corners),$(call flat_session,clock_spread,clock_spread.tcl,func,$(corner),insertion skew spread)) \
+	echo "clock-spread: $(flat_stage) netlists, $$failed of 2 corners failed"; \
+	test $$failed -eq 0
+
+.PHONY: clock-spread
