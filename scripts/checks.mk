@@ -74,3 +74,41 @@ clock-spread:
 	test $$failed -eq 0
 
 .PHONY: clock-spread
+
+# four-state power-up with both resets at their minimum lengths, on the RTL
+# and on the synthesized netlists with the kit's cell models
+FOUR_STATE_DIR := $(CHECKS_DIR)/four_state
+FOUR_STATE_TIMEOUT ?= 900
+four_state_srams := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_MACRO).v
+four_state_cells := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+four_state_files_rtl = $(four_state_cells) $(four_state_srams) $(RTL_FILES)
+four_state_files_netlist = $(four_state_cells) $(four_state_srams) $(BUILD)/ics_canceller/synth.v $(BUILD)/ics_top/synth.v
+
+# One simulation. It passes on exit code 0 with the testbench's PASS line.
+# Argument: rtl or netlist.
+define four_state_run
+passed=1; \
+log=$(FOUR_STATE_DIR)/$(1).log; \
+for file in $(four_state_files_$(1)) tests/fourstate/four_state_tb.sv; do \
+  test -s $$file || { echo "FAIL four-state $(1): missing $$file"; passed=0; }; \
+done; \
+if [ $$passed = 1 ]; then \
+  printf '%s\n' $(four_state_files_$(1)) tests/fourstate/four_state_tb.sv > $(FOUR_STATE_DIR)/$(1).f; \
+  timeout $(FOUR_STATE_TIMEOUT) $(call SIM_NETLIST,four_state_tb) $(FOUR_STATE_DIR)/$(1).f > $$log 2>&1 || passed=0; \
+  grep -E 'FOUR-STATE (PASS|FAIL)' $$log | sed 's/^/four-state $(1): /' || echo "FAIL four-state $(1): no result line in $$log"; \
+  grep -q 'FOUR-STATE PASS' $$log || passed=0; \
+fi; \
+[ $$passed = 1 ] || failed=$$((failed + 1));
+endef
+
+four-state:
+	@test -n "$(SIM_NETLIST)" || { echo "FAIL four-state: SIM_NETLIST is not set: include tools/tools.mk"; exit 1; }
+	@rm -rf $(FOUR_STATE_DIR) && mkdir -p $(FOUR_STATE_DIR)
+	@failed=0; \
+	$(call four_state_run,rtl) \
+	$(call four_state_run,netlist) \
+	echo "four-state: $$failed of 2 simulations failed"; \
+	test $$failed -eq 0
+
+.PHONY: four-state
