@@ -112,3 +112,36 @@ four-state:
 	test $$failed -eq 0
 
 .PHONY: four-state
+
+# outline: die aspect and channels from the top's newest DEF, the partition's
+# utilization from its own, and the floorplan check's verdict on the 58% sizing
+outline_def = $(firstword $(wildcard $(BUILD)/$(1)/layout/final.def) $(BUILD)/$(1)/layout/place_detail.def)
+outline_lefs := $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(KIT_REF)/sg13g2_sram/lef/$(SRAM_MACRO).lef $(BUILD)/ics_canceller/layout/ics_canceller.lef
+outline_sizing_items := utilization_setting utilization
+
+outline-check:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; \
+	$(MAKE) --no-print-directory check-floorplan-ics_canceller > $(CHECKS_DIR)/outline_floorplan.log 2>&1; \
+	for item in $(outline_sizing_items); do \
+	  grep -E "^(PASS|FAIL) $$item:" $(CHECKS_DIR)/outline_floorplan.log \
+	    || { echo "FAIL outline-check: check-floorplan printed no $$item line"; failed=$$((failed + 1)); }; \
+	  ! grep -q "^FAIL $$item:" $(CHECKS_DIR)/outline_floorplan.log || failed=$$((failed + 1)); \
+	done; \
+	echo "outline-check: $(call outline_def,ics_top) and $(call outline_def,ics_canceller)"; \
+	OUTLINE_TOP_DEF=$(call outline_def,ics_top) OUTLINE_PARTITION_DEF=$(call outline_def,ics_canceller) \
+	OUTLINE_LEFS="$(outline_lefs)" \
+	  $(LAYOUT_VIEWER) -no_splash -exit -threads $(CHECKS_THREADS) scripts/outline_check.tcl \
+	  > $(CHECKS_DIR)/outline_check.log 2>&1; \
+	status=$$?; \
+	log=$(CHECKS_DIR)/outline_check.log; \
+	grep -E '^(PASS|FAIL|note:)' $$log || echo "FAIL outline-check: no result in $$log"; \
+	failed=$$((failed + $$(grep -c '^FAIL' $$log))); \
+	[ $$status -eq 0 ] || grep -q '^FAIL' $$log || failed=$$((failed + 1)); \
+	grep -qE '^(PASS|FAIL) die ' $$log || failed=$$((failed + 1)); \
+	[ $$(grep -cE '^(PASS|FAIL) channel ' $$log) -eq 3 ] || failed=$$((failed + 1)); \
+	echo "outline-check: $$failed failures"; \
+	test $$failed -eq 0
+
+.PHONY: outline-check
