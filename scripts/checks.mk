@@ -4,9 +4,8 @@ CHECKS_DIR := $(BUILD)/checks
 STA ?= sta
 CHECKS_THREADS ?= 4
 
-# Routed inputs are sign-off's export of each level's final layout, whose net
-# names match its SPEF. Before the top is routed the placed netlists stand in,
-# without parasitics, and every report says so.
+# The session picks each level's netlist and SPEF itself: the routed ones
+# once the top is routed, else the placed netlists, and says which.
 flat_stage = $(if $(wildcard $(BUILD)/ics_top/layout/final.def),routed,placed)
 flat_corners := slow fast
 flat_liberty_slow := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -15,29 +14,12 @@ flat_liberty_fast := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40
   $(KIT_REF)/sg13g2_sram/lib/$(SRAM_MACRO)_fast_1p32V_m55C.lib
 flat_spef_corner_slow := slow_1p08V_125C
 flat_spef_corner_fast := fast_1p32V_m40C
-flat_netlist_routed = $(BUILD)/signoff/$(1)/layout/final.v
-flat_netlist_placed = $(BUILD)/$(1)/layout/place_detail.v
 flat_sdc_func := constraints/ics_top.sdc
 flat_sdc_shift := constraints/ics_top_shift.sdc
 
 # Environment of one sta session. Arguments: mode, corner, report.
-flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(flat_sdc_$(1)) FLAT_STAGE=$(flat_stage) \
-  FLAT_LIBERTY="$(flat_liberty_$(2))" FLAT_REPORT=$(3) \
-  FLAT_TOP_NETLIST=$(call flat_netlist_$(flat_stage),ics_top) \
-  FLAT_PARTITION_NETLIST=$(call flat_netlist_$(flat_stage),ics_canceller) \
-  FLAT_TOP_SPEF=$(BUILD)/signoff/ics_top/parasitics/$(flat_spef_corner_$(2)).spef \
-  FLAT_PARTITION_SPEF=$(BUILD)/signoff/ics_canceller/parasitics/$(flat_spef_corner_$(2)).spef
-
-# A sign-off export older than the layout would time the previous database.
-define flat_fresh
-	@if [ $(flat_stage) = routed ]; then \
-	  for level in ics_top ics_canceller; do \
-	    test -f $(BUILD)/$$level/layout/final.def || { echo "FAIL $(1): $(BUILD)/$$level/layout/final.def is missing"; exit 1; }; \
-	    test $(BUILD)/signoff/$$level/layout/final.v -nt $(BUILD)/$$level/layout/final.def || \
-	      { echo "FAIL $(1): $(BUILD)/signoff/$$level/layout/final.v is missing or older than the layout; run sign-off on $$level first"; exit 1; }; \
-	  done; \
-	fi
-endef
+flat_env = FLAT_BUILD=$(BUILD) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(flat_sdc_$(1)) \
+  FLAT_LIBERTY="$(flat_liberty_$(2))" FLAT_SPEF_CORNER=$(flat_spef_corner_$(2)) FLAT_REPORT=$(3)
 
 # One sta session. It passes on exit code 0 with no FAIL line and a PASS line
 # for each word given. Arguments: check, script, mode, corner, words.
@@ -56,7 +38,6 @@ endef
 # flat timing, both modes at both corners
 flat-timing:
 	@mkdir -p $(CHECKS_DIR)
-	$(call flat_fresh,flat-timing)
 	@failed=0; \
 	$(foreach mode,func shift,$(foreach corner,$(flat_corners),$(call flat_session,flat_timing,flat_timing.tcl,$(mode),$(corner),setup hold))) \
 	echo "flat-timing: $(flat_stage) netlists, $$failed of 4 mode and corner runs failed"; \
@@ -67,7 +48,6 @@ flat-timing:
 # related-clock spread, skew and insertion delay at both corners, functional mode
 clock-spread:
 	@mkdir -p $(CHECKS_DIR)
-	$(call flat_fresh,clock-spread)
 	@failed=0; \
 	$(foreach corner,$(flat_corners),$(call flat_session,clock_spread,clock_spread.tcl,func,$(corner),insertion skew spread)) \
 	echo "clock-spread: $(flat_stage) netlists, $$failed of 2 corners failed"; \

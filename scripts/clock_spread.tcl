@@ -131,7 +131,7 @@ if {[llength $pairs] == 0} {
 }
 
 set report [open $::env(FLAT_REPORT) w]
-puts $report "clock spread of ics_top, corner $corner, $leaf_count cells, $stage netlists, propagated clocks"
+puts $report "clock spread of ics_top, corner $corner, $leaf_count cells, $source_note, propagated clocks"
 if {$stage eq "placed"} {
   puts $report "placed netlists: no wire parasitics, so figures are estimates"
 }
@@ -192,5 +192,7 @@ close $report
 
 if {$stage eq "placed"} {
   puts "note: $corner measured on the placed netlists without wire parasitics"
+} else {
+  puts "note: $corner netlists and parasitics: $source_note"
 }
 exit [expr {$missed > 0}]

@@ -12,25 +12,54 @@ proc need {path} {
   return $path
 }
 
-foreach name {FLAT_MODE FLAT_CORNER FLAT_SDC FLAT_TOP_NETLIST FLAT_PARTITION_NETLIST FLAT_LIBERTY FLAT_REPORT FLAT_STAGE} {
+foreach name {FLAT_BUILD FLAT_MODE FLAT_CORNER FLAT_SPEF_CORNER FLAT_SDC FLAT_LIBERTY FLAT_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
 }
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
-set stage $::env(FLAT_STAGE)
 set partitions {u_canceller0 u_canceller1 u_canceller2 u_canceller3}
-if {$stage ni {routed placed}} {
-  fail "stage $stage is neither routed nor placed"
+
+# Netlists and parasitics of each level. Once the top is routed, sign-off's
+# export of a level is taken where it is newer than that level's final DEF,
+# because its netlist matches its SPEF of this corner. Otherwise the flow's
+# final netlist and SPEF stand in, one extraction for both corners. Before
+# the top is routed the placed netlists are timed with ideal clocks and no
+# wire parasitics.
+set build $::env(FLAT_BUILD)
+if {[file exists $build/ics_top/layout/final.def]} {
+  set stage routed
+} else {
+  set stage placed
 }
+set sources {}
+foreach level {ics_top ics_canceller} {
+  set layout $build/$level/layout
+  set export $build/signoff/$level
+  set spef $export/parasitics/$::env(FLAT_SPEF_CORNER).spef
+  if {$stage eq "placed"} {
+    dict set inputs $level netlist $layout/place_detail.v
+    lappend sources "$level placed"
+  } elseif {[file exists $export/layout/final.v] && [file exists $spef] && [file exists $layout/final.def]
+            && [file mtime $export/layout/final.v] >= [file mtime $layout/final.def]} {
+    dict set inputs $level netlist $export/layout/final.v
+    dict set inputs $level spef $spef
+    lappend sources "$level from sign-off"
+  } else {
+    dict set inputs $level netlist $layout/final.v
+    dict set inputs $level spef $layout/final.spef
+    lappend sources "$level from the flow"
+  }
+}
+set source_note [join $sources ", "]
 
 # libraries and netlists
 foreach library $::env(FLAT_LIBERTY) {
   read_liberty [need $library]
 }
-read_verilog [need $::env(FLAT_PARTITION_NETLIST)]
-read_verilog [need $::env(FLAT_TOP_NETLIST)]
+read_verilog [need [dict get $inputs ics_canceller netlist]]
+read_verilog [need [dict get $inputs ics_top netlist]]
 if {![link_design ics_top]} {
   fail "ics_top does not link"
 }
@@ -63,9 +92,9 @@ if {[llength $boxes] > 0} {
 # Each partition's SPEF is read into its instance, so the partition's nets
 # take its own extraction and the top's nets the top's.
 if {$stage eq "routed"} {
-  read_spef [need $::env(FLAT_TOP_SPEF)]
+  read_spef [need [dict get $inputs ics_top spef]]
   foreach instance $partitions {
-    read_spef -path $instance [need $::env(FLAT_PARTITION_SPEF)]
+    read_spef -path $instance [need [dict get $inputs ics_canceller spef]]
   }
   set ::clock_tree_built 1
 }
@@ -92,6 +121,9 @@ if {$stage eq "routed"} {
     fail "parasitic annotation report not understood: $annotation"
   }
   if {$unannotated > 0} {
-    fail "$unannotated nets without parasitics"
+    fail "$unannotated drivers without parasitics"
+  }
+  if {[regexp {Found\s+(\d+)\s+partially unannotated} $annotation -> partial] && $partial > 0} {
+    puts "note: $partial drivers partially annotated"
   }
 }

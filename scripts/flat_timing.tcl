@@ -15,7 +15,7 @@ foreach delay {max min} {
 }
 
 set report [open $::env(FLAT_REPORT) w]
-puts $report "flat timing of ics_top, mode $mode, corner $corner, $leaf_count cells, $stage netlists"
+puts $report "flat timing of ics_top, mode $mode, corner $corner, $leaf_count cells, $source_note"
 if {$stage eq "placed"} {
   puts $report "placed netlists: ideal clocks and no wire parasitics, so figures are estimates"
 }
@@ -49,5 +49,7 @@ foreach {delay kind} {max setup min hold} {
 }
 if {$stage eq "placed"} {
   puts "note: $mode $corner timed on the placed netlists with ideal clocks and no wire parasitics"
+} else {
+  puts "note: $mode $corner netlists and parasitics: $source_note"
 }
 exit [expr {$missed > 0}]
