@@ -53,7 +53,10 @@ set pin_sides {
 # routing
 set min_routing_layer Metal2
 set max_routing_layer Metal5
-set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# No capacity cuts. Every wire between the channels passes the 30 um gaps
+# between partitions, where global routing overflowed by 11,000 tracks with
+# cuts of 0.65, 0.5 and 0.15, and the top routes in seconds without them.
+set routing_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 
 # power grid
 set rail_width 0.44
