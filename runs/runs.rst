@@ -69,3 +69,13 @@ files named in the first column.
      - n/a
      - n/a
      - n/a
+   * - 010 (partition routed)
+     - ad62fe2
+     - ics_canceller
+     - sign-off, open on crossings, structure and constraints
+     - +2.134
+     - 0
+     - +0.064 (shift, fast)
+     - none (global route)
+     - 0 router markers, 0 DRC
+     - 336,379 um2 cells, 61.4%
