@@ -11,6 +11,11 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# level's own cells ahead of global routing
+if {[info exists route_prepare_script]} {
+  source [file join $flow_dir scripts $route_prepare_script]
+}
+
 global_route -congestion_report_file $results/route_global.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_slack_figures route_global_first $timing_corners
