@@ -30,6 +30,7 @@ module ics_tb;
   localparam real RING_INPUT_DELAY = 20.0;
   localparam real RING_PERIOD = 50.0;
   localparam real TEST_PERIOD = 40.0;
+  localparam real TEST_INPUT_DELAY = 10.0;
 
   localparam real ADC_DELAY_MIN = 1.0;
   localparam real ADC_DELAY_MAX = 7.0;
@@ -121,6 +122,8 @@ module ics_tb;
   int unsigned random_state = 32'h2545_f491;
   bit outputs_judged = 1'b0;
   bit bench_done = 1'b0;
+  bit mac_running = 1'b1;
+  bit ring_on_test = 1'b0;
 
   // Loops that wait take their bounds from variables, which keeps the
   // simulator from unrolling them into very long code.
@@ -128,6 +131,8 @@ module ics_tb;
   int slot_count = 16;
   int response_length = 64;
   int repeat_count [5] = '{3, 4, 10, 16, 64};
+  int wrap_frames = 1100;
+  int long_rotation_frames = 8192;
 
   // pseudo-random numbers, own generator so that every simulator draws the same
   function automatic int unsigned random_word();
@@ -181,7 +186,7 @@ module ics_tb;
     conv_period = 2.0 * mac_period;
     frame_period = 16.0 * mac_period;
     fork
-      forever #(mac_period / 2.0) clk_mac = ~clk_mac;
+      forever #(mac_period / 2.0) clk_mac = mac_running ? ~clk_mac : 1'b0;
       begin
         #(random_real(0.0, RING_PERIOD));
         forever #(RING_PERIOD / 2.0) clk_ring = ~clk_ring;
@@ -228,6 +233,18 @@ module ics_tb;
   always @(posedge clk_dac) begin
     dac_rise_time = $realtime;
     dac_cycle++;
+  end
+
+  // Both converter clocks are clk_conv, so they must never differ at the ports.
+  always @(negedge clk_mac)
+    if (outputs_judged && clk_adc !== clk_dac)
+      fail($sformatf("clk_adc is %b while clk_dac is %b", clk_adc, clk_dac));
+
+  // shift mode: both converter clocks carry clk_test
+  always @(clk_test) begin
+    #(1.0);
+    if (test_mode === 1'b1 && (clk_adc !== clk_test || clk_dac !== clk_test))
+      fail($sformatf("shift mode: clk_adc %b and clk_dac %b, clk_test %b", clk_adc, clk_dac, clk_test));
   end
 
   // no unknown output once both resets have acted
@@ -593,16 +610,24 @@ module ics_tb;
     return image[position*8 +: 8];
   endfunction
 
+  // The ring runs on clk_test in the shift mode.
+  task automatic ring_edge();
+    if (ring_on_test)
+      @(posedge clk_test);
+    else
+      @(posedge clk_ring);
+  endtask
+
   // One clk_ring cycle: controls are driven 20 ns after an edge (the ring input
   // budget) and sampled at the next one. Returns ring_out as seen at that edge.
   task automatic ring_step(input bit capture, input bit shift, input bit update,
                            input logic [7:0] data, output logic [7:0] seen);
-    #(RING_INPUT_DELAY);
+    #(ring_on_test ? TEST_INPUT_DELAY : RING_INPUT_DELAY);
     ring_capture = capture;
     ring_shift = shift;
     ring_update = update;
     ring_in = data;
-    @(posedge clk_ring);
+    ring_edge();
     seen = ring_out;
   endtask
 
@@ -618,7 +643,7 @@ module ics_tb;
                            input bit capture, input bit update);
     logic [7:0] seen;
     read_image = '0;
-    @(posedge clk_ring);
+    ring_edge();
     ring_step(capture, 1'b0, 1'b0, 8'h00, seen);
     for (int i = 1; i <= ring_length + 2 + RING_PIPE; i++) begin
       int position;
@@ -637,7 +662,7 @@ module ics_tb;
   // capture and one shift bring out the two tail bytes
   task automatic ring_status(output logic [7:0] status, output logic [7:0] aligned);
     logic [7:0] seen;
-    @(posedge clk_ring);
+    ring_edge();
     ring_step(1'b1, 1'b0, 1'b0, 8'h00, seen);
     ring_step(1'b0, 1'b1, 1'b0, 8'h00, seen);
     repeat (RING_PIPE) ring_step(1'b0, 1'b0, 1'b0, 8'h00, seen);
@@ -759,6 +784,10 @@ module ics_tb;
   int latency_cycles_min = 1 << 30;
   int latency_cycles_max = -(1 << 30);
   logic [11:0] reference_response [64];
+
+  // The receive and transmit filters together reach about 100 DAC samples
+  // ahead of the peak of an impulse response.
+  localparam int RESPONSE_LEAD = 160;
   bit reference_taken = 1'b0;
 
   // One impulse per path after a functional reset, converters at random phases
@@ -797,6 +826,15 @@ module ics_tb;
         fail($sformatf("%s: no impulse at dac%0d (peak %0d)", context_name, p, peak_value));
         continue;
       end
+
+      // The input is zero ahead of the impulse and every path starts from a
+      // functional reset, so nothing may leave the DAC before the response.
+      for (int i = 0; i < peak_index - RESPONSE_LEAD; i++)
+        if (dac_sample(p, i) != 0) begin
+          fail($sformatf("%s: dac%0d sample %0d is %0d, %0d samples ahead of the impulse peak", context_name, p, i,
+                         dac_sample(p, i), peak_index - i));
+          break;
+        end
       peak_time = dac_first_time[p] + peak_index * conv_period;
       latency_ns = peak_time - adc_first_time[p] - impulse_index * conv_period - d * frame_period;
       cycles = int'($floor(latency_ns / mac_period + 0.5));
@@ -916,6 +954,22 @@ module ics_tb;
       ring_read(image);
       check_readback(image, kept, name);
       check_idle_status(name, 8'h0f);
+    end
+
+    // Functional reset after more than 1,024 frames of noise, so every delay
+    // line still holds old words at every address. With D odd the forward
+    // word of frame 1 has a negative, even index and is read from SRAM A
+    // before e(0) is written, and it must still come out as zero.
+    begin
+      settings_t wrapped;
+      wrapped = transparent_settings(D_DEFAULT + 1);
+      configure(wrapped);
+      converters_noise();
+      repeat (16 * wrap_frames) @(posedge clk_mac);
+      functional_reset(random_range(0, 15), 1'b0);
+      impulse_latency(D_DEFAULT + 1, "functional reset after the delay line wrapped", 1'b1, cycles);
+      if (cycles != reference)
+        fail($sformatf("functional reset after the delay line wrapped: latency %0d cycles less D, %0d before", cycles, reference));
     end
 
     // ring reset alone in mid-traffic, stepped over the handshake of an update
@@ -1196,6 +1250,39 @@ module ics_tb;
     measure_latency(D_DEFAULT, "ring reset alone", cycles);
     if (cycles != reference)
       fail($sformatf("ring reset alone: latency %0d cycles less D, defaults not in force", cycles));
+
+    // Shift mode with clk_mac held low: clk_test drives every clock root and
+    // the resets are held inactive. A settings update then completes only if
+    // the handshake's clk_bb and clk_mac logic runs on clk_test, and a ring
+    // reset must leave the new settings in place. The modes are switched
+    // while clk_test is low, so no root sees a short pulse.
+    outputs_judged = 1'b0;
+    dac_logging = 1'b0;
+    mac_running = 1'b0;
+    @(negedge clk_test);
+    #(mac_period);
+    test_mode = 1'b1;
+    ring_on_test = 1'b1;
+    repeat (4) @(posedge clk_test);
+    changed = transparent_settings(D_DEFAULT + 2);
+    ring_write(settings_image(changed));
+    ring_idle(2);
+    ring_wait_idle(40);
+    ring_reset();
+    ring_idle(4);
+    ring_read(image);
+    check_readback(image, changed, "shift mode, after an update and a ring reset");
+    check_status(ring_byte(image, POS_STATUS), 8'h07, 8'h00, "shift mode, after an update and a ring reset");
+
+    // back to the functional mode through both resets
+    @(negedge clk_test);
+    test_mode = 1'b0;
+    ring_on_test = 1'b0;
+    mac_running = 1'b1;
+    power_up();
+    ring_wait_idle(40);
+    ring_read(image);
+    check_readback(image, default_settings(), "after the shift mode");
   endtask
 
   // ------------------------------------------------------------------
@@ -1547,6 +1634,28 @@ module ics_tb;
     end
   endtask
 
+  // With a near leak of 13 the leak rotations after a functional reset are
+  // 0, 8,192 and so on, rotation 4,096 (frame 8,192) not among them. Every
+  // path adapts on the same noise at the same phase, so the paths must stay
+  // equal through that frame.
+  task automatic run_long_rotation();
+    settings_t long_leak;
+    long_leak = transparent_settings(D_DEFAULT);
+    for (int p = 0; p < PATHS; p++) begin
+      long_leak.control[p] = 8'h05;
+      long_leak.leak[p] = 8'h0D;
+    end
+    configure(long_leak);
+    functional_reset(random_range(0, 15), 1'b0);
+    converters_start(STIM_NOISE, 0, 1'b0);
+    for (int p = 1; p < PATHS; p++)
+      adc_start_cycle[p] = adc_start_cycle[0];
+    repeat (16 * (long_rotation_frames - 64)) @(posedge clk_mac);
+    dac_clear();
+    repeat (16 * 192) @(posedge clk_mac);
+    compare_paths("near leak of 13 over 8,192 frames");
+  endtask
+
   // Sustained traffic in every path against the model. The DAC valid samples
   // of the slowest path give the throughput.
   task automatic run_workload();
@@ -1583,7 +1692,10 @@ module ics_tb;
       "settings_midtraffic": run_case("settings_midtraffic", 1'b0, 1'b0);
       "echo_near": run_case("echo_near", 1'b1, 1'b1);
       "echo_far": run_case("echo_far", 1'b1, 1'b1);
-      "leakage": run_case("leakage", 1'b1, 1'b0);
+      "leakage": begin
+        run_case("leakage", 1'b1, 1'b0);
+        run_long_rotation();
+      end
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
