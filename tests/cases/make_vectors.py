@@ -113,8 +113,10 @@ def run_overload(far_taps, rng):
         stream(square, starts[2], cycles),
         stream([-2048] * cycles, starts[3], cycles),
     ]
-    # Paths 1 and 2 adapt one filter or none, so their sticky bits settle within the run.
-    initial = settings(2, minimum_far_start(), [0x0F, 0x0C, 0x0D, 0x0F], [0x00] * 4, [0x11] * 4)
+    # Paths 1 and 2 adapt one filter each, so their sticky bits settle within
+    # the run. Path 1 adapts its far filter on a full-scale tone, so residuals
+    # at positive full scale reach the error rounding of an update.
+    initial = settings(2, minimum_far_start(), [0x0F, 0x0E, 0x0D, 0x0F], [0x00] * 4, [0x11] * 4)
     return dict(frames=frames, inputs=inputs, initial=initial, applies=[])
 
 
@@ -189,7 +191,9 @@ def run_echo(far_taps, rng, kind):
     cycles = 8 * frames
     echo = EchoPath(ECHO_SHIFT, [(echo_lag(t), int(round(g * (1 << ECHO_SHIFT)))) for t, g in targets])
     initial = settings(2, low, controls, [0x00] * 4, [0xCC] * 4)
-    applies = [Apply(2 * period + 16, settings(2, low, controls, [0x11] * 4, [0xCC] * 4))]
+    # Path 3 takes a shorter near leak with the apply, in a frame whose rotation
+    # leaks under the new setting only, so a leak taken early shows at once.
+    applies = [Apply(2 * period + 16, settings(2, low, controls, [0x11] * 4, [0xCC, 0xCC, 0xCC, 0xC3]))]
     reference = settings(2, low, [0x00] * 4, [0x00] * 4, [0xCC] * 4)
     return dict(frames=frames, carriers=bursts(rng, cycles, starts, 600, period, 24), echo=echo,
                 initial=initial, applies=applies, reference=reference, window=(cycles - 8 * period, 8 * period))
