@@ -180,5 +180,6 @@ layout_backend_stages := cts repair_timing route_global route_detail final
 $(eval $(call layout_backend,ics_canceller))
 $(eval $(call layout_backend,ics_top))
 
-# top: its own clock roots and balance
+# top: its own clock steps, and antennas at the partitions before global routing
 $(call layout_dir,ics_top)/cts.odb: flow/scripts/top_clock_roots.tcl flow/scripts/top_clock.tcl
+$(call layout_dir,ics_top)/route_global.odb: flow/scripts/top_antennas.tcl

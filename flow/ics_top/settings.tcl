@@ -118,6 +118,7 @@ set hold_margin 0.1
 # antennas
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
+set route_prepare_script top_antennas.tcl
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
