@@ -60,6 +60,15 @@ if {![info exists ::HOLD_TEST_INPUTS]} {
     set_false_path -hold -from [get_ports scan_en]
 }
 
+# scan ports
+# Only shift uses them, but in this mode the chains still join scan_in to a
+# flop's scan input and scan_out to a flop's output, so both get the top's
+# share of a clk_mac period like the other clk_mac ports.
+set_input_delay {*}$mac_clock -max 4.0 [get_ports scan_in*]
+set_input_delay {*}$mac_clock -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$mac_clock -max 4.0 [get_ports scan_out*]
+set_output_delay {*}$mac_clock -min 0.0 [get_ports scan_out*]
+
 # clk_bb ports, half the period on each side
 set bb_clock [at_mean_arrival clk_bb]
 set bb_inputs [get_ports {rx_data* rx_valid ring_apply rst_bb_n rst_ring_bb_n}]

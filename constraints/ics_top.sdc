@@ -65,11 +65,14 @@ set_output_delay {*}$ring_clock -max 10.0 [get_ports ring_out*]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports ring_out*]
 
 # scan ports
-# Only shift uses them, but in this mode scan_in still reaches the partitions'
-# chains, so it gets the top's share of a clk_mac period like other inputs.
+# Only shift uses them, but in this mode the chains still join scan_in to a
+# flop's scan input and scan_out to a flop's output, so both get the outside
+# share of a clk_mac period like other ports.
 set mac_clock [at_mean_arrival clk_mac]
 set_input_delay {*}$mac_clock -max 4.0 [get_ports scan_in*]
 set_input_delay {*}$mac_clock -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$mac_clock -max 4.0 [get_ports scan_out*]
+set_output_delay {*}$mac_clock -min 0.0 [get_ports scan_out*]
 
 # scan enable in the flow
 # Outside sign-off scan_en is free (see above) and reaches every scan flop. The

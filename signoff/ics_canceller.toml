@@ -59,6 +59,17 @@ name = ["ring_out"]
 modes = ["func"]
 output_ns = [0.0, 12.5]
 
+# scan ports in the functional mode, where the chains still reach them
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
 [[timing.port]]
 name = ["*"]
 input_ns = [0.0, 10.0]
@@ -68,21 +79,17 @@ load_ff = 20
 
 # crossings
 [[crossing]]
-scheme = "reset"
-from = ["rst_mac_n", "rst_bb_n", "rst_ring_n", "rst_ring_bb_n"]
-modes = ["func"]
-reason = "each reset port is released by a synchronizer of its own domain at the top"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["*coef_saturated*", "*residual_saturated*"]
 reason = "sticky datapath status carried into clk_ring by a two-register synchronizer per bit"
 
+# The shadows' load enable comes from the ring_apply port, which the top makes
+# from its request synchronizer, so the partition alone has no synchronizer to
+# qualify them with. The ring bench runs cover the handshake.
 [[crossing]]
-scheme = "qualified"
-from = ["u_canceller_ring.control_update*", "u_canceller_ring.step_update*", "u_canceller_ring.leak_update*"]
-gated_by = ["ring_apply"]
-reason = "update registers hold still between an accepted update and its acknowledge, and the shadows load them on ring_apply, which the top makes from its request synchronizer"
+scheme = "other"
+from = ["u_ring.control_update*", "u_ring.step_update*", "u_ring.leak_update*"]
+reason = "update registers hold still between an accepted update and its acknowledge, and the shadows load them only on ring_apply, one clk_bb cycle after the top's request synchronizer has settled"
 
 # scan
 [[inserted]]
@@ -95,3 +102,18 @@ reason = "scan flops and chains are put in during layout, and the RTL ties scan_
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another, open while the launching register's clock is low; they feed only scan inputs"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's scan interface carries test_mode, but its clock multiplexers and reset bypass are at the top, so nothing inside reads it"
+
+# Stitching ends a chain on whatever register lies last, whose clock need not
+# be the clk_mac of the port's budget. In this mode nothing outside reads
+# scan_out, and shift, its only use, has one clock.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out only copies the last register of a chain in the functional mode, and only the shift mode, on clk_test alone, uses it"

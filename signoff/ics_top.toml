@@ -39,6 +39,11 @@ name = ["scan_in"]
 modes = ["func"]
 input_ns = [0.0, 4.0]
 
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
 # scan, reset and clock ports
 [[timing.port]]
 name = ["*"]
