@@ -39,5 +39,10 @@ if {$level eq "ics_top"} {
     -force_to_die_boundary
 }
 
+# level's own pins at set places
+if {[info exists pin_place_script]} {
+  source [file join $flow_dir scripts $pin_place_script]
+}
+
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -corner_avoidance 10 {*}$excluded
