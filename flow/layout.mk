@@ -180,6 +180,7 @@ layout_backend_stages := cts repair_timing route_global route_detail final
 $(eval $(call layout_backend,ics_canceller))
 $(eval $(call layout_backend,ics_top))
 
-# top: its own clock steps, and antennas at the partitions before global routing
+# top: its own pins, clock steps, port buffers and antennas
 $(call layout_dir,ics_top)/cts.odb: flow/scripts/top_clock_roots.tcl flow/scripts/top_clock.tcl
-$(call layout_dir,ics_top)/route_global.odb: flow/scripts/top_antennas.tcl
+$(call layout_dir,ics_top)/route_global.odb: flow/scripts/top_route_prepare.tcl
+$(call layout_dir,ics_top)/floorplan.odb: flow/scripts/top_scan_pins.tcl

@@ -43,6 +43,9 @@ set edge_units {
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
 set centre_pin clk_mac
+set pin_place_script top_scan_pins.tcl
+# scan pins this far from the edge of their SRAM B, outside its keep-out
+set scan_pin_setback 6.0
 set pin_sides {
   top    {clk_mac clk_ring clk_test rst_n rst_ring_n ring_in* ring_capture ring_shift ring_update ring_out*}
   left   {adc* clk_adc}
@@ -118,7 +121,9 @@ set hold_margin 0.1
 # antennas
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
-set route_prepare_script top_antennas.tcl
+set route_prepare_script top_route_prepare.tcl
+set port_buffer_cell sg13g2_buf_2
+set port_buffer_pattern sg13g2_buf_*
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
