@@ -3,7 +3,7 @@ Run 011: partition signed off
 =====================================
 
 The partition ``ics_canceller`` rebuilt from synthesis to GDS after the
-constraint fixes of commit 9ddd0a2 (``make gds-ics_canceller
+constraint fixes of commit 79e9f52 (``make gds-ics_canceller
 abstract-ics_canceller``, 53 s), then the whole sign-off
 ``signoff run signoff/ics_canceller.toml -j 8 --record`` (8 minutes). The
 verdict is SIGNOFF PASS.
@@ -62,6 +62,6 @@ Excerpt of the report::
      - 13.03
 
 The drop is computed with the partition fed at its own TopMetal1 supply pins,
-which is where the top joins it. The extra DRC rules ran (the partition is
-under 10,000 placed cells only when fill is left out, and the deck ran them
-in full). The stricter antenna deck of the closing notes was not run.
+which is where the top joins it. The DRC deck ran 862 KLayout rules with no
+marker. Density was not checked, and the stricter antenna deck that the
+sign-off notes give for block edges was not run.
