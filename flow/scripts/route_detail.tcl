@@ -7,6 +7,12 @@ set_propagated_clock [all_clocks]
 
 detailed_route -output_drc $results/route_detail.drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+
+# level's own repair on the routed wires
+if {[info exists route_finish_script]} {
+  source [file join $flow_dir scripts $route_finish_script]
+}
+
 set markers [detailed_route_num_drvs]
 puts "route_detail: $markers router markers"
 check_antennas -report_file $results/route_detail.antenna.rpt
