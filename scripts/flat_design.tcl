@@ -114,16 +114,62 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# unannotated nets on a routed database
+# Drivers without parasitics on a routed database. One that drives nothing
+# (an unused SRAM output, a dead buffer) is counted apart, since only loaded
+# nets need parasitics.
+proc load_count {driver} {
+  if {[string first / $driver] < 0} {
+    set object [get_ports -quiet $driver]
+  } else {
+    set object [get_pins -quiet $driver]
+  }
+  if {$object eq ""} {
+    fail "unknown driver $driver in the parasitic annotation report"
+  }
+  set net [get_nets -quiet -of_objects $object]
+  if {$net eq ""} {
+    return 0
+  }
+  return [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+}
+
 if {$stage eq "routed"} {
-  with_output_to_variable annotation {report_parasitic_annotation}
-  if {![regexp {Found\s+(\d+)\s+unannotated} $annotation -> unannotated]} {
-    fail "parasitic annotation report not understood: $annotation"
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set section ""
+  set counts {}
+  set listed {full 0 partial 0}
+  set loaded {}
+  set dangling 0
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count partially]} {
+      set section [expr {$partially eq "" ? "full" : "partial"}]
+      dict set counts $section $count
+      continue
+    }
+    set driver [string trim $line]
+    if {$driver eq ""} continue
+    if {$section eq ""} {
+      fail "parasitic annotation report not understood: $line"
+    }
+    dict incr listed $section
+    if {$section eq "full"} {
+      if {[load_count $driver] > 0} {
+        lappend loaded $driver
+      } else {
+        incr dangling
+      }
+    }
   }
-  if {$unannotated > 0} {
-    fail "$unannotated drivers without parasitics"
+  if {![dict exists $counts full] || [dict get $counts full] != [dict get $listed full]} {
+    fail "parasitic annotation report not understood: [string range $annotation 0 200]"
   }
-  if {[regexp {Found\s+(\d+)\s+partially unannotated} $annotation -> partial] && $partial > 0} {
-    puts "note: $partial drivers partially annotated"
+  if {[llength $loaded] > 0} {
+    fail "[llength $loaded] loaded drivers without parasitics, [lrange $loaded 0 4]"
+  }
+  if {$dangling > 0} {
+    puts "note: $dangling drivers without parasitics drive nothing"
+  }
+  if {[dict exists $counts partial] && [dict get $counts partial] > 0} {
+    puts "note: [dict get $counts partial] drivers partially annotated"
   }
 }
