@@ -4,6 +4,10 @@ CHECKS_DIR := $(BUILD)/checks
 STA ?= sta
 CHECKS_THREADS ?= 4
 
+# all four; make -k runs every one past a failure
+project-checks: flat-timing clock-spread four-state outline-check
+.PHONY: project-checks
+
 # The session picks each level's netlist and SPEF itself: the routed ones
 # once the top is routed, else the placed netlists, and says which.
 flat_stage = $(if $(wildcard $(BUILD)/ics_top/layout/final.def),routed,placed)
