@@ -20,6 +20,13 @@ foreach port [$block getBTerms] {
 }
 puts "port buffers added: $port_buffers"
 
+# load limits with margin
+# A long enable net into an SRAM came out of extraction 3% over its driver's
+# load limit after repair on estimated wires had passed it, so repair here
+# keeps a margin on estimated wires.
+estimate_parasitics -placement
+repair_design -cap_margin $route_load_margin -slew_margin $route_load_margin
+
 # antenna cells
 # The partition's abstract states no antenna areas, so repair_antennas cannot
 # see a long top wire into a partition input, nor a partition output driving a
