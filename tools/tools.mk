@@ -44,3 +44,9 @@ SIGNOFF_VALIDATE = $(SIGNOFF) validate
 # Equivalence job from its template. Arguments: level, job file to write.
 EQUIV_JOB = sed -e 's|@STD_LIB@|$(STD_LIB_SLOW)|' -e 's|@SRAM_LIB@|$(SRAM_LIB_SLOW)|' \
 	-e 's|@THREADS@|$(THREADS)|' tools/eqcheck/$(1).yaml > $(2)
+
+# RTL bench with the kit's cell and SRAM models, compiled and run at once; the
+# file list, the bench and the plusargs of one run follow.
+SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_REF)/sg13g2_sram/verilog/$(SRAM_MACRO).v $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SIM_BENCH_PREFIX = $(SIM) sim $(SIM_MODELS) --top ics_tb --threads $(THREADS) -f
