@@ -94,6 +94,13 @@ design-signoff:
 	$(SIGNOFF_RUN) signoff/ics_top.toml --only lock,design
 	$(SIGNOFF_RUN) signoff/ics_canceller.toml --only lock,design
 
+# the whole bench at the two other accepted far-filter sizes, on sized copies
+bench-far-taps:
+	status=0; for taps in 8 24; do \
+	  SIM_BENCH_COMMAND="$(SIM_BENCH_PREFIX)" tests/far_taps/run_variant.sh $$taps $(BUILD)/far_taps/$$taps || status=1; \
+	done; exit $$status
+.PHONY: bench-far-taps
+
 # Each partial run gets its own folder, since a run empties its folder first.
 bench-signoff:
 	$(SIGNOFF_RUN) signoff/ics_top.toml -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ics_top.function

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Runs the whole bench on a copy of the RTL built with another FAR_TAPS, against
+# model vectors made for that size.
+# usage: run_variant.sh FAR_TAPS WORK_DIR   (SIM_BENCH_COMMAND: simulator command
+# taking a file list and plusargs, from the make include of the tools)
+set -euo pipefail
+taps=$1
+work=$2
+root=$(pwd)
+: "${SIM_BENCH_COMMAND:?set by make from the tools include}"
+
+rm -rf "$work"
+mkdir -p "$work/tests/cases"
+cp -r rtl "$work/rtl"
+cp -r tb "$work/tb"
+
+# sized copy of the package
+sed -i -E "s/(parameter int FAR_TAPS = )[0-9]+;/\1$taps;/" "$work/rtl/ics_pkg.sv"
+grep -q "parameter int FAR_TAPS = $taps;" "$work/rtl/ics_pkg.sv" || { echo "FAIL: FAR_TAPS not set in the package copy"; exit 1; }
+
+# vectors for that size
+python3 tests/cases/make_vectors.py --far-taps "$taps" --out "$work/tests/cases" > "$work/vectors.log" 2>&1 \
+  || { echo "FAIL: vector generation for FAR_TAPS $taps"; tail -5 "$work/vectors.log"; exit 1; }
+
+sed -e '/^\s*$/d' rtl/files.f > "$work/files.f"
+runs=$(python3 -c "import json; print(' '.join(p for p in json.load(open('design.json'))['bench']['plusargs']))")
+
+passed=0
+failed=0
+cd "$work"
+for run in $runs; do
+  name=${run#+test=}
+  log="run.$name.log"
+  if timeout 300 $SIM_BENCH_COMMAND files.f tb/ics_tb.sv "$run" +period_ns=8.138 > "$log" 2>&1 \
+     && [ "$(grep -E 'BENCH (PASS|FAIL)' "$log" | tail -1)" = "BENCH PASS" ] \
+     && ! grep -q "BENCH FAIL" "$log"; then
+    echo "PASS FAR_TAPS=$taps $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL FAR_TAPS=$taps $name (see $work/$log)"
+    grep -m 3 -E "error|Error|FAIL" "$log" | sed 's/^/    /' || true
+    failed=$((failed + 1))
+  fi
+done
+cd "$root"
+echo "FAR_TAPS $taps: $passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
