@@ -1,8 +1,8 @@
 // Divide-by-2 and divide-by-4 of clk_mac. clk_conv is high in even slots and
 // clk_bb in slots 4k and 4k + 1, both straight from registers. The reset is
-// synchronous: while it is asserted the divider counts on to the slot-3 state
-// (both clocks low) and holds there, so no pulse is ever cut short, and the
-// first edge after the release raises both clocks together.
+// synchronous: while it is asserted the divider goes to the slot-3 state (both
+// clocks low) and holds there, so no pulse is ever cut short, and the first
+// edge after the release raises both clocks together.
 module clock_divider (
   input  logic clk,
   input  logic rst_sync_n,
@@ -17,16 +17,17 @@ module clock_divider (
 
   // next state
   // The registers have no asynchronous clear, because one would cut a pulse
-  // short. An unknown state takes the default branch, so a four-state
-  // simulation leaves X on the first edge in reset; the hardware reaches the
-  // stop state from any state within three edges.
+  // short. In reset clk_conv falls at the next edge and clk_bb only once it
+  // has been high for two edges, so the stop state is reached from any state
+  // (an unknown one too) within two edges without a short pulse.
   always_comb begin
-    case ({bb_q, conv_q})
-      2'b11: {bb_next, conv_next} = 2'b10;
-      2'b10: {bb_next, conv_next} = 2'b01;
-      2'b01: {bb_next, conv_next} = 2'b00;
-      default: {bb_next, conv_next} = rst_sync_n ? 2'b11 : 2'b00;
-    endcase
+    if (rst_sync_n) begin
+      conv_next = ~conv_q;
+      bb_next = conv_q ? bb_q : ~bb_q;
+    end else begin
+      conv_next = 1'b0;
+      bb_next = bb_q & conv_q;
+    end
   end
 
   always_ff @(posedge clk) begin
