@@ -112,12 +112,40 @@ early-canceller: $(BUILD)/ics_canceller/synth.v
 early-top: $(BUILD)/ics_top/synth.v
 	$(SIGNOFF_RUN) signoff/ics_top.toml --early $<
 
-# Each level whole, the partition first, since the top reads its verdict.
-signoff: signoff-canceller signoff-top
-signoff-canceller:
-	$(SIGNOFF_RUN) signoff/ics_canceller.toml
-signoff-top: signoff-canceller
-	$(SIGNOFF_RUN) signoff/ics_top.toml
+# Each level whole from its GDS, the partition first, since the top reads its
+# verdict; then the project's own checks beside the sign-off command.
+signoff: signoff-canceller signoff-top project-checks scan-check bench-far-taps
+signoff-canceller: gds-ics_canceller abstract-ics_canceller
+	$(SIGNOFF_RUN) signoff/ics_canceller.toml -j 8
+signoff-top: signoff-canceller gds-ics_top
+	$(SIGNOFF_RUN) signoff/ics_top.toml -j 8
+.PHONY: signoff signoff-canceller signoff-top
+
+# hand-off views of the block: the top's abstract, one timing corner a session
+top_layout_dir := $(BUILD)/ics_top/layout
+top_views := $(top_layout_dir)/ics_top.lef $(foreach corner,slow typ fast,$(top_layout_dir)/ics_top_$(corner).lib)
+$(top_views) &: $(top_layout_dir)/final.odb flow/scripts/abstract.tcl constraints/ics_top.sdc
+	for corner in slow typ fast; do \
+	  $(call layout_env,ics_top) LAYOUT_CORNER=$$corner $(PNR) -exit -no_splash -threads $(THREADS) \
+	    -log $(top_layout_dir)/abstract.$$corner.log flow/scripts/abstract.tcl || exit 1; \
+	done
+abstract-ics_top: $(top_views)
+
+HANDOFF := $(BUILD)/handoff
+handoff: gds-ics_canceller gds-ics_top abstract-ics_canceller abstract-ics_top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	for level in ics_top ics_canceller; do \
+	  cp $(BUILD)/$$level/layout/final.gds $(HANDOFF)/gds/$$level.gds; \
+	  cp $(BUILD)/$$level/layout/$$level.lef $(HANDOFF)/lef/; \
+	  cp $(BUILD)/$$level/layout/$${level}_slow.lib $(BUILD)/$$level/layout/$${level}_typ.lib \
+	    $(BUILD)/$$level/layout/$${level}_fast.lib $(HANDOFF)/lib/; \
+	  cp $(BUILD)/$$level/layout/final.v $(HANDOFF)/netlist/$$level.v; \
+	  cp $(BUILD)/$$level/layout/final.spef $(HANDOFF)/spef/$$level.spef; \
+	done
+	cp constraints/ics_top.sdc constraints/ics_top_shift.sdc $(HANDOFF)/sdc/
+	ls -R $(HANDOFF)
+.PHONY: abstract-ics_top handoff
 
 ci:
 	tests/ci.sh

@@ -57,9 +57,10 @@ Divider stop and restart
 
 A functional reset must never cut a clock pulse short, because the settings
 registers on clk_bb keep their values through it. The dividers are cleared
-synchronously. While the synchronized clk_mac reset is asserted a divider
-keeps counting until both clk_conv and clk_bb are low (the state of slot 3)
-and holds there. The frame counter holds slot 15 during reset, so both restart
+synchronously. While the synchronized clk_mac reset is asserted, clk_conv
+falls at the next edge and clk_bb once it has been high for two edges, and
+both then stay low (the state of slot 3). Any state, an unknown one at power-up
+too, reaches this stop state within two edges. The frame counter holds slot 15 during reset, so both restart
 together: the first edge after the reset ends starts slot 0 with rising edges
 of clk_conv and clk_bb. Every pulse of a divided clock is therefore at least
 one clk_mac period long.
@@ -104,8 +105,8 @@ settings. While rst_n is low the clocks clk_conv and clk_bb are stopped, and a
 ring reset alone then takes effect when they run again.
 
 Minimum reset lengths: rst_n must be held low for at least 8 clk_mac cycles
-(two for the synchronizer, up to four for the dividers to reach their stop
-state, two for the domain reset registers). rst_ring_n must be held low for at
+(two for the synchronizer, up to two for the dividers to reach their stop
+state, two for the domain reset registers, and margin). rst_ring_n must be held low for at
 least 3 clk_ring cycles (two for the synchronizer and one for the ring
 registers) and, when clk_bb is running, for at least 3 clk_bb cycles. With the
 slower of the two clocks, 150 ns covers both; the testbench uses exactly these
