@@ -7,7 +7,7 @@ got only the requirements and the plan. Each row below is a fault that they
 showed with a concrete case, the fix that the specification now carries, and
 the test or run that covers it. Rows C1 to C6 come from a second reading of
 the plan and are entered the same way. The state column says what the last
-recorded run showed (see ``runs/``); "open" means that the covering test or
+recorded run showed (see ``runs/``). "Open" means that the covering test or
 run has not passed yet.
 
 First review
@@ -33,7 +33,7 @@ First review
        least N0 + 16.
      - bench run ``echo_near`` (DAC looped to ADC through echoes at lags N0
        to N0 + 15, depth checked against the model)
-     - open
+     - passed, run 003
    * - R2
      - With 40 taps and 16 updates a frame, a round-robin update drifts, writes
        taps before the MAC reads them and needs 21 reads from one SRAM.
@@ -44,7 +44,7 @@ First review
      - bench runs bit-exact against the model at FAR_TAPS = 16, and the
        variant runs at 8 and 24 (``make bench-far-taps``); assertion in the
        coefficient bank that no tap is written before its read in a frame
-     - open
+     - passed, run 003 and ``make bench-far-taps``
    * - R3
      - At FAR_TAPS = 24 with taps 16 to 23 in lane 1, words 16 apart share
        their parity, so slots 0 to 7 need two reads from one SRAM.
@@ -53,7 +53,7 @@ First review
        slot reads one word from each.
      - assertion in the delay line (one read per SRAM per cycle), the variant
        bench at FAR_TAPS = 24, synthesis at 24
-     - open
+     - passed, run 003, ``make bench-far-taps``, run 001
    * - R4
      - The forward word moves between the two streams with the parity of D,
        and the far words with the parity of D + F, so the partition cannot
@@ -63,7 +63,7 @@ First review
        ``ref_parity``.
      - bench runs ``limits`` and ``settings_midtraffic`` with odd and even D
        and F, bit-exact against the model
-     - open
+     - passed, run 003
    * - R5
      - A status snapshot loaded on apply shows a refused setting as accepted,
        a capture right after an update races the load, and a back-to-back
@@ -75,7 +75,7 @@ First review
        C3).
      - bench run ``ring`` (refused setting then capture, back-to-back updates
        at the minimum spacing, capture straight after an update)
-     - open
+     - passed, run 003
    * - R6
      - After a reset, a read of a word that was never written gives X, which
        the LMS spreads to every coefficient, and after a reset in mid-traffic
@@ -86,7 +86,7 @@ First review
        register. The model does the same.
      - bench run ``resets`` (reset in mid-traffic), gate-level runs from
        random start states with no X at the DAC
-     - open
+     - passed, run 003; gate level at the partition, run 011
    * - R7
      - A ring reset after an even number of updates leaves the request toggle
        unchanged, a functional reset reloads a refused D, and the reload
@@ -97,14 +97,14 @@ First review
        reset defaults go through the same handshake.
      - bench run ``resets`` (each reset alone in mid-traffic and during a
        transfer), crossings check in sign-off
-     - open
+     - passed, run 003; crossings at the partition, run 011
    * - R8
      - Rounding a residual of +32,767 to 10 bits gives 512, which wraps to
        -512, so the LMS steps the wrong way on its largest errors.
      - medium
      - Round and saturate to -511 to +511, in the RTL and in the model.
      - bench run ``overload`` against the model, model self-test
-     - open
+     - passed, run 003
    * - R9
      - A clk_mac stage of 5.5 ns ending on a clk_bb register, with 1.0 ns
        uncertainty and derate on two trees, fails by 0.41 ns. A clk_bb port
@@ -115,7 +115,7 @@ First review
        after clk_mac, with hold delay budgeted.
      - placed timing at the slow corner from the first trial netlist, flat
        timing and the related-clock spread report at both corners
-     - open
+     - placed timing passed, run 002; flat hold open
    * - R10
      - Built as single-stage FIRs, the 16 filters of the chains need about
        96,000 cells against 15,000.
@@ -123,7 +123,7 @@ First review
      - Three cascaded half-band stages a chain, folded shift-and-add
        coefficients and shared adders, about 2,500 cells a path.
      - cell count per unit at the first synthesis, in the runs table
-     - open
+     - missed (34,409 cells), run 001; listed
    * - R11
      - A change of F while the reads for slots 0 to 2 were issued in the
        previous frame mixes two windows in one sample.
@@ -131,7 +131,7 @@ First review
      - New settings govern every read issued for the first frame after the
        apply.
      - bench run ``settings_midtraffic`` against the model
-     - open
+     - passed, run 003
    * - R12
      - ADC inputs appear to fail hold at the fast corner by 1.2 ns with a
        1.0 ns minimum input delay against an ideal port clock.
@@ -139,7 +139,7 @@ First review
      - None. Port budgets count from the mean clock arrival at the port
        registers, so the outside launch moves with the tree.
      - port hold in the sign-off timing at the fast corner
-     - open
+     - open until the top's sign-off
 
 Second review
 =============
@@ -165,7 +165,7 @@ Second review
        outputs.
      - every bench run clocks its converter models from the forwarded clocks;
        port timing against the forwarded clocks in sign-off
-     - open
+     - bench passed, run 003; port timing open
    * - C2
      - A functional reset that clears the divider 0.3 ns after a clk_bb edge
        cuts the high pulse to 0.3 ns, so some branches load ``ring_apply``
@@ -175,7 +175,7 @@ Second review
        clk_bb are both low, so no pulse is shorter than one clk_mac period.
      - bench run ``resets`` (functional reset at every slot, pulse widths of
        the forwarded clocks, equal settings in all paths afterwards)
-     - open
+     - passed, run 003
    * - C3
      - An update held while busy lives only in the shift registers, so the
        host's next capture and shift replace it with status bytes, which are
@@ -186,7 +186,7 @@ Second review
        repeats it.
      - bench run ``ring`` (update during a functional reset, capture and shift
        while busy)
-     - open
+     - passed, run 003
    * - C4
      - Without leakage, rounding noise drives the weakly excited part of the
        coefficients to saturation within minutes in the field, which a 10 ms
@@ -194,9 +194,9 @@ Second review
      - medium
      - A leak setting per filter pulls each updated tap one LSB toward zero in
        every 2^L-th rotation. It is in the specification and the model.
-     - bench run ``ring`` (coefficients grown with leakage off decay once it
-       is on), model self-test
-     - open
+     - bench run ``leakage`` (coefficients grown with leakage off decay once
+       it is on, and the rotation count past 4,096), model self-test
+     - passed, run 003 and later
    * - C5
      - A ring reset clears the functional shadows at once, so a far window
        changes in the middle of a sample, close to a clk_mac edge at the read
@@ -207,7 +207,7 @@ Second review
        ``ring_apply`` at a frame boundary.
      - bench run ``resets`` (ring reset alone in mid-traffic, against the
        model)
-     - open
+     - passed, run 003; paths compared with each other, not with the model
    * - C6
      - The status snapshot is loaded only after an apply, so a fault that
        appears an hour after configuration never shows in a capture.
@@ -216,4 +216,4 @@ Second review
        own, so a capture returns current status without an update.
      - bench run ``ring`` (valid gap after configuration, seen at the next
        capture)
-     - open
+     - passed, run 003
