@@ -347,3 +347,43 @@ Sizing
 
 The sizing parameter is ``FAR_TAPS`` in the package ``ics_pkg`` (accepted 8 to
 24, planned 16). The partition is instantiated with no parameter override.
+
+Floorplan and outline
+=====================
+
+The die is a row of four vertical slices, one a path with path 0 at the west,
+between two strips for the converter interfaces. Each slice holds its path's
+SRAM A on the north core edge (pins facing south), its partition in the
+middle and its SRAM B on the south core edge (mirrored, pins facing north).
+The channels between the SRAM rows and the partitions hold the top's logic of
+each path next to the SRAM pins: the receive chains, the A delay lines and the
+clock generator in the north channel, the B delay lines and the transmit
+chains in the south one.
+
+The sizes follow from the measured areas:
+
+- Partition. Its core is sized from the synthesized cell area (scan flops
+  counted at their own size) at 58% utilization, which gives 697.44 by
+  812.7 um.
+- Slice width. The larger of the partition plus its 30 um channel (727.44 um)
+  and the SRAM plus its two 10 um halos (705.49 um), so 727.44 um.
+- Channels. The top's placed cells need 493,000 um2 in the north channel and
+  385,000 um2 in the south one. At 62% of their rows, which leaves room for the
+  clock tree and hold repair, they are 284 um and 226 um high.
+- Core. 2 x 75 um of edge strips plus four slices, 3,059.76 um, and
+  2 x 219.77 um of SRAM rows plus both channels plus the partition,
+  1,762.24 um, each rounded up to whole sites and rows (3,060.00 by
+  1,765.26 um).
+- Die. The core plus a margin of about 10 um on every side, rounded to sites
+  and rows: 3,080.16 by 1,787.94 um, an area of 5,507,200 um2 (5.51 mm2).
+
+The die is 1.72 times as wide as it is tall, less than the planned two because
+the top's logic needs 2.3 times its planned cells and so taller channels.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 9cd426a. The outline above is derived from the
+synthesis and placement of that RTL. A later change to the RTL needs its
+reason from a report, a review or a failing test, and the outline is derived
+again from its synthesis.
