@@ -23,13 +23,13 @@ cycles, 8 clk_conv cycles, 4 clk_bb cycles and exactly one complex sample of
 every path. Every domain keeps its own copy of the frame position, and the
 three copies agree at every edge:
 
-============  =========  ===========  =====================================
-domain        counter    range        relation
-============  =========  ===========  =====================================
-clk_mac       ``slot``   0 to 15      reference
-clk_conv      ``conv_cycle`` 0 to 7   equals ``slot / 2``
-clk_bb        ``bb_cycle``   0 to 3   equals ``slot / 4``
-============  =========  ===========  =====================================
+============  ==============  ===========  ======================
+domain        counter         range        relation
+============  ==============  ===========  ======================
+clk_mac       ``slot``        0 to 15      reference
+clk_conv      ``conv_cycle``  0 to 7       equals ``slot / 2``
+clk_bb        ``bb_cycle``    0 to 3       equals ``slot / 4``
+============  ==============  ===========  ======================
 
 The dividers are registers on clk_mac. clk_conv is high in even slots and
 clk_bb is high in slots 4k and 4k + 1, so a clk_conv edge starts every even
