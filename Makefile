@@ -107,8 +107,10 @@ bench-signoff:
 	$(SIGNOFF_RUN) signoff/ics_canceller.toml -j 4 --only lock,design,bench --out $(BUILD)/signoff/ics_canceller.function
 
 early-signoff: early-canceller early-top
-early-canceller: $(BUILD)/ics_canceller/synth.v
-	$(SIGNOFF_RUN) signoff/ics_canceller.toml --early $<
+# The partition is judged on the placement that CI makes, with its taps; the
+# top, which CI does not place, on its synthesized netlist.
+early-canceller: $(BUILD)/ics_canceller/layout/place_global.odb
+	$(SIGNOFF_RUN) signoff/ics_canceller.toml --early $(BUILD)/ics_canceller/layout/place_global.def
 early-top: $(BUILD)/ics_top/synth.v
 	$(SIGNOFF_RUN) signoff/ics_top.toml --early $<
 
