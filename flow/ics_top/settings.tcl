@@ -125,8 +125,10 @@ set route_prepare_script top_route_prepare.tcl
 set port_buffer_cell sg13g2_buf_2
 set port_buffer_pattern sg13g2_buf_*
 # percent of the load and slew limits kept in hand before global routing
-set route_load_margin 10
+set route_load_margin 20
 set route_finish_script top_route_finish.tcl
+# wire capacitance of the slow corner in sign-off, over the extraction rules
+set slow_capacitance_scale 1.12
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

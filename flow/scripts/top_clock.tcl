@@ -49,13 +49,15 @@ proc related_state {} {
 # be as deep as its tree. Plain buffers at the roots bring the divided leaves
 # into their window after the clk_mac leaves at both corners, since delay cells
 # slow down far more than the tree from the fast to the slow corner. Each step
-# tries a buffer at every root and keeps the one that brings the pair farthest
-# from the middle of its window nearest to it.
-set related_roots {}
+# tries a buffer at every root, and at the lead's root together with each
+# follower's, and keeps the try that brings the pair farthest from the middle
+# of its window nearest to it. The pairs let one follower move against the
+# other, which no single buffer does.
+set related_tries {}
 foreach {lead follower low high} $top_related_clocks {
-  lappend related_roots $lead $follower
+  lappend related_tries [list $lead] [list $follower] [list $lead $follower]
 }
-set related_roots [lsort -unique $related_roots]
+set related_tries [lsort -unique $related_tries]
 for {set added 0} {1} {incr added} {
   lassign [related_state] distance offsets
   foreach {follower lead corner offset} $offsets {
@@ -63,21 +65,24 @@ for {set added 0} {1} {incr added} {
   }
   if {$added >= $clock_delay_limit} break
   set best {}
-  foreach clock $related_roots {
+  foreach try $related_tries {
     begin_trial
-    insert_buffer -net [[root_net $clock] getName] -buffer_cell $clock_delay_cell \
-      -buffer_name ${clock}_trial -net_name ${clock}_trial
+    foreach clock $try {
+      insert_buffer -net [[root_net $clock] getName] -buffer_cell $clock_delay_cell \
+        -buffer_name ${clock}_trial -net_name ${clock}_trial
+    }
     estimate_parasitics -placement
     set trial [lindex [related_state] 0]
     end_trial -undo
     if {$trial < $distance - 0.005 && ($best eq {} || $trial < [lindex $best 1])} {
-      set best [list $clock $trial]
+      set best [list $try $trial]
     }
   }
   if {$best eq {}} break
-  set clock [lindex $best 0]
-  insert_buffer -net [[root_net $clock] getName] -buffer_cell $clock_delay_cell \
-    -buffer_name ${clock}_delay$added -net_name ${clock}_delay$added
+  foreach clock [lindex $best 0] {
+    insert_buffer -net [[root_net $clock] getName] -buffer_cell $clock_delay_cell \
+      -buffer_name ${clock}_delay$added -net_name ${clock}_delay$added
+  }
   estimate_parasitics -placement
 }
 foreach {follower lead corner offset} $offsets {
