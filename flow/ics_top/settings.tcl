@@ -112,6 +112,9 @@ set forwarded_clocks {
   clk_dac u_clk_dac_buffer {dac*_data* dac*_valid}
 }
 set forwarded_clock_tolerance 0.1
+# clk_bb 0 to 0.25 ns after clk_mac at each partition's pins, aimed low because
+# the partition's own trees add about 0.2 ns (slow) between the two
+set partition_pin_offsets {clk_mac clk_bb 0.0 0.25 0.05}
 
 # repair after the tree
 set setup_margin 0.0

@@ -96,17 +96,103 @@ foreach {lead follower low high} $top_related_clocks {
   }
 }
 
-# forwarded clocks
-# The forwarded clock carries the name of its port.
-proc port_clock_arrival {port corner} {
-  set clock $port
-  with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_ports $port]]
+# Rising arrival of a clock at a pin or port, midway between early and late.
+proc clock_arrival {clock object corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $object]
   set head "($clock ^) r "
   set at [string first $head $text]
   if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
-    error "no rising arrival of $clock at $port"
+    error "no rising arrival of $clock at [get_full_name $object]"
   }
   return [expr {($early + $late) / 2}]
+}
+
+# Moves a clock pin one level up its tree, to the net ahead of the buffer that
+# drives it, and returns the command that takes the move back.
+proc clock_pin_up {iterm} {
+  set net [$iterm getNet]
+  set driver {}
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq {} || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    return {}
+  }
+  $iterm disconnect
+  $iterm connect [[$driver findITerm A] getNet]
+  return [list apply {{iterm net} {$iterm disconnect; $iterm connect $net}} $iterm $net]
+}
+
+# partition clock pins
+# Each partition's own tree puts its clk_bb registers about 0.2 ns (slow) after
+# its clk_mac registers when both pins switch together, so its pins are held
+# near the low end of their window. Each step tries a plain buffer ahead of
+# either pin and a move of either pin one level up its tree, and keeps the try
+# that brings the offset nearest the aim at both corners.
+proc pin_offset_distance {inst lead follower aim} {
+  global timing_corners
+  set offsets {}
+  set distance 0.0
+  foreach corner $timing_corners {
+    set offset [expr {[clock_arrival $follower [get_pins [$inst getName]/$follower] $corner] - \
+      [clock_arrival $lead [get_pins [$inst getName]/$lead] $corner]}]
+    lappend offsets $offset
+    set distance [expr {max($distance, abs($offset - $aim))}]
+  }
+  return [list $distance $offsets]
+}
+
+foreach {lead follower low high aim} $partition_pin_offsets {
+  foreach inst [$block getInsts] {
+    if {![regexp "^${partition_pattern}\$" [$inst getName]]} continue
+    for {set step 0} {1} {incr step} {
+      lassign [pin_offset_distance $inst $lead $follower $aim] distance offsets
+      set line [format "%s %s after %s: %s ns after %d steps" [$inst getName] $follower $lead \
+        [join [lmap offset $offsets {format %.3f $offset}] /] $step]
+      puts "clock $line"
+      if {$step >= $clock_delay_limit} break
+      set best {}
+      foreach pin [list $lead $follower] {
+        foreach kind {buffer up} {
+          begin_trial
+          if {$kind eq "buffer"} {
+            insert_buffer -load_pins [list [$inst getName]/$pin] -buffer_cell $clock_delay_cell \
+              -buffer_name [$inst getName]_${pin}_trial -net_name [$inst getName]_${pin}_trial
+            set moved 1
+          } else {
+            set moved [llength [clock_pin_up [$inst findITerm $pin]]]
+          }
+          estimate_parasitics -placement
+          set trial [lindex [pin_offset_distance $inst $lead $follower $aim] 0]
+          end_trial -undo
+          if {$moved && $trial < $distance - 0.005 && ($best eq {} || $trial < [lindex $best 2])} {
+            set best [list $pin $kind $trial]
+          }
+        }
+      }
+      if {$best eq {}} break
+      lassign $best pin kind
+      if {$kind eq "buffer"} {
+        insert_buffer -load_pins [list [$inst getName]/$pin] -buffer_cell $clock_delay_cell \
+          -buffer_name [$inst getName]_${pin}_delay$step -net_name [$inst getName]_${pin}_delay$step
+      } else {
+        clock_pin_up [$inst findITerm $pin]
+      }
+      estimate_parasitics -placement
+    }
+    puts $clock_figures $line
+    if {[tcl::mathfunc::min {*}$offsets] < $low || [tcl::mathfunc::max {*}$offsets] > $high} {
+      puts $clock_figures [format "%s %s after %s leaves the window %.2f to %.2f ns" [$inst getName] $follower $lead $low $high]
+    }
+  }
+}
+
+# forwarded clocks
+# The forwarded clock carries the name of its port.
+proc port_clock_arrival {port corner} {
+  return [clock_arrival $port [get_ports $port] $corner]
 }
 
 proc register_mean {registers corner} {
@@ -156,20 +242,9 @@ foreach {port buffer data_ports} $forwarded_clocks {
       break
     }
     if {$distance <= $forwarded_clock_tolerance} break
-    set net [$input getNet]
     if {[lindex $offsets 0] > 0} {
-      # one level up the tree
-      set driver {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq {} || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
-      set upper [[$driver findITerm A] getNet]
-      set undo [list apply {{iterm net} {$iterm disconnect; $iterm connect $net}} $input $net]
-      $input disconnect
-      $input connect $upper
+      set undo [clock_pin_up $input]
+      if {$undo eq {}} break
     } else {
       set added [insert_buffer -load_pins [list $buffer/A] -buffer_cell $clock_delay_cell \
         -buffer_name ${port}_delay$step -net_name ${port}_delay$step]
