@@ -116,12 +116,17 @@ early-top: $(BUILD)/ics_top/synth.v
 
 # Each level whole from its GDS, the partition first, since the top reads its
 # verdict; then the project's own checks beside the sign-off command.
-signoff: signoff-canceller signoff-top project-checks scan-check bench-far-taps
+signoff: signoff-canceller signoff-top project-checks scan-check-routed bench-far-taps
 signoff-canceller: gds-ics_canceller abstract-ics_canceller
 	$(SIGNOFF_RUN) signoff/ics_canceller.toml -j 8
 signoff-top: signoff-canceller gds-ics_top
 	$(SIGNOFF_RUN) signoff/ics_top.toml -j 8
 .PHONY: signoff signoff-canceller signoff-top
+
+# the shift simulation on the routed netlists of both levels
+scan-check-routed:
+	$(MAKE) --no-print-directory scan-check SCAN_STAGE=final
+.PHONY: scan-check-routed
 
 # hand-off views of the block: the top's abstract, one timing corner a session
 top_layout_dir := $(BUILD)/ics_top/layout
