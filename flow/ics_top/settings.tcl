@@ -88,6 +88,8 @@ set timing_corners {slow fast}
 
 # clock tree
 set clock_cluster_size 8
+# largest span of a leaf cluster, um
+set clock_cluster_diameter 200
 set clock_max_skew 0.3
 set clock_max_sink_slew 0.5
 set clock_small_tree_buffer sg13g2_buf_4

@@ -30,4 +30,8 @@ if {[llength $sram_clock_pins] != 16} {
 }
 set_clock_latency [expr {-$sram_clock_lead}] $sram_clock_pins
 
-set clock_tree_options [list -clk_nets $clock_roots -latency_as_skew -no_tree_balance]
+# A leaf cluster once joined a register in the north channel with one in the
+# south, 840 um apart through a gap between partitions, and its clock slew
+# came to 382 ps, so clusters are kept small.
+set clock_tree_options [list -clk_nets $clock_roots -latency_as_skew -no_tree_balance \
+  -sink_clustering_max_diameter $clock_cluster_diameter]
