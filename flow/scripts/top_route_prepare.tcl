@@ -2,6 +2,21 @@
 
 set block [ord::get_db_block]
 
+# forwarded clocks
+# Repair after the tree put a small buffer behind the forwarded clocks' own
+# port buffers, which the tree's balance did not count and which made the
+# ports 0.25 ns late at the slow corner, so it comes out again.
+foreach {port buffer data_ports} $forwarded_clocks {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [$inst getName] ne $buffer
+        && [string match $port_buffer_pattern [[$inst getMaster] getName]]} {
+      puts "port $port: buffer [$inst getName] removed"
+      remove_buffers [list [$inst getName]]
+    }
+  }
+}
+
 # port buffers
 # Timing repair turned some port buffers into inverters and left out the
 # clock, reset and scan ports, so every input port that does not meet exactly
