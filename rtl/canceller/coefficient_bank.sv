@@ -101,7 +101,18 @@ module coefficient_bank
     end
   end
 
-  write_after_read : assert property (@(posedge clk) disable iff (!rst_n)
+  // The check starts with the first reset, because before it the state is
+  // whatever power-up gave. This flag feeds the assertion alone, so synthesis
+  // removes it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  write_after_read : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     write_enable |-> write_allowed);
 
 endmodule

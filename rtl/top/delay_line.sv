@@ -272,7 +272,18 @@ module delay_line
     end
   end
 
-  one_read_per_sram : assert property (@(posedge clk_mac) disable iff (!rst_mac_n)
+  // The check starts with the first reset, because before it the state is
+  // whatever power-up gave. This flag feeds the assertion alone, so synthesis
+  // removes it.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk_mac) begin
+    if (!rst_mac_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_read_per_sram : assert property (@(posedge clk_mac) disable iff (!rst_mac_n || !reset_seen)
     count_a <= 3'd1 && count_b <= 3'd1);
 
   // stream registers
