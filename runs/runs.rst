@@ -79,3 +79,13 @@ files named in the first column.
      - none (global route)
      - 0 router markers, 0 DRC
      - 336,379 um2 cells, 61.4%
+   * - 020 (top routed)
+     - 849fb04
+     - ics_top
+     - sign-off, open on equiv, rtl, crossings and levels
+     - +0.907
+     - 0
+     - +0.064 (sign-off, worst mode and corner)
+     - none (global route)
+     - 0 router markers, 0 DRC
+     - 918,874 um2 cells, 81.3% with macros

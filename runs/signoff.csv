@@ -18,16 +18,16 @@ ics_canceller,wire_length_um,738559
 ics_top,bench_cycles_per_sample,16
 ics_top,bench_fixed_latency_ns,2116
 ics_top,bench_latency_spread_cycles,0
-ics_top,cell_area_um2,918043
+ics_top,cell_area_um2,918874
 ics_top,core_area_um2,5.4017e+06
 ics_top,die_area_um2,5.50714e+06
 ics_top,excepted_endpoints,122
 ics_top,exceptions,11
-ics_top,hold_slack_ns,0.05056
+ics_top,hold_slack_ns,0.064456
 ics_top,max_delays_ns,8.138
 ics_top,period_ns,8.138
-ics_top,power_mw,88.7616
-ics_top,setup_slack_ns,0.811164
+ics_top,power_mw,88.0049
+ics_top,setup_slack_ns,0.906778
 ics_top,synth_cells,34477
 ics_top,timed_endpoints,47571
-ics_top,wire_length_um,2.67429e+06
+ics_top,wire_length_um,2.66034e+06
