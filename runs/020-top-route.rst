@@ -254,7 +254,9 @@ all-ones start state), so the row is removed and the top stands open on:
   divider, the coefficient bank and the delay line, though its GDS is the one
   merged here.
 
-None of these is in the layout flow. Each stands in the pending list.
+None of these is in the layout flow. The partition then signed off again on the
+frozen RTL with the same GDS, and ``--only levels`` at the top passes, so that
+row is removed too. The other three stand in the pending list.
 
 Before and after
 ================
