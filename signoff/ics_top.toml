@@ -75,12 +75,39 @@ scheme = "synchroniser"
 from = ["*valid_gap*", "*aligned*"]
 reason = "sticky path status carried into clk_ring by a two-register synchronizer per bit"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_head.d_update*", "u_ring_head.f_update*"]
+reason = "D and F update registers hold still from an accepted update to its acknowledge; clk_bb copies them only on the request that the request synchronizer delivers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_handshake.refused_bb*"]
+reason = "the range check's result is stable in clk_bb before the acknowledge toggles, and clk_ring loads it only on the acknowledge that its synchronizer delivers"
+
+# Stitching joins registers of any tree to the partitions' scan inputs and
+# their scan outputs to the ports. In this mode scan_en holds every such link
+# off, and shift, their only use, runs on clk_test alone.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["u_canceller*.scan_in"]
+modes = ["func"]
+reason = "scan links into the partitions, which only the shift mode uses"
+
+[[crossing]]
+scheme = "other"
+from = ["u_canceller*.scan_out"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan links from the partitions to the ports, which only the shift mode uses"
+
 # scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_canceller0/scan_in[0]" = 0, "u_canceller0/scan_in[1]" = 0, "u_canceller1/scan_in[0]" = 0, "u_canceller1/scan_in[1]" = 0, "u_canceller2/scan_in[0]" = 0, "u_canceller2/scan_in[1]" = 0, "u_canceller3/scan_in[0]" = 0, "u_canceller3/scan_in[1]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are put in during layout, and the RTL ties scan_out low"
+reason = "scan flops and chains are put in during layout, and the RTL ties scan_out low; the partitions' scan_in pins, which layout drives from the top's chain segments, are held too, because with scan_en low each partition reads none of them (its own equivalence proof holds scan_en low)"
 
 [[allow]]
 what = "latch"
