@@ -49,3 +49,16 @@ of the LMS error operand), 91 (near leakage frame), 92 (delay-line read enable
 stuck at 1), 97 (residual saturation status), 109 (delay-line D and F copy in
 every slot after 5) and 110 (bit 12 of the rotation counter). Each gets a
 better test; the bars are met without them.
+
+Rerun with better tests
+=======================
+
+After tests for seven survivors were added (bench commit f8000d2, vectors
+3af14a0), the same checks gave 29 of 30 mutants and 19 of 20 in control logic,
+with 99.55% of lines and 98.64% of branches covered. Survivor 10 (one
+history register of a downconverter without reset) cannot be seen at the
+ports, because everything that reads it is held in reset until it has loaded
+a zero. Survivor 109 (the delay line copying D and F in every slot after slot
+5) is taken as redundant by reasoning, since the copy is read only in slots 6
+to 13 and its inputs change only at the slot-0 and slot-5 edges; no proof
+decided it.
