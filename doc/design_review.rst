@@ -86,7 +86,7 @@ First review
        register. The model does the same.
      - bench run ``resets`` (reset in mid-traffic), gate-level runs from
        random start states with no X at the DAC
-     - passed, run 003; gate level at the partition, run 011
+     - passed, run 003; gate level at both levels, runs 011 and 022
    * - R7
      - A ring reset after an even number of updates leaves the request toggle
        unchanged, a functional reset reloads a refused D, and the reload
@@ -97,7 +97,7 @@ First review
        reset defaults go through the same handshake.
      - bench run ``resets`` (each reset alone in mid-traffic and during a
        transfer), crossings check in sign-off
-     - passed, run 003; crossings at the partition, run 011
+     - passed, run 003; crossings at both levels, runs 011 and 022
    * - R8
      - Rounding a residual of +32,767 to 10 bits gives 512, which wraps to
        -512, so the LMS steps the wrong way on its largest errors.
@@ -115,7 +115,7 @@ First review
        after clk_mac, with hold delay budgeted.
      - placed timing at the slow corner from the first trial netlist, flat
        timing and the related-clock spread report at both corners
-     - placed timing passed, run 002; flat hold open
+     - placed timing passed, run 002; spread passed, run 021; flat hold open (-0.028 ns, run 021)
    * - R10
      - Built as single-stage FIRs, the 16 filters of the chains need about
        96,000 cells against 15,000.
@@ -139,7 +139,7 @@ First review
      - None. Port budgets count from the mean clock arrival at the port
        registers, so the outside launch moves with the tree.
      - port hold in the sign-off timing at the fast corner
-     - open until the top's sign-off
+     - passed, run 022
 
 Second review
 =============
@@ -165,7 +165,7 @@ Second review
        outputs.
      - every bench run clocks its converter models from the forwarded clocks;
        port timing against the forwarded clocks in sign-off
-     - bench passed, run 003; port timing open
+     - passed, runs 003 and 022
    * - C2
      - A functional reset that clears the divider 0.3 ns after a clk_bb edge
        cuts the high pulse to 0.3 ns, so some branches load ``ring_apply``

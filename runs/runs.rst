@@ -89,3 +89,33 @@ files named in the first column.
      - none (global route)
      - 0 router markers, 0 DRC
      - 918,874 um2 cells, 81.3% with macros
+   * - 011 (partition signed off)
+     - c7deaf0
+     - ics_canceller
+     - sign-off, SIGNOFF PASS
+     - +2.014
+     - 0
+     - +0.035
+     - none (global route)
+     - 0
+     - 334,770 um2 cells
+   * - 021 (project checks)
+     - 4425001
+     - both, flat
+     - routed, flat timing and clock spread
+     - +0.956
+     - 0
+     - -0.028 (func, fast, inside the partition)
+     - n/a
+     - n/a
+     - die 3,080.16 x 1,787.94 um
+   * - 022 (top signed off)
+     - ee614d2
+     - ics_top
+     - sign-off, SIGNOFF PASS
+     - +0.907
+     - 0
+     - +0.064
+     - none (global route)
+     - 0
+     - 918,870 um2 cells, 5.51 mm2 die
