@@ -35,3 +35,8 @@ name = "clk_test"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.0]
+
+# partition outline at 58% utilization, at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 570000

@@ -77,3 +77,8 @@ max = 2500
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# die outline from the partition utilization of 58% and the channels, at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 5530000
