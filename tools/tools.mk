@@ -17,6 +17,9 @@ SRAM_MACRO := RM_IHPSG13_2P_512x32_c2_bm_bist
 SRAM_LIB_SLOW := $(KIT_REF)/sg13g2_sram/lib/$(SRAM_MACRO)_slow_1p08V_125C.lib
 TECH_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
 
+# the router's own commands, under the names that the layout scripts call
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # helper that the constraints source for port budgets
 SDC_HELPER_DIR := /opt/signoff
 
