@@ -19,7 +19,8 @@ layout_partition_views := $(layout_partition_dir)/ics_canceller.lef \
   $(foreach corner,$(layout_corners),$(layout_partition_dir)/ics_canceller_$(corner).lib)
 
 layout_env = LAYOUT_LEVEL=$(1) LAYOUT_DIR=$(call layout_dir,$(1)) LAYOUT_NETLIST=$(BUILD)/$(1)/synth.v \
-  LAYOUT_SDC=$(LAYOUT_SDC_$(1)) LAYOUT_PARTITION_DIR=$(layout_partition_dir) PLATFORM_DIR=$(LAYOUT_PLATFORM)
+  LAYOUT_SDC=$(LAYOUT_SDC_$(1)) LAYOUT_PARTITION_DIR=$(layout_partition_dir) PLATFORM_DIR=$(LAYOUT_PLATFORM) \
+  LAYOUT_HOOKS=$(abspath $(LAYOUT_HOOKS))
 
 # The router comes from the tools include; a missing one must stop the stage, not skip it.
 define layout_run
@@ -47,7 +48,8 @@ $(call layout_dir,$(1))/place_global.odb: $(call layout_dir,$(1))/pdn.odb flow/s
 $(call layout_dir,$(1))/scan_stitch.odb: $(call layout_dir,$(1))/place_global.odb flow/scripts/scan_stitch.tcl $(3)
 	$(call layout_run,$(1),scan_stitch)
 
-$(call layout_dir,$(1))/place_detail.odb: $(call layout_dir,$(1))/scan_stitch.odb flow/scripts/place_detail.tcl
+$(call layout_dir,$(1))/place_detail.odb: $(call layout_dir,$(1))/scan_stitch.odb flow/scripts/place_detail.tcl \
+  flow/scripts/spare_cells.tcl
 	$(call layout_run,$(1),place_detail)
 
 # placed timing in each mode, slow corner
@@ -154,7 +156,13 @@ $(call layout_dir,$(1))/route_detail.odb: $(call layout_dir,$(1))/route_global.o
 	$(call layout_env,$(1)) $(PNR) -exit -no_splash -threads $(LAYOUT_ROUTE_THREADS) \
 	  -log $(call layout_dir,$(1))/route_detail.log flow/scripts/route_detail.tcl
 
-$(call layout_dir,$(1))/final.odb: $(call layout_dir,$(1))/route_detail.odb flow/scripts/final.tcl
+# last repairs on the routed database, where its own timing still misses
+$(call layout_dir,$(1))/eco.odb: $(call layout_dir,$(1))/route_detail.odb flow/scripts/eco.tcl \
+  $(LAYOUT_SHIFT_SDC_$(1))
+	$(call layout_env,$(1)) LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC_$(1)) $(PNR) -exit -no_splash -threads $(LAYOUT_ROUTE_THREADS) \
+	  -log $(call layout_dir,$(1))/eco.log flow/scripts/eco.tcl
+
+$(call layout_dir,$(1))/final.odb: $(call layout_dir,$(1))/eco.odb flow/scripts/final.tcl
 	$(call layout_run,$(1),final)
 
 # Cells come from the kit's GDS as they are, wires and vias from the DEF.
@@ -176,7 +184,7 @@ picture-final-$(1): $(call layout_dir,$(1))/final.png
 .PHONY: $(foreach stage,$(layout_backend_stages),$(stage)-$(1)) gds-$(1) picture-final-$(1)
 endef
 
-layout_backend_stages := cts repair_timing route_global route_detail final
+layout_backend_stages := cts repair_timing route_global route_detail eco final
 $(eval $(call layout_backend,ics_canceller))
 $(eval $(call layout_backend,ics_top))
 

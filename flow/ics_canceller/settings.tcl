@@ -4,7 +4,9 @@ set design ics_canceller
 
 # floorplan
 set core_utilization 58.0
-set core_aspect [expr {810.0 / 700.0}]
+# Nearly square, so that four slices and the top's channels come to a die
+# twice as wide as tall (see the outline in the specification).
+set core_aspect 1.03
 set core_margin 5.0
 
 # pins
@@ -64,6 +66,17 @@ set setup_margin 0.0
 # Blocks read about 5 ps worse in flat timing at the top than alone, and hold
 # slack below this has been lost by sign-off before.
 set hold_margin 0.05
+# Windows of the clock pins after the clk_mac pin, ns, from the boundary
+# budget in the specification. In shift all three pins carry clk_test, which
+# reaches clk_bb and clk_ring ahead of clk_mac because it skips the dividers.
+set clock_pin_windows {
+  func  {clk_bb -0.05 0.15}
+  shift {clk_bb -0.40 0.00 clk_ring -0.30 0.05}
+}
+
+# ECO on the routed database: what its own timing still misses after routing
+set eco_setup_margin 0.0
+set eco_hold_margin 0.02
 
 # antennas
 set antenna_cell sg13g2_antennanp

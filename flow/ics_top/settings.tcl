@@ -19,15 +19,15 @@ set sram_halo 10.0
 # floorplan
 set core_margin 10.0
 set edge_strip 75.0
-# Channels from the top's placed cells, scan flops and repair buffers included,
-# measured at global placement of 34,634 cells: north 493,000 um2 (receive
-# chains, delay lines A, clock generator, ring), south 385,000 um2 (delay lines
-# B, transmit chains). Each um of channel height gives about 2,800 um2 of rows
-# (2,750 in the south) after the halos. At 62%, which leaves room for the clock
-# tree and hold buffers under the floorplan check's 70%: north
-# 493,000 / 0.62 / 2,800 = 284 um, south 385,000 / 0.62 / 2,750 = 226 um.
-set north_channel 284.0
-set south_channel 226.0
+# Channels from the top's cells at global placement on this outline, scan
+# flops, repair buffers and spares included: north 434,000 um2 (receive
+# chains, delay lines A, clock generator, ring), south 337,000 um2 (delay
+# lines B, transmit chains). Each um of channel gives about 3,070 um2 of rows
+# outside the halos. At 68%, which leaves the clock tree and hold buffers room
+# under the floorplan check's 70%, the north channel is 220 um and the south
+# one 172 um high.
+set north_channel 220.0
+set south_channel 172.0
 
 # clock generator in the north channel at mid-width, under the clk_mac port
 set clock_generator_pattern *clock_generator*
@@ -114,14 +114,19 @@ set forwarded_clocks {
   clk_dac u_clk_dac_buffer {dac*_data* dac*_valid}
 }
 set forwarded_clock_tolerance 0.1
-# clk_bb 0 to 0.25 ns after clk_mac at each partition's pins, aimed low because
-# the partition's own trees add about 0.2 ns (slow) between the two
-set partition_pin_offsets {clk_mac clk_bb 0.0 0.25 0.05}
+# Each partition's clk_bb pin -0.05 to +0.15 ns after its clk_mac pin, the
+# window that the partition repairs hold for, aimed low because the
+# partition's own trees add about 0.2 ns (slow) between the two.
+set partition_pin_offsets {clk_mac clk_bb -0.05 0.15 0.05}
 
 # repair after the tree
 set setup_margin 0.0
 # Hold into the SRAMs was lost by sign-off below 0.1 ns of margin.
 set hold_margin 0.1
+
+# ECO on the routed database: what its own timing still misses after routing
+set eco_setup_margin 0.0
+set eco_hold_margin 0.02
 
 # antennas
 set antenna_cell sg13g2_antennanp

@@ -124,7 +124,8 @@ proc pin_layers {bterm} {
 # Follows a net back through buffers and inverter pairs to the port that drives it.
 proc driving_port {net} {
   set inversions 0
-  for {set step 0} {$step < 50} {incr step} {
+  # Repair strings long scan enable nets into trees about 50 buffers deep.
+  for {set step 0} {$step < 200} {incr step} {
     if {[llength [$net getBTerms]] > 0} {
       if {$inversions % 2 == 1} {
         return ""
@@ -384,7 +385,8 @@ if {[catch {
   set scan_count 0
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {[dict exists $scan_twins $master_name] && ![scan_excluded [$inst getName]]} {
+    if {[dict exists $scan_twins $master_name] && ![scan_excluded [$inst getName]] \
+        && ![string match $spare_name_pattern [$inst getName]]} {
       lappend plain [$inst getName]
     }
     if {[lsearch -exact [dict values $scan_twins] $master_name] >= 0} {

@@ -63,9 +63,15 @@ proc report_slack_figures {stage corners} {
   foreach corner $corners {
     foreach {delay kind} {max setup min hold} {
       set worst [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
+      # one path a group, so the worst is the least over the groups
       if {[llength $corners] > 1} {
-        set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]
-        set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+        set worst none
+        foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+          set slack [get_property $path slack]
+          if {$worst eq "none" || $slack < $worst} {
+            set worst $slack
+          }
+        }
       }
       set line [format "%s %s %s worst %s ns" $stage $corner $kind $worst]
       puts $line

@@ -9,12 +9,31 @@ source [file join $flow_dir $level settings.tcl]
 set sdc_file $::env(LAYOUT_SDC)
 set stage_start [clock milliseconds]
 
+# The router's own commands come from the tools' hook file.
+if {![info exists ::env(LAYOUT_HOOKS)] || ![file readable $::env(LAYOUT_HOOKS)]} {
+  error "LAYOUT_HOOKS names no readable hook file: include tools/tools.mk"
+}
+source $::env(LAYOUT_HOOKS)
+
 set sram_views RM_IHPSG13_2P_512x32_c2_bm_bist
 set scan_twins {
   sg13g2_dfrbp_1  sg13g2_sdfrbp_1
   sg13g2_dfrbp_2  sg13g2_sdfrbp_2
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+# spare cells, about 1% of a level's cells, in groups that one tie cell holds
+set spare_fraction 0.01
+set spare_group {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_dfrbpq_1}
+set spare_tie_cell sg13g2_tielo
+set spare_name_pattern {spare[0-9]*}
+set spare_flop_pattern sg13g2_dfrbpq_*
+set spare_pins {
+  sg13g2_tielo    {L_LO}
+  sg13g2_nand2_1  {A B}
+  sg13g2_nor2_1   {A B}
+  sg13g2_inv_2    {A}
+  sg13g2_dfrbpq_1 {D CLK RESET_B}
 }
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -88,6 +107,32 @@ proc add_mode {name sdc corners} {
 proc read_constraints {path} {
   tee -variable ::sdc_messages -quiet [list read_sdc $path]
   puts -nonewline $::sdc_messages
+}
+
+# The top brings each partition's clock pins within windows of its clk_mac
+# pin, one set a mode, so the partition's own repairs time a source latency on
+# each pin at both ends of its window. Sign-off and the timing views read the
+# constraints without it. A session of one mode has the functional windows.
+proc apply_pin_window {{modes {}}} {
+  global clock_pin_windows
+  if {![info exists clock_pin_windows]} {
+    return
+  }
+  foreach mode [expr {[llength $modes] ? $modes : [list {}]}] {
+    if {$mode ne {}} {
+      set_mode $mode
+    }
+    set windows [dict get $clock_pin_windows [expr {$mode eq {} ? "func" : $mode}]]
+    foreach {port early late} $windows {
+      set_clock_latency -source -early $early [get_ports $port]
+      set_clock_latency -source -late $late [get_ports $port]
+      puts [format "clock pin window: %s %+.3f to %+.3f ns%s" $port $early $late \
+        [expr {$mode ne {} ? " in $mode" : ""}]]
+    }
+  }
+  if {[llength $modes]} {
+    set_mode [lindex $modes 0]
+  }
 }
 
 proc scan_excluded {name} {

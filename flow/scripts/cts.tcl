@@ -2,11 +2,11 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir scripts clock_report.tcl]
 
 load_stage place_detail $timing_corners
-set_extraction_rules_file $platform/rcx_patterns.rules
+layout_extraction_rules $platform/rcx_patterns.rules
 set block [ord::get_db_block]
 
 # Repairs would otherwise buffer nets against crosstalk, which no limit asks for.
-set_signoff_parts -noise_cures 0
+layout_no_noise_repair
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $routing_adjustments {

@@ -2,8 +2,8 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir scripts clock_report.tcl]
 
 set ::clock_tree_built 1
-load_stage route_detail $timing_corners
-set_extraction_rules_file $platform/rcx_patterns.rules
+load_stage eco $timing_corners
+layout_extraction_rules $platform/rcx_patterns.rules
 set_propagated_clock [all_clocks]
 
 # Plain fill only, because the decap cells break Metal1 spacing (M1.b).

@@ -35,7 +35,13 @@ if {$level eq "ics_canceller"} {
   set partition_height [expr {double([$partition getHeight]) / $dbu}]
   set sram_width [expr {double([$sram getWidth]) / $dbu}]
   set sram_height [expr {double([$sram getHeight]) / $dbu}]
-  set slice_width [expr {max($partition_width + $partition_channel, $sram_width + 2 * $sram_halo)}]
+  # Slices and strips are whole sites, rounded down, so that every gap between
+  # partitions comes out at most the channel width.
+  set slice_width [expr {floor(($partition_width + $partition_channel) / $site_width) * $site_width}]
+  if {$slice_width < $sram_width + 2 * $sram_halo} {
+    error [format "slice %.2f um is narrower than the SRAM and its halos" $slice_width]
+  }
+  set edge_strip [expr {floor($edge_strip / $site_width) * $site_width}]
   set core_width [expr {2 * $edge_strip + 4 * $slice_width}]
   set core_height [expr {2 * $sram_height + $north_channel + $south_channel + $partition_height}]
 }

@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
     error "partition [$inst getName] does not match $partition_pattern"
   }
   regexp {([0-9]+)$} [$inst getName] -> path
-  set x [snap [expr {[slice_left $path] + ($slice_width - $partition_width) / 2.0}] $site_width]
+  set x [expr {[slice_left $path] + floor(($slice_width - $partition_width) / 2.0 / $site_width) * $site_width}]
   place_macro -macro_name [$inst getName] -location [list $x $partition_bottom] -orientation R0 -exact
   $inst setPlacementStatus FIRM
   lappend partitions $inst
@@ -103,7 +103,7 @@ puts "clock generator region: $generator_cells cells"
 # Converter interfaces in the edge strips. Left to the placer, each path's
 # interface sat in its own slice, up to 2 mm from its ports.
 set core_right [expr {double([$core xMax]) / $dbu}]
-foreach {side pattern} $edge_units {
+foreach {side patterns} $edge_units {
   if {$side eq "west"} {
     set strip [list $core_left $core_bottom [expr {$core_left + $edge_strip}] $core_top]
   } else {
@@ -114,14 +114,18 @@ foreach {side pattern} $edge_units {
   $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region ${side}_strip]
   set members 0
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr members
+  foreach pattern $patterns {
+    set matched 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr matched
+      }
     }
-  }
-  if {$members == 0} {
-    error "no cell matches $pattern for the $side strip"
+    if {$matched == 0} {
+      error "no cell matches $pattern for the $side strip"
+    }
+    incr members $matched
   }
   puts "$side strip: $members cells"
 }

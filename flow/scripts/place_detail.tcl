@@ -7,6 +7,9 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+set block [ord::get_db_block]
+source [file join $flow_dir scripts spare_cells.tcl]
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -14,4 +17,4 @@ check_placement -verbose
 save_stage place_detail
 
 # routing estimate
-check_routability -allow_congestion -report_file $results/place_detail.congestion.rpt
+layout_routability_report $results/place_detail.congestion.rpt

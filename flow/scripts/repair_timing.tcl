@@ -4,13 +4,14 @@ source [file join $flow_dir scripts clock_report.tcl]
 # The port budgets follow the tree, whose mean arrival the constraints read.
 set ::clock_tree_built 1
 load_stage cts $timing_corners
-set_extraction_rules_file $platform/rcx_patterns.rules
+layout_extraction_rules $platform/rcx_patterns.rules
 set_propagated_clock [all_clocks]
 
 # Shift mode beside the functional one, because paths between the clock trees
 # that the functional mode leaves to their synchronizers are timed for hold there.
 add_mode shift $::env(LAYOUT_SHIFT_SDC) $timing_corners
 set_propagated_clock [all_clocks]
+apply_pin_window {func shift}
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $routing_adjustments {

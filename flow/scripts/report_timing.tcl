@@ -10,7 +10,7 @@ set report $results/place_detail.$mode.timing.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $report
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_failing_paths -slack_max 0 -max_count 50 -file $results/place_detail.$mode.failing.json
+layout_failing_paths $results/place_detail.$mode.failing.json
 
 set summary [open $results/place_detail.$mode.summary w]
 foreach group [sta::path_group_names] {

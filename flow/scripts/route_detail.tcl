@@ -2,8 +2,9 @@ source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
 load_stage route_global $timing_corners
-set_extraction_rules_file $platform/rcx_patterns.rules
+layout_extraction_rules $platform/rcx_patterns.rules
 set_propagated_clock [all_clocks]
+apply_pin_window
 
 detailed_route -output_drc $results/route_detail.drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1

@@ -3,8 +3,9 @@ source [file join $flow_dir scripts clock_report.tcl]
 
 set ::clock_tree_built 1
 load_stage repair_timing $timing_corners
-set_extraction_rules_file $platform/rcx_patterns.rules
+layout_extraction_rules $platform/rcx_patterns.rules
 set_propagated_clock [all_clocks]
+apply_pin_window
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $routing_adjustments {

@@ -32,6 +32,12 @@ foreach inst [$block getInsts] {
     [$twin findITerm Q] connect $output
   }
   [$twin findITerm SCD] connect $output
+
+  # A destroyed flop leaves its region's group, so its twin joins in its place.
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $twin
+  }
   odb::dbInst_destroy $inst
   $twin rename $name
   incr swapped

@@ -66,14 +66,14 @@ for {set added 0} {1} {incr added} {
   if {$added >= $clock_delay_limit} break
   set best {}
   foreach try $related_tries {
-    begin_trial
+    layout_trial_begin
     foreach clock $try {
       insert_buffer -net [[root_net $clock] getName] -buffer_cell $clock_delay_cell \
         -buffer_name ${clock}_trial -net_name ${clock}_trial
     }
     estimate_parasitics -placement
     set trial [lindex [related_state] 0]
-    end_trial -undo
+    layout_trial_undo
     if {$trial < $distance - 0.005 && ($best eq {} || $trial < [lindex $best 1])} {
       set best [list $try $trial]
     }
@@ -156,7 +156,7 @@ foreach {lead follower low high aim} $partition_pin_offsets {
       set best {}
       foreach pin [list $lead $follower] {
         foreach kind {buffer up} {
-          begin_trial
+          layout_trial_begin
           if {$kind eq "buffer"} {
             insert_buffer -load_pins [list [$inst getName]/$pin] -buffer_cell $clock_delay_cell \
               -buffer_name [$inst getName]_${pin}_trial -net_name [$inst getName]_${pin}_trial
@@ -166,7 +166,7 @@ foreach {lead follower low high aim} $partition_pin_offsets {
           }
           estimate_parasitics -placement
           set trial [lindex [pin_offset_distance $inst $lead $follower $aim] 0]
-          end_trial -undo
+          layout_trial_undo
           if {$moved && $trial < $distance - 0.005 && ($best eq {} || $trial < [lindex $best 2])} {
             set best [list $pin $kind $trial]
           }

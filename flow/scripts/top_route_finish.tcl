@@ -3,8 +3,7 @@
 # Extraction puts a few long nets over their drivers' load limits where the
 # estimates before routing had passed them, so repair runs once more on the
 # extracted wires and routes what it changed.
-repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -hold_margin $hold_margin
+layout_repair_routed $platform/rcx_patterns.rules $hold_margin
 
 # Sign-off reads the slow corner with more wire capacitance than the rules give
 # (the factor below), which left nets within 4% of their load limit over it.

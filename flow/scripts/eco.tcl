@@ -1,0 +1,93 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir scripts clock_report.tcl]
+
+set ::clock_tree_built 1
+load_stage route_detail $timing_corners
+layout_extraction_rules $platform/rcx_patterns.rules
+set_propagated_clock [all_clocks]
+
+# Shift mode too, because routing moves the hold of the paths between clock
+# trees that only shift times.
+add_mode shift $::env(LAYOUT_SHIFT_SDC) $timing_corners
+set_propagated_clock [all_clocks]
+apply_pin_window {func shift}
+set scenes [lmap scene [sta::scenes] {$scene name}]
+set block [ord::get_db_block]
+
+# timing on the extracted wires
+proc extract_for_timing {} {
+  global platform results
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/eco.spef
+  read_spef $results/eco.spef
+}
+extract_for_timing
+report_slack_figures eco_before $scenes
+
+proc worst_slack {delay} {
+  global scenes
+  set worst {}
+  foreach corner $scenes {
+    foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq {} || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return [expr {$worst eq {} ? 1e9 : $worst}]
+}
+
+# Pins and places of every net, so that only the nets that the repair touched
+# lose their wires.
+proc net_signatures {} {
+  global block
+  set signatures {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getOrigin] [$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+set setup_before [worst_slack max]
+set hold_before [worst_slack min]
+puts [format "eco: worst setup %.3f ns, hold %.3f ns, targets %.3f and %.3f ns" \
+  $setup_before $hold_before $eco_setup_margin $eco_hold_margin]
+
+if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin} {
+  puts "eco: nothing to mend"
+} else {
+  set before [net_signatures]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  check_placement -verbose
+
+  set touched 0
+  dict for {name pins} [net_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+  puts "eco: $touched nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $results/eco.drc.rpt \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+  puts "eco: [detailed_route_num_drvs] router markers"
+  extract_for_timing
+  puts [format "eco: worst setup %.3f ns, hold %.3f ns after" [worst_slack max] [worst_slack min]]
+}
+check_antennas -report_file $results/eco.antenna.rpt
+report_slack_figures eco $scenes
+
+save_stage eco
