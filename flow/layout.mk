@@ -190,6 +190,7 @@ $(eval $(call layout_backend,ics_top))
 
 # top: its own pins, clock steps, port buffers and antennas
 $(call layout_dir,ics_top)/cts.odb: flow/scripts/top_clock_roots.tcl flow/scripts/top_clock.tcl
-$(call layout_dir,ics_top)/route_global.odb: flow/scripts/top_route_prepare.tcl
+$(call layout_dir,ics_top)/route_global.odb: flow/scripts/top_route_prepare.tcl flow/scripts/port_buffers.tcl
+$(call layout_dir,ics_canceller)/route_global.odb: flow/scripts/port_buffers.tcl
 $(call layout_dir,ics_top)/floorplan.odb: flow/scripts/top_scan_pins.tcl
 $(call layout_dir,ics_top)/route_detail.odb: flow/scripts/top_route_finish.tcl

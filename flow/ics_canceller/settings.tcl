@@ -81,6 +81,9 @@ set eco_hold_margin 0.02
 # antennas
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
+set route_prepare_script port_buffers.tcl
+set port_buffer_cell sg13g2_buf_2
+set port_buffer_pattern sg13g2_buf_*
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -55,6 +55,11 @@ proc net_signatures {} {
   return $signatures
 }
 
+# A run may ask for more hold margin than the level's settings, to exercise the stage.
+if {[info exists ::env(LAYOUT_ECO_HOLD_MARGIN)]} {
+  set eco_hold_margin $::env(LAYOUT_ECO_HOLD_MARGIN)
+}
+
 set setup_before [worst_slack max]
 set hold_before [worst_slack min]
 puts [format "eco: worst setup %.3f ns, hold %.3f ns, targets %.3f and %.3f ns" \

@@ -17,23 +17,7 @@ foreach {port buffer data_ports} $forwarded_clocks {
   }
 }
 
-# port buffers
-# Timing repair turned some port buffers into inverters and left out the
-# clock, reset and scan ports, so every input port that does not meet exactly
-# one buffer gets one here, kept from later repairs.
-set port_buffers 0
-foreach port [$block getBTerms] {
-  set net [$port getNet]
-  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match $port_buffer_pattern [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
-  set name [$port getName]
-  set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell \
-    -buffer_name port_buffer_[incr port_buffers] -net_name port_net_$port_buffers]
-  set_dont_touch [get_cells [get_name $buffer]]
-  puts "port $name: buffer [get_name $buffer]"
-}
-puts "port buffers added: $port_buffers"
+source [file join $flow_dir scripts port_buffers.tcl]
 
 # load limits with margin
 # A long enable net into an SRAM came out of extraction 3% over its driver's
