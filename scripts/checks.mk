@@ -49,12 +49,14 @@ flat-timing:
 
 .PHONY: flat-timing
 
-# related-clock spread, skew and insertion delay at both corners, functional mode
+# related-clock spread, skew and insertion delay at both corners in the functional mode,
+# and the partitions' clock pin windows in both modes
 clock-spread:
 	@mkdir -p $(CHECKS_DIR)
 	@failed=0; \
-	$(foreach corner,$(flat_corners),$(call flat_session,clock_spread,clock_spread.tcl,func,$(corner),insertion skew spread)) \
-	echo "clock-spread: $(flat_stage) netlists, $$failed of 2 corners failed"; \
+	$(foreach corner,$(flat_corners),$(call flat_session,clock_spread,clock_spread.tcl,func,$(corner),insertion skew spread pin)) \
+	$(foreach corner,$(flat_corners),$(call flat_session,clock_spread,clock_spread.tcl,shift,$(corner),pin)) \
+	echo "clock-spread: $(flat_stage) netlists, $$failed of 4 mode and corner runs failed"; \
 	test $$failed -eq 0
 
 .PHONY: clock-spread
@@ -129,3 +131,56 @@ outline-check:
 	test $$failed -eq 0
 
 .PHONY: outline-check
+
+# ---------------------------------------------------------------------------
+# antennas across the partition edge
+# The partition's abstract states no antenna areas and the kit's deck takes a
+# diode anywhere on the net, so sign-off passes these nets. The check derives
+# a stricter copy of the kit's deck at run time and judges each marker's ratio.
+
+PYTHON ?= python3
+KLAYOUT ?= klayout
+ANTENNA_DIR := $(CHECKS_DIR)/antenna
+ANTENNA_TIMEOUT ?= 7200
+ANTENNA_THREADS ?= 4
+ANTENNA_GDS_ics_canceller ?= $(BUILD)/ics_canceller/layout/final.gds
+ANTENNA_GDS_ics_top ?= $(BUILD)/ics_top/layout/final.gds
+antenna_levels := ics_canceller ics_top
+
+# One level. Arguments: level, GDS, output folder.
+antenna_run = PDK_ROOT=$(PDK_ROOT) $(PYTHON) scripts/antenna_check.py --level $(1) --top $(1) \
+  --gds $(2) --out $(3) --timeout $(ANTENNA_TIMEOUT) --threads $(ANTENNA_THREADS) --klayout $(KLAYOUT)
+
+# Both levels side by side. The GDS is never rebuilt here: a missing one fails.
+antenna-check:
+	@failed=0; \
+	$(foreach level,$(antenna_levels),$(call antenna_run,$(level),$(ANTENNA_GDS_$(level)),$(ANTENNA_DIR)/$(level)) & pid_$(level)=$$!;) \
+	$(foreach level,$(antenna_levels),wait $$pid_$(level) || failed=$$((failed + 1));) \
+	echo "antenna-check: $$failed of $(words $(antenna_levels)) levels failed"; \
+	test $$failed -eq 0
+
+$(addprefix antenna-check-,$(antenna_levels)): antenna-check-%:
+	@$(call antenna_run,$*,$(ANTENNA_GDS_$*),$(ANTENNA_DIR)/$*)
+
+# The self-test strips the antenna cells from a copy of the top and passes
+# only if the check then fails on a ratio above the allowance.
+ANTENNA_BAD_DIR := $(ANTENNA_DIR)/bad
+ANTENNA_BAD_GDS := $(ANTENNA_BAD_DIR)/ics_top_no_antennas.gds
+
+antenna-check-selftest:
+	@mkdir -p $(ANTENNA_BAD_DIR)
+	@test -s $(ANTENNA_GDS_ics_top) || { echo "FAIL antenna-check-selftest: $(ANTENNA_GDS_ics_top) is missing"; exit 1; }
+	@$(KLAYOUT) -b -r tests/cases/antenna/strip_antennas.py -rd input=$(ANTENNA_GDS_ics_top) \
+	  -rd output=$(ANTENNA_BAD_GDS) -rd topcell=ics_top -rd cell=sg13g2_antennanp > $(ANTENNA_BAD_DIR)/strip.log 2>&1 \
+	  || { echo "FAIL antenna-check-selftest: no bad copy, see $(ANTENNA_BAD_DIR)/strip.log"; exit 1; }
+	@grep '^removed' $(ANTENNA_BAD_DIR)/strip.log
+	@$(call antenna_run,ics_top,$(ANTENNA_BAD_GDS),$(ANTENNA_BAD_DIR)/check) > $(ANTENNA_BAD_DIR)/result.txt; \
+	status=$$?; \
+	cat $(ANTENNA_BAD_DIR)/result.txt; \
+	if [ $$status -ne 0 ] && grep -qE '^FAIL antenna-check ics_top: [0-9]+ markers .*; ([^:]*, )?[0-9]+ above 220[,:]' $(ANTENNA_BAD_DIR)/result.txt; then \
+	  echo "PASS antenna-check-selftest: the check fails on the copy without antenna cells"; \
+	else \
+	  echo "FAIL antenna-check-selftest: the check did not fail on ratios above 220 (exit $$status)"; exit 1; \
+	fi
+
+.PHONY: antenna-check $(addprefix antenna-check-,$(antenna_levels)) antenna-check-selftest

@@ -8,6 +8,12 @@ set insertion_limit {clk_mac 4.6 clk_conv 5.0 clk_bb 5.0}
 set skew_limit 0.8
 set spread_limit 0.8
 set tree_fanout 64
+# clock pins of each partition after its clk_mac pin, ns, a mode
+set pin_windows {
+  func  {clk_bb -0.10 0.20}
+  shift {clk_bb -0.45 0.05 clk_ring -0.45 0.10}
+}
+set partition_pattern {u_canceller[0-9]}
 set endpoint_cap 100000
 
 set_propagated_clock [all_clocks]
@@ -25,6 +31,60 @@ proc sink_arrival {pin} {
 
 proc clock_names {pin} {
   lmap clock [get_property $pin clocks] {get_name $clock}
+}
+
+# Each partition's clock pins against its clk_mac pin, at the first cells
+# inside that the pins drive.
+proc pin_arrival {instance port} {
+  set times {}
+  foreach pin [get_pins -of_objects [get_nets $instance/$port] -filter "direction == input"] {
+    if {![string match "$instance/*" [get_full_name $pin]] || [get_property $pin is_hierarchical]} continue
+    lappend times [lindex [sink_arrival $pin] 0]
+  }
+  if {[llength $times] == 0} {
+    fail "no cell inside $instance on its $port pin"
+  }
+  return [tcl::mathfunc::min {*}$times]
+}
+
+proc judge_pin_windows {} {
+  global pin_windows mode corner
+  set instances [lsort [lmap cell [get_cells -filter "ref_name == ics_canceller"] {get_full_name $cell}]]
+  if {[llength $instances] != 4} {
+    fail "expected four partition instances, found [llength $instances]"
+  }
+  foreach instance $instances {
+    set reference [pin_arrival $instance clk_mac]
+    foreach {port low high} [dict get $pin_windows $mode] {
+      set offset [expr {[pin_arrival $instance $port] - $reference}]
+      judge [expr {$offset >= $low && $offset <= $high}] \
+        [format "%s %s %s %s pin %+.3f ns after clk_mac pin, window %+.2f to %+.2f" \
+          $mode $corner $instance $port $offset $low $high]
+    }
+  }
+}
+
+set missed 0
+proc judge {ok line} {
+  global missed report
+  if {$ok} {
+    puts "PASS $line"
+  } else {
+    incr missed
+    puts "FAIL $line"
+  }
+  puts $report $line
+}
+
+# In shift one clock, clk_test, reaches every pin, so only the partitions'
+# pin windows apply.
+if {$mode eq "shift"} {
+  set report [open $::env(FLAT_REPORT) w]
+  puts $report "partition clock pins of ics_top, shift, corner $corner, $source_note"
+  judge_pin_windows
+  close $report
+  puts "note: shift $corner netlists and parasitics: $source_note"
+  exit [expr {$missed > 0}]
 }
 
 # Sinks are the rising-edge registers and the SRAMs' clock pins of each
@@ -140,18 +200,6 @@ dict for {pair count} $endpoint_counts {
 }
 puts $report "$scan_only scan data inputs reached only from lockup latches, left out"
 
-set missed 0
-proc judge {ok line} {
-  global missed report
-  if {$ok} {
-    puts "PASS $line"
-  } else {
-    incr missed
-    puts "FAIL $line"
-  }
-  puts $report $line
-}
-
 # insertion delay and skew per clock
 set arrival {}
 foreach clock $related {
@@ -174,20 +222,39 @@ foreach clock $related {
     [get_full_name [lindex $latest 1]] [lindex $latest 0]]
 }
 
-# worst arrival difference over the cross-ratio pairs
-set worst ""
+# worst arrival difference over the cross-ratio pairs, for the whole design
+# and for the endpoints inside each partition instance
+proc owner {pin} {
+  global partition_pattern
+  set name [get_full_name $pin]
+  set first [lindex [split $name /] 0]
+  return [expr {[regexp "^${partition_pattern}\$" $first] ? $first : "top"}]
+}
+
+set worst {}
 foreach pair $pairs {
   lassign $pair launch starts capture capture_pin
+  set where [owner $capture_pin]
   foreach start $starts {
     set difference [expr {abs([dict get $arrival $capture_pin] - [dict get $arrival $start])}]
-    if {$worst eq "" || $difference > [lindex $worst 0]} {
-      set worst [list $difference $launch $start $capture $capture_pin]
+    foreach key [list all $where] {
+      if {![dict exists $worst $key] || $difference > [lindex [dict get $worst $key] 0]} {
+        dict set worst $key [list $difference $launch $start $capture $capture_pin]
+      }
     }
   }
 }
-lassign $worst difference launch start capture capture_pin
+lassign [dict get $worst all] difference launch start capture capture_pin
 judge [expr {$difference <= $spread_limit}] [format "%s related spread %.3f ns, limit %.1f, %s at %s to %s at %s (%d cross-ratio endpoints)" \
   $corner $difference $spread_limit $launch [get_full_name $start] $capture [get_full_name $capture_pin] [llength $pairs]]
+foreach key [lsort [dict keys $worst]] {
+  if {$key eq "all"} continue
+  lassign [dict get $worst $key] difference launch start capture capture_pin
+  judge [expr {$difference <= $spread_limit}] [format "%s related spread in %s %.3f ns, limit %.1f, %s at %s to %s at %s" \
+    $corner $key $difference $spread_limit $launch [get_full_name $start] $capture [get_full_name $capture_pin]]
+}
+
+judge_pin_windows
 close $report
 
 if {$stage eq "placed"} {

@@ -24,9 +24,23 @@ report_checks -path_delay max -group_path_count 5 -digits 3 >> $::env(FLAT_REPOR
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $::env(FLAT_REPORT)
 
 # Setup here includes recovery and hold includes removal, as the timer groups them.
+# Paths from an input port or to an output port are reported, not judged: their
+# budgets count from the mean clock arrival over the top's own registers, which
+# sign-off takes with the partitions as views, while this session also counts
+# the partitions' registers and the SRAM clock pins into that mean.
+proc port_path {path} {
+  foreach end [list [get_property $path startpoint] [get_property $path endpoint]] {
+    if {[get_property $end is_port]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set path_cap 2000
 set missed 0
 foreach {delay kind} {max setup min hold} {
-  set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+  set paths [find_timing_paths -path_delay $delay -group_path_count $path_cap -endpoint_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
     fail "no $kind paths in mode $mode at $corner"
   }
@@ -38,13 +52,31 @@ foreach {delay kind} {max setup min hold} {
   if {abs($total - $worst) > 0.001} {
     fail "$kind: worst path slack $worst and worst slack $total disagree"
   }
-  set line [format "%s %s %s worst slack %.3f ns, %s -> %s" $mode $corner $kind $worst \
-    [get_full_name [get_property [lindex $paths 0] startpoint]] [get_full_name [get_property [lindex $paths 0] endpoint]]]
-  if {$worst < 0} {
+  set internal {}
+  set port {}
+  foreach path $paths {
+    if {[port_path $path]} {
+      if {$port eq {}} { set port $path }
+    } elseif {$internal eq {}} {
+      set internal $path
+    }
+    if {$internal ne {} && $port ne {}} break
+  }
+  if {$internal eq {}} {
+    fail "$kind: no path between registers and macros among the $path_cap worst in mode $mode at $corner"
+  }
+  set slack [get_property $internal slack]
+  set line [format "%s %s %s worst slack %.3f ns, %s -> %s" $mode $corner $kind $slack \
+    [get_full_name [get_property $internal startpoint]] [get_full_name [get_property $internal endpoint]]]
+  if {$slack < 0} {
     incr missed
     puts "FAIL $line"
   } else {
     puts "PASS $line"
+  }
+  if {$port ne {}} {
+    puts [format "note: %s %s %s worst port path %.3f ns, %s -> %s, judged by sign-off" $mode $corner $kind \
+      [get_property $port slack] [get_full_name [get_property $port startpoint]] [get_full_name [get_property $port endpoint]]]
   }
 }
 if {$stage eq "placed"} {
