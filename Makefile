@@ -115,12 +115,15 @@ early-top: $(BUILD)/ics_top/synth.v
 	$(SIGNOFF_RUN) signoff/ics_top.toml --early $<
 
 # Each level whole from its GDS, the partition first, since the top reads its
-# verdict; then the project's own checks beside the sign-off command.
-signoff: signoff-canceller signoff-top project-checks scan-check-routed bench-far-taps
+# verdict; then the project's own checks beside the sign-off command. With
+# SIGNOFF_RECORD=--record the runs also write their figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
+signoff: signoff-canceller signoff-top project-checks scan-check-routed bench-far-taps antenna-check
 signoff-canceller: gds-ics_canceller abstract-ics_canceller
-	$(SIGNOFF_RUN) signoff/ics_canceller.toml -j 8
+	$(SIGNOFF_RUN) signoff/ics_canceller.toml -j 8 $(SIGNOFF_RECORD)
 signoff-top: signoff-canceller gds-ics_top
-	$(SIGNOFF_RUN) signoff/ics_top.toml -j 8
+	$(SIGNOFF_RUN) signoff/ics_top.toml -j 8 $(SIGNOFF_RECORD)
+antenna-check: gds-ics_canceller gds-ics_top
 .PHONY: signoff signoff-canceller signoff-top
 
 # the shift simulation on the routed netlists of both levels
@@ -138,21 +141,9 @@ $(top_views) &: $(top_layout_dir)/final.odb flow/scripts/abstract.tcl constraint
 	done
 abstract-ics_top: $(top_views)
 
-HANDOFF := $(BUILD)/handoff
-handoff: gds-ics_canceller gds-ics_top abstract-ics_canceller abstract-ics_top
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
-	for level in ics_top ics_canceller; do \
-	  cp $(BUILD)/$$level/layout/final.gds $(HANDOFF)/gds/$$level.gds; \
-	  cp $(BUILD)/$$level/layout/$$level.lef $(HANDOFF)/lef/; \
-	  cp $(BUILD)/$$level/layout/$${level}_slow.lib $(BUILD)/$$level/layout/$${level}_typ.lib \
-	    $(BUILD)/$$level/layout/$${level}_fast.lib $(HANDOFF)/lib/; \
-	  cp $(BUILD)/$$level/layout/final.v $(HANDOFF)/netlist/$$level.v; \
-	  cp $(BUILD)/$$level/layout/final.spef $(HANDOFF)/spef/$$level.spef; \
-	done
-	cp constraints/ics_top.sdc constraints/ics_top_shift.sdc $(HANDOFF)/sdc/
-	ls -R $(HANDOFF)
-.PHONY: abstract-ics_top handoff
+.PHONY: abstract-ics_top
+
+include scripts/handoff.mk
 
 ci:
 	tests/ci.sh
