@@ -70,8 +70,8 @@ set hold_margin 0.05
 # budget in the specification. In shift all three pins carry clk_test, which
 # reaches clk_bb and clk_ring ahead of clk_mac because it skips the dividers.
 set clock_pin_windows {
-  func  {clk_bb -0.05 0.15}
-  shift {clk_bb -0.40 0.00 clk_ring -0.30 0.05}
+  func  {clk_bb -0.10 0.20}
+  shift {clk_bb -0.45 0.05 clk_ring -0.45 0.10}
 }
 
 # ECO on the routed database: what its own timing still misses after routing

@@ -106,7 +106,10 @@ set clock_root_muxes {
   clk_bb   u_clock_generator.u_bb_mux.u_cell
   clk_ring u_clock_generator.u_ring_mux.u_cell
 }
-set sram_clock_lead 0.5
+# Port B reads on clk_mac and needs the lead. Port A writes on clk_bb, and a
+# lead of 0.5 ns there put its clock 0.83 ns ahead of the partitions' last
+# clk_bb registers, over the skew limit of 0.8 ns.
+set sram_clock_lead {A_CLK 0.25 B_CLK 0.5}
 # divided leaves 0 to 0.5 ns after the clk_mac leaves
 set top_related_clocks {clk_mac clk_conv 0.0 0.5 clk_mac clk_bb 0.0 0.5}
 set forwarded_clocks {
@@ -114,10 +117,17 @@ set forwarded_clocks {
   clk_dac u_clk_dac_buffer {dac*_data* dac*_valid}
 }
 set forwarded_clock_tolerance 0.1
-# Each partition's clk_bb pin -0.05 to +0.15 ns after its clk_mac pin, the
-# window that the partition repairs hold for, aimed low because the
-# partition's own trees add about 0.2 ns (slow) between the two.
-set partition_pin_offsets {clk_mac clk_bb -0.05 0.15 0.05}
+# Windows of each partition's clock pins after its clk_mac pin, which the
+# partition repairs hold for. clk_bb is aimed low because the partition's own
+# trees add about 0.2 ns (slow) between the two. clk_ring matters only in
+# shift, where clk_test drives every pin and the offsets equal the functional
+# ones. It came out 0.26 to 0.46 ns early with nothing to steer it, and routing
+# moves it about 0.15 ns later than the tree step estimates, so it is aimed
+# below the middle of its window.
+set partition_pin_offsets {
+  clk_mac clk_bb   -0.10 0.20  0.05
+  clk_mac clk_ring -0.45 0.10 -0.25
+}
 
 # repair after the tree
 set setup_margin 0.0
@@ -126,7 +136,9 @@ set hold_margin 0.1
 
 # ECO on the routed database: what its own timing still misses after routing
 set eco_setup_margin 0.0
-set eco_hold_margin 0.02
+# Flat timing with the partitions' netlists read top paths up to 0.03 ns worse
+# in hold than the top's own session on the partitions' views.
+set eco_hold_margin 0.06
 
 # antennas
 set antenna_cell sg13g2_antennanp

@@ -144,7 +144,12 @@ proc pin_offset_distance {inst lead follower aim} {
   return [list $distance $offsets]
 }
 
+# Only the first pair may move its lead pin, so that a later pair keeps the
+# offsets that an earlier one set.
+set pair_index 0
 foreach {lead follower low high aim} $partition_pin_offsets {
+  set movable [expr {$pair_index == 0 ? [list $lead $follower] : [list $follower]}]
+  incr pair_index
   foreach inst [$block getInsts] {
     if {![regexp "^${partition_pattern}\$" [$inst getName]]} continue
     for {set step 0} {1} {incr step} {
@@ -154,7 +159,7 @@ foreach {lead follower low high aim} $partition_pin_offsets {
       puts "clock $line"
       if {$step >= $clock_delay_limit} break
       set best {}
-      foreach pin [list $lead $follower] {
+      foreach pin $movable {
         foreach kind {buffer up} {
           layout_trial_begin
           if {$kind eq "buffer"} {

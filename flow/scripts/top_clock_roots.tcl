@@ -16,19 +16,19 @@ puts "clock roots: $clock_roots"
 # The partitions' clock pins are sinks with the insertion delay of their timing
 # views, so the tree balances their registers against the top's.
 
-# The read data of an SRAM leaves about 0.7 ns of a clk_mac period, so both
-# SRAM clocks are built ahead of the registers. The tree removes these
-# latencies once it has built them as skew.
-set sram_clock_pins {}
+# The read data of an SRAM leaves about 0.7 ns of a clk_mac period, so the
+# SRAM clocks are built ahead of the registers, each port by its own lead.
+# The tree removes these latencies once it has built them as skew.
+set sram_clock_pins 0
 foreach sram [get_cells -hierarchical -filter "ref_name == $sram_master"] {
-  foreach port {A_CLK B_CLK} {
-    lappend sram_clock_pins [get_pins [get_full_name $sram]/$port]
+  foreach {port lead} $sram_clock_lead {
+    set_clock_latency [expr {-$lead}] [get_pins [get_full_name $sram]/$port]
+    incr sram_clock_pins
   }
 }
-if {[llength $sram_clock_pins] != 16} {
-  error "expected 16 SRAM clock pins, found [llength $sram_clock_pins]"
+if {$sram_clock_pins != 16} {
+  error "expected 16 SRAM clock pins, found $sram_clock_pins"
 }
-set_clock_latency [expr {-$sram_clock_lead}] $sram_clock_pins
 
 # A leaf cluster once joined a register in the north channel with one in the
 # south, 840 um apart through a gap between partitions, and its clock slew
