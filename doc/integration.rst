@@ -13,10 +13,13 @@ ports and their timing are specified in the interface description
 Outline and pin sides
 =====================
 
-The block is a rectangle about twice as wide as it is tall. Our first
-estimate is 3,100 um by 1,500 um. The final die size is derived at RTL
-freeze from the partition's measured area at 58% utilization, which sets the
-width of each path's slice, and these notes will then carry it.
+The block is 3,244.32 um wide and 1,621.62 um tall (5.26 mm2), twice as wide
+as it is tall. The outline follows from the partition, sized at 58%
+utilization to 738.72 by 767.34 um and nearly square, four slices of
+768.48 um, 75 um strips at the west and east edges for the converter
+interfaces, and channels of 220 um (north) and 172 um (south) for the top's
+logic. The gaps between partitions are 29.76 um. The derivation is in the
+specification (giraffe-ics: design specification, Floorplan and outline).
 
 ::
 
@@ -58,6 +61,28 @@ the east edge, so the converters should be placed on those sides.
 
 Signals are routed on Metal1 to Metal5 inside the block. TopMetal1 and
 TopMetal2 carry its power grid.
+
+Spare cells
+===========
+
+Both levels carry spare cells for a later metal-only change, about 1% of
+their cells, placed after global placement on an even grid over the rows:
+36 groups in each partition (123 um apart) and 102 in the top's channels and
+strips (126 um apart). A group is a ``sg13g2_nand2_1``, a ``sg13g2_nor2_1``, a
+``sg13g2_inv_2`` and a ``sg13g2_dfrbpq_1``, all inputs held by the group's own
+``sg13g2_tielo``, outputs open. The gates are marked do-not-touch, so repair
+leaves them in place. The spare flop is clocked by its tie cell, so it is
+never part of a clock tree or a scan chain. The instances are named
+``spareN_0`` to ``spareN_3`` and ``spareN_tie``.
+
+An engineering change on the routed database uses the nearest group: the
+change disconnects the spare's inputs from the tie net, connects them and its
+output to the nets of the change, removes the wires of every net whose pins
+changed, and routes those nets again incrementally, so that only the metal
+and via masks change. The flow's ECO stage, which runs on each level's routed
+database between detailed routing and fill, is the place for such a script.
+As built, it repairs setup and hold on extracted wires in both modes where
+they still miss and routes only the touched nets.
 
 Hand-off views
 ==============

@@ -348,6 +348,20 @@ Sizing
 The sizing parameter is ``FAR_TAPS`` in the package ``ics_pkg`` (accepted 8 to
 24, planned 16). The partition is instantiated with no parameter override.
 
+Cell counts
+-----------
+
+The planned counts were 18,000 cells for the partition and 15,000 for the top
+level, 2,500 of them for the chains of each path. The first synthesis (run 001)
+gave 16,415 for the partition and 34,734 for the top, each path's chains
+taking 7,560. The chains are bound by their storage, not their arithmetic: the
+half-band histories (7, 11 and 19 taps on 16-bit I and Q words, in both
+directions) and the pipeline registers between the shared adders come to
+about 2,000 registers a path, which alone fill the planned 2,500 cells. The
+plan for the top level is therefore 35,000 cells, and for the whole block
+(four partitions and the top, placed, with scan, clock tree and repair
+buffers) about 110,000 against the first estimate of about 87,000.
+
 Floorplan and outline
 =====================
 
@@ -360,25 +374,71 @@ each path next to the SRAM pins: the receive chains, the A delay lines and the
 clock generator in the north channel, the B delay lines and the transmit
 chains in the south one.
 
+The die should be about twice as wide as it is tall. Its height is two SRAM
+rows, the partition and both channels, and its width is four slices, so the
+partition's shape sets the ratio. With the partition of the first outline
+(697.44 by 812.7 um) the die came to 1.72 to 1. The partition is now nearly
+square, which widens every slice and shortens the die by the same area. The
+SRAMs do not widen with the slices, and the top's cells use the rows that are
+left between them.
+
 The sizes follow from the measured areas:
 
 - Partition. Its core is sized from the synthesized cell area (scan flops
-  counted at their own size) at 58% utilization, which gives 697.44 by
-  812.7 um.
-- Slice width. The larger of the partition plus its 30 um channel (727.44 um)
-  and the SRAM plus its two 10 um halos (705.49 um), so 727.44 um.
-- Channels. The top's placed cells need 493,000 um2 in the north channel and
-  385,000 um2 in the south one. At 62% of their rows, which leaves room for the
-  clock tree and hold repair, they are 284 um and 226 um high.
-- Core. 2 x 75 um of edge strips plus four slices, 3,059.76 um, and
+  counted at their own size) at 58% utilization, at a height of 1.03 times its
+  width, which gives a die of 738.72 by 767.34 um (566,850 um2).
+- Slice width. The partition plus its 30 um channel, rounded down to whole
+  sites so that no gap between partitions can exceed 30 um: 768.48 um, gaps of
+  29.76 um. The SRAM and its two 10 um halos need only 705.49 um.
+- Channels. The top's cells at global placement on this outline (scan flops,
+  repair buffers and spare cells included) need 434,000 um2 in the north channel
+  and 337,000 um2 in the south one. Each um of channel gives about 3,070 um2 of
+  rows outside the halos, so at 68%, which leaves room for the clock tree and
+  hold buffers under the floorplan check's 70%, the channels are 220 um and
+  172 um high.
+- Core. 2 x 75 um of edge strips plus four slices, 3,223.68 um, and
   2 x 219.77 um of SRAM rows plus both channels plus the partition,
-  1,762.24 um, each rounded up to whole sites and rows (3,060.00 by
-  1,765.26 um).
+  1,598.88 um, each rounded up to whole sites and rows (3,224.16 by
+  1,598.94 um).
 - Die. The core plus a margin of about 10 um on every side, rounded to sites
-  and rows: 3,080.16 by 1,787.94 um, an area of 5,507,200 um2 (5.51 mm2).
+  and rows: 3,244.32 by 1,621.62 um, an area of 5,261,000 um2 (5.26 mm2), 2.0
+  times as wide as it is tall.
 
-The die is 1.72 times as wide as it is tall, less than the planned two because
-the top's logic needs 2.3 times its planned cells and so taller channels.
+The first outline of this section kept the partition's shape and put the
+clk_conv-rate stages of every chain (converter interfaces, mixers and the
+first half-bands) into 195 um edge strips, to shorten the channels. At global
+placement that outline was 3,318.72 by 1,659.42 um (5.51 mm2) with channels at
+67% and 66%, strips at about 30%, and twice the long-wire buffers (1,370
+against 672), so the squarer partition was chosen (run 030).
+
+Partition clock pins
+--------------------
+
+Each partition has its own clk_mac, clk_bb and clk_ring trees, and the top
+drives all three pins. Hold between the clocks inside a partition depends on
+when the top brings the pins, so their arrival after the clk_mac pin is a
+budget of the boundary, the same at the slow and the fast corner:
+
+=======  ========  ================================
+mode     pin       arrival after the clk_mac pin, ns
+=======  ========  ================================
+func     clk_bb    -0.10 to +0.20
+shift    clk_bb    -0.45 to +0.05
+shift    clk_ring  -0.45 to +0.10
+=======  ========  ================================
+
+In shift clk_test drives every pin. It reaches the clk_bb pin about 0.3 ns
+(slow) earlier than in the functional mode because it does not pass the
+divider, and clk_ring, which is asynchronous in the functional mode, is then
+timed against clk_mac.
+
+The partition's layout repairs setup and hold with source latencies on its
+clk_bb and clk_ring pins at both ends of these windows, in its own flow only.
+The partition's sign-off and its timing views use the constraints without
+them. The top's clock tree aims each instance's clk_bb pin at +0.05 ns and its
+clk_ring pin at -0.25 ns after the clk_mac pin, estimated at the tree step,
+and the project's clock-spread check reports every instance's offsets against
+the windows in both modes at both corners.
 
 RTL freeze
 ==========

@@ -119,3 +119,14 @@ files named in the first column.
      - none (global route)
      - 0
      - 918,870 um2 cells, 5.51 mm2 die
+   * - 030 (outline, clock windows)
+     - 4bad53c to e7fb363
+     - both, flat
+     - routed, flat timing, clock spread, outline; top sign-off (second
+       window set)
+     - +0.647 (top, sign-off timing groups)
+     - 0
+     - +0.079 (top), +0.090 (flat, fast)
+     - none (global route)
+     - 0 router markers
+     - die 3,244.32 x 1,621.62 um, 5.26 mm2
