@@ -141,6 +141,11 @@ $(top_views) &: $(top_layout_dir)/final.odb flow/scripts/abstract.tcl constraint
 	done
 abstract-ics_top: $(top_views)
 
+# The integration notes' pin table, generated from the top's abstract and committed.
+pin-table: $(top_layout_dir)/ics_top.lef scripts/pin_table.py
+	python3 scripts/pin_table.py $< --macro ics_top --out doc/ics_top_pins.rst
+.PHONY: pin-table
+
 .PHONY: abstract-ics_top
 
 include scripts/handoff.mk
