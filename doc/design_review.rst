@@ -115,9 +115,9 @@ First review
        after clk_mac, with hold delay budgeted.
      - placed timing at the slow corner from the first trial netlist, flat
        timing and the related-clock spread report at both corners
-     - placed timing passed, run 002; spread passed, run 021; flat hold
-       missed in run 021 (-0.028 ns), passed with the partition clock
-       windows, run 030
+     - placed timing passed, run 002; spread passed, runs 021 and 031; flat
+       hold missed in run 021 (-0.028 ns), passed with the partition clock
+       windows, runs 030 and 031
    * - R10
      - Built as single-stage FIRs, the 16 filters of the chains need about
        96,000 cells against 15,000.
@@ -143,7 +143,7 @@ First review
      - None. Port budgets count from the mean clock arrival at the port
        registers, so the outside launch moves with the tree.
      - port hold in the sign-off timing at the fast corner
-     - passed, run 022
+     - passed, runs 022 and 031
 
 Second review
 =============
@@ -169,7 +169,7 @@ Second review
        outputs.
      - every bench run clocks its converter models from the forwarded clocks;
        port timing against the forwarded clocks in sign-off
-     - passed, runs 003 and 022
+     - passed, runs 003, 022 and 031
    * - C2
      - A functional reset that clears the divider 0.3 ns after a clk_bb edge
        cuts the high pulse to 0.3 ns, so some branches load ``ring_apply``

@@ -7,11 +7,12 @@ cancellers (``ics_canceller``) and eight SRAMs placed inside it. The chip
 supplies two functional clocks, a scan clock, two resets and one supply, and
 connects four ADCs on the west edge, four DACs on the east edge, the register
 ring host on the north edge and the scan controller on the south edge. The
-ports and their timing are specified in the interface description
-(giraffe-ics: block interface).
+ports, their functions and their full timing budgets are given in the
+interface description (giraffe-ics: block interface). Figures below name the
+run that measured them (``runs/``).
 
-Outline and pin sides
-=====================
+Outline and pins
+================
 
 The block is 3,244.32 um wide and 1,621.62 um tall (5.26 mm2), twice as wide
 as it is tall. The outline follows from the partition, sized at 58%
@@ -33,99 +34,20 @@ specification (giraffe-ics: design specification, Floorplan and outline).
         +----------------------------------------------------------------+
                                   south: scan
 
-Each path is a vertical slice, path 0 at the west. The ADC capture registers
-sit in a strip along the west edge and the DAC registers in a strip along
-the east edge, so the converters should be placed on those sides.
+The converter interfaces of all four paths sit in the edge strips, beside
+their ports, so the converters should be placed on those sides. Signals are
+routed on Metal2 to Metal5 inside the block, and pins are on Metal3 (west
+and east) and Metal4 (north and south). TopMetal1 and TopMetal2 carry the
+power grid. The pin table below is generated from the block's LEF abstract.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 58 30
-
-   * - edge
-     - ports
-     - pin layer
-   * - north
-     - ``clk_mac`` (at the centre), ``clk_ring``, ``clk_test``, ``rst_n``,
-       ``rst_ring_n``, ``ring_in``, ``ring_capture``, ``ring_shift``,
-       ``ring_update``, ``ring_out``
-     - Metal4
-   * - west
-     - ``adc0_*`` to ``adc3_*``, ``clk_adc``
-     - Metal3
-   * - east
-     - ``dac0_*`` to ``dac3_*``, ``clk_dac``
-     - Metal3
-   * - south
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - Metal4
-
-Signals are routed on Metal1 to Metal5 inside the block. TopMetal1 and
-TopMetal2 carry its power grid.
-
-Spare cells
-===========
-
-Both levels carry spare cells for a later metal-only change, about 1% of
-their cells, placed after global placement on an even grid over the rows:
-36 groups in each partition (123 um apart) and 102 in the top's channels and
-strips (126 um apart). A group is a ``sg13g2_nand2_1``, a ``sg13g2_nor2_1``, a
-``sg13g2_inv_2`` and a ``sg13g2_dfrbpq_1``, all inputs held by the group's own
-``sg13g2_tielo``, outputs open. The gates are marked do-not-touch, so repair
-leaves them in place. The spare flop is clocked by its tie cell, so it is
-never part of a clock tree or a scan chain. The instances are named
-``spareN_0`` to ``spareN_3`` and ``spareN_tie``.
-
-An engineering change on the routed database uses the nearest group: the
-change disconnects the spare's inputs from the tie net, connects them and its
-output to the nets of the change, removes the wires of every net whose pins
-changed, and routes those nets again incrementally, so that only the metal
-and via masks change. The flow's ECO stage, which runs on each level's routed
-database between detailed routing and fill, is the place for such a script.
-As built, it repairs setup and hold on extracted wires in both modes where
-they still miss and routes only the touched nets.
-
-Hand-off views
-==============
-
-The Makefile builds every view from a clean checkout. The views below are
-the ones that the chip integration takes. Where the table names no target,
-the Makefile does not define one yet.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 48 30
-
-   * - view
-     - content
-     - make target
-   * - GDS
-     - the block with both partitions' layouts merged, and the SRAMs
-     - not defined yet
-   * - LEF
-     - abstract of ``ics_top`` with its pins, obstructions and supply pins
-     - not defined yet
-   * - Liberty
-     - timing view of ``ics_top``, one file per corner (slow, fast and
-       typical)
-     - not defined yet
-   * - netlist
-     - routed Verilog netlist of ``ics_top``, with the partitions as
-       instances of ``ics_canceller`` and its own netlist beside it
-     - not defined yet (``make synth`` gives the synthesized netlists)
-   * - SPEF
-     - parasitics of the routed block, one file per corner
-     - not defined yet
-   * - SDC
-     - constraints of the functional and the shift modes
-       (``constraints/ics_top.sdc``, ``constraints/ics_top_shift.sdc``)
-     - committed sources, no build step
+.. include:: ics_top_pins.rst
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 16 56
+   :widths: 14 14 14 58
 
    * - clock
      - frequency
@@ -145,16 +67,91 @@ Clocks
      - 40.0
      - Scan shift only. It runs while ``test_mode`` is high.
 
-The block's insertion delay from the port is at most 4.6 ns for clk_mac and
-at most 5.0 ns for the divided clocks, and its skew within one clock at most
-0.8 ns. The block is timed with a setup uncertainty of 0.25 ns on clk_mac,
-1.5 ns on clk_ring and 1.0 ns on clk_test, and 0.05 ns for hold, so the
-jitter of the chip's clocks must stay within these figures.
+The block returns clk_conv on ``clk_adc`` (west) and ``clk_dac`` (east). The
+converters must take their sample clock from these outputs, because every
+converter budget counts from them. The ADC launches on the rising edge of
+``clk_adc`` and the DAC samples on the rising edge of ``clk_dac``. Both
+clocks stop low while the functional reset holds the block and restart at
+the same phase against the frame, so the converters must tolerate a stopped
+clock. In the shift mode they carry clk_test.
 
-The block returns clk_conv on ``clk_adc`` and ``clk_dac``. The converters
-must take their sample clock from these outputs, because their port budgets
-count from them. Both stop low while the functional reset holds the block,
-and the converters must tolerate a stopped clock.
+The jitter of the chip's clocks must stay within the block's uncertainties:
+0.25 ns on clk_mac, 1.5 ns on clk_ring and 1.0 ns on clk_test for setup, and
+0.05 ns for hold.
+
+Measured on the routed block with the partitions' netlists, flat, at the
+slow corner (fast in parentheses), run 031:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion from the port, ns
+     - limit, ns
+     - skew, ns (limit 0.8)
+   * - clk_mac
+     - 2.786 (1.256)
+     - 4.6
+     - 0.647 (0.325)
+   * - clk_conv
+     - 3.117 (1.419)
+     - 5.0
+     - 0.207 (0.164)
+   * - clk_bb
+     - 3.067 (1.356)
+     - 5.0
+     - 0.318 (0.207)
+
+The skews include the SRAM clock pins, which the tree builds ahead of the
+registers on purpose (0.5 ns on the read ports, 0.25 ns on the write ports).
+The worst arrival difference between related clocks at the cross-ratio
+endpoints is 0.410 (0.185) ns against 0.8 ns. Each partition's clk_bb pin arrives
+within its window after its clk_mac pin (specification, Partition clock
+pins).
+
+Port budgets
+============
+
+Every input is timed as driven by a ``sg13g2_buf_4`` and every output into
+20 fF. The budgets count from the clock named below, at the mean arrival of
+that clock's registers inside the block, so the outside launch moves with the
+tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, max / min, ns
+     - output delay, max / min, ns
+   * - ``adcN_data``, ``adcN_valid``
+     - ``clk_adc`` at its port
+     - 7.0 / 1.0
+     -
+   * - ``dacN_data``, ``dacN_valid``
+     - ``clk_dac`` at its port
+     -
+     - 7.0 / 1.0
+   * - ``ring_in``, ``ring_capture``, ``ring_shift``, ``ring_update``
+     - clk_ring, rising edge
+     - 20.0 / 0.0
+     -
+   * - ``ring_out``
+     - clk_ring, falling edge
+     -
+     - 10.0 / 0.0
+   * - ``scan_in``, ``scan_out`` (shift)
+     - clk_test
+     - 10.0 / 0.0
+     - 10.0 / 0.0
+   * - ``rst_n``, ``rst_ring_n``
+     - none
+     - at most 8.138 ns to the synchronizers, no hold check
+     -
+   * - ``test_mode``, ``scan_en``
+     - static
+     - constant in each mode
+     -
 
 Resets and modes
 ================
@@ -180,102 +177,159 @@ clk_mac and clk_ring must run during the reset:
      - the ring and the settings handshake, and the settings together with
        ``rst_n``
 
-``test_mode`` and ``scan_en`` must be held low in the functional mode. In the
-shift mode both are high, clk_test runs, clk_mac and clk_ring are held low,
-and the resets are held inactive inside the block. The block is timed in
-these two modes only, so capture cycles are not timed.
+``test_mode`` and ``scan_en`` must be held low in the functional mode. The
+block is timed in two modes only, functional and shift, so capture cycles
+are not timed.
 
 Power
 =====
 
-The block has one supply, ``VDD`` and ``VSS``, with its supply pins on the
-TopMetal2 straps that cross the whole die. The partitions' TopMetal1 pins are
-joined from these straps, and the SRAMs' ``VDD``, ``VDDARRAY`` and ``VSS``
-pins are joined by Metal5 straps. The block is timed at 1.08 V in the slow
-corner.
+The block has one supply, ``VDD`` and ``VSS``, at 1.2 V nominal and timed
+down to 1.08 V. Its pins are the TopMetal2 straps that cross the whole die
+(2.2 um wide, 50.4 um apart). The partitions' TopMetal1 pins are joined from
+these straps, and the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins by
+Metal5 straps over each SRAM.
 
-The 3% static drop allowed per rail is shared between the levels, because
-their drops add. The partition may drop 1.5% from its own pins and the top
-1.5% from the block's pins. The 3% counts from the block's TopMetal2 pins, so
-any drop in the chip's grid up to those pins comes on top of it.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top level
+     - limit
+   * - static IR drop, per rail, from the level's own pins
+     - 0.037%
+     - 0.065%
+     - 1.5% per level, 3% together
+   * - power on the workload, typical corner
+     - 13.08 mW
+     - 89.7 mW (the partitions and SRAMs included)
+     -
+
+The drop counts from the block's TopMetal2 pins, so any drop in the chip's
+grid up to those pins comes on top of it. The power and the drop rest on the
+SRAM's typical-corner model and its abstract's supply pins, so the SRAMs'
+share of both is an estimate.
 
 Scan
 ====
 
-The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``,
-balanced within 10% of each other. Each chain is a segment of top-level flops
-followed by one of the partitions' chains, so chains 2k and 2k + 1 pass
-through canceller k (``u_canceller0`` to ``u_canceller3``). A chain that
-passes from one clock tree to another does so through a lockup latch, and
-none ends on the first stage of a synchronizer. The SRAMs and the clock
-dividers are not in the chains. The chains are stitched in the layout, so
-``scan_out`` is tied to zero in the RTL and only the routed netlist carries
-them. Chain lengths are to be measured once the chains are stitched.
+The block has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``, of 2,583
+or 2,584 registers each (0.04% apart), 20,667 registers in all. Each chain is
+a segment of top-level flops followed by one of the partitions' chains (1,439
+registers each), so chains 2k and 2k + 1 pass through canceller k. A chain
+that passes from one clock tree to another does so through a lockup latch
+(24 in the top, 3 in each partition), and none ends on the first stage of a
+synchronizer. The SRAMs, the clock dividers and the spare flops are not in
+the chains.
+
+To shift, the tester holds ``test_mode`` and ``scan_en`` high, holds clk_mac
+and clk_ring low, and runs clk_test at up to 25 MHz. Each chain then shifts
+in 2,582 to 2,584 clk_test cycles from ``scan_in`` to ``scan_out``.
+``test_mode`` selects clk_test at every clock root and holds the resets
+inactive. The block is not timed for capture, so a capture cycle must be
+slow. A shift simulation of the routed netlists passes every chain (run 031).
+
+Spare cells
+===========
+
+Both levels carry spare cells for a later metal-only change, about 1% of
+their cells, placed after global placement on an even grid over the rows:
+36 groups in each partition (123 um apart) and 102 in the top's channels and
+strips (126 um apart). A group is a ``sg13g2_nand2_1``, a ``sg13g2_nor2_1``, a
+``sg13g2_inv_2`` and a ``sg13g2_dfrbpq_1``, all inputs held by the group's own
+``sg13g2_tielo``, outputs open. The gates are marked do-not-touch, so repair
+leaves them in place. The spare flop is clocked by its tie cell, so it is
+never part of a clock tree or a scan chain. The instances are named
+``spareN_0`` to ``spareN_3`` and ``spareN_tie``.
+
+An engineering change on the routed database uses the nearest group. The
+change disconnects the spare's inputs from the tie net, connects them and its
+output to the nets of the change, removes the wires of every net whose pins
+changed, and routes those nets again incrementally, so that only the metal
+and via masks change. The flow's ECO stage, which runs on each level's routed
+database between detailed routing and fill, is the place for such a script.
+As built, it repairs setup and hold on extracted wires in both modes where
+they still miss and routes only the touched nets (run 030).
+
+Hand-off views
+==============
+
+``make handoff`` collects the views below from the signed-off databases of
+both levels into ``build/handoff/`` and writes ``manifest.csv`` with each
+file's level, corner, mode, checksum, source, and the commit that made it.
+It then reads each view back (``make handoff-check``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - view
+     - content
+     - read back
+   * - GDS
+     - ``ics_top`` with the partitions and SRAMs merged, and
+       ``ics_canceller``
+     - in KLayout: top cell, die box, partitions and SRAMs present with
+       geometry
+   * - LEF
+     - abstracts of ``ics_top`` and ``ics_canceller`` with pins,
+       obstructions and supply pins
+     - pins against the netlist's ports, size against the die
+   * - Liberty
+     - timing views of both levels at the slow, typical and fast corners
+     - the top's netlist on the partition's LEF and Liberty reproduces
+       sign-off's worst setup and hold within 5 ps
+   * - netlist
+     - routed Verilog of both levels, the top with the partitions as
+       instances of ``ics_canceller``
+     - with the views above
+   * - SPEF
+     - both levels at each extraction corner, from sign-off's extraction
+     - with the views above
+   * - SDC
+     - both levels, functional and shift mode, one file a corner, written
+       out so that they stand alone without the sign-off helper that the
+       constraint sources use
+     - equal worst slack per clock and equal endpoints against the sources
+
+What the chip must check
+========================
+
+The block is signed off as a hard macro. These items are left to the chip:
+
+- Metal density. The block carries no metal fill, and the density rules were
+  not run on it, because density depends on the chip's fill around it.
+- The SRAMs' insides. DRC and LVS take the kit's SRAM as a black box.
+- The antenna rules across the block's edge. The block's inputs have antenna
+  diodes and a stricter copy of the kit's antenna deck passes on both levels
+  (run 031), but the chip's nets into the block can add metal.
+- Capture timing in test, which the block does not time.
+- Clocks at the converters. The block times its converter ports against
+  ``clk_adc`` and ``clk_dac`` at its own pins, so the board's delay from those
+  pins to the converters must be within the converters' share of the budgets.
 
 Pipeline latencies
 ==================
 
-Every path has the same latency, in clk_conv cycles, whatever phase its
-converter started in and over any number of resets. The table lists the
-stages in the order a sample passes them. The design column is the figure
-that the RTL contract or the reference model sets, and the measured column
-is filled from the testbench's latency run.
+Every path has the same latency whatever phase its converter started in and
+over any number of resets. The testbench measures it on the RTL in its
+latency run (ten resets, two programmed delays) and on the gate-level
+netlists in sign-off's bench (run 031).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 36 22 18
+   :widths: 40 30 30
 
-   * - stage
-     - from, to
+   * - figure
      - design
      - measured
-   * - ADC capture
-     - word on the port in conv cycle g, to the capture register
-     - 1 clk_conv cycle
-     - to be measured
-   * - alignment
-     - capture register, to the aligned stream
-     - 8 - p clk_conv cycles
-     - to be measured
-   * - receive chain
-     - aligned frame, to rx(n) at the partition
-     - 2 frames
-     - to be measured
-   * - canceller
-     - rx(n) at the slot-0 edge of frame n, to e(n) at the slot-8 edge of
-       frame n + 1
-     - 24 clk_mac cycles (195.3 ns)
-     - to be measured
-   * - delay line
-     - e(n) on ``res_data``, to u(n + D) on ``fwd_data``
-     - D - 1 frames
-     - to be measured
-   * - transmit chain
-     - u(m) on ``fwd_data``, to transmit frame m + 1
-     - 1 frame
-     - to be measured
-   * - phase restore and DAC
-     - transmit sample c, to the DAC port in conv cycle c + p + 1
-     - p + 1 clk_conv cycles
-     - to be measured
-   * - loop latency N0
-     - forward read of u(m), to its return at rx
-     - 14 samples (provisional)
-     - to be measured
-   * - ADC port to DAC port, less D
-     - worst path
+   * - clk_mac cycles per sample
+     - at most 16
+     - 16
+   * - ADC port to DAC port, less the programmed delay D
      - at most 2,500 ns
-     - to be measured
-   * - D and F apply
-     - ``ring_apply`` in frame a, to the first sample governed
-     - sample a + 1
-     - to be measured
-   * - canceller settings apply
-     - ``ring_apply`` in frame a, to the first sample and the first update
-       governed
-     - not yet specified
-     - to be measured
-   * - settings handshake
-     - update sampled at edge t, to busy low
-     - 8 to 11 clk_ring cycles, 13 at worst
-     - to be measured
+     - 260 clk_mac cycles (2,115.9 ns) in all four paths after every reset
+   * - spread between paths and resets
+     - 0 cycles
+     - 0 cycles

@@ -358,9 +358,10 @@ taking 7,560. The chains are bound by their storage, not their arithmetic: the
 half-band histories (7, 11 and 19 taps on 16-bit I and Q words, in both
 directions) and the pipeline registers between the shared adders come to
 about 2,000 registers a path, which alone fill the planned 2,500 cells. The
-plan for the top level is therefore 35,000 cells, and for the whole block
-(four partitions and the top, placed, with scan, clock tree and repair
-buffers) about 110,000 against the first estimate of about 87,000.
+plan for the top level is therefore 35,000 cells after synthesis. The whole
+block then synthesizes to about 100,000 cells, and placed and routed, with
+scan flops, clock trees, repair buffers, antenna and spare cells, to about
+120,000 against the first estimate of about 87,000.
 
 Floorplan and outline
 =====================

@@ -130,3 +130,14 @@ files named in the first column.
      - none (global route)
      - 0 router markers
      - die 3,244.32 x 1,621.62 um, 5.26 mm2
+   * - 031 (closing sign-off)
+     - 1440b98
+     - both, clean checkout
+     - ``make signoff``: SIGNOFF PASS at both levels, every project check
+       passing
+     - +0.647 (top), +1.764 (partition), +0.888 (flat)
+     - 0
+     - +0.079 (top), +0.078 (partition), +0.075 (flat)
+     - none (global route)
+     - 0 at both levels, strict antenna deck 0
+     - die 3,244.32 x 1,621.62 um, 5.26 mm2
