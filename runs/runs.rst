@@ -141,3 +141,14 @@ files named in the first column.
      - none (global route)
      - 0 at both levels, strict antenna deck 0
      - die 3,244.32 x 1,621.62 um, 5.26 mm2
+   * - 032 (hand-off, release)
+     - 1440b98
+     - both
+     - hand-off views read back (29 of 29 sessions), ``--release`` SIGNOFF
+       PASS at both levels
+     - +0.647 (top, reproduced from the views within 0.001 ps)
+     - 0
+     - +0.079 (top)
+     - n/a
+     - 0 (extra rules left out by the release runs)
+     - 30 hand-off files
