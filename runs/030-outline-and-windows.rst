@@ -136,7 +136,7 @@ port paths as notes.
 
 With the last windows the partition's repair after the tree placed 418 hold
 buffers. ``make flat-timing clock-spread outline-check`` passed every item
-(``build/lead_checks4.log``, commit e7fb363):
+(commit e7fb363):
 
 ::
 
