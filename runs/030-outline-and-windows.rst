@@ -1,6 +1,6 @@
-==============================================================
+=================================================================
 Run 030: a new outline, partition clock windows and the ECO stage
-==============================================================
+=================================================================
 
 Run 021 left three misses: the die at 1.72 to 1 against about two, one gap
 between partitions at 30.24 um, and flat hold at -0.028 ns inside the
