@@ -29,10 +29,10 @@ modes = ["func"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.5]
 
-# scan shift mode
+# scan shift and capture modes
 [[timing.clock]]
 name = "clk_test"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.0]
 

@@ -25,6 +25,11 @@ vars = { HOLD_TEST_INPUTS = "1" }
 name = "shift"
 sdc = ["constraints/ics_canceller_shift.sdc"]
 
+# scan_en is free in this mode and timed on clk_test
+[[mode]]
+name = "capture"
+sdc = ["constraints/ics_canceller_capture.sdc"]
+
 # port budgets, from the partition's share of each period
 [[timing.port]]
 name = ["frame_start", "ref_parity", "ref_a_data", "ref_b_data", "rst_mac_n"]

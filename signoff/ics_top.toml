@@ -27,6 +27,11 @@ vars = { HOLD_TEST_INPUTS = "1" }
 name = "shift"
 sdc = ["constraints/ics_top_shift.sdc"]
 
+# scan_en is free in this mode and timed on clk_test
+[[mode]]
+name = "capture"
+sdc = ["constraints/ics_top_capture.sdc"]
+
 # forwarded converter clocks, which capture the DAC ports
 [[timing.clock]]
 name = ["clk_adc", "clk_dac"]
@@ -62,8 +67,8 @@ reason = "outside pins, released by the reset synchronizers in clk_mac, clk_ring
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "rst_ring_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers in shift, and the raw resets reach only their clear pins"
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers in shift and capture, and the raw resets reach only their clear pins"
 
 [[crossing]]
 scheme = "synchroniser"
