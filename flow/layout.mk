@@ -9,6 +9,10 @@ LAYOUT_SDC_ics_canceller ?= constraints/ics_canceller.sdc
 LAYOUT_SDC_ics_top ?= constraints/ics_top.sdc
 LAYOUT_SHIFT_SDC_ics_canceller ?= constraints/ics_canceller_shift.sdc
 LAYOUT_SHIFT_SDC_ics_top ?= constraints/ics_top_shift.sdc
+LAYOUT_CAPTURE_SDC_ics_canceller ?= constraints/ics_canceller_capture.sdc
+LAYOUT_CAPTURE_SDC_ics_top ?= constraints/ics_top_capture.sdc
+layout_test_sdcs = $(LAYOUT_SHIFT_SDC_$(1)) $(LAYOUT_CAPTURE_SDC_$(1))
+layout_test_env = LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC_$(1)) LAYOUT_CAPTURE_SDC=$(LAYOUT_CAPTURE_SDC_$(1))
 
 layout_levels := ics_canceller ics_top
 layout_stages := floorplan pdn place_global scan_stitch place_detail
@@ -61,12 +65,16 @@ $(call layout_dir,$(1))/place_detail.shift.timing.rpt: $(call layout_dir,$(1))/p
   flow/scripts/report_timing.tcl $(LAYOUT_SHIFT_SDC_$(1))
 	$(call layout_run,$(1),report_timing,LAYOUT_MODE=shift LAYOUT_SDC=$(LAYOUT_SHIFT_SDC_$(1)),.shift)
 
+$(call layout_dir,$(1))/place_detail.capture.timing.rpt: $(call layout_dir,$(1))/place_detail.odb \
+  flow/scripts/report_timing.tcl $(LAYOUT_CAPTURE_SDC_$(1))
+	$(call layout_run,$(1),report_timing,LAYOUT_MODE=capture LAYOUT_SDC=$(LAYOUT_CAPTURE_SDC_$(1)),.capture)
+
 $(call layout_dir,$(1))/place_detail.png: $(call layout_dir,$(1))/place_detail.odb flow/scripts/picture.tcl
 	$(call layout_env,$(1)) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_splash -gui -exit \
 	  -threads $(LAYOUT_THREADS) -log $(call layout_dir,$(1))/picture.log flow/scripts/picture.tcl
 
 $(foreach stage,$(layout_stages),$(eval $(stage)-$(1): $(call layout_dir,$(1))/$(stage).odb))
-timing-$(1): $(call layout_dir,$(1))/place_detail.func.timing.rpt $(call layout_dir,$(1))/place_detail.shift.timing.rpt
+timing-$(1): $(foreach mode,func shift capture,$(call layout_dir,$(1))/place_detail.$(mode).timing.rpt)
 picture-$(1): $(call layout_dir,$(1))/place_detail.png
 .PHONY: $(foreach stage,$(layout_stages),$(stage)-$(1)) timing-$(1) picture-$(1)
 endef
@@ -141,15 +149,16 @@ space := $(subst ,, )
 
 define layout_backend
 $(call layout_dir,$(1))/cts.odb: $(call layout_dir,$(1))/place_detail.odb flow/scripts/cts.tcl \
-  flow/scripts/clock_report.tcl
-	$(call layout_run,$(1),cts)
+  flow/scripts/clock_report.tcl $(call layout_test_sdcs,$(1))
+	$(call layout_run,$(1),cts,$(call layout_test_env,$(1)))
 
 $(call layout_dir,$(1))/repair_timing.odb: $(call layout_dir,$(1))/cts.odb flow/scripts/repair_timing.tcl \
-  $(LAYOUT_SHIFT_SDC_$(1))
-	$(call layout_run,$(1),repair_timing,LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC_$(1)))
+  $(call layout_test_sdcs,$(1))
+	$(call layout_run,$(1),repair_timing,$(call layout_test_env,$(1)))
 
-$(call layout_dir,$(1))/route_global.odb: $(call layout_dir,$(1))/repair_timing.odb flow/scripts/route_global.tcl
-	$(call layout_run,$(1),route_global)
+$(call layout_dir,$(1))/route_global.odb: $(call layout_dir,$(1))/repair_timing.odb flow/scripts/route_global.tcl \
+  $(call layout_test_sdcs,$(1))
+	$(call layout_run,$(1),route_global,$(call layout_test_env,$(1)))
 
 # The router runs on a thread count of its own.
 $(call layout_dir,$(1))/route_detail.odb: $(call layout_dir,$(1))/route_global.odb flow/scripts/route_detail.tcl
@@ -158,8 +167,8 @@ $(call layout_dir,$(1))/route_detail.odb: $(call layout_dir,$(1))/route_global.o
 
 # last repairs on the routed database, where its own timing still misses
 $(call layout_dir,$(1))/eco.odb: $(call layout_dir,$(1))/route_detail.odb flow/scripts/eco.tcl \
-  $(LAYOUT_SHIFT_SDC_$(1))
-	$(call layout_env,$(1)) LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC_$(1)) $(PNR) -exit -no_splash -threads $(LAYOUT_ROUTE_THREADS) \
+  $(call layout_test_sdcs,$(1))
+	$(call layout_env,$(1)) $(call layout_test_env,$(1)) $(PNR) -exit -no_splash -threads $(LAYOUT_ROUTE_THREADS) \
 	  -log $(call layout_dir,$(1))/eco.log flow/scripts/eco.tcl
 
 $(call layout_dir,$(1))/final.odb: $(call layout_dir,$(1))/eco.odb flow/scripts/final.tcl

@@ -67,11 +67,15 @@ set setup_margin 0.0
 # slack below this has been lost by sign-off before.
 set hold_margin 0.05
 # Windows of the clock pins after the clk_mac pin, ns, from the boundary
-# budget in the specification. In shift all three pins carry clk_test, which
-# reaches clk_bb and clk_ring ahead of clk_mac because it skips the dividers.
+# budget in the specification. In shift and capture all three pins carry
+# clk_test, whose branches at the top's root multiplexers are delayed so that
+# the trees keep their functional order; the test windows are the functional
+# clk_bb window widened by 0.05 ns at each end for what that delay misses
+# between corners, for clk_ring as well.
 set clock_pin_windows {
-  func  {clk_bb -0.10 0.20}
-  shift {clk_bb -0.45 0.05 clk_ring -0.45 0.10}
+  func    {clk_bb -0.10 0.20}
+  shift   {clk_bb -0.15 0.25 clk_ring -0.15 0.25}
+  capture {clk_bb -0.15 0.25 clk_ring -0.15 0.25}
 }
 
 # ECO on the routed database: what its own timing still misses after routing

@@ -110,32 +110,48 @@ set clock_root_muxes {
 # lead of 0.5 ns there put its clock 0.83 ns ahead of the partitions' last
 # clk_bb registers, over the skew limit of 0.8 ns.
 set sram_clock_lead {A_CLK 0.25 B_CLK 0.5}
-# divided leaves 0 to 0.5 ns after the clk_mac leaves
-set top_related_clocks {clk_mac clk_conv 0.0 0.5 clk_mac clk_bb 0.0 0.5}
+# The test branch of these root multiplexers is delayed until clk_bb trails
+# clk_mac in the test modes as it does in func.
+set test_branch_roots {clk_conv clk_bb clk_ring}
+set test_branch_reference clk_bb
+# Divided leaves 0 to 0.5 ns after the clk_mac leaves in func. The ring's
+# registers exchange only with clk_bb ones, and only the test modes time that,
+# so its leaves are held within 0.25 ns of the clk_bb leaves in capture.
+set top_related_clocks {
+  clk_mac clk_conv 0.0  0.5  func
+  clk_mac clk_bb   0.0  0.5  func
+  clk_bb  clk_ring -0.25 0.25 capture
+}
 set forwarded_clocks {
   clk_adc u_clk_adc_buffer {adc*_data* adc*_valid}
   clk_dac u_clk_dac_buffer {dac*_data* dac*_valid}
 }
 set forwarded_clock_tolerance 0.1
 # Windows of each partition's clock pins after its clk_mac pin, which the
-# partition repairs hold for. clk_bb is aimed low because the partition's own
-# trees add about 0.2 ns (slow) between the two. clk_ring matters only in
-# shift, where clk_test drives every pin and the offsets equal the functional
-# ones. It came out 0.26 to 0.46 ns early with nothing to steer it, and routing
-# moves it about 0.15 ns later than the tree step estimates, so it is aimed
-# below the middle of its window.
+# partition repairs hold for, and the mode that each is judged in. clk_bb is
+# aimed low because the partition's own trees add about 0.2 ns (slow) between
+# the two. clk_ring matters only in the test modes, where clk_test drives
+# every pin, so it is steered in capture into the same window. Routing has
+# moved the clk_ring pins about 0.15 ns later than the tree step estimates, so
+# they are aimed below the middle. The partition's test windows are 0.05 ns
+# wider at each end.
 set partition_pin_offsets {
-  clk_mac clk_bb   -0.10 0.20  0.05
-  clk_mac clk_ring -0.45 0.10 -0.25
+  clk_mac clk_bb   -0.10 0.20  0.05 func
+  clk_mac clk_ring -0.10 0.20 -0.05 capture
 }
 
 # repair after the tree
-set setup_margin 0.0
+# The scan links from scan_in into the ring's falling-edge registers cross the
+# die from the south edge to the north channel under the one-period bound of
+# the clk_ring crossings. Release 1.0 left them +0.647 ns, and the functional
+# setup slack may fall by at most 0.05 ns from there, so the repairs keep
+# 0.7 ns on every path.
+set setup_margin 0.7
 # Hold into the SRAMs was lost by sign-off below 0.1 ns of margin.
 set hold_margin 0.1
 
 # ECO on the routed database: what its own timing still misses after routing
-set eco_setup_margin 0.0
+set eco_setup_margin 0.7
 # Flat timing with the partitions' netlists read top paths up to 0.03 ns worse
 # in hold than the top's own session on the partitions' views.
 set eco_hold_margin 0.06

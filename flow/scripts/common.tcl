@@ -89,18 +89,27 @@ proc read_libraries {{corners slow}} {
   set_dont_use $dont_use_cells
 }
 
-# A second mode beside the first one, timed at the same corners. Its
-# constraints are read again once it has scenes, because the port budgets take
-# the tree's arrival from them.
-proc add_mode {name sdc corners} {
-  global sdc_file
+# The test modes beside the functional one, timed at the same corners. Each
+# mode's constraints are read again once it has scenes, because the port
+# budgets take the tree's arrival from them.
+set test_modes {shift LAYOUT_SHIFT_SDC capture LAYOUT_CAPTURE_SDC}
+
+proc add_test_modes {corners} {
+  global sdc_file test_modes
   read_sdc -mode func $sdc_file
-  read_sdc -mode $name $sdc
-  foreach corner $corners {
-    define_scene ${name}_$corner -mode $name -liberty [corner_libraries $corner]
+  foreach {name variable} $test_modes {
+    if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
+      error "$variable names no readable constraints for the $name mode"
+    }
+    set sdc $::env($variable)
+    read_sdc -mode $name $sdc
+    foreach corner $corners {
+      define_scene ${name}_$corner -mode $name -liberty [corner_libraries $corner]
+    }
+    read_sdc -mode $name $sdc
   }
-  read_sdc -mode $name $sdc
   set_mode func
+  return [concat func [dict keys $test_modes]]
 }
 
 # Reads the SDC and keeps its messages, so that a stage can refuse names that match nothing.

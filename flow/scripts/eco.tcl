@@ -6,11 +6,11 @@ load_stage route_detail $timing_corners
 layout_extraction_rules $platform/rcx_patterns.rules
 set_propagated_clock [all_clocks]
 
-# Shift mode too, because routing moves the hold of the paths between clock
-# trees that only shift times.
-add_mode shift $::env(LAYOUT_SHIFT_SDC) $timing_corners
+# Test modes too, because routing moves the hold of the paths between clock
+# trees that only shift and capture time.
+set modes [add_test_modes $timing_corners]
 set_propagated_clock [all_clocks]
-apply_pin_window {func shift}
+apply_pin_window $modes
 set scenes [lmap scene [sta::scenes] {$scene name}]
 set block [ord::get_db_block]
 

@@ -7,11 +7,12 @@ load_stage cts $timing_corners
 layout_extraction_rules $platform/rcx_patterns.rules
 set_propagated_clock [all_clocks]
 
-# Shift mode beside the functional one, because paths between the clock trees
-# that the functional mode leaves to their synchronizers are timed for hold there.
-add_mode shift $::env(LAYOUT_SHIFT_SDC) $timing_corners
+# Test modes beside the functional one, because paths between the clock trees
+# that the functional mode leaves to their synchronizers are timed for hold in
+# shift and capture, and capture times the scan enable tree.
+set modes [add_test_modes $timing_corners]
 set_propagated_clock [all_clocks]
-apply_pin_window {func shift}
+apply_pin_window $modes
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $routing_adjustments {

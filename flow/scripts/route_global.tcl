@@ -5,7 +5,12 @@ set ::clock_tree_built 1
 load_stage repair_timing $timing_corners
 layout_extraction_rules $platform/rcx_patterns.rules
 set_propagated_clock [all_clocks]
-apply_pin_window
+
+# The repairs on the routes judge every mode, as the repairs after the tree do.
+set modes [add_test_modes $timing_corners]
+set_propagated_clock [all_clocks]
+apply_pin_window $modes
+set scenes [lmap scene [sta::scenes] {$scene name}]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $routing_adjustments {
@@ -19,7 +24,7 @@ if {[info exists route_prepare_script]} {
 
 global_route -congestion_report_file $results/route_global.congestion.rpt -verbose
 estimate_parasitics -global_routing
-report_slack_figures route_global_first $timing_corners
+report_slack_figures route_global_first $scenes
 
 # repair on the routes, then route the touched nets again
 global_route -start_incremental
@@ -37,6 +42,6 @@ global_connect
 check_antennas -report_file $results/route_global.antenna.rpt
 
 report_clock_figures route_global $timing_corners
-report_slack_figures route_global $timing_corners
+report_slack_figures route_global $scenes
 
 save_stage route_global

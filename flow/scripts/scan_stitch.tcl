@@ -292,11 +292,21 @@ foreach unit $units {
 
 # Falling-edge registers lead each chain. A passage between opposite edges has
 # half a period of hold margin, so only passages between like edges get a latch.
+# Among trees of one edge the largest comes first. At a partition that is
+# clk_mac, so scan_in meets the tree that the other pins' windows count from,
+# and needs no hold delay for a late clk_bb pin, which would spend the port
+# path's functional setup slack.
 proc tree_order {a b} {
+  global trees
   set edge_a [lindex $a 1]
   set edge_b [lindex $b 1]
   if {$edge_a ne $edge_b} {
     return [expr {$edge_a eq "fall" ? -1 : 1}]
+  }
+  set count_a [dict get $trees $a]
+  set count_b [dict get $trees $b]
+  if {$count_a != $count_b} {
+    return [expr {$count_a > $count_b ? -1 : 1}]
   }
   return [string compare [lindex $a 0] [lindex $b 0]]
 }

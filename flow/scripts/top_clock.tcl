@@ -28,20 +28,125 @@ proc leaf_means {clocks} {
 proc related_state {} {
   global top_related_clocks timing_corners
   set clocks {}
-  foreach {lead follower low high} $top_related_clocks {
+  foreach {lead follower low high mode} $top_related_clocks {
     lappend clocks $lead $follower
   }
   set means [leaf_means [lsort -unique $clocks]]
   set offsets {}
   set distance 0.0
-  foreach {lead follower low high} $top_related_clocks {
+  foreach {lead follower low high mode} $top_related_clocks {
     foreach corner $timing_corners {
-      set offset [expr {[dict get $means $follower $corner] - [dict get $means $lead $corner]}]
+      set offset [expr {[dict get $means $follower $corner] - [dict get $means $lead $corner] + \
+        [mode_correction $follower $mode $corner] - [mode_correction $lead $mode $corner]}]
       lappend offsets $follower $lead $corner $offset
       set distance [expr {max($distance, abs($offset - ($low + $high) / 2.0))}]
     }
   }
   return [list $distance $offsets]
+}
+
+# Rising arrival of a clock at a pin or port, midway between early and late.
+proc clock_arrival {clock object corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $object]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    error "no rising arrival of $clock at [get_full_name $object]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# test modes
+# clk_test reaches all four root multiplexers at once, while in the functional
+# mode the divided roots trail clk_mac by the divider's clock-to-output. The
+# test branch of the divided and ring multiplexers is delayed to match, so that
+# the trees arrive in the same order in shift and capture as in func.
+set modes [add_test_modes $timing_corners]
+set_mode func
+
+# Arrival of a root multiplexer's output after the clk_mac multiplexer's, in
+# func by the root's own clock and in capture by clk_test.
+proc root_offset {clock mode corner} {
+  global block clock_root_muxes
+  set offset 0.0
+  foreach {sign root} [list 1 $clock -1 clk_mac] {
+    set pin [get_pins [dict get $clock_root_muxes $root]/X]
+    if {$mode eq "func"} {
+      set_mode func
+      set arrival [clock_arrival $root $pin $corner]
+    } else {
+      set_mode $mode
+      set arrival [clock_arrival clk_test $pin ${mode}_$corner]
+    }
+    set offset [expr {$offset + $sign * $arrival}]
+  }
+  set_mode func
+  return $offset
+}
+
+# Difference of the divided root's offset in capture from func at each corner.
+proc test_branch_error {} {
+  global timing_corners test_branch_reference
+  return [lmap corner $timing_corners {
+    expr {[root_offset $test_branch_reference capture $corner] - [root_offset $test_branch_reference func $corner]}
+  }]
+}
+
+set test_branch_pins [lmap clock $test_branch_roots {
+  get_pins [dict get $clock_root_muxes $clock]/A1
+}]
+set test_branch_net {}
+for {set added 0} {1} {incr added} {
+  set errors [test_branch_error]
+  puts [format "clock test branch: %s ns against func with %d buffers" \
+    [join [lmap error $errors {format %.3f $error}] /] $added]
+  if {$added >= $clock_delay_limit} break
+  set distance [tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]]
+  layout_trial_begin
+  if {$test_branch_net eq {}} {
+    insert_buffer -load_pins $test_branch_pins -buffer_cell $clock_delay_cell \
+      -buffer_name clk_test_branch_trial -net_name clk_test_branch_trial
+  } else {
+    insert_buffer -net $test_branch_net -buffer_cell $clock_delay_cell \
+      -buffer_name clk_test_branch_trial -net_name clk_test_branch_trial
+  }
+  estimate_parasitics -placement
+  set trial [tcl::mathfunc::max {*}[lmap error [test_branch_error] {expr {abs($error)}}]]
+  layout_trial_undo
+  estimate_parasitics -placement
+  if {$trial >= $distance - 0.005} break
+  if {$test_branch_net eq {}} {
+    set buffer [insert_buffer -load_pins $test_branch_pins -buffer_cell $clock_delay_cell \
+      -buffer_name clk_test_branch$added -net_name clk_test_branch$added]
+  } else {
+    set buffer [insert_buffer -net $test_branch_net -buffer_cell $clock_delay_cell \
+      -buffer_name clk_test_branch$added -net_name clk_test_branch$added]
+  }
+  set test_branch_net [[[$buffer findITerm X] getNet] getName]
+  estimate_parasitics -placement
+}
+puts $clock_figures [format "clk_test branch of %s: %d buffers, %s ns from the functional order" \
+  [join $test_branch_roots ", "] $added [join [lmap error $errors {format %.3f $error}] /]]
+
+# What the test modes add to each root's offset after clk_mac, by corner. The
+# buffers below go after the roots, so these stay, and offsets judged in a
+# test mode are the functional ones plus these.
+set test_correction {}
+foreach clock [dict keys $clock_root_muxes] {
+  foreach corner $timing_corners {
+    dict set test_correction $clock $corner \
+      [expr {[root_offset $clock capture $corner] - [root_offset $clock func $corner]}]
+  }
+  puts $clock_figures [format "%s in the test modes: %s ns added to its offset after clk_mac" $clock \
+    [join [lmap corner $timing_corners {format %.3f [dict get $test_correction $clock $corner]}] /]]
+}
+
+proc mode_correction {clock mode corner} {
+  global test_correction
+  if {$mode eq "func"} {
+    return 0.0
+  }
+  return [dict get $test_correction $clock $corner]
 }
 
 # related clocks
@@ -54,7 +159,7 @@ proc related_state {} {
 # of its window nearest to it. The pairs let one follower move against the
 # other, which no single buffer does.
 set related_tries {}
-foreach {lead follower low high} $top_related_clocks {
+foreach {lead follower low high mode} $top_related_clocks {
   lappend related_tries [list $lead] [list $follower] [list $lead $follower]
 }
 set related_tries [lsort -unique $related_tries]
@@ -88,23 +193,12 @@ for {set added 0} {1} {incr added} {
 foreach {follower lead corner offset} $offsets {
   puts $clock_figures [format "%s after %s at %s: %.3f ns" $follower $lead $corner $offset]
 }
-foreach {lead follower low high} $top_related_clocks {
+foreach {lead follower low high mode} $top_related_clocks {
   foreach {other_follower other_lead corner offset} $offsets {
     if {$other_follower eq $follower && ($offset < $low || $offset > $high)} {
       puts $clock_figures [format "%s after %s at %s leaves the window %.2f to %.2f ns" $follower $lead $corner $low $high]
     }
   }
-}
-
-# Rising arrival of a clock at a pin or port, midway between early and late.
-proc clock_arrival {clock object corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $object]
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
-    error "no rising arrival of $clock at [get_full_name $object]"
-  }
-  return [expr {($early + $late) / 2}]
 }
 
 # Moves a clock pin one level up its tree, to the net ahead of the buffer that
@@ -131,13 +225,14 @@ proc clock_pin_up {iterm} {
 # near the low end of their window. Each step tries a plain buffer ahead of
 # either pin and a move of either pin one level up its tree, and keeps the try
 # that brings the offset nearest the aim at both corners.
-proc pin_offset_distance {inst lead follower aim} {
+proc pin_offset_distance {inst lead follower aim mode} {
   global timing_corners
   set offsets {}
   set distance 0.0
   foreach corner $timing_corners {
     set offset [expr {[clock_arrival $follower [get_pins [$inst getName]/$follower] $corner] - \
-      [clock_arrival $lead [get_pins [$inst getName]/$lead] $corner]}]
+      [clock_arrival $lead [get_pins [$inst getName]/$lead] $corner] + \
+      [mode_correction $follower $mode $corner] - [mode_correction $lead $mode $corner]}]
     lappend offsets $offset
     set distance [expr {max($distance, abs($offset - $aim))}]
   }
@@ -147,13 +242,13 @@ proc pin_offset_distance {inst lead follower aim} {
 # Only the first pair may move its lead pin, so that a later pair keeps the
 # offsets that an earlier one set.
 set pair_index 0
-foreach {lead follower low high aim} $partition_pin_offsets {
+foreach {lead follower low high aim mode} $partition_pin_offsets {
   set movable [expr {$pair_index == 0 ? [list $lead $follower] : [list $follower]}]
   incr pair_index
   foreach inst [$block getInsts] {
     if {![regexp "^${partition_pattern}\$" [$inst getName]]} continue
     for {set step 0} {1} {incr step} {
-      lassign [pin_offset_distance $inst $lead $follower $aim] distance offsets
+      lassign [pin_offset_distance $inst $lead $follower $aim $mode] distance offsets
       set line [format "%s %s after %s: %s ns after %d steps" [$inst getName] $follower $lead \
         [join [lmap offset $offsets {format %.3f $offset}] /] $step]
       puts "clock $line"
@@ -170,7 +265,7 @@ foreach {lead follower low high aim} $partition_pin_offsets {
             set moved [llength [clock_pin_up [$inst findITerm $pin]]]
           }
           estimate_parasitics -placement
-          set trial [lindex [pin_offset_distance $inst $lead $follower $aim] 0]
+          set trial [lindex [pin_offset_distance $inst $lead $follower $aim $mode] 0]
           layout_trial_undo
           if {$moved && $trial < $distance - 0.005 && ($best eq {} || $trial < [lindex $best 2])} {
             set best [list $pin $kind $trial]
