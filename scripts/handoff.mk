@@ -16,7 +16,7 @@ handoff_signoff := $(BUILD)/signoff
 handoff_logs := $(HANDOFF)/logs
 handoff_sources := $(handoff_logs)/sources.csv
 handoff_levels := ics_top ics_canceller
-handoff_modes := func shift
+handoff_modes := func shift capture
 handoff_corners := slow typ fast
 
 # sign-off's corners, and the cell and SRAM views that it times them with
@@ -36,8 +36,10 @@ handoff_cap_scale_fast := 0.88
 # constraints of each mode, with the variables that sign-off sets for it
 handoff_sdc_func = constraints/$(1).sdc
 handoff_sdc_shift = constraints/$(1)_shift.sdc
+handoff_sdc_capture = constraints/$(1)_capture.sdc
 handoff_sdc_vars_func := HOLD_TEST_INPUTS 1
 handoff_sdc_vars_shift :=
+handoff_sdc_vars_capture :=
 
 handoff_platform_lefs := $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef
 handoff_lefs_ics_canceller := $(handoff_platform_lefs)
@@ -233,7 +235,7 @@ handoff-check:
 	done; \
 	echo "handoff-check: $$passed of $(words $(handoff_check_names)) sessions passed"; \
 	[ -z "$$failed" ] || echo "handoff-check failed or could not read:$$failed"; \
-	echo "handoff-check reads: the manifest's checksums; the GDS of both levels in KLayout (top cell, outline against the DEF's die, 4 partitions and 8 SRAMs with geometry, the merged partition against its own GDS, the cells that the merge copied in under suffixed names against their originals); the LEF and Liberty (slow, typ, fast) of both levels against the ports of their netlists, and the LEF's size against the die; both levels timed from netlist, LEF and Liberty views, SPEF and standalone SDC in both modes at every corner against sign-off's report, within 5 ps, with every loaded net annotated; the 12 standalone SDCs against the project's constraints on the routed DEF, within 1 ps at every endpoint and clock, with equal endpoint counts"; \
+	echo "handoff-check reads: the manifest's checksums; the GDS of both levels in KLayout (top cell, outline against the DEF's die, 4 partitions and 8 SRAMs with geometry, the merged partition against its own GDS, the cells that the merge copied in under suffixed names against their originals); the LEF and Liberty (slow, typ, fast) of both levels against the ports of their netlists, and the LEF's size against the die; both levels timed from netlist, LEF and Liberty views, SPEF and standalone SDC in all three modes at every corner against sign-off's report, within 5 ps, with every loaded net annotated; the $(words $(handoff_sdc_names)) standalone SDCs against the project's constraints on the routed DEF, within 1 ps at every endpoint and clock, with equal endpoint counts"; \
 	echo "handoff-check does not read: the timing in each level's own Liberty beyond pins and arc counts, LEF obstructions and pin shapes, DRC and LVS of the GDS (sign-off's checks), and the partitions' paths inside the top, which is timed on the partition's Liberty as sign-off times it"; \
 	[ -z "$$failed" ]
 

@@ -99,7 +99,7 @@ def main():
                                            source, commit, tree, run])))
 
     order = {"view": ["gds", "lef", "liberty", "netlist", "spef", "sdc"], "level": ["ics_top", "ics_canceller"],
-             "corner": ["", "slow", "typ", "fast"], "mode": ["", "func", "shift"]}
+             "corner": ["", "slow", "typ", "fast"], "mode": ["", "func", "shift", "capture"]}
     rows.sort(key=lambda row: tuple(order[key].index(row[key]) if row[key] in order[key] else len(order[key])
                                     for key in ("view", "level", "mode", "corner")) + (row["file"],))
 
