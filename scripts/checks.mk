@@ -20,13 +20,17 @@ flat_spef_corner_slow := slow_1p08V_125C
 flat_spef_corner_fast := fast_1p32V_m40C
 flat_sdc_func := constraints/ics_top.sdc
 flat_sdc_shift := constraints/ics_top_shift.sdc
+flat_sdc_capture := constraints/ics_top_capture.sdc
+flat_modes := func shift capture
+flat_test_modes := shift capture
 
 # Environment of one sta session. Arguments: mode, corner, report.
 flat_env = FLAT_BUILD=$(BUILD) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(flat_sdc_$(1)) \
   FLAT_LIBERTY="$(flat_liberty_$(2))" FLAT_SPEF_CORNER=$(flat_spef_corner_$(2)) FLAT_REPORT=$(3)
 
-# One sta session. It passes on exit code 0 with no FAIL line and a PASS line
-# for each word given. Arguments: check, script, mode, corner, words.
+# One sta session. It passes on exit code 0 with no FAIL line, a PASS line
+# for each word given and a note line for each note word given.
+# Arguments: check, script, mode, corner, words, note words.
 define flat_session
 rm -f $(CHECKS_DIR)/$(1).$(3).$(4).rpt; \
 passed=1; \
@@ -35,28 +39,36 @@ env $(call flat_env,$(3),$(4),$(CHECKS_DIR)/$(1).$(3).$(4).rpt) \
   $(STA) -no_splash -no_init -threads $(CHECKS_THREADS) -exit scripts/$(2) > $$log 2>&1 || passed=0; \
 grep -E '^(PASS|FAIL|note:)' $$log || echo "FAIL $(subst _,-,$(1)): $(3) $(4) printed no result"; \
 ! grep -q '^FAIL' $$log || passed=0; \
-for word in $(5); do grep -q "^PASS.* $$word " $$log || passed=0; done; \
+for word in $(5); do \
+  grep -q "^PASS.* $$word " $$log || { grep -q "^FAIL.* $$word " $$log || echo "FAIL $(subst _,-,$(1)): $(3) $(4) printed no $$word result"; passed=0; }; \
+done; \
+for word in $(6); do \
+  grep -q "^note: .* $$word " $$log || { echo "FAIL $(subst _,-,$(1)): $(3) $(4) printed no $$word note"; passed=0; }; \
+done; \
 [ $$passed = 1 ] || failed=$$((failed + 1));
 endef
 
-# flat timing, both modes at both corners
+# flat timing, every mode at both corners; capture also reports the scan_en tree
+flat_timing_notes_capture := scan_en:
+
 flat-timing:
 	@mkdir -p $(CHECKS_DIR)
 	@failed=0; \
-	$(foreach mode,func shift,$(foreach corner,$(flat_corners),$(call flat_session,flat_timing,flat_timing.tcl,$(mode),$(corner),setup hold))) \
-	echo "flat-timing: $(flat_stage) netlists, $$failed of 4 mode and corner runs failed"; \
+	$(foreach mode,$(flat_modes),$(foreach corner,$(flat_corners),$(call flat_session,flat_timing,flat_timing.tcl,$(mode),$(corner),setup hold,$(flat_timing_notes_$(mode))))) \
+	echo "flat-timing: $(flat_stage) netlists, $$failed of $(words $(foreach mode,$(flat_modes),$(flat_corners))) mode and corner runs failed"; \
 	test $$failed -eq 0
 
 .PHONY: flat-timing
 
-# related-clock spread, skew and insertion delay at both corners in the functional mode,
-# and the partitions' clock pin windows in both modes
+# related-clock spread, skew and insertion delay at both corners in the functional mode;
+# in shift and capture the partitions' clock pin windows, clk_test insertion and skew,
+# and the spread between the clk_ring and clk_bb registers that exchange data
 clock-spread:
 	@mkdir -p $(CHECKS_DIR)
 	@failed=0; \
-	$(foreach corner,$(flat_corners),$(call flat_session,clock_spread,clock_spread.tcl,func,$(corner),insertion skew spread pin)) \
-	$(foreach corner,$(flat_corners),$(call flat_session,clock_spread,clock_spread.tcl,shift,$(corner),pin)) \
-	echo "clock-spread: $(flat_stage) netlists, $$failed of 4 mode and corner runs failed"; \
+	$(foreach corner,$(flat_corners),$(call flat_session,clock_spread,clock_spread.tcl,func,$(corner),insertion skew spread pin,)) \
+	$(foreach mode,$(flat_test_modes),$(foreach corner,$(flat_corners),$(call flat_session,clock_spread,clock_spread.tcl,$(mode),$(corner),pin skew spread,insertion))) \
+	echo "clock-spread: $(flat_stage) netlists, $$failed of $(words $(foreach mode,func $(flat_test_modes),$(flat_corners))) mode and corner runs failed"; \
 	test $$failed -eq 0
 
 .PHONY: clock-spread

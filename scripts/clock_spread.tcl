@@ -8,29 +8,111 @@ set insertion_limit {clk_mac 4.6 clk_conv 5.0 clk_bb 5.0}
 set skew_limit 0.8
 set spread_limit 0.8
 set tree_fanout 64
-# clock pins of each partition after its clk_mac pin, ns, a mode
-set pin_windows {
-  func  {clk_bb -0.10 0.20}
-  shift {clk_bb -0.45 0.05 clk_ring -0.45 0.10}
-}
 set partition_pattern {u_canceller[0-9]}
 set endpoint_cap 100000
+
+# clock pins of each partition after its clk_mac pin, ns, a mode
+# Capture reaches the pins along the shift trees, so it takes the shift windows.
+set pin_windows {
+  func  {clk_bb -0.10 0.20}
+  shift {clk_bb -0.15 0.25 clk_ring -0.15 0.25}
+}
+if {[info exists ::env(CLOCK_PIN_WINDOWS)]} {
+  set pin_windows $::env(CLOCK_PIN_WINDOWS)
+  puts "note: partition pin windows from CLOCK_PIN_WINDOWS, $pin_windows"
+}
+if {![dict exists $pin_windows capture] && [dict exists $pin_windows shift]} {
+  dict set pin_windows capture [dict get $pin_windows shift]
+}
+if {![dict exists $pin_windows $mode]} {
+  fail "no partition pin windows for mode $mode"
+}
+foreach {port low high} [dict get $pin_windows $mode] {
+  if {![string is double -strict $low] || ![string is double -strict $high] || $low > $high} {
+    fail "pin window of $port not understood: $low $high"
+  }
+}
 
 set_propagated_clock [all_clocks]
 
 # Arrival of a clock at a sink, midway between early and late as sign-off
-# takes it for port budgets, and the late one for insertion.
-proc sink_arrival {pin} {
-  set late [get_property $pin arrival_max_rise]
-  set early [get_property $pin arrival_min_rise]
-  if {![string is double -strict $late] || ![string is double -strict $early]} {
-    fail "no clock arrival at [get_full_name $pin]"
+# takes it for port budgets, and the late one for insertion. A sink on the
+# falling edge counts from that edge, on whichever transition its pin makes
+# then.
+proc sink_arrival {pin {edge_time 0}} {
+  set transitions [expr {$edge_time == 0 ? "rise" : "rise fall"}]
+  foreach transition $transitions {
+    set late [get_property $pin arrival_max_$transition]
+    set early [get_property $pin arrival_min_$transition]
+    if {![string is double -strict $late] || ![string is double -strict $early]} continue
+    if {$edge_time == 0 || $early >= $edge_time} {
+      return [list [expr {($late + $early) / 2 - $edge_time}] [expr {$late - $edge_time}]]
+    }
   }
-  return [list [expr {($late + $early) / 2}] $late]
+  fail "no clock arrival at [get_full_name $pin]"
 }
 
 proc clock_names {pin} {
   lmap clock [get_property $pin clocks] {get_name $clock}
+}
+
+# Sinks are the edge-triggered registers and the SRAMs' clock pins of a
+# clock, each with the time of the edge that it takes. The dividers sit at
+# the root of clk_mac ahead of the clock multiplexers, and clock gates and
+# the scan chains' lockup latches drive or pass clocks, so none of them is a
+# sink.
+set divider_pattern {*clock_generator*.u_divider.*}
+proc clock_sinks {clock edges} {
+  global divider_pattern
+  set sinks {}
+  foreach edge $edges {
+    set edge_time 0.0
+    if {$edge eq "fall"} {
+      # The clock's own waveform is in seconds.
+      set waveform [[get_clocks $clock] waveform]
+      set period [get_property [get_clocks $clock] period]
+      if {![string is double -strict [lindex $waveform 1]]} {
+        fail "waveform of $clock not understood: $waveform"
+      }
+      set edge_time [expr {[lindex $waveform 1] * 1e9}]
+      if {$edge_time <= 0 || $edge_time >= $period} {
+        fail "waveform of $clock not understood: $waveform"
+      }
+    }
+    foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match $divider_pattern [get_full_name $cell]]} continue
+      if {$clock ni [clock_names $pin]} continue
+      set drives_clock 0
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        if {[sta::is_clock $output]} {
+          set drives_clock 1
+        }
+      }
+      if {!$drives_clock} {
+        dict set sinks $pin $edge_time
+      }
+    }
+  }
+  if {[dict size $sinks] == 0} {
+    fail "no sinks of $clock"
+  }
+  return $sinks
+}
+
+# A register clock net that still drives many sinks means the tree was never
+# built, and every figure below would be that of an ideal net.
+proc check_tree {clock pins} {
+  global tree_fanout stage
+  set loads {}
+  foreach pin $pins {
+    dict incr loads [get_full_name [get_nets -of_objects $pin]]
+  }
+  set crowded [lsort -integer -decreasing -stride 2 -index 1 $loads]
+  lassign [lrange $crowded 0 1] net count
+  if {$count > $tree_fanout} {
+    fail "no clock tree: $clock net $net drives $count sinks ($stage netlists)"
+  }
 }
 
 # Each partition's clock pins against its clk_mac pin, at the first cells
@@ -55,6 +137,9 @@ proc judge_pin_windows {} {
   }
   foreach instance $instances {
     set reference [pin_arrival $instance clk_mac]
+    if {$mode ne "func"} {
+      note [format "%s %s %s clk_mac pin at %.3f ns" $mode $corner $instance $reference]
+    }
     foreach {port low high} [dict get $pin_windows $mode] {
       set offset [expr {[pin_arrival $instance $port] - $reference}]
       judge [expr {$offset >= $low && $offset <= $high}] \
@@ -76,57 +161,177 @@ proc judge {ok line} {
   puts $report $line
 }
 
-# In shift one clock, clk_test, reaches every pin, so only the partitions'
-# pin windows apply.
-if {$mode eq "shift"} {
+proc note {line} {
+  global report
+  puts "note: $line"
+  puts $report $line
+}
+
+proc owner {pin} {
+  global partition_pattern
+  set name [get_full_name $pin]
+  set first [lindex [split $name /] 0]
+  return [expr {[regexp "^${partition_pattern}\$" $first] ? $first : "top"}]
+}
+
+# data inputs of a register but the scan ones
+proc functional_inputs {cell} {
+  set pins {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] in {SCD SCE}} continue
+    if {[sta::is_clock $pin]} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# In shift and capture one clock, clk_test, reaches every pin along the trees
+# of all four roots. The partitions' pin windows apply, clk_test skew is held
+# to the specification's figure, and the clk_ring registers are held close to
+# the clk_bb registers that they exchange data with.
+if {$mode ne "func"} {
+  set test_clock clk_test
+  set exchange_limit 0.25
+
   set report [open $::env(FLAT_REPORT) w]
-  puts $report "partition clock pins of ics_top, shift, corner $corner, $source_note"
+  puts $report "partition clock pins and $test_clock tree of ics_top, $mode, corner $corner, $leaf_count cells, $source_note"
+
+  # sinks and their trees
+  # The timer has crashed on a fan-in search after arrivals were read, so
+  # the sinks and the pairs below are collected before any arrival. An SRAM
+  # has a clock pin on each of two trees and takes no part in the pairs.
+  set test_sinks [clock_sinks $test_clock {rise fall}]
+  check_tree $test_clock [dict keys $test_sinks]
+  lassign [clock_trees] tree_of
+  set sink_of {}
+  set sink_count {}
+  dict for {pin edge_time} $test_sinks {
+    set name [get_full_name $pin]
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    dict incr sink_count $cell
+    if {[dict exists $tree_of $name]} {
+      dict set sink_of $cell [list $pin [dict get $tree_of $name]]
+    }
+  }
+  dict for {cell count} $sink_count {
+    if {$count > 1} {
+      dict unset sink_of $cell
+    }
+  }
+
+  # clk_ring registers and the registers that they exchange data with
+  # Pairs are found through the functional inputs alone, so they are the same
+  # in shift, where scan_en selects the scan inputs, as in capture.
+  set pairs {}
+  dict for {name sink} $sink_of {
+    lassign $sink ring_pin tree
+    if {$tree ne "clk_ring"} continue
+    set cell [get_cells -of_objects $ring_pin]
+    set partners {}
+    foreach input [functional_inputs $cell] {
+      foreach start [get_fanin -to $input -flat -startpoints_only] {
+        if {[get_property $start is_port]} continue
+        lappend partners [get_full_name [get_cells -of_objects $start]]
+      }
+    }
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      foreach end [get_fanout -from $output -flat -endpoints_only] {
+        if {[get_property $end is_port] || [get_property $end lib_pin_name] in {SCD SCE}} continue
+        lappend partners [get_full_name [get_cells -of_objects $end]]
+      }
+    }
+    foreach partner [lsort -unique $partners] {
+      if {![dict exists $sink_of $partner]} continue
+      lassign [dict get $sink_of $partner] partner_pin partner_tree
+      if {$partner_tree ne "clk_ring"} {
+        dict set pairs [list $ring_pin $partner_pin] $partner_tree
+      }
+    }
+  }
+
   judge_pin_windows
+
+  # insertion and skew
+  set arrival {}
+  set total 0.0
+  set earliest ""
+  set latest ""
+  set insertion ""
+  set falling 0
+  dict for {pin edge_time} $test_sinks {
+    lassign [sink_arrival $pin $edge_time] mean late
+    if {$edge_time > 0} {
+      incr falling
+    }
+    dict set arrival $pin $mean
+    set total [expr {$total + $mean}]
+    if {$latest eq "" || $mean > [lindex $latest 0]} { set latest [list $mean $pin] }
+    if {$earliest eq "" || $mean < [lindex $earliest 0]} { set earliest [list $mean $pin] }
+    if {$insertion eq "" || $late > [lindex $insertion 0]} { set insertion [list $late $pin] }
+  }
+  set count [dict size $test_sinks]
+  note [format "%s %s %s insertion %.3f / %.3f / %.3f ns min / mean / max over %d sinks (%d on the falling edge),\
+    latest late arrival %.3f at %s" $mode $corner $test_clock [lindex $earliest 0] [expr {$total / $count}] \
+    [lindex $latest 0] $count $falling [lindex $insertion 0] [get_full_name [lindex $insertion 1]]]
+  set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+  judge [expr {$skew <= $skew_limit}] [format "%s %s %s skew %.3f ns, limit %.1f, %s at %.3f to %s at %.3f" \
+    $mode $corner $test_clock $skew $skew_limit [get_full_name [lindex $earliest 1]] [lindex $earliest 0] \
+    [get_full_name [lindex $latest 1]] [lindex $latest 0]]
+
+  # Each pair counts where both registers sit; a pair across the partition
+  # edge counts apart. The ring exchanges data with clk_bb, and only that
+  # spread is judged; any other exchange is reported.
+  set groups {}
+  dict for {pair partner_tree} $pairs {
+    lassign $pair ring_pin partner_pin
+    set ring_owner [owner $ring_pin]
+    set partner_owner [owner $partner_pin]
+    set where [expr {$ring_owner eq $partner_owner ? $ring_owner : "$ring_owner/$partner_owner"}]
+    dict lappend groups [list $where $partner_tree] \
+      [list [expr {[dict get $arrival $ring_pin] - [dict get $arrival $partner_pin]}] $ring_pin $partner_pin]
+  }
+  foreach instance {u_canceller0 u_canceller1 u_canceller2 u_canceller3} {
+    if {![dict exists $groups [list $instance clk_bb]]} {
+      fail "no clk_ring register in $instance found to exchange data with a clk_bb register"
+    }
+  }
+  foreach group [lsort [dict keys $groups]] {
+    lassign $group where partner_tree
+    set list [lsort -real -index 0 [dict get $groups $group]]
+    lassign [lindex $list 0] low low_ring low_partner
+    lassign [lindex $list end] high high_ring high_partner
+    set ring_leaves [llength [lsort -unique [lmap entry $list {lindex $entry 1}]]]
+    set partner_leaves [llength [lsort -unique [lmap entry $list {lindex $entry 2}]]]
+    if {abs($low) > abs($high)} {
+      lassign [list $low $low_ring $low_partner] difference ring_pin partner_pin
+    } else {
+      lassign [list $high $high_ring $high_partner] difference ring_pin partner_pin
+    }
+    set spread [format "%s %s %s clk_ring to %s spread %.3f ns" $mode $corner $where $partner_tree [expr {abs($difference)}]]
+    set detail [format "clk_ring leaves %+.3f to %+.3f ns after their %s leaves, worst %s to %s (%d pairs, %d clk_ring and %d %s leaves)" \
+      $low $high $partner_tree [get_full_name $ring_pin] [get_full_name $partner_pin] \
+      [llength $list] $ring_leaves $partner_leaves $partner_tree]
+    if {$partner_tree eq "clk_bb"} {
+      judge [expr {abs($difference) <= $exchange_limit}] [format "%s, limit %.2f, %s" $spread $exchange_limit $detail]
+    } else {
+      note "$spread, not judged, $detail"
+    }
+  }
   close $report
-  puts "note: shift $corner netlists and parasitics: $source_note"
+
+  if {$stage eq "placed"} {
+    puts "note: $mode $corner measured on the placed netlists without wire parasitics"
+  } else {
+    puts "note: $mode $corner netlists and parasitics: $source_note"
+  }
   exit [expr {$missed > 0}]
 }
 
-# Sinks are the rising-edge registers and the SRAMs' clock pins of each
-# clock. The dividers sit at the root of clk_mac ahead of the clock
-# multiplexers, and clock gates and the scan chains' lockup latches drive or
-# pass clocks, so none of them is a sink.
-set divider_pattern {*clock_generator*.u_divider.*}
+# sinks of each related clock
 set sinks {}
 foreach clock $related {
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[string match $divider_pattern [get_full_name $cell]]} continue
-    if {$clock ni [clock_names $pin]} continue
-    set drives_clock 0
-    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-      if {[sta::is_clock $output]} {
-        set drives_clock 1
-      }
-    }
-    if {!$drives_clock} {
-      dict lappend sinks $clock $pin
-    }
-  }
-}
-foreach clock $related {
-  if {![dict exists $sinks $clock]} {
-    fail "no sinks of $clock"
-  }
-}
-
-# A register clock net that still drives many sinks means the tree was never
-# built, and every figure below would be that of an ideal net.
-foreach clock $related {
-  set loads {}
-  foreach pin [dict get $sinks $clock] {
-    dict incr loads [get_full_name [get_nets -of_objects $pin]]
-  }
-  set crowded [lsort -integer -decreasing -stride 2 -index 1 $loads]
-  lassign [lrange $crowded 0 1] net count
-  if {$count > $tree_fanout} {
-    fail "no clock tree: $clock net $net drives $count sinks ($stage netlists)"
-  }
+  dict set sinks $clock [dict keys [clock_sinks $clock rise]]
+  check_tree $clock [dict get $sinks $clock]
 }
 
 # Launch clock pins of the launching clock's registers in the fan-in of an
@@ -224,13 +429,6 @@ foreach clock $related {
 
 # worst arrival difference over the cross-ratio pairs, for the whole design
 # and for the endpoints inside each partition instance
-proc owner {pin} {
-  global partition_pattern
-  set name [get_full_name $pin]
-  set first [lindex [split $name /] 0]
-  return [expr {[regexp "^${partition_pattern}\$" $first] ? $first : "top"}]
-}
-
 set worst {}
 foreach pair $pairs {
   lassign $pair launch starts capture capture_pin

@@ -173,3 +173,30 @@ if {$stage eq "routed"} {
     puts "note: [dict get $counts partial] drivers partially annotated"
   }
 }
+
+# Clock tree of every pin on one, by the root multiplexer that it hangs from,
+# and of every cell by its pins: an SRAM hangs from two. In shift and capture
+# clk_test passes all four multiplexers, so the tree still names the clock
+# that a register has in func.
+proc clock_trees {} {
+  set pins {}
+  set cells {}
+  foreach root {mac conv bb ring} {
+    set pin [get_pins -quiet -hierarchical *u_clock_generator.u_${root}_mux.u_cell/X]
+    if {[llength $pin] != 1} {
+      fail "no root multiplexer of clk_$root"
+    }
+    foreach load [get_fanout -from $pin -flat] {
+      set name [get_full_name $load]
+      if {[dict exists $pins $name]} {
+        fail "$name hangs from the trees of [dict get $pins $name] and clk_$root"
+      }
+      dict set pins $name clk_$root
+      set cell [get_full_name [get_cells -of_objects $load]]
+      if {![dict exists $cells $cell] || "clk_$root" ni [dict get $cells $cell]} {
+        dict lappend cells $cell clk_$root
+      }
+    }
+  }
+  return [list $pins $cells]
+}
