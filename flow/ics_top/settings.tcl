@@ -79,6 +79,13 @@ set scan_enable_port scan_en
 set scan_exclude {*clock_generator*.u_divider.*}
 set scan_clock_port clk_test
 set scan_first_stages {*.stage1*}
+# The ring's falling-edge registers sit in the north channel and the scan pins
+# on the south edge. Leading a chain, they put the die's height between
+# scan_in and their scan inputs, a port path whose budget counts from the mean
+# clk_mac arrival; at the end of a chain the same wire is on scan_out, whose
+# path from a clk_ring register is bounded without clock latency. So they end
+# each chain here.
+set scan_falling_edge_last 1
 
 # placement
 set place_density 0.60
@@ -122,6 +129,8 @@ set top_related_clocks {
   clk_mac clk_bb   0.0  0.5  func
   clk_bb  clk_ring -0.25 0.25 capture
 }
+# The balance stops once every pair is this far inside its window.
+set related_clock_margin 0.1
 set forwarded_clocks {
   clk_adc u_clk_adc_buffer {adc*_data* adc*_valid}
   clk_dac u_clk_dac_buffer {dac*_data* dac*_valid}
@@ -144,14 +153,15 @@ set partition_pin_offsets {
 # The scan links from scan_in into the ring's falling-edge registers cross the
 # die from the south edge to the north channel under the one-period bound of
 # the clk_ring crossings. Release 1.0 left them +0.647 ns, and the functional
-# setup slack may fall by at most 0.05 ns from there, so the repairs keep
-# 0.7 ns on every path.
-set setup_margin 0.7
+# setup slack may fall by at most 0.05 ns from there. The flow's own budget
+# helper times them about 0.25 ns better than sign-off (it picks another
+# reference register), so the repairs keep 1.0 ns on every path.
+set setup_margin 1.0
 # Hold into the SRAMs was lost by sign-off below 0.1 ns of margin.
 set hold_margin 0.1
 
 # ECO on the routed database: what its own timing still misses after routing
-set eco_setup_margin 0.7
+set eco_setup_margin 1.0
 # Flat timing with the partitions' netlists read top paths up to 0.03 ns worse
 # in hold than the top's own session on the partitions' views.
 set eco_hold_margin 0.06

@@ -290,18 +290,20 @@ foreach unit $units {
   incr counted [llength [lindex $unit 2]]
 }
 
-# Falling-edge registers lead each chain. A passage between opposite edges has
-# half a period of hold margin, so only passages between like edges get a latch.
+# Falling-edge registers lead each chain unless the level puts them last. A
+# passage between opposite edges has half a period of hold margin, so only
+# passages between like edges get a latch.
 # Among trees of one edge the largest comes first. At a partition that is
 # clk_mac, so scan_in meets the tree that the other pins' windows count from,
 # and needs no hold delay for a late clk_bb pin, which would spend the port
 # path's functional setup slack.
 proc tree_order {a b} {
-  global trees
+  global trees scan_falling_edge_last
   set edge_a [lindex $a 1]
   set edge_b [lindex $b 1]
   if {$edge_a ne $edge_b} {
-    return [expr {$edge_a eq "fall" ? -1 : 1}]
+    set first [expr {[info exists scan_falling_edge_last] && $scan_falling_edge_last ? "rise" : "fall"}]
+    return [expr {$edge_a eq $first ? -1 : 1}]
   }
   set count_a [dict get $trees $a]
   set count_b [dict get $trees $b]

@@ -158,6 +158,22 @@ proc mode_correction {clock mode corner} {
 # follower's, and keeps the try that brings the pair farthest from the middle
 # of its window nearest to it. The pairs let one follower move against the
 # other, which no single buffer does.
+# Every buffer at a root delays that tree's leaves, and with them the port
+# budgets that count from the mean arrival, so no buffer is added once every
+# pair is inside its window by the margin.
+proc related_inside {offsets} {
+  global top_related_clocks related_clock_margin
+  foreach {lead follower low high mode} $top_related_clocks {
+    foreach {other_follower other_lead corner offset} $offsets {
+      if {$other_follower ne $follower || $other_lead ne $lead} continue
+      if {$offset < $low + $related_clock_margin || $offset > $high - $related_clock_margin} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 set related_tries {}
 foreach {lead follower low high mode} $top_related_clocks {
   lappend related_tries [list $lead] [list $follower] [list $lead $follower]
@@ -169,6 +185,7 @@ for {set added 0} {1} {incr added} {
     puts [format "clock %s after %s at %s: %.3f ns with %d root buffers" $follower $lead $corner $offset $added]
   }
   if {$added >= $clock_delay_limit} break
+  if {[related_inside $offsets]} break
   set best {}
   foreach try $related_tries {
     layout_trial_begin
