@@ -141,12 +141,12 @@ set forwarded_clock_tolerance 0.1
 # aimed low because the partition's own trees add about 0.2 ns (slow) between
 # the two. clk_ring matters only in the test modes, where clk_test drives
 # every pin, so it is steered in capture into the same window. Routing has
-# moved the clk_ring pins about 0.15 ns later than the tree step estimates, so
-# they are aimed below the middle. The partition's test windows are 0.05 ns
-# wider at each end.
+# moved the clk_ring pins from their estimate at the tree step by -0.17 to
+# +0.09 ns, so they are aimed at the middle. The partition's test windows are
+# 0.05 ns wider at each end.
 set partition_pin_offsets {
-  clk_mac clk_bb   -0.10 0.20  0.05 func
-  clk_mac clk_ring -0.10 0.20 -0.05 capture
+  clk_mac clk_bb   -0.10 0.20 0.05 func
+  clk_mac clk_ring -0.10 0.20 0.05 capture
 }
 
 # repair after the tree
