@@ -85,7 +85,8 @@
       "+test=settings_midtraffic",
       "+test=echo_near",
       "+test=echo_far",
-      "+test=leakage"
+      "+test=leakage",
+      "+test=reset_midtraffic"
     ]
   },
   "spec": "doc/plan.rst",

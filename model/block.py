@@ -31,6 +31,7 @@ class PathResult:
     rx: list = field(default_factory=list)         # per frame
     residual: list = field(default_factory=list)   # e(n) per frame
     forward: list = field(default_factory=list)    # u(n) per frame
+    estimate: list = field(default_factory=list)   # acc_near(n) + acc_far(n) per frame, before the shift
     phase: int = None
     first_aligned_frame: int = None
     valid_gap: bool = False
@@ -133,6 +134,7 @@ class Path:
         result.first_aligned_frame = self.first_aligned_frame
         result.valid_gap = self.valid_gap
         result.status_byte = self.canceller.status_byte()
+        result.estimate = list(self.canceller.estimates)
         result.near = [tuple(w) for w in self.canceller.near]
         result.far = [tuple(w) for w in self.canceller.far]
         return result

@@ -86,6 +86,7 @@ class Canceller:
         self.far = [[0, 0] for _ in range(far_taps)]
         self.delay_line = DelayLine()
         self.forward = []
+        self.estimates = []
         self.residual_saturated = False
         self.near_coef_saturated = False
         self.far_coef_saturated = False
@@ -120,6 +121,8 @@ class Canceller:
                 wr, wi = self.far[k]
                 acc_re += wr * xr - wi * xi
                 acc_im += wr * xi + wi * xr
+
+        self.estimates.append((acc_re, acc_im))
 
         # residual
         residual = []

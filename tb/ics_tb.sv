@@ -1592,12 +1592,18 @@ module ics_tb;
   // the first cycle after the functional reset, and every other record is
   // timed so that ring_apply pulses in its frame.
   task automatic run_case(input string name, input bit loop, input bit depth);
-    ring_image_t image;
     int record;
     load_case(name, loop, depth);
     if (case_cycles == 0)
       return;
     power_up();
+    case_settings(name, record);
+    functional_reset(random_range(0, 15), 1'b0);
+    case_traffic(name, loop, record);
+  endtask
+
+  // records for before the reset; returns the first timed one
+  task automatic case_settings(input string name, output int record);
     ring_wait_idle(40);
     record = 0;
     while (record < case_records && record_frame(record) == BEFORE_RESET) begin
@@ -1605,8 +1611,12 @@ module ics_tb;
       check_record_status(name, record, 1'b0);
       record++;
     end
+  endtask
 
-    functional_reset(random_range(0, 15), 1'b0);
+  // vectors from the functional reset that has just ended, the timed records,
+  // then the DAC and the sticky status against the model
+  task automatic case_traffic(input string name, input bit loop, input int first_record);
+    ring_image_t image;
     noise_from = -1;
     for (int p = 0; p < PATHS; p++) begin
       adc_kind[p] = loop ? STIM_ECHO : STIM_VECTOR;
@@ -1614,7 +1624,7 @@ module ics_tb;
       adc_gap_index[p] = -1;
       adc_running[p] = 1'b1;
     end
-    for (; record < case_records; record++) begin
+    for (int record = first_record; record < case_records; record++) begin
       ring_write_for_frame(record_image(record), record_frame(record));
       check_record_status(name, record, 1'b1);
     end
@@ -1631,6 +1641,67 @@ module ics_tb;
       position = (i < PATHS) ? POS_CANCELLER + 4*i + 3 : POS_STATUS + i - PATHS;
       check_status(ring_byte(image, position), 8'hff, status_words[i][7:0],
                    $sformatf("%s: status byte %0d", name, position));
+    end
+  endtask
+
+  // ADC vectors of the case from the files PREFIX0.hex to PREFIX3.hex
+  task automatic load_adc_vectors(input string prefix, output int count);
+    count = 0;
+    for (int p = 0; p < PATHS; p++) begin
+      int lines;
+      load_port_file($sformatf("%s%s%0d.hex", case_directory, prefix, p), lines);
+      if (p == 0)
+        count = lines;
+      else if (lines != count)
+        fail($sformatf("%s%0d.hex has %0d lines, %s0.hex %0d", prefix, p, lines, prefix, count));
+      for (int c = 0; c < lines; c++)
+        vector_adc[p][c] = port_buffer[c][12:0];
+      vector_adc_count[p] = lines;
+    end
+  endtask
+
+  // The lead vectors drive every filter estimate far beyond the residual's
+  // range, and a functional reset falls in their last frame, in a random
+  // slot. The case's vectors then start from that reset and must match the
+  // model started fresh, sticky status included. The reset keeps the
+  // settings, so the case has no timed records. Two passes, each from a
+  // quiet reset, put the mid-traffic reset in two slots.
+  task automatic run_reset_midtraffic();
+    string name;
+    int record;
+    int lead_cycles;
+    int count;
+    name = "reset_midtraffic";
+    load_case(name, 1'b0, 1'b0);
+    if (case_cycles == 0)
+      return;
+    power_up();
+    case_settings(name, record);
+    if (record != case_records) begin
+      fail($sformatf("case %s: timed records, but the settings must stand before the first reset", name));
+      return;
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      int reset_slot;
+      functional_reset(random_range(0, 15), 1'b0);
+      load_adc_vectors("lead", lead_cycles);
+      if (lead_cycles < 16 || lead_cycles % 8 != 0) begin
+        fail($sformatf("case %s: %0d lead cycles, not whole frames", name, lead_cycles));
+        return;
+      end
+      for (int p = 0; p < PATHS; p++) begin
+        adc_kind[p] = STIM_VECTOR;
+        adc_start_cycle[p] = 0;
+        adc_gap_index[p] = -1;
+        adc_running[p] = 1'b1;
+      end
+      while (conv_index < lead_cycles - 9)
+        @(posedge clk_adc);
+      reset_slot = random_range(0, 15);
+      $display("%s: functional reset in slot %0d of frame %0d", name, reset_slot, lead_cycles / 8 - 1);
+      functional_reset(reset_slot, 1'b0);
+      load_adc_vectors("adc", count);
+      case_traffic($sformatf("%s, reset in slot %0d", name, reset_slot), 1'b0, record);
     end
   endtask
 
@@ -1692,6 +1763,7 @@ module ics_tb;
       "settings_midtraffic": run_case("settings_midtraffic", 1'b0, 1'b0);
       "echo_near": run_case("echo_near", 1'b1, 1'b1);
       "echo_far": run_case("echo_far", 1'b1, 1'b1);
+      "reset_midtraffic": run_reset_midtraffic();
       "leakage": begin
         run_case("leakage", 1'b1, 1'b0);
         run_long_rotation();

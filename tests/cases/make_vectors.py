@@ -21,7 +21,8 @@ from model.signals import carrier, power, tone  # noqa: E402
 GENERATOR = "tests/cases/make_vectors.py"
 BEFORE_RESET = 0xFFFF
 ECHO_SHIFT = 8
-RUNS = ("workload", "overload", "settings_midtraffic", "limits", "echo_near", "echo_far", "leakage")
+RUNS = ("workload", "overload", "settings_midtraffic", "limits", "echo_near", "echo_far", "leakage",
+        "reset_midtraffic")
 
 
 def package_value(name):
@@ -211,6 +212,45 @@ def run_leakage(far_taps, rng):
                 initial=initial, applies=applies)
 
 
+def run_reset_midtraffic(far_taps, rng):
+    # Traffic ahead of the reset: full-scale signals that the filters track
+    # with the largest step and no leak, so that their estimates swing far
+    # beyond the residual's range.
+    lead_frames = 256
+    lead_cycles = 8 * lead_frames
+    lead_starts = start_cycles(rng)
+    full = [(2047 if v >= 0 else -2048) for v in carrier(rng, lead_cycles, 900)]
+    square = [(2047, 2047, -2048, -2048)[c % 4] for c in range(lead_cycles)]
+    lead = [
+        stream(full, lead_starts[0], lead_cycles),
+        stream(tone(lead_cycles, 2047, 1.0e6), lead_starts[1], lead_cycles),
+        stream(square, lead_starts[2], lead_cycles),
+        stream(tone(lead_cycles, 2047, -0.7e6), lead_starts[3], lead_cycles),
+    ]
+
+    # traffic after the reset, which saturates nothing
+    frames = 64
+    cycles = 8 * frames
+    starts = start_cycles(rng)
+    inputs = [traffic(rng, cycles, s, rms, offset) for s, rms, offset in
+              zip(starts, (420, 300, 500, 350), (0.2e6, -0.5e6, 0.9e6, 0.0))]
+    initial = uniform(2, minimum_far_start(), step=0x00, leak=0x00)
+    return dict(frames=frames, inputs=inputs, initial=initial, applies=[], lead=lead)
+
+
+def reset_frame(lead, initial, far_taps):
+    """Frame of the mid-traffic reset: the one whose own and previous estimates are the largest in every path."""
+    frames = len(lead[0]) // 8
+    result = run_block(frames, far_taps, inputs=lead, settings=initial)
+    smallest = [min(abs(part) for path in result.paths for frame in (n - 1, n) for part in path.estimate[frame])
+                for n in range(frames)]
+    frame = max(range(frames // 4, frames), key=lambda n: smallest[n])
+    # An estimate of 2^22 is twice the residual's 16-bit range after the shift by 6.
+    if smallest[frame] < 1 << 22:
+        raise SystemExit("reset_midtraffic: no frame ahead of the reset has every estimate beyond 2^22")
+    return frame, smallest[frame]
+
+
 # files
 
 def header(text, far_taps):
@@ -294,6 +334,15 @@ def write_run(directory, spec, far_taps):
           [" ".join("%02x" % b for b in result.status())])
 
     summary = dict(status=" ".join("%02x" % b for b in result.status()), phases=[p.phase for p in result.paths])
+    if "lead" in spec:
+        frame, smallest = reset_frame(spec["lead"], spec["initial"], far_taps)
+        for p, words in enumerate(spec["lead"]):
+            lines = [port_word(d, v) for d, v in words[:8 * (frame + 1)]]
+            write(directory / ("lead%d.hex" % p),
+                  header("ADC port of path %d per clk_conv cycle up to the mid-traffic reset in its last frame, {valid, data}" % p,
+                         far_taps), lines)
+        summary["reset_frame"] = frame
+        summary["smallest_estimate"] = "2^%.1f" % math.log2(smallest)
     if loop:
         echo = spec["echo"]
         words = [echo.shift, len(echo.taps)]
@@ -333,7 +382,8 @@ def main():
 
     builders = dict(workload=run_workload, overload=run_overload, settings_midtraffic=run_settings_midtraffic,
                     limits=run_limits, echo_near=lambda t, r: run_echo(t, r, "near"),
-                    echo_far=lambda t, r: run_echo(t, r, "far"), leakage=run_leakage)
+                    echo_far=lambda t, r: run_echo(t, r, "far"), leakage=run_leakage,
+                    reset_midtraffic=run_reset_midtraffic)
     for name in args.runs.split(","):
         rng = np.random.default_rng(100 + RUNS.index(name))
         summary = write_run(out / name, builders[name](far_taps, rng), far_taps)
