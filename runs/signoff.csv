@@ -2,32 +2,32 @@ name,figure,value
 ics_canceller,bench_cycles_per_sample,16
 ics_canceller,bench_fixed_latency_ns,2116
 ics_canceller,bench_latency_spread_cycles,0
-ics_canceller,cell_area_um2,343168
+ics_canceller,cell_area_um2,342481
 ics_canceller,core_area_um2,547737
 ics_canceller,die_area_um2,566849
 ics_canceller,excepted_endpoints,54
-ics_canceller,exceptions,6
-ics_canceller,hold_slack_ns,0.078392
+ics_canceller,exceptions,7
+ics_canceller,hold_slack_ns,0.099533
 ics_canceller,max_delays_ns,8.138
 ics_canceller,period_ns,8.138
-ics_canceller,power_mw,13.084
-ics_canceller,setup_slack_ns,1.76349
+ics_canceller,power_mw,13.1665
+ics_canceller,setup_slack_ns,1.86977
 ics_canceller,synth_cells,16701
-ics_canceller,timed_endpoints,17342
-ics_canceller,wire_length_um,741247
+ics_canceller,timed_endpoints,28924
+ics_canceller,wire_length_um,742752
 ics_top,bench_cycles_per_sample,16
 ics_top,bench_fixed_latency_ns,2116
 ics_top,bench_latency_spread_cycles,0
-ics_top,cell_area_um2,933650
+ics_top,cell_area_um2,935084
 ics_top,core_area_um2,5.15524e+06
 ics_top,die_area_um2,5.26105e+06
-ics_top,excepted_endpoints,122
-ics_top,exceptions,11
-ics_top,hold_slack_ns,0.078799
+ics_top,excepted_endpoints,126
+ics_top,exceptions,15
+ics_top,hold_slack_ns,0.023707
 ics_top,max_delays_ns,8.138
 ics_top,period_ns,8.138
-ics_top,power_mw,89.6979
-ics_top,setup_slack_ns,0.646857
+ics_top,power_mw,89.341
+ics_top,setup_slack_ns,0.871466
 ics_top,synth_cells,34477
-ics_top,timed_endpoints,47571
-ics_top,wire_length_um,2.52403e+06
+ics_top,timed_endpoints,75926
+ics_top,wire_length_um,2.54589e+06
