@@ -221,3 +221,60 @@ Second review
      - bench run ``ring`` (valid gap after configuration, seen at the next
        capture)
      - passed, run 003
+
+Capture mode review
+===================
+
+The scan capture mode of release 1.1 was read the same way before its
+layout work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 8 30 25 10
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - R13
+     - clk_ring hold in capture was sized against the wrong clock. The ring
+       exchanges only with clk_bb registers, and the 1.0 shift windows taken
+       in pairs let clk_ring lead clk_bb by 0.50 ns or trail it by 0.55 ns at
+       the pins, before any difference between the trees inside the
+       partition.
+     - medium
+     - The clk_test branch of the clk_conv, clk_bb and clk_ring root
+       multiplexers is delayed (three buffers) so that the test modes keep
+       the functional order, and the test windows move to -0.15 to +0.25 ns
+       for both pins. The partition repairs every mode at both ends of its
+       windows, and clk_ring leaves are held within 0.25 ns of the clk_bb
+       leaves at both levels.
+     - capture timing of the 1.0 databases (run 033), then sign-off, flat
+       timing and clock spread in capture at both corners
+     - open: capture passes sign-off and flat timing at both corners (run 035); the top's clk_ring leaves lead its clk_bb leaves by 0.337 ns and one clk_ring pin is 0.036 ns outside its window (pending)
+   * - R14
+     - scan_en was timed in no sign-off mode. func and shift hold it by case
+       analysis, so its tree to every scan flop and clock-gate test enable
+       was never a timed path.
+     - medium
+     - scan_en is free in the capture constraints with an input delay on
+       clk_test, so its tree is timed to both edges at both levels. The
+       tester changes scan_en only in a cycle without a clock pulse.
+     - sign-off of the capture mode at both levels; the flat timing check
+       counts the scan_en endpoints (20,799 timed in run 033, 16 failing
+       setup into the ring's falling-edge registers)
+     - passed, run 035 (sign-off in capture at both levels; 20,799 scan_en endpoints timed flat)
+   * - R15
+     - The capture section's functional budget and slack rule could not be
+       met as written. It said that func lets clk_bb lead by 0.10 ns, which
+       the specification's clocking table gives differently, and "no func
+       slack is given away" cannot hold for any hold buffer.
+     - low
+     - The section cites the specification's functional window. The rule is
+       a margin: the worst func setup slack at the slow corner falls by at
+       most 0.05 ns at either level from release 1.0, and every repaired path
+       keeps positive setup slack in every mode and corner.
+     - func setup before and after in the closing run's record
+     - passed, run 035 (func setup +1.870 and +0.871 ns against +1.764 and +0.647 ns)

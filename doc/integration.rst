@@ -65,7 +65,7 @@ Clocks
    * - ``clk_test``
      - 25 MHz
      - 40.0
-     - Scan shift only. It runs while ``test_mode`` is high.
+     - Scan shift and capture. It runs while ``test_mode`` is high.
 
 The block returns clk_conv on ``clk_adc`` (west) and ``clk_dac`` (east). The
 converters must take their sample clock from these outputs, because every
@@ -73,14 +73,14 @@ converter budget counts from them. The ADC launches on the rising edge of
 ``clk_adc`` and the DAC samples on the rising edge of ``clk_dac``. Both
 clocks stop low while the functional reset holds the block and restart at
 the same phase against the frame, so the converters must tolerate a stopped
-clock. In the shift mode they carry clk_test.
+clock. In the test modes they carry clk_test.
 
 The jitter of the chip's clocks must stay within the block's uncertainties:
 0.25 ns on clk_mac, 1.5 ns on clk_ring and 1.0 ns on clk_test for setup, and
 0.05 ns for hold.
 
 Measured on the routed block with the partitions' netlists, flat, at the
-slow corner (fast in parentheses), run 031:
+slow corner (fast in parentheses), run 035:
 
 .. list-table::
    :header-rows: 1
@@ -90,24 +90,33 @@ slow corner (fast in parentheses), run 031:
      - limit, ns
      - skew, ns (limit 0.8)
    * - clk_mac
-     - 2.786 (1.256)
+     - 3.126 (1.438)
      - 4.6
-     - 0.647 (0.325)
+     - 0.707 (0.439)
    * - clk_conv
-     - 3.117 (1.419)
+     - 3.324 (1.542)
      - 5.0
-     - 0.207 (0.164)
+     - 0.165 (0.186)
    * - clk_bb
-     - 3.067 (1.356)
+     - 3.475 (1.611)
      - 5.0
-     - 0.318 (0.207)
+     - 0.375 (0.291)
+   * - clk_test (shift and capture)
+     - 3.305 (1.519)
+     -
+     - 1.038 (0.602)
 
 The skews include the SRAM clock pins, which the tree builds ahead of the
 registers on purpose (0.5 ns on the read ports, 0.25 ns on the write ports).
-The worst arrival difference between related clocks at the cross-ratio
-endpoints is 0.410 (0.185) ns against 0.8 ns. Each partition's clk_bb pin arrives
-within its window after its clk_mac pin (specification, Partition clock
-pins).
+clk_test reaches all trees, and its test branch is delayed at the roots so
+that clk_bb keeps its functional place after clk_mac, so its skew spans the
+read-port lead and that offset and misses 0.8 ns at the slow corner. The
+worst arrival difference between related clocks at the cross-ratio endpoints
+is 0.382 (0.207) ns against 0.8 ns. Each partition's clock pins arrive within
+their windows after its clk_mac pin (specification, Partition clock pins),
+except u_canceller0's clk_bb pin in func (-0.103 ns at the fast corner) and
+u_canceller3's clk_ring pin in the test modes (-0.186 ns at the fast corner),
+by which sign-off and flat timing still pass.
 
 Port budgets
 ============
@@ -140,7 +149,8 @@ tree.
      - clk_ring, falling edge
      -
      - 10.0 / 0.0
-   * - ``scan_in``, ``scan_out`` (shift)
+   * - ``scan_in``, ``scan_out`` (shift, capture), the converter and ring
+       ports and ``scan_en`` (capture)
      - clk_test
      - 10.0 / 0.0
      - 10.0 / 0.0
@@ -149,7 +159,7 @@ tree.
      - at most 8.138 ns to the synchronizers, no hold check
      -
    * - ``test_mode``, ``scan_en``
-     - static
+     - static, except ``scan_en`` in capture
      - constant in each mode
      -
 
@@ -178,8 +188,7 @@ clk_mac and clk_ring must run during the reset:
        ``rst_n``
 
 ``test_mode`` and ``scan_en`` must be held low in the functional mode. The
-block is timed in two modes only, functional and shift, so capture cycles
-are not timed.
+block is timed in three modes: functional, scan shift and scan capture.
 
 Power
 =====
@@ -198,12 +207,12 @@ Metal5 straps over each SRAM.
      - top level
      - limit
    * - static IR drop, per rail, from the level's own pins
-     - 0.037%
-     - 0.065%
+     - 0.042% (run 035)
+     - 0.072%
      - 1.5% per level, 3% together
    * - power on the workload, typical corner
-     - 13.08 mW
-     - 89.7 mW (the partitions and SRAMs included)
+     - 13.17 mW
+     - 89.3 mW (the partitions and SRAMs included)
      -
 
 The drop counts from the block's TopMetal2 pins, so any drop in the chip's
@@ -219,7 +228,7 @@ or 2,584 registers each (0.04% apart), 20,667 registers in all. Each chain is
 a segment of top-level flops followed by one of the partitions' chains (1,439
 registers each), so chains 2k and 2k + 1 pass through canceller k. A chain
 that passes from one clock tree to another does so through a lockup latch
-(24 in the top, 3 in each partition), and none ends on the first stage of a
+(22 in the top, 3 in each partition), and none ends on the first stage of a
 synchronizer. The SRAMs, the clock dividers and the spare flops are not in
 the chains.
 
@@ -227,8 +236,41 @@ To shift, the tester holds ``test_mode`` and ``scan_en`` high, holds clk_mac
 and clk_ring low, and runs clk_test at up to 25 MHz. Each chain then shifts
 in 2,582 to 2,584 clk_test cycles from ``scan_in`` to ``scan_out``.
 ``test_mode`` selects clk_test at every clock root and holds the resets
-inactive. The block is not timed for capture, so a capture cycle must be
-slow. A shift simulation of the routed netlists passes every chain (run 031).
+inactive. A shift simulation of the routed netlists passes every chain
+(run 035).
+
+To capture, the tester keeps ``test_mode`` high and clk_mac and clk_ring low,
+takes ``scan_en`` low and gives clk_test pulses at up to 25 MHz (40 ns
+period, at most 1.0 ns of setup and 0.05 ns of hold uncertainty). Every
+register then takes its functional input, so each pulse moves the functional
+paths one step, the clk_ring crossings among them. The tester must change
+``scan_en`` only in a cycle without a clock pulse, because the ring's output
+registers act on the falling edge of clk_test and no single change point
+suits both edges. The ports keep the shift budgets (10 ns of the period
+outside). Capture at functional speed is not supported.
+
+Worst capture slack in run 035 (sign-off for each level, flat for the whole
+design):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup, slow corner
+     - hold, fast corner
+   * - ``ics_canceller``
+     - +6.980 ns
+     - +0.100 ns
+   * - ``ics_top``
+     - +5.384 ns
+     - +0.024 ns
+   * - flat, registers and macros
+     - +13.801 ns
+     - +0.011 ns
+   * - flat, ``scan_en`` (20,799 endpoints)
+     - +5.439 ns
+     - -0.004 ns at six top registers, where sign-off reads at least
+       +0.024 ns
 
 Spare cells
 ===========
@@ -288,7 +330,7 @@ It then reads each view back (``make handoff-check``).
      - both levels at each extraction corner, from sign-off's extraction
      - with the views above
    * - SDC
-     - both levels, functional and shift mode, one file a corner, written
+     - both levels, functional, shift and capture mode, one file a corner, written
        out so that they stand alone without the sign-off helper that the
        constraint sources use
      - equal worst slack per clock and equal endpoints against the sources
@@ -303,8 +345,7 @@ The block is signed off as a hard macro. These items are left to the chip:
 - The SRAMs' insides. DRC and LVS take the kit's SRAM as a black box.
 - The antenna rules across the block's edge. The block's inputs have antenna
   diodes and a stricter copy of the kit's antenna deck passes on both levels
-  (run 031), but the chip's nets into the block can add metal.
-- Capture timing in test, which the block does not time.
+  (run 035), but the chip's nets into the block can add metal.
 - Clocks at the converters. The block times its converter ports against
   ``clk_adc`` and ``clk_dac`` at its own pins, so the board's delay from those
   pins to the converters must be within the converters' share of the budgets.

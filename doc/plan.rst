@@ -43,14 +43,23 @@ clk_mac    port                122.88 MHz   8.138           0.25 / 0.05
 clk_conv   clk_mac / 2         61.44 MHz    16.276          0.5 / 0.05
 clk_bb     clk_mac / 4         30.72 MHz    32.552          1.0 / 0.05
 clk_ring   port                20 MHz       50.0            1.5 / 0.05
-clk_test   port (shift only)   25 MHz       40.0            1.0 / 0.05
+clk_test   port (test modes)   25 MHz       40.0            1.0 / 0.05
 =========  ==================  ===========  ==============  ===============
 
 The clock generator (``clock_generator``) sits in the north channel at
 mid-width. It holds the two dividers (``clock_divider``) and one
-``clock_mux`` per clock, which selects clk_test in shift mode. clk_mac passes
-through a multiplexer of the same cell as the divided clocks. Generated clocks
-are declared on the multiplexer outputs.
+``clock_mux`` per clock, which selects clk_test in the test modes (shift and
+capture). clk_mac passes through a multiplexer of the same cell as the divided
+clocks. Generated clocks are declared on the multiplexer outputs.
+
+In the functional mode the divided roots start one divider clock-to-output
+(about 0.3 ns slow, 0.12 ns fast) after clk_mac, and the trees are balanced
+with that in them. clk_test reaches all four multiplexers at once, so the
+top's clock tree step delays the clk_test input of the clk_conv, clk_bb and
+clk_ring multiplexers by buffers until clk_bb trails clk_mac at the roots by
+the same amount in both modes. The trees then arrive in the same order in
+shift and capture as in func. The branch is used only in test mode, so the
+functional mode does not see it.
 
 Divider stop and restart
 ------------------------
@@ -85,8 +94,8 @@ registers in their own domains, so every domain leaves reset on a fixed clk_mac
 cycle. ``rst_ring_n`` is synchronized in clk_ring (``rst_ring_sync_n``) and,
 separately, in clk_bb (``rst_ring_bb_n``). The partitions receive
 ``rst_mac_n``, ``rst_bb_n``, ``rst_ring_n`` and ``rst_ring_bb_n`` as ports, so
-all four leave reset on the same cycle. In shift mode (``test_mode`` high) the
-synchronizers are bypassed and the resets are held inactive.
+all four leave reset on the same cycle. In the test modes (``test_mode`` high)
+the synchronizers are bypassed and the resets are held inactive.
 
 ==================  ===================================================
 reset               clears
@@ -420,26 +429,69 @@ drives all three pins. Hold between the clocks inside a partition depends on
 when the top brings the pins, so their arrival after the clk_mac pin is a
 budget of the boundary, the same at the slow and the fast corner:
 
-=======  ========  ================================
-mode     pin       arrival after the clk_mac pin, ns
-=======  ========  ================================
-func     clk_bb    -0.10 to +0.20
-shift    clk_bb    -0.45 to +0.05
-shift    clk_ring  -0.45 to +0.10
-=======  ========  ================================
+========  ========  =================================
+mode      pin       arrival after the clk_mac pin, ns
+========  ========  =================================
+func      clk_bb    -0.10 to +0.20
+shift     clk_bb    -0.15 to +0.25
+shift     clk_ring  -0.15 to +0.25
+capture   clk_bb    -0.15 to +0.25
+capture   clk_ring  -0.15 to +0.25
+========  ========  =================================
 
-In shift clk_test drives every pin. It reaches the clk_bb pin about 0.3 ns
-(slow) earlier than in the functional mode because it does not pass the
-divider, and clk_ring, which is asynchronous in the functional mode, is then
-timed against clk_mac.
+In shift and capture clk_test drives every pin. With the delayed test branch
+at the top's roots, clk_bb keeps its functional offset in the test modes to
+within a few picoseconds, and the test windows are the functional one with
+0.05 ns more at each end. clk_ring, which is asynchronous in the functional
+mode, is timed against clk_mac and clk_bb in the test modes and gets the same
+window. The ring's registers exchange only with clk_bb registers (update to
+shadow, request, snapshot and acknowledge), so the windows taken in pairs let
+clk_ring lead or trail clk_bb by up to 0.40 ns at the pins. Inside the
+partition the clk_bb and clk_ring leaves both trail the clk_mac leaves by 0
+to 0.25 ns, so they are within 0.25 ns of each other.
 
 The partition's layout repairs setup and hold with source latencies on its
-clk_bb and clk_ring pins at both ends of these windows, in its own flow only.
-The partition's sign-off and its timing views use the constraints without
-them. The top's clock tree aims each instance's clk_bb pin at +0.05 ns and its
-clk_ring pin at -0.25 ns after the clk_mac pin, estimated at the tree step,
-and the project's clock-spread check reports every instance's offsets against
-the windows in both modes at both corners.
+clk_bb and clk_ring pins at both ends of these windows, in its own flow only,
+in all three modes at once. Each pin takes both of its ends in every check,
+so the pairs (clk_ring early with clk_bb late, and clk_bb early with clk_ring
+late) are covered. The partition's sign-off and its timing views use the
+constraints without them. The top's clock tree aims each instance's clk_bb
+pin at +0.05 ns after the clk_mac pin in func and its clk_ring pin at +0.05 ns
+in capture, estimated at the tree step (routing has moved the pins by up to
+about 0.15 ns either way from that estimate), and holds the top's own
+clk_ring leaves within 0.25 ns of its clk_bb leaves in capture, also as
+estimated at the tree step. The project's clock-spread
+check reports every instance's three pins against the windows in all modes
+at both corners.
+
+Scan capture mode
+-----------------
+
+A stuck-at pattern loads the chains in shift, applies one capture cycle and
+unloads them in shift. The capture cycle is its own mode, ``capture``:
+
+- ``test_mode`` is high and ``scan_en`` low, so every register takes its
+  functional D input.
+- clk_test (40.0 ns, uncertainty 1.0 ns setup and 0.05 ns hold) passes every
+  root multiplexer and reaches every register and SRAM clock pin along the
+  shift trees. The tester holds clk_mac and clk_ring low, so the dividers
+  stand still, and the resets are held inactive behind their synchronizers.
+- Every functional path between registers and macros is then timed on
+  clk_test. The clk_ring crossings, the settings handshake and the qualified
+  settings copy are single-clock paths here and get no exception.
+- The ports are timed like shift, with 10 ns of the period outside, on
+  clk_test.
+- ``scan_en`` is a timed input on clk_test with the same budget, so that its
+  tree to every scan flop and lockup latch is timed to both edges. The tester
+  changes ``scan_en`` only in a cycle without a clock pulse, because the
+  ring's output registers act on the falling edge and no single change point
+  suits both edges.
+
+Capture at functional speed is not supported. A hold buffer that the capture
+mode needs sits on a functional path, so the functional setup slack at the
+slow corner may fall by at most 0.05 ns at either level from release 1.0
+(+1.764 ns partition, +0.647 ns top), and every repaired path keeps positive
+setup slack in every mode at both corners.
 
 RTL freeze
 ==========

@@ -152,3 +152,34 @@ files named in the first column.
      - n/a
      - 0 (extra rules left out by the release runs)
      - 30 hand-off files
+   * - 033 (1.0 timed in capture)
+     - cec4bfe
+     - both, flat
+     - timing only, run 031's databases
+     - -2.686 (top, capture, scan_en); +0.647 (top, func)
+     - -4.094 (top, capture)
+     - +0.079 (top), +0.075 (flat, capture)
+     - n/a
+     - n/a
+     - unchanged
+   * - 034 (capture in the repairs)
+     - fc8f5d9 to d5cebbc
+     - both
+     - routed, timing group of sign-off per attempt
+     - +1.870 (partition), +0.907 (top 4)
+     - 0
+     - +0.100 (partition), +0.083 (top 4)
+     - none (global route)
+     - 0 router markers
+     - unchanged outline
+   * - 035 (closing sign-off, 1.1)
+     - 7244438
+     - both, clean checkout
+     - ``make signoff``: SIGNOFF PASS at both levels; clock-spread fails
+       (skew and three offsets, pending)
+     - +1.870 (partition), +0.871 (top), +0.820 (flat)
+     - 0
+     - +0.100 (partition), +0.024 (top), +0.011 (flat)
+     - none (global route)
+     - 0 at both levels, strict antenna deck 0
+     - die 3,244.32 x 1,621.62 um, 5.26 mm2
