@@ -183,3 +183,14 @@ files named in the first column.
      - none (global route)
      - 0 at both levels, strict antenna deck 0
      - die 3,244.32 x 1,621.62 um, 5.26 mm2
+   * - 036 (release sign-off, hand-off)
+     - bda8a83 on run 035's databases
+     - both
+     - ``--release`` SIGNOFF PASS at both levels with the lock compared;
+       hand-off read back (41 of 41 sessions)
+     - +0.871 (top, reproduced from the views)
+     - 0
+     - +0.024 (top)
+     - n/a
+     - 0 (extra rules left out by the release runs)
+     - 36 hand-off files
