@@ -11,26 +11,34 @@ set tree_fanout 64
 set partition_pattern {u_canceller[0-9]}
 set endpoint_cap 100000
 
-# clock pins of each partition after its clk_mac pin, ns, a mode
-# Capture reaches the pins along the shift trees, so it takes the shift windows.
+# clock pins of each partition after a reference pin of the same instance, ns,
+# a mode: pin, reference, corner (* for both), window. In the test modes
+# clk_test reaches the divided roots without the dividers' delay, so the
+# clk_bb window is given per corner, and clk_ring is held to the clk_bb pin.
 set pin_windows {
-  func  {clk_bb -0.10 0.20}
-  shift {clk_bb -0.15 0.25 clk_ring -0.15 0.25}
+  func    {clk_bb clk_mac * -0.10 0.20}
+  shift   {clk_bb clk_mac slow -0.50 -0.10 clk_bb clk_mac fast -0.35 0.00 clk_ring clk_bb * -0.10 0.20}
+  capture {clk_bb clk_mac slow -0.50 -0.10 clk_bb clk_mac fast -0.35 0.00 clk_ring clk_bb * -0.10 0.20}
 }
 if {[info exists ::env(CLOCK_PIN_WINDOWS)]} {
   set pin_windows $::env(CLOCK_PIN_WINDOWS)
   puts "note: partition pin windows from CLOCK_PIN_WINDOWS, $pin_windows"
 }
-if {![dict exists $pin_windows capture] && [dict exists $pin_windows shift]} {
-  dict set pin_windows capture [dict get $pin_windows shift]
-}
 if {![dict exists $pin_windows $mode]} {
   fail "no partition pin windows for mode $mode"
 }
-foreach {port low high} [dict get $pin_windows $mode] {
-  if {![string is double -strict $low] || ![string is double -strict $high] || $low > $high} {
-    fail "pin window of $port not understood: $low $high"
+set corner_windows {}
+foreach {port reference window_corner low high} [dict get $pin_windows $mode] {
+  if {![string is double -strict $low] || ![string is double -strict $high] || $low > $high
+      || $reference eq "" || $window_corner eq ""} {
+    fail "pin window of $port not understood: $reference $window_corner $low $high"
   }
+  if {$window_corner eq "*" || $window_corner eq $corner} {
+    lappend corner_windows $port $reference $low $high
+  }
+}
+if {[llength $corner_windows] == 0} {
+  fail "no partition pin window for mode $mode at corner $corner"
 }
 
 set_propagated_clock [all_clocks]
@@ -130,21 +138,28 @@ proc pin_arrival {instance port} {
 }
 
 proc judge_pin_windows {} {
-  global pin_windows mode corner
+  global corner_windows mode corner
   set instances [lsort [lmap cell [get_cells -filter "ref_name == ics_canceller"] {get_full_name $cell}]]
   if {[llength $instances] != 4} {
     fail "expected four partition instances, found [llength $instances]"
   }
   foreach instance $instances {
-    set reference [pin_arrival $instance clk_mac]
-    if {$mode ne "func"} {
-      note [format "%s %s %s clk_mac pin at %.3f ns" $mode $corner $instance $reference]
+    set arrivals {}
+    foreach {port reference low high} $corner_windows {
+      foreach pin [list $port $reference] {
+        if {![dict exists $arrivals $pin]} {
+          dict set arrivals $pin [pin_arrival $instance $pin]
+        }
+      }
     }
-    foreach {port low high} [dict get $pin_windows $mode] {
-      set offset [expr {[pin_arrival $instance $port] - $reference}]
+    if {$mode ne "func" && [dict exists $arrivals clk_mac]} {
+      note [format "%s %s %s clk_mac pin at %.3f ns" $mode $corner $instance [dict get $arrivals clk_mac]]
+    }
+    foreach {port reference low high} $corner_windows {
+      set offset [expr {[dict get $arrivals $port] - [dict get $arrivals $reference]}]
       judge [expr {$offset >= $low && $offset <= $high}] \
-        [format "%s %s %s %s pin %+.3f ns after clk_mac pin, window %+.2f to %+.2f" \
-          $mode $corner $instance $port $offset $low $high]
+        [format "%s %s %s %s pin %+.3f ns after %s pin, window %+.2f to %+.2f" \
+          $mode $corner $instance $port $offset $reference $low $high]
     }
   }
 }
