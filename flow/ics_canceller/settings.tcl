@@ -38,6 +38,11 @@ set supply_pin_layers {TopMetal1}
 set scan_enable_port scan_en
 set scan_exclude {}
 set scan_first_stages {*.stage1*}
+# Each chain ends on a clk_mac register, the one nearest its scan_out port,
+# behind a lockup latch. Ending on clk_ring, scan_out took the hold delay of
+# that pin's test window, which the top's functional scan_out budget then
+# paid for (+0.26 ns at the top against +0.97).
+set scan_largest_tree_last 1
 
 # placement
 set place_density 0.68
@@ -62,24 +67,31 @@ set clock_delay_cell sg13g2_buf_2
 set clock_delay_limit 12
 
 # repair after the tree
-set setup_margin 0.0
+# The reset port paths lead the functional setup slack. Release 1.0 left them
+# +1.764 ns, and the specification lets that fall by at most 0.05 ns, which
+# the hold buffers of the test windows took away once (+1.486 ns), so the
+# repairs keep 1.9 ns.
+set setup_margin 1.9
 # Blocks read about 5 ps worse in flat timing at the top than alone, and hold
 # slack below this has been lost by sign-off before.
 set hold_margin 0.05
 # Windows of the clock pins after the clk_mac pin, ns, from the boundary
 # budget in the specification. In shift and capture all three pins carry
-# clk_test, whose branches at the top's root multiplexers are delayed so that
-# the trees keep their functional order; the test windows are the functional
-# clk_bb window widened by 0.05 ns at each end for what that delay misses
-# between corners, for clk_ring as well.
+# clk_test, which reaches the divided roots at the top without the dividers'
+# delay, so clk_bb comes earlier than in func: the specification gives its
+# test window per corner (slow -0.50 to -0.10, fast -0.35 to 0.00) and the
+# clk_ring pin from 0.10 ns before to 0.20 ns after the clk_bb pin. One
+# latency holds for both corners of a mode here, so the repairs take the
+# union: clk_bb at either end of both corners' windows, clk_ring at either end
+# of that widened by its own window.
 set clock_pin_windows {
   func    {clk_bb -0.10 0.20}
-  shift   {clk_bb -0.15 0.25 clk_ring -0.15 0.25}
-  capture {clk_bb -0.15 0.25 clk_ring -0.15 0.25}
+  shift   {clk_bb -0.50 0.00 clk_ring -0.60 0.20}
+  capture {clk_bb -0.50 0.00 clk_ring -0.60 0.20}
 }
 
 # ECO on the routed database: what its own timing still misses after routing
-set eco_setup_margin 0.0
+set eco_setup_margin 1.8
 set eco_hold_margin 0.02
 
 # antennas

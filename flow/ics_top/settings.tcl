@@ -116,18 +116,28 @@ set clock_root_muxes {
 # Port B reads on clk_mac and needs the lead. Port A writes on clk_bb, and a
 # lead of 0.5 ns there put its clock 0.83 ns ahead of the partitions' last
 # clk_bb registers, over the skew limit of 0.8 ns.
-set sram_clock_lead {A_CLK 0.25 B_CLK 0.5}
-# The test branch of these root multiplexers is delayed until clk_bb trails
-# clk_mac in the test modes as it does in func.
+# With no delay on the clk_test branch, clk_test reaches the B_CLK pins first,
+# and their lead is most of clk_test skew; the read paths kept +1.03 ns at the
+# slow corner with 0.5 ns, so the lead is 0.4 ns.
+set sram_clock_lead {A_CLK 0.25 B_CLK 0.4}
+# Buffers on the clk_test branch of these root multiplexers. With none,
+# clk_test reaches the divided roots about 0.3 ns (slow) and 0.12 ns (fast)
+# earlier against clk_mac than the dividers do in func, and clk_test skew stays
+# near clk_mac's own; each buffer moves the divided trees later in the test
+# modes and adds about 0.1 ns of clk_test skew at the slow corner. The
+# partition's test windows are derived for this count.
 set test_branch_roots {clk_conv clk_bb clk_ring}
 set test_branch_reference clk_bb
-# Divided leaves 0 to 0.5 ns after the clk_mac leaves in func. The ring's
-# registers exchange only with clk_bb ones, and only the test modes time that,
-# so its leaves are held within 0.25 ns of the clk_bb leaves in capture.
+set test_branch_buffers 0
+# Divided leaves 0 to 0.5 ns after the clk_mac leaves in func, judged on the
+# means of the trees. The ring's registers exchange only with some clk_bb
+# registers, and only the test modes time that, so its leaves are held within
+# 0.25 ns of those clk_bb registers in capture, judged on the registers that
+# exchange data, as the clock-spread check judges them.
 set top_related_clocks {
-  clk_mac clk_conv 0.0  0.5  func
-  clk_mac clk_bb   0.0  0.5  func
-  clk_bb  clk_ring -0.25 0.25 capture
+  clk_mac clk_conv 0.0  0.5  func    mean
+  clk_mac clk_bb   0.0  0.5  func    mean
+  clk_bb  clk_ring -0.25 0.25 capture exchange
 }
 # The balance stops once every pair is this far inside its window.
 set related_clock_margin 0.1
@@ -136,17 +146,18 @@ set forwarded_clocks {
   clk_dac u_clk_dac_buffer {dac*_data* dac*_valid}
 }
 set forwarded_clock_tolerance 0.1
-# Windows of each partition's clock pins after its clk_mac pin, which the
+# Windows of each partition's clock pins after its lead pin, which the
 # partition repairs hold for, and the mode that each is judged in. clk_bb is
 # aimed low because the partition's own trees add about 0.2 ns (slow) between
 # the two. clk_ring matters only in the test modes, where clk_test drives
-# every pin, so it is steered in capture into the same window. Routing has
-# moved the clk_ring pins from their estimate at the tree step by -0.17 to
-# +0.09 ns, so they are aimed at the middle. The partition's test windows are
-# 0.05 ns wider at each end.
+# every pin; there it is aimed at the same instance's clk_bb pin, since the
+# partition's clk_ring registers exchange data with its clk_bb registers, and
+# the clk_bb pin itself lands wherever the test branch puts it. Routing has
+# moved the clk_ring pins 0.05 (fast) to 0.12 ns (slow) later against the
+# clk_bb pins than the estimate here, so they are aimed a little early.
 set partition_pin_offsets {
   clk_mac clk_bb   -0.10 0.20 0.05 func
-  clk_mac clk_ring -0.10 0.20 0.05 capture
+  clk_bb  clk_ring -0.10 0.20 -0.03 capture
 }
 
 # repair after the tree

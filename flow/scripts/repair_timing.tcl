@@ -27,7 +27,8 @@ buffer_ports -inputs -outputs
 # limits, then setup and hold at every corner
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Hold buffers spend setup slack, down to the same margin and no further.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 detailed_placement
 check_placement -verbose

@@ -361,14 +361,50 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach unit [lindex $chain_units $chain] {
     dict lappend groups [lrange $unit 3 4] $unit
   }
+  set tree_list [lsort -command tree_order [dict keys $groups]]
+
+  # The largest rising-edge tree may also end the chain, with the one register
+  # of it that lies nearest the scan_out port, so that scan_out leaves from
+  # the tree that the other pins' windows count from.
+  if {[info exists scan_largest_tree_last] && $scan_largest_tree_last} {
+    set largest {}
+    foreach tree $tree_list {
+      if {[lindex $tree 1] eq "rise"} {
+        set largest $tree
+        break
+      }
+    }
+    lassign [[$block findBTerm $output_port] getFirstPinLocation] found out_x out_y
+    set members [expr {$largest ne {} ? [dict get $groups $largest] : {}}]
+    if {[llength $members] > 1 && $found && [lindex $tree_list end] ne $largest} {
+      set best {}
+      set index 0
+      foreach unit $members {
+        if {[llength [lindex $unit 2]] == 1} {
+          set distance [expr {abs([lindex $unit 0] - $out_x) + abs([lindex $unit 1] - $out_y)}]
+          if {$best eq {} || $distance < [lindex $best 1]} {
+            set best [list $index $distance]
+          }
+        }
+        incr index
+      }
+      if {$best ne {}} {
+        set tail [list {*}$largest end]
+        dict set groups $tail [list [lindex $members [lindex $best 0]]]
+        dict set groups $largest [lreplace $members [lindex $best 0] [lindex $best 0]]
+        lappend tree_list $tail
+      }
+    }
+  }
   set previous ""
   set previous_tree ""
   set time 0
   set flops 0
   set runs {}
   set chain_latches 0
-  foreach tree [lsort -command tree_order [dict keys $groups]] {
-    set ordered [nearest_order [dict get $groups $tree] $x $y]
+  foreach group $tree_list {
+    set ordered [nearest_order [dict get $groups $group] $x $y]
+    set tree [lrange $group 0 1]
     lassign [lindex $ordered end] x y
     foreach unit $ordered {
       foreach inst [lindex $unit 2] {

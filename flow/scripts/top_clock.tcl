@@ -23,26 +23,110 @@ proc leaf_means {clocks} {
   return $means
 }
 
-# Offsets of every related pair at every corner, and the largest distance from
-# the middle of a window.
-proc related_state {} {
-  global top_related_clocks timing_corners
+# Registers of the lead clock that exchange data with each register of the
+# follower, by clock pin name, through the functional inputs and outputs. The
+# timer has crashed on a fan-in search after arrivals were read, so the pairs
+# are found before any arrival.
+proc exchange_pairs {lead follower} {
+  set lead_pins {}
+  foreach pin [all_registers -rise_clock $lead -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![get_property $cell is_macro]} {
+      dict set lead_pins [get_full_name $cell] [get_full_name $pin]
+    }
+  }
+  set pairs {}
+  foreach pin [all_registers -rise_clock $follower -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} continue
+    set partners {}
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $input lib_pin_name] in {SCD SCE} || [sta::is_clock $input]} continue
+      foreach start [get_fanin -to $input -flat -startpoints_only] {
+        if {![get_property $start is_port]} {
+          lappend partners [get_full_name [get_cells -of_objects $start]]
+        }
+      }
+    }
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      foreach end [get_fanout -from $output -flat -endpoints_only] {
+        if {![get_property $end is_port] && [get_property $end lib_pin_name] ni {SCD SCE}} {
+          lappend partners [get_full_name [get_cells -of_objects $end]]
+        }
+      }
+    }
+    foreach partner [lsort -unique $partners] {
+      if {[dict exists $lead_pins $partner]} {
+        lappend pairs [list [dict get $lead_pins $partner] [get_full_name $pin]]
+      }
+    }
+  }
+  if {[llength $pairs] == 0} {
+    error "no $follower register exchanges data with a $lead register"
+  }
+  return $pairs
+}
+
+# Latency of each leaf of the clocks by pin name and corner.
+proc leaf_latencies {clocks} {
+  set latencies {}
+  foreach clock $clocks {
+    dict for {corner pins} [clock_leaf_latencies $clock] {
+      dict for {pin time} $pins {
+        dict set latencies $clock $corner [get_full_name $pin] $time
+      }
+    }
+  }
+  return $latencies
+}
+
+# Offsets of the related pairs at every corner, and the largest distance from
+# the middle of a window. A pair of clocks whose registers exchange data in one
+# place only is judged on those registers, the earliest and the latest of
+# their differences; the others on the means of their trees.
+proc related_state {pairs} {
+  global timing_corners exchanges
   set clocks {}
-  foreach {lead follower low high mode} $top_related_clocks {
+  foreach {lead follower low high mode leaves} $pairs {
     lappend clocks $lead $follower
   }
-  set means [leaf_means [lsort -unique $clocks]]
+  set latencies [leaf_latencies [lsort -unique $clocks]]
   set offsets {}
   set distance 0.0
-  foreach {lead follower low high mode} $top_related_clocks {
+  foreach {lead follower low high mode leaves} $pairs {
     foreach corner $timing_corners {
-      set offset [expr {[dict get $means $follower $corner] - [dict get $means $lead $corner] + \
-        [mode_correction $follower $mode $corner] - [mode_correction $lead $mode $corner]}]
-      lappend offsets $follower $lead $corner $offset
-      set distance [expr {max($distance, abs($offset - ($low + $high) / 2.0))}]
+      set correction [expr {[mode_correction $follower $mode $corner] - [mode_correction $lead $mode $corner]}]
+      if {$leaves eq "exchange"} {
+        set differences [lmap pair [dict get $exchanges $lead $follower] {
+          lassign $pair lead_pin follower_pin
+          expr {[dict get $latencies $follower $corner $follower_pin] - [dict get $latencies $lead $corner $lead_pin]}
+        }]
+        set found [list [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
+      } else {
+        set found {}
+        foreach clock [list $lead $follower] {
+          set times [dict values [dict get $latencies $clock $corner]]
+          lappend found [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        }
+        set found [list [expr {[lindex $found 1] - [lindex $found 0]}]]
+      }
+      foreach offset $found {
+        set offset [expr {$offset + $correction}]
+        lappend offsets $follower $lead $corner $offset
+        set distance [expr {max($distance, abs($offset - ($low + $high) / 2.0))}]
+      }
     }
   }
   return [list $distance $offsets]
+}
+
+set exchanges {}
+foreach {lead follower low high mode leaves} $top_related_clocks {
+  if {$leaves eq "exchange"} {
+    dict set exchanges $lead $follower [exchange_pairs $lead $follower]
+    puts $clock_figures [format "%s leaves that exchange data with %s leaves: %d pairs" $follower $lead \
+      [llength [dict get $exchanges $lead $follower]]]
+  }
 }
 
 # Rising arrival of a clock at a pin or port, midway between early and late.
@@ -59,8 +143,9 @@ proc clock_arrival {clock object corner} {
 # test modes
 # clk_test reaches all four root multiplexers at once, while in the functional
 # mode the divided roots trail clk_mac by the divider's clock-to-output. The
-# test branch of the divided and ring multiplexers is delayed to match, so that
-# the trees arrive in the same order in shift and capture as in func.
+# test branch of the divided and ring multiplexers may be delayed by a fixed
+# number of buffers, which moves the divided trees against clk_mac in shift
+# and capture only.
 set modes [add_test_modes $timing_corners]
 set_mode func
 
@@ -100,21 +185,7 @@ for {set added 0} {1} {incr added} {
   set errors [test_branch_error]
   puts [format "clock test branch: %s ns against func with %d buffers" \
     [join [lmap error $errors {format %.3f $error}] /] $added]
-  if {$added >= $clock_delay_limit} break
-  set distance [tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]]
-  layout_trial_begin
-  if {$test_branch_net eq {}} {
-    insert_buffer -load_pins $test_branch_pins -buffer_cell $clock_delay_cell \
-      -buffer_name clk_test_branch_trial -net_name clk_test_branch_trial
-  } else {
-    insert_buffer -net $test_branch_net -buffer_cell $clock_delay_cell \
-      -buffer_name clk_test_branch_trial -net_name clk_test_branch_trial
-  }
-  estimate_parasitics -placement
-  set trial [tcl::mathfunc::max {*}[lmap error [test_branch_error] {expr {abs($error)}}]]
-  layout_trial_undo
-  estimate_parasitics -placement
-  if {$trial >= $distance - 0.005} break
+  if {$added >= $test_branch_buffers} break
   if {$test_branch_net eq {}} {
     set buffer [insert_buffer -load_pins $test_branch_pins -buffer_cell $clock_delay_cell \
       -buffer_name clk_test_branch$added -net_name clk_test_branch$added]
@@ -161,9 +232,12 @@ proc mode_correction {clock mode corner} {
 # Every buffer at a root delays that tree's leaves, and with them the port
 # budgets that count from the mean arrival, so no buffer is added once every
 # pair is inside its window by the margin.
-proc related_inside {offsets} {
-  global top_related_clocks related_clock_margin
-  foreach {lead follower low high mode} $top_related_clocks {
+# The functional pairs go first. A pair that only the test modes time moves
+# its follower's root alone afterwards, so that it cannot change the
+# functional order.
+proc related_inside {pairs offsets} {
+  global related_clock_margin
+  foreach {lead follower low high mode leaves} $pairs {
     foreach {other_follower other_lead corner offset} $offsets {
       if {$other_follower ne $follower || $other_lead ne $lead} continue
       if {$offset < $low + $related_clock_margin || $offset > $high - $related_clock_margin} {
@@ -174,45 +248,60 @@ proc related_inside {offsets} {
   return 1
 }
 
-set related_tries {}
-foreach {lead follower low high mode} $top_related_clocks {
-  lappend related_tries [list $lead] [list $follower] [list $lead $follower]
-}
-set related_tries [lsort -unique $related_tries]
-for {set added 0} {1} {incr added} {
-  lassign [related_state] distance offsets
-  foreach {follower lead corner offset} $offsets {
-    puts [format "clock %s after %s at %s: %.3f ns with %d root buffers" $follower $lead $corner $offset $added]
+set all_offsets {}
+foreach phase {func test} {
+  set pairs {}
+  set related_tries {}
+  foreach {lead follower low high mode leaves} $top_related_clocks {
+    if {($mode eq "func") != ($phase eq "func")} continue
+    lappend pairs $lead $follower $low $high $mode $leaves
+    if {$mode eq "func"} {
+      lappend related_tries [list $lead] [list $follower] [list $lead $follower]
+    } else {
+      lappend related_tries [list $follower]
+    }
   }
-  if {$added >= $clock_delay_limit} break
-  if {[related_inside $offsets]} break
-  set best {}
-  foreach try $related_tries {
-    layout_trial_begin
-    foreach clock $try {
+  if {[llength $pairs] == 0} continue
+  set related_tries [lsort -unique $related_tries]
+  for {set added 0} {1} {incr added} {
+    lassign [related_state $pairs] distance offsets
+    foreach {follower lead corner offset} $offsets {
+      puts [format "clock %s after %s at %s: %.3f ns with %d root buffers" $follower $lead $corner $offset $added]
+    }
+    if {$added >= $clock_delay_limit} break
+    if {[related_inside $pairs $offsets]} break
+    set best {}
+    foreach try $related_tries {
+      layout_trial_begin
+      foreach clock $try {
+        insert_buffer -net [[root_net $clock] getName] -buffer_cell $clock_delay_cell \
+          -buffer_name ${clock}_trial -net_name ${clock}_trial
+      }
+      estimate_parasitics -placement
+      set trial [lindex [related_state $pairs] 0]
+      layout_trial_undo
+      if {$trial < $distance - 0.005 && ($best eq {} || $trial < [lindex $best 1])} {
+        set best [list $try $trial]
+      }
+    }
+    if {$best eq {}} break
+    foreach clock [lindex $best 0] {
       insert_buffer -net [[root_net $clock] getName] -buffer_cell $clock_delay_cell \
-        -buffer_name ${clock}_trial -net_name ${clock}_trial
+        -buffer_name ${clock}_delay$phase$added -net_name ${clock}_delay$phase$added
     }
     estimate_parasitics -placement
-    set trial [lindex [related_state] 0]
-    layout_trial_undo
-    if {$trial < $distance - 0.005 && ($best eq {} || $trial < [lindex $best 1])} {
-      set best [list $try $trial]
-    }
   }
-  if {$best eq {}} break
-  foreach clock [lindex $best 0] {
-    insert_buffer -net [[root_net $clock] getName] -buffer_cell $clock_delay_cell \
-      -buffer_name ${clock}_delay$added -net_name ${clock}_delay$added
-  }
-  estimate_parasitics -placement
+  lappend all_offsets {*}$offsets
 }
+# The test pairs' root buffers do not move the functional pairs, which are
+# reported as the functional phase left them.
+set offsets $all_offsets
 foreach {follower lead corner offset} $offsets {
   puts $clock_figures [format "%s after %s at %s: %.3f ns" $follower $lead $corner $offset]
 }
-foreach {lead follower low high mode} $top_related_clocks {
+foreach {lead follower low high mode leaves} $top_related_clocks {
   foreach {other_follower other_lead corner offset} $offsets {
-    if {$other_follower eq $follower && ($offset < $low || $offset > $high)} {
+    if {$other_follower eq $follower && $other_lead eq $lead && ($offset < $low || $offset > $high)} {
       puts $clock_figures [format "%s after %s at %s leaves the window %.2f to %.2f ns" $follower $lead $corner $low $high]
     }
   }
@@ -234,6 +323,104 @@ proc clock_pin_up {iterm} {
   $iterm disconnect
   $iterm connect [[$driver findITerm A] getNet]
   return [list apply {{iterm net} {$iterm disconnect; $iterm connect $net}} $iterm $net]
+}
+
+# exchanging leaves
+# The root buffers move a whole tree. The ring's registers at the top sit on a
+# few leaf buffers, so each leaf buffer that drives registers of an exchanging
+# pair then moves on its own: one level up its tree where its registers trail
+# their partners, or behind one more buffer where they lead, while that brings
+# its pairs nearer the middle of the window at both corners. A move up that
+# would give the net above more loads than a leaf cluster may have is not
+# tried.
+proc pin_driver {pin_name} {
+  global block
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 $split-1]]
+  set net [[$inst findITerm [string range $pin_name $split+1 end]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# A pin by its full name, whose brackets are no pattern.
+proc exact_pin {name} {
+  return [get_pins [string map {[ \\[ ] \\]} $name]]
+}
+
+proc exchange_distance {pairs lead follower mode middle} {
+  global timing_corners
+  set distance 0.0
+  set offsets {}
+  foreach corner $timing_corners {
+    set correction [expr {[mode_correction $follower $mode $corner] - [mode_correction $lead $mode $corner]}]
+    foreach pair $pairs {
+      lassign $pair lead_pin follower_pin
+      set offset [expr {[clock_arrival $follower [exact_pin $follower_pin] $corner] - \
+        [clock_arrival $lead [exact_pin $lead_pin] $corner] + $correction}]
+      lappend offsets $offset
+      set distance [expr {max($distance, abs($offset - $middle))}]
+    }
+  }
+  return [list $distance $offsets]
+}
+
+foreach {lead follower low high mode leaves} $top_related_clocks {
+  if {$leaves ne "exchange"} continue
+  set middle [expr {($low + $high) / 2.0}]
+  set groups {}
+  foreach pair [dict get $exchanges $lead $follower] {
+    set driver [pin_driver [lindex $pair 1]]
+    if {$driver ne "NULL" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      dict lappend groups [$driver getName] $pair
+    }
+  }
+  dict for {name pairs} $groups {
+    set driver [$block findInst $name]
+    for {set step 0} {1} {incr step} {
+      lassign [exchange_distance $pairs $lead $follower $mode $middle] distance offsets
+      set line [format "%s leaf %s: %d pairs %.3f to %.3f ns after their %s leaves after %d steps" $follower $name \
+        [llength $pairs] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $lead $step]
+      puts "clock $line"
+      if {$step >= $clock_delay_limit} break
+      set best {}
+      foreach kind {buffer up} {
+        set input [$driver findITerm A]
+        if {$kind eq "up"} {
+          set above [pin_driver "$name/A"]
+          if {$above eq "NULL"} continue
+          set above_net [[$above findITerm A] getNet]
+          if {[llength [$above_net getITerms]] > $clock_cluster_size} continue
+        }
+        layout_trial_begin
+        if {$kind eq "buffer"} {
+          insert_buffer -load_pins [list $name/A] -buffer_cell $clock_delay_cell \
+            -buffer_name ${name}_trial -net_name ${name}_trial
+          set moved 1
+        } else {
+          set moved [llength [clock_pin_up $input]]
+        }
+        estimate_parasitics -placement
+        set trial [lindex [exchange_distance $pairs $lead $follower $mode $middle] 0]
+        layout_trial_undo
+        if {$moved && $trial < $distance - 0.005 && ($best eq {} || $trial < [lindex $best 1])} {
+          set best [list $kind $trial]
+        }
+      }
+      if {$best eq {}} break
+      if {[lindex $best 0] eq "buffer"} {
+        insert_buffer -load_pins [list $name/A] -buffer_cell $clock_delay_cell \
+          -buffer_name ${name}_delay$step -net_name ${name}_delay$step
+      } else {
+        clock_pin_up [$driver findITerm A]
+      }
+      estimate_parasitics -placement
+    }
+    puts $clock_figures $line
+  }
 }
 
 # partition clock pins
