@@ -122,12 +122,22 @@ def run_overload(far_taps, rng):
 
 
 def run_settings_midtraffic(far_taps, rng):
-    frames = 152
-    cycles = 8 * frames
+    frames = 192
+    first_frames = 152
+    levels = list(zip((420, 300, 500, 350), (0.2e6, -0.5e6, 0.9e6, 0.0)))
     starts = start_cycles(rng)
-    inputs = [traffic(rng, cycles, s, rms, offset) for s, rms, offset in
-              zip(starts, (420, 300, 500, 350), (0.2e6, -0.5e6, 0.9e6, 0.0))]
+    inputs = [traffic(rng, 8 * first_frames, s, rms, offset) for s, (rms, offset) in zip(starts, levels)]
+
+    # The last 40 frames of traffic are drawn after the first 152, so the
+    # first 152 do not depend on the run's length.
+    more = 8 * (frames - first_frames)
+    inputs = [words + stream(carrier(rng, more, rms, offset=offset), 0, more) for words, (rms, offset) in zip(inputs, levels)]
     low = minimum_far_start()
+    # With FAR_TAPS 16 the applies up to frame 136 fall in frames that update
+    # near taps. The last two fall in frames that update far taps at every
+    # size, with far adapt on and every path's mu_far changed, so the updates
+    # of the applying frame must still use the old mu_far. Their small D
+    # brings the residuals to the DAC before the run ends.
     plan = [
         (24, 3, low + 1, 0x0F, 0x11),
         (40, 2, low, 0x0F, 0x22),
@@ -137,6 +147,8 @@ def run_settings_midtraffic(far_taps, rng):
         (104, 64, low, 0x0C, 0x11),
         (120, 2, 45, 0x0F, 0x00),
         (136, 45, 45, 0x0F, 0x33),
+        (155, 2, 45, 0x0F, 0x03),
+        (173, 3, low, 0x0B, 0x60),
     ]
     applies = []
     for frame, delay, far_start, control, step in plan:
