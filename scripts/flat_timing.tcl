@@ -14,6 +14,16 @@ foreach delay {max min} {
   dict set worst_slack $delay $total
 }
 
+# The scan_en budget counts from the mean clk_test arrival. Here that mean
+# also takes in the partitions' registers and the SRAM clock pins, while
+# sign-off and the hand-off constraints take the top's own registers only, so
+# the scan_en port paths are judged by sign-off.
+if {$mode eq "capture"} {
+  set scan_en_basis [format "judged by sign-off, whose budget counts from the mean clk_test arrival at the top's own\
+    registers, where this session's mean (%.3f ns) also takes in the partitions' registers and the SRAM clock pins"\
+    [mean_clock_arrival clk_test]]
+}
+
 # Failing endpoints are sorted by kind. A register's tree is the root
 # multiplexer that it hangs from, so the kinds read the same in every mode.
 lassign [clock_trees] -> tree_of
@@ -155,7 +165,7 @@ foreach {delay kind} {max setup min hold} {
         fail "$kind: scan_en reaches $path_cap endpoints or more"
       }
       puts "note: $mode $corner $kind scan_en: [llength $scan_paths] endpoints timed,\
-        [count_failing $scan_paths] failing, worst [path_text [lindex $scan_paths 0]], judged by sign-off"
+        [count_failing $scan_paths] failing, worst [path_text [lindex $scan_paths 0]], $scan_en_basis"
     }
   }
 
