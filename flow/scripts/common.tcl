@@ -154,12 +154,50 @@ proc scan_excluded {name} {
   return 0
 }
 
+# Cut resistance of each via layer in the technology LEF, ohms a cut.
+proc lef_cut_resistance {path} {
+  set found {}
+  set layer {}
+  set cut 0
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne {} && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne {} && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set found $layer $ohms
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer {}
+    }
+  }
+  close $file
+  if {[dict size $found] == 0} {
+    error "no cut resistance found in $path"
+  }
+  return $found
+}
+
+# The platform's RC settings store a tenth of the LEF's cut resistance, for
+# its placement estimates. Extraction and the global routes' estimates read
+# the database, and so timed a routed clock branch of seven levels 0.16 ns
+# earlier than sign-off, which takes the LEF's. The LEF's values go back
+# after the settings.
 proc load_stage {name {corners slow}} {
   global results sdc_file platform
   read_libraries $corners
   read_db $results/$name.odb
   read_constraints $sdc_file
   source $platform/setRC.tcl
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} [lef_cut_resistance $platform/lef/sg13g2_tech.lef] {
+    set found [$tech findLayer $layer]
+    if {$found eq "NULL"} {
+      error "via layer $layer of the LEF is not in the database"
+    }
+    $found setResistance $ohms
+  }
 }
 
 proc save_stage {name} {
