@@ -164,9 +164,13 @@ set partition_pin_offsets {
 # The scan links from scan_in into the ring's falling-edge registers cross the
 # die from the south edge to the north channel under the one-period bound of
 # the clk_ring crossings. Release 1.0 left them +0.647 ns, and the functional
-# setup slack may fall by at most 0.05 ns from there. The flow's own budget
-# helper times them about 0.25 ns better than sign-off (it picks another
-# reference register), so the repairs keep 1.0 ns on every path.
+# setup slack may fall by at most 0.05 ns from there. The flow's port budgets
+# launched them 0.26 ns early against sign-off's (run 037): 0.15 ns from the
+# cut resistance, which the stages now take from the LEF, 0.12 ns from
+# sign-off's 1.12 scale on the slow corner's wire capacitance, which the
+# repairs before routing leave out, and 0.04 ns from the reference register,
+# picked before wires are known and for both corners at once. So the repairs
+# keep 1.0 ns on every path.
 set setup_margin 1.0
 # Hold into the SRAMs was lost by sign-off below 0.1 ns of margin.
 set hold_margin 0.1
