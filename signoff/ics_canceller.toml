@@ -112,13 +112,3 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's scan interface carries test_mode, but its clock multiplexers and reset bypass are at the top, so nothing inside reads it"
-
-# Stitching ends a chain on whatever register lies last, whose clock need not
-# be the clk_mac of the port's budget. In this mode nothing outside reads
-# scan_out, and shift, its only use, has one clock.
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan_out only copies the last register of a chain in the functional mode, and only the shift mode, on clk_test alone, uses it"

@@ -90,22 +90,16 @@ scheme = "qualified"
 from = ["u_ring_handshake.refused_bb*"]
 reason = "the range check's result is stable in clk_bb before the acknowledge toggles, and clk_ring loads it only on the acknowledge that its synchronizer delivers"
 
-# Stitching joins registers of any tree to the partitions' scan inputs and
-# their scan outputs to the ports. In this mode scan_en holds every such link
-# off, and shift, their only use, runs on clk_test alone.
+# Stitching joins registers of any tree to the partitions' scan inputs. In
+# this mode scan_en holds every such link off, and shift, their only use, runs
+# on clk_test alone. The partitions' chains end on clk_mac registers, so their
+# scan outputs reach the ports in the port budget's own clock.
 [[crossing]]
 scheme = "other"
 from = ["*"]
 to = ["u_canceller*.scan_in"]
 modes = ["func"]
 reason = "scan links into the partitions, which only the shift mode uses"
-
-[[crossing]]
-scheme = "other"
-from = ["u_canceller*.scan_out"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan links from the partitions to the ports, which only the shift mode uses"
 
 # scan
 [[inserted]]
