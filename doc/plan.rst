@@ -54,12 +54,16 @@ clocks. Generated clocks are declared on the multiplexer outputs.
 
 In the functional mode the divided roots start one divider clock-to-output
 (about 0.3 ns slow, 0.12 ns fast) after clk_mac, and the trees are balanced
-with that in them. clk_test reaches all four multiplexers at once, so the
-top's clock tree step delays the clk_test input of the clk_conv, clk_bb and
-clk_ring multiplexers by buffers until clk_bb trails clk_mac at the roots by
-the same amount in both modes. The trees then arrive in the same order in
-shift and capture as in func. The branch is used only in test mode, so the
-functional mode does not see it.
+with that in them. clk_test reaches all four multiplexers at once, so in
+shift and capture the divided trees come that much earlier against clk_mac
+than in func. The top's clock tree step may delay the clk_test input of the
+clk_conv, clk_bb and clk_ring multiplexers by a number of buffers, which
+moves the divided trees later in the test modes only. Each buffer adds about
+0.1 ns (slow) of clk_test skew, which the SRAM read clocks, built ahead of
+the registers, already spend, so the layout uses none: clk_test skew is then
+near clk_mac's own, and every crossing between the clk_mac, clk_conv and
+clk_bb trees holds in capture with the earlier divided trees (run 037). The
+partitions' test windows below are derived for this.
 
 Divider stop and restart
 ------------------------
@@ -426,43 +430,56 @@ Partition clock pins
 
 Each partition has its own clk_mac, clk_bb and clk_ring trees, and the top
 drives all three pins. Hold between the clocks inside a partition depends on
-when the top brings the pins, so their arrival after the clk_mac pin is a
-budget of the boundary, the same at the slow and the fast corner:
+when the top brings the pins, so their arrival after a reference pin of the
+same instance is a budget of the boundary:
 
-========  ========  =================================
-mode      pin       arrival after the clk_mac pin, ns
-========  ========  =================================
-func      clk_bb    -0.10 to +0.20
-shift     clk_bb    -0.15 to +0.25
-shift     clk_ring  -0.15 to +0.25
-capture   clk_bb    -0.15 to +0.25
-capture   clk_ring  -0.15 to +0.25
-========  ========  =================================
+========  ========  =========  ======================  ====================
+mode      pin       reference  slow corner, ns         fast corner, ns
+========  ========  =========  ======================  ====================
+func      clk_bb    clk_mac    -0.10 to +0.20          -0.10 to +0.20
+shift     clk_bb    clk_mac    -0.50 to -0.10          -0.35 to 0.00
+shift     clk_ring  clk_bb     -0.10 to +0.20          -0.10 to +0.20
+capture   clk_bb    clk_mac    -0.50 to -0.10          -0.35 to 0.00
+capture   clk_ring  clk_bb     -0.10 to +0.20          -0.10 to +0.20
+========  ========  =========  ======================  ====================
 
-In shift and capture clk_test drives every pin. With the delayed test branch
-at the top's roots, clk_bb keeps its functional offset in the test modes to
-within a few picoseconds, and the test windows are the functional one with
-0.05 ns more at each end. clk_ring, which is asynchronous in the functional
-mode, is timed against clk_mac and clk_bb in the test modes and gets the same
-window. The ring's registers exchange only with clk_bb registers (update to
-shadow, request, snapshot and acknowledge), so the windows taken in pairs let
-clk_ring lead or trail clk_bb by up to 0.40 ns at the pins. Inside the
-partition the clk_bb and clk_ring leaves both trail the clk_mac leaves by 0
-to 0.25 ns, so they are within 0.25 ns of each other.
+In shift and capture clk_test drives every pin, and with no delay on its
+branch at the top's roots the clk_bb pin comes about 0.3 ns (slow) and
+0.12 ns (fast) earlier against the clk_mac pin than in func, so the test
+windows of clk_bb are the functional one moved by that much at each corner,
+with about 0.15 ns of room on either side for what routing moves the pins
+from the tree step's estimate. clk_ring, which is asynchronous in the
+functional mode, is timed against clk_mac and clk_bb in the test modes. The
+ring's registers exchange only with clk_bb registers (update to shadow,
+request, snapshot and acknowledge), so the clk_ring pin is held to the clk_bb
+pin of the same instance rather than to clk_mac. Inside the partition the
+clk_bb and clk_ring leaves trail their pins alike to within about 0.03 ns,
+so the partition's clk_ring leaves stay within 0.25 ns of its clk_bb leaves.
+The clk_ring window reaches 0.20 ns after the clk_bb pin because routing has
+moved the clk_ring pins up to 0.12 ns later against the clk_bb pins than the
+tree step estimated.
 
 The partition's layout repairs setup and hold with source latencies on its
-clk_bb and clk_ring pins at both ends of these windows, in its own flow only,
-in all three modes at once. Each pin takes both of its ends in every check,
-so the pairs (clk_ring early with clk_bb late, and clk_bb early with clk_ring
-late) are covered. The partition's sign-off and its timing views use the
+clk_bb and clk_ring pins, in its own flow only, in all three modes at once.
+Its constraints give one latency to a pin in each mode for both corners, so
+the repairs take the union of the corners: clk_bb from -0.50 to 0.00 ns and
+clk_ring from -0.60 to +0.20 ns in the test modes. Each pin takes both of its
+ends in every check, so the pairs (clk_ring early with clk_bb late, and
+clk_bb early with clk_ring late) are covered, with more margin than the
+relative window needs. The partition's sign-off and its timing views use the
 constraints without them. The top's clock tree aims each instance's clk_bb
-pin at +0.05 ns after the clk_mac pin in func and its clk_ring pin at +0.05 ns
-in capture, estimated at the tree step (routing has moved the pins by up to
-about 0.15 ns either way from that estimate), and holds the top's own
-clk_ring leaves within 0.25 ns of its clk_bb leaves in capture, also as
-estimated at the tree step. The project's clock-spread
-check reports every instance's three pins against the windows in all modes
-at both corners.
+pin at +0.05 ns after the clk_mac pin in func and its clk_ring pin at
+-0.03 ns after the clk_bb pin in capture, estimated at the tree step, and
+holds the top's own clk_ring leaves within 0.25 ns of the clk_bb leaves that
+they exchange data with, judged on those registers, first by buffers behind
+the clk_ring root and then leaf buffer by leaf buffer. The project's
+clock-spread check reports every instance's three pins against the windows
+in all modes at both corners.
+
+Each partition scan chain ends on a clk_mac register, behind a lockup latch,
+so that scan_out leaves from the tree that the windows count from and takes
+no hold delay for a window at the partition's edge; that delay would sit on
+the top's functional scan_out path.
 
 Scan capture mode
 -----------------

@@ -194,3 +194,14 @@ files named in the first column.
      - n/a
      - 0 (extra rules left out by the release runs)
      - 36 hand-off files
+   * - 037 (clock causes, attempts)
+     - 87df1a2, 8f991f7
+     - both
+     - run 035's databases timed; four routed attempts, timing group of
+       sign-off, flat timing and clock spread each
+     - +2.128 (partition), +0.896 (top), attempt 4
+     - 0
+     - +0.087 (partition), +0.103 (top), attempt 4
+     - none (global route)
+     - 0 router markers
+     - unchanged outline
