@@ -205,3 +205,14 @@ files named in the first column.
      - none (global route)
      - 0 router markers
      - unchanged outline
+   * - 038 (closing sign-off, 1.1)
+     - 65b1547
+     - both, clean checkout
+     - ``make signoff``: SIGNOFF PASS at both levels, every project check
+       passing (clock spread 6 of 6)
+     - +2.127 (partition), +0.896 (top), +0.871 (flat)
+     - 0
+     - +0.087 (partition), +0.103 (top), +0.099 (flat)
+     - none (global route)
+     - 0 at both levels, strict antenna deck 0
+     - die 3,244.32 x 1,621.62 um, 5.26 mm2

@@ -2,32 +2,32 @@ name,figure,value
 ics_canceller,bench_cycles_per_sample,16
 ics_canceller,bench_fixed_latency_ns,2116
 ics_canceller,bench_latency_spread_cycles,0
-ics_canceller,cell_area_um2,342481
+ics_canceller,cell_area_um2,347236
 ics_canceller,core_area_um2,547737
 ics_canceller,die_area_um2,566849
 ics_canceller,excepted_endpoints,54
 ics_canceller,exceptions,7
-ics_canceller,hold_slack_ns,0.099533
+ics_canceller,hold_slack_ns,0.086731
 ics_canceller,max_delays_ns,8.138
 ics_canceller,period_ns,8.138
-ics_canceller,power_mw,13.1665
-ics_canceller,setup_slack_ns,1.86977
+ics_canceller,power_mw,13.2602
+ics_canceller,setup_slack_ns,2.12748
 ics_canceller,synth_cells,16701
-ics_canceller,timed_endpoints,28924
-ics_canceller,wire_length_um,742752
+ics_canceller,timed_endpoints,28930
+ics_canceller,wire_length_um,755194
 ics_top,bench_cycles_per_sample,16
 ics_top,bench_fixed_latency_ns,2116
 ics_top,bench_latency_spread_cycles,0
-ics_top,cell_area_um2,935084
+ics_top,cell_area_um2,927627
 ics_top,core_area_um2,5.15524e+06
 ics_top,die_area_um2,5.26105e+06
-ics_top,excepted_endpoints,126
+ics_top,excepted_endpoints,118
 ics_top,exceptions,15
-ics_top,hold_slack_ns,0.023707
+ics_top,hold_slack_ns,0.102622
 ics_top,max_delays_ns,8.138
 ics_top,period_ns,8.138
-ics_top,power_mw,89.341
-ics_top,setup_slack_ns,0.871466
+ics_top,power_mw,88.7882
+ics_top,setup_slack_ns,0.895668
 ics_top,synth_cells,34477
 ics_top,timed_endpoints,75926
-ics_top,wire_length_um,2.54589e+06
+ics_top,wire_length_um,2.55937e+06
