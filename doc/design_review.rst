@@ -250,10 +250,13 @@ layout work.
        the functional order, and the test windows move to -0.15 to +0.25 ns
        for both pins. The partition repairs every mode at both ends of its
        windows, and clk_ring leaves are held within 0.25 ns of the clk_bb
-       leaves at both levels.
+       leaves at both levels. The second pass of run 037 took the delay
+       and the shared test windows out again (R16, R18): the clk_ring pins
+       are held to the clk_bb pins, and the top's clk_ring leaves are
+       balanced on the registers that exchange data with clk_bb.
      - capture timing of the 1.0 databases (run 033), then sign-off, flat
        timing and clock spread in capture at both corners
-     - open: capture passes sign-off and flat timing at both corners (run 035); the top's clk_ring leaves lead its clk_bb leaves by 0.337 ns and one clk_ring pin is 0.036 ns outside its window (pending)
+     - passed, run 038 (capture passes sign-off, flat timing and clock spread at both corners; top clk_ring leaves 0.077 / 0.129 ns from their clk_bb partners, partitions 0.197 ns at most)
    * - R14
      - scan_en was timed in no sign-off mode. func and shift hold it by case
        analysis, so its tree to every scan flop and clock-gate test enable
@@ -278,3 +281,83 @@ layout work.
        keeps positive setup slack in every mode and corner.
      - func setup before and after in the closing run's record
      - passed, run 035 (func setup +1.870 and +0.871 ns against +1.764 and +0.647 ns)
+
+Review of the capture measurements
+==================================
+
+The first layout of the capture mode (runs 033 to 035) was read again
+against its measurements before the second pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 8 30 25 10
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - R16
+     - The preferred delay on the clk_test branch cost the skew target of
+       clk_test. The 1.0 layouts in capture, with no delay, held at every
+       crossing (flat +0.075 ns fast) with clk_test skew 0.647 ns; with
+       three buffers the skew was 1.038 ns slow against 0.8, since clk_bb
+       trails clk_mac by 0.37 ns in test while the SRAM read clocks lead by
+       0.5 ns.
+     - medium
+     - The delay is a parameter of the top's tree step, the smallest that
+       meets capture hold at the crossings and the skew: none. The SRAM
+       read-clock lead is 0.4 ns, set from the read paths' setup slack.
+     - clock-spread check and flat timing in all three modes at both
+       corners on the chosen layout, and the closing run of release 1.1
+     - passed, run 038 (no test-branch buffer; clk_test skew 0.670 / 0.422 ns, flat capture hold +0.099 ns)
+   * - R17
+     - The ring-leaf miss and the worst capture hold are not caused by the
+       root delay. The buffers delay clk_bb and clk_ring alike; the top's
+       clk_ring leaves 0.337 ns ahead of their clk_bb partners come from the
+       steering and its estimate, and the worst capture hold (+0.011 ns
+       flat) is the SRAM A write-port path, +0.024 ns in func too.
+     - medium
+     - The ring leaves are balanced at the tree step on the registers that
+       exchange data, as the check judges them, leaf buffer by leaf buffer.
+       The write-port hold was missed because the flow's extraction took a
+       tenth of the LEF's cut resistance (run 037); every stage now takes the
+       LEF's, so the ECO stage repairs what sign-off sees, in all three modes.
+     - clock-spread check on the routed top; top hold in sign-off
+     - passed, run 038 (top clk_ring leaves 0.077 / 0.129 ns; top hold +0.103 ns in sign-off, SRAM A write data +0.237 ns in all three modes)
+   * - R18
+     - Fixed pin aims and corner-independent test windows fit only the
+       three-buffer order. With no delay, clk_bb reaches the pins about
+       0.3 ns (slow) and 0.12 ns (fast) earlier than in func, outside the
+       -0.15 ns end, while clk_ring pins aimed after clk_mac stay put.
+     - high
+     - In the test modes each clk_ring pin is aimed at its instance's clk_bb
+       pin; the shift and capture windows are given per corner in the
+       specification, the clk_ring window relative to the clk_bb pin, and
+       the partition repairs their union in all three modes.
+     - clock-spread check, all three pins per instance and corner in shift
+       and capture, on the routed top
+     - passed, run 038 (all 40 pin figures inside; least room u_canceller2's clk_ring pin, +0.189 ns against +0.20 ns slow)
+   * - R19
+     - The count of attempts and the routing gate would let the skew target
+       go. The three-buffer build made the skew miss rather than attempting
+       it, and a gate at the tree step judges an estimate that routing moved
+       by 0.3 ns.
+     - high
+     - No attempt was counted before run 037. Every attempt is judged on the
+       routed level by sign-off's timing group, flat timing and the
+       clock-spread check, failed ones too; the zero-delay build is one.
+     - run 037 (four attempts with routed figures)
+     - passed, run 037
+   * - R20
+     - Shortening the clk_bb lateness at the roots breaks the partition's
+       functional window: a 0.24 ns change at the clk_bb root moves all four
+       clk_bb pins outside the -0.10 ns end.
+     - medium
+     - The clk_bb roots were not shortened. Run 037 found that the lateness
+       cannot reach the skew target anyway (all top clk_bb leaves lie past
+       it, and clk_conv sets 0.893 ns); the skew is met by the test branch
+       and the read-clock lead, and the pin taps stay in the func window.
+     - clock-spread check in func at both corners
+     - passed, run 038 (func clk_bb pins -0.041 to +0.057 ns slow, -0.028 to +0.043 ns fast)

@@ -80,7 +80,7 @@ The jitter of the chip's clocks must stay within the block's uncertainties:
 0.05 ns for hold.
 
 Measured on the routed block with the partitions' netlists, flat, at the
-slow corner (fast in parentheses), run 035:
+slow corner (fast in parentheses), run 038:
 
 .. list-table::
    :header-rows: 1
@@ -90,33 +90,58 @@ slow corner (fast in parentheses), run 035:
      - limit, ns
      - skew, ns (limit 0.8)
    * - clk_mac
-     - 3.126 (1.438)
+     - 2.736 (1.197)
      - 4.6
-     - 0.707 (0.439)
+     - 0.601 (0.292)
    * - clk_conv
-     - 3.324 (1.542)
+     - 2.881 (1.290)
      - 5.0
-     - 0.165 (0.186)
+     - 0.139 (0.096)
    * - clk_bb
-     - 3.475 (1.611)
+     - 3.172 (1.489)
      - 5.0
-     - 0.375 (0.291)
+     - 0.388 (0.304)
    * - clk_test (shift and capture)
-     - 3.305 (1.519)
+     - 2.728 (1.279)
      -
-     - 1.038 (0.602)
+     - 0.670 (0.422)
 
-The skews include the SRAM clock pins, which the tree builds ahead of the
-registers on purpose (0.5 ns on the read ports, 0.25 ns on the write ports).
-clk_test reaches all trees, and its test branch is delayed at the roots so
-that clk_bb keeps its functional place after clk_mac, so its skew spans the
-read-port lead and that offset and misses 0.8 ns at the slow corner. The
-worst arrival difference between related clocks at the cross-ratio endpoints
-is 0.382 (0.207) ns against 0.8 ns. Each partition's clock pins arrive within
-their windows after its clk_mac pin (specification, Partition clock pins),
-except u_canceller0's clk_bb pin in func (-0.103 ns at the fast corner) and
-u_canceller3's clk_ring pin in the test modes (-0.186 ns at the fast corner),
-by which sign-off and flat timing still pass.
+The insertion figures are the latest register; the skews include the SRAM
+clock pins, which the tree builds ahead of the registers on purpose (0.4 ns
+on the read ports, 0.25 ns on the write ports). clk_test reaches every tree
+with no delay on its branch at the roots, so in the test modes the divided
+trees come earlier against clk_mac than in func, and clk_test skew runs from
+an SRAM read-clock pin to a clk_bb register. The worst arrival difference
+between related clocks at the cross-ratio endpoints is 0.492 (0.287) ns
+against 0.8 ns.
+
+Each partition's clock pins arrive within their windows (specification,
+Partition clock pins) in every mode at both corners, run 038, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin, mode
+     - reference
+     - slow corner: measured, window
+     - fast corner: measured, window
+   * - clk_bb, func
+     - clk_mac pin
+     - -0.041 to +0.057, -0.10 to +0.20
+     - -0.028 to +0.043, -0.10 to +0.20
+   * - clk_bb, shift and capture
+     - clk_mac pin
+     - -0.378 to -0.281, -0.50 to -0.10
+     - -0.165 to -0.094, -0.35 to 0.00
+   * - clk_ring, shift and capture
+     - clk_bb pin
+     - +0.058 to +0.189, -0.10 to +0.20
+     - -0.038 to +0.062, -0.10 to +0.20
+
+The chip's tree that replaces or feeds the block's must keep these windows.
+The top's clk_ring leaves sit within 0.077 (0.129) ns of the clk_bb leaves
+that they exchange data with, and each partition's within 0.197 (0.083) ns,
+against 0.25 ns.
 
 Port budgets
 ============
@@ -207,12 +232,12 @@ Metal5 straps over each SRAM.
      - top level
      - limit
    * - static IR drop, per rail, from the level's own pins
-     - 0.042% (run 035)
-     - 0.072%
+     - 0.035% (run 038)
+     - 0.084%
      - 1.5% per level, 3% together
    * - power on the workload, typical corner
-     - 13.17 mW
-     - 89.3 mW (the partitions and SRAMs included)
+     - 13.26 mW
+     - 88.8 mW (the partitions and SRAMs included)
      -
 
 The drop counts from the block's TopMetal2 pins, so any drop in the chip's
@@ -228,8 +253,8 @@ or 2,584 registers each (0.04% apart), 20,667 registers in all. Each chain is
 a segment of top-level flops followed by one of the partitions' chains (1,439
 registers each), so chains 2k and 2k + 1 pass through canceller k. A chain
 that passes from one clock tree to another does so through a lockup latch
-(22 in the top, 3 in each partition), and none ends on the first stage of a
-synchronizer. The SRAMs, the clock dividers and the spare flops are not in
+(22 in the top, 5 in each partition), and none ends on the first stage of a
+synchronizer. Each partition chain ends on a clk_mac register. The SRAMs, the clock dividers and the spare flops are not in
 the chains.
 
 To shift, the tester holds ``test_mode`` and ``scan_en`` high, holds clk_mac
@@ -237,7 +262,7 @@ and clk_ring low, and runs clk_test at up to 25 MHz. Each chain then shifts
 in 2,582 to 2,584 clk_test cycles from ``scan_in`` to ``scan_out``.
 ``test_mode`` selects clk_test at every clock root and holds the resets
 inactive. A shift simulation of the routed netlists passes every chain
-(run 035).
+(run 038).
 
 To capture, the tester keeps ``test_mode`` high and clk_mac and clk_ring low,
 takes ``scan_en`` low and gives clk_test pulses at up to 25 MHz (40 ns
@@ -249,7 +274,7 @@ registers act on the falling edge of clk_test and no single change point
 suits both edges. The ports keep the shift budgets (10 ns of the period
 outside). Capture at functional speed is not supported.
 
-Worst capture slack in run 035 (sign-off for each level, flat for the whole
+Worst capture slack in run 038 (sign-off for each level, flat for the whole
 design):
 
 .. list-table::
@@ -259,18 +284,24 @@ design):
      - setup, slow corner
      - hold, fast corner
    * - ``ics_canceller``
-     - +6.980 ns
-     - +0.100 ns
+     - +7.933 ns
+     - +0.091 ns
    * - ``ics_top``
-     - +5.384 ns
-     - +0.024 ns
+     - +5.479 ns
+     - +0.103 ns
    * - flat, registers and macros
-     - +13.801 ns
-     - +0.011 ns
+     - +15.164 ns
+     - +0.099 ns
    * - flat, ``scan_en`` (20,799 endpoints)
-     - +5.439 ns
-     - -0.004 ns at six top registers, where sign-off reads at least
-       +0.024 ns
+     - +5.376 ns
+     - -0.030 ns at four top registers, where sign-off reads +0.103 ns on
+       the same path
+
+The flat session counts the scan_en budget from the mean clk_test arrival
+over all its registers and the SRAM clock pins, where sign-off and the
+hand-off constraints count it over the top's own registers, whose mean is
+about 0.1 ns later; the chip is timed against the hand-off constraints, so
+sign-off's figure is the one that holds at the boundary.
 
 Spare cells
 ===========
@@ -345,7 +376,7 @@ The block is signed off as a hard macro. These items are left to the chip:
 - The SRAMs' insides. DRC and LVS take the kit's SRAM as a black box.
 - The antenna rules across the block's edge. The block's inputs have antenna
   diodes and a stricter copy of the kit's antenna deck passes on both levels
-  (run 035), but the chip's nets into the block can add metal.
+  (run 038), but the chip's nets into the block can add metal.
 - Clocks at the converters. The block times its converter ports against
   ``clk_adc`` and ``clk_dac`` at its own pins, so the board's delay from those
   pins to the converters must be within the converters' share of the budgets.
