@@ -216,3 +216,15 @@ files named in the first column.
      - none (global route)
      - 0 at both levels, strict antenna deck 0
      - die 3,244.32 x 1,621.62 um, 5.26 mm2
+   * - 039 (release sign-off, hand-off, 1.1)
+     - 1c039e8 on run 038's databases
+     - both
+     - ``--release`` SIGNOFF PASS at both levels with the lock compared;
+       hand-off read back (41 of 41 sessions), its self-test failing on a
+       changed budget and a LEF without a pin
+     - +0.896 (top, reproduced from the views)
+     - 0
+     - +0.103 (top)
+     - n/a
+     - 0 (extra rules left out by the release runs)
+     - 36 hand-off files
