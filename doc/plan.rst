@@ -65,6 +65,15 @@ near clk_mac's own, and every crossing between the clk_mac, clk_conv and
 clk_bb trees holds in capture with the earlier divided trees (run 037). The
 partitions' test windows below are derived for this.
 
+The top's tree builds the SRAM clock pins ahead of the registers of their
+tree: the read ports (B_CLK, on clk_mac) by 0.4 ns and the write ports
+(A_CLK, on clk_bb) by 0.25 ns. The read lead buys setup on the read data
+paths; in the test modes it is most of clk_test skew, so it went from 0.5 to
+0.4 ns in run 037, and the read data paths still set the top's worst func
+setup slack (+0.896 ns at the slow corner, run 038). A deeper write lead
+puts A_CLK over the skew limit against the partitions' last clk_bb
+registers (0.832 ns with 0.5 ns, run 030).
+
 Divider stop and restart
 ------------------------
 
