@@ -251,7 +251,7 @@ layout work.
        for both pins. The partition repairs every mode at both ends of its
        windows, and clk_ring leaves are held within 0.25 ns of the clk_bb
        leaves at both levels. The second pass of run 037 took the delay
-       and the shared test windows out again (R16, R18): the clk_ring pins
+       and the common test windows out again (R16, R18): the clk_ring pins
        are held to the clk_bb pins, and the top's clk_ring leaves are
        balanced on the registers that exchange data with clk_bb.
      - capture timing of the 1.0 databases (run 033), then sign-off, flat
