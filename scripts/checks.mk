@@ -1,6 +1,10 @@
 # project checks beside sign-off: flat timing, clock spread, four-state reset, outline
 
-CHECKS_DIR := $(BUILD)/checks
+CHECKS_DIR ?= $(BUILD)/checks
+# An ECO's checks name its layouts' folder, its sign-off runs' suffix, its
+# RTL and its synthesized netlists.
+CHECKS_LAYOUT_ROOT ?= $(BUILD)
+CHECKS_EXPORT_SUFFIX ?=
 STA ?= sta
 CHECKS_THREADS ?= 4
 
@@ -10,7 +14,7 @@ project-checks: flat-timing clock-spread four-state outline-check
 
 # The session picks each level's netlist and SPEF itself: the routed ones
 # once the top is routed, else the placed netlists, and says which.
-flat_stage = $(if $(wildcard $(BUILD)/ics_top/layout/final.def),routed,placed)
+flat_stage = $(if $(wildcard $(CHECKS_LAYOUT_ROOT)/ics_top/layout/final.def),routed,placed)
 flat_corners := slow fast
 flat_liberty_slow := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT_REF)/sg13g2_sram/lib/$(SRAM_MACRO)_slow_1p08V_125C.lib
@@ -25,7 +29,7 @@ flat_modes := func shift capture
 flat_test_modes := shift capture
 
 # Environment of one sta session. Arguments: mode, corner, report.
-flat_env = FLAT_BUILD=$(BUILD) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(flat_sdc_$(1)) \
+flat_env = FLAT_BUILD=$(BUILD) FLAT_LAYOUT_ROOT=$(CHECKS_LAYOUT_ROOT) FLAT_EXPORT_SUFFIX=$(CHECKS_EXPORT_SUFFIX) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(flat_sdc_$(1)) \
   FLAT_LIBERTY="$(flat_liberty_$(2))" FLAT_SPEF_CORNER=$(flat_spef_corner_$(2)) FLAT_REPORT=$(3)
 
 # One sta session. It passes on exit code 0 with no FAIL line, a PASS line
@@ -80,8 +84,10 @@ FOUR_STATE_TIMEOUT ?= 900
 four_state_srams := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_MACRO).v
 four_state_cells := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
-four_state_files_rtl = $(four_state_cells) $(four_state_srams) $(RTL_FILES)
-four_state_files_netlist = $(four_state_cells) $(four_state_srams) $(BUILD)/ics_canceller/synth.v $(BUILD)/ics_top/synth.v
+FOUR_STATE_RTL ?= $(RTL_FILES)
+FOUR_STATE_NETLISTS ?= $(BUILD)/ics_canceller/synth.v $(BUILD)/ics_top/synth.v
+four_state_files_rtl = $(four_state_cells) $(four_state_srams) $(FOUR_STATE_RTL)
+four_state_files_netlist = $(four_state_cells) $(four_state_srams) $(FOUR_STATE_NETLISTS)
 
 # One simulation. It passes on exit code 0 with the testbench's PASS line.
 # Argument: rtl or netlist.
@@ -113,9 +119,9 @@ four-state:
 
 # outline: die aspect and channels from the top's newest DEF, the partition's
 # utilization from its own, and the floorplan check's verdict on the 58% sizing
-outline_def = $(firstword $(wildcard $(BUILD)/$(1)/layout/final.def) $(BUILD)/$(1)/layout/place_detail.def)
+outline_def = $(firstword $(wildcard $(CHECKS_LAYOUT_ROOT)/$(1)/layout/final.def) $(BUILD)/$(1)/layout/place_detail.def)
 outline_lefs := $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
-  $(KIT_REF)/sg13g2_sram/lef/$(SRAM_MACRO).lef $(BUILD)/ics_canceller/layout/ics_canceller.lef
+  $(KIT_REF)/sg13g2_sram/lef/$(SRAM_MACRO).lef $(CHECKS_LAYOUT_ROOT)/ics_canceller/layout/ics_canceller.lef
 outline_sizing_items := utilization_setting utilization
 
 outline-check:
@@ -152,11 +158,11 @@ outline-check:
 
 PYTHON ?= python3
 KLAYOUT ?= klayout
-ANTENNA_DIR := $(CHECKS_DIR)/antenna
+ANTENNA_DIR = $(CHECKS_DIR)/antenna
 ANTENNA_TIMEOUT ?= 7200
 ANTENNA_THREADS ?= 4
-ANTENNA_GDS_ics_canceller ?= $(BUILD)/ics_canceller/layout/final.gds
-ANTENNA_GDS_ics_top ?= $(BUILD)/ics_top/layout/final.gds
+ANTENNA_GDS_ics_canceller ?= $(CHECKS_LAYOUT_ROOT)/ics_canceller/layout/final.gds
+ANTENNA_GDS_ics_top ?= $(CHECKS_LAYOUT_ROOT)/ics_top/layout/final.gds
 antenna_levels := ics_canceller ics_top
 
 # One level. Arguments: level, GDS, output folder.

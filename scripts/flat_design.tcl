@@ -28,15 +28,19 @@ set partitions {u_canceller0 u_canceller1 u_canceller2 u_canceller3}
 # the top is routed the placed netlists are timed with ideal clocks and no
 # wire parasitics.
 set build $::env(FLAT_BUILD)
-if {[file exists $build/ics_top/layout/final.def]} {
+# An ECO's layouts lie under a folder of their own, and its sign-off runs
+# under names with the change's suffix.
+set layout_root [expr {[info exists ::env(FLAT_LAYOUT_ROOT)] && $::env(FLAT_LAYOUT_ROOT) ne "" ? $::env(FLAT_LAYOUT_ROOT) : $build}]
+set export_suffix [expr {[info exists ::env(FLAT_EXPORT_SUFFIX)] ? $::env(FLAT_EXPORT_SUFFIX) : ""}]
+if {[file exists $layout_root/ics_top/layout/final.def]} {
   set stage routed
 } else {
   set stage placed
 }
 set sources {}
 foreach level {ics_top ics_canceller} {
-  set layout $build/$level/layout
-  set export $build/signoff/$level
+  set layout $layout_root/$level/layout
+  set export $build/signoff/$level$export_suffix
   set spef $export/parasitics/$::env(FLAT_SPEF_CORNER).spef
   if {$stage eq "placed"} {
     dict set inputs $level netlist $layout/place_detail.v

@@ -2,7 +2,9 @@
 
 SCAN_STAGE ?= place_detail
 SCAN_WORK ?= $(BUILD)/scan/check
-scan_netlist = $(call layout_dir,$(1))/$(SCAN_STAGE).v
+# An ECO's netlists lie under a folder of their own; its chains are the base's.
+SCAN_LAYOUT_ROOT ?= $(LAYOUT_ROOT)
+scan_netlist = $(SCAN_LAYOUT_ROOT)/$(1)/layout/$(SCAN_STAGE).v
 scan_chains = $(call layout_dir,$(1))/scan_stitch.chains
 scan_simulator = SCAN_SIM="$(call SIM_NETLIST,scan_shift_tb)"
 
