@@ -1,7 +1,12 @@
 # hand-off views of both levels, their manifest and their read-back
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/handoff
 HANDOFF_RUN ?=
+# An ECO hands off its own layouts and sign-off runs, with the views that it
+# builds first.
+HANDOFF_LAYOUT_ROOT ?= $(BUILD)
+HANDOFF_SIGNOFF_SUFFIX ?=
+HANDOFF_PREREQUISITES ?= gds-ics_canceller gds-ics_top abstract-ics_canceller abstract-ics_top
 HANDOFF_JOBS ?= 2
 HANDOFF_THREADS ?= 4
 
@@ -54,7 +59,7 @@ handoff_liberty = $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_$(handoff_signoff_corner
 # Environment of one timing session. Arguments: level, mode, corner.
 handoff_env = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SIGNOFF_CORNER=$(handoff_signoff_corner_$(3)) \
   HANDOFF_LEFS="$(handoff_lefs_$(1))" HANDOFF_LIBERTY="$(call handoff_liberty,$(1),$(3))" \
-  HANDOFF_DEF=$(BUILD)/$(1)/layout/final.def HANDOFF_SPEF=$(HANDOFF)/spef/$(1).$(3).spef \
+  HANDOFF_DEF=$(HANDOFF_LAYOUT_ROOT)/$(1)/layout/final.def HANDOFF_SPEF=$(HANDOFF)/spef/$(1).$(3).spef \
   HANDOFF_NETLIST=$(HANDOFF)/netlist/$(1).v
 
 handoff_timer = $(HANDOFF_TIMER) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit
@@ -73,7 +78,7 @@ handoff_source = printf '%s,%s,%s,%s,%s,"%s"\n' "$(1)" "$(2)" "$(3)" "$(4)" "$(5
 
 # The views are built and checked afresh each time. Sources are never rebuilt
 # from here: a missing one fails its copy.
-handoff: gds-ics_canceller gds-ics_top abstract-ics_canceller abstract-ics_top
+handoff: $(HANDOFF_PREREQUISITES)
 	@test -n "$(HANDOFF_TIMER)" || { echo "FAIL handoff: HANDOFF_TIMER is not set"; exit 1; }
 	@test -n "$(PYTHON)" || { echo "FAIL handoff: PYTHON is not set"; exit 1; }
 	rm -rf $(HANDOFF)
@@ -85,21 +90,21 @@ handoff: gds-ics_canceller gds-ics_top abstract-ics_canceller abstract-ics_top
 
 # views copied as they are
 $(HANDOFF)/gds/%.gds:
-	cp $(BUILD)/$*/layout/final.gds $@
-	@$(call handoff_source,gds,$*,,,gds/$*.gds,$(BUILD)/$*/layout/final.gds)
+	cp $(HANDOFF_LAYOUT_ROOT)/$*/layout/final.gds $@
+	@$(call handoff_source,gds,$*,,,gds/$*.gds,$(HANDOFF_LAYOUT_ROOT)/$*/layout/final.gds)
 
 $(HANDOFF)/lef/%.lef:
-	cp $(BUILD)/$*/layout/$*.lef $@
-	@$(call handoff_source,lef,$*,,,lef/$*.lef,$(BUILD)/$*/layout/$*.lef)
+	cp $(HANDOFF_LAYOUT_ROOT)/$*/layout/$*.lef $@
+	@$(call handoff_source,lef,$*,,,lef/$*.lef,$(HANDOFF_LAYOUT_ROOT)/$*/layout/$*.lef)
 
 $(HANDOFF)/netlist/%.v:
-	cp $(BUILD)/$*/layout/final.v $@
-	@$(call handoff_source,netlist,$*,,,netlist/$*.v,$(BUILD)/$*/layout/final.v (routed with fill cells))
+	cp $(HANDOFF_LAYOUT_ROOT)/$*/layout/final.v $@
+	@$(call handoff_source,netlist,$*,,,netlist/$*.v,$(HANDOFF_LAYOUT_ROOT)/$*/layout/final.v (routed with fill cells))
 
 define handoff_liberty_rule
 $(HANDOFF)/lib/$(1)_$(2).lib:
-	cp $(BUILD)/$(1)/layout/$(1)_$(2).lib $$@
-	@$$(call handoff_source,liberty,$(1),$(2),,lib/$(1)_$(2).lib,$(BUILD)/$(1)/layout/$(1)_$(2).lib)
+	cp $(HANDOFF_LAYOUT_ROOT)/$(1)/layout/$(1)_$(2).lib $$@
+	@$$(call handoff_source,liberty,$(1),$(2),,lib/$(1)_$(2).lib,$(HANDOFF_LAYOUT_ROOT)/$(1)/layout/$(1)_$(2).lib)
 endef
 $(foreach level,$(handoff_levels),$(foreach corner,$(handoff_corners),\
   $(eval $(call handoff_liberty_rule,$(level),$(corner)))))
@@ -108,20 +113,20 @@ $(foreach level,$(handoff_levels),$(foreach corner,$(handoff_corners),\
 # extracted here by the router from its routed database
 define handoff_spef_rule
 $(HANDOFF)/spef/$(1).$(2).spef:
-	@spef=$(handoff_signoff)/$(1)/parasitics/$(handoff_signoff_corner_$(2)).spef; \
+	@spef=$(handoff_signoff)/$(1)$(HANDOFF_SIGNOFF_SUFFIX)/parasitics/$(handoff_signoff_corner_$(2)).spef; \
 	if why=$$$$($(PYTHON) scripts/handoff/signoff_spef.py --level $(1) --spef $$$$spef \
-	    --def $(BUILD)/$(1)/layout/final.def --report $(handoff_signoff)/$(1)/report.json); then \
+	    --def $(HANDOFF_LAYOUT_ROOT)/$(1)/layout/final.def --report $(handoff_signoff)/$(1)$(HANDOFF_SIGNOFF_SUFFIX)/report.json); then \
 	  cp $$$$spef $$@ && echo "handoff: $(1) $(2) SPEF from $$$$spef ($$$$why)" && \
 	  $$(call handoff_source,spef,$(1),$(2),,spef/$(1).$(2).spef,$$$$spef ($$$$why)); \
 	else \
 	  echo "handoff: $(1) $(2) SPEF extracted here, because $$$$why"; \
 	  test -n "$(PNR)" || { echo "FAIL handoff: PNR is not set: include tools/tools.mk"; exit 1; }; \
-	  HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_ODB=$(BUILD)/$(1)/layout/final.odb \
+	  HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_ODB=$(HANDOFF_LAYOUT_ROOT)/$(1)/layout/final.odb \
 	  HANDOFF_RCX_RULES=$(LAYOUT_PLATFORM)/rcx_patterns.rules HANDOFF_CAP_SCALE=$(handoff_cap_scale_$(2)) \
 	  HANDOFF_SPEF_OUT=$$@ $(PNR) -exit -no_splash -threads $(HANDOFF_THREADS) \
 	    -log $(handoff_logs)/extract.$(1).$(2).log scripts/handoff/extract.tcl > /dev/null 2>&1 \
 	    || { echo "FAIL handoff: extraction of $(1) $(2), see $(handoff_logs)/extract.$(1).$(2).log"; rm -f $$@; exit 1; }; \
-	  $$(call handoff_source,spef,$(1),$(2),,spef/$(1).$(2).spef,$(BUILD)/$(1)/layout/final.odb \
+	  $$(call handoff_source,spef,$(1),$(2),,spef/$(1).$(2).spef,$(HANDOFF_LAYOUT_ROOT)/$(1)/layout/final.odb \
 	    (extracted by the router at hand-off$$(comma) capacitance x$(handoff_cap_scale_$(2)))); \
 	fi
 endef
@@ -177,7 +182,7 @@ handoff_gds_partition_ics_top := -rd partition_gds=$(HANDOFF)/gds/ics_canceller.
 $(addprefix handoff-check-gds-,$(handoff_levels)): handoff-check-gds-%:
 	@test -n "$(KLAYOUT)" || { echo "FAIL handoff-check gds: KLAYOUT is not set"; exit 1; }
 	$(call handoff_check_session,gds.$*,$(KLAYOUT) -b -r scripts/handoff/check_gds.py -rd gds=$(HANDOFF)/gds/$*.gds \
-	  -rd die_def=$(BUILD)/$*/layout/final.def -rd top=$* -rd cells="$(handoff_gds_cells_$*)" $(handoff_gds_partition_$*),handoff-check gds: $* )
+	  -rd die_def=$(HANDOFF_LAYOUT_ROOT)/$*/layout/final.def -rd top=$* -rd cells="$(handoff_gds_cells_$*)" $(handoff_gds_partition_$*),handoff-check gds: $* )
 
 # LEF and Liberty of each level against the ports of its netlist
 $(addprefix handoff-check-views-,$(handoff_levels)): handoff-check-views-%:
@@ -202,16 +207,16 @@ handoff_reproduce_names := $(foreach level,$(handoff_levels),$(foreach mode,$(ha
 
 # Sources that a level's report must share with the hand-off, as
 # report-path=file words. Argument: level.
-handoff_report_inputs = $(BUILD)/$(1)/layout/final.def=$(BUILD)/$(1)/layout/final.def \
-  $(BUILD)/$(1)/layout/final.gds=$(HANDOFF)/gds/$(1).gds \
+handoff_report_inputs = $(HANDOFF_LAYOUT_ROOT)/$(1)/layout/final.def=$(HANDOFF_LAYOUT_ROOT)/$(1)/layout/final.def \
+  $(HANDOFF_LAYOUT_ROOT)/$(1)/layout/final.gds=$(HANDOFF)/gds/$(1).gds \
   $(foreach mode,$(handoff_modes),$(call handoff_sdc_$(mode),$(1))=$(call handoff_sdc_$(mode),$(1))) \
-  $(if $(filter ics_top,$(1)),$(BUILD)/ics_canceller/layout/final.gds=$(HANDOFF)/gds/ics_canceller.gds \
-    $(BUILD)/ics_canceller/layout/ics_canceller.lef=$(HANDOFF)/lef/ics_canceller.lef \
-    $(foreach corner,$(handoff_corners),$(BUILD)/ics_canceller/layout/ics_canceller_$(corner).lib=$(HANDOFF)/lib/ics_canceller_$(corner).lib))
+  $(if $(filter ics_top,$(1)),$(HANDOFF_LAYOUT_ROOT)/ics_canceller/layout/final.gds=$(HANDOFF)/gds/ics_canceller.gds \
+    $(HANDOFF_LAYOUT_ROOT)/ics_canceller/layout/ics_canceller.lef=$(HANDOFF)/lef/ics_canceller.lef \
+    $(foreach corner,$(handoff_corners),$(HANDOFF_LAYOUT_ROOT)/ics_canceller/layout/ics_canceller_$(corner).lib=$(HANDOFF)/lib/ics_canceller_$(corner).lib))
 
 $(addprefix handoff-check-timing-,$(handoff_reproduce_names)): handoff-check-timing-%:
 	$(call handoff_check_session,timing.$*,$(call handoff_env,$(call handoff_word,$*,1),$(call handoff_word,$*,2),$(call handoff_word,$*,3)) \
-	  HANDOFF_SDC=$(HANDOFF)/sdc/$*.sdc HANDOFF_SIGNOFF_REPORT=$(handoff_signoff)/$(call handoff_word,$*,1)/report.json \
+	  HANDOFF_SDC=$(HANDOFF)/sdc/$*.sdc HANDOFF_SIGNOFF_REPORT=$(handoff_signoff)/$(call handoff_word,$*,1)$(HANDOFF_SIGNOFF_SUFFIX)/report.json \
 	  HANDOFF_INPUTS="$$(for pair in $(call handoff_report_inputs,$(call handoff_word,$*,1)); do \
 	    printf '%s %s ' $${pair%%=*} $$(sha256sum $${pair#*=} | cut -d' ' -f1); done)" \
 	  $(handoff_timer) scripts/handoff/reproduce.tcl,handoff-check timing: .* views match sign-off)

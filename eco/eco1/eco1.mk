@@ -192,5 +192,55 @@ eco1-signoff-canceller: eco1-layout-ics_canceller eco1-abstract-ics_canceller ec
 eco1-signoff-top: eco1-signoff-canceller eco1-layout-ics_top
 	$(SIGNOFF_RUN) signoff/ics_top_eco1.toml -j 8 $(SIGNOFF_RECORD)
 eco1-signoff: gds-ics_canceller gds-ics_top eco1-signoff-canceller eco1-signoff-top eco1-project-checks \
-  eco1-scan-check eco1-bench-far-taps eco1-antenna-check eco1-masks eco1-changed-paths
+  eco1-scan-check eco1-bench-far-taps eco1-antenna-check eco1-masks eco1-changed-paths eco1-pictures \
+  eco1-held-selftest
 .PHONY: eco1-signoff eco1-signoff-canceller eco1-signoff-top
+
+# hand-off views of the ECO layouts: the top's abstract, one corner a session,
+# then the hand-off and its read-back from the ECO sign-off runs
+eco1_top_dir := $(call eco1_layout_dir,ics_top)
+eco1_top_views := $(eco1_top_dir)/ics_top.lef $(foreach corner,slow typ fast,$(eco1_top_dir)/ics_top_$(corner).lib)
+$(eco1_top_views) &: $(eco1_top_dir)/final.odb $(eco1_partition_views) flow/scripts/abstract.tcl constraints/ics_top.sdc
+	for corner in slow typ fast; do \
+	  $(call layout_env,ics_top) LAYOUT_DIR=$(eco1_top_dir) LAYOUT_PARTITION_DIR=$(eco1_partition_dir) \
+	    LAYOUT_CORNER=$$corner $(PNR) -exit -no_splash -threads $(THREADS) \
+	    -log $(eco1_top_dir)/abstract.$$corner.log flow/scripts/abstract.tcl || exit 1; \
+	done
+eco1-abstract-ics_top: $(eco1_top_views)
+
+eco1_handoff_vars = HANDOFF=$(BUILD)/handoff-eco1 HANDOFF_LAYOUT_ROOT=$(ECO1) HANDOFF_SIGNOFF_SUFFIX=_eco1 \
+  HANDOFF_PREREQUISITES=
+eco1-handoff: eco1-layout eco1-abstract-ics_top
+	$(MAKE) --no-print-directory handoff $(eco1_handoff_vars)
+eco1-handoff-check-selftest:
+	$(MAKE) --no-print-directory handoff-check-selftest $(eco1_handoff_vars)
+.PHONY: eco1-abstract-ics_top eco1-handoff eco1-handoff-check-selftest
+
+# layout pictures with the change highlighted
+$(ECO1)/%/layout/final.png: $(ECO1)/%/layout/final.odb $(ECO1_DIR)/picture.tcl
+	ECO_LEVEL=$* ECO_DIR=$(ECO1)/$*/layout PLATFORM_DIR=$(LAYOUT_PLATFORM) \
+	  ECO_PARTITION_LEF=$(eco1_partition_dir)/ics_canceller.lef QT_QPA_PLATFORM=offscreen \
+	  $(LAYOUT_VIEWER) -no_splash -gui -exit -threads $(LAYOUT_THREADS) -log $(ECO1)/$*/layout/picture.log \
+	  $(ECO1_DIR)/picture.tcl
+	test -s $@
+eco1-pictures: $(ECO1)/ics_canceller/layout/final.png $(ECO1)/ics_top/layout/final.png
+.PHONY: eco1-pictures
+
+# The held-nets comparison must fail on a routed DEF in which one held net
+# has moved.
+eco1_held_selftest_dir := $(ECO1)/held_selftest
+eco1-held-selftest:
+	@test -s $(eco1_partition_dir)/final.def || { echo "FAIL eco1-held-selftest: no routed ECO partition"; exit 1; }
+	@mkdir -p $(eco1_held_selftest_dir)
+	@sed -f tests/cases/eco_held/moved_wire.sed $(eco1_partition_dir)/final.def > $(eco1_held_selftest_dir)/final.def
+	@if cmp -s $(eco1_partition_dir)/final.def $(eco1_held_selftest_dir)/final.def; then \
+	  echo "FAIL eco1-held-selftest: moved_wire.sed left the DEF as it was"; exit 1; fi
+	@if python3 $(ECO1_DIR)/held_nets.py $(eco1_partition_dir)/patch.def $(eco1_held_selftest_dir)/final.def \
+	    $(eco1_partition_dir)/patch.nets > $(eco1_held_selftest_dir)/result.txt; then \
+	  echo "FAIL eco1-held-selftest: the comparison passed a moved held net"; exit 1; \
+	elif grep -q '^held nets: held net u_lms._0738_ changed' $(eco1_held_selftest_dir)/result.txt; then \
+	  echo "PASS eco1-held-selftest: the comparison fails on the moved held net u_lms._0738_"; \
+	else \
+	  echo "FAIL eco1-held-selftest: the comparison failed without naming u_lms._0738_"; cat $(eco1_held_selftest_dir)/result.txt; exit 1; \
+	fi
+.PHONY: eco1-held-selftest
