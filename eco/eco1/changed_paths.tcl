@@ -11,6 +11,10 @@ source [file join $::env(FLOW_SCRIPTS) common.tcl]
 
 set corner $::env(ECO_CORNER)
 set mode $::env(ECO_MODE)
+# The functional mode holds the test inputs low, as sign-off's does.
+if {$mode eq "func"} {
+  set ::HOLD_TEST_INPUTS 1
+}
 set ::clock_tree_built 1
 load_stage final $corner
 set_propagated_clock [all_clocks]

@@ -150,10 +150,13 @@ eco1_path_reports = $(foreach state,$(eco1_states),$(foreach mode,func shift cap
 $(foreach level,ics_canceller ics_top,$(foreach state,$(eco1_states),$(foreach mode,func shift capture,\
   $(foreach corner,slow fast,$(eval $(call eco1_paths,$(level),$(state),$(mode),$(corner)))))))
 
-$(ECO1)/ics_canceller/changed_paths.rpt: $(call eco1_path_reports,ics_canceller)
-	cat $^ > $@
-$(ECO1)/ics_top/changed_paths.rpt: $(call eco1_path_reports,ics_top)
-	cat $^ > $@
+# the reports, and a table of them (before / after) for the run record
+$(ECO1)/ics_canceller/changed_paths.rpt: $(call eco1_path_reports,ics_canceller) $(ECO1_DIR)/paths_table.py
+	cat $(filter %.rpt,$^) > $@
+	python3 $(ECO1_DIR)/paths_table.py $(ECO1)/ics_canceller/layout > $(ECO1)/ics_canceller/changed_paths.rst
+$(ECO1)/ics_top/changed_paths.rpt: $(call eco1_path_reports,ics_top) $(ECO1_DIR)/paths_table.py
+	cat $(filter %.rpt,$^) > $@
+	python3 $(ECO1_DIR)/paths_table.py $(ECO1)/ics_top/layout > $(ECO1)/ics_top/changed_paths.rst
 eco1-changed-paths: $(ECO1)/ics_canceller/changed_paths.rpt $(ECO1)/ics_top/changed_paths.rpt
 .PHONY: eco1-changed-paths
 -include eco/eco1/function.mk
@@ -244,3 +247,12 @@ eco1-held-selftest:
 	  echo "FAIL eco1-held-selftest: the comparison failed without naming u_lms._0738_"; cat $(eco1_held_selftest_dir)/result.txt; exit 1; \
 	fi
 .PHONY: eco1-held-selftest
+
+# CI: the ECO configurations' function groups on the patched sources, each in
+# a folder of its own
+eco1-bench-signoff: eco1-sources
+	$(SIGNOFF_RUN) signoff/ics_top_eco1.toml -j 8 --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff/ics_top_eco1.function
+	$(SIGNOFF_RUN) signoff/ics_canceller_eco1.toml -j 8 --only lock,design,bench,mutants \
+	  --out $(BUILD)/signoff/ics_canceller_eco1.function
+.PHONY: eco1-bench-signoff
