@@ -58,3 +58,7 @@ if {$markers > 0 || $faults > 0} {
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v
+
+# parasitics for the checks that run before sign-off has extracted
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/final.spef
