@@ -1,13 +1,14 @@
---- a/tests/cases/make_vectors.py	2026-12-24 01:40:32.491936270 +0000
-+++ b/tests/cases/make_vectors.py	2026-12-24 01:47:27.263795420 +0000
-@@ -14,15 +14,15 @@
+--- a/tests/cases/make_vectors.py	2026-12-24 02:24:03.280961496 +0000
++++ b/tests/cases/make_vectors.py	2026-12-24 02:46:53.520183611 +0000
+@@ -14,15 +14,16 @@
  sys.path.insert(0, str(ROOT))
  
  from model import latency  # noqa: E402
 -from model.block import Apply, EchoPath, loop_response, run_block  # noqa: E402
 -from model.canceller import PathSettings, Settings  # noqa: E402
++from model.arith import round_shift  # noqa: E402
 +from model.block import METAL_REVISION, Apply, EchoPath, loop_response, run_block  # noqa: E402
-+from model.canceller import PathSettings, Settings, update_groups  # noqa: E402
++from model.canceller import Canceller, PathSettings, Settings, update_groups  # noqa: E402
  from model.signals import carrier, power, tone  # noqa: E402
  
  GENERATOR = "tests/cases/make_vectors.py"
@@ -19,7 +20,7 @@
  
  
  def package_value(name):
-@@ -33,6 +33,14 @@
+@@ -33,6 +34,14 @@
      return int(match.group(1))
  
  
@@ -34,7 +35,7 @@
  def minimum_far_start():
      return latency.NEAR_OFFSET + 16
  
-@@ -231,14 +239,15 @@
+@@ -231,14 +240,15 @@
      lead_frames = 256
      lead_cycles = 8 * lead_frames
      lead_starts = start_cycles(rng)
@@ -58,7 +59,7 @@
  
      # traffic after the reset, which saturates nothing
      frames = 64
-@@ -260,7 +269,90 @@
+@@ -260,7 +270,181 @@
      # An estimate of 2^22 is twice the residual's 16-bit range after the shift by 6.
      if smallest[frame] < 1 << 22:
          raise SystemExit("reset_midtraffic: no frame ahead of the reset has every estimate beyond 2^22")
@@ -72,25 +73,48 @@
 +    # filter, path 1 its far filter, path 2 its near filter until the first
 +    # apply and its far filter after it, and path 3 both with the largest
 +    # step. The first apply falls in a frame in which path 2's residual
-+    # saturates, ahead of a far frame. The second stops the filters of paths 0
-+    # and 1 and lets them adapt on an fs/4 tone, so both coefficient-saturation
-+    # bits are set by frames that are not held. The third stops adaptation, so
-+    # the last frames show the taps that the run left.
-+    frames = 248
++    # saturates, ahead of a far frame. The second switches the filters of
++    # paths 0 and 1 off and lets them adapt on the full-scale square, whose
++    # residual then equals rx and is not saturated. Its parts sit at the
++    # clip of the error rounding in both signs, once the square's phase has
++    # flipped. The flip drives coefficients to the negative limit before the
++    # delayed references follow it. Both coefficient-saturation bits are set
++    # by frames that are not held. After a quiet stretch that empties the
++    # delay line, the third apply stops adaptation and switches every filter
++    # on, so weak noise shows the taps that the run left.
++    frames = 360
++    first_frames = 248
++    flip = 176
++    quiet = 224
++    stop = 288
 +    cycles = 8 * frames
 +    groups = len(update_groups(far_taps))
 +    starts = start_cycles(rng)
 +    square = [(2047, 2047, -2048, -2048)[c % 4] for c in range(cycles)]
-+    steady = tone(cycles, 1800, 0.0)
 +    burst_frames = list(range(50, 54)) + list(range(100, 108))
++
++    # The noise of the first 248 frames is drawn first, so it does not depend
++    # on the run's length.
++    noise = [carrier(rng, 8 * first_frames, 400) for _ in starts]
++    more = 8 * (frames - first_frames)
++    noise = [words + carrier(rng, more, 400) for words in noise]
 +    inputs = []
 +    for p, s in enumerate(starts):
-+        samples = carrier(rng, cycles, 400)
++        samples = list(noise[p])
 +        for c in range(cycles):
-+            if c // 8 in burst_frames:
++            frame = c // 8
++            if frame in burst_frames:
 +                samples[c] = square[c]
-+            elif p < 2 and c // 8 >= 128:
-+                samples[c] = steady[c]
++            elif p >= 2 or frame < 128:
++                continue
++            elif frame < flip:
++                samples[c] = square[c]
++            elif frame < quiet:
++                samples[c] = square[(c + 2) % 4]
++            elif frame < stop:
++                samples[c] = 0
++            else:
++                samples[c] = int(round(noise[p][c] * 0.15))
 +        inputs.append(stream(samples, s, cycles))
 +
 +    low = minimum_far_start()
@@ -104,7 +128,7 @@
 +    applies = [
 +        Apply(candidates[0], settings(2, low, [0x0D, 0x0E, 0x0E, 0x0F], steps, leaks)),
 +        Apply(136, settings(2, low, [0x01, 0x02, 0x0E, 0x0F], [0x00, 0x00, 0x22, 0x00], [0x00, 0x00, 0x33, 0x22])),
-+        Apply(216, settings(2, low, [0x00, 0x00, 0x0C, 0x0C], steps, leaks)),
++        Apply(stop, settings(2, low, [0x0C] * 4, steps, leaks)),
 +    ]
 +    return dict(frames=frames, inputs=inputs, initial=initial, applies=applies, lead=inputs,
 +                reset_pick=held_reset_frame, check=check_holds)
@@ -128,6 +152,66 @@
 +    return held
 +
 +
++def adapting_frames(result, applies, initial, far_taps):
++    """Per path, the frames t whose update runs (adapt bit of the frame's filter set, e(t - 2) not saturated)."""
++    groups = len(update_groups(far_taps))
++    frames = []
++    for p, path in enumerate(result.paths):
++        control = initial.paths[p].control
++        adapting = []
++        for t in range(2, len(path.clipped)):
++            for a in applies:
++                if t == a.frame + latency.APPLY_FRAMES and a.accepted:
++                    control = a.settings.paths[p].control
++            if not path.clipped[t - 2] and control & (1 if t % groups == 0 else 2):
++                adapting.append(t)
++        frames.append(adapting)
++    return frames
++
++
++def error_clips(result, applies, initial, far_taps):
++    """Per path, the parts and signs of e(t - 2) that reach the clip of x10 in a frame that adapts."""
++    clips = []
++    for path, adapting in zip(result.paths, adapting_frames(result, applies, initial, far_taps)):
++        reached = set()
++        for t in adapting:
++            for part, value in enumerate(path.residual[t - 2]):
++                if round_shift(value, 6) >= 512:
++                    reached.add(("re", "im")[part] + "+")
++                if round_shift(value, 6) <= -512:
++                    reached.add(("re", "im")[part] + "-")
++        clips.append(reached)
++    return clips
++
++
++def negative_coefficient_saturations(result, initial, far_taps):
++    """Per path, the frames in which an update saturates a tap part at the negative limit, from a replay of its canceller."""
++    low_limit = -(1 << 13)
++    found = []
++    for p, path in enumerate(result.paths):
++        canceller = Canceller(far_taps)
++        current = initial
++        frames = []
++        for n, rx in enumerate(path.rx):
++            for a in result.applies:
++                if n == a.frame + latency.APPLY_FRAMES and a.accepted:
++                    current = a.settings
++            before = [part for w in canceller.near + canceller.far for part in w]
++            canceller.near_coef_saturated = canceller.far_coef_saturated = False
++            e, _ = canceller.frame(n, rx, current.delay, current.far_start, current.paths[p])
++            if e != path.residual[n]:
++                raise SystemExit("saturation_hold: the replay of path %d differs from the run in frame %d" % (p, n))
++            after = [part for w in canceller.near + canceller.far for part in w]
++            moved = [new for old, new in zip(before, after) if new != old]
++            # A positive saturation leaves 8191 where no leak follows, and a
++            # frame with one is not counted.
++            saturated = canceller.near_coef_saturated or canceller.far_coef_saturated
++            if saturated and low_limit in moved and -low_limit - 1 not in moved:
++                frames.append(n)
++        found.append(frames)
++    return found
++
++
 +def check_holds(result, spec, far_taps):
 +    held = held_frames(result, result.applies, spec["initial"], far_taps)
 +    status = result.status()[:4]
@@ -135,7 +219,15 @@
 +        raise SystemExit("saturation_hold: held frames near %d, far %d" % (held["near"], held["far"]))
 +    if not any(b & 1 for b in status) or not any(b & 2 for b in status):
 +        raise SystemExit("saturation_hold: the run sets no near or no far coefficient saturation (%s)" % status)
-+    return dict(held_near=held["near"], held_far=held["far"])
++    clips = error_clips(result, result.applies, spec["initial"], far_taps)
++    for p in (0, 1):
++        if clips[p] != {"re+", "re-", "im+", "im-"}:
++            raise SystemExit("saturation_hold: path %d reaches the error clip only in %s" % (p, sorted(clips[p])))
++    negative = negative_coefficient_saturations(result, spec["initial"], far_taps)
++    if not any(negative):
++        raise SystemExit("saturation_hold: no update saturates a coefficient at the negative limit")
++    return dict(held_near=held["near"], held_far=held["far"], error_clips=[len(c) for c in clips],
++                negative_saturations=[len(f) for f in negative])
 +
 +
 +def held_reset_frame(lead, initial, far_taps):
@@ -150,7 +242,7 @@
  
  
  # files
-@@ -346,15 +438,17 @@
+@@ -346,15 +530,17 @@
            [" ".join("%02x" % b for b in result.status())])
  
      summary = dict(status=" ".join("%02x" % b for b in result.status()), phases=[p.phase for p in result.paths])
@@ -170,7 +262,7 @@
      if loop:
          echo = spec["echo"]
          words = [echo.shift, len(echo.taps)]
-@@ -390,12 +484,15 @@
+@@ -390,12 +576,15 @@
      if package_value("NEAR_OFFSET") != latency.NEAR_OFFSET:
          raise SystemExit("ics_pkg NEAR_OFFSET %d differs from NEAR_OFFSET %d in model/latency.py"
                           % (package_value("NEAR_OFFSET"), latency.NEAR_OFFSET))
