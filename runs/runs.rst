@@ -228,3 +228,25 @@ files named in the first column.
      - n/a
      - 0 (extra rules left out by the release runs)
      - 36 hand-off files
+   * - 040 (eco1 on run 038's databases, rehearsal)
+     - 6dc9e8b to 02ce3eb
+     - both
+     - the change routed with every untouched net held; logic, timing and
+       routing groups passing; base rebuilt in the 1.2 tree equal to 1.1
+     - +2.127 (partition), +0.896 (top)
+     - 0
+     - +0.087 (partition), +0.103 (top)
+     - n/a (13 and 5 nets routed)
+     - 0 router markers
+     - 0 cells added, removed, moved or resized
+   * - 041 (closing sign-off, 1.2)
+     - 7cd1767
+     - both, clean checkout
+     - ``make signoff``: SIGNOFF PASS at both ECO levels, every project
+       check passing on the ECO layouts (clock spread 6 of 6)
+     - +2.127 (partition), +0.896 (top), +0.871 (flat)
+     - 0
+     - +0.087 (partition), +0.103 (top), +0.099 (flat)
+     - n/a (13 and 5 nets routed)
+     - 0 at both levels, strict antenna deck 0
+     - die as 1.1; 0 cells changed

@@ -15,6 +15,22 @@ ics_canceller,setup_slack_ns,2.12748
 ics_canceller,synth_cells,16701
 ics_canceller,timed_endpoints,28930
 ics_canceller,wire_length_um,755194
+ics_canceller_eco1,bench_cycles_per_sample,16
+ics_canceller_eco1,bench_fixed_latency_ns,2116
+ics_canceller_eco1,bench_latency_spread_cycles,0
+ics_canceller_eco1,cell_area_um2,347236
+ics_canceller_eco1,core_area_um2,547737
+ics_canceller_eco1,die_area_um2,566849
+ics_canceller_eco1,excepted_endpoints,54
+ics_canceller_eco1,exceptions,7
+ics_canceller_eco1,hold_slack_ns,0.086737
+ics_canceller_eco1,max_delays_ns,8.138
+ics_canceller_eco1,period_ns,8.138
+ics_canceller_eco1,power_mw,13.2606
+ics_canceller_eco1,setup_slack_ns,2.12746
+ics_canceller_eco1,synth_cells,16750
+ics_canceller_eco1,timed_endpoints,28930
+ics_canceller_eco1,wire_length_um,755806
 ics_top,bench_cycles_per_sample,16
 ics_top,bench_fixed_latency_ns,2116
 ics_top,bench_latency_spread_cycles,0
@@ -31,3 +47,19 @@ ics_top,setup_slack_ns,0.895668
 ics_top,synth_cells,34477
 ics_top,timed_endpoints,75926
 ics_top,wire_length_um,2.55937e+06
+ics_top_eco1,bench_cycles_per_sample,16
+ics_top_eco1,bench_fixed_latency_ns,2116
+ics_top_eco1,bench_latency_spread_cycles,0
+ics_top_eco1,cell_area_um2,927627
+ics_top_eco1,core_area_um2,5.15524e+06
+ics_top_eco1,die_area_um2,5.26105e+06
+ics_top_eco1,excepted_endpoints,118
+ics_top_eco1,exceptions,15
+ics_top_eco1,hold_slack_ns,0.102622
+ics_top_eco1,max_delays_ns,8.138
+ics_top_eco1,period_ns,8.138
+ics_top_eco1,power_mw,88.7901
+ics_top_eco1,setup_slack_ns,0.895681
+ics_top_eco1,synth_cells,34382
+ics_top_eco1,timed_endpoints,75926
+ics_top_eco1,wire_length_um,2.5597e+06
