@@ -361,3 +361,92 @@ against its measurements before the second pass.
        and the read-clock lead, and the pin taps stay in the func window.
      - clock-spread check in func at both corners
      - passed, run 038 (func clk_bb pins -0.041 to +0.057 ns slow, -0.028 to +0.043 ns fast)
+
+Metal-only change review
+========================
+
+The plan of release 1.2, the metal-only change eco1 on the layouts of
+release 1.1, was read the same way before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 8 30 25 10
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - R21
+     - The frozen check's exception list can only fail. The patch uses
+       spares, and no cell moves or is added, so base_layers reports nothing
+       and the layer items report nets, not instances. An exception naming
+       the spares then matches no change, which the check fails, and the
+       table has one reason, not one per instance.
+     - high
+     - The ECO configurations have no exception list. Their goals hold
+       cells_added, cells_removed, cells_moved and cells_resized at zero, and
+       the spares used are named in the run record and the integration
+       notes.
+     - frozen check and goals in the whole sign-off of both ECO
+       configurations
+     - passed, run 041 (frozen 11 of 11 and 13 of 13 items, no exception list; cell goals 0)
+   * - R22
+     - Holding the supply metals holds Metal1, which every spare connection
+       changes. The rails are on Metal1 and the spares' outputs were open, so
+       each spare used gets a new Via1 on its Metal1 pin, and a held Metal1
+       reports it.
+     - high
+     - Metal1 and Via1 are among the changed layers. The partition holds
+       Via4 and every layer above, since a touched net loses a Metal4 branch;
+       the top holds Via3 and every layer above, since its touched nets are
+       kept to Metal2 and Metal3.
+     - frozen check at both levels; the changed-layer counts of the DEF and
+       the GDS XOR in the run record
+     - passed, run 041 (held layers 0 changes; Metal1 to Metal4 and Via1 to Via3 changed at the partition)
+   * - R23
+     - The router reroutes more than the changed nets. The flow's ECO stage
+       routes the whole database again and moves neighbouring wires and
+       clock trunks; at the top a moved Metal5 wire breaks a held layer, and
+       a moved clk_ring trunk can push u_canceller2's clk_ring pin, which has
+       0.011 ns of room, out of its window.
+     - high
+     - The change is routed in a session of its own from the patched DEF, in
+       which only the touched nets have no wire. Every other net is then
+       compared with the patched DEF, and the build stops if one differs. The
+       clock-spread figures are measured again on the ECO layouts.
+     - held-nets comparison at both levels (and its self-test), clock-spread
+       check and frozen layer items on the ECO layouts
+     - passed, run 041 (19,511 and 45,448 nets held; clock spread 6 of 6, u_canceller2's clk_ring pin +0.189 ns as in 1.1)
+   * - R24
+     - New bench runs would break the twelve-run limit. The bench lists 11
+       runs, and four new runs for the saturation cases and the revision code
+       give 15, which the design check fails at both ECO levels.
+     - medium
+     - One new run covers the three saturation cases, and the ring run checks
+       T1's revision bits.
+     - design and bench checks of both ECO configurations
+     - passed, run 041 (twelve runs, bench 17 of 17 at both levels)
+   * - R25
+     - The held frame's status was specified two ways. For a held frame whose
+       near-tap update would saturate, "as if both adapt bits were clear"
+       leaves near_coef_saturated clear and "status bits as in 1.1" sets it.
+     - low
+     - The held frame is exactly an adapt-clear frame, status included.
+       residual_saturated behaves as in 1.1. The RTL gates the frame's adapt
+       registers, so no capture of the frame is valid.
+     - the saturation run against the model, and the model's own test
+     - passed, run 041 (saturation_hold 0 of 2,880 DAC cycles off the model; fails on the 1.1 RTL)
+   * - R26
+     - New state could reach clock-gate enables in test mode, and the base
+       configuration's allow entry for an unread test_mode would then be
+       untrue.
+     - low
+     - The patch has no state. The adapt decision is taken at the slot-10
+       load, where the saturation condition of e(t - 2) is still on the
+       residual unit's nets, so test_mode stays unread and the ECO partition
+       keeps the base's allow entry.
+     - structure and crossings checks of the ECO partition configuration;
+       capture sign-off
+     - passed, run 041 (structure 7 of 7 with the base's allow entry, crossings 6 of 6, capture signed off)

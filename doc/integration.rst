@@ -80,7 +80,7 @@ The jitter of the chip's clocks must stay within the block's uncertainties:
 0.05 ns for hold.
 
 Measured on the routed block with the partitions' netlists, flat, at the
-slow corner (fast in parentheses), run 038:
+slow corner (fast in parentheses), run 041 (release 1.2, the same as release 1.1 in run 038):
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,7 @@ between related clocks at the cross-ratio endpoints is 0.492 (0.287) ns
 against 0.8 ns.
 
 Each partition's clock pins arrive within their windows (specification,
-Partition clock pins) in every mode at both corners, run 038, in ns:
+Partition clock pins) in every mode at both corners, run 041 (as in run 038), in ns:
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +232,7 @@ Metal5 straps over each SRAM.
      - top level
      - limit
    * - static IR drop, per rail, from the level's own pins
-     - 0.035% (run 038)
+     - 0.035% (run 041)
      - 0.084%
      - 1.5% per level, 3% together
    * - power on the workload, typical corner
@@ -262,7 +262,7 @@ and clk_ring low, and runs clk_test at up to 25 MHz. Each chain then shifts
 in 2,582 to 2,584 clk_test cycles from ``scan_in`` to ``scan_out``.
 ``test_mode`` selects clk_test at every clock root and holds the resets
 inactive. A shift simulation of the routed netlists passes every chain
-(run 038).
+(run 041, the ECO netlists).
 
 To capture, the tester keeps ``test_mode`` high and clk_mac and clk_ring low,
 takes ``scan_en`` low and gives clk_test pulses at up to 25 MHz (40 ns
@@ -274,7 +274,7 @@ registers act on the falling edge of clk_test and no single change point
 suits both edges. The ports keep the shift budgets (10 ns of the period
 outside). Capture at functional speed is not supported.
 
-Worst capture slack in run 038 (sign-off for each level, flat for the whole
+Worst capture slack in run 041 (sign-off for each level, flat for the whole
 design):
 
 .. list-table::
@@ -308,8 +308,8 @@ Spare cells
 
 Both levels carry spare cells for a later metal-only change, about 1% of
 their cells, placed after global placement on an even grid over the rows:
-36 groups in each partition (123 um apart) and 102 in the top's channels and
-strips (126 um apart). A group is a ``sg13g2_nand2_1``, a ``sg13g2_nor2_1``, a
+36 groups in each partition (123 um apart) and 88 in the top's channels and
+strips (140 um apart, run 038). A group is a ``sg13g2_nand2_1``, a ``sg13g2_nor2_1``, a
 ``sg13g2_inv_2`` and a ``sg13g2_dfrbpq_1``, all inputs held by the group's own
 ``sg13g2_tielo``, outputs open. The gates are marked do-not-touch, so repair
 leaves them in place. The spare flop is clocked by its tie cell, so it is
@@ -319,19 +319,49 @@ never part of a clock tree or a scan chain. The instances are named
 An engineering change on the routed database uses the nearest group. The
 change disconnects the spare's inputs from the tie net, connects them and its
 output to the nets of the change, removes the wires of every net whose pins
-changed, and routes those nets again incrementally, so that only the metal
-and via masks change. The flow's ECO stage, which runs on each level's routed
-database between detailed routing and fill, is the place for such a script.
-As built, it repairs setup and hold on extracted wires in both modes where
-they still miss and routes only the touched nets (run 030).
+changed, and routes those nets alone, so that only the metal and via masks
+change. Release 1.2 was made so on each level's final database of release
+1.1, fill included (``eco/eco1/``), and used these spares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - level
+     - spares used
+     - spares left
+   * - ics_canceller
+     - ``spare33_1``, ``spare31_1`` and ``spare30_1`` (nor2), ``spare31_2``
+       (inv_2)
+     - 140 of 144: 36 nand2, 33 nor2, 35 inv_2, 36 dfrbpq
+   * - ics_top
+     - ``spare55_0`` (nand2)
+     - 351 of 352: 87 nand2, 88 nor2, 88 inv_2, 88 dfrbpq
+
+Every partition instance carries the same change, since the four are one
+hardened block.
+
+Metal revision
+==============
+
+Bits 7:4 of status position T1 read the layout's metal revision: 0x1 for
+release 1.2 and 0x0 for releases 1.0 and 1.1 (interface description,
+Register map). In release 1.2 a frame whose e(t - 2) was saturated adapts
+neither filter, where 1.1 adapted on the clipped residual (specification,
+LMS update). Software reads T1 after reset to learn which of the two it
+drives.
 
 Hand-off views
 ==============
 
-``make handoff`` collects the views below from the signed-off databases of
-both levels into ``build/handoff/`` and writes ``manifest.csv`` with each
-file's level, corner, mode, checksum, source, and the commit that made it.
-It then reads each view back (``make handoff-check``).
+``make eco1-handoff`` collects the views below from the signed-off ECO
+databases of both levels (release 1.2) into ``build/handoff-eco1/`` and
+writes ``manifest.csv`` with each file's level, corner, mode, checksum,
+source, and the commit that made it. It then reads each view back.
+``make handoff`` does the same for the layouts of release 1.1 into
+``build/handoff/``. The two sets have the same pins, outline and supply
+pins; the ECO views differ in the metal of the changed nets and in the
+timing of the paths through them.
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +406,7 @@ The block is signed off as a hard macro. These items are left to the chip:
 - The SRAMs' insides. DRC and LVS take the kit's SRAM as a black box.
 - The antenna rules across the block's edge. The block's inputs have antenna
   diodes and a stricter copy of the kit's antenna deck passes on both levels
-  (run 038), but the chip's nets into the block can add metal.
+  (run 041, on the ECO GDS), but the chip's nets into the block can add metal.
 - Clocks at the converters. The block times its converter ports against
   ``clk_adc`` and ``clk_dac`` at its own pins, so the board's delay from those
   pins to the converters must be within the converters' share of the budgets.

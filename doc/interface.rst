@@ -526,14 +526,18 @@ ignore what is written.
      - read only
    * - 21
      - T1
-     - 3:0 aligned[3:0], 7:4 reserved
-     - 0x00
+     - 3:0 aligned[3:0], 7:4 metal revision
+     - 0x10
      - read only
 
 D and F are the top's delay-line settings and apply to all four paths. The
 other settings belong to the canceller that holds them. The shift registers
 themselves clear to zero on a ring reset, so ``ring_out`` reads 0x00 until the
 first capture or shift.
+
+The metal revision in T1 is a constant that capture loads: 0x1 from release
+1.2, so T1 reads 0x10 after reset. In releases 1.0 and 1.1 bits 7:4 of T1 are
+reserved and read 0, and T1's reset value is 0x00.
 
 Control timing
 --------------
@@ -671,7 +675,9 @@ handshake in clk_ring and are captured as they stand.
      - a far-filter coefficient update saturated since the last functional
        reset
    * - residual_saturated
-     - a residual e(n) saturated since the last functional reset
+     - a residual e(n) saturated since the last functional reset; from
+       release 1.2 the frame that would adapt on that residual adapts
+       neither filter (specification, LMS update)
    * - busy
      - the settings handshake is in progress (live)
    * - refused_range

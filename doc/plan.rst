@@ -295,6 +295,24 @@ the filter has read it for the current sample, so an update made in frame t
 is first used by sample t + 1 for every tap. The coefficients are cleared by
 the functional reset.
 
+Saturated residual. From release 1.2 (metal revision 1) a frame adapts only
+on a residual that was not clipped. When either part of e(t - UD) was
+saturated by sat16, which is the event that sets ``residual_saturated``,
+frame t behaves exactly as a frame with both adapt bits clear. No tap of
+either filter is written, neither a step nor a leak is applied, and the frame
+sets no coefficient-saturation status bit. The group order, the leak rotation
+count, the residual sent to the delay line and ``residual_saturated`` itself
+are unchanged. We hold the frame because a clipped residual has the wrong
+size, so its gradient is wrong too, and a burst of strong interference would
+otherwise walk the coefficients away within a few frames. Releases 1.0 and
+1.1 adapt on the clipped residual.
+
+The frame's adapt settings and e(t - UD) are both taken on the edge that ends
+slot 10 of frame t - 1. The residual register then holds e(t - UD), loaded on
+the edge that ends slot 4, and its saturation condition is still on the
+residual unit's nets until the next slot 3, so the hold needs no register of
+its own.
+
 Delay line
 ==========
 
@@ -363,6 +381,10 @@ two-register synchronizer, and capture loads the synchronized bits, so a
 capture always returns status no older than three clk_ring cycles, with or
 without a settings update. The refused bit of a range check is the result of
 a handshake and is loaded into clk_ring with its acknowledge.
+
+Bits 7:4 of status position T1 hold the metal revision, a constant that
+capture loads like the status bits. It is 0x1 from release 1.2 and 0x0 in
+releases 1.0 and 1.1, so the host can tell the layouts apart.
 
 Sizing
 ======
@@ -526,3 +548,32 @@ The RTL is frozen at commit 9cd426a. The outline above is derived from the
 synthesis and placement of that RTL. A later change to the RTL needs its
 reason from a report, a review or a failing test, and the outline is derived
 again from its synthesis.
+
+Metal-only change (release 1.2)
+===============================
+
+Release 1.2 is release 1.1 (commit 65b1547) with the saturated-residual hold
+of the LMS update and the metal revision in T1, made in metal and via masks
+alone with the spare cells of both levels. The RTL, bench, model,
+constraints and layout scripts of release 1.1 stay as they are, so that
+``make`` still builds the 1.1 databases. The change is ``eco1``: its RTL,
+model and bench changes are patches under ``eco/eco1/`` that ``make``
+applies to copies in the build folder, and its layout script runs on each
+level's routed 1.1 database.
+
+The partition maps the hold onto four spare gates. The residual unit's
+saturation condition of the real part and of the imaginary part are each on
+one net, so a ``sg13g2_nor2_1`` and a ``sg13g2_inv_2`` form ``clipped``, and
+two more ``sg13g2_nor2_1`` gate the shadows' adapt bits into the muxes that
+load the frame's adapt registers. The top maps the revision onto one
+``sg13g2_nand2_1``, which makes bit 4 of T1 load 1 on capture. No cell is
+added, removed, moved or resized, so the clock trees, scan chains, pins and
+outline stay as released. The change routes only the nets whose pins changed,
+and every other wire stays as it was.
+
+The change needs Metal1 to Metal4 at the partition and Metal1 to Metal3 at
+the top. The masks above those, TopMetal1 and TopMetal2 with their vias among
+them, are the released ones. Timing of the changed paths and of both levels
+is given in the release's run record. The functional setup slack at the slow
+corner stays within 0.05 ns of release 1.1 at either level (+2.127 ns
+partition, +0.896 ns top).
