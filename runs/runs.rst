@@ -250,3 +250,15 @@ files named in the first column.
      - n/a (13 and 5 nets routed)
      - 0 at both levels, strict antenna deck 0
      - die as 1.1; 0 cells changed
+   * - 042 (release sign-off, hand-off, 1.2)
+     - 6def161 on run 041's databases
+     - both
+     - ``--release`` SIGNOFF PASS at both ECO levels with the lock compared;
+       ECO hand-off read back (41 of 41 sessions), its self-test failing on
+       a changed budget and a LEF without a pin
+     - +0.896 (top, reproduced from the views)
+     - 0
+     - +0.103 (top)
+     - n/a
+     - 0 (extra rules left out by the release runs)
+     - 36 hand-off files
