@@ -18,7 +18,7 @@ level at a time)::
   PASS  record       18 of 18 items passed, 0 s
   SIGNOFF PASS ics_top_eco1: 32 passed; not applicable: rebuilt, faults
 
-The partition took about 6 minutes and the top about 15. The record item
+The partition took about 7 minutes and the top about 15. The record item
 compares every figure with the ECO configurations' rows of
 ``runs/signoff.csv``, written by run 041. ``signoff lock`` in the same
 checkout: ``LOCK PASS`` (0 of 2 locked files missing or changed). The
