@@ -211,12 +211,10 @@ $(eco1_top_views) &: $(eco1_top_dir)/final.odb $(eco1_partition_views) flow/scri
 	done
 eco1-abstract-ics_top: $(eco1_top_views)
 
-eco1_handoff_vars = HANDOFF=$(BUILD)/handoff-eco1 HANDOFF_LAYOUT_ROOT=$(ECO1) HANDOFF_SIGNOFF_SUFFIX=_eco1 \
-  HANDOFF_PREREQUISITES=
-eco1-handoff: eco1-layout eco1-abstract-ics_top
-	$(MAKE) --no-print-directory handoff $(eco1_handoff_vars)
-eco1-handoff-check-selftest:
-	$(MAKE) --no-print-directory handoff-check-selftest $(eco1_handoff_vars)
+# make handoff hands off these layouts (scripts/handoff.mk); eco1-handoff
+# names the same.
+eco1-handoff: handoff
+eco1-handoff-check-selftest: handoff-check-selftest
 .PHONY: eco1-abstract-ics_top eco1-handoff eco1-handoff-check-selftest
 
 # layout pictures with the change highlighted
