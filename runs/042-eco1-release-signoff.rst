@@ -29,13 +29,20 @@ reports there were replaced by these, on the same DEF and GDS.
 Hand-off
 --------
 
-``make eco1-handoff HANDOFF_RUN=041`` built the top's abstract of its ECO
-layout (one corner a session) and collected 36 files with ``manifest.csv``
-into ``build/handoff-eco1``: GDS, LEF, Liberty (slow, typ, fast), routed
-netlists and SPEF of both ECO levels, and 18 standalone SDCs. The manifest
-names commit 6def161 with one path changed in the working tree (the README,
-committed after). Read-back: ``handoff-check: 41 of 41 sessions passed``,
-for example::
+``make eco1-handoff HANDOFF_RUN=041`` first built the top's abstract of its
+ECO layout (one corner a session) and collected 36 files with
+``manifest.csv`` into ``build/handoff-eco1``: GDS, LEF, Liberty (slow, typ,
+fast), routed netlists and SPEF of both ECO levels, and 18 standalone SDCs.
+That manifest named commit 6def161 with the README changed in the working
+tree, and the read-back passed 41 of 41 sessions. ``make handoff`` was then
+made to hand off the ECO layouts (commit 5d59941), and the hand-off was
+built again with it from a clean tree at commit 7c54962, replacing the
+first (a start of it on the uncommitted change was stopped)::
+
+  handoff-manifest: 36 views, commit 7c54962ae290, tree clean, run 041
+  handoff-check: 41 of 41 sessions passed
+
+For example::
 
   PASS handoff-check timing: ics_top func slow setup worst 0.895681 ns, sign-off 0.895681 ns, difference -0.000 ps (at most 5)
   PASS handoff-check timing: ics_canceller func slow setup worst 2.127460 ns, sign-off 2.127460 ns, difference +0.000 ps (at most 5)
@@ -43,7 +50,7 @@ for example::
 
 The ECO LEFs of both levels hold the same lines as release 1.1's, in another
 order (the supply pins come first, since the ECO database was read from a
-DEF). ``make eco1-handoff-check-selftest`` fails the check on a changed
+DEF). ``make handoff-check-selftest`` fails the check on a changed
 ``ring_out[3]`` budget and on the top's LEF without ``ring_out[3]``::
 
   PASS handoff-check-selftest: the SDC check fails on the changed ring_out[3] budget
