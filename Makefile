@@ -7,6 +7,8 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 BUILD := build
+# the release that this tree builds, named in the hand-off manifest
+RELEASE := 2.0
 FILE_LIST := rtl/files.f
 RTL_FILES := $(filter-out +% -%,$(shell sed -e 's|//.*||' -e 's|#.*||' $(FILE_LIST) 2>/dev/null))
 
@@ -104,7 +106,7 @@ bench-far-taps:
 # Each partial run gets its own folder, since a run empties its folder first.
 bench-signoff:
 	$(SIGNOFF_RUN) signoff/ics_top.toml -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ics_top.function
-	$(SIGNOFF_RUN) signoff/ics_canceller.toml -j 4 --only lock,design,bench --out $(BUILD)/signoff/ics_canceller.function
+	$(SIGNOFF_RUN) signoff/ics_canceller.toml -j 8 --only lock,design,bench,mutants --out $(BUILD)/signoff/ics_canceller.function
 
 early-signoff: early-canceller early-top
 # The partition is judged on the placement that CI makes, with its taps; the
@@ -118,16 +120,13 @@ early-top: $(BUILD)/ics_top/synth.v
 # verdict; then the project's own checks beside the sign-off command. With
 # SIGNOFF_RECORD=--record the runs also write their figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
-# Release 1.2 is signed off on the ECO layouts (eco/eco1/eco1.mk); the base
-# configurations of release 1.1 stay runnable as signoff-base.
-signoff: eco1-signoff
-signoff-base: signoff-canceller signoff-top project-checks scan-check-routed bench-far-taps antenna-check
+signoff: signoff-canceller signoff-top project-checks scan-check-routed bench-far-taps antenna-check
 signoff-canceller: gds-ics_canceller abstract-ics_canceller
 	$(SIGNOFF_RUN) signoff/ics_canceller.toml -j 8 $(SIGNOFF_RECORD)
 signoff-top: signoff-canceller gds-ics_top
 	$(SIGNOFF_RUN) signoff/ics_top.toml -j 8 $(SIGNOFF_RECORD)
 antenna-check: gds-ics_canceller gds-ics_top
-.PHONY: signoff signoff-base signoff-canceller signoff-top
+.PHONY: signoff signoff-canceller signoff-top
 
 # the shift simulation on the routed netlists of both levels
 scan-check-routed:
@@ -152,9 +151,6 @@ pin-table: $(top_layout_dir)/ics_top.lef scripts/pin_table.py
 .PHONY: abstract-ics_top
 
 include scripts/handoff.mk
-
-# release 1.2: the metal-only change on the 1.1 layouts
-include eco/eco1/eco1.mk
 
 ci:
 	tests/ci.sh

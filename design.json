@@ -86,7 +86,8 @@
       "+test=echo_near",
       "+test=echo_far",
       "+test=leakage",
-      "+test=reset_midtraffic"
+      "+test=reset_midtraffic",
+      "+test=saturation_hold"
     ]
   },
   "spec": "doc/plan.rst",

@@ -9,6 +9,7 @@ from .canceller import Canceller, Settings, settings_accepted
 from .chain import Decimator, Interpolator
 
 PATHS = 4
+METAL_REVISION = 0x1   # bits 7:4 of T1
 
 
 @dataclass
@@ -30,6 +31,7 @@ class PathResult:
     echo: list = field(default_factory=list)       # echo sum per cycle, loops only
     rx: list = field(default_factory=list)         # per frame
     residual: list = field(default_factory=list)   # e(n) per frame
+    clipped: list = field(default_factory=list)    # e(n) saturated, per frame
     forward: list = field(default_factory=list)    # u(n) per frame
     estimate: list = field(default_factory=list)   # acc_near(n) + acc_far(n) per frame, before the shift
     phase: int = None
@@ -135,6 +137,7 @@ class Path:
         result.valid_gap = self.valid_gap
         result.status_byte = self.canceller.status_byte()
         result.estimate = list(self.canceller.estimates)
+        result.clipped = list(self.canceller.clipped)
         result.near = [tuple(w) for w in self.canceller.near]
         result.far = [tuple(w) for w in self.canceller.far]
         return result
@@ -159,7 +162,7 @@ class BlockResult:
         gaps = sum(int(p.valid_gap) << i for i, p in enumerate(self.paths))
         aligned = sum(int(p.phase is not None) << i for i, p in enumerate(self.paths))
         tail0 = (gaps << 4) | (int(self.refused_range) << 1)
-        return [p.status_byte for p in self.paths] + [tail0, aligned]
+        return [p.status_byte for p in self.paths] + [tail0, (METAL_REVISION << 4) | aligned]
 
 
 def run_block(frames, far_taps, inputs=None, carriers=None, echoes=None, applies=(), settings=None):

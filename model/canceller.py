@@ -87,6 +87,7 @@ class Canceller:
         self.delay_line = DelayLine()
         self.forward = []
         self.estimates = []
+        self.clipped = []
         self.residual_saturated = False
         self.near_coef_saturated = False
         self.far_coef_saturated = False
@@ -126,10 +127,13 @@ class Canceller:
 
         # residual
         residual = []
+        clipped = False
         for value, acc in zip(rx, (acc_re, acc_im)):
             raw = value - round_shift(acc, 6)
-            self.residual_saturated |= is_saturated(raw, 16)
+            clipped |= is_saturated(raw, 16)
             residual.append(saturate(raw, 16))
+        self.residual_saturated |= clipped
+        self.clipped.append(clipped)
         e = tuple(residual)
         self.delay_line.write(n, e)
 
@@ -141,6 +145,12 @@ class Canceller:
 
     def update(self, t, n, far_words, path):
         ud = latency.UPDATE_DELAY
+
+        # A frame whose e(n - UD) was saturated is held exactly as if both
+        # adapt bits were clear: no write, no step, no leak, no status.
+        if n - ud >= 0 and self.clipped[n - ud]:
+            return
+
         group = self.groups[t % len(self.groups)]
         rotation = t // len(self.groups)
         er, ei = (x10(v) for v in self.delay_line.read(n - ud))

@@ -15,6 +15,10 @@ package ics_pkg;
   parameter int COEF_WIDTH = 14;
   parameter int RING_WIDTH = 8;
 
+  // metal revision, read in bits 7:4 of status position T1 (0 in releases
+  // 1.0 and 1.1)
+  parameter logic [3:0] METAL_REVISION = 4'h1;
+
   // delay line
   parameter int DELAY_LINE_WORDS = 1024;
   parameter int SETTING_WIDTH = 10;

@@ -1,20 +1,12 @@
 # hand-off views of both levels, their manifest and their read-back
 
-# The current release is 1.2, whose layouts are those of the metal-only
-# change eco1, with their own sign-off runs and the views that it builds
-# first. handoff-base hands off release 1.1's layouts.
-HANDOFF ?= $(BUILD)/handoff-eco1
+# The current release's layouts, with their own sign-off runs and the views
+# that the build makes first.
+HANDOFF ?= $(BUILD)/handoff
 HANDOFF_RUN ?=
-HANDOFF_LAYOUT_ROOT ?= $(BUILD)/eco1
-HANDOFF_SIGNOFF_SUFFIX ?= _eco1
-HANDOFF_PREREQUISITES ?= eco1-layout eco1-abstract-ics_top
-handoff_base_vars = HANDOFF=$(BUILD)/handoff HANDOFF_LAYOUT_ROOT=$(BUILD) HANDOFF_SIGNOFF_SUFFIX= \
-  HANDOFF_PREREQUISITES="gds-ics_canceller gds-ics_top abstract-ics_canceller abstract-ics_top"
-handoff-base:
-	$(MAKE) --no-print-directory handoff $(handoff_base_vars)
-handoff-base-check-selftest:
-	$(MAKE) --no-print-directory handoff-check-selftest $(handoff_base_vars)
-.PHONY: handoff-base handoff-base-check-selftest
+HANDOFF_LAYOUT_ROOT ?= $(BUILD)
+HANDOFF_SIGNOFF_SUFFIX ?=
+HANDOFF_PREREQUISITES ?= gds-ics_canceller gds-ics_top abstract-ics_canceller abstract-ics_top
 HANDOFF_JOBS ?= 2
 HANDOFF_THREADS ?= 4
 
@@ -93,7 +85,7 @@ handoff: $(HANDOFF_PREREQUISITES)
 	mkdir -p $(handoff_logs) $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc)
 	: > $(handoff_sources)
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(handoff_views)
-	$(PYTHON) scripts/handoff/manifest.py --handoff $(HANDOFF) --sources $(handoff_sources) --run "$(HANDOFF_RUN)"
+	$(PYTHON) scripts/handoff/manifest.py --handoff $(HANDOFF) --sources $(handoff_sources) --run "$(HANDOFF_RUN)" --release "$(RELEASE)"
 	$(MAKE) --no-print-directory handoff-check
 
 # views copied as they are

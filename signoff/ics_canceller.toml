@@ -112,3 +112,15 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's scan interface carries test_mode, but its clock multiplexers and reset bypass are at the top, so nothing inside reads it"
+
+# Release 2.0, power recovery: the partition's power on the workload run at
+# most 8% below release 1.2's 13.26 mW, and functional setup at the slow
+# corner at or above the specification's floor (release 1.0's +1.764 ns less
+# 0.05 ns).
+[[goal]]
+figure = "power_mw"
+max = 12.2
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 1.714

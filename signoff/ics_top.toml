@@ -112,3 +112,14 @@ reason = "scan flops and chains are put in during layout, and the RTL ties scan_
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another, open while the launching register's clock is low; they feed only scan inputs"
+
+# Release 2.0, power recovery: the block's power on the workload run at most
+# 15% below release 1.2's 88.79 mW, and functional setup at the slow corner at
+# or above the specification's floor (release 1.0's +0.647 ns less 0.05 ns).
+[[goal]]
+figure = "power_mw"
+max = 75.4
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.597

@@ -71,6 +71,7 @@ module ics_canceller
   logic       near_coef_saturated;
   logic       far_coef_saturated;
   logic       residual_saturated;
+  logic       residual_clipped;
 
   canceller_ring u_ring (
     .clk_ring(clk_ring),
@@ -295,6 +296,7 @@ module ics_canceller
     .high_im(high_im),
     .residual(residual),
     .residual_saturated(residual_saturated),
+    .residual_clipped(residual_clipped),
     .res_data(res_data),
     .res_valid(res_valid)
   );
@@ -307,6 +309,7 @@ module ics_canceller
     .rst_n(rst_mac_n),
     .slot(slot),
     .residual(residual),
+    .residual_clipped(residual_clipped),
     .near_adapt(near_adapt),
     .far_adapt(far_adapt),
     .mu_near(mu_near),

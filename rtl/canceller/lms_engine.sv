@@ -4,7 +4,8 @@
 // that sample. Every update of slot u is taken in five slots before u and
 // written at the edge on which the filter reads that tap, so the filter uses
 // it from sample t + 1 on. Settings, group and leak rotation of frame t are
-// taken at the slot-11 edge of frame t - 1, before its first capture.
+// taken at the slot-11 edge of frame t - 1, before its first capture. A frame
+// whose e(t - 2) was saturated by the residual unit adapts neither filter.
 module lms_engine
   import ics_pkg::*;
 #(
@@ -14,6 +15,7 @@ module lms_engine
   input  logic                          rst_n,
   input  logic [3:0]                    slot,
   input  logic [2*SAMPLE_WIDTH-1:0]     residual,
+  input  logic                          residual_clipped,
   input  logic                          near_adapt,
   input  logic                          far_adapt,
   input  logic [3:0]                    mu_near,
@@ -95,8 +97,10 @@ module lms_engine
       error_frame <= error_operand;
       group <= group_next;
       rotation <= rotation_next;
-      adapt_near_frame <= near_adapt;
-      adapt_far_frame <= far_adapt;
+      // A saturated residual has the wrong size: the frame that would use it
+      // is held, exactly as if both adapt bits were clear.
+      adapt_near_frame <= near_adapt && !residual_clipped;
+      adapt_far_frame <= far_adapt && !residual_clipped;
       mu_near_frame <= mu_near;
       mu_far_frame <= mu_far;
       leak_near_frame <= leak_rotation(leak_near, rotation_next);

@@ -5,6 +5,8 @@
 // and the lower half is added, the upper half follows at the slot-4 edge and
 // the saturated residual at the slot-5 edge, four cycles after the last tap's
 // partial products. The clk_bb output register takes it at the slot-8 edge.
+// residual_clipped tells the LMS engine that the residual register's word was
+// saturated.
 module residual_unit
   import ics_pkg::*;
 #(
@@ -27,6 +29,7 @@ module residual_unit
   input  logic [1:0][ACC_WIDTH-1:0]     high_im,
   output logic [2*SAMPLE_WIDTH-1:0]     residual,
   output logic                          residual_saturated,
+  output logic                          residual_clipped,
   output logic [2*SAMPLE_WIDTH-1:0]     res_data,
   output logic                          res_valid
 );
@@ -187,6 +190,14 @@ module residual_unit
 
   assign result_re = saturate(shifted_re);
   assign result_im = saturate(shifted_im);
+
+  // The saturation condition of the word in the residual register. shifted
+  // loads on the edge that ends slot 3 and holds for a whole frame, so from
+  // the edge that ends slot 4, where the residual register takes the word and
+  // residual_saturated may set, to the next load of shifted, this is the
+  // condition of that word. The LMS engine samples it on the edge that ends
+  // slot 10.
+  assign residual_clipped = result_re[SAMPLE_WIDTH] || result_im[SAMPLE_WIDTH];
 
   always_ff @(posedge clk_mac or negedge rst_mac_n) begin
     if (!rst_mac_n) begin

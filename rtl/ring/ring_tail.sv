@@ -1,4 +1,5 @@
-// Tail segment of the register ring: status bytes T0 and T1 and the ring_out port register
+// Tail segment of the register ring: status bytes T0 and T1 and the ring_out port register.
+// T1 carries the metal revision in bits 7:4.
 module ring_tail
   import ics_pkg::*;
 (
@@ -48,7 +49,7 @@ module ring_tail
       segment <= '0;
     end else if (capture_q) begin
       segment[0] <= {valid_gap_ring, 1'b0, refused_busy, refused_range, busy};
-      segment[1] <= {4'b0, aligned_ring};
+      segment[1] <= {METAL_REVISION, aligned_ring};
     end else if (shift_q) begin
       segment[0] <= ring_in;
       segment[1] <= segment[0];

@@ -8,7 +8,7 @@ import subprocess
 import sys
 
 COPIED = {"gds", "lef", "liberty", "netlist"}
-COLUMNS = ["view", "level", "corner", "mode", "file", "sha256", "bytes", "source", "commit", "tree", "run"]
+COLUMNS = ["view", "level", "corner", "mode", "file", "sha256", "bytes", "source", "release", "commit", "tree", "run"]
 
 
 def sha256(path):
@@ -60,7 +60,8 @@ def verify(handoff):
         print(f"FAIL handoff-check manifest: {failed} of {len(rows)} files fail")
         return 1
     print(f"PASS handoff-check manifest: {len(rows)} files match their checksums, "
-          f"{len({view for view, _ in views})} kinds of view at {len({level for _, level in views})} levels, commit {rows[0]['commit'][:12]}, "
+          f"{len({view for view, _ in views})} kinds of view at {len({level for _, level in views})} levels, "
+          f"release {rows[0]['release']}, commit {rows[0]['commit'][:12]}, "
           f"tree {rows[0]['tree']}, run {rows[0]['run']}")
     return 0
 
@@ -70,6 +71,7 @@ def main():
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--sources", help="CSV of view, level, corner, mode, file, source")
     parser.add_argument("--run", default="")
+    parser.add_argument("--release", default="", help="the release that the views belong to")
     parser.add_argument("--verify", action="store_true", help="check the written manifest against the files")
     arguments = parser.parse_args()
     if arguments.verify:
@@ -81,6 +83,9 @@ def main():
     changed = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
     tree = f"dirty ({len(changed)} paths)" if changed else "clean"
     run = arguments.run or "not named"
+    if not arguments.release:
+        print("FAIL handoff-manifest: no release named (--release)")
+        return 1
 
     rows = []
     listed = set()
@@ -96,7 +101,7 @@ def main():
                 return 1
             listed.add(os.path.normpath(name))
             rows.append(dict(zip(COLUMNS, [view, level, corner, mode, name, sha256(path), os.path.getsize(path),
-                                           source, commit, tree, run])))
+                                           source, arguments.release, commit, tree, run])))
 
     order = {"view": ["gds", "lef", "liberty", "netlist", "spef", "sdc"], "level": ["ics_top", "ics_canceller"],
              "corner": ["", "slow", "typ", "fast"], "mode": ["", "func", "shift", "capture"]}
@@ -114,7 +119,7 @@ def main():
         writer = csv.DictWriter(handle, fieldnames=COLUMNS, lineterminator="\n")
         writer.writeheader()
         writer.writerows(rows)
-    print(f"handoff-manifest: {len(rows)} views, commit {commit[:12]}, tree {tree}, run {run}")
+    print(f"handoff-manifest: {len(rows)} views, release {arguments.release}, commit {commit[:12]}, tree {tree}, run {run}")
     return 0
 
 

@@ -23,7 +23,9 @@ python3 tests/cases/make_vectors.py --far-taps "$taps" --out "$work/tests/cases"
   || { echo "FAIL: vector generation for FAR_TAPS $taps"; tail -5 "$work/vectors.log"; exit 1; }
 
 sed -e '/^\s*$/d' rtl/files.f > "$work/files.f"
-runs=$(python3 -c "import json; print(' '.join(p for p in json.load(open('design.json'))['bench']['plusargs']))")
+# the runs of the design file (DESIGN_JSON, design.json unless set)
+design=${DESIGN_JSON:-design.json}
+runs=$(python3 -c "import json, sys; print(' '.join(p for p in json.load(open(sys.argv[1]))['bench']['plusargs']))" "$design")
 
 passed=0
 failed=0

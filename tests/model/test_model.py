@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Self-test of the reference model against properties of the specification."""
 
+import copy
 import math
 import pathlib
 import sys
@@ -156,6 +157,42 @@ def settings_apply_timing():
     assert path.forward[70] == path.residual[65] and result.refused_range
     assert any(path.residual[n] != path.rx[n] for n in range(62, frames))
     assert [a.accepted for a in result.applies] == [True, False]
+
+
+@test
+def saturated_residual_holds_the_frame():
+    # Twin cancellers from the same large taps: the first adapts in every
+    # frame, the second has both adapt bits clear in exactly the frames whose
+    # e(n - 2) saturated in the first. Taps, residuals and status must stay
+    # equal. A copy of the first that forgets that saturation shows what the
+    # held update would have done, and some of them would have saturated a
+    # coefficient.
+    rng = np.random.default_rng(11)
+    adapting = PathSettings(control=0x0F, step=0x00, leak=0x11)
+    cleared = PathSettings(control=0x0C, step=0x00, leak=0x11)
+    first = Canceller(16)
+    first.near = [[int(v) for v in rng.integers(-7000, 7001, size=2)] for _ in range(16)]
+    first.far = [[int(v) for v in rng.integers(-7000, 7001, size=2)] for _ in range(16)]
+    second = copy.deepcopy(first)
+    held = dict(near=0, far=0, saturating=0)
+    for n in range(160):
+        rx = tuple(int(v) for v in rng.integers(-12000, 12001, size=2))
+        hold = n >= latency.UPDATE_DELAY and first.clipped[n - latency.UPDATE_DELAY]
+        if hold:
+            held["near" if n % 2 == 0 else "far"] += 1
+            unheld = copy.deepcopy(first)
+            unheld.clipped[n - latency.UPDATE_DELAY] = False
+            unheld.frame(n, rx, 2, 30, adapting)
+        e1, u1 = first.frame(n, rx, 2, 30, adapting)
+        e2, u2 = second.frame(n, rx, 2, 30, cleared if hold else adapting)
+        if hold and unheld.status_byte() & ~first.status_byte() & 3:
+            held["saturating"] += 1
+        assert (e1, u1) == (e2, u2), (n, e1, e2)
+        assert first.near == second.near and first.far == second.far, n
+        assert first.status_byte() == second.status_byte(), (n, first.status_byte(), second.status_byte())
+    print("    held frames %s" % held)
+    assert held["near"] and held["far"] and held["saturating"], held
+    assert first.status_byte() & 4
 
 
 def echo_depth(frames, gain, mu):

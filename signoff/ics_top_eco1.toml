@@ -1,142 +1,0 @@
-# ics_top, release 1.2: the metal-only change eco1 on the top of release 1.1,
-# with the partitions of the change; the settings that do not name the change
-# are the base's
-include = "signoff/ics_top.limits.toml"
-design = "designs/ics_top_eco1.json"
-
-[files]
-synth = "build/eco1/ics_top/synth.v"
-def = "build/eco1/ics_top/layout/final.def"
-gds = "build/eco1/ics_top/layout/final.gds"
-
-# macros
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "ics_canceller"
-lef = "build/eco1/ics_canceller/layout/ics_canceller.lef"
-gds = "build/eco1/ics_canceller/layout/final.gds"
-lib = { slow = "build/eco1/ics_canceller/layout/ics_canceller_slow.lib", typical = "build/eco1/ics_canceller/layout/ics_canceller_typ.lib", fast = "build/eco1/ics_canceller/layout/ics_canceller_fast.lib" }
-report = "build/signoff/ics_canceller_eco1/report.json"
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/ics_top.sdc"]
-vars = { HOLD_TEST_INPUTS = "1" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ics_top_shift.sdc"]
-
-# scan_en is free in this mode and timed on clk_test
-[[mode]]
-name = "capture"
-sdc = ["constraints/ics_top_capture.sdc"]
-
-# forwarded converter clocks, which capture the DAC ports
-[[timing.clock]]
-name = ["clk_adc", "clk_dac"]
-modes = ["func"]
-uncertainty_ns = [0.05, 0.5]
-
-# scan inputs in the functional mode, the top's share of a clk_mac period
-[[timing.port]]
-name = ["scan_in"]
-modes = ["func"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = ["scan_out"]
-modes = ["func"]
-output_ns = [0.0, 4.0]
-
-# scan, reset and clock ports
-[[timing.port]]
-name = ["*"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "rst_ring_n"]
-modes = ["func"]
-reason = "outside pins, released by the reset synchronizers in clk_mac, clk_ring and clk_bb"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "rst_ring_n"]
-modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizers in shift and capture, and the raw resets reach only their clear pins"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_handshake.request*", "u_ring_handshake.acknowledge*"]
-reason = "settings handshake: the request toggle into clk_bb and the acknowledge back into clk_ring, each through a two-register synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["*valid_gap*", "*aligned*"]
-reason = "sticky path status carried into clk_ring by a two-register synchronizer per bit"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_head.d_update*", "u_ring_head.f_update*"]
-reason = "D and F update registers hold still from an accepted update to its acknowledge; clk_bb copies them only on the request that the request synchronizer delivers"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_handshake.refused_bb*"]
-reason = "the range check's result is stable in clk_bb before the acknowledge toggles, and clk_ring loads it only on the acknowledge that its synchronizer delivers"
-
-# Stitching joins registers of any tree to the partitions' scan inputs. In
-# this mode scan_en holds every such link off, and shift, their only use, runs
-# on clk_test alone. The partitions' chains end on clk_mac registers, so their
-# scan outputs reach the ports in the port budget's own clock.
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["u_canceller*.scan_in"]
-modes = ["func"]
-reason = "scan links into the partitions, which only the shift mode uses"
-
-# scan
-[[inserted]]
-hold = { scan_en = 0, "u_canceller0/scan_in[0]" = 0, "u_canceller0/scan_in[1]" = 0, "u_canceller1/scan_in[0]" = 0, "u_canceller1/scan_in[1]" = 0, "u_canceller2/scan_in[0]" = 0, "u_canceller2/scan_in[1]" = 0, "u_canceller3/scan_in[0]" = 0, "u_canceller3/scan_in[1]" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are put in during layout, and the RTL ties scan_out low; the partitions' scan_in pins, which layout drives from the top's chain segments, are held too, because with scan_en low each partition reads none of them (its own equivalence proof holds scan_en low)"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock tree to another, open while the launching register's clock is low; they feed only scan inputs"
-
-# Release 1.1's routed layout is the start. The base layers, the ports and
-# pins, their order and the outline stay, and so do the layers above Metal3,
-# the highest that the change needs.
-[frozen]
-start = "build/ics_top/layout/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-
-# The change is made in metal alone, on the spares that the level carries.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
