@@ -295,7 +295,7 @@ the filter has read it for the current sample, so an update made in frame t
 is first used by sample t + 1 for every tap. The coefficients are cleared by
 the functional reset.
 
-Saturated residual. From release 1.2 (metal revision 1) a frame adapts only
+Saturated residual. From release 1.2 (revision 1) a frame adapts only
 on a residual that was not clipped. When either part of e(t - UD) was
 saturated by sat16, which is the event that sets ``residual_saturated``,
 frame t behaves exactly as a frame with both adapt bits clear. No tap of
@@ -382,9 +382,11 @@ capture always returns status no older than three clk_ring cycles, with or
 without a settings update. The refused bit of a range check is the result of
 a handshake and is loaded into clk_ring with its acknowledge.
 
-Bits 7:4 of status position T1 hold the metal revision, a constant that
-capture loads like the status bits. It is 0x1 from release 1.2 and 0x0 in
-releases 1.0 and 1.1, so the host can tell the layouts apart.
+Bits 7:4 of status position T1 hold the revision of the function, a
+constant that capture loads like the status bits. It reads 0x1 from release
+1.2, which added the saturated-residual hold, and 0x0 in releases 1.0 and
+1.1. Release 2.0 keeps the function of 1.2 and so reads 0x1 as well; the
+hand-off manifest names the release.
 
 Sizing
 ======
@@ -552,28 +554,25 @@ again from its synthesis.
 Metal-only change (release 1.2)
 ===============================
 
-Release 1.2 is release 1.1 (commit 65b1547) with the saturated-residual hold
-of the LMS update and the metal revision in T1, made in metal and via masks
-alone with the spare cells of both levels. The RTL, bench, model,
-constraints and layout scripts of release 1.1 stay as they are, so that
-``make`` still builds the 1.1 databases. The change is ``eco1``: its RTL,
-model and bench changes are patches under ``eco/eco1/`` that ``make``
-applies to copies in the build folder, and its layout script runs on each
-level's routed 1.1 database.
+Release 1.2 was release 1.1 (commit 65b1547) with the saturated-residual hold
+of the LMS update and the revision in T1, made in metal and via masks alone
+with the spare cells of both levels, on each level's routed 1.1 database.
+Its patches and layout scripts were folded into the sources for release 2.0;
+commit 7cd1767 still builds it.
 
-The partition maps the hold onto four spare gates. The residual unit's
+The partition mapped the hold onto four spare gates. The residual unit's
 saturation condition of the real part and of the imaginary part are each on
-one net, so a ``sg13g2_nor2_1`` and a ``sg13g2_inv_2`` form ``clipped``, and
-two more ``sg13g2_nor2_1`` gate the shadows' adapt bits into the muxes that
-load the frame's adapt registers. The top maps the revision onto one
-``sg13g2_nand2_1``, which makes bit 4 of T1 load 1 on capture. No cell is
-added, removed, moved or resized, so the clock trees, scan chains, pins and
-outline stay as released. The change routes only the nets whose pins changed,
-and every other wire stays as it was.
+one net, so a ``sg13g2_nor2_1`` and a ``sg13g2_inv_2`` formed ``clipped``, and
+two more ``sg13g2_nor2_1`` gated the shadows' adapt bits into the muxes that
+load the frame's adapt registers. The top mapped the revision onto one
+``sg13g2_nand2_1``, which makes bit 4 of T1 load 1 on capture. No cell was
+added, removed, moved or resized, and only the nets whose pins changed were
+routed again.
 
-The change needs Metal1 to Metal4 at the partition and Metal1 to Metal3 at
-the top. The masks above those, TopMetal1 and TopMetal2 with their vias among
-them, are the released ones. Timing of the changed paths and of both levels
-is given in the release's run record. The functional setup slack at the slow
-corner stays within 0.05 ns of release 1.1 at either level (+2.127 ns
-partition, +0.896 ns top).
+Six masks differ at the partition (Via1, Metal2, Via2, Metal3, Via3 and
+Metal4) and four in the top's own wiring (Via1, Metal2, Via2 and Metal3). The
+router drew Metal1 enclosures for the new Via1 cuts, but each lies inside
+Metal1 that was already there, so the merged Metal1 of both levels is
+unchanged by the GDS XOR (runs 040 and 041) and needs no new mask. The masks
+from Via4 up, TopMetal1 and TopMetal2 among them, are the released ones.
+
