@@ -12,6 +12,7 @@ module canceller_ring
   input  logic                  rst_ring_n,
   input  logic                  rst_ring_bb_n,
   input  logic                  rst_bb_n,
+  input  logic                  test_enable,
   input  logic                  ring_capture,
   input  logic                  ring_shift,
   input  logic                  ring_update,
@@ -65,8 +66,38 @@ module canceller_ring
     end
   end
 
+  // register clocks
+  // The update and shadow gates also open while their reset is asserted.
+  // Their defaults are not zero, and a simulation that starts with the reset
+  // already low has no reset edge, so the registers take the defaults from
+  // the clock edges during the reset, as they did without a gate.
+  logic segment_clk;
+  logic update_clk;
+  logic shadow_clk;
+
+  clock_gate u_segment_gate (
+    .clk(clk_ring),
+    .enable(capture_q || shift_q),
+    .test_enable(test_enable),
+    .gated_clk(segment_clk)
+  );
+
+  clock_gate u_update_gate (
+    .clk(clk_ring),
+    .enable((update_q && !capture_q && !shift_q) || !rst_ring_n),
+    .test_enable(test_enable),
+    .gated_clk(update_clk)
+  );
+
+  clock_gate u_shadow_gate (
+    .clk(clk_bb),
+    .enable(apply_q || !settings_rst_n),
+    .test_enable(test_enable),
+    .gated_clk(shadow_clk)
+  );
+
   // shift registers
-  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
+  always_ff @(posedge segment_clk or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
       segment <= '0;
     end else if (capture_q) begin
@@ -74,7 +105,7 @@ module canceller_ring
       segment[1] <= step_update;
       segment[2] <= leak_update;
       segment[3] <= {5'b0, status_ring};
-    end else if (shift_q) begin
+    end else begin
       segment[0] <= ring_in;
       segment[1] <= segment[0];
       segment[2] <= segment[1];
@@ -83,12 +114,12 @@ module canceller_ring
   end
 
   // update registers
-  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
+  always_ff @(posedge update_clk or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
       control_update <= CONTROL_DEFAULT[3:0];
       step_update <= STEP_DEFAULT;
       leak_update <= LEAK_DEFAULT;
-    end else if (update_q && !capture_q && !shift_q) begin
+    end else begin
       control_update <= segment[0][3:0];
       step_update <= segment[1];
       leak_update <= segment[2];
@@ -118,12 +149,12 @@ module canceller_ring
   assign settings_rst_n = rst_bb_n | rst_ring_bb_n;
 
   // shadow registers
-  always_ff @(posedge clk_bb or negedge settings_rst_n) begin
+  always_ff @(posedge shadow_clk or negedge settings_rst_n) begin
     if (!settings_rst_n) begin
       {far_enable, near_enable, far_adapt, near_adapt} <= CONTROL_DEFAULT[3:0];
       {mu_far, mu_near} <= STEP_DEFAULT;
       {leak_far, leak_near} <= LEAK_DEFAULT;
-    end else if (apply_q) begin
+    end else begin
       {far_enable, near_enable, far_adapt, near_adapt} <= control_update;
       {mu_far, mu_near} <= step_update;
       {leak_far, leak_near} <= leak_update;

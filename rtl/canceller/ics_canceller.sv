@@ -79,6 +79,7 @@ module ics_canceller
     .rst_ring_n(rst_ring_n),
     .rst_ring_bb_n(rst_ring_bb_n),
     .rst_bb_n(rst_bb_n),
+    .test_enable(scan_en),
     .ring_capture(ring_capture),
     .ring_shift(ring_shift),
     .ring_update(ring_update),
@@ -283,6 +284,7 @@ module ics_canceller
     .clk_bb(clk_bb),
     .rst_mac_n(rst_mac_n),
     .rst_bb_n(rst_bb_n),
+    .test_enable(scan_en),
     .slot(slot),
     .sample_live(sample_live),
     .output_window(output_window),
@@ -307,6 +309,7 @@ module ics_canceller
   ) u_lms (
     .clk(clk_mac),
     .rst_n(rst_mac_n),
+    .test_enable(scan_en),
     .slot(slot),
     .residual(residual),
     .residual_clipped(residual_clipped),

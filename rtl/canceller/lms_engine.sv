@@ -13,6 +13,7 @@ module lms_engine
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_enable,
   input  logic [3:0]                    slot,
   input  logic [2*SAMPLE_WIDTH-1:0]     residual,
   input  logic                          residual_clipped,
@@ -82,7 +83,16 @@ module lms_engine
 
   // group and rotation describe the frame whose updates are being taken;
   // reset leaves frame 0 there
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic frame_clk;
+
+  clock_gate u_frame_gate (
+    .clk(clk),
+    .enable(slot == 4'd10),
+    .test_enable(test_enable),
+    .gated_clk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       error_frame <= '0;
       group <= '0;
@@ -93,7 +103,7 @@ module lms_engine
       mu_far_frame <= '0;
       leak_near_frame <= 1'b0;
       leak_far_frame <= 1'b0;
-    end else if (slot == 4'd10) begin
+    end else begin
       error_frame <= error_operand;
       group <= group_next;
       rotation <= rotation_next;
@@ -159,23 +169,52 @@ module lms_engine
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      error_re_1 <= '0;
-      error_im_1 <= '0;
       reference_re_1 <= '0;
       reference_im_1 <= '0;
       valid_1 <= 1'b0;
-      far_1 <= 1'b0;
       tap_1 <= '0;
+    end else begin
+      reference_re_1 <= capture_reference[2*OW-1:OW];
+      reference_im_1 <= capture_reference[OW-1:0];
+      valid_1 <= capture_valid;
+      tap_1 <= capture_tap;
+    end
+  end
+
+  // frame operands of stage 1
+  // These follow only the frame settings, which change on the slot-10 edge
+  // alone, so they are loaded on the edge after it, the only one on which
+  // their next value can differ. frame_taken marks that edge from a register
+  // rather than from slot 11, because frame_start may restart the slot count.
+  logic frame_taken;
+  logic operand_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_taken <= 1'b0;
+    end else begin
+      frame_taken <= (slot == 4'd10);
+    end
+  end
+
+  clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(frame_taken),
+    .test_enable(test_enable),
+    .gated_clk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_re_1 <= '0;
+      error_im_1 <= '0;
+      far_1 <= 1'b0;
       mu_1 <= '0;
       leak_1 <= 1'b0;
     end else begin
       error_re_1 <= error_frame[2*OW-1:OW];
       error_im_1 <= error_frame[OW-1:0];
-      reference_re_1 <= capture_reference[2*OW-1:OW];
-      reference_im_1 <= capture_reference[OW-1:0];
-      valid_1 <= capture_valid;
       far_1 <= capture_far;
-      tap_1 <= capture_tap;
       mu_1 <= capture_far ? mu_far_frame : mu_near_frame;
       leak_1 <= capture_far ? leak_far_frame : leak_near_frame;
     end

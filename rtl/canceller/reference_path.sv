@@ -1,5 +1,5 @@
 // Reference words of both filters. The two delay-line streams are registered
-// at the port, and each slot's word is taken from SRAM A or B by the parity of
+// at the port, each only before a slot that reads it, and each slot's word is taken from SRAM A or B by the parity of
 // its index, which follows from ref_parity and the slot. The forward word goes
 // out as fwd_data and into the near shift register, the far words go to the
 // far lanes and the LMS engine.
@@ -56,15 +56,11 @@ module reference_path
   logic [1:0]              parity_next;
   logic                    parity_current;
 
-  // input registers
+  // parity input register
   always_ff @(posedge clk_mac or negedge rst_mac_n) begin
     if (!rst_mac_n) begin
-      ref_a_q <= '0;
-      ref_b_q <= '0;
       parity_q <= '0;
     end else begin
-      ref_a_q <= ref_a_data;
-      ref_b_q <= ref_b_data;
       parity_q <= ref_parity;
     end
   end
@@ -148,6 +144,53 @@ module reference_path
     pipe_swap_up = swap_up && (int'(upcoming) == LOW_LAST - 2);
   end
 
+  // stream input registers
+  // Each stream is read only in the slots whose selects pick it, and the
+  // selects of the coming slot are the ones decoded above. So a stream
+  // register loads only before a slot that reads it, and every word that a
+  // select picks is the one it took before. The other slots see no
+  // difference, because their select picks the other stream or zero.
+  logic                    a_wanted_up;
+  logic                    b_wanted_up;
+  logic                    a_clk;
+  logic                    b_clk;
+
+  assign a_wanted_up = (low_present_up && !low_b_up) || (lms_present_up && !lms_b_up)
+                    || (high_present_up && !high_b_up) || (forward_here_up && !parity_next_up[0]);
+  assign b_wanted_up = (low_present_up && low_b_up) || (lms_present_up && lms_b_up)
+                    || (high_present_up && high_b_up) || (forward_here_up && parity_next_up[0]);
+
+  clock_gate u_a_gate (
+    .clk(clk_mac),
+    .enable(a_wanted_up),
+    .test_enable(test_enable),
+    .gated_clk(a_clk)
+  );
+
+  clock_gate u_b_gate (
+    .clk(clk_mac),
+    .enable(b_wanted_up),
+    .test_enable(test_enable),
+    .gated_clk(b_clk)
+  );
+
+  always_ff @(posedge a_clk or negedge rst_mac_n) begin
+    if (!rst_mac_n) begin
+      ref_a_q <= '0;
+    end else begin
+      ref_a_q <= ref_a_data;
+    end
+  end
+
+  always_ff @(posedge b_clk or negedge rst_mac_n) begin
+    if (!rst_mac_n) begin
+      ref_b_q <= '0;
+    end else begin
+      ref_b_q <= ref_b_data;
+    end
+  end
+
+  // stream selects
   logic                    low_present;
   logic                    low_b;
   logic                    lms_present;
@@ -231,11 +274,19 @@ module reference_path
   // The near shift register takes the previous one at the frame end.
   logic [WORD_WIDTH-1:0]   forward_hold;
   logic [OPERAND_PAIR-1:0] forward_rounded;
+  logic                    forward_clk;
 
-  always_ff @(posedge clk_mac or negedge rst_mac_n) begin
+  clock_gate u_forward_gate (
+    .clk(clk_mac),
+    .enable(forward_here),
+    .test_enable(test_enable),
+    .gated_clk(forward_clk)
+  );
+
+  always_ff @(posedge forward_clk or negedge rst_mac_n) begin
     if (!rst_mac_n) begin
       forward_hold <= '0;
-    end else if (forward_here) begin
+    end else begin
       forward_hold <= forward_word;
     end
   end
@@ -286,14 +337,27 @@ module reference_path
   end
 
   // clk_bb output registers
-  always_ff @(posedge clk_bb or negedge rst_bb_n) begin
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk(clk_bb),
+    .enable(output_window),
+    .test_enable(test_enable),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_bb_n) begin
     if (!rst_bb_n) begin
       fwd_data <= '0;
+    end else begin
+      fwd_data <= forward_hold;
+    end
+  end
+
+  always_ff @(posedge clk_bb or negedge rst_bb_n) begin
+    if (!rst_bb_n) begin
       fwd_valid <= 1'b0;
     end else begin
-      if (output_window) begin
-        fwd_data <= forward_hold;
-      end
       fwd_valid <= output_window && frame_live;
     end
   end

@@ -6,7 +6,8 @@
 // the saturated residual at the slot-5 edge, four cycles after the last tap's
 // partial products. The clk_bb output register takes it at the slot-8 edge.
 // residual_clipped tells the LMS engine that the residual register's word was
-// saturated.
+// saturated. Every register that loads once a frame sits behind a clock gate
+// opened by its slot decode.
 module residual_unit
   import ics_pkg::*;
 #(
@@ -16,6 +17,7 @@ module residual_unit
   input  logic                          clk_bb,
   input  logic                          rst_mac_n,
   input  logic                          rst_bb_n,
+  input  logic                          test_enable,
   input  logic [3:0]                    slot,
   input  logic                          sample_live,
   input  logic                          output_window,
@@ -53,12 +55,54 @@ module residual_unit
     end
   end
 
+  // frame clocks
+  logic rx_clk;
+  logic low_clk;
+  logic high_clk;
+  logic residual_clk;
+  logic output_clk;
+
+  clock_gate u_rx_gate (
+    .clk(clk_mac),
+    .enable(slot == 4'd5),
+    .test_enable(test_enable),
+    .gated_clk(rx_clk)
+  );
+
+  clock_gate u_low_gate (
+    .clk(clk_mac),
+    .enable(slot == 4'd2),
+    .test_enable(test_enable),
+    .gated_clk(low_clk)
+  );
+
+  clock_gate u_high_gate (
+    .clk(clk_mac),
+    .enable(slot == 4'd3),
+    .test_enable(test_enable),
+    .gated_clk(high_clk)
+  );
+
+  clock_gate u_residual_gate (
+    .clk(clk_mac),
+    .enable(slot == 4'd4),
+    .test_enable(test_enable),
+    .gated_clk(residual_clk)
+  );
+
+  clock_gate u_output_gate (
+    .clk(clk_bb),
+    .enable(output_window),
+    .test_enable(test_enable),
+    .gated_clk(output_clk)
+  );
+
   // rx(n) for the residual in slot 2 of frame n + 1; a frame without valid
   // data counts as zero
-  always_ff @(posedge clk_mac or negedge rst_mac_n) begin
+  always_ff @(posedge rx_clk or negedge rst_mac_n) begin
     if (!rst_mac_n) begin
       rx_hold <= '0;
-    end else if (slot == 4'd5) begin
+    end else begin
       rx_hold <= rx_valid_q ? rx_q : '0;
     end
   end
@@ -147,13 +191,13 @@ module residual_unit
   logic [1:0][HIGH_WIDTH-1:0] high_rows_re;
   logic [1:0][HIGH_WIDTH-1:0] high_rows_im;
 
-  always_ff @(posedge clk_mac or negedge rst_mac_n) begin
+  always_ff @(posedge low_clk or negedge rst_mac_n) begin
     if (!rst_mac_n) begin
       low_sum_re <= '0;
       low_sum_im <= '0;
       high_rows_re <= '0;
       high_rows_im <= '0;
-    end else if (slot == 4'd2) begin
+    end else begin
       low_sum_re <= (LOW_WIDTH+1)'(difference_re[0][LOW_WIDTH-1:0]) + (LOW_WIDTH+1)'(difference_re[1][LOW_WIDTH-1:0]);
       low_sum_im <= (LOW_WIDTH+1)'(difference_im[0][LOW_WIDTH-1:0]) + (LOW_WIDTH+1)'(difference_im[1][LOW_WIDTH-1:0]);
       high_rows_re <= {difference_re[1][ACC_WIDTH-1:LOW_WIDTH], difference_re[0][ACC_WIDTH-1:LOW_WIDTH]};
@@ -165,11 +209,11 @@ module residual_unit
   logic [ACC_WIDTH-7:0] shifted_re;
   logic [ACC_WIDTH-7:0] shifted_im;
 
-  always_ff @(posedge clk_mac or negedge rst_mac_n) begin
+  always_ff @(posedge high_clk or negedge rst_mac_n) begin
     if (!rst_mac_n) begin
       shifted_re <= '0;
       shifted_im <= '0;
-    end else if (slot == 4'd3) begin
+    end else begin
       shifted_re <= {high_rows_re[0] + high_rows_re[1] + HIGH_WIDTH'(low_sum_re[LOW_WIDTH]), low_sum_re[LOW_WIDTH-1:6]};
       shifted_im <= {high_rows_im[0] + high_rows_im[1] + HIGH_WIDTH'(low_sum_im[LOW_WIDTH]), low_sum_im[LOW_WIDTH-1:6]};
     end
@@ -199,11 +243,11 @@ module residual_unit
   // slot 10.
   assign residual_clipped = result_re[SAMPLE_WIDTH] || result_im[SAMPLE_WIDTH];
 
-  always_ff @(posedge clk_mac or negedge rst_mac_n) begin
+  always_ff @(posedge residual_clk or negedge rst_mac_n) begin
     if (!rst_mac_n) begin
       residual <= '0;
       residual_saturated <= 1'b0;
-    end else if (slot == 4'd4) begin
+    end else begin
       residual <= {result_re[SAMPLE_WIDTH-1:0], result_im[SAMPLE_WIDTH-1:0]};
       if (result_re[SAMPLE_WIDTH] || result_im[SAMPLE_WIDTH]) begin
         residual_saturated <= 1'b1;
@@ -212,14 +256,18 @@ module residual_unit
   end
 
   // clk_bb output registers
-  always_ff @(posedge clk_bb or negedge rst_bb_n) begin
+  always_ff @(posedge output_clk or negedge rst_bb_n) begin
     if (!rst_bb_n) begin
       res_data <= '0;
+    end else begin
+      res_data <= residual;
+    end
+  end
+
+  always_ff @(posedge clk_bb or negedge rst_bb_n) begin
+    if (!rst_bb_n) begin
       res_valid <= 1'b0;
     end else begin
-      if (output_window) begin
-        res_data <= residual;
-      end
       res_valid <= output_window && sample_live;
     end
   end

@@ -1,12 +1,14 @@
 // Third and second half-band interpolators of the transmit chain, 7.68 to
-// 30.72 MS/s. Both stages work on one 16-bit word stream, I before Q. u(n)
-// enters in bb_cycles 3 and 0 and leaves two free words per frame, and the
-// third stage writes z1(2n) into the free words just behind u(n - 4), which
-// is z1(2n + 1). From there on the stream is z1, in which the second stage
-// finds its taps at every other position and computes one word per cycle.
+// 30.72 MS/s. The third stage keeps the last ten u words in one shift
+// register that is clocked once a frame, in bb_cycle 2 when u(n) arrives, and
+// computes z1(2n) from it, I in bb_cycle 3 and Q in bb_cycle 0. Each half of
+// z1(2n) goes into a three-word register clocked in the cycle that computes
+// it, and z1(2n + 1) is u(n - 4), so the second stage finds its six taps and
+// the paired output word in these registers behind one 4:1 select by bb_cycle.
 module interpolator (
   input  logic               clk_bb,
   input  logic               rst_bb_n,
+  input  logic               test_enable,
   input  logic [1:0]         bb_cycle,
   input  logic [31:0]        fwd_data,
   input  logic               fwd_valid,
@@ -15,14 +17,20 @@ module interpolator (
   output logic               tx_valid
 );
 
-  logic signed [15:0] held_q;
-  logic signed [15:0] entry;
-  logic signed [15:0] stream [0:36];
+  logic               clk_u;
+  logic               clk_z1_i;
+  logic               clk_z1_q;
+  logic signed [15:0] u_i [0:9];
+  logic signed [15:0] u_q [0:9];
+  logic signed [15:0] u_tap [0:9];
   logic signed [27:0] pair_third [0:4];
   logic signed [27:0] sum_third;
   logic signed [27:0] rounded_third;
   logic signed [15:0] word_third;
-  logic signed [15:0] z1_even;
+  logic signed [15:0] z1_i [0:2];
+  logic signed [15:0] z1_q [0:2];
+  logic signed [15:0] recent [0:2];
+  logic signed [15:0] older [0:2];
   logic signed [23:0] pair_outer;
   logic signed [23:0] pair_middle;
   logic signed [23:0] pair_inner;
@@ -32,48 +40,56 @@ module interpolator (
   logic signed [15:0] z2_computed;
   logic               fwd_seen;
 
-  // stream entry, u.I in bb_cycle 3, u.Q in bb_cycle 0, zero otherwise
-  always_ff @(posedge clk_bb or negedge rst_bb_n) begin
-    if (!rst_bb_n) begin
-      held_q <= '0;
-    end else begin
-      held_q <= fwd_valid ? fwd_data[15:0] : 16'd0;
-    end
-  end
+  // clock gates by write phase
+  clock_gate u_gate_u (
+    .clk         (clk_bb),
+    .enable      (bb_cycle == 2'd2),
+    .test_enable (test_enable),
+    .gated_clk   (clk_u)
+  );
 
-  always_comb begin
-    if (bb_cycle == 2'd2) begin
-      entry = fwd_valid ? fwd_data[31:16] : 16'd0;
-    end else if (bb_cycle == 2'd3) begin
-      entry = held_q;
-    end else begin
-      entry = '0;
-    end
-  end
+  clock_gate u_gate_z1_i (
+    .clk         (clk_bb),
+    .enable      (bb_cycle == 2'd3),
+    .test_enable (test_enable),
+    .gated_clk   (clk_z1_i)
+  );
 
-  // Word stream. Position 20 takes z1(2n) in place of the free words that
-  // precede u(n - 4).
-  always_ff @(posedge clk_bb or negedge rst_bb_n) begin
+  clock_gate u_gate_z1_q (
+    .clk         (clk_bb),
+    .enable      (bb_cycle == 2'd0),
+    .test_enable (test_enable),
+    .gated_clk   (clk_z1_q)
+  );
+
+  // u words, both halves in bb_cycle 2
+  // The free words of bb_cycles 0 and 1 are zero until the third stage fills
+  // them, so they get no registers. u.Q is taken in the same edge as u.I and
+  // needs no holding register, because nothing reads it in bb_cycle 3, the
+  // only cycle in which it is early.
+  always_ff @(posedge clk_u or negedge rst_bb_n) begin
     if (!rst_bb_n) begin
-      for (int i = 0; i <= 36; i++) begin
-        stream[i] <= '0;
+      for (int i = 0; i <= 9; i++) begin
+        u_i[i] <= '0;
+        u_q[i] <= '0;
       end
     end else begin
-      stream[0] <= entry;
-      for (int i = 1; i <= 36; i++) begin
-        if (i == 20 && !bb_cycle[1]) begin
-          stream[i] <= z1_even;
-        end else begin
-          stream[i] <= stream[i - 1];
-        end
+      u_i[0] <= fwd_valid ? fwd_data[31:16] : 16'd0;
+      u_q[0] <= fwd_valid ? fwd_data[15:0] : 16'd0;
+      for (int i = 1; i <= 9; i++) begin
+        u_i[i] <= u_i[i - 1];
+        u_q[i] <= u_q[i - 1];
       end
     end
   end
 
   // third stage, even outputs from u(n) to u(n - 9), I in bb_cycle 3, Q in 0
   always_comb begin
+    for (int i = 0; i <= 9; i++) begin
+      u_tap[i] = bb_cycle[0] ? u_i[i] : u_q[i];
+    end
     for (int i = 0; i <= 4; i++) begin
-      pair_third[i] = 28'(stream[4 * i]) + 28'(stream[36 - 4 * i]);
+      pair_third[i] = 28'(u_tap[i]) + 28'(u_tap[9 - i]);
     end
   end
 
@@ -90,18 +106,65 @@ module interpolator (
     end
   end
 
-  always_ff @(posedge clk_bb or negedge rst_bb_n) begin
+  // z1(2n) words, I in bb_cycle 3 and Q in bb_cycle 0
+  // Each half is written in the cycle that computes it, one cycle ahead of
+  // a plain word stream, and no tap reads it in that cycle.
+  always_ff @(posedge clk_z1_i or negedge rst_bb_n) begin
     if (!rst_bb_n) begin
-      z1_even <= '0;
+      for (int i = 0; i <= 2; i++) begin
+        z1_i[i] <= '0;
+      end
     end else begin
-      z1_even <= word_third;
+      z1_i[0] <= word_third;
+      for (int i = 1; i <= 2; i++) begin
+        z1_i[i] <= z1_i[i - 1];
+      end
     end
   end
 
-  // second stage, even outputs from z1 at positions 20 to 30
-  assign pair_outer = 24'(stream[20]) + 24'(stream[30]);
-  assign pair_middle = 24'(stream[22]) + 24'(stream[28]);
-  assign pair_inner = 24'(stream[24]) + 24'(stream[26]);
+  always_ff @(posedge clk_z1_q or negedge rst_bb_n) begin
+    if (!rst_bb_n) begin
+      for (int i = 0; i <= 2; i++) begin
+        z1_q[i] <= '0;
+      end
+    end else begin
+      z1_q[0] <= word_third;
+      for (int i = 1; i <= 2; i++) begin
+        z1_q[i] <= z1_q[i - 1];
+      end
+    end
+  end
+
+  // Second stage taps. In each cycle the z1 words 1, 5 and 9 cycles old
+  // (recent) are of the previous write phase, and those 3, 7 and 11 cycles
+  // old (older) of the next one. The odd z1 words are the u words at 5 to 7.
+  always_comb begin
+    for (int i = 0; i <= 2; i++) begin
+      case (bb_cycle)
+        2'd0: begin
+          recent[i] = u_q[5 + i];
+          older[i] = z1_q[i];
+        end
+        2'd1: begin
+          recent[i] = z1_i[i];
+          older[i] = u_i[5 + i];
+        end
+        2'd2: begin
+          recent[i] = z1_q[i];
+          older[i] = u_q[5 + i];
+        end
+        default: begin
+          recent[i] = u_i[5 + i];
+          older[i] = z1_i[i];
+        end
+      endcase
+    end
+  end
+
+  // second stage, even outputs
+  assign pair_outer = 24'(recent[0]) + 24'(older[2]);
+  assign pair_middle = 24'(older[0]) + 24'(recent[2]);
+  assign pair_inner = 24'(recent[1]) + 24'(older[1]);
   assign sum_second = pair_outer - (pair_middle <<< 3) - (pair_middle <<< 1) - pair_middle + (pair_inner <<< 6) + (pair_inner <<< 3) + (pair_inner <<< 1);
   assign rounded_second = (sum_second + 24'sd64) >>> 7;
 
@@ -123,10 +186,10 @@ module interpolator (
     end
   end
 
-  // Output pairing. In even bb_cycles the computed word is I of z2(j) and
-  // position 26 holds Q of z2(j - 1); in odd cycles the roles swap.
-  assign tx_i = bb_cycle[0] ? stream[26] : z2_computed;
-  assign tx_q = bb_cycle[0] ? z2_computed : stream[26];
+  // Output pairing. In even bb_cycles the computed word is I of z2(j) and the
+  // middle older tap holds Q of z2(j - 1); in odd cycles the roles swap.
+  assign tx_i = bb_cycle[0] ? older[1] : z2_computed;
+  assign tx_q = bb_cycle[0] ? z2_computed : older[1];
 
   // The first z2 that holds u(n) is paired in bb_cycle 2 of frame n + 1.
   always_ff @(posedge clk_bb or negedge rst_bb_n) begin

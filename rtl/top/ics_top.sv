@@ -296,6 +296,7 @@ module ics_top
   decimator u_decimator0 (
     .clk_bb   (clk_bb_root),
     .rst_bb_n (rst_bb_n),
+    .test_enable (scan_en),
     .bb_cycle (bb_cycle),
     .aligned  (aligned[0]),
     .y1_odd   (y1_odd0),
@@ -354,6 +355,7 @@ module ics_top
   interpolator u_interpolator0 (
     .clk_bb    (clk_bb_root),
     .rst_bb_n  (rst_bb_n),
+    .test_enable (scan_en),
     .bb_cycle  (bb_cycle),
     .fwd_data  (fwd_data0),
     .fwd_valid (fwd_valid0),
@@ -415,6 +417,7 @@ module ics_top
   decimator u_decimator1 (
     .clk_bb   (clk_bb_root),
     .rst_bb_n (rst_bb_n),
+    .test_enable (scan_en),
     .bb_cycle (bb_cycle),
     .aligned  (aligned[1]),
     .y1_odd   (y1_odd1),
@@ -473,6 +476,7 @@ module ics_top
   interpolator u_interpolator1 (
     .clk_bb    (clk_bb_root),
     .rst_bb_n  (rst_bb_n),
+    .test_enable (scan_en),
     .bb_cycle  (bb_cycle),
     .fwd_data  (fwd_data1),
     .fwd_valid (fwd_valid1),
@@ -534,6 +538,7 @@ module ics_top
   decimator u_decimator2 (
     .clk_bb   (clk_bb_root),
     .rst_bb_n (rst_bb_n),
+    .test_enable (scan_en),
     .bb_cycle (bb_cycle),
     .aligned  (aligned[2]),
     .y1_odd   (y1_odd2),
@@ -592,6 +597,7 @@ module ics_top
   interpolator u_interpolator2 (
     .clk_bb    (clk_bb_root),
     .rst_bb_n  (rst_bb_n),
+    .test_enable (scan_en),
     .bb_cycle  (bb_cycle),
     .fwd_data  (fwd_data2),
     .fwd_valid (fwd_valid2),
@@ -653,6 +659,7 @@ module ics_top
   decimator u_decimator3 (
     .clk_bb   (clk_bb_root),
     .rst_bb_n (rst_bb_n),
+    .test_enable (scan_en),
     .bb_cycle (bb_cycle),
     .aligned  (aligned[3]),
     .y1_odd   (y1_odd3),
@@ -711,6 +718,7 @@ module ics_top
   interpolator u_interpolator3 (
     .clk_bb    (clk_bb_root),
     .rst_bb_n  (rst_bb_n),
+    .test_enable (scan_en),
     .bb_cycle  (bb_cycle),
     .fwd_data  (fwd_data3),
     .fwd_valid (fwd_valid3),
