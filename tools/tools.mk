@@ -53,3 +53,7 @@ EQUIV_JOB = sed -e 's|@STD_LIB@|$(STD_LIB_SLOW)|' -e 's|@SRAM_LIB@|$(SRAM_LIB_SL
 SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT_REF)/sg13g2_sram/verilog/$(SRAM_MACRO).v $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 SIM_BENCH_PREFIX = $(SIM) sim $(SIM_MODELS) --top ics_tb --threads $(THREADS) -f
+
+# Workload activity of a netlist, as SAIF; the SAIF file, the scope, a start
+# in ps or nothing, the file list and the run's plusargs follow.
+SIM_ACTIVITY = SIM=$(SIM) SIM_THREADS=$(THREADS) tools/sim_activity.sh
