@@ -41,6 +41,7 @@ $(BUILD)/ics_top/synth.v: $(RTL_FILES) $(FILE_LIST) constraints/ics_top.sdc tool
 
 # layout stages
 -include flow/layout.mk
+-include flow/power.mk
 
 # scan shift simulation of the stitched netlists
 include tests/scan/scan.mk
