@@ -161,22 +161,25 @@ set partition_pin_offsets {
 }
 
 # repair after the tree
-# The scan links from scan_in into the ring's falling-edge registers cross the
-# die from the south edge to the north channel under the one-period bound of
-# the clk_ring crossings. Release 1.0 left them +0.647 ns, and the functional
-# setup slack may fall by at most 0.05 ns from there. The flow's port budgets
-# launched them 0.26 ns early against sign-off's (run 037): 0.15 ns from the
-# cut resistance, which the stages now take from the LEF, 0.12 ns from
-# sign-off's 1.12 scale on the slow corner's wire capacitance, which the
-# repairs before routing leave out, and 0.04 ns from the reference register,
-# picked before wires are known and for both corners at once. So the repairs
-# keep 1.0 ns on every path.
+# The specification's floor for functional setup at the slow corner is
+# +0.597 ns (release 1.0's +0.647 ns less 0.05 ns). The stages time the slow
+# corner with sign-off's wire capacitance (slow_capacitance_scale below) and
+# pick the port budgets' reference registers again once wires are estimated,
+# so the ECO stage now reads the scan_in links 0.07 ns below sign-off where
+# it read them 0.26 ns above (runs 037 and 044). What is left is routing.
+# Hold repair puts delay cells on those links and spends their setup down to
+# the margin, and detailed routing then takes more: with a margin of 0.7 ns,
+# the worst path read +0.650 ns at global routing and scan_in[0] +0.402 ns at
+# sign-off (run 044), which no later repair gives back. So the margin is at
+# least the floor plus that 0.25 ns, 0.85 ns, and we keep 1.0 ns.
 set setup_margin 1.0
 # Hold into the SRAMs was lost by sign-off below 0.1 ns of margin.
 set hold_margin 0.1
 
-# ECO on the routed database: what its own timing still misses after routing
-set eco_setup_margin 1.0
+# ECO on the routed database: its timing reads the extracted wires as
+# sign-off does, within 0.07 ns (run 044), so it mends only what falls below
+# the floor plus 0.05 ns.
+set eco_setup_margin 0.65
 # Flat timing with the partitions' netlists read top paths up to 0.03 ns worse
 # in hold than the top's own session on the partitions' views.
 set eco_hold_margin 0.06

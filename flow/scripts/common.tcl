@@ -109,6 +109,9 @@ proc add_test_modes {corners} {
     read_sdc -mode $name $sdc
   }
   set_mode func
+  # The new scenes take the platform's wire settings, so the slow corner's
+  # scale is set again.
+  scale_slow_wire_capacitance
   return [concat func [dict keys $test_modes]]
 }
 
@@ -198,6 +201,93 @@ proc load_stage {name {corners slow}} {
     }
     $found setResistance $ohms
   }
+  scale_slow_wire_capacitance
+}
+
+# Sign-off times the slow corner with more wire capacitance than the
+# platform's estimates and the extraction rules give (slow_capacitance_scale
+# in a level's settings). The estimates of every slow scene take the same
+# factor, so that repairs see the port budgets and paths as sign-off does.
+proc slow_scenes {} {
+  set found {}
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    if {$name eq "slow" || [string match *_slow $name]} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+proc scale_slow_wire_capacitance {} {
+  global slow_capacitance_scale platform
+  if {![info exists slow_capacitance_scale] || [llength [slow_scenes]] == 0} {
+    return
+  }
+  set file [open $platform/setRC.tcl]
+  set lines [split [read $file] \n]
+  close $file
+  set settings {}
+  foreach line $lines {
+    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer ohms farads]} {
+      lappend settings [list set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * $slow_capacitance_scale}]]
+    } elseif {[regexp {^\s*set_wire_rc\s+(-signal|-clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> kind ohms farads]} {
+      lappend settings [list set_wire_rc $kind -resistance $ohms -capacitance [expr {$farads * $slow_capacitance_scale}]]
+    }
+  }
+  if {[llength $settings] == 0} {
+    error "no wire capacitance found in $platform/setRC.tcl to scale"
+  }
+  foreach scene [slow_scenes] {
+    foreach setting $settings {
+      {*}$setting -corner $scene
+    }
+  }
+  puts "wire capacitance scaled by $slow_capacitance_scale in [join [slow_scenes] {, }]"
+}
+
+# Extracted wires for timing: every slow scene reads the extraction scaled as
+# above, the other scenes the extraction as it is.
+proc read_extracted_wires {spef_path} {
+  global slow_capacitance_scale
+  if {![info exists slow_capacitance_scale] || [llength [slow_scenes]] == 0} {
+    read_spef $spef_path
+    return
+  }
+  set file [open $spef_path]
+  set text [read $file]
+  close $file
+  if {![regsub -line {^\*C_UNIT 1 PF} $text "*C_UNIT $slow_capacitance_scale PF" text]} {
+    error "$spef_path has no *C_UNIT 1 PF line to scale"
+  }
+  set scaled [file rootname $spef_path].slow.spef
+  set file [open $scaled w]
+  puts -nonewline $file $text
+  close $file
+  set slow [slow_scenes]
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    read_spef -corner $name [expr {$name in $slow ? $scaled : $spef_path}]
+  }
+}
+
+# The budget helper picks each port's reference register from the clock
+# arrivals that it sees when the constraints are read. A stage reads them
+# again once its wires are estimated or extracted, so that the pick sees the
+# wires too.
+proc reread_constraints {modes} {
+  global sdc_file test_modes
+  foreach mode $modes {
+    if {$mode eq "func"} {
+      read_sdc -mode func $sdc_file
+    } else {
+      read_sdc -mode $mode $::env([dict get $test_modes $mode])
+    }
+  }
+  set_mode [lindex $modes 0]
+  set_propagated_clock [all_clocks]
+  apply_pin_window $modes
+  scale_slow_wire_capacitance
 }
 
 proc save_stage {name} {

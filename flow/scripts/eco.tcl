@@ -19,9 +19,15 @@ proc extract_for_timing {} {
   global platform results
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $results/eco.spef
-  read_spef $results/eco.spef
+  read_extracted_wires $results/eco.spef
 }
 extract_for_timing
+
+# The port budgets' reference registers are picked again on the extracted
+# wires, and the wires read again, since loads set after them are not timed
+# until then.
+reread_constraints $modes
+read_extracted_wires $results/eco.spef
 report_slack_figures eco_before $scenes
 
 proc worst_slack {delay} {

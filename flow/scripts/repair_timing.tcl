@@ -19,6 +19,8 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 estimate_parasitics -placement
+reread_constraints $modes
+estimate_parasitics -placement
 
 # A buffer beside each data port, so that the outside sees one cell and the
 # port's wire stays short.

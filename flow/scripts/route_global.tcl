@@ -24,6 +24,8 @@ if {[info exists route_prepare_script]} {
 
 global_route -congestion_report_file $results/route_global.congestion.rpt -verbose
 estimate_parasitics -global_routing
+reread_constraints $modes
+estimate_parasitics -global_routing
 report_slack_figures route_global_first $scenes
 
 # repair on the routes, then route the touched nets again
