@@ -2,25 +2,27 @@
 // converter's word every clk_conv cycle. The conv_cycle of the first valid
 // word after reset is the path's phase p, and the stream is delayed by 8 - p
 // cycles so that this word reaches aligned_sample at conv_cycle 0. A word
-// with valid low after that point enters as zero and sets valid_gap.
+// with valid low after that point enters as zero and sets valid_gap. Once the
+// phase is locked, the delay stages beyond the tap stop their clocks.
 module adc_interface (
   input  logic        clk_conv,
   input  logic        rst_conv_n,
+  input  logic        test_enable,
   input  logic [2:0]  conv_cycle,
   input  logic [11:0] adc_data,
   input  logic        adc_valid,
   output logic [11:0] aligned_sample,
   output logic        aligned,
+  output logic        locked,
   output logic [2:0]  phase,
   output logic        valid_gap
 );
 
   logic [11:0] port_data;
   logic        port_valid;
-  logic        locked;
   logic [11:0] sample;
   logic        started;
-  logic [12:0] delay_line [1:7];
+  wire  [12:0] delay_line [0:7];
   logic [2:0]  select_phase;
   logic [2:0]  tap;
   logic [12:0] tap_word;
@@ -60,18 +62,35 @@ module adc_interface (
   // a[0] on, gaps included.
   assign sample = port_valid ? port_data : 12'd0;
   assign started = port_valid || locked;
+  assign delay_line[0] = {started, sample};
 
-  always_ff @(posedge clk_conv or negedge rst_conv_n) begin
-    if (!rst_conv_n) begin
-      for (int i = 1; i <= 7; i++) begin
-        delay_line[i] <= '0;
-      end
-    end else begin
-      delay_line[1] <= {started, sample};
-      for (int i = 2; i <= 7; i++) begin
-        delay_line[i] <= delay_line[i - 1];
+  // Every gate here is also open while the reset of its registers is
+  // asserted. A simulation that starts with a reset already low sees no falling
+  // edge on it, and the registers then take their reset values only at a clock
+  // edge, as the enable registers that the gates replace did.
+
+  // Stage i is read only while the tap is at i or beyond, which after the
+  // lock is fixed at 7 - phase until the next reset.
+  for (genvar i = 1; i <= 7; i++) begin : g_stage
+    logic        stage_clk;
+    logic [12:0] word;
+
+    clock_gate u_gate (
+      .clk(clk_conv),
+      .enable(!rst_conv_n || !locked || phase <= 3'(7 - i)),
+      .test_enable(test_enable),
+      .gated_clk(stage_clk)
+    );
+
+    always_ff @(posedge stage_clk or negedge rst_conv_n) begin
+      if (!rst_conv_n) begin
+        word <= '0;
+      end else begin
+        word <= delay_line[i - 1];
       end
     end
+
+    assign delay_line[i] = word;
   end
 
   // The first word sits in the port register while its phase is loaded, so
@@ -81,7 +100,7 @@ module adc_interface (
 
   always_comb begin
     case (tap)
-      3'd0: tap_word = {started, sample};
+      3'd0: tap_word = delay_line[0];
       3'd1: tap_word = delay_line[1];
       3'd2: tap_word = delay_line[2];
       3'd3: tap_word = delay_line[3];

@@ -10,6 +10,7 @@ module downconverter (
   input  logic               rst_conv_n,
   input  logic               clk_bb,
   input  logic               rst_bb_n,
+  input  logic               test_enable,
   input  logic [1:0]         mix_phase,
   input  logic [11:0]        aligned_sample,
   output logic signed [15:0] y1_odd,
@@ -32,6 +33,7 @@ module downconverter (
   logic signed [15:0] previous_q;
   logic signed [15:0] conv_odd;
   logic signed [15:0] conv_even;
+  logic               even_clk;
 
   // sample history
   always_ff @(posedge clk_conv or negedge rst_conv_n) begin
@@ -95,19 +97,33 @@ module downconverter (
     end
   end
 
+  // Every gate here is also open while the reset of its registers is
+  // asserted. A simulation that starts with a reset already low sees no falling
+  // edge on it, and the registers then take their reset values only at a clock
+  // edge, as the enable registers that the gates replace did.
+
+  // end of an even conv cycle
+  clock_gate u_even_gate (
+    .clk(clk_conv),
+    .enable(!rst_conv_n || even_cycle),
+    .test_enable(test_enable),
+    .gated_clk(even_clk)
+  );
+
   // Q of the previous output
-  always_ff @(posedge clk_conv or negedge rst_conv_n) begin
+  always_ff @(posedge even_clk or negedge rst_conv_n) begin
     if (!rst_conv_n) begin
       previous_q <= '0;
-    end else if (even_cycle) begin
+    end else begin
       previous_q <= imaginary_part;
     end
   end
 
   // Word pair, I of y1(m) with Q of y1(m - 1) for an odd m, and the other
-  // way round for an even m. It is loaded in every conv cycle, and the value
-  // loaded at the start of an odd conv cycle is the one that clk_bb takes.
-  always_ff @(posedge clk_conv or negedge rst_conv_n) begin
+  // way round for an even m. clk_bb takes only the value loaded at the start
+  // of an odd conv cycle, so the pair shares the gate of previous_q and holds
+  // through the odd cycle's edge, which clk_bb never samples.
+  always_ff @(posedge even_clk or negedge rst_conv_n) begin
     if (!rst_conv_n) begin
       conv_odd <= '0;
       conv_even <= '0;

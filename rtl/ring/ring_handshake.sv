@@ -12,6 +12,7 @@ module ring_handshake
   input  logic                     rst_ring_n,
   input  logic                     rst_ring_bb_n,
   input  logic                     rst_bb_n,
+  input  logic                     test_enable,
   input  logic                     ring_capture,
   input  logic                     ring_shift,
   input  logic                     ring_update,
@@ -52,6 +53,8 @@ module ring_handshake
   logic [SETTING_WIDTH:0]          span;
   logic                            in_range;
   logic                            settings_rst_n;
+  logic                            pending_clk;
+  logic                            setting_clk;
 
   // request side, clk_ring
   assign update_request = ring_update & ~ring_capture & ~ring_shift;
@@ -114,24 +117,17 @@ module ring_handshake
   assign frame_end = bb_cycle == 2'd3;
   assign decide = pending & frame_end;
 
-  // D and F are copied from clk_ring only on a new request, when the update
-  // registers have been still for at least two clk_bb cycles.
+  // request, decision and acknowledge
   always_ff @(posedge clk_bb or negedge rst_ring_bb_n) begin
     if (!rst_ring_bb_n) begin
       request_seen <= 1'b0;
       pending <= 1'b0;
-      d_pending <= SETTING_WIDTH'(D_DEFAULT);
-      f_pending <= SETTING_WIDTH'(F_DEFAULT);
       ring_apply <= 1'b0;
       applying <= 1'b0;
       refused_bb <= 1'b0;
       acknowledge_toggle <= 1'b0;
     end else begin
       request_seen <= request_bb;
-      if (request_new) begin
-        d_pending <= d_update;
-        f_pending <= f_update;
-      end
       if (request_new) begin
         pending <= 1'b1;
       end else if (decide) begin
@@ -152,16 +148,47 @@ module ring_handshake
     end
   end
 
+  // Every gate here is also open while the reset of its registers is
+  // asserted. A simulation that starts with a reset already low sees no falling
+  // edge on it, and the registers then take their reset values only at a clock
+  // edge, as the enable registers that the gates replace did.
+
+  // D and F are copied from clk_ring only on a new request, when the update
+  // registers have been still for at least two clk_bb cycles.
+  clock_gate u_pending_gate (
+    .clk(clk_bb),
+    .enable(!rst_ring_bb_n || request_new),
+    .test_enable(test_enable),
+    .gated_clk(pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_ring_bb_n) begin
+    if (!rst_ring_bb_n) begin
+      d_pending <= SETTING_WIDTH'(D_DEFAULT);
+      f_pending <= SETTING_WIDTH'(F_DEFAULT);
+    end else begin
+      d_pending <= d_update;
+      f_pending <= f_update;
+    end
+  end
+
   // The shadows return to their defaults only while both resets are asserted,
   // because either reset alone must leave the settings in force.
   assign settings_rst_n = rst_bb_n | rst_ring_bb_n;
 
   // D and F shadow registers
-  always_ff @(posedge clk_bb or negedge settings_rst_n) begin
+  clock_gate u_setting_gate (
+    .clk(clk_bb),
+    .enable(!settings_rst_n || ring_apply),
+    .test_enable(test_enable),
+    .gated_clk(setting_clk)
+  );
+
+  always_ff @(posedge setting_clk or negedge settings_rst_n) begin
     if (!settings_rst_n) begin
       d_setting <= SETTING_WIDTH'(D_DEFAULT);
       f_setting <= SETTING_WIDTH'(F_DEFAULT);
-    end else if (ring_apply) begin
+    end else begin
       d_setting <= d_pending;
       f_setting <= f_pending;
     end

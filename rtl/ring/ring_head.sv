@@ -4,6 +4,7 @@ module ring_head
 (
   input  logic                     clk_ring,
   input  logic                     rst_ring_n,
+  input  logic                     test_enable,
   input  logic                     ring_capture,
   input  logic                     ring_shift,
   input  logic                     ring_update,
@@ -18,6 +19,8 @@ module ring_head
   logic                            update_q;
   logic [RING_WIDTH-1:0]           data_q;
   logic [3:0][RING_WIDTH-1:0]      segment;
+  logic                            segment_clk;
+  logic                            update_clk;
 
   // second control stage
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
@@ -34,8 +37,20 @@ module ring_head
     end
   end
 
+  // Every gate here is also open while the reset of its registers is
+  // asserted. A simulation that starts with a reset already low sees no falling
+  // edge on it, and the registers then take their reset values only at a clock
+  // edge, as the enable registers that the gates replace did.
+
   // shift registers
-  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
+  clock_gate u_segment_gate (
+    .clk(clk_ring),
+    .enable(!rst_ring_n || capture_q || shift_q),
+    .test_enable(test_enable),
+    .gated_clk(segment_clk)
+  );
+
+  always_ff @(posedge segment_clk or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
       segment <= '0;
     end else if (capture_q) begin
@@ -43,7 +58,7 @@ module ring_head
       segment[1] <= {6'b0, d_update[9:8]};
       segment[2] <= f_update[7:0];
       segment[3] <= {6'b0, f_update[9:8]};
-    end else if (shift_q) begin
+    end else begin
       segment[0] <= data_q;
       segment[1] <= segment[0];
       segment[2] <= segment[1];
@@ -52,11 +67,18 @@ module ring_head
   end
 
   // update registers
-  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
+  clock_gate u_update_gate (
+    .clk(clk_ring),
+    .enable(!rst_ring_n || (update_q && !capture_q && !shift_q)),
+    .test_enable(test_enable),
+    .gated_clk(update_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
       d_update <= SETTING_WIDTH'(D_DEFAULT);
       f_update <= SETTING_WIDTH'(F_DEFAULT);
-    end else if (update_q && !capture_q && !shift_q) begin
+    end else begin
       d_update <= {segment[1][1:0], segment[0]};
       f_update <= {segment[3][1:0], segment[2]};
     end

@@ -5,6 +5,7 @@ module ring_tail
 (
   input  logic                  clk_ring,
   input  logic                  rst_ring_n,
+  input  logic                  test_enable,
   input  logic                  ring_capture,
   input  logic                  ring_shift,
   input  logic [RING_WIDTH-1:0] ring_in,
@@ -21,6 +22,7 @@ module ring_tail
   logic [3:0]                   valid_gap_ring;
   logic [3:0]                   aligned_ring;
   logic [1:0][RING_WIDTH-1:0]   segment;
+  logic                         segment_clk;
 
   // path status into clk_ring, one chain per bit
   synchronizer #(
@@ -43,14 +45,26 @@ module ring_tail
     end
   end
 
+  // Every gate here is also open while the reset of its registers is
+  // asserted. A simulation that starts with a reset already low sees no falling
+  // edge on it, and the registers then take their reset values only at a clock
+  // edge, as the enable registers that the gates replace did.
+
   // shift registers
-  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
+  clock_gate u_segment_gate (
+    .clk(clk_ring),
+    .enable(!rst_ring_n || capture_q || shift_q),
+    .test_enable(test_enable),
+    .gated_clk(segment_clk)
+  );
+
+  always_ff @(posedge segment_clk or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
       segment <= '0;
     end else if (capture_q) begin
       segment[0] <= {valid_gap_ring, 1'b0, refused_busy, refused_range, busy};
       segment[1] <= {METAL_REVISION, aligned_ring};
-    end else if (shift_q) begin
+    end else begin
       segment[0] <= ring_in;
       segment[1] <= segment[0];
     end

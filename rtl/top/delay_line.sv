@@ -36,6 +36,7 @@ module delay_line
   input  logic                      clk_bb,
   input  logic                      rst_mac_n,
   input  logic                      rst_bb_n,
+  input  logic                      test_enable,
   input  logic                      frame_start,
   input  logic [SETTING_WIDTH-1:0]  d_setting,
   input  logic [SETTING_WIDTH-1:0]  f_setting,
@@ -53,13 +54,26 @@ module delay_line
   localparam bit STREAMS_MEET = LOW_LAST - 6 >= 8;
   localparam int STREAMS = 5;
 
+  // Every gate here is also open while the reset of its registers is
+  // asserted. A simulation that starts with a reset already low sees no falling
+  // edge on it, and the registers then take their reset values only at a clock
+  // edge, as the enable registers that the gates replace did.
+
   // write port
   logic [SETTING_WIDTH-1:0] write_index;
+  logic                     write_clk;
 
-  always_ff @(posedge clk_bb or negedge rst_bb_n) begin
+  clock_gate u_write_gate (
+    .clk(clk_bb),
+    .enable(!rst_bb_n || res_valid),
+    .test_enable(test_enable),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_bb_n) begin
     if (!rst_bb_n) begin
       write_index <= '0;
-    end else if (res_valid) begin
+    end else begin
       write_index <= write_index + 1'b1;
     end
   end
@@ -97,21 +111,31 @@ module delay_line
   logic [SETTING_WIDTH-1:0] frame_number;
   logic                     running;
   logic                     filled;
+  logic                     frame_clk;
 
   always_ff @(posedge clk_mac or negedge rst_mac_n) begin
     if (!rst_mac_n) begin
-      frame_number <= '0;
       running <= 1'b0;
+    end else if (slot == 4'd0) begin
+      running <= 1'b1;
+    end
+  end
+
+  clock_gate u_frame_gate (
+    .clk(clk_mac),
+    .enable(!rst_mac_n || (slot == 4'd15 && running)),
+    .test_enable(test_enable),
+    .gated_clk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_mac_n) begin
+    if (!rst_mac_n) begin
+      frame_number <= '0;
       filled <= 1'b0;
     end else begin
-      if (slot == 4'd0) begin
-        running <= 1'b1;
-      end
-      if (slot == 4'd15 && running) begin
-        frame_number <= frame_number + 1'b1;
-        if (&frame_number) begin
-          filled <= 1'b1;
-        end
+      frame_number <= frame_number + 1'b1;
+      if (&frame_number) begin
+        filled <= 1'b1;
       end
     end
   end
@@ -121,12 +145,20 @@ module delay_line
   // later, so the bases are ready for the first decode of the next frame.
   logic [SETTING_WIDTH-1:0] d_frame;
   logic [SETTING_WIDTH-1:0] f_frame;
+  logic                     setting_clk;
 
-  always_ff @(posedge clk_mac or negedge rst_mac_n) begin
+  clock_gate u_setting_gate (
+    .clk(clk_mac),
+    .enable(!rst_mac_n || slot == 4'd4),
+    .test_enable(test_enable),
+    .gated_clk(setting_clk)
+  );
+
+  always_ff @(posedge setting_clk or negedge rst_mac_n) begin
     if (!rst_mac_n) begin
       d_frame <= SETTING_WIDTH'(D_DEFAULT);
       f_frame <= SETTING_WIDTH'(F_DEFAULT);
-    end else if (slot == 4'd4) begin
+    end else begin
       d_frame <= d_setting;
       f_frame <= f_setting;
     end
@@ -150,11 +182,20 @@ module delay_line
   logic [IW-1:0] high_base_issue;
   logic          filled_issue;
   logic          loaded_issue;
+  logic          next_clk;
+  logic          issue_clk;
 
   assign next_number = {1'b0, frame_number + 1'b1};
   assign delay_total = IW'(d_frame) + IW'(f_frame);
 
-  always_ff @(posedge clk_mac or negedge rst_mac_n) begin
+  clock_gate u_next_gate (
+    .clk(clk_mac),
+    .enable(!rst_mac_n || slot == 4'd5),
+    .test_enable(test_enable),
+    .gated_clk(next_clk)
+  );
+
+  always_ff @(posedge next_clk or negedge rst_mac_n) begin
     if (!rst_mac_n) begin
       low_base_next <= {1'b1, {SETTING_WIDTH{1'b0}}};
       high_base_next <= {1'b1, {SETTING_WIDTH{1'b0}}};
@@ -162,7 +203,7 @@ module delay_line
       forward_early <= 1'b0;
       filled_next <= 1'b0;
       loaded_next <= 1'b0;
-    end else if (slot == 4'd5) begin
+    end else begin
       low_base_next <= next_number - delay_total - LOW_AGE;
       high_base_next <= next_number - delay_total - HIGH_AGE;
       forward_index <= next_number - IW'(d_frame);
@@ -172,13 +213,20 @@ module delay_line
     end
   end
 
-  always_ff @(posedge clk_mac or negedge rst_mac_n) begin
+  clock_gate u_issue_gate (
+    .clk(clk_mac),
+    .enable(!rst_mac_n || issue_slot == 4'd15),
+    .test_enable(test_enable),
+    .gated_clk(issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_mac_n) begin
     if (!rst_mac_n) begin
       low_base_issue <= {1'b1, {SETTING_WIDTH{1'b0}}};
       high_base_issue <= {1'b1, {SETTING_WIDTH{1'b0}}};
       filled_issue <= 1'b0;
       loaded_issue <= 1'b0;
-    end else if (issue_slot == 4'd15) begin
+    end else begin
       low_base_issue <= low_base_next;
       high_base_issue <= high_base_next;
       filled_issue <= filled_next;
@@ -289,21 +337,54 @@ module delay_line
   // stream registers
   // A read is live when its word was written since the reset. Only live reads
   // enable an SRAM, and the others load zero into the port.
+  // A stream's SRAM flag and address load only on its own request. They are
+  // read only while its live bit is set, which that same request loads, so
+  // the value held in other slots never reaches an SRAM. The high streams
+  // exist only above 16 far taps.
+  localparam logic [STREAMS-1:0] STREAM_USED = {1'b1, {2{FAR_TAPS > 16}}, 2'b11};
+
   logic [STREAMS-1:0]           live;
-  logic [STREAMS-1:0]           stream_b;
-  logic [STREAMS-1:0][8:0]      stream_address;
+  wire  [STREAMS-1:0]           stream_b;
+  wire  [STREAMS-1:0][8:0]      stream_address;
 
   always_ff @(posedge clk_mac or negedge rst_mac_n) begin
     if (!rst_mac_n) begin
       live <= '0;
-      stream_b <= '0;
-      stream_address <= '0;
     end else begin
       for (int r = 0; r < STREAMS; r++) begin
         live[r] <= request[r] && (request_filled[r] || !index[r][IW-1]);
-        stream_b[r] <= index[r][0];
-        stream_address[r] <= index[r][9:1];
       end
+    end
+  end
+
+  for (genvar r = 0; r < STREAMS; r++) begin : g_stream
+    if (STREAM_USED[r]) begin : g_used
+      logic       stream_clk;
+      logic       bank_b;
+      logic [8:0] address;
+
+      clock_gate u_gate (
+        .clk(clk_mac),
+        .enable(!rst_mac_n || request[r]),
+        .test_enable(test_enable),
+        .gated_clk(stream_clk)
+      );
+
+      always_ff @(posedge stream_clk or negedge rst_mac_n) begin
+        if (!rst_mac_n) begin
+          bank_b <= 1'b0;
+          address <= '0;
+        end else begin
+          bank_b <= index[r][0];
+          address <= index[r][9:1];
+        end
+      end
+
+      assign stream_b[r] = bank_b;
+      assign stream_address[r] = address;
+    end else begin : g_unused
+      assign stream_b[r] = 1'b0;
+      assign stream_address[r] = '0;
     end
   end
 
@@ -391,16 +472,39 @@ module delay_line
   // read registers beside the SRAMs
   // The SRAM output arrives late in the cycle, so it goes straight into its
   // register, and an unwritten or idle read is zeroed after the register by
-  // the keep flag of the same slot.
+  // the keep flag of the same slot. Each register loads only in the slot
+  // after a read of its SRAM, since keep zeroes it in every other slot.
   logic [31:0] read_word_a;
   logic [31:0] read_word_b;
+  logic        read_clk_a;
+  logic        read_clk_b;
 
-  always_ff @(posedge clk_mac or negedge rst_mac_n) begin
+  clock_gate u_read_gate_a (
+    .clk(clk_mac),
+    .enable(!rst_mac_n || data_valid_a),
+    .test_enable(test_enable),
+    .gated_clk(read_clk_a)
+  );
+
+  clock_gate u_read_gate_b (
+    .clk(clk_mac),
+    .enable(!rst_mac_n || data_valid_b),
+    .test_enable(test_enable),
+    .gated_clk(read_clk_b)
+  );
+
+  always_ff @(posedge read_clk_a or negedge rst_mac_n) begin
     if (!rst_mac_n) begin
       read_word_a <= '0;
-      read_word_b <= '0;
     end else begin
       read_word_a <= read_data_a;
+    end
+  end
+
+  always_ff @(posedge read_clk_b or negedge rst_mac_n) begin
+    if (!rst_mac_n) begin
+      read_word_b <= '0;
+    end else begin
       read_word_b <= read_data_b;
     end
   end

@@ -83,6 +83,7 @@ module ics_top
 
   // path status
   logic [3:0] aligned;
+  logic [3:0] locked;
   logic [3:0] valid_gap;
 
   // path 0
@@ -241,6 +242,7 @@ module ics_top
     .rst_ring_n      (rst_ring_sync_n),
     .rst_ring_bb_n   (rst_ring_bb_n),
     .rst_bb_n        (rst_bb_n),
+    .test_enable     (scan_en),
     .ring_capture    (ring_capture_q),
     .ring_shift      (ring_shift_q),
     .ring_update     (ring_update_q),
@@ -260,6 +262,7 @@ module ics_top
   ring_head u_ring_head (
     .clk_ring     (clk_ring_root),
     .rst_ring_n   (rst_ring_sync_n),
+    .test_enable  (scan_en),
     .ring_capture (ring_capture_q),
     .ring_shift   (ring_shift_q),
     .ring_update  (update_accepted),
@@ -273,11 +276,13 @@ module ics_top
   adc_interface u_adc_interface0 (
     .clk_conv       (clk_conv_root),
     .rst_conv_n     (rst_conv_n),
+    .test_enable    (scan_en),
     .conv_cycle     (conv_cycle),
     .adc_data       (adc0_data),
     .adc_valid      (adc0_valid),
     .aligned_sample (aligned_sample0),
     .aligned        (aligned[0]),
+    .locked         (locked[0]),
     .phase          (phase0),
     .valid_gap      (valid_gap[0])
   );
@@ -287,6 +292,7 @@ module ics_top
     .rst_conv_n     (rst_conv_n),
     .clk_bb         (clk_bb_root),
     .rst_bb_n       (rst_bb_n),
+    .test_enable    (scan_en),
     .mix_phase      (conv_cycle[1:0]),
     .aligned_sample (aligned_sample0),
     .y1_odd         (y1_odd0),
@@ -311,6 +317,7 @@ module ics_top
     .clk_bb      (clk_bb_root),
     .rst_mac_n   (rst_mac_n),
     .rst_bb_n    (rst_bb_n),
+    .test_enable (scan_en),
     .frame_start (frame_start),
     .d_setting   (d_setting),
     .f_setting   (f_setting),
@@ -381,7 +388,9 @@ module ics_top
   dac_interface u_dac_interface0 (
     .clk_conv        (clk_conv_root),
     .rst_conv_n      (rst_conv_n),
+    .test_enable     (scan_en),
     .conv_cycle      (conv_cycle),
+    .locked          (locked[0]),
     .phase           (phase0),
     .aligned         (aligned[0]),
     .tx_sample       (tx_sample0),
@@ -394,11 +403,13 @@ module ics_top
   adc_interface u_adc_interface1 (
     .clk_conv       (clk_conv_root),
     .rst_conv_n     (rst_conv_n),
+    .test_enable    (scan_en),
     .conv_cycle     (conv_cycle),
     .adc_data       (adc1_data),
     .adc_valid      (adc1_valid),
     .aligned_sample (aligned_sample1),
     .aligned        (aligned[1]),
+    .locked         (locked[1]),
     .phase          (phase1),
     .valid_gap      (valid_gap[1])
   );
@@ -408,6 +419,7 @@ module ics_top
     .rst_conv_n     (rst_conv_n),
     .clk_bb         (clk_bb_root),
     .rst_bb_n       (rst_bb_n),
+    .test_enable    (scan_en),
     .mix_phase      (conv_cycle[1:0]),
     .aligned_sample (aligned_sample1),
     .y1_odd         (y1_odd1),
@@ -432,6 +444,7 @@ module ics_top
     .clk_bb      (clk_bb_root),
     .rst_mac_n   (rst_mac_n),
     .rst_bb_n    (rst_bb_n),
+    .test_enable (scan_en),
     .frame_start (frame_start),
     .d_setting   (d_setting),
     .f_setting   (f_setting),
@@ -502,7 +515,9 @@ module ics_top
   dac_interface u_dac_interface1 (
     .clk_conv        (clk_conv_root),
     .rst_conv_n      (rst_conv_n),
+    .test_enable     (scan_en),
     .conv_cycle      (conv_cycle),
+    .locked          (locked[1]),
     .phase           (phase1),
     .aligned         (aligned[1]),
     .tx_sample       (tx_sample1),
@@ -515,11 +530,13 @@ module ics_top
   adc_interface u_adc_interface2 (
     .clk_conv       (clk_conv_root),
     .rst_conv_n     (rst_conv_n),
+    .test_enable    (scan_en),
     .conv_cycle     (conv_cycle),
     .adc_data       (adc2_data),
     .adc_valid      (adc2_valid),
     .aligned_sample (aligned_sample2),
     .aligned        (aligned[2]),
+    .locked         (locked[2]),
     .phase          (phase2),
     .valid_gap      (valid_gap[2])
   );
@@ -529,6 +546,7 @@ module ics_top
     .rst_conv_n     (rst_conv_n),
     .clk_bb         (clk_bb_root),
     .rst_bb_n       (rst_bb_n),
+    .test_enable    (scan_en),
     .mix_phase      (conv_cycle[1:0]),
     .aligned_sample (aligned_sample2),
     .y1_odd         (y1_odd2),
@@ -553,6 +571,7 @@ module ics_top
     .clk_bb      (clk_bb_root),
     .rst_mac_n   (rst_mac_n),
     .rst_bb_n    (rst_bb_n),
+    .test_enable (scan_en),
     .frame_start (frame_start),
     .d_setting   (d_setting),
     .f_setting   (f_setting),
@@ -623,7 +642,9 @@ module ics_top
   dac_interface u_dac_interface2 (
     .clk_conv        (clk_conv_root),
     .rst_conv_n      (rst_conv_n),
+    .test_enable     (scan_en),
     .conv_cycle      (conv_cycle),
+    .locked          (locked[2]),
     .phase           (phase2),
     .aligned         (aligned[2]),
     .tx_sample       (tx_sample2),
@@ -636,11 +657,13 @@ module ics_top
   adc_interface u_adc_interface3 (
     .clk_conv       (clk_conv_root),
     .rst_conv_n     (rst_conv_n),
+    .test_enable    (scan_en),
     .conv_cycle     (conv_cycle),
     .adc_data       (adc3_data),
     .adc_valid      (adc3_valid),
     .aligned_sample (aligned_sample3),
     .aligned        (aligned[3]),
+    .locked         (locked[3]),
     .phase          (phase3),
     .valid_gap      (valid_gap[3])
   );
@@ -650,6 +673,7 @@ module ics_top
     .rst_conv_n     (rst_conv_n),
     .clk_bb         (clk_bb_root),
     .rst_bb_n       (rst_bb_n),
+    .test_enable    (scan_en),
     .mix_phase      (conv_cycle[1:0]),
     .aligned_sample (aligned_sample3),
     .y1_odd         (y1_odd3),
@@ -674,6 +698,7 @@ module ics_top
     .clk_bb      (clk_bb_root),
     .rst_mac_n   (rst_mac_n),
     .rst_bb_n    (rst_bb_n),
+    .test_enable (scan_en),
     .frame_start (frame_start),
     .d_setting   (d_setting),
     .f_setting   (f_setting),
@@ -744,7 +769,9 @@ module ics_top
   dac_interface u_dac_interface3 (
     .clk_conv        (clk_conv_root),
     .rst_conv_n      (rst_conv_n),
+    .test_enable     (scan_en),
     .conv_cycle      (conv_cycle),
+    .locked          (locked[3]),
     .phase           (phase3),
     .aligned         (aligned[3]),
     .tx_sample       (tx_sample3),
@@ -757,6 +784,7 @@ module ics_top
   ring_tail u_ring_tail (
     .clk_ring      (clk_ring_root),
     .rst_ring_n    (rst_ring_sync_n),
+    .test_enable   (scan_en),
     .ring_capture  (ring_capture_q),
     .ring_shift    (ring_shift_q),
     .ring_in       (ring_canceller_out3),
