@@ -33,13 +33,3 @@ proc layout_failing_paths {file} {
 proc layout_repair_routed {rules_file hold_margin} {
   repair_routed_timing -extract_args [list -ext_model_file $rules_file] -hold_margin $hold_margin
 }
-
-# layers that the routers keep the named nets to
-proc layout_net_layers {net_names bottom top} {
-  set_net_routing -layers $bottom-$top [get_nets $net_names]
-}
-
-# opens, dead ends and rings of the wiring, by metal alone
-proc layout_wiring_faults {} {
-  return [check_wiring]
-}
