@@ -70,6 +70,7 @@ proc clock_names {pin} {
 # the scan chains' lockup latches drive or pass clocks, so none of them is a
 # sink.
 set divider_pattern {*clock_generator*.u_divider.*}
+set clock_gate_cells {sg13g2_*lgcp_*}
 proc clock_sinks {clock edges} {
   global divider_pattern
   set sinks {}
@@ -388,7 +389,11 @@ foreach launch $related {
     foreach path $paths {
       set endpoint [get_property $path endpoint]
       set capture_pin [get_property $path endpoint_clock_pin]
-      if {![dict exists $sink_set $capture $capture_pin]} {
+      # A clock gate's enable is captured at the gate's own clock pin, which
+      # is no register sink but takes the crossing all the same.
+      set gate_enable [expr {[get_property $endpoint lib_pin_name] eq "GATE"
+        && [string match $clock_gate_cells [get_property [get_cells -of_objects $capture_pin] ref_name]]}]
+      if {![dict exists $sink_set $capture $capture_pin] && !$gate_enable} {
         fail "endpoint [get_full_name $endpoint] is clocked at [get_full_name $capture_pin], which is no sink of $capture"
       }
       set starts [launch_pins $endpoint $launch]
@@ -448,6 +453,9 @@ set worst {}
 foreach pair $pairs {
   lassign $pair launch starts capture capture_pin
   set where [owner $capture_pin]
+  if {![dict exists $arrival $capture_pin]} {
+    dict set arrival $capture_pin [lindex [sink_arrival $capture_pin] 0]
+  }
   foreach start $starts {
     set difference [expr {abs([dict get $arrival $capture_pin] - [dict get $arrival $start])}]
     foreach key [list all $where] {

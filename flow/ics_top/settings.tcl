@@ -106,6 +106,7 @@ set clock_delay_limit 12
 # them in its own step.
 set related_clocks {}
 set clock_prepare_script top_clock_roots.tcl
+set clock_gate_master sg13g2_slgcp_1
 set clock_finish_script top_clock.tcl
 set clock_root_muxes {
   clk_mac  u_clock_generator.u_mac_mux.u_cell
@@ -163,15 +164,16 @@ set partition_pin_offsets {
 # repair after the tree
 # The specification's floor for functional setup at the slow corner is
 # +0.597 ns (release 1.0's +0.647 ns less 0.05 ns). The stages time the slow
-# corner with sign-off's wire capacitance (slow_capacitance_scale below) and
+# scenes with sign-off's wire capacitance (slow_capacitance_scale below) and
 # pick the port budgets' reference registers again once wires are estimated,
-# so the ECO stage now reads the scan_in links 0.07 ns below sign-off where
-# it read them 0.26 ns above (runs 037 and 044). What is left is routing.
-# Hold repair puts delay cells on those links and spends their setup down to
-# the margin, and detailed routing then takes more: with a margin of 0.7 ns,
-# the worst path read +0.650 ns at global routing and scan_in[0] +0.402 ns at
-# sign-off (run 044), which no later repair gives back. So the margin is at
-# least the floor plus that 0.25 ns, 0.85 ns, and we keep 1.0 ns.
+# so the ECO stage reads the scan_in links 0.07 ns below sign-off where it
+# read them 0.26 ns above (runs 037 and 044). What is left is routing: hold
+# repair puts delay cells on those links and spends their setup down to the
+# margin, and on release 1.2's tree detailed routing then took 0.4 to 0.5 ns
+# more from the worst link, which no later repair gave back (scan_in[0]
+# +0.402 and +0.394 ns at sign-off with margins of 0.7 and 1.0 ns, run 044).
+# So the margin stays at 1.0 ns, the floor plus that loss; release 2.0's
+# layout keeps every scan_in link above +0.8 ns with it (run 045).
 set setup_margin 1.0
 # Hold into the SRAMs was lost by sign-off below 0.1 ns of margin.
 set hold_margin 0.1

@@ -13,6 +13,21 @@ foreach mux [dict values $clock_root_muxes] {
 }
 puts "clock roots: $clock_roots"
 
+# gated branches
+# Each clock gate's output gets a tree of its own, since the tree builder
+# leaves a net behind a gate that the list does not name as it is (a gate
+# drove 320 registers unbuffered).
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match $clock_gate_master [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net ne "NULL"} {
+    lappend gated_nets [$net getName]
+  }
+}
+puts "gated clock nets: [llength $gated_nets]"
+lappend clock_roots {*}$gated_nets
+
 # The partitions' clock pins are sinks with the insertion delay of their timing
 # views, so the tree balances their registers against the top's.
 
