@@ -262,3 +262,35 @@ files named in the first column.
      - n/a
      - 0 (extra rules left out by the release runs)
      - 36 hand-off files
+   * - 043 (power tables of 1.2, release 1.2 folded in)
+     - 0e91a85
+     - both, run 041's sign-off folders
+     - power by unit, register kind, clock and load rate; the flow's power
+       report within 0.2% of sign-off's on run 041's final databases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13.26 and 88.79 mW (run 041)
+   * - 044 (budget helper and setup margin)
+     - 620d9a5
+     - ics_top, from run 041's tree
+     - routed; sign-off slack group only
+     - +0.402 (margin 0.7), +0.394 (margin 1.0), scan_in[0]
+     - 0
+     - +0.132
+     - none
+     - not run
+     - as 1.2
+   * - 045 (first gated layouts, 2.0)
+     - e21bd0e and 7053f0c
+     - both
+     - routed; sign-off power, slack and clocks groups only; clocks fail at
+       the top (gated branches not balanced)
+     - +2.239 (partition), +0.857 (top)
+     - 0
+     - +0.070 (partition), +0.115 (top)
+     - none
+     - not run
+     - 16,099 and 35,672 synthesized cells; 11.49 and 25.29 mW (partial)
