@@ -354,14 +354,11 @@ drives.
 Hand-off views
 ==============
 
-``make handoff`` collects the views below from the signed-off ECO databases
-of both levels (release 1.2) into ``build/handoff-eco1/`` and writes
-``manifest.csv`` with each file's level, corner, mode, checksum, source, and
-the commit that made it. It then reads each view back. ``make handoff-base``
-does the same for the layouts of release 1.1 into ``build/handoff/``. The
-two sets have the same pins, outline and supply pins; the ECO views differ
-in the metal of the changed nets and in the timing of the paths through
-them.
+``make handoff`` collects the views below from the layouts of both levels
+into ``build/handoff/`` and writes ``manifest.csv`` with each file's level,
+corner, mode, checksum, source, the release and the commit that made it. It
+then reads each view back. The signed-off views of release 1.2 come from
+``make handoff`` at commit 7cd1767; release 2.0's have not been handed off.
 
 .. list-table::
    :header-rows: 1
