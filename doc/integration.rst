@@ -268,10 +268,12 @@ To capture, the tester keeps ``test_mode`` high and clk_mac and clk_ring low,
 takes ``scan_en`` low and gives clk_test pulses at up to 25 MHz (40 ns
 period, at most 1.0 ns of setup and 0.05 ns of hold uncertainty). Every
 register then takes its functional input, so each pulse moves the functional
-paths one step, the clk_ring crossings among them. The tester must change
-``scan_en`` only in a cycle without a clock pulse, because the ring's output
-registers act on the falling edge of clk_test and no single change point
-suits both edges. The ports keep the shift budgets (10 ns of the period
+paths one step, the clk_ring crossings among them. With ``scan_en`` low every
+clock gate follows its functional enable, so a register behind a gate is
+clocked only where that enable, decoded from the loaded state, is high. The
+tester must change ``scan_en`` only in a cycle without a clock pulse,
+because the ring's output registers act on the falling edge of clk_test and
+no single change point suits both edges. The ports keep the shift budgets (10 ns of the period
 outside). Capture at functional speed is not supported.
 
 Worst capture slack in run 041 (sign-off for each level, flat for the whole
@@ -341,15 +343,16 @@ change. Release 1.2 was made so on each level's final database of release
 Every partition instance carries the same change, since the four are one
 hardened block.
 
-Metal revision
-==============
+Revision
+========
 
-Bits 7:4 of status position T1 read the layout's metal revision: 0x1 for
-release 1.2 and 0x0 for releases 1.0 and 1.1 (interface description,
-Register map). In release 1.2 a frame whose e(t - 2) was saturated adapts
-neither filter, where 1.1 adapted on the clipped residual (specification,
-LMS update). Software reads T1 after reset to learn which of the two it
-drives.
+Bits 7:4 of status position T1 read the revision of the function, 0x1 from
+release 1.2 and 0x0 in releases 1.0 and 1.1 (interface description,
+Register map). Release 2.0 has the function of release 1.2 and reads 0x1 as
+well, and the hand-off manifest names the release. In release 1.2 a frame
+whose e(t - 2) was saturated adapts neither filter, where 1.1 adapted on the
+clipped residual (specification, LMS update). Software reads T1 after reset
+to learn which of the two functions it drives.
 
 Hand-off views
 ==============

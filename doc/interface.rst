@@ -147,7 +147,7 @@ input and output delay, maximum, and 0.0 ns minimum.
      - in
      - south
      - static
-     - selects the scan input of every scan flop
+     - selects the scan input of every scan flop and opens every clock gate
      - constant in each mode, low in the functional mode
    * - ``scan_in``
      - 8

@@ -576,3 +576,266 @@ Metal1 that was already there, so the merged Metal1 of both levels is
 unchanged by the GDS XOR (runs 040 and 041) and needs no new mask. The masks
 from Via4 up, TopMetal1 and TopMetal2 among them, are the released ones.
 
+Power recovery (release 2.0)
+============================
+
+Release 2.0 has exactly the function of release 1.2 and spends less power on
+the same workload. Every port of the block and of the partition carries the
+same words and valid bits on the same edges as in release 1.2, so every
+latency stays as the integration notes give it (giraffe-ics: integration
+notes, Pipeline latencies), in every path and after every reset. Bits 7:4 of
+T1 name the revision of the function and therefore still read 0x1 (Status).
+The testbench and its vectors are release 1.2's, unchanged. Release 2.0 is
+not a metal-only change. Its RTL changes, both levels are laid out again,
+and the outline is derived again from the new synthesis (RTL freeze).
+
+On release 1.2's layouts sign-off's power figure on the workload is
+88.79 mW for the block and 13.26 mW for each partition (run 041). Registers
+take about 60% of it and the clock trees about 20% (run 043), so release 2.0
+stops the clocks of register groups in the cycles in which they need no
+edge. An internal register may then hold another value than in release 1.2,
+but only in cycles in which nothing reads it.
+
+Clock gates
+-----------
+
+Every gate is the ``clock_gate`` wrapper of the kit's integrated clock gate
+with a test enable (``sg13g2_slgcp_1``), and its test enable is ``scan_en``
+at both levels. In shift ``scan_en`` is high, so every gate is open and every
+register in the chains shifts. In capture ``scan_en`` is low and each gate
+follows its functional enable, as in the functional mode, so a capture pulse
+clocks a gated register only when the enable decoded from the loaded state
+is high. A gate whose enable is high in a cycle passes the clock edge that
+ends that cycle. The enable must reach the gate within the gate's own setup
+check, which sign-off times in func, shift and capture at both corners.
+
+Every gate takes its clock from the root net of one of the block's clocks,
+or from a clock pin of the partition, and no gate drives another. A gated
+clock is therefore the same clock as its source, and a gate adds no
+clock-domain crossing.
+
+Streams clocked by phase
+------------------------
+
+In release 1.2 each half-band stage of the decimator and the interpolator
+kept its history as one stream of 16-bit words, I before Q, which moved
+every word through every register at every clk_bb edge. Each stage reads its
+taps at fixed positions of one word phase, every fourth word in the third
+stages and every second word in the second stages, so most of those moves
+are not needed. Release 2.0 splits each stream by the bb_cycle in which its
+words are written into short shift registers, one for each write phase. Each
+shift register sits behind one gate that opens only in its phase, once in
+four cycles (once in two in the decimator's second stage). A word then moves
+only when a new word of its own phase is written, and every tap is a fixed
+register behind at most a 4:1 select by bb_cycle. Word order, arithmetic,
+rounding, saturation and every latency are those of release 1.2.
+
+For example, the decimator's third stage writes the I words of y2 in
+bb_cycles 1 and 3 and the Q words in bb_cycles 2 and 0. It computes I of
+rx(n) in bb_cycle 2 from the ten words of phase 1 (outer taps) and the fifth
+word of phase 3 (centre tap), and Q in bb_cycle 3 from phases 2 and 0. Each
+of these registers moves once a frame, where the stream of release 1.2
+moved four times.
+
+The shift registers of one path, each behind a gate of its own:
+
+============  =====  ========  ==================================================
+unit          bits   bb_cycle  shift register
+============  =====  ========  ==================================================
+decimator     112    0 and 2   second stage, y1 words written in even cycles
+                               (five of odd y1 and two of even y1)
+decimator     112    1 and 3   second stage, y1 words written in odd cycles
+decimator     80     0         third stage, phase 0 (Q centre taps, five words)
+decimator     160    1         third stage, phase 1 (I outer taps, ten words)
+decimator     176    2         third stage, phase 2 (Q outer taps, ten words)
+                               and the I half of rx(n) held for rx_data
+decimator     113    3         third stage, phase 3 (I centre taps, five words),
+                               rx_data and its frame flag
+interpolator  320    2         u(n) to u(n - 9), I and Q
+interpolator  48     3         I of z1(2n), three words
+interpolator  48     0         Q of z1(2n), three words
+============  =====  ========  ==================================================
+
+That is six gates a path in the decimator and three in the interpolator.
+Each of the two units keeps 18 bits of a path free-running. In the
+decimator they are a register that delays the even y1 word by one cycle
+ahead of its two words of each parity and two flags, and in the
+interpolator the z2 word register and two flags.
+
+A register file written at a rotating pointer would also stop the moves, but
+every tap would then need a 37:1 select, about 25,000 cells and 0.5 mm2 more
+over the four paths, past the top's limit of 45,000 synthesized cells, its
+channels and the die.
+
+Enable groups
+-------------
+
+Outside the streams, every register group of eight bits or more that loads
+only on some edges is clocked by a gate on its load condition instead of
+holding its value through a multiplexer. Some of these groups loaded at
+every edge in release 1.2, although only some of their loads are read. They
+are the read registers beside the SRAMs, the delay line's stream addresses,
+the converter interfaces' delay stages beyond the tap and the
+downconverter's word pair, and in the partition the two stream input
+registers and the LMS engine's stage-1 frame operands. These now load only
+when a later read needs the value. The ADC and DAC port registers, the
+ring's falling-edge output registers and the control registers of every ring
+segment run free, and so do the MACs, the rest of the LMS pipeline, the
+residual accumulator and the upconverters.
+
+The tables count bits from the register declarations of the RTL at
+FAR_TAPS = 16. Synthesis may merge or remove a few, so the netlists' counts
+can differ. Slots are those of the unit's own counter, which follows the
+frame.
+
+Top level, for each path:
+
+=============  =====  ========  =====  ==============================================
+unit           bits   clock     gates  group, and the edges on which it loads
+=============  =====  ========  =====  ==============================================
+delay_line     10     clk_bb    1      write index, the slot-12 edge with res_valid
+delay_line     11     clk_mac   1      frame count and filled flag, every slot-0
+                                       edge from frame 1 on
+delay_line     20     clk_mac   1      D and F of the next read frame, the slot-5
+                                       edge
+delay_line     36     clk_mac   1      index bases of the next read frame, the
+                                       slot-6 edge
+delay_line     24     clk_mac   1      index bases of the issue frame, the slot-14
+                                       edge
+delay_line     30     clk_mac   3      SRAM flag and address of each read stream,
+                                       the edge after a request of that stream
+                                       (five streams and 50 bits above 16 far taps)
+delay_line     64     clk_mac   2      read registers beside SRAM A and SRAM B, the
+                                       edge that takes a read of that SRAM
+downconverter  48     clk_conv  1      previous Q and the word pair for clk_bb, the
+                                       edge that ends each even conv cycle
+adc_interface  91     clk_conv  7      phase delay stages 1 to 7, every edge until
+                                       the phase locks, then stage i only while
+                                       p <= 7 - i
+dac_interface  91     clk_conv  7      phase delay stages 1 to 7, every edge until
+                                       the phase locks, then stage i only while
+                                       p >= i
+=============  =====  ========  =====  ==============================================
+
+Top level, once for the ring:
+
+==============  =====  ========  =====  =============================================
+unit            bits   clock     gates  group, and the edges on which it loads
+==============  =====  ========  =====  =============================================
+ring_head       32     clk_ring  1      shift registers H0 to H3, the edges that act
+                                        on a capture or a shift
+ring_head       20     clk_ring  1      D and F update registers, the edge that acts
+                                        on an accepted update
+ring_tail       16     clk_ring  1      shift registers T0 and T1, capture or shift
+ring_handshake  20     clk_bb    1      pending copy of D and F, the clk_bb edge
+                                        after a new request
+ring_handshake  20     clk_bb    1      D and F shadows, the slot-4 edge of the
+                                        applying frame
+==============  =====  ========  =====  =============================================
+
+Each path thus has 425 bits behind 25 gates and the ring 108 bits behind 5,
+105 gates in all. With the streams the top has 141 gates in front of 6,484
+bits.
+
+Partition:
+
+================  =====  ========  =====  ===========================================
+unit              bits   clock     gates  group, and the edges on which it loads
+================  =====  ========  =====  ===========================================
+coefficient_bank  896    clk_mac   32     I and Q of each near and far tap, one gate
+                                          a tap (16 + FAR_TAPS), the edge on which
+                                          the LMS engine writes it, since release 1.0
+reference_path    620    clk_mac   1      near shift register, 31 entries, the
+                                          slot-0 edge, since release 1.0
+reference_path    64     clk_mac   2      input registers of the two delay-line
+                                          streams, the edge that starts each slot
+                                          whose selects read the stream
+reference_path    32     clk_mac   1      forward word, the slot-0 or slot-1 edge
+                                          on which it arrives
+reference_path    32     clk_bb    1      ``fwd_data``, the slot-8 edge
+residual_unit     32     clk_mac   1      rx(n) held for the residual, the slot-6
+                                          edge
+residual_unit     92     clk_mac   1      lower half of the difference and the
+                                          upper rows, the slot-3 edge
+residual_unit     48     clk_mac   1      upper half and shift, the slot-4 edge
+residual_unit     33     clk_mac   1      residual and ``residual_saturated``, the
+                                          slot-5 edge
+residual_unit     32     clk_bb    1      ``res_data``, the slot-8 edge
+lms_engine        49     clk_mac   1      frame settings, group, rotation and
+                                          e(t - UD), the slot-11 edge
+lms_engine        26     clk_mac   1      stage-1 frame operands, the slot-12 edge
+canceller_ring    32     clk_ring  1      shift registers C0 to C3, capture or shift
+canceller_ring    20     clk_ring  1      update registers, an accepted update
+canceller_ring    20     clk_bb    1      shadow registers, the slot-8 edge of the
+                                          applying frame
+================  =====  ========  =====  ===========================================
+
+A partition thus has 47 gates in front of 2,028 bits, and 14 gates and 512
+bits of them are new in release 2.0.
+
+Gates during reset
+------------------
+
+The gated registers keep their asynchronous resets, which clear them at the
+assertion as before. A simulation that starts with a reset already asserted
+sees no falling edge on it, however, and then gives a register its reset
+value only at a clock edge while the reset is asserted. The enable registers
+of release 1.2 were clocked at every edge and so took it. The enable of every
+gate of the top's enable groups, and of the partition's ring update and
+shadow gates, whose registers reset to the settings' defaults, is therefore
+also high while the reset of that gate's own registers is asserted. For the
+shadows this is the settings reset (both resets together), so a reset of one
+domain alone opens no gate of another. The stream gates and the partition's
+other gates take no reset term, and their registers reset to zero.
+
+Gated branches in the clock trees
+---------------------------------
+
+Each gate is placed near the root of the registers that it drives, so the
+whole gated subtree, its buffers included, stops with the gate. The tree
+builder balances every gated branch against the free leaves of its own tree
+within the tree step's skew setting of 0.3 ns, not merely within a clock's
+0.8 ns, because the figures that a late branch adds to had little room in
+release 1.2 (clk_test skew 0.670 ns, related spread 0.492 ns, the top's ring
+leaves 0.129 ns from the clk_bb leaves at the fast corner, run 041). Every
+skew, insertion, related-spread and partition pin-window figure counts the
+gated registers like the free ones, in all three modes at both corners.
+Where the registers of a related pair sit behind gates, as the delay line's
+setting registers and the downconverter's word pair do, the pair is judged
+on the registers that exchange data. Each top scan chain starts and ends on
+a free register of its tree.
+
+Power targets
+-------------
+
+Release 2.0 is judged on sign-off's power figure from the bench's workload
+run (``+test=workload``), the sustained traffic in all four paths that also
+gives cycles_per_sample. The run is release 1.2's, unchanged, and the figure
+is taken over the whole run in the functional mode at the typical corner, on
+the final netlists with extracted parasitics. The run's activity covers the
+clock pins, so stopped clocks count. The block's figure is the top's own
+cells plus each partition's own figure.
+
+=========  =====================  =================================
+level      release 1.2 (run 041)  release 2.0
+=========  =====================  =================================
+block      88.79 mW               at most 75.4 mW (15% below 1.2)
+partition  13.26 mW               at most 12.2 mW (8% below 1.2)
+=========  =====================  =================================
+
+Every other target that release 1.2 meets holds:
+
+- setup and hold in func, shift and capture at both corners, with the
+  functional setup floor of Scan capture mode at the slow corner (+1.714 ns
+  at the partition, +0.597 ns at the top), and flat timing of the whole
+  design
+- the clock targets (insertion, skew, the related spread and the ring
+  leaves) and the windows of Partition clock pins
+- static IR drop, DRC, LVS and the strict antenna deck
+- the outline, with the partition at 58% utilization at the floorplan and
+  channels of at most 30 um between partitions
+- 16 clk_mac cycles per sample and the latencies above
+- coverage and the mutant bars
+
+If the partition's cells shrink, its outline shrinks with them to stay at
+58%, and the top's floorplan follows, as in Floorplan and outline.
