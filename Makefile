@@ -46,6 +46,9 @@ $(BUILD)/ics_top/synth.v: $(RTL_FILES) $(FILE_LIST) constraints/ics_top.sdc tool
 # scan shift simulation of the stitched netlists
 include tests/scan/scan.mk
 
+# unit testbenches of single modules and their mutant self-test
+include tests/unit/unit.mk
+
 # model vectors and the model's own test
 -include tests/cases/vectors.mk
 
