@@ -33,3 +33,38 @@ proc layout_failing_paths {file} {
 proc layout_repair_routed {rules_file hold_margin} {
   repair_routed_timing -extract_args [list -ext_model_file $rules_file] -hold_margin $hold_margin
 }
+
+# Clock trees from the given root nets, or from the clocks' sources where
+# none are given. Options: -nets, -cluster_size, -cluster_diameter (0: none),
+# -max_skew and -max_sink_slew (ns), -latency_as_skew (pin latencies built as
+# skew), -no_tree_waits (no tree delayed for another's hold).
+proc layout_clock_trees {args} {
+  set settings [dict create -nets {} -cluster_size 8 -cluster_diameter 0 -max_skew 0 -max_sink_slew 0 \
+    -latency_as_skew 0 -no_tree_waits 0]
+  foreach {name value} $args {
+    if {![dict exists $settings $name]} {
+      error "layout_clock_trees: unknown option $name"
+    }
+    dict set settings $name $value
+  }
+  set options [list -sink_clustering_size [dict get $settings -cluster_size] \
+    -max_skew [dict get $settings -max_skew] -max_sink_slew [dict get $settings -max_sink_slew]]
+  if {[dict get $settings -cluster_diameter] > 0} {
+    lappend options -sink_clustering_max_diameter [dict get $settings -cluster_diameter]
+  }
+  if {[dict get $settings -nets] ne {}} {
+    lappend options -clk_nets [dict get $settings -nets]
+  }
+  if {[dict get $settings -latency_as_skew]} {
+    lappend options -latency_as_skew
+  }
+  if {[dict get $settings -no_tree_waits]} {
+    lappend options -no_tree_balance
+  }
+  clock_tree_synthesis {*}$options
+}
+
+# count of open, short and unrouted nets of the routed database
+proc layout_wiring_faults {} {
+  return [check_wiring]
+}
