@@ -68,3 +68,8 @@ proc layout_clock_trees {args} {
 proc layout_wiring_faults {} {
   return [check_wiring]
 }
+
+# share of area, in percent, that setup repair may spend for 1 % of the period
+proc layout_repair_area_per_period {percent} {
+  set_opt_config -area_per_period $percent
+}
