@@ -149,8 +149,9 @@ space := $(subst ,, )
 
 define layout_backend
 $(call layout_dir,$(1))/cts.odb: $(call layout_dir,$(1))/place_detail.odb flow/scripts/cts.tcl \
-  flow/scripts/clock_report.tcl $(call layout_test_sdcs,$(1))
+  flow/scripts/clock_balance.tcl flow/scripts/clock_report.tcl $(call layout_test_sdcs,$(1))
 	$(call layout_run,$(1),cts,$(call layout_test_env,$(1)))
+	$(call layout_run,$(1),clock_balance,$(call layout_test_env,$(1)))
 
 $(call layout_dir,$(1))/repair_timing.odb: $(call layout_dir,$(1))/cts.odb flow/scripts/repair_timing.tcl \
   $(call layout_test_sdcs,$(1))

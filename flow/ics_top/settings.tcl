@@ -140,8 +140,14 @@ set top_related_clocks {
   clk_mac clk_bb   0.0  0.5  func    mean
   clk_bb  clk_ring -0.25 0.25 capture exchange
 }
-# The balance stops once every pair is this far inside its window.
-set related_clock_margin 0.1
+# The balance stops once every pair is this far inside its window. Routing
+# put clk_conv 0.13 ns later against clk_mac than the estimate, and the clk_test
+# skew of the test modes runs from the SRAM read clocks to the latest clk_conv
+# registers, so the pairs are held near the middle.
+set related_clock_margin 0.2
+# A gated branch farther than this from its clock's free leaves is moved by
+# its gate's clock pin.
+set gated_branch_tolerance 0.1
 set forwarded_clocks {
   clk_adc u_clk_adc_buffer {adc*_data* adc*_valid}
   clk_dac u_clk_dac_buffer {dac*_data* dac*_valid}
@@ -153,12 +159,12 @@ set forwarded_clock_tolerance 0.1
 # the two. clk_ring matters only in the test modes, where clk_test drives
 # every pin; there it is aimed at the same instance's clk_bb pin, since the
 # partition's clk_ring registers exchange data with its clk_bb registers, and
-# the clk_bb pin itself lands wherever the test branch puts it. Routing has
-# moved the clk_ring pins 0.05 (fast) to 0.12 ns (slow) later against the
-# clk_bb pins than the estimate here, so they are aimed a little early.
+# the clk_bb pin itself lands wherever the test branch puts it. It is aimed
+# at the middle of its window: with the extraction rules kept in the
+# estimate, routing moved the clk_ring pins up to 0.05 ns earlier against it.
 set partition_pin_offsets {
   clk_mac clk_bb   -0.10 0.20 0.05 func
-  clk_bb  clk_ring -0.10 0.20 -0.03 capture
+  clk_bb  clk_ring -0.10 0.20 0.05 capture
 }
 
 # repair after the tree
@@ -175,6 +181,10 @@ set partition_pin_offsets {
 # So the margin stays at 1.0 ns, the floor plus that loss; release 2.0's
 # layout keeps every scan_in link above +0.8 ns with it (run 045).
 set setup_margin 1.0
+# Percent of area that setup repair may spend for 1 % of the period. At the
+# router's default the repairs stopped on the scan_in links 0.35 ns short of
+# the margin with 43% of the rows free (run 046).
+set repair_area_per_period 20
 # Hold into the SRAMs was lost by sign-off below 0.1 ns of margin.
 set hold_margin 0.1
 

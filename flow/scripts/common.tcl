@@ -299,3 +299,12 @@ proc save_stage {name} {
   puts [format "stage %s: %.1f s" $name $seconds]
   report_design_area
 }
+
+# A level with room lets setup repair spend more area for time than the
+# router's default price, at which the top's repairs stopped short of their
+# margins on the scan_in links.
+proc repair_area_price {} {
+  if {[info exists ::repair_area_per_period]} {
+    layout_repair_area_per_period $::repair_area_per_period
+  }
+}

@@ -14,8 +14,46 @@ foreach {layer adjustment} $routing_adjustments {
 }
 estimate_parasitics -placement
 
+# fanout of clock nets
+# The leaf clusters keep to the fanout limit, but a root may drive more leaf
+# buffers than that, so its loads are split under new buffers from west to east.
+proc split_clock_fanout {nets} {
+  global clock_cluster_size clock_small_tree_buffer
+  foreach net $nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set count [llength $loads]
+    if {$count <= $clock_cluster_size} continue
+    set groups [expr {($count + $clock_cluster_size - 1) / $clock_cluster_size}]
+    set size [expr {($count + $groups - 1) / $groups}]
+    set loads [lsort -integer -index 0 $loads]
+    set name [$net getName]
+    puts "clock net $name: $count loads split into $groups groups"
+    for {set group 0} {$group < $groups} {incr group} {
+      set pins {}
+      foreach load [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+        lappend pins [get_pins [string map {[ \\[ ] \\]} [lindex $load 1]]]
+      }
+      insert_buffer -load_pins $pins -buffer_cell $clock_small_tree_buffer \
+        -buffer_name ${name}_split$group -net_name ${name}_split$group
+    }
+  }
+}
+
+proc clock_nets {} {
+  global block
+  return [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]
+}
+
 # level's own roots and tree options
+# The top builds its gated branches first and names its root nets here.
 set clock_tree_options {}
+set clock_split_nets {}
 if {[info exists clock_prepare_script]} {
   source [file join $flow_dir scripts $clock_prepare_script]
 }
@@ -23,7 +61,7 @@ if {[info exists clock_prepare_script]} {
 # trees
 # The fanout limit of the library binds clock nets too, so no cluster drives more
 # than that many leaves.
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
+layout_clock_trees -cluster_size $clock_cluster_size -max_skew $clock_max_skew \
   -max_sink_slew $clock_max_sink_slew {*}$clock_tree_options
 
 # small clocks
@@ -59,87 +97,16 @@ read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# fanout of clock nets
-# The leaf clusters keep to the fanout limit, but a root may drive more leaf
-# buffers than that, so its loads are split under new buffers from west to east.
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $x [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-  set count [llength $loads]
-  if {$count <= $clock_cluster_size} continue
-  set groups [expr {($count + $clock_cluster_size - 1) / $clock_cluster_size}]
-  set size [expr {($count + $groups - 1) / $groups}]
-  set loads [lsort -integer -index 0 $loads]
-  set name [$net getName]
-  puts "clock net $name: $count loads split into $groups groups"
-  for {set group 0} {$group < $groups} {incr group} {
-    set pins {}
-    foreach load [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
-      lappend pins [get_pins [string map {[ \\[ ] \\]} [lindex $load 1]]]
-    }
-    insert_buffer -load_pins $pins -buffer_cell $clock_small_tree_buffer \
-      -buffer_name ${name}_split$group -net_name ${name}_split$group
-  }
+# A level that names its split nets keeps the split off the branches that its
+# trees have balanced.
+if {$clock_split_nets eq {}} {
+  split_clock_fanout [clock_nets]
+} else {
+  split_clock_fanout [lmap name $clock_split_nets {$block findNet $name}]
 }
-
-# related clocks
-# Each tree is balanced on its own, so the smaller one comes out early. Buffers
-# behind its port bring its leaves into the window after the larger tree's at
-# every corner. Delay cells slow down far more than the tree from the fast to
-# the slow corner, so plain buffers do it.
-foreach {lead follower low high} $related_clocks {
-  set port [$block findBTerm [get_full_name [lindex [get_property [get_clocks $follower] sources] 0]]]
-  set middle [expr {($low + $high) / 2.0}]
-  set previous {}
-  for {set added 0} {1} {incr added} {
-    set offsets {}
-    foreach corner $timing_corners {
-      lappend offsets [expr {[dict get [clock_leaf_figures $follower $corner] mean] - \
-        [dict get [clock_leaf_figures $lead $corner] mean]}]
-    }
-    puts [format "clock %s after %s: %s ns with %d delay cells" $follower $lead \
-      [join [lmap offset $offsets {format %.3f $offset}] /] $added]
-
-    # Stops where one more buffer, by the step of the last one, would take the
-    # corner farthest from the middle of the window farther still.
-    set distance [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset - $middle)}}]]
-    if {$previous ne {}} {
-      set next [lmap offset $offsets before $previous {expr {2 * $offset - $before}}]
-      set next_distance [tcl::mathfunc::max {*}[lmap offset $next {expr {abs($offset - $middle)}}]]
-      if {$next_distance >= $distance} break
-    }
-    if {$added >= $clock_delay_limit} break
-    set previous $offsets
-    insert_buffer -net [[$port getNet] getName] -buffer_cell $clock_delay_cell \
-      -buffer_name ${follower}_delay$added -net_name ${follower}_delay$added
-    estimate_parasitics -placement
-  }
-  if {[tcl::mathfunc::min {*}$offsets] < $low || [tcl::mathfunc::max {*}$offsets] > $high} {
-    puts [format "clock %s after %s leaves the window %.2f to %.2f ns" $follower $lead $low $high]
-  }
-}
-
-# level's own balance after the trees
-if {[info exists clock_finish_script]} {
-  source [file join $flow_dir scripts $clock_finish_script]
-}
-
-# Port budgets count from the mean arrival, which the delay cells moved.
-read_constraints $sdc_file
-set_propagated_clock [all_clocks]
-
-detailed_placement
-check_placement -verbose
 estimate_parasitics -placement
 
+# The balance steps run on the saved trees in a session of their own, which
+# reads the trees as every later stage does.
 report_cts -out_file $results/cts.tree.rpt
-report_clock_figures cts $timing_corners
-report_slack_figures cts $timing_corners
-
-save_stage cts
+save_stage cts_tree

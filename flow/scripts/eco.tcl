@@ -76,6 +76,7 @@ if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin} {
 } else {
   set before [net_signatures]
   global_route -start_incremental
+  repair_area_price
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
   detailed_placement

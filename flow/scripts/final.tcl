@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-set faults [check_wiring]
+set faults [layout_wiring_faults]
 puts "final: $faults wiring faults"
 
 # The database and DEF go out before extraction, which drops the router's patches.
@@ -20,6 +20,7 @@ extract_parasitics
 write_spef $results/final.spef
 read_spef $results/final.spef
 report_clock_figures final $timing_corners
+report_gated_branches final $timing_corners
 report_slack_figures final $timing_corners
 report_checks -path_delay max -group_path_count 5 -digits 3 > $results/final.timing.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $results/final.timing.rpt

@@ -27,6 +27,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # limits, then setup and hold at every corner
+repair_area_price
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 # Hold buffers spend setup slack, down to the same margin and no further.

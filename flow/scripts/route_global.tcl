@@ -30,6 +30,7 @@ report_slack_figures route_global_first $scenes
 
 # repair on the routes, then route the touched nets again
 global_route -start_incremental
+repair_area_price
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -105,6 +105,28 @@ proc clock_tree {inst} {
   error "clock of [$inst getName] is deeper than 100 cells"
 }
 
+# Whether a clock gate drives the register's clock, behind buffers.
+proc behind_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set cell [$driver getInst]
+    switch -glob [[$cell getMaster] getName] {
+      sg13g2_buf_* - sg13g2_dlygate* - sg13g2_inv_* {
+        set net [[$cell findITerm A] getNet]
+      }
+      sg13g2_slgcp_* - sg13g2_lgcp_* {
+        return 1
+      }
+      default {
+        return 0
+      }
+    }
+  }
+  return 0
+}
+
 proc remove_if_unloaded {inst} {
   set inputs {}
   foreach iterm [$inst getITerms] {
@@ -403,7 +425,31 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set runs {}
   set chain_latches 0
   foreach group $tree_list {
-    set ordered [nearest_order [dict get $groups $group] $x $y]
+    set members [dict get $groups $group]
+
+    # In shift the first register after scan_in is a port register of
+    # clk_test, and one behind a gate trails the free leaves by its branch, so
+    # each chain starts on the free register nearest the port.
+    if {$previous eq ""} {
+      set best {}
+      set index 0
+      foreach unit $members {
+        set free [expr {[llength [lmap inst [lindex $unit 2] {expr {[behind_gate $inst] ? $inst : [continue]}}]] == 0}]
+        set distance [expr {abs([lindex $unit 0] - $x) + abs([lindex $unit 1] - $y)}]
+        if {$free && ($best eq {} || $distance < [lindex $best 1])} {
+          set best [list $index $distance]
+        }
+        incr index
+      }
+      if {$best eq {}} {
+        error "chain $chain: no free register in its first tree [lindex $group 0]"
+      }
+      set head [lindex $members [lindex $best 0]]
+      set ordered [list $head {*}[nearest_order [lreplace $members [lindex $best 0] [lindex $best 0]] \
+        [lindex $head 0] [lindex $head 1]]]
+    } else {
+      set ordered [nearest_order $members $x $y]
+    }
     set tree [lrange $group 0 1]
     lassign [lindex $ordered end] x y
     foreach unit $ordered {

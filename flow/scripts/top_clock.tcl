@@ -129,17 +129,6 @@ foreach {lead follower low high mode leaves} $top_related_clocks {
   }
 }
 
-# Rising arrival of a clock at a pin or port, midway between early and late.
-proc clock_arrival {clock object corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $object]
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
-    error "no rising arrival of $clock at [get_full_name $object]"
-  }
-  return [expr {($early + $late) / 2}]
-}
-
 # test modes
 # clk_test reaches all four root multiplexers at once, while in the functional
 # mode the divided roots trail clk_mac by the divider's clock-to-output. The
@@ -148,6 +137,12 @@ proc clock_arrival {clock object corner} {
 # and capture only.
 set modes [add_test_modes $timing_corners]
 set_mode func
+
+# The slow scenes' wire scaling of the new modes turns the extraction rules
+# off, and the estimate without them put the clk_bb trunks 0.5 ns later
+# against clk_mac than routing did, so the rules are set again.
+layout_extraction_rules $platform/rcx_patterns.rules
+estimate_parasitics -placement
 
 # Arrival of a root multiplexer's output after the clk_mac multiplexer's, in
 # func by the root's own clock and in capture by clk_test.
@@ -327,12 +322,14 @@ proc clock_pin_up {iterm} {
 
 # exchanging leaves
 # The root buffers move a whole tree. The ring's registers at the top sit on a
-# few leaf buffers, so each leaf buffer that drives registers of an exchanging
-# pair then moves on its own: one level up its tree where its registers trail
-# their partners, or behind one more buffer where they lead, while that brings
-# its pairs nearer the middle of the window at both corners. A move up that
-# would give the net above more loads than a leaf cluster may have is not
-# tried.
+# few leaf buffers or behind a clock gate, so each lever of an exchanging
+# pair's register then moves on its own: one level up its tree where its
+# registers trail their partners, or behind one more buffer where they lead,
+# while that brings its pairs nearer the middle of the window at both corners.
+# A register behind a gate is moved by the gate's own clock pin, since a move
+# of a buffer inside the branch would stop at the gate and unbalance the
+# branch. A move up that would give the net above more loads than a leaf
+# cluster may have is not tried.
 proc pin_driver {pin_name} {
   global block
   set split [string last / $pin_name]
@@ -346,9 +343,38 @@ proc pin_driver {pin_name} {
   return NULL
 }
 
+proc is_clock_buffer {inst} {
+  return [expr {$inst ne "NULL" && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+
+# The pin that moves a register's clock: the clock pin of the gate that its
+# branch hangs from, or else the input of its leaf buffer.
+proc clock_lever {pin_name} {
+  global clock_gate_master
+  set lever {}
+  set driver [pin_driver $pin_name]
+  while {$driver ne "NULL"} {
+    if {[string match $clock_gate_master [[$driver getMaster] getName]]} {
+      return [$driver getName]/CLK
+    }
+    if {![is_clock_buffer $driver]} break
+    if {$lever eq {}} {
+      set lever [$driver getName]/A
+    }
+    set driver [pin_driver [$driver getName]/A]
+  }
+  return $lever
+}
+
 # A pin by its full name, whose brackets are no pattern.
 proc exact_pin {name} {
   return [get_pins [string map {[ \\[ ] \\]} $name]]
+}
+
+proc lever_iterm {lever} {
+  global block
+  set split [string last / $lever]
+  return [[$block findInst [string range $lever 0 $split-1]] findITerm [string range $lever $split+1 end]]
 }
 
 proc exchange_distance {pairs lead follower mode middle} {
@@ -368,37 +394,89 @@ proc exchange_distance {pairs lead follower mode middle} {
   return [list $distance $offsets]
 }
 
+# gated branches
+# The tree builder balances a gate's branch against the free leaves of its
+# clock only coarsely, and the steps above move whole trees. A gate whose
+# registers lie farther than the tolerance from the free leaves' mean at
+# either corner has its clock pin moved one level up its tree where they
+# trail, or put behind one more buffer where they lead, while that brings the
+# branch nearer at both corners. The branch after the gate stays as it is, so
+# each try is judged by the arrival at the gate's clock pin.
+proc gate_pin_arrivals {clock pin} {
+  global timing_corners
+  return [lmap corner $timing_corners {clock_arrival $clock $pin $corner}]
+}
+
+set branch_figures [gated_branch_figures $timing_corners]
+dict for {gate entry} $branch_figures {
+  set clock [dict get $entry clock]
+  set offsets [lmap corner $timing_corners {dict get $entry $corner mean}]
+  if {[worst_distance $offsets 0.0] <= $gated_branch_tolerance} continue
+  set lever $gate/CLK
+  set label [regsub -all {[^A-Za-z0-9_]} $gate _]
+  set pin [exact_pin $lever]
+  for {set step 0} {$step < $clock_delay_limit} {incr step} {
+    set before [gate_pin_arrivals $clock $pin]
+    set kind [expr {[tcl::mathfunc::max {*}$offsets] > 0 ? "up" : "buffer"}]
+    if {$kind eq "up"} {
+      set above [pin_driver $lever]
+      if {![is_clock_buffer $above]} break
+      if {[llength [[[$above findITerm A] getNet] getITerms]] > $clock_cluster_size} break
+    }
+    layout_trial_begin
+    if {$kind eq "up"} {
+      clock_pin_up [lever_iterm $lever]
+    } else {
+      insert_buffer -load_pins $pin -buffer_cell $clock_delay_cell -buffer_name ${label}_trial -net_name ${label}_trial
+    }
+    estimate_parasitics -placement
+    set trial [lmap offset $offsets old $before new [gate_pin_arrivals $clock $pin] {expr {$offset + $new - $old}}]
+    layout_trial_undo
+    estimate_parasitics -placement
+    if {[worst_distance $trial 0.0] >= [worst_distance $offsets 0.0] - 0.005} break
+    if {$kind eq "up"} {
+      clock_pin_up [lever_iterm $lever]
+    } else {
+      insert_buffer -load_pins $pin -buffer_cell $clock_delay_cell -buffer_name ${label}_delay$step -net_name ${label}_delay$step
+    }
+    estimate_parasitics -placement
+    set offsets $trial
+  }
+  puts $clock_figures [format "%s branch of %s: %s ns from the free leaves' mean after %d steps" $gate $clock \
+    [join [lmap offset $offsets {format %+.3f $offset}] /] $step]
+}
+
 foreach {lead follower low high mode leaves} $top_related_clocks {
   if {$leaves ne "exchange"} continue
   set middle [expr {($low + $high) / 2.0}]
   set groups {}
   foreach pair [dict get $exchanges $lead $follower] {
-    set driver [pin_driver [lindex $pair 1]]
-    if {$driver ne "NULL" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      dict lappend groups [$driver getName] $pair
+    set lever [clock_lever [lindex $pair 1]]
+    if {$lever ne {}} {
+      dict lappend groups $lever $pair
     }
   }
-  dict for {name pairs} $groups {
-    set driver [$block findInst $name]
+  dict for {lever pairs} $groups {
+    set label [regsub -all {[^A-Za-z0-9_]} [string range $lever 0 [string last / $lever]-1] _]
     for {set step 0} {1} {incr step} {
       lassign [exchange_distance $pairs $lead $follower $mode $middle] distance offsets
-      set line [format "%s leaf %s: %d pairs %.3f to %.3f ns after their %s leaves after %d steps" $follower $name \
+      set line [format "%s lever %s: %d pairs %.3f to %.3f ns after their %s leaves after %d steps" $follower $lever \
         [llength $pairs] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $lead $step]
       puts "clock $line"
       if {$step >= $clock_delay_limit} break
       set best {}
       foreach kind {buffer up} {
-        set input [$driver findITerm A]
+        set input [lever_iterm $lever]
         if {$kind eq "up"} {
-          set above [pin_driver "$name/A"]
-          if {$above eq "NULL"} continue
+          set above [pin_driver $lever]
+          if {![is_clock_buffer $above]} continue
           set above_net [[$above findITerm A] getNet]
           if {[llength [$above_net getITerms]] > $clock_cluster_size} continue
         }
         layout_trial_begin
         if {$kind eq "buffer"} {
-          insert_buffer -load_pins [list $name/A] -buffer_cell $clock_delay_cell \
-            -buffer_name ${name}_trial -net_name ${name}_trial
+          insert_buffer -load_pins [exact_pin $lever] -buffer_cell $clock_delay_cell \
+            -buffer_name ${label}_trial -net_name ${label}_trial
           set moved 1
         } else {
           set moved [llength [clock_pin_up $input]]
@@ -412,10 +490,10 @@ foreach {lead follower low high mode leaves} $top_related_clocks {
       }
       if {$best eq {}} break
       if {[lindex $best 0] eq "buffer"} {
-        insert_buffer -load_pins [list $name/A] -buffer_cell $clock_delay_cell \
-          -buffer_name ${name}_delay$step -net_name ${name}_delay$step
+        insert_buffer -load_pins [exact_pin $lever] -buffer_cell $clock_delay_cell \
+          -buffer_name ${label}_delay$step -net_name ${label}_delay$step
       } else {
-        clock_pin_up [$driver findITerm A]
+        clock_pin_up [lever_iterm $lever]
       }
       estimate_parasitics -placement
     }

@@ -14,9 +14,11 @@ foreach mux [dict values $clock_root_muxes] {
 puts "clock roots: $clock_roots"
 
 # gated branches
-# Each clock gate's output gets a tree of its own, since the tree builder
-# leaves a net behind a gate that the list does not name as it is (a gate
-# drove 320 registers unbuffered).
+# The tree builder balances a branch behind a gate against the rest of a tree
+# only if the branch stands when the tree above it is built, and it leaves a
+# net behind a gate that its list does not name as it is. So the trees behind
+# the gates are built first, each from its gate's output, and the root trees
+# below take each gate's clock pin as a sink with the branch's insertion.
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {![string match $clock_gate_master [[$inst getMaster] getName]]} continue
@@ -26,7 +28,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "gated clock nets: [llength $gated_nets]"
-lappend clock_roots {*}$gated_nets
+layout_clock_trees -nets $gated_nets -cluster_size $clock_cluster_size -max_skew $clock_max_skew \
+  -max_sink_slew $clock_max_sink_slew -cluster_diameter $clock_cluster_diameter -no_tree_waits 1
+split_clock_fanout [clock_nets]
+estimate_parasitics -placement
 
 # The partitions' clock pins are sinks with the insertion delay of their timing
 # views, so the tree balances their registers against the top's.
@@ -48,5 +53,9 @@ if {$sram_clock_pins != 16} {
 # A leaf cluster once joined a register in the north channel with one in the
 # south, 840 um apart through a gap between partitions, and its clock slew
 # came to 382 ps, so clusters are kept small.
-set clock_tree_options [list -clk_nets $clock_roots -latency_as_skew -no_tree_balance \
-  -sink_clustering_max_diameter $clock_cluster_diameter]
+set clock_tree_options [list -nets $clock_roots -latency_as_skew 1 -no_tree_waits 1 \
+  -cluster_diameter $clock_cluster_diameter]
+
+# The fanout split after the root trees runs on their root nets only, so that
+# it adds no level to a gated branch that they have balanced.
+set clock_split_nets $clock_roots
