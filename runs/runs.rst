@@ -294,3 +294,14 @@ files named in the first column.
      - none
      - not run
      - 16,099 and 35,672 synthesized cells; 11.49 and 25.29 mW (partial)
+   * - 046 (gated branches balanced, 2.0)
+     - 7d0fdb3
+     - ics_top, on run 045's partition
+     - routed; sign-off power, slack and clocks groups only; clock-spread
+       check on the flow's extraction
+     - +0.790
+     - 0
+     - +0.117
+     - none
+     - not run
+     - 26.78 mW in the top's own cells (partial), clock tree 9.41 mW
