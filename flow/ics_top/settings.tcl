@@ -202,6 +202,8 @@ set antenna_margin 10
 set route_prepare_script top_route_prepare.tcl
 set port_buffer_cell sg13g2_buf_2
 set port_buffer_pattern sg13g2_buf_*
+# held by case analysis in every mode
+set constant_ports {test_mode}
 # percent of the load and slew limits kept in hand before global routing
 set route_load_margin 20
 set route_finish_script top_route_finish.tcl

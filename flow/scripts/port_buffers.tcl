@@ -18,3 +18,26 @@ foreach port [$block getBTerms] {
   puts "port $name: buffer [get_name $buffer]"
 }
 puts "port buffers added: $port_buffers"
+
+# A port that every mode holds constant is never timed, so no repair sizes its
+# buffer for the load: test_mode kept the smallest buffer that buffer_ports
+# gave it and drove its net at 3.2 ns of slew at sign-off (run 047). Such a
+# port's buffer takes the level's port buffer cell.
+if {[info exists constant_ports]} {
+  foreach name $constant_ports {
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} {
+      error "constant port $name not found"
+    }
+    set loads [[$port getNet] getITerms]
+    if {[llength $loads] != 1} {
+      error "constant port $name drives [llength $loads] pins, not one port buffer"
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {[[$buffer getMaster] getName] ne $port_buffer_cell} {
+      puts "port $name: buffer [$buffer getName] from [[$buffer getMaster] getName] to $port_buffer_cell"
+      replace_cell [get_cells [$buffer getName]] $port_buffer_cell
+    }
+    set_dont_touch [get_cells [$buffer getName]]
+  }
+}
