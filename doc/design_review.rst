@@ -450,3 +450,131 @@ release 1.1, was read the same way before the change was made.
      - structure and crossings checks of the ECO partition configuration;
        capture sign-off
      - passed, run 041 (structure 7 of 7 with the base's allow entry, crossings 6 of 6, capture signed off)
+
+Power recovery review
+=====================
+
+The plan of release 2.0, the power recovery on release 1.2's function, was
+read the same way before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 8 30 25 10
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - R27
+     - Rotating-pointer register files for the converter streams overflow
+       the top's cell limit, its channels and the die. Each tap of the 37-word
+       third-stage streams becomes a 37:1 select, about 0.49 mm2 and 25,000
+       to 45,000 cells over four paths, so the top's synthesis would pass
+       59,000 cells against 45,000 and the north and south channels would
+       reach about 97% and 115% against 70%.
+     - high
+     - Each stream is split by the write phase of its words into short shift
+       registers behind one gate that opens once in four (or two) cycles, with
+       the taps on fixed registers behind at most a 4:1 select.
+     - first synthesis cell counts and floorplan check; the bench on RTL and
+       netlists; the closing run
+     - passed, run 048 (35,672 top cells synthesized against 45,000, channels 65.8% and 64.6% in run 045; SIGNOFF PASS at both levels)
+   * - R28
+     - Cutting the top's repair margin breaks the specification's functional
+       setup floor. The scan_in links after the SRAM read path carry three
+       delay cells each, and hold repair spends their setup down to the
+       margin.
+     - medium
+     - The floor stays (+0.597 ns at the top, +1.714 ns at the partition),
+       the margin is derived from it and the flow-to-sign-off gap, and no
+       power is counted from the margin.
+     - sign-off functional setup at the slow corner at both levels; margin
+       derivation in run 044
+     - passed, run 048 (+0.795 ns top, +2.109 ns partition; margin 1.0 ns, repair area price 20 from run 046)
+   * - R29
+     - A gate on the SRAM enables saves nothing. Their enables are already
+       active only in the cycles that access them, the macro's view charges
+       no clock power when idle, and a gate on B_CLK would only delay the read
+       clock of the top's worst path.
+     - low
+     - Dropped; no gate on an SRAM clock.
+     - power table by group (run 043)
+     - passed, run 043 (SRAMs 1.6 mW, left as they are)
+   * - R30
+     - Clock-tree changes cannot be judged at placement, since the trees are
+       a fifth of the block's power and exist only after the tree step.
+     - low
+     - Register and logic changes are judged at placement, tree changes on
+       the tree or routed database with the workload's activity, and the
+       flow's power report is checked once against sign-off's.
+     - run records of each tree change with power by level and clock
+     - passed, runs 043 and 046 (flow's report within 0.2% of sign-off's; the top's tree 7.67 mW in run 045 and 9.41 mW balanced in run 046)
+
+Gated clock branches review
+===========================
+
+The revision of the plan after the first gated layouts, which balances the
+top's gated branches, was read the same way before the layout changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 8 30 25 10
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - R31
+     - Balancing a gated branch only within the clock's 0.8 ns fails the
+       figures with least room. A clk_bb group 0.41 ns late meets clk_bb's
+       skew but puts clk_test skew near 1.08 ns, and the related pairs judged
+       on tree means hardly see a late group at a crossing.
+     - high
+     - Each gated branch is balanced to its tree's free leaves within the
+       tree step's 0.3 ns, judged in all modes at both corners and gate by
+       gate, and related pairs behind gates are judged on the registers that
+       exchange data.
+     - gate-by-gate tables at the tree stage and on the routed top;
+       clock-spread check and sign-off's clocks group; the closing run
+     - passed, run 048 (gated branches within +0.216 ns of their free leaves routed; clk_test skew 0.773 ns, related spread 0.448 ns, top ring leaves 0.130 ns)
+   * - R32
+     - A single tree build from the clock sources puts the dividers inside
+       clk_mac's tree, at leaf latency, and may copy the root multiplexers
+       that carry the divided clocks' definitions.
+     - medium
+     - Two builds: the gated branches first, then the root multiplexers'
+       trees. The single build is tried only after a trial shows the
+       dividers unbuffered on the port net and no copied multiplexer.
+     - tree-stage table of run 046; clock-spread insertion and related
+       figures
+     - passed, run 046 (two builds kept every gated tree; single build not tried)
+   * - R33
+     - Chain heads behind gates, and capture, where every top register is a
+       port register, make the port-register window bind.
+     - medium
+     - Each top chain starts on a free register, capture is held by the
+       balance, the port registers are read from sign-off's clocks report.
+     - sign-off's clocks group in shift and capture; scan shift check
+     - passed, run 048 (every chain starts on a free register; clk_test port registers 0.210 ns in shift and 0.304 ns in capture against 1.2; sign-off counts 7,795 port registers in capture, gate clock pins not among them; no group clocked free again)
+   * - R34
+     - The ring-leaf step loses its lever at the gates, since both ends of the
+       ring's D and F pairs are gated and the step read a buffer input pin
+       that a gate does not have.
+     - medium
+     - The step moves or delays the gate's own clock pin where a pair's
+       registers sit behind a gate, and never reads a buffer pin on a gate.
+     - top ring leaves against their clk_bb partners in capture at both
+       corners, tree stage and routed
+     - passed, run 048 (the ring head's update gate is its 20 pairs' lever, -0.026 to +0.008 ns at the tree stage; routed 0.130 ns slow, 0.076 ns fast)
+   * - R35
+     - The fanout split after the build can add a buffer level to a balanced
+       gated branch.
+     - low
+     - The split runs on the gated nets before the last build and on the
+       root multiplexer nets only after it.
+     - gate-by-gate table at the tree stage
+     - passed, run 046 (gated branches -0.10 to +0.15 ns from their free leaves at the tree stage)

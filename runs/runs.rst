@@ -305,3 +305,36 @@ files named in the first column.
      - none
      - not run
      - 26.78 mW in the top's own cells (partial), clock tree 9.41 mW
+   * - 047 (first closing, 2.0)
+     - 7d0fdb3
+     - both
+     - GDS; partition SIGNOFF PASS, top failed electrical (test_mode slew);
+       every project check passed
+     - +2.109 (partition), +0.790 (top)
+     - 0
+     - +0.074 (partition), +0.117 (top)
+     - none
+     - 0
+     - 72.76 mW block
+   * - 048 (closing, 2.0)
+     - 79998f7
+     - both
+     - GDS; SIGNOFF PASS at both levels, every project check passed
+     - +2.109 (partition), +0.795 (top), flat +0.881
+     - 0
+     - +0.074 (partition), +0.119 (top), flat +0.092
+     - none
+     - 0
+     - 16,099 and 35,672 synthesized, 18,848 and 52,426 placed; 11.50 and
+       72.76 mW
+   * - 049 (release sign-off and hand-off, 2.0)
+     - 79998f7
+     - both, run 048's databases
+     - release sign-off PASS at both levels, lock compared; hand-off read
+       back, 41 of 41 sessions
+     - as 048
+     - 0
+     - as 048
+     - none
+     - 0
+     - as 048
