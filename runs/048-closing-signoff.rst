@@ -49,6 +49,15 @@ parasitics. Each gated branch of the routed top lies within +0.216 ns of
 its clock's free leaves (``final.gated.rpt``), and the partition's within
 0.063 ns.
 
+The top's clock-balance steps at the tree stage (``cts.top_clocks.rpt``,
+slow/fast): clk_conv and clk_bb 0.262/0.148 and 0.335/0.189 ns after clk_mac,
+the ring head's update gate and three leaf buffers holding the ring's 23
+pairs within -0.059 to +0.025 ns of their clk_bb partners, the partition
+clk_bb pins 0.045 to 0.088 ns after their clk_mac pins, clk_adc and clk_dac
+within 0.034 ns of their registers. The SRAM read clocks lead the registers
+that take their data by 0.35 to 0.42 ns at the slow corner (aim 0.4 ns); on
+the routed top the SRAM reads remain the worst flat setup paths (+0.881 ns).
+
 Crossings and structure with the gates. The top's enable gates are held open
 while their reset is asserted. Sign-off's crossings group passed 11 of 11
 items at the top (0 unclocked registers and 0 unlisted crossings in func and
