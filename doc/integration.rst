@@ -14,13 +14,16 @@ run that measured them (``runs/``).
 Outline and pins
 ================
 
-The block is 3,244.32 um wide and 1,621.62 um tall (5.26 mm2), twice as wide
-as it is tall. The outline follows from the partition, sized at 58%
-utilization to 738.72 by 767.34 um and nearly square, four slices of
-768.48 um, 75 um strips at the west and east edges for the converter
-interfaces, and channels of 220 um (north) and 172 um (south) for the top's
-logic. The gaps between partitions are 29.76 um. The derivation is in the
-specification (giraffe-ics: design specification, Floorplan and outline).
+The block is 3,217.44 um wide and 1,614.06 um tall (5.19 mm2), twice as wide
+as it is tall, in run 048 (release 2.0). The outline follows from the
+partition, sized at 58% utilization to 732.00 by 759.78 um and nearly
+square, four slices of 761.76 um, 75 um strips at the west and east edges
+for the converter interfaces, and channels of 220 um (north) and 172 um
+(south) for the top's logic. The gaps between partitions are 29.76 um. The
+derivation is in the specification (giraffe-ics: design specification,
+Floorplan and outline). The block is 26.88 um narrower and 7.56 um lower
+than release 1.2's (run 041), because the partition places fewer cells
+(18,848 against 19,541) and its outline follows them at 58%.
 
 ::
 
@@ -80,7 +83,7 @@ The jitter of the chip's clocks must stay within the block's uncertainties:
 0.05 ns for hold.
 
 Measured on the routed block with the partitions' netlists, flat, at the
-slow corner (fast in parentheses), run 041 (release 1.2, the same as release 1.1 in run 038):
+slow corner (fast in parentheses), run 048 (release 2.0):
 
 .. list-table::
    :header-rows: 1
@@ -90,33 +93,38 @@ slow corner (fast in parentheses), run 041 (release 1.2, the same as release 1.1
      - limit, ns
      - skew, ns (limit 0.8)
    * - clk_mac
-     - 2.736 (1.197)
+     - 3.176 (1.340)
      - 4.6
-     - 0.601 (0.292)
+     - 0.551 (0.245)
    * - clk_conv
-     - 2.881 (1.290)
+     - 3.760 (1.692)
      - 5.0
-     - 0.139 (0.096)
+     - 0.489 (0.348)
    * - clk_bb
-     - 3.172 (1.489)
+     - 3.708 (1.679)
      - 5.0
-     - 0.388 (0.304)
+     - 0.571 (0.336)
    * - clk_test (shift and capture)
-     - 2.728 (1.279)
+     - 3.272 (1.471)
      -
-     - 0.670 (0.422)
+     - 0.773 (0.444)
 
 The insertion figures are the latest register; the skews include the SRAM
 clock pins, which the tree builds ahead of the registers on purpose (0.4 ns
 on the read ports, 0.25 ns on the write ports). clk_test reaches every tree
 with no delay on its branch at the roots, so in the test modes the divided
-trees come earlier against clk_mac than in func, and clk_test skew runs from
-an SRAM read-clock pin to a clk_bb register. The worst arrival difference
-between related clocks at the cross-ratio endpoints is 0.492 (0.287) ns
+trees come earlier against clk_mac than in func. The registers behind the
+block's clock gates count in every figure here. At the top the registers
+behind each gate arrive on average within 0.216 (0.168) ns of the mean of
+their clock's free leaves, and the latest clk_conv register is one behind an
+ADC interface's gate (``u_adc_interface3``). clk_test skew therefore runs
+from an SRAM read-clock pin to that register. The worst arrival difference
+between related clocks at the cross-ratio endpoints is 0.448 (0.228) ns
 against 0.8 ns.
 
 Each partition's clock pins arrive within their windows (specification,
-Partition clock pins) in every mode at both corners, run 041 (as in run 038), in ns:
+Partition clock pins) in every mode at both corners, run 048 (release 2.0),
+in ns:
 
 .. list-table::
    :header-rows: 1
@@ -127,20 +135,20 @@ Partition clock pins) in every mode at both corners, run 041 (as in run 038), in
      - fast corner: measured, window
    * - clk_bb, func
      - clk_mac pin
-     - -0.041 to +0.057, -0.10 to +0.20
-     - -0.028 to +0.043, -0.10 to +0.20
+     - +0.020 to +0.145, -0.10 to +0.20
+     - +0.010 to +0.106, -0.10 to +0.20
    * - clk_bb, shift and capture
      - clk_mac pin
-     - -0.378 to -0.281, -0.50 to -0.10
-     - -0.165 to -0.094, -0.35 to 0.00
+     - -0.302 to -0.177, -0.50 to -0.10
+     - -0.122 to -0.026, -0.35 to 0.00
    * - clk_ring, shift and capture
      - clk_bb pin
-     - +0.058 to +0.189, -0.10 to +0.20
-     - -0.038 to +0.062, -0.10 to +0.20
+     - -0.025 to +0.038, -0.10 to +0.20
+     - -0.018 to +0.005, -0.10 to +0.20
 
 The chip's tree that replaces or feeds the block's must keep these windows.
-The top's clk_ring leaves sit within 0.077 (0.129) ns of the clk_bb leaves
-that they exchange data with, and each partition's within 0.197 (0.083) ns,
+The top's clk_ring leaves sit within 0.130 (0.076) ns of the clk_bb leaves
+that they exchange data with, and each partition's within 0.088 (0.030) ns,
 against 0.25 ns.
 
 Port budgets
@@ -222,7 +230,7 @@ The block has one supply, ``VDD`` and ``VSS``, at 1.2 V nominal and timed
 down to 1.08 V. Its pins are the TopMetal2 straps that cross the whole die
 (2.2 um wide, 50.4 um apart). The partitions' TopMetal1 pins are joined from
 these straps, and the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins by
-Metal5 straps over each SRAM.
+Metal5 straps over each SRAM. Run 048 (release 2.0) gives these figures:
 
 .. list-table::
    :header-rows: 1
@@ -232,13 +240,17 @@ Metal5 straps over each SRAM.
      - top level
      - limit
    * - static IR drop, per rail, from the level's own pins
-     - 0.035% (run 041)
-     - 0.084%
+     - 0.033%
+     - 0.078%
      - 1.5% per level, 3% together
    * - power on the workload, typical corner
-     - 13.26 mW
-     - 88.8 mW (the partitions and SRAMs included)
+     - 11.50 mW
+     - 72.8 mW (the partitions and SRAMs included)
      -
+
+On the same workload run release 1.2 took 13.26 mW a partition and 88.8 mW
+for the block (run 041), so release 2.0 takes 13% less in a partition and 18%
+less in the block.
 
 The drop counts from the block's TopMetal2 pins, so any drop in the chip's
 grid up to those pins comes on top of it. The power and the drop rest on the
@@ -248,21 +260,22 @@ share of both is an estimate.
 Scan
 ====
 
-The block has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``, of 2,583
-or 2,584 registers each (0.04% apart), 20,667 registers in all. Each chain is
-a segment of top-level flops followed by one of the partitions' chains (1,439
-registers each), so chains 2k and 2k + 1 pass through canceller k. A chain
-that passes from one clock tree to another does so through a lockup latch
-(22 in the top, 5 in each partition), and none ends on the first stage of a
-synchronizer. Each partition chain ends on a clk_mac register. The SRAMs, the clock dividers and the spare flops are not in
-the chains.
+The block has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``, of 2,413
+to 2,415 registers each (0.08% apart), 19,311 registers in all (run 048,
+release 2.0). Each chain is a segment of top-level flops followed by one of
+the partitions' chains (1,439 or 1,440 registers), so chains 2k and 2k + 1
+pass through canceller k. A chain that passes from one clock tree to another
+does so through a lockup latch (20 in the top, 5 in each partition), and
+none ends on the first stage of a synchronizer. Each partition chain ends on
+a clk_mac register. The SRAMs, the clock dividers and the spare flops are
+not in the chains.
 
 To shift, the tester holds ``test_mode`` and ``scan_en`` high, holds clk_mac
 and clk_ring low, and runs clk_test at up to 25 MHz. Each chain then shifts
-in 2,582 to 2,584 clk_test cycles from ``scan_in`` to ``scan_out``.
+in 2,412 to 2,414 clk_test cycles from ``scan_in`` to ``scan_out``.
 ``test_mode`` selects clk_test at every clock root and holds the resets
-inactive. A shift simulation of the routed netlists passes every chain
-(run 041, the ECO netlists).
+inactive. A shift simulation of the routed netlists of run 048 (release 2.0)
+passes every chain.
 
 To capture, the tester keeps ``test_mode`` high and clk_mac and clk_ring low,
 takes ``scan_en`` low and gives clk_test pulses at up to 25 MHz (40 ns
@@ -276,8 +289,8 @@ because the ring's output registers act on the falling edge of clk_test and
 no single change point suits both edges. The ports keep the shift budgets (10 ns of the period
 outside). Capture at functional speed is not supported.
 
-Worst capture slack in run 041 (sign-off for each level, flat for the whole
-design):
+Worst capture slack in run 048 (release 2.0), from sign-off for each level
+and flat for the whole design:
 
 .. list-table::
    :header-rows: 1
@@ -286,33 +299,33 @@ design):
      - setup, slow corner
      - hold, fast corner
    * - ``ics_canceller``
-     - +7.933 ns
-     - +0.091 ns
+     - +6.975 ns
+     - +0.077 ns
    * - ``ics_top``
-     - +5.479 ns
-     - +0.103 ns
+     - +4.714 ns
+     - +0.119 ns
    * - flat, registers and macros
-     - +15.164 ns
-     - +0.099 ns
-   * - flat, ``scan_en`` (20,799 endpoints)
-     - +5.376 ns
-     - -0.030 ns at four top registers, where sign-off reads +0.103 ns on
-       the same path
+     - +13.861 ns
+     - +0.092 ns
+   * - flat, ``scan_en`` (19,640 endpoints)
+     - +4.700 ns
+     - +0.298 ns
 
 The flat session counts the scan_en budget from the mean clk_test arrival
-over all its registers and the SRAM clock pins, where sign-off and the
-hand-off constraints count it over the top's own registers, whose mean is
-about 0.1 ns later; the chip is timed against the hand-off constraints, so
-sign-off's figure is the one that holds at the boundary.
+over all its registers and the SRAM clock pins. Sign-off and the hand-off
+constraints count it over the top's own registers, whose mean is about
+0.05 ns later in run 048. The chip is timed against the hand-off
+constraints, so sign-off's figure is the one that holds at the boundary.
 
 Spare cells
 ===========
 
 Both levels carry spare cells for a later metal-only change, about 1% of
 their cells, placed after global placement on an even grid over the rows:
-36 groups in each partition (123 um apart) and 88 in the top's channels and
-strips (140 um apart, run 038). A group is a ``sg13g2_nand2_1``, a ``sg13g2_nor2_1``, a
-``sg13g2_inv_2`` and a ``sg13g2_dfrbpq_1``, all inputs held by the group's own
+36 groups in each partition (124 um apart) and 98 in the top's channels and
+strips (123 um apart), run 048 (release 2.0). A group is a
+``sg13g2_nand2_1``, a ``sg13g2_nor2_1``, a ``sg13g2_inv_2`` and a
+``sg13g2_dfrbpq_1``, all inputs held by the group's own
 ``sg13g2_tielo``, outputs open. The gates are marked do-not-touch, so repair
 leaves them in place. The spare flop is clocked by its tie cell, so it is
 never part of a clock tree or a scan chain. The instances are named
@@ -323,7 +336,9 @@ change disconnects the spare's inputs from the tie net, connects them and its
 output to the nets of the change, removes the wires of every net whose pins
 changed, and routes those nets alone, so that only the metal and via masks
 change. Release 1.2 was made so on each level's final database of release
-1.1, fill included (``eco/eco1/``), and used these spares:
+1.1, fill included, with four spares of the partition and one of the top
+(``eco/eco1/`` at commit 7cd1767). Release 2.0 carries that change in its
+RTL and lays both levels out again, so every spare of its layouts is free:
 
 .. list-table::
    :header-rows: 1
@@ -333,15 +348,14 @@ change. Release 1.2 was made so on each level's final database of release
      - spares used
      - spares left
    * - ics_canceller
-     - ``spare33_1``, ``spare31_1`` and ``spare30_1`` (nor2), ``spare31_2``
-       (inv_2)
-     - 140 of 144: 36 nand2, 33 nor2, 35 inv_2, 36 dfrbpq
+     - none
+     - 144 of 144: 36 nand2, 36 nor2, 36 inv_2, 36 dfrbpq
    * - ics_top
-     - ``spare55_0`` (nand2)
-     - 351 of 352: 87 nand2, 88 nor2, 88 inv_2, 88 dfrbpq
+     - none
+     - 392 of 392: 98 nand2, 98 nor2, 98 inv_2, 98 dfrbpq
 
-Every partition instance carries the same change, since the four are one
-hardened block.
+A change to the partition uses the same spares in all four instances, since
+the four are one hardened block.
 
 Revision
 ========
@@ -360,8 +374,10 @@ Hand-off views
 ``make handoff`` collects the views below from the layouts of both levels
 into ``build/handoff/`` and writes ``manifest.csv`` with each file's level,
 corner, mode, checksum, source, the release and the commit that made it. It
-then reads each view back. The signed-off views of release 1.2 come from
-``make handoff`` at commit 7cd1767; release 2.0's have not been handed off.
+then reads each view back. The signed-off views of release 2.0 come from
+``make handoff`` at commit 79998f7 on run 048's layouts
+(run 049, 41 of 41 read-back sessions passing); release 1.2's from commit
+7cd1767.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +422,7 @@ The block is signed off as a hard macro. These items are left to the chip:
 - The SRAMs' insides. DRC and LVS take the kit's SRAM as a black box.
 - The antenna rules across the block's edge. The block's inputs have antenna
   diodes and a stricter copy of the kit's antenna deck passes on both levels
-  (run 041, on the ECO GDS), but the chip's nets into the block can add metal.
+  in run 048 (release 2.0), but the chip's nets into the block can add metal.
 - Clocks at the converters. The block times its converter ports against
   ``clk_adc`` and ``clk_dac`` at its own pins, so the board's delay from those
   pins to the converters must be within the converters' share of the budgets.
