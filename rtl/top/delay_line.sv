@@ -1,8 +1,14 @@
 // Delay line of one path: 1,024 complex samples in two SRAMs, even indexes in
-// SRAM A and odd ones in SRAM B at address index / 2. The residual e(n) is
-// written on clk_bb at the slot-12 edge of frame n + 1. Reads run on clk_mac
-// on the schedule below, each read registered beside its SRAM, and a read of
-// an index that was not written since the reset returns zero.
+// SRAM A and odd ones in SRAM B at address index / 2. In the base
+// configuration the SRAMs are two-port and the residual e(n) is written on
+// clk_bb at the slot-12 edge of frame n + 1. Reads run on clk_mac on the
+// schedule below, each read registered beside its SRAM, and a read of an
+// index that was not written since the reset returns zero.
+//
+// With ICS_SINGLE_PORT defined the SRAMs are single-port and the write moves
+// to clk_mac, into the edges that the read schedule leaves free (see the
+// single-port write below). Reads, ports and timing at the ports are the
+// base's, cycle for cycle.
 //
 // Read schedule, in slots of the read frame n (negative slots are in frame
 // n - 1), with S = min(FAR_TAPS, 16) - 1 and m(j) = index n - D - F - j:
@@ -59,7 +65,8 @@ module delay_line
   // edge on it, and the registers then take their reset values only at a clock
   // edge, as the enable registers that the gates replace did.
 
-  // write port
+`ifndef ICS_SINGLE_PORT
+  // write port on clk_bb
   logic [SETTING_WIDTH-1:0] write_index;
   logic                     write_clk;
 
@@ -77,6 +84,7 @@ module delay_line
       write_index <= write_index + 1'b1;
     end
   end
+`endif
 
   // local slot and issue slot
   // frame_start is high in the frame counter's slot 15, so its register is
@@ -443,10 +451,94 @@ module delay_line
     end
   end
 
+`ifdef ICS_SINGLE_PORT
+  // single-port write on clk_mac
+  // e(n) is on res_data, a clk_bb register of the partition, from the slot-8
+  // edge of frame n + 1 to the slot-12 edge, and res_valid says that it is a
+  // sample. The write register takes both at the slot-9 edge. Timing checks
+  // this crossing from the slot-8 edge to the slot-9 edge whatever the slot,
+  // so a later capture would buy no time.
+  //
+  // The write takes the slot-11 edge when D + F + S is odd and the slot-12
+  // edge when it is even (S = min(FAR_TAPS, 16) - 1), with D and F from the
+  // copy of the slot-5 edge that the reads of slots 8 to 15 use. The SRAM that
+  // it writes has no read at that edge, and at D = 2 the forward read of the
+  // same word follows it two edges later in the same frame. The enable
+  // register is loaded one edge ahead of the write, beside the SRAM, and the
+  // write index steps on the edge that writes.
+  logic [31:0]              write_word;
+  logic                     write_pending;
+  logic                     write_word_clk;
+  logic                     write_a;
+  logic                     write_b;
+  logic                     write_odd;
+  logic                     write_slot;
+  logic [SETTING_WIDTH-1:0] write_index;
+
+  clock_gate u_write_gate (
+    .clk(clk_mac),
+    .enable(!rst_mac_n || slot == 4'd8),
+    .test_enable(test_enable),
+    .gated_clk(write_word_clk)
+  );
+
+  always_ff @(posedge write_word_clk or negedge rst_mac_n) begin
+    if (!rst_mac_n) begin
+      write_word <= '0;
+      write_pending <= 1'b0;
+    end else begin
+      write_word <= res_data;
+      write_pending <= res_valid;
+    end
+  end
+
+  assign write_odd = d_frame[0] ^ f_frame[0] ^ LOW_LAST[0];
+  assign write_slot = write_odd ? slot == 4'd9 : slot == 4'd10;
+
+  always_ff @(posedge clk_mac or negedge rst_mac_n) begin
+    if (!rst_mac_n) begin
+      write_a <= 1'b0;
+      write_b <= 1'b0;
+      write_index <= '0;
+    end else begin
+      write_a <= write_pending && write_slot && !write_index[0];
+      write_b <= write_pending && write_slot && write_index[0];
+      if (write_a || write_b) begin
+        write_index <= write_index + 1'b1;
+      end
+    end
+  end
+
+  // A single-port SRAM serves one access a cycle.
+  one_access_per_sram : assert property (@(posedge clk_mac) disable iff (!rst_mac_n || !reset_seen)
+    !(write_a && enable_a) && !(write_b && enable_b));
+`endif
+
   // SRAMs
   logic [31:0] read_data_a;
   logic [31:0] read_data_b;
 
+`ifdef ICS_SINGLE_PORT
+  sram_sp_512x32 u_sram_a (
+    .clk(clk_mac),
+    .write_enable(write_a),
+    .write_address(write_index[SETTING_WIDTH-1:1]),
+    .write_data(write_word),
+    .read_enable(enable_a),
+    .read_address(read_address_a),
+    .read_data(read_data_a)
+  );
+
+  sram_sp_512x32 u_sram_b (
+    .clk(clk_mac),
+    .write_enable(write_b),
+    .write_address(write_index[SETTING_WIDTH-1:1]),
+    .write_data(write_word),
+    .read_enable(enable_b),
+    .read_address(read_address_b),
+    .read_data(read_data_b)
+  );
+`else
   sram_2p_512x32 u_sram_a (
     .write_clk(clk_bb),
     .write_enable(res_valid && !write_index[0]),
@@ -468,6 +560,7 @@ module delay_line
     .read_address(read_address_b),
     .read_data(read_data_b)
   );
+`endif
 
   // read registers beside the SRAMs
   // The SRAM output arrives late in the cycle, so it goes straight into its
