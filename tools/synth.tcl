@@ -40,6 +40,7 @@ set_keep_hierarchy -all -min_size 100
 
 # sources
 set includes {}
+set defines {}
 set sources {}
 set list [open $option(files)]
 foreach line [split [read $list] \n] {
@@ -47,7 +48,11 @@ foreach line [split [read $list] \n] {
     if {$line eq ""} continue
     set line [regsub -all {\$\{?(\w+)\}?} $line {$::env(\1)}]
     set line [subst -nocommands -nobackslashes $line]
-    if {[string match +incdir+* $line]} {
+    if {[string match +define+* $line]} {
+        foreach name [split [string trim [string range $line 8 end] +] +] {
+            lappend defines -define $name
+        }
+    } elseif {[string match +incdir+* $line]} {
         lappend includes -include [string trimright [string range $line 8 end] +]
     } elseif {[string match -I* $line]} {
         lappend includes -include [string trim [string range $line 2 end]]
@@ -60,7 +65,7 @@ set boxes {}
 foreach box $option(boxes) {
     lappend boxes -blackbox $box
 }
-read_rtl -top $top {*}$includes {*}$boxes {*}$sources
+read_rtl -top $top {*}$includes {*}$defines {*}$boxes {*}$sources
 
 # constraints
 read_sdc -read_dir $option(sdc_dir) $option(sdc)

@@ -15,6 +15,9 @@ SIGNOFF := signoff
 STD_LIB_SLOW := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_MACRO := RM_IHPSG13_2P_512x32_c2_bm_bist
 SRAM_LIB_SLOW := $(KIT_REF)/sg13g2_sram/lib/$(SRAM_MACRO)_slow_1p08V_125C.lib
+# the single-port configuration's delay-line SRAM
+SRAM_MACRO_SP := RM_IHPSG13_1P_512x32_c2_bm_bist
+SRAM_LIB_SLOW_SP := $(KIT_REF)/sg13g2_sram/lib/$(SRAM_MACRO_SP)_slow_1p08V_125C.lib
 TECH_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
 
 # the router's own commands, under the names that the layout scripts call
@@ -50,9 +53,15 @@ EQUIV_JOB = sed -e 's|@STD_LIB@|$(STD_LIB_SLOW)|' -e 's|@SRAM_LIB@|$(SRAM_LIB_SL
 
 # RTL bench with the kit's cell and SRAM models, compiled and run at once; the
 # file list, the bench and the plusargs of one run follow.
-SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-	$(KIT_REF)/sg13g2_sram/verilog/$(SRAM_MACRO).v $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SIM_CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SIM_SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_MACRO).v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SIM_SRAM_MODELS_SP := $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_MACRO_SP).v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM_MODELS := $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS)
+SIM_MODELS_SP := $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS_SP)
 SIM_BENCH_PREFIX = $(SIM) sim $(SIM_MODELS) --top ics_tb --threads $(THREADS) -f
+SIM_BENCH_PREFIX_SP = $(SIM) sim $(SIM_MODELS_SP) --top ics_tb --threads $(THREADS) -f
 
 # Workload activity of a netlist, as SAIF; the SAIF file, the scope, a start
 # in ps or nothing, the file list and the run's plusargs follow.
