@@ -11,19 +11,23 @@ BUILD := build
 RELEASE := 2.0
 FILE_LIST := rtl/files.f
 RTL_FILES := $(filter-out +% -%,$(shell sed -e 's|//.*||' -e 's|#.*||' $(FILE_LIST) 2>/dev/null))
+# the single-port configuration of the top: the base's files, its SRAM wrapper and a define
+FILE_LIST_SP := rtl/files_sp.f
+RTL_FILES_SP := $(filter-out +% -%,$(shell sed -e 's|//.*||' -e 's|#.*||' $(FILE_LIST_SP) 2>/dev/null))
 
 .PHONY: all synth synth-canceller synth-top equiv equiv-canceller equiv-top \
-	validate design-signoff bench-signoff early-signoff early-canceller early-top \
-	signoff signoff-canceller signoff-top ci clean-synth
+	validate design-signoff bench-signoff early-signoff early-canceller early-top early-top-sp \
+	signoff signoff-canceller signoff-top signoff-top-sp ci clean-synth synth-top-sp
 
 all: synth
 
 # synthesis
 # The partition is built alone, and the top sees it as a black box with the
 # partition's ports until layout gives it a timing view.
-synth: synth-canceller synth-top
+synth: synth-canceller synth-top synth-top-sp
 synth-canceller: $(BUILD)/ics_canceller/synth.v
 synth-top: $(BUILD)/ics_top/synth.v
+synth-top-sp: $(BUILD)/ics_top_sp/synth.v
 
 $(BUILD)/ics_canceller/synth.v: $(RTL_FILES) $(FILE_LIST) constraints/ics_canceller.sdc tools/synth.tcl tools/tools.mk
 	mkdir -p $(BUILD)/synth/ics_canceller $(@D)
@@ -38,6 +42,14 @@ $(BUILD)/ics_top/synth.v: $(RTL_FILES) $(FILE_LIST) constraints/ics_top.sdc tool
 	$(call SYNTH_RUN,ics_top,$(FILE_LIST),constraints/ics_top.sdc,$(BUILD)/synth/ics_top,ics_canceller,) \
 		2>&1 | tee $(BUILD)/synth/ics_top/synth.log
 	cp $(BUILD)/synth/ics_top/synth.v $@
+
+# The single-port configuration is the same top module from its own file list.
+$(BUILD)/ics_top_sp/synth.v: $(RTL_FILES_SP) $(FILE_LIST_SP) constraints/ics_top.sdc tools/synth.tcl tools/tools.mk
+	mkdir -p $(BUILD)/synth/ics_top_sp $(@D)
+	rm -f $(BUILD)/synth/ics_top_sp/synth.record
+	$(call SYNTH_RUN,ics_top,$(FILE_LIST_SP),constraints/ics_top.sdc,$(BUILD)/synth/ics_top_sp,ics_canceller,$(SRAM_LIB_SLOW_SP)) \
+		2>&1 | tee $(BUILD)/synth/ics_top_sp/synth.log
+	cp $(BUILD)/synth/ics_top_sp/synth.v $@
 
 # layout stages
 -include flow/layout.mk
@@ -95,10 +107,12 @@ endef
 validate:
 	$(SIGNOFF_VALIDATE) signoff/ics_canceller.toml
 	$(SIGNOFF_VALIDATE) signoff/ics_top.toml
+	$(SIGNOFF_VALIDATE) signoff/ics_top_sp.toml
 
 design-signoff:
-	$(SIGNOFF_RUN) signoff/ics_top.toml --only lock,design
-	$(SIGNOFF_RUN) signoff/ics_canceller.toml --only lock,design
+	$(SIGNOFF_RUN) signoff/ics_top.toml --only lock,design --out $(BUILD)/signoff/ics_top.design
+	$(SIGNOFF_RUN) signoff/ics_top_sp.toml --only lock,design --out $(BUILD)/signoff/ics_top_sp.design
+	$(SIGNOFF_RUN) signoff/ics_canceller.toml --only lock,design --out $(BUILD)/signoff/ics_canceller.design
 
 # the whole bench at the two other accepted far-filter sizes, on sized copies
 bench-far-taps:
@@ -111,48 +125,57 @@ bench-far-taps:
 bench-signoff:
 	$(SIGNOFF_RUN) signoff/ics_top.toml -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ics_top.function
 	$(SIGNOFF_RUN) signoff/ics_canceller.toml -j 8 --only lock,design,bench,mutants --out $(BUILD)/signoff/ics_canceller.function
+	$(SIGNOFF_RUN) signoff/ics_top_sp.toml -j 8 --only lock,design,bench --out $(BUILD)/signoff/ics_top_sp.function
 
-early-signoff: early-canceller early-top
+early-signoff: early-canceller early-top early-top-sp
 # The partition is judged on the placement that CI makes, with its taps; the
 # top, which CI does not place, on its synthesized netlist.
 early-canceller: $(BUILD)/ics_canceller/layout/place_global.odb
 	$(SIGNOFF_RUN) signoff/ics_canceller.toml --early $(BUILD)/ics_canceller/layout/place_global.def
 early-top: $(BUILD)/ics_top/synth.v
 	$(SIGNOFF_RUN) signoff/ics_top.toml --early $<
+early-top-sp: $(BUILD)/ics_top_sp/synth.v
+	$(SIGNOFF_RUN) signoff/ics_top_sp.toml --early $<
 
 # Each level whole from its GDS, the partition first, since the top reads its
 # verdict; then the project's own checks beside the sign-off command. With
 # SIGNOFF_RECORD=--record the runs also write their figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
-signoff: signoff-canceller signoff-top project-checks scan-check-routed bench-far-taps antenna-check
+signoff: signoff-canceller signoff-top signoff-top-sp project-checks scan-check-routed bench-far-taps antenna-check
 signoff-canceller: gds-ics_canceller abstract-ics_canceller
 	$(SIGNOFF_RUN) signoff/ics_canceller.toml -j 8 $(SIGNOFF_RECORD)
 signoff-top: signoff-canceller gds-ics_top
 	$(SIGNOFF_RUN) signoff/ics_top.toml -j 8 $(SIGNOFF_RECORD)
-antenna-check: gds-ics_canceller gds-ics_top
-.PHONY: signoff signoff-canceller signoff-top
+# The single-port configuration after the base, one whole sign-off at a time.
+signoff-top-sp: signoff-canceller signoff-top gds-ics_top_sp
+	$(SIGNOFF_RUN) signoff/ics_top_sp.toml -j 8 $(SIGNOFF_RECORD)
+antenna-check: gds-ics_canceller gds-ics_top gds-ics_top_sp
+.PHONY: signoff signoff-canceller signoff-top signoff-top-sp
 
 # the shift simulation on the routed netlists of both levels
 scan-check-routed:
 	$(MAKE) --no-print-directory scan-check SCAN_STAGE=final
 .PHONY: scan-check-routed
 
-# hand-off views of the block: the top's abstract, one timing corner a session
+# hand-off views of each top: its abstract, one timing corner a session
+# The views are named by level; their macro is the top module ics_top.
 top_layout_dir := $(BUILD)/ics_top/layout
-top_views := $(top_layout_dir)/ics_top.lef $(foreach corner,slow typ fast,$(top_layout_dir)/ics_top_$(corner).lib)
-$(top_views) &: $(top_layout_dir)/final.odb flow/scripts/abstract.tcl constraints/ics_top.sdc
+define top_abstract
+$(BUILD)/$(1)/layout/$(1).lef $(foreach corner,slow typ fast,$(BUILD)/$(1)/layout/$(1)_$(corner).lib) &: \
+  $(BUILD)/$(1)/layout/final.odb flow/scripts/abstract.tcl constraints/ics_top.sdc
 	for corner in slow typ fast; do \
-	  $(call layout_env,ics_top) LAYOUT_CORNER=$$corner $(PNR) -exit -no_splash -threads $(THREADS) \
-	    -log $(top_layout_dir)/abstract.$$corner.log flow/scripts/abstract.tcl || exit 1; \
+	  $$(call layout_env,$(1)) LAYOUT_CORNER=$$$$corner $$(PNR) -exit -no_splash -threads $$(THREADS) \
+	    -log $(BUILD)/$(1)/layout/abstract.$$$$corner.log flow/scripts/abstract.tcl || exit 1; \
 	done
-abstract-ics_top: $(top_views)
+abstract-$(1): $(BUILD)/$(1)/layout/$(1).lef $(foreach corner,slow typ fast,$(BUILD)/$(1)/layout/$(1)_$(corner).lib)
+.PHONY: abstract-$(1)
+endef
+$(foreach top,ics_top ics_top_sp,$(eval $(call top_abstract,$(top))))
 
 # The integration notes' pin table, generated from the top's abstract and committed.
 pin-table: $(top_layout_dir)/ics_top.lef scripts/pin_table.py
 	python3 scripts/pin_table.py $< --macro ics_top --out doc/ics_top_pins.rst
 .PHONY: pin-table
-
-.PHONY: abstract-ics_top
 
 include scripts/handoff.mk
 
@@ -160,4 +183,4 @@ ci:
 	tests/ci.sh
 
 clean-synth:
-	rm -rf $(BUILD)/synth $(BUILD)/ics_canceller/synth.v $(BUILD)/ics_top/synth.v $(EQUIV_ROOT)
+	rm -rf $(BUILD)/synth $(BUILD)/ics_canceller/synth.v $(BUILD)/ics_top/synth.v $(BUILD)/ics_top_sp/synth.v $(EQUIV_ROOT)

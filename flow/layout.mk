@@ -7,14 +7,19 @@ LAYOUT_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 LAYOUT_VIEWER ?= openroad
 LAYOUT_SDC_ics_canceller ?= constraints/ics_canceller.sdc
 LAYOUT_SDC_ics_top ?= constraints/ics_top.sdc
+LAYOUT_SDC_ics_top_sp ?= constraints/ics_top.sdc
 LAYOUT_SHIFT_SDC_ics_canceller ?= constraints/ics_canceller_shift.sdc
 LAYOUT_SHIFT_SDC_ics_top ?= constraints/ics_top_shift.sdc
+LAYOUT_SHIFT_SDC_ics_top_sp ?= constraints/ics_top_shift.sdc
 LAYOUT_CAPTURE_SDC_ics_canceller ?= constraints/ics_canceller_capture.sdc
 LAYOUT_CAPTURE_SDC_ics_top ?= constraints/ics_top_capture.sdc
+LAYOUT_CAPTURE_SDC_ics_top_sp ?= constraints/ics_top_capture.sdc
 layout_test_sdcs = $(LAYOUT_SHIFT_SDC_$(1)) $(LAYOUT_CAPTURE_SDC_$(1))
 layout_test_env = LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC_$(1)) LAYOUT_CAPTURE_SDC=$(LAYOUT_CAPTURE_SDC_$(1))
 
-layout_levels := ics_canceller ics_top
+layout_levels := ics_canceller ics_top ics_top_sp
+# the tops: the base and its single-port configuration
+layout_tops := ics_top ics_top_sp
 layout_stages := floorplan pdn place_global scan_stitch place_detail
 layout_dir = $(LAYOUT_ROOT)/$(1)/layout
 layout_partition_dir := $(call layout_dir,ics_canceller)
@@ -80,7 +85,7 @@ picture-$(1): $(call layout_dir,$(1))/place_detail.png
 endef
 
 $(eval $(call layout_level,ics_canceller,))
-$(eval $(call layout_level,ics_top,$(layout_partition_views),$(layout_partition_dir)/scan_stitch.odb))
+$(foreach top,$(layout_tops),$(eval $(call layout_level,$(top),$(layout_partition_views),$(layout_partition_dir)/scan_stitch.odb)))
 
 # Partition views from the routed database, each timing corner in a session of
 # its own, because with several corners loaded every view gets the slow
@@ -94,8 +99,8 @@ $(layout_partition_views) &: $(layout_partition_dir)/final.odb flow/scripts/abst
 	done
 abstract-ics_canceller: $(layout_partition_views)
 
-layout: timing-ics_canceller abstract-ics_canceller timing-ics_top
-pictures: picture-ics_canceller picture-ics_top
+layout: timing-ics_canceller abstract-ics_canceller $(addprefix timing-,$(layout_tops))
+pictures: picture-ics_canceller $(addprefix picture-,$(layout_tops))
 .PHONY: layout pictures abstract-ics_canceller
 
 # CI: the partition from synthesis through global placement, which stops on
@@ -123,18 +128,23 @@ endef
 check-floorplan-ics_canceller:
 	$(call check_floorplan_level,ics_canceller)
 
-check-floorplan-ics_top:
-	@test -s $(layout_partition_dir)/ics_canceller.lef || { echo "FAIL check-floorplan ics_top: missing partition LEF"; exit 1; }
-	$(call check_floorplan_level,ics_top)
+define check_floorplan_top
+check-floorplan-$(1):
+	@test -s $(layout_partition_dir)/ics_canceller.lef || { echo "FAIL check-floorplan $(1): missing partition LEF"; exit 1; }
+	$$(call check_floorplan_level,$(1))
+endef
+$(foreach top,$(layout_tops),$(eval $(call check_floorplan_top,$(top))))
 
 check-floorplan: check-floorplan-ics_canceller
-	@if [ -e $(call layout_dir,ics_top)/place_global.def ]; then \
-	  $(MAKE) --no-print-directory check-floorplan-ics_top; \
-	else \
-	  echo "SKIP check-floorplan ics_top: $(call layout_dir,ics_top)/place_global.def does not exist, because this run placed only the partition (CI does); the top's macro, channel, keep-out and pin checks did not run"; \
-	fi
+	@status=0; for top in $(layout_tops); do \
+	  if [ -e $(LAYOUT_ROOT)/$$top/layout/place_global.def ]; then \
+	    $(MAKE) --no-print-directory check-floorplan-$$top || status=1; \
+	  else \
+	    echo "SKIP check-floorplan $$top: $(LAYOUT_ROOT)/$$top/layout/place_global.def does not exist, because this run placed only the partition (CI does); the top's macro, channel, keep-out and pin checks did not run"; \
+	  fi; \
+	done; exit $$status
 
-.PHONY: place-canceller check-floorplan check-floorplan-ics_canceller check-floorplan-ics_top
+.PHONY: place-canceller check-floorplan check-floorplan-ics_canceller $(addprefix check-floorplan-,$(layout_tops))
 
 # clock tree and repair after it, both timing corners loaded
 LAYOUT_ROUTE_THREADS ?= 8
@@ -143,6 +153,10 @@ layout_cell_gds := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_std
 layout_gds_lefs_ics_top := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
   $(layout_partition_dir)/ics_canceller.lef
 layout_gds_cells_ics_top := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds \
+  $(layout_partition_dir)/final.gds
+layout_gds_lefs_ics_top_sp := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+  $(layout_partition_dir)/ics_canceller.lef
+layout_gds_cells_ics_top_sp := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds \
   $(layout_partition_dir)/final.gds
 comma := ,
 space := $(subst ,, )
@@ -196,11 +210,16 @@ endef
 
 layout_backend_stages := cts repair_timing route_global route_detail eco final
 $(eval $(call layout_backend,ics_canceller))
-$(eval $(call layout_backend,ics_top))
+$(foreach top,$(layout_tops),$(eval $(call layout_backend,$(top))))
 
-# top: its own pins, clock steps, port buffers and antennas
-$(call layout_dir,ics_top)/cts.odb: flow/scripts/top_clock_roots.tcl flow/scripts/top_clock.tcl
-$(call layout_dir,ics_top)/route_global.odb: flow/scripts/top_route_prepare.tcl flow/scripts/port_buffers.tcl
+# tops: their own pins, clock steps, port buffers and antennas
+define layout_top_inputs
+$(call layout_dir,$(1))/cts.odb: flow/scripts/top_clock_roots.tcl flow/scripts/top_clock.tcl
+$(call layout_dir,$(1))/route_global.odb: flow/scripts/top_route_prepare.tcl flow/scripts/port_buffers.tcl
+$(call layout_dir,$(1))/floorplan.odb: flow/scripts/top_scan_pins.tcl
+$(call layout_dir,$(1))/route_detail.odb: flow/scripts/top_route_finish.tcl
+endef
+$(foreach top,$(layout_tops),$(eval $(call layout_top_inputs,$(top))))
 $(call layout_dir,ics_canceller)/route_global.odb: flow/scripts/port_buffers.tcl
-$(call layout_dir,ics_top)/floorplan.odb: flow/scripts/top_scan_pins.tcl
-$(call layout_dir,ics_top)/route_detail.odb: flow/scripts/top_route_finish.tcl
+# the single-port configuration's settings build on the base's
+$(call layout_dir,ics_top_sp)/floorplan.odb: flow/ics_top/settings.tcl

@@ -18,6 +18,26 @@ set targets {
       right  {ring_out*}
     }
   }
+  ics_top_sp {
+    top_routing_layer Metal5
+    strap_layers {TopMetal1 TopMetal2}
+    supply_pin_layer TopMetal2
+    sram_strap_layer Metal5
+    partitions 4
+    channel 30.0
+    srams 8
+    sram_a_orient R0
+    sram_b_orient MX
+    min_halo 5.0
+    max_channel_utilization 70.0
+    channels_reach_core_edge 1
+    pin_sides {
+      top    {clk_mac clk_ring clk_test rst_n rst_ring_n ring_in* ring_capture ring_shift ring_update ring_out*}
+      left   {adc* clk_adc}
+      right  {dac* clk_dac}
+      bottom {scan_en test_mode scan_in* scan_out*}
+    }
+  }
   ics_top {
     top_routing_layer Metal5
     strap_layers {TopMetal1 TopMetal2}
@@ -247,7 +267,7 @@ if {[catch {
   set strap_goal [lsort [concat Metal1 [dict get $target strap_layers] [expr {[dict exists $target sram_strap_layer] ? [dict get $target sram_strap_layer] : ""}]]]
   judge strap_layers [expr {$strap_layers eq $strap_goal}] "grid on [join $strap_layers], target [join $strap_goal]"
 
-  if {$level eq "ics_top"} {
+  if {$is_top} {
     set partitions {}
     set srams {}
     foreach inst [$block getInsts] {
@@ -341,6 +361,11 @@ if {[catch {
     set partition_high [tcl::mathfunc::max {*}[lmap inst $partitions {[$inst getBBox] yMax}]]
     set sram_low [tcl::mathfunc::min {*}[lmap inst $srams {expr {[regexp $sram_a_pattern [$inst getName]] ? [[$inst getBBox] yMin] : [$core yMax]}}]]
     set sram_high [tcl::mathfunc::max {*}[lmap inst $srams {expr {[regexp $sram_b_pattern [$inst getName]] ? [[$inst getBBox] yMax] : [$core yMin]}}]]
+    # Where the SRAMs leave rows beside them, those rows belong to the channels.
+    if {[dict exists $target channels_reach_core_edge]} {
+      set sram_low [$core yMax]
+      set sram_high [$core yMin]
+    }
     set bands [list north $partition_high $sram_low south $sram_high $partition_low]
     foreach {name low high} $bands {
       set area 0.0

@@ -6,6 +6,8 @@ set platform $::env(PLATFORM_DIR)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 source [file join $flow_dir $level settings.tcl]
+# every level but the partition is a top: the base and its single-port configuration
+set is_top [expr {$level ne "ics_canceller"}]
 set sdc_file $::env(LAYOUT_SDC)
 set stage_start [clock milliseconds]
 
@@ -15,7 +17,7 @@ if {![info exists ::env(LAYOUT_HOOKS)] || ![file readable $::env(LAYOUT_HOOKS)]}
 }
 source $::env(LAYOUT_HOOKS)
 
-set sram_views RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_views [expr {$is_top ? [list $sram_master] : {}}]
 set scan_twins {
   sg13g2_dfrbp_1  sg13g2_sdfrbp_1
   sg13g2_dfrbp_2  sg13g2_sdfrbp_2
@@ -40,10 +42,10 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # The platform's technology LEF, not the kit's, because sign-off reads the
 # layout with it and the kit's names its via rules differently.
 proc read_lefs {} {
-  global kit sram_views level results platform
+  global kit sram_views is_top results platform
   read_lef $platform/lef/sg13g2_tech.lef
   read_lef $platform/lef/sg13g2_stdcell.lef
-  if {$level eq "ics_top"} {
+  if {$is_top} {
     foreach view $sram_views {
       read_lef $kit/sg13g2_sram/lef/$view.lef
     }
@@ -59,10 +61,10 @@ set corner_views {
 }
 
 proc corner_libraries {corner} {
-  global kit sram_views level corner_views
+  global kit sram_views is_top corner_views
   lassign [dict get $corner_views $corner] cell_corner sram_corner
   set files [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${cell_corner}.lib]
-  if {$level eq "ics_top"} {
+  if {$is_top} {
     foreach view $sram_views {
       lappend files $kit/sg13g2_sram/lib/${view}_${sram_corner}.lib
     }

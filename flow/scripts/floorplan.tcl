@@ -62,7 +62,7 @@ make_tracks Metal5 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-if {$level eq "ics_top"} {
+if {$is_top} {
   source [file join $flow_dir scripts macro_place.tcl]
 }
 source [file join $flow_dir scripts io_pins.tcl]

@@ -24,7 +24,7 @@ foreach port [get_ports *] {
 
 # Ports never sit over an SRAM row, where the macro blocks the way down to the channel.
 set excluded {}
-if {$level eq "ics_top"} {
+if {$is_top} {
   foreach inst $srams {
     set box [$inst getBBox]
     set span [format "%.2f-%.2f" [expr {double([$box xMin]) / $dbu - 2.0}] [expr {double([$box xMax]) / $dbu + 2.0}]]
@@ -35,7 +35,20 @@ if {$level eq "ics_top"} {
     }
   }
   set die_top [expr {double([$die yMax]) / $dbu}]
-  place_pin -pin_name $centre_pin -layer $pin_layer_vertical -location [list $die_centre $die_top] \
+  # Where an SRAM of the north row spans mid-width, the pin goes to the nearer
+  # end of its halo, since the macro blocks the way down to the channel.
+  set centre_x $die_centre
+  foreach inst $srams {
+    if {![regexp $sram_a_pattern [$inst getName]]} continue
+    set box [$inst getBBox]
+    set west [expr {double([$box xMin]) / $dbu - $sram_halo}]
+    set east [expr {double([$box xMax]) / $dbu + $sram_halo}]
+    if {$centre_x > $west && $centre_x < $east} {
+      set centre_x [expr {$centre_x - $west < $east - $centre_x ? $west : $east}]
+      puts [format "%s at x %.2f, off mid-width by the SRAM %s" $centre_pin $centre_x [$inst getName]]
+    }
+  }
+  place_pin -pin_name $centre_pin -layer $pin_layer_vertical -location [list $centre_x $die_top] \
     -force_to_die_boundary
 }
 

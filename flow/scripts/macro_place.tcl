@@ -34,9 +34,51 @@ foreach inst [$block getInsts] {
   place_macro -macro_name [$inst getName] -location [list $x $partition_bottom] -orientation R0 -exact
   $inst setPlacementStatus FIRM
   lappend partitions $inst
+  set partition_left($path) $x
 }
 if {[llength $partitions] != 4} {
   error "expected four partitions, found [llength $partitions]"
+}
+
+# mean x of a master's pins whose names match, from its abstract
+proc pin_centre {master pattern} {
+  global dbu
+  set sum 0.0
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {![string match $pattern [$mterm getName]]} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    error "[$master getName] has no pin matching $pattern"
+  }
+  return [expr {$sum / $count}]
+}
+
+# x of a path's SRAM: centred in its slice, or with its output pins over the
+# partition pins that take its words where the level names them
+proc sram_left {row path} {
+  global sram_pin_faces partition_left partition sram slice_width sram_width site_width
+  if {![info exists sram_pin_faces]} {
+    return [snap [expr {[slice_left $path] + ($slice_width - $sram_width) / 2.0}] $site_width]
+  }
+  lassign [dict get $sram_pin_faces $row] partition_pins sram_pins
+  set aligned [expr {$partition_left($path) + [pin_centre $partition $partition_pins] - [pin_centre $sram $sram_pins]}]
+  # The SRAM stays inside its slice, out of the edge strips and the next path's rows.
+  set low [slice_left $path]
+  set high [expr {[slice_left $path] + $slice_width - $sram_width}]
+  set x [snap [expr {min(max($aligned, $low), $high)}] $site_width]
+  if {$x < $low - $site_width / 2 || $x > $high + $site_width / 2} {
+    error [format "SRAM %s of path %d at x %.2f leaves its slice" $row $path $x]
+  }
+  puts [format "SRAM %s of path %d at x %.2f (pins aligned at %.2f), its %s over the partition's %s" \
+    $row $path $x $aligned $sram_pins $partition_pins]
+  return $x
 }
 
 # SRAM A along the north core edge, pins down; SRAM B along the south edge, mirrored so its pins face up
@@ -45,11 +87,11 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
   set name [$inst getName]
   if {[regexp $sram_a_pattern $name -> path]} {
-    set x [snap [expr {[slice_left $path] + ($slice_width - $sram_width) / 2.0}] $site_width]
+    set x [sram_left a $path]
     set y [expr {$core_top - $sram_height}]
     place_macro -macro_name $name -location [list $x $y] -orientation $sram_a_orient -exact
   } elseif {[regexp $sram_b_pattern $name -> path]} {
-    set x [snap [expr {[slice_left $path] + ($slice_width - $sram_width) / 2.0}] $site_width]
+    set x [sram_left b $path]
     place_macro -macro_name $name -location [list $x $core_bottom] -orientation $sram_b_orient -exact
   } else {
     error "SRAM $name matches neither row"

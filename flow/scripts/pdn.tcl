@@ -5,7 +5,7 @@ load_stage floorplan
 # supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-if {$level eq "ics_top"} {
+if {$is_top} {
   add_global_connection -net VDD -pin_pattern {^VDD!$} -power
   add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
   add_global_connection -net VSS -pin_pattern {^VSS!$} -ground

@@ -276,7 +276,7 @@ foreach bterm [$block getBTerms] {
 }
 set partitions {}
 set partition_chains {}
-if {$level eq "ics_top"} {
+if {$is_top} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $partition_master} {
       lappend partitions [$inst getName]

@@ -46,8 +46,8 @@ foreach sram [get_cells -hierarchical -filter "ref_name == $sram_master"] {
     incr sram_clock_pins
   }
 }
-if {$sram_clock_pins != 16} {
-  error "expected 16 SRAM clock pins, found $sram_clock_pins"
+if {$sram_clock_pins != 8 * [llength $sram_clock_lead] / 2} {
+  error "expected [expr {8 * [llength $sram_clock_lead] / 2}] SRAM clock pins, found $sram_clock_pins"
 }
 
 # A leaf cluster once joined a register in the north channel with one in the

@@ -1,0 +1,25 @@
+# ics_top_sp layout settings: the base top's, with single-port delay-line SRAMs
+
+source [file join [file dirname [info script]] .. ics_top settings.tcl]
+
+# memories
+set sram_master RM_IHPSG13_1P_512x32_c2_bm_bist
+# Each SRAM's outputs span most of its width, and the partition takes the words
+# near its west side, so the SRAM sits at the west end of its slice and the
+# rows east of it hold its path's logic.
+set sram_pin_faces {
+  a {ref_a_data* A_DOUT*}
+  b {ref_b_data* A_DOUT*}
+}
+
+# floorplan
+# Channels from the top's cells at global placement, counted with the rows
+# beside the SRAMs, at the density that the floorplan check allows. The
+# derivation is in the specification.
+set north_channel 178.0
+set south_channel 132.0
+
+# clock tree
+# One port reads and writes on clk_mac. The reads need the base's lead, and
+# the writes' address, data and enables come from registers beside the SRAM.
+set sram_clock_lead {A_CLK 0.4}
