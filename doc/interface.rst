@@ -12,6 +12,13 @@ observed at those ports and at the partition pins, and the register ring
 that configures the block. The frame, the clocks and the arithmetic are in
 the specification (giraffe-ics: design specification).
 
+The block is built in two memory configurations: the base, whose delay lines
+use two-port SRAMs, and the single-port configuration of level
+``ics_top_sp`` (giraffe-ics: design specification, Single-port
+configuration (release 2.1)). Both behave alike at every port of the block
+and at every partition pin, cycle for cycle. Everything below holds for both,
+and the few places where the inside of the delay line differs say so.
+
 Times are given in edges. "The edge of slot s" is the clk_mac edge that
 starts slot s of the 16-cycle frame, and conv cycle c is the clk_conv cycle
 that starts at the c-th clk_conv edge after a functional reset, counted from
@@ -391,7 +398,12 @@ The top's decimator output register is the rx register. It loads rx(n) at the
 slot-0 edge of frame n and raises ``rx_valid`` for bb_cycle 0 of that frame.
 ``rx_valid`` stays low until the path's receive pipeline holds data. The
 partition loads e(n) into ``res_data`` at the slot-8 edge of frame n + 1, and
-the top writes it into the delay line at the slot-12 edge of that frame.
+the top writes it into the delay line at the slot-12 edge of that frame. In
+the single-port configuration the top takes ``res_data`` and ``res_valid``
+into a write register on clk_mac at the slot-9 edge and writes the word at
+the slot-11 edge when D + F + S is odd and at the slot-12 edge when it is
+even, with S = min(FAR_TAPS, 16) - 1 and the D and F that the delay line
+copied at the slot-5 edge of that frame (see Delay-line reads).
 ``fwd_data`` carries u(n) from the slot-8 edge of frame n. Each data word is
 held until the next load, and each valid bit is high for one clk_bb cycle a
 frame.
@@ -424,7 +436,8 @@ n - 1), with S = min(FAR_TAPS, 16) - 1 and m(j) = n - D - F - j.
      - n - D
      - slot -4 when F + S is odd, otherwise slot -3
 
-No SRAM gets two reads in one cycle. A word whose index is even is in SRAM A
+No SRAM gets two reads in one cycle, and in the single-port configuration no
+SRAM is read at the edge that writes it. A word whose index is even is in SRAM A
 and an odd one in SRAM B, at address (index / 2) mod 512. ``ref_parity[0]``
 is the parity of n - D and ``ref_parity[1]`` that of n - D - F, where 1 means
 SRAM B. The top presents them for read frame n from slot 7 of frame n - 1 to
@@ -802,9 +815,21 @@ port, and its outcome.
        is written through port A at the slot-12 edge of frame n - 1, and the
        forward read for frame n clocks the same word from port B at the
        slot-13 or slot-14 edge of that frame. The write comes first, one or
-       two clk_mac periods ahead. With D >= 3 the word was written at least
+       two clk_mac periods ahead. In the single-port configuration e(n - 2)
+       is written at the slot-11 edge of frame n - 1 when F + S is odd and
+       at the slot-12 edge when it is even, and the forward read clocks it
+       at the slot-13 or slot-14 edge, two edges later in both cases, and
+       returns the new word. With D >= 3 the word was written at least
        one frame earlier. The oldest far word read is never the one being
        overwritten, because D + F + T + 2 <= 1,023.
+   * - single-port write and a read of the same SRAM at one edge
+     - Never issued. The reads clocked at the slot-11 and slot-12 edges are
+       the low words m(S) and m(S - 1) of the next read frame, and the
+       write takes the edge whose read goes to the other SRAM: slot 11 when
+       D + F + S is odd, slot 12 when it is even. Both use the D and F of the
+       slot-5 copy, so a change of parity by an apply moves the write and
+       those reads together. The edges of both SRAMs are listed in
+       giraffe-ics: single-port delay-line access table.
    * - two reads of one SRAM in one cycle
      - Never issued. The read schedule gives each SRAM at most one read a
        cycle.

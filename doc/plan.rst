@@ -319,9 +319,11 @@ Delay line
 The delay line of each path holds 1,024 complex samples in two SRAMs (SRAM A
 even indexes, SRAM B odd indexes, address = index / 2 mod 512). A word holds
 I in bits 31 to 16 and Q in bits 15 to 0. The residual e(n) is written at
-index n on clk_bb. Reads are on clk_mac: in the reads for frame n the
-forward word (index n - D) and the far words (index n - D - F - k for
-k = 0 to T + UD - 1) are read, at most one read per SRAM in a cycle.
+index n on clk_bb, or on clk_mac in the single-port configuration (see
+Single-port configuration (release 2.1)). Reads are on clk_mac: in the
+reads for frame n the forward word (index n - D) and the far words (index
+n - D - F - k for k = 0 to T + UD - 1) are read, at most one read per SRAM
+in a cycle.
 
 After a functional reset the write index restarts at 0 and the delay line
 counts the samples written, saturating at 1,024. A read of an index that was
@@ -839,3 +841,118 @@ Every other target that release 1.2 meets holds:
 
 If the partition's cells shrink, its outline shrinks with them to stay at
 58%, and the top's floorplan follows, as in Floorplan and outline.
+
+Single-port configuration (release 2.1)
+=======================================
+
+Release 2.1 builds one design in two memory configurations. The base is the
+delay line described above, with two-port SRAMs written on clk_bb, and it
+stays the default. The single-port configuration is a build option for a
+smaller die. The define ``ICS_SINGLE_PORT`` selects it, and the level
+``ics_top_sp`` builds it with the same top module ``ics_top`` and the same
+partition. Each delay-line SRAM is then a single-port
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` (416.64 by 191.34 um, 79,720 um2) behind
+the wrapper ``sram_sp_512x32``, where the base places a two-port
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 by 219.77 um, 150,650 um2). The
+eight macros take 0.64 mm2 instead of 1.21 mm2.
+
+Both configurations behave alike at every port and partition pin, cycle for
+cycle (giraffe-ics: block interface). Storage, addressing and the read
+schedule are the base's, and every read is issued in the same slot and
+registered beside its SRAM as before, so ``ref_a_data``, ``ref_b_data`` and
+``ref_parity`` are the same. Only the write changes. A single-port SRAM reads
+or writes at one edge, never both, so the write must take an edge at which
+its SRAM has no read. The read enable is never high in a write cycle, so the
+macro's write-through is not used.
+
+Write on clk_mac
+----------------
+
+The partition holds e(n) on ``res_data`` from the slot-8 edge of frame
+n + 1, with ``res_valid`` high in bb_cycle 2. The top takes both into a write
+register on clk_mac at the slot-9 edge of that frame. This is a related
+crossing from clk_bb, and timing checks it from the slot-8 edge to the
+slot-9 edge, one clk_mac period, whatever slot the RTL captures in, because
+no multicycle path is set between ratios. A later capture would buy no time
+and would only leave fewer edges to write in, so we capture at the first
+edge.
+
+The SRAM clocks the write at the slot-11 edge when D + F + S is odd and at
+the slot-12 edge when it is even, with S = min(FAR_TAPS, 16) - 1. D and F
+are the copy that the delay line takes at the slot-5 edge of the frame for
+the reads of the next read frame. The reads clocked at those two edges are
+the low words m(S) and m(S - 1) of that next read frame, issued in slots 10
+and 11. Their indexes differ from n by D + F + S and D + F + S - 1, so
+exactly one of them is on the other SRAM, and the write takes that edge.
+Because the write and these reads use the same copy, an apply that changes
+the parity moves both together.
+
+For example, at FAR_TAPS 16 with D = 2 and F = 30, D + F + S = 47 is odd. In
+frame 102 the write of e(101) goes to SRAM B at the slot-11 edge, where only
+SRAM A is read. The slot-12 edge reads SRAM B, and the slot-13 edge clocks
+the forward read of e(101) from SRAM B for frame 103.
+
+At D = 2 the forward read of frame n + 2 takes e(n) in the frame in which it
+is written. It is issued in slot 12 when F + S is odd and in slot 13 when it
+is even, and clocked one edge later. With D even, D + F + S and F + S have
+the same parity, so the read always comes two edges after the write and
+returns the new word. In the example above a capture at the slot-11 edge
+would have left only the slot-12 edge, which reads SRAM B, or the slot-13
+edge and later, at or after the forward read of the same word.
+
+==================  ====  =======  ==================================================
+register            bits  clock    loads
+==================  ====  =======  ==================================================
+``write_word``      32    clk_mac  ``res_data``, the slot-9 edge (gated)
+``write_pending``   1     clk_mac  ``res_valid``, the slot-9 edge (gated)
+``write_a``,        1, 1  clk_mac  every edge, high in the slot before the write edge,
+``write_b``                        for the SRAM of the write index's parity
+``write_index``     10    clk_mac  the write edge, plus one
+==================  ====  =======  ==================================================
+
+The SRAM takes the write index as its address (index / 2), ``write_word`` as
+its data and the enable of its own ``write_a`` or ``write_b``. The enable
+registers sit beside their SRAMs. Because every frame from frame 1 on writes
+exactly one word, the write index keeps the parity of n, which is what the
+choice of edge assumes.
+
+A functional reset clears the write register, ``write_pending``, both
+enables and the write index. No stale word is written after a reset, the
+write index restarts at 0, and unwritten words read as zero, as in the base.
+
+SRAM occupancy
+--------------
+
+The reads of a frame do not split evenly between the two SRAMs, and several
+slots read both. In the forward slot the forward word and a low word of the
+next read frame read both SRAMs, at every FAR_TAPS. Slot 8 reads both SRAMs from FAR_TAPS 15 on and slot 9
+from 16, where the low words of two read frames meet. At FAR_TAPS 24 a
+frame issues 18 low, 10 high and 1 forward word, 29 reads, and the fuller
+SRAM has 15 of them.
+
+Which SRAM has a free edge depends on the parities of D + F + S and of
+F + S, not on D + F alone. D = 2 with F = 31 and D = 3 with F = 30 have the
+same parity of D + F, but at FAR_TAPS 16 the first reads the forward word at
+the slot-14 edge from the SRAM that the frame writes, and the second at the
+slot-13 edge from the other SRAM.
+
+=========  ========================  ============================  ==============================
+FAR_TAPS   reads a frame             edges without a read,         edges left free in the
+           (low, high, forward)      per SRAM and frame            written SRAM
+=========  ========================  ============================  ==============================
+8          10, 0, 1                  9 to 12                       8 to 11
+16         18, 0, 1                  5 to 8                        4 to 7
+24         18, 10, 1                 1 or 2                        0 or 1
+=========  ========================  ============================  ==============================
+
+At FAR_TAPS 24 with an even D, D = 2 among them, the forward word lies in
+the SRAM that the frame writes, and that SRAM uses all 16 edges of the
+frame. The access of both SRAMs at every edge, by the two parities, at
+FAR_TAPS 8, 16 and 24 with D = 2 shown apart, and the free edges at every
+FAR_TAPS from 8 to 24 are in giraffe-ics: single-port delay-line access
+table. A model of the read schedule and the write rule generates it, and
+its sweep over FAR_TAPS 8 to 24, D from 2 to 40, F from 30 to 200 and the
+frames after every change of parity finds no write at a read edge, no word
+written twice or never, and no read before its write. The delay line's unit
+testbench observes the same counts at the SRAM pins at FAR_TAPS 8, 16 and
+24.
