@@ -170,6 +170,34 @@ proc new_cell {master name x y} {
   return $inst
 }
 
+# The latch's clock: the launching register's clock pin net, or, where an
+# inverter already drives the library's fanout limit on it (the falling-edge
+# ring registers), a copy of that inverter beside the latch. The tree builder
+# buffers the nets of roots and gates but leaves a net behind an inverter as
+# synthesis made it.
+set lockup_fanout_limit 8
+proc lockup_clock {net name x y} {
+  global block lockup_fanout_limit
+  set sinks 0
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr sinks
+    }
+  }
+  if {$sinks < $lockup_fanout_limit || $driver eq {} || ![string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+    return $net
+  }
+  set copy [new_cell [$driver getMaster] ${name}_clock $x $y]
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set output [odb::dbNet_create $block ${name}_clock]
+  [$copy findITerm Y] connect $output
+  puts "scan stitch: $name clocked by a copy of [$driver getName], whose net has $sinks sinks"
+  return $output
+}
+
 # A latch on the launching register's clock pin net, open while that pin is low,
 # so that the next register, on another tree, captures on its own edge.
 set latch_count 0
@@ -183,7 +211,7 @@ proc lockup_latch {source input_net} {
   [$tie findITerm L_HI] connect $tie_net
   [$latch findITerm RESET_B] connect $tie_net
   [$latch findITerm D] connect $input_net
-  [$latch findITerm GATE_N] connect [[$source findITerm CLK] getNet]
+  [$latch findITerm GATE_N] connect [lockup_clock [[$source findITerm CLK] getNet] $name $x $y]
   set output [odb::dbNet_create $block ${name}_q]
   [$latch findITerm Q] connect $output
   incr latch_count
