@@ -141,7 +141,12 @@ early-top-sp: $(BUILD)/ics_top_sp/synth.v
 # verdict; then the project's own checks beside the sign-off command. With
 # SIGNOFF_RECORD=--record the runs also write their figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
-signoff: signoff-canceller signoff-top signoff-top-sp project-checks scan-check-routed bench-far-taps antenna-check
+signoff: signoff-layouts signoff-canceller signoff-top signoff-top-sp project-checks scan-check-routed bench-far-taps antenna-check
+# The partition first, then both tops side by side, each stage on its own threads.
+SIGNOFF_LAYOUT_JOBS ?= 2
+signoff-layouts:
+	$(MAKE) --no-print-directory -j $(SIGNOFF_LAYOUT_JOBS) gds-ics_canceller abstract-ics_canceller gds-ics_top gds-ics_top_sp
+.PHONY: signoff-layouts
 signoff-canceller: gds-ics_canceller abstract-ics_canceller
 	$(SIGNOFF_RUN) signoff/ics_canceller.toml -j 8 $(SIGNOFF_RECORD)
 signoff-top: signoff-canceller gds-ics_top
