@@ -956,3 +956,56 @@ frames after every change of parity finds no write at a read edge, no word
 written twice or never, and no read before its write. The delay line's unit
 testbench observes the same counts at the SRAM pins at FAR_TAPS 8, 16 and
 24.
+
+Floorplan of the single-port configuration
+------------------------------------------
+
+The slices, the partitions with their 29.76 um gaps, the edge strips and the
+pin sides are the base's, so the die keeps the base's width of 3,217.44 um
+and only loses height. Each SRAM stays on its core edge with its pins facing
+the partition (SRAM A north in R0, SRAM B south in MX). The single-port
+macro's outputs span 10.8 to 405.9 um of its width, and the partition takes
+its words on ``ref_a_data`` and ``ref_b_data`` between 147 and 206 um from
+its west edge. The floorplan reads both from the abstracts and puts the
+centre of each SRAM's ``A_DOUT`` pins over the centre of those partition
+pins, kept within the slice. That centre would lie 19 um west of the slice,
+in the edge strip or the neighbouring path's rows, so every SRAM sits at the
+west end of its slice and its outputs still cover the partition's pins. The
+rows east of each SRAM, 325 um of the slice outside the halos, hold that
+path's top logic.
+
+The outline check allows a die from 1.8 to 2.2 times as wide as it is tall,
+which puts the height between 1,462.5 and 1,787.5 um, and the die area is at
+most 4.80 mm2, so the height is at most 1,491.9 um. The height is two SRAM
+rows of 191.34 um, the partition's 759.78 um and both channels, so the
+channels together must come to between about 297 and 327 um once the core
+margins and the row grid are counted.
+
+The first layout of this configuration (run 050), with channels of 178 um
+north and 132 um south, placed 454,770 um2 of the top's cells in the north
+band and 355,425 um2 in the south one (scan flops, repair buffers and spare
+cells included), with the bands counted from the partition to the core edge
+so that the rows beside the SRAMs count. Those rows give 279,546 um2 in each
+band, and the channels give about 2,840 um2 of rows per um of height outside
+the halos. At the floorplan check's 70% the north channel needs 131 um and
+the south one 83 um, 214 um together. That is less than the outline's lower
+bound, so the outline ratio sets the height, not the cells. We keep 178 and
+132 um, which share the room above those needs about equally and put both
+bands near the same density at placement (57.3% and 54.8%), leaving the
+clock tree and hold buffers room under 70%.
+
+========================  ====================  =========================
+figure                    base (release 2.0)    single-port (release 2.1)
+========================  ====================  =========================
+SRAM rows                 2 x 219.77 um         2 x 191.34 um
+channels, north / south   220 / 172 um          178 / 132 um (180.84 /
+                                                132 on the row grid)
+core                      3,197.28 x 1,591.38   3,197.28 x 1,455.30 um
+die                       3,217.44 x 1,614.06   3,217.44 x 1,477.98 um
+die area                  5.19 mm2              4.755 mm2
+aspect                    1.99 to 1             2.18 to 1
+========================  ====================  =========================
+
+The clk_mac pin stays at mid-width on the north edge unless an SRAM spans
+that point, as SRAM A of path 2 does here. The pin then moves to the nearer
+end of that SRAM's halo, 10.3 um west of mid-width.
