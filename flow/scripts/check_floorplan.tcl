@@ -465,7 +465,7 @@ if {[catch {
         if {[[$inst findITerm SCD] getNet] eq [[$inst findITerm Q] getNet]} {
           lappend unstitched [$inst getName]
         }
-      } elseif {$master_name eq "sg13g2_dllrq_1"} {
+      } elseif {$master_name in {sg13g2_dllrq_1 sg13g2_dlhrq_1}} {
         incr latches
         set reset [[$inst findITerm RESET_B] getNet]
         set tied 0
@@ -476,7 +476,8 @@ if {[catch {
             }
           }
         }
-        if {!$tied || [[$inst findITerm GATE_N] getNet] eq "NULL" || [[$inst findITerm Q] getNet] eq "NULL"} {
+        set gate [$inst findITerm [expr {$master_name eq "sg13g2_dllrq_1" ? "GATE_N" : "GATE"}]]
+        if {!$tied || [$gate getNet] eq "NULL" || [[$inst findITerm Q] getNet] eq "NULL"} {
           lappend loose_latches [$inst getName]
         }
       }

@@ -170,48 +170,42 @@ proc new_cell {master name x y} {
   return $inst
 }
 
-# The latch's clock: the launching register's clock pin net, or, where an
-# inverter already drives the library's fanout limit on it (the falling-edge
-# ring registers), a copy of that inverter beside the latch. The tree builder
-# buffers the nets of roots and gates but leaves a net behind an inverter as
-# synthesis made it.
+# A latch open while the launching register's clock pin is low, so that the
+# next register, on another tree, captures on its own edge. It hangs on that
+# pin's net, unless an inverter already drives the library's fanout limit
+# there (the falling-edge ring registers): the tree builder leaves a net
+# behind an inverter as synthesis made it, so the latch then takes the
+# inverter's input with the opposite gate polarity.
 set lockup_fanout_limit 8
-proc lockup_clock {net name x y} {
-  global block lockup_fanout_limit
+set lockup_high_master [$db findMaster sg13g2_dlhrq_1]
+set latch_count 0
+proc lockup_latch {source input_net} {
+  global block lockup_master lockup_high_master tie_master latch_count lockup_fanout_limit
+  lassign [centre $source] x y
+  set name scan_lockup_$latch_count
+  set clock [[$source findITerm CLK] getNet]
   set sinks 0
   set driver {}
-  foreach iterm [$net getITerms] {
+  foreach iterm [$clock getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     } else {
       incr sinks
     }
   }
-  if {$sinks < $lockup_fanout_limit || $driver eq {} || ![string match sg13g2_inv_* [[$driver getMaster] getName]]} {
-    return $net
+  if {$sinks >= $lockup_fanout_limit && $driver ne {} && [string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+    set latch [new_cell $lockup_high_master $name $x $y]
+    [$latch findITerm GATE] connect [[$driver findITerm A] getNet]
+    puts "scan stitch: $name opens on the input of [$driver getName], whose net has $sinks sinks"
+  } else {
+    set latch [new_cell $lockup_master $name $x $y]
+    [$latch findITerm GATE_N] connect $clock
   }
-  set copy [new_cell [$driver getMaster] ${name}_clock $x $y]
-  [$copy findITerm A] connect [[$driver findITerm A] getNet]
-  set output [odb::dbNet_create $block ${name}_clock]
-  [$copy findITerm Y] connect $output
-  puts "scan stitch: $name clocked by a copy of [$driver getName], whose net has $sinks sinks"
-  return $output
-}
-
-# A latch on the launching register's clock pin net, open while that pin is low,
-# so that the next register, on another tree, captures on its own edge.
-set latch_count 0
-proc lockup_latch {source input_net} {
-  global block lockup_master tie_master latch_count
-  lassign [centre $source] x y
-  set name scan_lockup_$latch_count
-  set latch [new_cell $lockup_master $name $x $y]
   set tie [new_cell $tie_master ${name}_tie $x $y]
   set tie_net [odb::dbNet_create $block ${name}_reset_n]
   [$tie findITerm L_HI] connect $tie_net
   [$latch findITerm RESET_B] connect $tie_net
   [$latch findITerm D] connect $input_net
-  [$latch findITerm GATE_N] connect [lockup_clock [[$source findITerm CLK] getNet] $name $x $y]
   set output [odb::dbNet_create $block ${name}_q]
   [$latch findITerm Q] connect $output
   incr latch_count
