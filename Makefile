@@ -8,7 +8,7 @@ include tools/tools.mk
 
 BUILD := build
 # the release that this tree builds, named in the hand-off manifest
-RELEASE := 2.0
+RELEASE := 2.1
 FILE_LIST := rtl/files.f
 RTL_FILES := $(filter-out +% -%,$(shell sed -e 's|//.*||' -e 's|#.*||' $(FILE_LIST) 2>/dev/null))
 # the single-port configuration of the top: the base's files, its SRAM wrapper and a define
@@ -121,6 +121,14 @@ bench-far-taps:
 	done; exit $$status
 .PHONY: bench-far-taps
 
+# the same on sized copies of the single-port configuration
+bench-far-taps-sp:
+	status=0; for taps in 8 24; do \
+	  SIM_BENCH_COMMAND="$(SIM_BENCH_PREFIX_SP)" FILE_LIST=$(FILE_LIST_SP) DESIGN_JSON=designs/ics_top_sp.json \
+	    tests/far_taps/run_variant.sh $$taps $(BUILD)/far_taps_sp/$$taps || status=1; \
+	done; exit $$status
+.PHONY: bench-far-taps-sp
+
 # Each partial run gets its own folder, since a run empties its folder first.
 bench-signoff:
 	$(SIGNOFF_RUN) signoff/ics_top.toml -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ics_top.function
@@ -141,7 +149,7 @@ early-top-sp: $(BUILD)/ics_top_sp/synth.v
 # verdict; then the project's own checks beside the sign-off command. With
 # SIGNOFF_RECORD=--record the runs also write their figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
-signoff: signoff-layouts signoff-canceller signoff-top signoff-top-sp project-checks scan-check-routed bench-far-taps antenna-check
+signoff: signoff-layouts signoff-canceller signoff-top signoff-top-sp project-checks scan-check-routed bench-far-taps bench-far-taps-sp antenna-check
 # The partition first, then both tops side by side, each stage on its own threads.
 SIGNOFF_LAYOUT_JOBS ?= 2
 signoff-layouts:
@@ -157,7 +165,7 @@ signoff-top-sp: signoff-canceller signoff-top gds-ics_top_sp
 antenna-check: gds-ics_canceller gds-ics_top gds-ics_top_sp
 .PHONY: signoff signoff-canceller signoff-top signoff-top-sp
 
-# the shift simulation on the routed netlists of both levels
+# the shift simulation on the routed netlists of every level
 scan-check-routed:
 	$(MAKE) --no-print-directory scan-check SCAN_STAGE=final
 .PHONY: scan-check-routed

@@ -966,13 +966,15 @@ and only loses height. Each SRAM stays on its core edge with its pins facing
 the partition (SRAM A north in R0, SRAM B south in MX). The single-port
 macro's outputs span 10.8 to 405.9 um of its width, and the partition takes
 its words on ``ref_a_data`` and ``ref_b_data`` between 147 and 206 um from
-its west edge. The floorplan reads both from the abstracts and puts the
-centre of each SRAM's ``A_DOUT`` pins over the centre of those partition
-pins, kept within the slice. That centre would lie 19 um west of the slice,
-in the edge strip or the neighbouring path's rows, so every SRAM sits at the
-west end of its slice and its outputs still cover the partition's pins. The
-rows east of each SRAM, 325 um of the slice outside the halos, hold that
-path's top logic.
+its west edge. The floorplan reads both spans from the abstracts and places
+each SRAM as near the middle of its slice as keeps those partition pins
+under its ``A_DOUT`` pins. That puts SRAM A 160.3 um and SRAM B 150.7 um east
+of the slice's west edge, with rows of about 150 um west and 175 um east of
+it outside the halos, so each path's wires between the north and south
+bands use both gaps of its slice. With every SRAM at the west end of its
+slice, each path's cells sat east of it, and the gap between partitions 1
+and 2 took paths 1 and 2 together with the clock roots, where global routing
+overflowed (runs 050 and 051).
 
 The outline check allows a die from 1.8 to 2.2 times as wide as it is tall,
 which puts the height between 1,462.5 and 1,787.5 um, and the die area is at
@@ -1006,6 +1008,6 @@ die area                  5.19 mm2              4.755 mm2
 aspect                    1.99 to 1             2.18 to 1
 ========================  ====================  =========================
 
-The clk_mac pin stays at mid-width on the north edge unless an SRAM spans
-that point, as SRAM A of path 2 does here. The pin then moves to the nearer
-end of that SRAM's halo, 10.3 um west of mid-width.
+The clk_mac pin stays at mid-width on the north edge. Were an SRAM of the
+north row to span that point, the pin would move to the nearer end of its
+halo.

@@ -26,8 +26,9 @@ read_spef $results/abstract.$corner.spef
 
 # block outline, pins and obstructions, once
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $results/$design.lef
+  write_abstract_lef -bloat_occupied_layers $results/$level.lef
 }
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $results/${design}_$corner.lib
+# views carry the level's name; their cell is the module
+write_timing_model -library_name ${level}_$corner -cell_name $design $results/${level}_$corner.lib
 report_clock_latency -digits 3 > $results/abstract.$corner.latency.rpt

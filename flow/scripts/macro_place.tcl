@@ -40,44 +40,54 @@ if {[llength $partitions] != 4} {
   error "expected four partitions, found [llength $partitions]"
 }
 
-# mean x of a master's pins whose names match, from its abstract
-proc pin_centre {master pattern} {
+# x range of a master's pins whose names match, from its abstract
+proc pin_span {master pattern} {
   global dbu
-  set sum 0.0
-  set count 0
+  set low {}
+  set high {}
   foreach mterm [$master getMTerms] {
     if {![string match $pattern [$mterm getName]]} continue
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
-        set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        incr count
+        set left [expr {double([$box xMin]) / $dbu}]
+        set right [expr {double([$box xMax]) / $dbu}]
+        set low [expr {$low eq {} ? $left : min($low, $left)}]
+        set high [expr {$high eq {} ? $right : max($high, $right)}]
       }
     }
   }
-  if {$count == 0} {
+  if {$low eq {}} {
     error "[$master getName] has no pin matching $pattern"
   }
-  return [expr {$sum / $count}]
+  return [list $low $high]
 }
 
-# x of a path's SRAM: centred in its slice, or with its output pins over the
-# partition pins that take its words where the level names them
+# x of a path's SRAM: centred in its slice, or, where the level names the
+# pins, as near the middle of the slice as keeps the partition pins that take
+# its words within the span of its output pins. With every SRAM at the west
+# end of its slice, each path's cells sat east of it, next to the gap to the
+# next partition, and the gap between partitions 1 and 2 took paths 1 and 2
+# and the clock roots: global routing overflowed there (runs 050 and 051).
 proc sram_left {row path} {
   global sram_pin_faces partition_left partition sram slice_width sram_width site_width
+  set middle [expr {[slice_left $path] + ($slice_width - $sram_width) / 2.0}]
   if {![info exists sram_pin_faces]} {
-    return [snap [expr {[slice_left $path] + ($slice_width - $sram_width) / 2.0}] $site_width]
+    return [snap $middle $site_width]
   }
   lassign [dict get $sram_pin_faces $row] partition_pins sram_pins
-  set aligned [expr {$partition_left($path) + [pin_centre $partition $partition_pins] - [pin_centre $sram $sram_pins]}]
-  # The SRAM stays inside its slice, out of the edge strips and the next path's rows.
-  set low [slice_left $path]
-  set high [expr {[slice_left $path] + $slice_width - $sram_width}]
-  set x [snap [expr {min(max($aligned, $low), $high)}] $site_width]
-  if {$x < $low - $site_width / 2 || $x > $high + $site_width / 2} {
-    error [format "SRAM %s of path %d at x %.2f leaves its slice" $row $path $x]
+  lassign [pin_span $partition $partition_pins] partition_low partition_high
+  lassign [pin_span $sram $sram_pins] sram_low sram_high
+  set low [expr {max([slice_left $path], $partition_left($path) + $partition_high - $sram_high)}]
+  set high [expr {min([slice_left $path] + $slice_width - $sram_width, $partition_left($path) + $partition_low - $sram_low)}]
+  if {$low > $high} {
+    error [format "SRAM %s of path %d: no place in its slice where its %s span the partition's %s" $row $path $sram_pins $partition_pins]
   }
-  puts [format "SRAM %s of path %d at x %.2f (pins aligned at %.2f), its %s over the partition's %s" \
-    $row $path $x $aligned $sram_pins $partition_pins]
+  set x [expr {floor(min(max($middle, $low), $high) / $site_width) * $site_width}]
+  if {$x < $low} {
+    set x [expr {ceil($low / $site_width) * $site_width}]
+  }
+  puts [format "SRAM %s of path %d at x %.2f (%.2f to %.2f keeps the partition's %s under its %s)" \
+    $row $path $x $low $high $partition_pins $sram_pins]
   return $x
 }
 
