@@ -5,6 +5,7 @@ POWER_ROOT ?= $(BUILD)/power
 POWER_SESSION ?= openroad
 POWER_SPEF_ics_canceller ?=
 POWER_SPEF_ics_top ?=
+POWER_SPEF_ics_top_sp ?=
 power_clocks = $(if $(filter $(POWER_STAGE),$(layout_stages)),ideal,propagated)
 power_name = $(POWER_STAGE)$(if $(POWER_SPEF_$(1)),.spef)
 power_dir = $(POWER_ROOT)/$(1)/$(call power_name,$(1))
@@ -35,16 +36,12 @@ define power_report
 	@test -s $(call power_dir,$(1))/power.rpt || { echo "FAIL power $(1): no report from the session"; exit 1; }
 endef
 
-power-ics_canceller:
-	$(call power_report,ics_canceller)
+power_levels := ics_canceller ics_top ics_top_sp
 
-power-ics_top:
-	$(call power_report,ics_top)
+$(addprefix power-,$(power_levels)): power-%:
+	$(call power_report,$*)
 
-power-placed-ics_canceller:
-	$(MAKE) --no-print-directory power-ics_canceller POWER_STAGE=place_detail
+$(addprefix power-placed-,$(power_levels)): power-placed-%:
+	$(MAKE) --no-print-directory power-$* POWER_STAGE=place_detail
 
-power-placed-ics_top:
-	$(MAKE) --no-print-directory power-ics_top POWER_STAGE=place_detail
-
-.PHONY: power-ics_canceller power-ics_top power-placed-ics_canceller power-placed-ics_top
+.PHONY: $(addprefix power-,$(power_levels)) $(addprefix power-placed-,$(power_levels))

@@ -8,18 +8,26 @@ CHECKS_EXPORT_SUFFIX ?=
 STA ?= sta
 CHECKS_THREADS ?= 4
 
-# all four; make -k runs every one past a failure
+# Both tops are checked: the base and its single-port configuration. Both
+# are the module ics_top, with the delay lines in different SRAMs.
+check_tops := ics_top ics_top_sp
+check_sram_macro_ics_top := $(SRAM_MACRO)
+check_sram_macro_ics_top_sp := $(SRAM_MACRO_SP)
+
+# all four on both tops; make -k runs every one past a failure
 project-checks: flat-timing clock-spread four-state outline-check
 .PHONY: project-checks
 
 # The session picks each level's netlist and SPEF itself: the routed ones
 # once the top is routed, else the placed netlists, and says which.
-flat_stage = $(if $(wildcard $(CHECKS_LAYOUT_ROOT)/ics_top/layout/final.def),routed,placed)
+flat_stage = $(if $(wildcard $(CHECKS_LAYOUT_ROOT)/$(1)/layout/final.def),routed,placed)
 flat_corners := slow fast
-flat_liberty_slow := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(KIT_REF)/sg13g2_sram/lib/$(SRAM_MACRO)_slow_1p08V_125C.lib
-flat_liberty_fast := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(KIT_REF)/sg13g2_sram/lib/$(SRAM_MACRO)_fast_1p32V_m55C.lib
+flat_cell_liberty_slow := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+flat_cell_liberty_fast := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+flat_sram_corner_slow := slow_1p08V_125C
+flat_sram_corner_fast := fast_1p32V_m55C
+# Liberty of one top at one corner. Arguments: level, corner.
+flat_liberty = $(flat_cell_liberty_$(2)) $(KIT_REF)/sg13g2_sram/lib/$(check_sram_macro_$(1))_$(flat_sram_corner_$(2)).lib
 flat_spef_corner_slow := slow_1p08V_125C
 flat_spef_corner_fast := fast_1p32V_m40C
 flat_sdc_func := constraints/ics_top.sdc
@@ -28,26 +36,28 @@ flat_sdc_capture := constraints/ics_top_capture.sdc
 flat_modes := func shift capture
 flat_test_modes := shift capture
 
-# Environment of one sta session. Arguments: mode, corner, report.
-flat_env = FLAT_BUILD=$(BUILD) FLAT_LAYOUT_ROOT=$(CHECKS_LAYOUT_ROOT) FLAT_EXPORT_SUFFIX=$(CHECKS_EXPORT_SUFFIX) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(flat_sdc_$(1)) \
-  FLAT_LIBERTY="$(flat_liberty_$(2))" FLAT_SPEF_CORNER=$(flat_spef_corner_$(2)) FLAT_REPORT=$(3)
+# Environment of one sta session. Arguments: level, mode, corner, report.
+flat_env = FLAT_BUILD=$(BUILD) FLAT_LAYOUT_ROOT=$(CHECKS_LAYOUT_ROOT) FLAT_EXPORT_SUFFIX=$(CHECKS_EXPORT_SUFFIX) \
+  FLAT_LEVEL=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(flat_sdc_$(2)) \
+  FLAT_LIBERTY="$(call flat_liberty,$(1),$(3))" FLAT_SPEF_CORNER=$(flat_spef_corner_$(3)) FLAT_REPORT=$(4)
 
 # One sta session. It passes on exit code 0 with no FAIL line, a PASS line
-# for each word given and a note line for each note word given.
-# Arguments: check, script, mode, corner, words, note words.
+# for each word given and a note line for each note word given. Its log and
+# report are named by check, level, mode and corner.
+# Arguments: check, script, level, mode, corner, words, note words.
 define flat_session
-rm -f $(CHECKS_DIR)/$(1).$(3).$(4).rpt; \
+rm -f $(CHECKS_DIR)/$(1).$(3).$(4).$(5).rpt; \
 passed=1; \
-log=$(CHECKS_DIR)/$(1).$(3).$(4).log; \
-env $(call flat_env,$(3),$(4),$(CHECKS_DIR)/$(1).$(3).$(4).rpt) \
+log=$(CHECKS_DIR)/$(1).$(3).$(4).$(5).log; \
+env $(call flat_env,$(3),$(4),$(5),$(CHECKS_DIR)/$(1).$(3).$(4).$(5).rpt) \
   $(STA) -no_splash -no_init -threads $(CHECKS_THREADS) -exit scripts/$(2) > $$log 2>&1 || passed=0; \
-grep -E '^(PASS|FAIL|note:)' $$log || echo "FAIL $(subst _,-,$(1)): $(3) $(4) printed no result"; \
+grep -E '^(PASS|FAIL|note:)' $$log || echo "FAIL $(subst _,-,$(1)) $(3): $(4) $(5) printed no result"; \
 ! grep -q '^FAIL' $$log || passed=0; \
-for word in $(5); do \
-  grep -q "^PASS.* $$word " $$log || { grep -q "^FAIL.* $$word " $$log || echo "FAIL $(subst _,-,$(1)): $(3) $(4) printed no $$word result"; passed=0; }; \
-done; \
 for word in $(6); do \
-  grep -q "^note: .* $$word " $$log || { echo "FAIL $(subst _,-,$(1)): $(3) $(4) printed no $$word note"; passed=0; }; \
+  grep -q "^PASS.* $$word " $$log || { grep -q "^FAIL.* $$word " $$log || echo "FAIL $(subst _,-,$(1)) $(3): $(4) $(5) printed no $$word result"; passed=0; }; \
+done; \
+for word in $(7); do \
+  grep -q "^note: .* $$word " $$log || { echo "FAIL $(subst _,-,$(1)) $(3): $(4) $(5) printed no $$word note"; passed=0; }; \
 done; \
 [ $$passed = 1 ] || failed=$$((failed + 1));
 endef
@@ -55,100 +65,140 @@ endef
 # flat timing, every mode at both corners; capture also reports the scan_en tree
 flat_timing_notes_capture := scan_en:
 
-flat-timing:
+flat-timing: $(addprefix flat-timing-,$(check_tops))
+
+$(addprefix flat-timing-,$(check_tops)): flat-timing-%:
 	@mkdir -p $(CHECKS_DIR)
 	@failed=0; \
-	$(foreach mode,$(flat_modes),$(foreach corner,$(flat_corners),$(call flat_session,flat_timing,flat_timing.tcl,$(mode),$(corner),setup hold,$(flat_timing_notes_$(mode))))) \
-	echo "flat-timing: $(flat_stage) netlists, $$failed of $(words $(foreach mode,$(flat_modes),$(flat_corners))) mode and corner runs failed"; \
+	$(foreach mode,$(flat_modes),$(foreach corner,$(flat_corners),$(call flat_session,flat_timing,flat_timing.tcl,$*,$(mode),$(corner),setup hold,$(flat_timing_notes_$(mode))))) \
+	echo "flat-timing $*: $(call flat_stage,$*) netlists, $$failed of $(words $(foreach mode,$(flat_modes),$(flat_corners))) mode and corner runs failed"; \
 	test $$failed -eq 0
 
-.PHONY: flat-timing
+.PHONY: flat-timing $(addprefix flat-timing-,$(check_tops))
 
 # related-clock spread, skew and insertion delay at both corners in the functional mode;
 # in shift and capture the partitions' clock pin windows, clk_test insertion and skew,
 # and the spread between the clk_ring and clk_bb registers that exchange data
-clock-spread:
+clock-spread: $(addprefix clock-spread-,$(check_tops))
+
+$(addprefix clock-spread-,$(check_tops)): clock-spread-%:
 	@mkdir -p $(CHECKS_DIR)
 	@failed=0; \
-	$(foreach corner,$(flat_corners),$(call flat_session,clock_spread,clock_spread.tcl,func,$(corner),insertion skew spread pin,)) \
-	$(foreach mode,$(flat_test_modes),$(foreach corner,$(flat_corners),$(call flat_session,clock_spread,clock_spread.tcl,$(mode),$(corner),pin skew spread,insertion))) \
-	echo "clock-spread: $(flat_stage) netlists, $$failed of $(words $(foreach mode,func $(flat_test_modes),$(flat_corners))) mode and corner runs failed"; \
+	$(foreach corner,$(flat_corners),$(call flat_session,clock_spread,clock_spread.tcl,$*,func,$(corner),insertion skew spread pin,)) \
+	$(foreach mode,$(flat_test_modes),$(foreach corner,$(flat_corners),$(call flat_session,clock_spread,clock_spread.tcl,$*,$(mode),$(corner),pin skew spread,insertion))) \
+	echo "clock-spread $*: $(call flat_stage,$*) netlists, $$failed of $(words $(foreach mode,func $(flat_test_modes),$(flat_corners))) mode and corner runs failed"; \
 	test $$failed -eq 0
 
-.PHONY: clock-spread
+.PHONY: clock-spread $(addprefix clock-spread-,$(check_tops))
 
 # four-state power-up with both resets at their minimum lengths, on the RTL
-# and on the synthesized netlists with the kit's cell models
+# and on the synthesized netlists with the kit's cell models; each top with
+# its own SRAM models, and the single-port RTL with its file list's define
 FOUR_STATE_DIR := $(CHECKS_DIR)/four_state
 FOUR_STATE_TIMEOUT ?= 900
-four_state_srams := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+four_state_srams_ics_top := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_MACRO).v
+four_state_srams_ics_top_sp := $(SIM_SRAM_MODELS_SP)
 four_state_cells := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
 FOUR_STATE_RTL ?= $(RTL_FILES)
 FOUR_STATE_NETLISTS ?= $(BUILD)/ics_canceller/synth.v $(BUILD)/ics_top/synth.v
-four_state_files_rtl = $(four_state_cells) $(four_state_srams) $(FOUR_STATE_RTL)
-four_state_files_netlist = $(four_state_cells) $(four_state_srams) $(FOUR_STATE_NETLISTS)
+FOUR_STATE_RTL_SP ?= $(RTL_FILES_SP)
+FOUR_STATE_NETLISTS_SP ?= $(BUILD)/ics_canceller/synth.v $(BUILD)/ics_top_sp/synth.v
+four_state_rtl_ics_top = $(FOUR_STATE_RTL)
+four_state_rtl_ics_top_sp = $(FOUR_STATE_RTL_SP)
+four_state_netlists_ics_top = $(FOUR_STATE_NETLISTS)
+four_state_netlists_ics_top_sp = $(FOUR_STATE_NETLISTS_SP)
+four_state_defines_ics_top_sp := $(filter +define+%,$(shell sed -e 's|//.*||' -e 's|#.*||' $(FILE_LIST_SP) 2>/dev/null))
+four_state_files_rtl = $(four_state_cells) $(four_state_srams_$(1)) $(four_state_rtl_$(1))
+four_state_files_netlist = $(four_state_cells) $(four_state_srams_$(1)) $(four_state_netlists_$(1))
 
 # One simulation. It passes on exit code 0 with the testbench's PASS line.
-# Argument: rtl or netlist.
+# Arguments: level, rtl or netlist.
 define four_state_run
 passed=1; \
-log=$(FOUR_STATE_DIR)/$(1).log; \
-for file in $(four_state_files_$(1)) tests/fourstate/four_state_tb.sv; do \
-  test -s $$file || { echo "FAIL four-state $(1): missing $$file"; passed=0; }; \
+log=$(FOUR_STATE_DIR)/$(1)/$(2).log; \
+for file in $(call four_state_files_$(2),$(1)) tests/fourstate/four_state_tb.sv; do \
+  test -s $$file || { echo "FAIL four-state $(1) $(2): missing $$file"; passed=0; }; \
 done; \
 if [ $$passed = 1 ]; then \
-  printf '%s\n' $(four_state_files_$(1)) tests/fourstate/four_state_tb.sv > $(FOUR_STATE_DIR)/$(1).f; \
-  timeout $(FOUR_STATE_TIMEOUT) $(call SIM_NETLIST,four_state_tb) $(FOUR_STATE_DIR)/$(1).f > $$log 2>&1 || passed=0; \
-  grep -E 'FOUR-STATE (PASS|FAIL)' $$log | sed 's/^/four-state $(1): /' || echo "FAIL four-state $(1): no result line in $$log"; \
+  printf '%s\n' $(if $(filter rtl,$(2)),$(four_state_defines_$(1))) $(call four_state_files_$(2),$(1)) \
+    tests/fourstate/four_state_tb.sv > $(FOUR_STATE_DIR)/$(1)/$(2).f; \
+  timeout $(FOUR_STATE_TIMEOUT) $(call SIM_NETLIST,four_state_tb) $(FOUR_STATE_DIR)/$(1)/$(2).f > $$log 2>&1 || passed=0; \
+  grep -E 'FOUR-STATE (PASS|FAIL)' $$log | sed 's/^/four-state $(1) $(2): /' || echo "FAIL four-state $(1) $(2): no result line in $$log"; \
   grep -q 'FOUR-STATE PASS' $$log || passed=0; \
 fi; \
 [ $$passed = 1 ] || failed=$$((failed + 1));
 endef
 
-four-state:
+four-state: $(addprefix four-state-,$(check_tops))
+
+$(addprefix four-state-,$(check_tops)): four-state-%:
 	@test -n "$(SIM_NETLIST)" || { echo "FAIL four-state: SIM_NETLIST is not set: include tools/tools.mk"; exit 1; }
-	@rm -rf $(FOUR_STATE_DIR) && mkdir -p $(FOUR_STATE_DIR)
+	@test $* != ics_top_sp || test -n "$(four_state_defines_ics_top_sp)" \
+	  || { echo "FAIL four-state $*: no +define+ line in $(FILE_LIST_SP)"; exit 1; }
+	@rm -rf $(FOUR_STATE_DIR)/$* && mkdir -p $(FOUR_STATE_DIR)/$*
 	@failed=0; \
-	$(call four_state_run,rtl) \
-	$(call four_state_run,netlist) \
-	echo "four-state: $$failed of 2 simulations failed"; \
+	$(call four_state_run,$*,rtl) \
+	$(call four_state_run,$*,netlist) \
+	echo "four-state $*: $$failed of 2 simulations failed"; \
 	test $$failed -eq 0
 
-.PHONY: four-state
+.PHONY: four-state $(addprefix four-state-,$(check_tops))
 
 # outline: die aspect and channels from the top's newest DEF, the partition's
-# utilization from its own, and the floorplan check's verdict on the 58% sizing
-outline_def = $(firstword $(wildcard $(CHECKS_LAYOUT_ROOT)/$(1)/layout/final.def) $(BUILD)/$(1)/layout/place_detail.def)
-outline_lefs := $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
-  $(KIT_REF)/sg13g2_sram/lef/$(SRAM_MACRO).lef $(CHECKS_LAYOUT_ROOT)/ics_canceller/layout/ics_canceller.lef
+# utilization from its own, and the floorplan check's verdict on the 58%
+# sizing. The single-port top keeps the base's width, stays within its own
+# die area goal, and its height follows from its own settings: SRAM rows of
+# its macro's height and channels sized with the rows beside the SRAMs
+# counted, whose fill its own floorplan check judges.
+outline_def = $(firstword $(wildcard $(CHECKS_LAYOUT_ROOT)/$(1)/layout/final.def) $(CHECKS_LAYOUT_ROOT)/$(1)/layout/place_detail.def)
+outline_lefs = $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(KIT_REF)/sg13g2_sram/lef/$(check_sram_macro_$(1)).lef $(CHECKS_LAYOUT_ROOT)/ics_canceller/layout/ics_canceller.lef
 outline_sizing_items := utilization_setting utilization
+outline_top_items_ics_top :=
+outline_top_items_ics_top_sp := north_channel south_channel
+outline_env_ics_top :=
+outline_env_ics_top_sp = OUTLINE_SETTINGS=flow/ics_top_sp/settings.tcl OUTLINE_LIMITS=signoff/ics_top_sp.limits.toml \
+  OUTLINE_BASE_DEF=$(call outline_def,ics_top)
+# the lines that each top's session must print: die and channel lines, counted
+outline_lines_ics_top := die:1 channel:3
+outline_lines_ics_top_sp := die:1 channel:3 width:1 area:1 height:1 north:1 south:1
 
-outline-check:
+# Verdicts of one floorplan check. Arguments: level, items, log.
+define outline_floorplan_items
+$(MAKE) --no-print-directory check-floorplan-$(1) > $(3) 2>&1; \
+for item in $(2); do \
+  grep -E "^(PASS|FAIL) $$item:" $(3) \
+    || { echo "FAIL outline-check $(1): check-floorplan printed no $$item line"; failed=$$((failed + 1)); }; \
+  ! grep -q "^FAIL $$item:" $(3) || failed=$$((failed + 1)); \
+done;
+endef
+
+outline-check: $(addprefix outline-check-,$(check_tops))
+
+$(addprefix outline-check-,$(check_tops)): outline-check-%:
 	@mkdir -p $(CHECKS_DIR)
 	@failed=0; \
-	$(MAKE) --no-print-directory check-floorplan-ics_canceller > $(CHECKS_DIR)/outline_floorplan.log 2>&1; \
-	for item in $(outline_sizing_items); do \
-	  grep -E "^(PASS|FAIL) $$item:" $(CHECKS_DIR)/outline_floorplan.log \
-	    || { echo "FAIL outline-check: check-floorplan printed no $$item line"; failed=$$((failed + 1)); }; \
-	  ! grep -q "^FAIL $$item:" $(CHECKS_DIR)/outline_floorplan.log || failed=$$((failed + 1)); \
-	done; \
-	echo "outline-check: $(call outline_def,ics_top) and $(call outline_def,ics_canceller)"; \
-	OUTLINE_TOP_DEF=$(call outline_def,ics_top) OUTLINE_PARTITION_DEF=$(call outline_def,ics_canceller) \
-	OUTLINE_LEFS="$(outline_lefs)" \
+	$(call outline_floorplan_items,ics_canceller,$(outline_sizing_items),$(CHECKS_DIR)/outline_floorplan.$*.log) \
+	$(if $(outline_top_items_$*),$(call outline_floorplan_items,$*,$(outline_top_items_$*),$(CHECKS_DIR)/outline_floorplan_top.$*.log)) \
+	echo "outline-check $*: $(call outline_def,$*) and $(call outline_def,ics_canceller)"; \
+	OUTLINE_LEVEL=$* OUTLINE_TOP_DEF=$(call outline_def,$*) OUTLINE_PARTITION_DEF=$(call outline_def,ics_canceller) \
+	OUTLINE_LEFS="$(call outline_lefs,$*)" $(outline_env_$*) \
 	  $(LAYOUT_VIEWER) -no_splash -exit -threads $(CHECKS_THREADS) scripts/outline_check.tcl \
-	  > $(CHECKS_DIR)/outline_check.log 2>&1; \
+	  > $(CHECKS_DIR)/outline_check.$*.log 2>&1; \
 	status=$$?; \
-	log=$(CHECKS_DIR)/outline_check.log; \
-	grep -E '^(PASS|FAIL|note:)' $$log || echo "FAIL outline-check: no result in $$log"; \
+	log=$(CHECKS_DIR)/outline_check.$*.log; \
+	grep -E '^(PASS|FAIL|note:)' $$log || echo "FAIL outline-check $*: no result in $$log"; \
 	failed=$$((failed + $$(grep -c '^FAIL' $$log))); \
 	[ $$status -eq 0 ] || grep -q '^FAIL' $$log || failed=$$((failed + 1)); \
-	grep -qE '^(PASS|FAIL) die ' $$log || failed=$$((failed + 1)); \
-	[ $$(grep -cE '^(PASS|FAIL) channel ' $$log) -eq 3 ] || failed=$$((failed + 1)); \
-	echo "outline-check: $$failed failures"; \
+	for entry in $(outline_lines_$*); do \
+	  [ $$(grep -cE "^(PASS|FAIL) $${entry%:*} " $$log) -eq $${entry#*:} ] \
+	    || { echo "FAIL outline-check $*: not $${entry#*:} $${entry%:*} lines in $$log"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "outline-check $*: $$failed failures"; \
 	test $$failed -eq 0
 
-.PHONY: outline-check
+.PHONY: outline-check $(addprefix outline-check-,$(check_tops))
 
 # ---------------------------------------------------------------------------
 # antennas across the partition edge
@@ -161,19 +211,33 @@ KLAYOUT ?= klayout
 ANTENNA_DIR = $(CHECKS_DIR)/antenna
 ANTENNA_TIMEOUT ?= 7200
 ANTENNA_THREADS ?= 4
+# levels checked at once, each on ANTENNA_THREADS threads
+ANTENNA_JOBS ?= 2
 ANTENNA_GDS_ics_canceller ?= $(CHECKS_LAYOUT_ROOT)/ics_canceller/layout/final.gds
 ANTENNA_GDS_ics_top ?= $(CHECKS_LAYOUT_ROOT)/ics_top/layout/final.gds
-antenna_levels := ics_canceller ics_top
+ANTENNA_GDS_ics_top_sp ?= $(CHECKS_LAYOUT_ROOT)/ics_top_sp/layout/final.gds
+antenna_levels := ics_canceller ics_top ics_top_sp
+antenna_top_ics_canceller := ics_canceller
+antenna_top_ics_top := ics_top
+antenna_top_ics_top_sp := ics_top
 
 # One level. Arguments: level, GDS, output folder.
-antenna_run = PDK_ROOT=$(PDK_ROOT) $(PYTHON) scripts/antenna_check.py --level $(1) --top $(1) \
+antenna_run = PDK_ROOT=$(PDK_ROOT) $(PYTHON) scripts/antenna_check.py --level $(1) --top $(antenna_top_$(1)) \
   --gds $(2) --out $(3) --timeout $(ANTENNA_TIMEOUT) --threads $(ANTENNA_THREADS) --klayout $(KLAYOUT)
 
-# Both levels side by side. The GDS is never rebuilt here: a missing one fails.
+# Every level, ANTENNA_JOBS side by side, the partition first since it is
+# the shortest. The GDS is never rebuilt here: a missing one fails.
 antenna-check:
-	@failed=0; \
-	$(foreach level,$(antenna_levels),$(call antenna_run,$(level),$(ANTENNA_GDS_$(level)),$(ANTENNA_DIR)/$(level)) & pid_$(level)=$$!;) \
-	$(foreach level,$(antenna_levels),wait $$pid_$(level) || failed=$$((failed + 1));) \
+	@failed=0; running=0; \
+	for level in $(antenna_levels); do \
+	  if [ $$running -ge $(ANTENNA_JOBS) ]; then \
+	    wait -n || failed=$$((failed + 1)); running=$$((running - 1)); \
+	  fi; \
+	  $(MAKE) --no-print-directory antenna-check-$$level & running=$$((running + 1)); \
+	done; \
+	while [ $$running -gt 0 ]; do \
+	  wait -n || failed=$$((failed + 1)); running=$$((running - 1)); \
+	done; \
 	echo "antenna-check: $$failed of $(words $(antenna_levels)) levels failed"; \
 	test $$failed -eq 0
 

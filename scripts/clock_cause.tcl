@@ -5,7 +5,13 @@ source [file join [file dirname [info script]] flat_design.tcl]
 
 set partition_pattern {u_canceller[0-9]}
 set divider_pattern {*clock_generator*.u_divider.*}
-set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+# Each top's delay-line SRAM and its read clock pin, which takes the lead: the
+# two-port macro reads on port B, the single-port one on its only port. The
+# loops below name a sink's owner level, so the top's level is kept apart.
+set top_level $level
+set sram_master [dict get {ics_top RM_IHPSG13_2P_512x32_c2_bm_bist ics_top_sp RM_IHPSG13_1P_512x32_c2_bm_bist} $top_level]
+set read_clock_pin [dict get {ics_top B_CLK ics_top_sp A_CLK} $top_level]
+set read_port [string index $read_clock_pin 0]
 set skew_limit 0.8
 set roots {clk_mac clk_conv clk_bb clk_ring}
 set_propagated_clock [all_clocks]
@@ -134,7 +140,7 @@ dict for {name sink} $sinks {
   dict set times $name $time
 }
 
-line "clock arrivals of ics_top, $mode, corner $corner, $leaf_count cells, $source_note"
+line "clock arrivals of $top_level, $mode, corner $corner, $leaf_count cells, $source_note"
 line "arrival: midway between early and late, ns from the clock edge that the sink takes"
 
 # by tree, level and kind
@@ -276,7 +282,7 @@ if {[llength $differences]} {
     [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences] [mean $differences]]
 }
 
-# the SRAM read ports, which the B_CLK lead serves: setup from B_CLK, hold into the port
+# the SRAM read ports, which the read clock's lead serves: setup from its clock pin, hold into the port
 proc worst_path {args} {
   set worst {}
   foreach path [find_timing_paths {*}$args -group_path_count 1000 -endpoint_path_count 1] {
@@ -287,11 +293,14 @@ proc worst_path {args} {
   }
   return $worst
 }
-set read_clocks [get_pins -hierarchical *u_sram_b.u_macro/B_CLK]
+set read_clocks [get_pins -hierarchical *u_sram_b.u_macro/$read_clock_pin]
+if {[llength $read_clocks] != 4} {
+  fail "[llength $read_clocks] SRAM B $read_clock_pin pins, not 4"
+}
 line [format "SRAM B read paths: worst setup slack %.3f ns at %s" {*}[worst_path -from $read_clocks -path_delay max]]
-set read_inputs [get_pins -hierarchical *u_sram_b.u_macro/B_* -filter "direction == input"]
-set read_inputs [lmap pin $read_inputs {expr {[get_property $pin lib_pin_name] eq "B_CLK" ? [continue] : $pin}}]
-line [format "SRAM B read port inputs: worst hold slack %.3f ns at %s" {*}[worst_path -to $read_inputs -path_delay min]]
+set read_inputs [get_pins -hierarchical *u_sram_b.u_macro/${read_port}_* -filter "direction == input"]
+set read_inputs [lmap pin $read_inputs {expr {[get_property $pin lib_pin_name] eq $read_clock_pin ? [continue] : $pin}}]
+line [format "SRAM B port %s inputs: worst hold slack %.3f ns at %s" $read_port {*}[worst_path -to $read_inputs -path_delay min]]
 if {$mode eq "func"} {
   close $report
   exit 0
@@ -319,7 +328,7 @@ line [format "  lead: mean clk_mac register %.3f (top %.3f) - earliest %.3f; dep
 # branch, the SRAM read clocks moved later, or the top's clk_bb leaves held
 # to a latest time.
 proc spread {branch_cut read_clock_later bb_cap} {
-  global sinks times
+  global sinks times read_clock_pin
   set low {}
   set high {}
   dict for {name sink} $sinks {
@@ -328,7 +337,7 @@ proc spread {branch_cut read_clock_later bb_cap} {
     if {$tree ne "clk_mac"} {
       set time [expr {$time - $branch_cut}]
     }
-    if {$kind eq "SRAM B_CLK"} {
+    if {$kind eq "SRAM $read_clock_pin"} {
       set time [expr {$time + $read_clock_later}]
     }
     if {$tree eq "clk_bb" && $level eq "top" && $bb_cap ne {}} {
@@ -354,10 +363,10 @@ dict for {name sink} $sinks {
   if {$tree eq "clk_bb" && $level eq "top"} continue
   set time [dict get $times $name]
   if {$other_late eq {} || $time > [lindex $other_late 0]} { set other_late [list $time $name] }
-  if {$kind ne "SRAM B_CLK" && ($other_early eq {} || $time < [lindex $other_early 0])} { set other_early [list $time $name] }
+  if {$kind ne "SRAM $read_clock_pin" && ($other_early eq {} || $time < [lindex $other_early 0])} { set other_early [list $time $name] }
 }
 line [format "latest sink off the top's clk_bb tree: %s" [describe [lindex $other_late 1]]]
-line [format "earliest sink other than B_CLK: %s" [describe [lindex $other_early 1]]]
+line [format "earliest sink other than %s: %s" $read_clock_pin [describe [lindex $other_early 1]]]
 
 # the top's clk_bb leaves beyond the skew limit, by unit and by the ten latest leaf drivers
 set cap [expr {$early + $skew_limit}]

@@ -210,12 +210,14 @@ if {$mode ne "func"} {
   set exchange_limit 0.25
 
   set report [open $::env(FLAT_REPORT) w]
-  puts $report "partition clock pins and $test_clock tree of ics_top, $mode, corner $corner, $leaf_count cells, $source_note"
+  puts $report "partition clock pins and $test_clock tree of $level, $mode, corner $corner, $leaf_count cells, $source_note"
 
   # sinks and their trees
   # The timer has crashed on a fan-in search after arrivals were read, so
-  # the sinks and the pairs below are collected before any arrival. An SRAM
-  # has a clock pin on each of two trees and takes no part in the pairs.
+  # the sinks and the pairs below are collected before any arrival. A
+  # two-port SRAM has a clock pin on each of two trees and takes no part in
+  # the pairs; a single-port SRAM's one pin is on clk_mac and no ring register
+  # exchanges data with it.
   set test_sinks [clock_sinks $test_clock {rise fall}]
   check_tree $test_clock [dict keys $test_sinks]
   lassign [clock_trees] tree_of
@@ -416,7 +418,7 @@ if {[llength $pairs] == 0} {
 }
 
 set report [open $::env(FLAT_REPORT) w]
-puts $report "clock spread of ics_top, corner $corner, $leaf_count cells, $source_note, propagated clocks"
+puts $report "clock spread of $level, corner $corner, $leaf_count cells, $source_note, propagated clocks"
 if {$stage eq "placed"} {
   puts $report "placed netlists: no wire parasitics, so figures are estimates"
 }

@@ -1,4 +1,4 @@
-# ics_top linked with the partitions' netlists in one sta session, for one mode and one corner
+# one top linked with the partitions' netlists in one sta session, for one mode and one corner
 
 proc fail {message} {
   puts "FAIL $::check_name: $message"
@@ -20,6 +20,9 @@ foreach name {FLAT_BUILD FLAT_MODE FLAT_CORNER FLAT_SPEF_CORNER FLAT_SDC FLAT_LI
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set partitions {u_canceller0 u_canceller1 u_canceller2 u_canceller3}
+# The single-port top is the same module under a level of its own.
+set level [expr {[info exists ::env(FLAT_LEVEL)] && $::env(FLAT_LEVEL) ne "" ? $::env(FLAT_LEVEL) : "ics_top"}]
+set top_module ics_top
 
 # Netlists and parasitics of each level. Once the top is routed, sign-off's
 # export of a level is taken where it is newer than that level's final DEF,
@@ -32,28 +35,28 @@ set build $::env(FLAT_BUILD)
 # under names with the change's suffix.
 set layout_root [expr {[info exists ::env(FLAT_LAYOUT_ROOT)] && $::env(FLAT_LAYOUT_ROOT) ne "" ? $::env(FLAT_LAYOUT_ROOT) : $build}]
 set export_suffix [expr {[info exists ::env(FLAT_EXPORT_SUFFIX)] ? $::env(FLAT_EXPORT_SUFFIX) : ""}]
-if {[file exists $layout_root/ics_top/layout/final.def]} {
+if {[file exists $layout_root/$level/layout/final.def]} {
   set stage routed
 } else {
   set stage placed
 }
 set sources {}
-foreach level {ics_top ics_canceller} {
-  set layout $layout_root/$level/layout
-  set export $build/signoff/$level$export_suffix
+foreach source_level [list $level ics_canceller] {
+  set layout $layout_root/$source_level/layout
+  set export $build/signoff/$source_level$export_suffix
   set spef $export/parasitics/$::env(FLAT_SPEF_CORNER).spef
   if {$stage eq "placed"} {
-    dict set inputs $level netlist $layout/place_detail.v
-    lappend sources "$level placed"
+    dict set inputs $source_level netlist $layout/place_detail.v
+    lappend sources "$source_level placed"
   } elseif {[file exists $export/layout/final.v] && [file exists $spef] && [file exists $layout/final.def]
             && [file mtime $export/layout/final.v] >= [file mtime $layout/final.def]} {
-    dict set inputs $level netlist $export/layout/final.v
-    dict set inputs $level spef $spef
-    lappend sources "$level from sign-off"
+    dict set inputs $source_level netlist $export/layout/final.v
+    dict set inputs $source_level spef $spef
+    lappend sources "$source_level from sign-off"
   } else {
-    dict set inputs $level netlist $layout/final.v
-    dict set inputs $level spef $layout/final.spef
-    lappend sources "$level from the flow"
+    dict set inputs $source_level netlist $layout/final.v
+    dict set inputs $source_level spef $layout/final.spef
+    lappend sources "$source_level from the flow"
   }
 }
 set source_note [join $sources ", "]
@@ -63,9 +66,9 @@ foreach library $::env(FLAT_LIBERTY) {
   read_liberty [need $library]
 }
 read_verilog [need [dict get $inputs ics_canceller netlist]]
-read_verilog [need [dict get $inputs ics_top netlist]]
-if {![link_design ics_top]} {
-  fail "ics_top does not link"
+read_verilog [need [dict get $inputs $level netlist]]
+if {![link_design $top_module]} {
+  fail "$top_module of $level does not link"
 }
 
 # A black box made by the linker would time as nothing, so every partition
@@ -96,7 +99,7 @@ if {[llength $boxes] > 0} {
 # Each partition's SPEF is read into its instance, so the partition's nets
 # take its own extraction and the top's nets the top's.
 if {$stage eq "routed"} {
-  read_spef [need [dict get $inputs ics_top spef]]
+  read_spef [need [dict get $inputs $level spef]]
   foreach instance $partitions {
     read_spef -path $instance [need [dict get $inputs ics_canceller spef]]
   }
@@ -179,7 +182,7 @@ if {$stage eq "routed"} {
 }
 
 # Clock tree of every pin on one, by the root multiplexer that it hangs from,
-# and of every cell by its pins: an SRAM hangs from two. In shift and capture
+# and of every cell by its pins: a two-port SRAM hangs from two. In shift and capture
 # clk_test passes all four multiplexers, so the tree still names the clock
 # that a register has in func.
 proc clock_trees {} {

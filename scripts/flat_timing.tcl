@@ -214,7 +214,7 @@ foreach {delay kind} {max setup min hold} {
 }
 
 set report [open $::env(FLAT_REPORT) w]
-puts $report "flat timing of ics_top, mode $mode, corner $corner, $leaf_count cells, $source_note"
+puts $report "flat timing of $level, mode $mode, corner $corner, $leaf_count cells, $source_note"
 if {$stage eq "placed"} {
   puts $report "placed netlists: ideal clocks and no wire parasitics, so figures are estimates"
 }

@@ -1,4 +1,4 @@
-# hand-off views of both levels, their manifest and their read-back
+# hand-off views of both tops and the partition, their manifest and their read-back
 
 # The current release's layouts, with their own sign-off runs and the views
 # that the build makes first.
@@ -6,7 +6,8 @@ HANDOFF ?= $(BUILD)/handoff
 HANDOFF_RUN ?=
 HANDOFF_LAYOUT_ROOT ?= $(BUILD)
 HANDOFF_SIGNOFF_SUFFIX ?=
-HANDOFF_PREREQUISITES ?= gds-ics_canceller gds-ics_top abstract-ics_canceller abstract-ics_top
+HANDOFF_PREREQUISITES ?= gds-ics_canceller gds-ics_top gds-ics_top_sp abstract-ics_canceller abstract-ics_top \
+  abstract-ics_top_sp
 HANDOFF_JOBS ?= 2
 HANDOFF_THREADS ?= 4
 
@@ -20,7 +21,17 @@ HANDOFF_TIMER ?= $(LAYOUT_VIEWER)
 handoff_signoff := $(BUILD)/signoff
 handoff_logs := $(HANDOFF)/logs
 handoff_sources := $(handoff_logs)/sources.csv
-handoff_levels := ics_top ics_canceller
+# Files are named by level. Both tops are the module ics_top, the base with
+# two-port and the single-port configuration with single-port SRAMs.
+handoff_tops := ics_top ics_top_sp
+handoff_levels := $(handoff_tops) ics_canceller
+handoff_module_ics_top := ics_top
+handoff_module_ics_top_sp := ics_top
+handoff_module_ics_canceller := ics_canceller
+handoff_sram_ics_top := $(SRAM_MACRO)
+handoff_sram_ics_top_sp := $(SRAM_MACRO_SP)
+# The partition has no SRAM; its sessions read the base's SRAM Liberty, unused.
+handoff_sram_ics_canceller := $(SRAM_MACRO)
 handoff_modes := func shift capture
 handoff_corners := slow typ fast
 
@@ -38,10 +49,11 @@ handoff_cap_scale_slow := 1.12
 handoff_cap_scale_typ := 1
 handoff_cap_scale_fast := 0.88
 
-# constraints of each mode, with the variables that sign-off sets for it
-handoff_sdc_func = constraints/$(1).sdc
-handoff_sdc_shift = constraints/$(1)_shift.sdc
-handoff_sdc_capture = constraints/$(1)_capture.sdc
+# constraints of each mode, with the variables that sign-off sets for it;
+# each level's are its module's
+handoff_sdc_func = constraints/$(handoff_module_$(1)).sdc
+handoff_sdc_shift = constraints/$(handoff_module_$(1))_shift.sdc
+handoff_sdc_capture = constraints/$(handoff_module_$(1))_capture.sdc
 handoff_sdc_vars_func := HOLD_TEST_INPUTS 1
 handoff_sdc_vars_shift :=
 handoff_sdc_vars_capture :=
@@ -50,14 +62,16 @@ handoff_platform_lefs := $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFOR
 handoff_lefs_ics_canceller := $(handoff_platform_lefs)
 handoff_lefs_ics_top := $(handoff_platform_lefs) $(KIT_REF)/sg13g2_sram/lef/$(SRAM_MACRO).lef \
   $(HANDOFF)/lef/ics_canceller.lef
+handoff_lefs_ics_top_sp := $(handoff_platform_lefs) $(KIT_REF)/sg13g2_sram/lef/$(SRAM_MACRO_SP).lef \
+  $(HANDOFF)/lef/ics_canceller.lef
 
 # Liberty of one level at one corner. Arguments: level, corner.
 handoff_liberty = $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_$(handoff_signoff_corner_$(2)).lib \
-  $(KIT_REF)/sg13g2_sram/lib/$(SRAM_MACRO)_$(handoff_sram_corner_$(2)).lib \
-  $(if $(filter ics_top,$(1)),$(HANDOFF)/lib/ics_canceller_$(2).lib)
+  $(KIT_REF)/sg13g2_sram/lib/$(handoff_sram_$(1))_$(handoff_sram_corner_$(2)).lib \
+  $(if $(filter $(handoff_tops),$(1)),$(HANDOFF)/lib/ics_canceller_$(2).lib)
 
 # Environment of one timing session. Arguments: level, mode, corner.
-handoff_env = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SIGNOFF_CORNER=$(handoff_signoff_corner_$(3)) \
+handoff_env = HANDOFF_LEVEL=$(1) HANDOFF_MODULE=$(handoff_module_$(1)) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SIGNOFF_CORNER=$(handoff_signoff_corner_$(3)) \
   HANDOFF_LEFS="$(handoff_lefs_$(1))" HANDOFF_LIBERTY="$(call handoff_liberty,$(1),$(3))" \
   HANDOFF_DEF=$(HANDOFF_LAYOUT_ROOT)/$(1)/layout/final.def HANDOFF_SPEF=$(HANDOFF)/spef/$(1).$(3).spef \
   HANDOFF_NETLIST=$(HANDOFF)/netlist/$(1).v
@@ -114,14 +128,14 @@ $(foreach level,$(handoff_levels),$(foreach corner,$(handoff_corners),\
 define handoff_spef_rule
 $(HANDOFF)/spef/$(1).$(2).spef:
 	@spef=$(handoff_signoff)/$(1)$(HANDOFF_SIGNOFF_SUFFIX)/parasitics/$(handoff_signoff_corner_$(2)).spef; \
-	if why=$$$$($(PYTHON) scripts/handoff/signoff_spef.py --level $(1) --spef $$$$spef \
+	if why=$$$$($(PYTHON) scripts/handoff/signoff_spef.py --level $(1) --design $(handoff_module_$(1)) --spef $$$$spef \
 	    --def $(HANDOFF_LAYOUT_ROOT)/$(1)/layout/final.def --report $(handoff_signoff)/$(1)$(HANDOFF_SIGNOFF_SUFFIX)/report.json); then \
 	  cp $$$$spef $$@ && echo "handoff: $(1) $(2) SPEF from $$$$spef ($$$$why)" && \
 	  $$(call handoff_source,spef,$(1),$(2),,spef/$(1).$(2).spef,$$$$spef ($$$$why)); \
 	else \
 	  echo "handoff: $(1) $(2) SPEF extracted here, because $$$$why"; \
 	  test -n "$(PNR)" || { echo "FAIL handoff: PNR is not set: include tools/tools.mk"; exit 1; }; \
-	  HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_ODB=$(HANDOFF_LAYOUT_ROOT)/$(1)/layout/final.odb \
+	  HANDOFF_LEVEL=$(1) HANDOFF_MODULE=$(handoff_module_$(1)) HANDOFF_CORNER=$(2) HANDOFF_ODB=$(HANDOFF_LAYOUT_ROOT)/$(1)/layout/final.odb \
 	  HANDOFF_RCX_RULES=$(LAYOUT_PLATFORM)/rcx_patterns.rules HANDOFF_CAP_SCALE=$(handoff_cap_scale_$(2)) \
 	  HANDOFF_SPEF_OUT=$$@ $(PNR) -exit -no_splash -threads $(HANDOFF_THREADS) \
 	    -log $(handoff_logs)/extract.$(1).$(2).log scripts/handoff/extract.tcl > /dev/null 2>&1 \
@@ -137,7 +151,7 @@ $(foreach level,$(handoff_levels),$(foreach corner,$(handoff_corners),\
 # project's constraints, with the figures that its read-back must reproduce
 define handoff_sdc_rule
 $(HANDOFF)/sdc/$(1).$(2).$(3).sdc: $(HANDOFF)/spef/$(1).$(3).spef \
-  $(if $(filter ics_top,$(1)),$(HANDOFF)/lef/ics_canceller.lef $(HANDOFF)/lib/ics_canceller_$(3).lib)
+  $(if $(filter $(handoff_tops),$(1)),$(HANDOFF)/lef/ics_canceller.lef $(HANDOFF)/lib/ics_canceller_$(3).lib)
 	@$(call handoff_env,$(1),$(2),$(3)) HANDOFF_SDC_HELPER=$(SDC_HELPER_DIR)/sdc.tcl \
 	  HANDOFF_SDC_IN=$(call handoff_sdc_$(2),$(1)) HANDOFF_SDC_VARS="$(handoff_sdc_vars_$(2))" \
 	  HANDOFF_SDC_OUT=$$@ HANDOFF_FIGURES=$(handoff_logs)/$(1).$(2).$(3).constraints.tsv \
@@ -176,13 +190,16 @@ endef
 
 # GDS in KLayout: top cell, outline against the DEF, merged cells with geometry
 handoff_gds_cells_ics_top := ics_canceller:4 $(SRAM_MACRO):8
+handoff_gds_cells_ics_top_sp := ics_canceller:4 $(SRAM_MACRO_SP):8
 handoff_gds_cells_ics_canceller :=
 handoff_gds_partition_ics_top := -rd partition_gds=$(HANDOFF)/gds/ics_canceller.gds -rd partition=ics_canceller
+handoff_gds_partition_ics_top_sp := $(handoff_gds_partition_ics_top)
 
 $(addprefix handoff-check-gds-,$(handoff_levels)): handoff-check-gds-%:
 	@test -n "$(KLAYOUT)" || { echo "FAIL handoff-check gds: KLAYOUT is not set"; exit 1; }
 	$(call handoff_check_session,gds.$*,$(KLAYOUT) -b -r scripts/handoff/check_gds.py -rd gds=$(HANDOFF)/gds/$*.gds \
-	  -rd die_def=$(HANDOFF_LAYOUT_ROOT)/$*/layout/final.def -rd top=$* -rd cells="$(handoff_gds_cells_$*)" $(handoff_gds_partition_$*),handoff-check gds: $* )
+	  -rd die_def=$(HANDOFF_LAYOUT_ROOT)/$*/layout/final.def -rd top=$(handoff_module_$*) -rd level=$* \
+	  -rd cells="$(handoff_gds_cells_$*)" $(handoff_gds_partition_$*),handoff-check gds: $* )
 
 # LEF and Liberty of each level against the ports of its netlist
 $(addprefix handoff-check-views-,$(handoff_levels)): handoff-check-views-%:
@@ -210,7 +227,7 @@ handoff_reproduce_names := $(foreach level,$(handoff_levels),$(foreach mode,$(ha
 handoff_report_inputs = $(HANDOFF_LAYOUT_ROOT)/$(1)/layout/final.def=$(HANDOFF_LAYOUT_ROOT)/$(1)/layout/final.def \
   $(HANDOFF_LAYOUT_ROOT)/$(1)/layout/final.gds=$(HANDOFF)/gds/$(1).gds \
   $(foreach mode,$(handoff_modes),$(call handoff_sdc_$(mode),$(1))=$(call handoff_sdc_$(mode),$(1))) \
-  $(if $(filter ics_top,$(1)),$(HANDOFF_LAYOUT_ROOT)/ics_canceller/layout/final.gds=$(HANDOFF)/gds/ics_canceller.gds \
+  $(if $(filter $(handoff_tops),$(1)),$(HANDOFF_LAYOUT_ROOT)/ics_canceller/layout/final.gds=$(HANDOFF)/gds/ics_canceller.gds \
     $(HANDOFF_LAYOUT_ROOT)/ics_canceller/layout/ics_canceller.lef=$(HANDOFF)/lef/ics_canceller.lef \
     $(foreach corner,$(handoff_corners),$(HANDOFF_LAYOUT_ROOT)/ics_canceller/layout/ics_canceller_$(corner).lib=$(HANDOFF)/lib/ics_canceller_$(corner).lib))
 
@@ -240,7 +257,7 @@ handoff-check:
 	done; \
 	echo "handoff-check: $$passed of $(words $(handoff_check_names)) sessions passed"; \
 	[ -z "$$failed" ] || echo "handoff-check failed or could not read:$$failed"; \
-	echo "handoff-check reads: the manifest's checksums; the GDS of both levels in KLayout (top cell, outline against the DEF's die, 4 partitions and 8 SRAMs with geometry, the merged partition against its own GDS, the cells that the merge copied in under suffixed names against their originals); the LEF and Liberty (slow, typ, fast) of both levels against the ports of their netlists, and the LEF's size against the die; both levels timed from netlist, LEF and Liberty views, SPEF and standalone SDC in all three modes at every corner against sign-off's report, within 5 ps, with every loaded net annotated; the $(words $(handoff_sdc_names)) standalone SDCs against the project's constraints on the routed DEF, within 1 ps at every endpoint and clock, with equal endpoint counts"; \
+	echo "handoff-check reads: the manifest's checksums; the GDS of every level ($(handoff_levels)) in KLayout (top cell, outline against the DEF's die, in each top 4 partitions and 8 SRAMs of its own SRAM macro with geometry, the merged partition against its own GDS, the cells that the merge copied in under suffixed names against their originals); the LEF and Liberty (slow, typ, fast) of every level against the ports of its netlist, and the LEF's size against the die; every level timed from netlist, LEF and Liberty views, SPEF and standalone SDC in all three modes at every corner against sign-off's report, within 5 ps, with every loaded net annotated; the $(words $(handoff_sdc_names)) standalone SDCs against the project's constraints on the routed DEF, within 1 ps at every endpoint and clock, with equal endpoint counts"; \
 	echo "handoff-check does not read: the timing in each level's own Liberty beyond pins and arc counts, LEF obstructions and pin shapes, DRC and LVS of the GDS (sign-off's checks), and the partitions' paths inside the top, which is timed on the partition's Liberty as sign-off times it"; \
 	[ -z "$$failed" ]
 

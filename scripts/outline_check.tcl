@@ -6,9 +6,10 @@ set aspect_high 2.2
 set channel_limit 30.0
 set partition_master ics_canceller
 set partition_count 4
+set level [expr {[info exists ::env(OUTLINE_LEVEL)] && $::env(OUTLINE_LEVEL) ne "" ? $::env(OUTLINE_LEVEL) : "ics_top"}]
 
 proc fail {message} {
-  puts "FAIL outline-check: $message"
+  puts "FAIL outline-check $::level: $message"
   exit 1
 }
 
@@ -17,7 +18,20 @@ foreach name {OUTLINE_TOP_DEF OUTLINE_PARTITION_DEF OUTLINE_LEFS} {
     fail "$name is not set"
   }
 }
-foreach path [concat $::env(OUTLINE_LEFS) $::env(OUTLINE_TOP_DEF) $::env(OUTLINE_PARTITION_DEF)] {
+
+# The single-port top is also held to the base's width, its own die area
+# goal and the height that its own settings give.
+set derived [expr {$level ne "ics_top"}]
+set derived_inputs {}
+if {$derived} {
+  foreach name {OUTLINE_SETTINGS OUTLINE_LIMITS OUTLINE_BASE_DEF} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      fail "$name is not set for $level"
+    }
+    lappend derived_inputs $::env($name)
+  }
+}
+foreach path [concat $::env(OUTLINE_LEFS) $::env(OUTLINE_TOP_DEF) $::env(OUTLINE_PARTITION_DEF) $derived_inputs] {
   if {![file readable $path]} {
     fail "missing $path"
   }
@@ -83,6 +97,46 @@ proc def_utilization {path} {
   return [list [expr {100.0 * $cell_area / $row_area}] [expr {$row_area / $dbu / $dbu}]]
 }
 
+# die size of a DEF, read from its header
+proc def_die {path} {
+  set file [open $path]
+  set die {}
+  while {[gets $file line] >= 0} {
+    regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $line -> units
+    if {[regexp {^\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $line -> x0 y0 x1 y1]} {
+      set die [list [expr {($x1 - $x0) / double($units)}] [expr {($y1 - $y0) / double($units)}]]
+      break
+    }
+  }
+  close $file
+  if {![llength $die]} {
+    error "no UNITS and rectangular DIEAREA in $path"
+  }
+  return $die
+}
+
+# The max of one goal in a limits file, whose goals are [[goal]] tables of a
+# figure and its bounds.
+proc limit_max {path figure} {
+  set file [open $path]
+  set current ""
+  set found {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*\[\[} $line]} {
+      set current ""
+    } elseif {[regexp {^\s*figure\s*=\s*"([^"]+)"} $line -> name]} {
+      set current $name
+    } elseif {$current eq $figure && [regexp {^\s*max\s*=\s*([-0-9.eE+]+)\s*(#.*)?$} $line -> value]} {
+      lappend found $value
+    }
+  }
+  close $file
+  if {[llength $found] != 1} {
+    error "[llength $found] max values of $figure in $path, not 1"
+  }
+  return [lindex $found 0]
+}
+
 if {[catch {
   # partition utilization of the newest layout
   lassign [def_utilization $::env(OUTLINE_PARTITION_DEF)] percent core
@@ -119,6 +173,62 @@ if {[catch {
     set names "[[lindex $partitions [expr {$index - 1}]] getName] to [[lindex $partitions $index] getName]"
     judge [expr {$overlap > 0 && $gap > 0.0 && $gap <= $channel_limit}] \
       [format "channel %s %.2f um, at most %.1f" $names $gap $channel_limit]
+  }
+
+  if {$derived} {
+    # width of the base's die
+    set base_width [lindex [def_die $::env(OUTLINE_BASE_DEF)] 0]
+    judge [expr {abs($width - $base_width) < 0.001}] \
+      [format "width %.2f um, the base's %.2f um in %s" $width $base_width $::env(OUTLINE_BASE_DEF)]
+
+    # die area goal
+    set area_limit [limit_max $::env(OUTLINE_LIMITS) die_area_um2]
+    set area [expr {$width * $height}]
+    judge [expr {$area <= $area_limit}] [format "area %.0f um2, at most %.0f (die_area_um2 in %s)" \
+      $area $area_limit $::env(OUTLINE_LIMITS)]
+
+    # height from the level's settings, as the floorplan builds it
+    source $::env(OUTLINE_SETTINGS)
+    set site_height 3.78
+    set partition_view [[ord::get_db] findMaster $partition_master]
+    set sram_view [[ord::get_db] findMaster $sram_master]
+    if {$partition_view eq "NULL" || $sram_view eq "NULL"} {
+      error "no LEF view of $partition_master or $sram_master"
+    }
+    set partition_height [expr {double([$partition_view getHeight]) / $dbu}]
+    set sram_height [expr {double([$sram_view getHeight]) / $dbu}]
+    set core_height [expr {ceil((2 * $sram_height + $north_channel + $south_channel + $partition_height) / $site_height) * $site_height}]
+    set margin [expr {ceil($core_margin / $site_height) * $site_height}]
+    set expected [expr {$core_height + 2 * $margin}]
+    judge [expr {abs($height - $expected) < 0.01}] \
+      [format "height %.2f um, settings %.2f: SRAM rows 2 x %.2f um (%s), channels %.1f and %.1f um, partitions %.2f um, margins 2 x %.2f um" \
+        $height $expected $sram_height $sram_master $north_channel $south_channel $partition_height $margin]
+
+    # channel heights between the partitions and the SRAM rows
+    set srams {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $sram_master} {
+        lappend srams $inst
+      }
+    }
+    if {[llength $srams] != 8} {
+      error "[llength $srams] SRAMs of $sram_master in $::env(OUTLINE_TOP_DEF), not 8"
+    }
+    set a_row [lmap inst $srams {expr {[regexp $sram_a_pattern [$inst getName]] ? [[$inst getBBox] yMin] : [continue]}}]
+    set b_row [lmap inst $srams {expr {[regexp $sram_b_pattern [$inst getName]] ? [[$inst getBBox] yMax] : [continue]}}]
+    if {[llength $a_row] != 4 || [llength $b_row] != 4} {
+      error "[llength $a_row] SRAMs in the A row and [llength $b_row] in the B row, not 4 and 4"
+    }
+    set partition_top [tcl::mathfunc::max {*}[lmap inst $partitions {[$inst getBBox] yMax}]]
+    set partition_bottom [tcl::mathfunc::min {*}[lmap inst $partitions {[$inst getBBox] yMin}]]
+    # The core height is rounded up to whole rows and the partitions snapped
+    # to a row, so each channel may differ from its setting by one row.
+    foreach {name setting gap} [list \
+        north $north_channel [expr {double([tcl::mathfunc::min {*}$a_row] - $partition_top) / $dbu}] \
+        south $south_channel [expr {double($partition_bottom - [tcl::mathfunc::max {*}$b_row]) / $dbu}]] {
+      judge [expr {abs($gap - $setting) <= $site_height + 0.001}] \
+        [format "%s channel %.2f um between the partitions and the SRAM row, setting %.1f, within one row" $name $gap $setting]
+    }
   }
 } message]} {
   fail $message

@@ -17,15 +17,21 @@ kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 timeout_seconds=${POWER_SIM_TIMEOUT:-1800}
 
 [ -n "${POWER_SIM:-}" ] || fail "POWER_SIM is not set"
+# The single-port top has its own design description and SRAM models; the
+# partition's run is the whole design with the base's SRAMs.
+srams=(sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+       sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v)
 case $level in
   ics_top) design=design.json ;;
+  ics_top_sp)
+    design=designs/ics_top_sp.json
+    srams=(sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+           sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v) ;;
   ics_canceller) design=designs/ics_canceller.json ;;
   *) fail "unknown level '$level'" ;;
 esac
 [ -s "$netlist" ] || fail "missing netlist $netlist"
-for model in sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_stdcell/verilog/sg13g2_udp.v \
-  sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-  sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v; do
+for model in sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_stdcell/verilog/sg13g2_udp.v "${srams[@]}"; do
   [ -s "$kit/$model" ] || fail "missing model $kit/$model"
 done
 
@@ -74,14 +80,23 @@ awk '
 ' "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" > "$work/sg13g2_stdcell_delayed.v" 2> "$work/models.log"
 grep -q "outputs delayed: [1-9]" "$work/models.log" || fail "no register output found in the cell models"
 
-# The level's netlist stands in for its RTL module; the rest of the design is RTL.
+# The level's netlist stands in for its RTL module; the rest of the design is
+# RTL: the whole block's, from the top's description (the base's for the
+# partition), with its defines.
 top_module=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['top'])" "$design")
-mapfile -t rtl_files < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
+block_design=$design
+[ "$level" != ics_canceller ] || block_design=design.json
+mapfile -t rtl_files < <(python3 -c "import json,sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" "$block_design")
+mapfile -t defines < <(python3 -c "import json,sys; print('\n'.join(json.load(open(sys.argv[1])).get('defines', [])))" "$block_design")
 {
+  for name in "${defines[@]}"; do
+    [ -z "$name" ] || echo "+define+$name"
+  done
   echo "$work/sg13g2_stdcell_delayed.v"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-  echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-  echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+  for model in "${srams[@]}"; do
+    echo "$kit/$model"
+  done
   for file in "${rtl_files[@]}"; do
     grep -q "^module $top_module\b" "$file" || echo "$file"
   done

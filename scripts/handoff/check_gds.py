@@ -13,11 +13,11 @@ def verdict(passed, message):
     global failed
     if not passed:
         failed += 1
-    print(f"{'PASS' if passed else 'FAIL'} {check}: {top} {message}", flush=True)
+    print(f"{'PASS' if passed else 'FAIL'} {check}: {label} {message}", flush=True)
 
 
 def stop(message):
-    print(f"FAIL {check}: {top} {message}", flush=True)
+    print(f"FAIL {check}: {label} {message}", flush=True)
     sys.exit(1)
 
 
@@ -57,6 +57,8 @@ for name in ("gds", "die_def", "top", "cells"):
     if name not in globals():
         print(f"FAIL {check}: variable {name} not given", flush=True)
         sys.exit(1)
+# Results are named by level, which is the top cell unless given.
+label = globals().get("level", top)
 
 # read and top cell
 layout = db.Layout()
@@ -144,6 +146,6 @@ if "partition_gds" in globals() and "partition" in globals():
                 f"{len(differing)} layers differ" + (f": {', '.join(differing[:5])}" if differing else ""))
 
 if failed:
-    print(f"FAIL {check}: {top} {gds} fails {failed} checks", flush=True)
+    print(f"FAIL {check}: {label} {gds} fails {failed} checks", flush=True)
     sys.exit(1)
-print(f"PASS {check}: {top} {gds} reads back with its cells and outline", flush=True)
+print(f"PASS {check}: {label} {gds} reads back with its cells and outline", flush=True)

@@ -46,9 +46,9 @@ if {![llength $ports]} {
 # LEF abstract
 set lef [need [setting HANDOFF_VIEW_LEF]]
 read_lef $lef
-set master [[ord::get_db] findMaster $level]
+set master [[ord::get_db] findMaster $module]
 if {$master eq "NULL"} {
-  fail "$level: $lef holds no macro $level"
+  fail "$level: $lef holds no macro $module"
 }
 set lef_pins {}
 set supplies {}
@@ -86,9 +86,9 @@ verdict [expr {abs([lindex $size 0] - [lindex $die 0]) < 0.001 && abs([lindex $s
 foreach library [setting HANDOFF_VIEW_LIBERTY] {
   read_liberty [need $library]
   set name [file rootname [file tail $library]]
-  set cell [get_lib_cells -quiet $name/$level]
+  set cell [get_lib_cells -quiet $name/$module]
   if {$cell eq ""} {
-    verdict 0 "$library holds no cell $level in a library $name"
+    verdict 0 "$library holds no cell $module in a library $name"
     continue
   }
   set lib_pins {}

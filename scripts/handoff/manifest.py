@@ -103,7 +103,7 @@ def main():
             rows.append(dict(zip(COLUMNS, [view, level, corner, mode, name, sha256(path), os.path.getsize(path),
                                            source, arguments.release, commit, tree, run])))
 
-    order = {"view": ["gds", "lef", "liberty", "netlist", "spef", "sdc"], "level": ["ics_top", "ics_canceller"],
+    order = {"view": ["gds", "lef", "liberty", "netlist", "spef", "sdc"], "level": ["ics_top", "ics_top_sp", "ics_canceller"],
              "corner": ["", "slow", "typ", "fast"], "mode": ["", "func", "shift", "capture"]}
     rows.sort(key=lambda row: tuple(order[key].index(row[key]) if row[key] in order[key] else len(order[key])
                                     for key in ("view", "level", "mode", "corner")) + (row["file"],))

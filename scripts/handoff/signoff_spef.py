@@ -19,6 +19,7 @@ def sha256(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
+    parser.add_argument("--design", help="the level's module, as the SPEF names it; the level if not given")
     parser.add_argument("--spef", required=True)
     parser.add_argument("--def", dest="layout", required=True, help="routed DEF of the level, as the report names it")
     parser.add_argument("--report", required=True)
@@ -29,9 +30,10 @@ def main():
         return 1
     with open(arguments.spef, errors="replace") as handle:
         header = handle.read(4096)
+    design = arguments.design or arguments.level
     match = re.search(r'^\*DESIGN\s+"([^"]*)"', header, re.MULTILINE)
-    if not match or match.group(1) != arguments.level:
-        print(f"{arguments.spef} is not a SPEF of {arguments.level}")
+    if not match or match.group(1) != design:
+        print(f"{arguments.spef} is not a SPEF of {design}")
         return 1
 
     # A finished run lists the checksum of the DEF that it read. A run that

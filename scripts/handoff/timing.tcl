@@ -21,6 +21,8 @@ proc setting {name} {
 
 set level [setting HANDOFF_LEVEL]
 set corner [setting HANDOFF_CORNER]
+# Files are named by level; the single-port top is still the module ics_top.
+set module [expr {[info exists ::env(HANDOFF_MODULE)] && $::env(HANDOFF_MODULE) ne "" ? $::env(HANDOFF_MODULE) : $level}]
 
 # Cells and macros by their Liberty for this corner, one corner a session as
 # in sign-off.
@@ -44,7 +46,7 @@ proc read_netlist {} {
     read_lef [need $lef]
   }
   read_verilog [need [setting HANDOFF_NETLIST]]
-  link_design $::level
+  link_design $::module
 }
 
 # The SPEF names its own hierarchy divider, which the reader must be told.

@@ -2,7 +2,9 @@
 # Runs the whole bench on a copy of the RTL built with another FAR_TAPS, against
 # model vectors made for that size.
 # usage: run_variant.sh FAR_TAPS WORK_DIR   (SIM_BENCH_COMMAND: simulator command
-# taking a file list and plusargs, from the make include of the tools)
+# taking a file list and plusargs, from the make include of the tools; FILE_LIST
+# and DESIGN_JSON: the configuration's file list and design description,
+# rtl/files.f and design.json unless set)
 set -euo pipefail
 taps=$1
 work=$2
@@ -22,10 +24,31 @@ grep -q "parameter int FAR_TAPS = $taps;" "$work/rtl/ics_pkg.sv" || { echo "FAIL
 python3 tests/cases/make_vectors.py --far-taps "$taps" --out "$work/tests/cases" > "$work/vectors.log" 2>&1 \
   || { echo "FAIL: vector generation for FAR_TAPS $taps"; tail -5 "$work/vectors.log"; exit 1; }
 
-sed -e '/^\s*$/d' rtl/files.f > "$work/files.f"
-# the runs of the design file (DESIGN_JSON, design.json unless set)
+# The file list keeps its comments and +define+ lines, which the simulator
+# reads, and names the sources under rtl/, so the sized copy stands in.
+file_list=${FILE_LIST:-rtl/files.f}
+sed -e '/^\s*$/d' "$file_list" > "$work/files.f"
+grep -q '^rtl/' "$work/files.f" || { echo "FAIL: $file_list names no file under rtl/"; exit 1; }
+if grep -vE '^(//|\+define\+|rtl/)' "$work/files.f" | grep -q .; then
+  echo "FAIL: $file_list has lines that the sized copy can't take: $(grep -vE '^(//|\+define\+|rtl/)' "$work/files.f" | head -1)"
+  exit 1
+fi
 design=${DESIGN_JSON:-design.json}
 runs=$(python3 -c "import json, sys; print(' '.join(p for p in json.load(open(sys.argv[1]))['bench']['plusargs']))" "$design")
+
+# Both configurations pass the same bench, so a file list of the other one
+# would pass unnoticed: its files and defines must be the design's.
+python3 - "$design" "$work/files.f" <<'PY_END' || exit 1
+import json, sys
+design = json.load(open(sys.argv[1]))
+lines = [line.strip() for line in open(sys.argv[2]) if not line.startswith("//")]
+files = [line for line in lines if not line.startswith("+define+")]
+defines = sorted(name for line in lines if line.startswith("+define+") for name in line[8:].split("+") if name)
+if files != design["files"] or defines != sorted(design.get("defines", [])):
+    sys.exit(f"FAIL: the file list's files or defines ({', '.join(defines) or 'none'}) are not those of {sys.argv[1]}"
+             f" ({', '.join(sorted(design.get('defines', []))) or 'none'})")
+PY_END
+echo "FAR_TAPS $taps: $file_list, runs of $design"
 
 passed=0
 failed=0

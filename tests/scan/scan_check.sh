@@ -19,18 +19,28 @@ kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 timeout_seconds=${SCAN_TIMEOUT:-1800}
 
 [ -n "${SCAN_SIM:-}" ] || fail "SCAN_SIM is not set"
+# Each top has its delay-line SRAM's models; the partition has none.
+top=0
+srams=()
 case $level in
-  ics_top) chain_count=8 ;;
+  ics_top)
+    chain_count=8 top=1
+    srams=(sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+           sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v) ;;
+  ics_top_sp)
+    chain_count=8 top=1
+    srams=(sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+           sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v) ;;
   ics_canceller) chain_count=2 ;;
   *) fail "unknown level '$level'" ;;
 esac
 [ -s "$chains" ] || fail "missing chain report $chains"
 [ -s "$netlist" ] || fail "missing netlist $netlist"
-if [ "$level" = ics_top ]; then
+if [ $top = 1 ]; then
   [ -s "$partition_netlist" ] || fail "missing partition netlist $partition_netlist"
 fi
-for model in sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_stdcell/verilog/sg13g2_udp.v; do
-  [ -s "$kit/$model" ] || fail "missing cell model $kit/$model"
+for model in sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_stdcell/verilog/sg13g2_udp.v "${srams[@]}"; do
+  [ -s "$kit/$model" ] || fail "missing model $kit/$model"
 done
 
 rm -rf "$work"
@@ -51,12 +61,13 @@ awk '
 grep -q "outputs delayed: [1-9]" "$work/models.log" || fail "no register output found in the cell models"
 
 {
-  [ "$level" = ics_top ] && echo "+define+SCAN_TOP"
+  [ $top = 1 ] && echo "+define+SCAN_TOP"
   echo "$work/sg13g2_stdcell_delayed.v"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
-  if [ "$level" = ics_top ]; then
-    echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-    echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+  if [ $top = 1 ]; then
+    for model in "${srams[@]}"; do
+      echo "$kit/$model"
+    done
     echo "$partition_netlist"
   fi
   echo "$netlist"
