@@ -108,6 +108,7 @@ proc count_failing {paths} {
 }
 
 set path_cap 100000
+set clock_gates [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_*lgcp_*"]
 set near_slack 0.3
 set listed_per_kind 20
 set kind_report ""
@@ -130,8 +131,9 @@ foreach {delay kind} {max setup min hold} {
     }
   }
 
-  # worst path between registers and macros, judged
-  set internal [find_paths -from [all_registers] -to [all_registers] -path_delay $delay \
+  # worst path between registers and macros, judged, the clock gates'
+  # enables counted among the registers' ends
+  set internal [find_paths -from [all_registers] -to [concat [all_registers] $clock_gates] -path_delay $delay \
     -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
   if {[llength $internal] == 0} {
     fail "$kind: no path between registers and macros in mode $mode at $corner"
