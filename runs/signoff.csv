@@ -63,3 +63,19 @@ ics_top_eco1,setup_slack_ns,0.895681
 ics_top_eco1,synth_cells,34382
 ics_top_eco1,timed_endpoints,75926
 ics_top_eco1,wire_length_um,2.5597e+06
+ics_top_sp,bench_cycles_per_sample,16
+ics_top_sp,bench_fixed_latency_ns,2116
+ics_top_sp,bench_latency_spread_cycles,0
+ics_top_sp,cell_area_um2,967503
+ics_top_sp,core_area_um2,4.653e+06
+ics_top_sp,die_area_um2,4.75531e+06
+ics_top_sp,excepted_endpoints,110
+ics_top_sp,exceptions,15
+ics_top_sp,hold_slack_ns,0.116751
+ics_top_sp,max_delays_ns,8.138
+ics_top_sp,period_ns,8.138
+ics_top_sp,power_mw,73.1212
+ics_top_sp,setup_slack_ns,1.00278
+ics_top_sp,synth_cells,35679
+ics_top_sp,timed_endpoints,66712
+ics_top_sp,wire_length_um,2.9476e+06
