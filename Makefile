@@ -186,8 +186,9 @@ endef
 $(foreach top,ics_top ics_top_sp,$(eval $(call top_abstract,$(top))))
 
 # The integration notes' pin table, generated from the top's abstract and committed.
-pin-table: $(top_layout_dir)/ics_top.lef scripts/pin_table.py
-	python3 scripts/pin_table.py $< --macro ics_top --out doc/ics_top_pins.rst
+pin-table: $(top_layout_dir)/ics_top.lef $(BUILD)/ics_top_sp/layout/ics_top_sp.lef scripts/pin_table.py
+	python3 scripts/pin_table.py $(top_layout_dir)/ics_top.lef --macro ics_top --out doc/ics_top_pins.rst
+	python3 scripts/pin_table.py $(BUILD)/ics_top_sp/layout/ics_top_sp.lef --macro ics_top --out doc/ics_top_sp_pins.rst
 .PHONY: pin-table
 
 include scripts/handoff.mk
