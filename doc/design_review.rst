@@ -578,3 +578,64 @@ top's gated branches, was read the same way before the layout changed.
        root multiplexer nets only after it.
      - gate-by-gate table at the tree stage
      - passed, run 046 (gated branches -0.10 to +0.15 ns from their free leaves at the tree stage)
+
+Single-port configuration (release 2.1)
+=======================================
+
+The single-port configuration changed the delay line's write and the top's
+floorplan, so its plan was reviewed in the same way. The figures in the
+state column come from the runs named there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 8 30 25 10
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - R36
+     - A write register whose capture slot follows the partition's slow
+       clock-to-output and a long route leaves, at FAR_TAPS 16, D = 2,
+       F = 30, frame 102, only an edge that SRAM B already reads or an edge
+       at or after the forward read of the same word, which then returns the
+       word 1,024 samples old. A later capture buys no time, since timing
+       checks the res_data crossing from the slot-8 edge to the slot-9 edge
+       whatever the slot.
+     - medium
+     - Capture at the slot-9 edge; write at the slot-11 edge when
+       D + F + S is odd and at the slot-12 edge when it is even, with D and
+       F from the slot-5 copy.
+     - locked bench on the derivative's RTL and netlists
+       (settings_midtraffic among its runs); the delay line's unit
+       testbench with its schedule assertions at D = 2; sign-off timing of
+       the res_data crossing
+     - passed, run 052 (locked bench 17 of 17 and gate simulation on both
+       netlists; unit testbench: no second access, every word written once,
+       the forward read at D = 2 returns the word of its frame, at FAR_TAPS
+       8, 16 and 24 across 272 applies; the crossing timed in func at both
+       corners)
+   * - R37
+     - The plan's SRAM occupancy is short: the forward slot reads both
+       SRAMs at every FAR_TAPS, slot 8 both from 15 taps and slot 9 from
+       16, and which SRAM is free follows the parities of D + F + S and of
+       F + S, not of D + F alone, so a table drawn from the plan can offer
+       a write edge that SRAM B reads (D = 2, F = 31 against D = 3,
+       F = 30).
+     - low
+     - The specification's access table is generated from a model of the
+       schedule, by the parities of D + F + S and of F + S, at FAR_TAPS 8,
+       16 and 24 with D = 2 apart, with the free edges per SRAM. The counts
+       measured at the SRAM pins differ from the plan's at 8 and 16 taps
+       (9 to 12 and 5 to 8 edges without a read per SRAM and frame, against
+       10 or 11 and 6 or 7), because the low words of two read frames
+       split 10 to 8 between the SRAMs; at 24 taps they agree (1 or 2), and
+       the written SRAM uses all 16 edges for every even D.
+     - the access table and its sweep (CI); the unit testbench at FAR_TAPS
+       8, 16 and 24 across parity changes; the bench at FAR_TAPS 8 and 24 on
+       the derivative
+     - passed, run 052 (sweep of 1,785,544 frames with no fault; unit
+       testbench counts equal to the table's; bench at FAR_TAPS 8 and 24,
+       12 of 12 runs each)

@@ -412,6 +412,74 @@ then reads each view back. The signed-off views of release 2.0 come from
        constraint sources use
      - equal worst slack per clock and equal endpoints against the sources
 
+Single-port configuration
+=========================
+
+``ics_top_sp`` is the same block with its delay lines in single-port SRAMs
+(specification, Single-port configuration (release 2.1)). Its ports, their
+timing budgets, resets, modes, scan chains and behaviour are those of
+``ics_top``, cycle for cycle, so everything above holds for it except what
+this section gives. Its figures come from run 052 (release 2.1).
+
+Outline and pins
+----------------
+
+The block is 3,217.44 um wide, as the base, and 1,477.98 um tall
+(4.755 mm2 against 5.19 mm2, 2.18 to 1). The partitions, their 29.76 um
+gaps, the 75 um edge strips and the pin sides are the base's. Each pin's
+place is in ``doc/ics_top_sp_pins.rst``, generated from the derivative's
+abstract like the base's table. The pins on the north and south edges keep
+clear of the SRAMs, which now sit in other places, so their offsets differ
+from the base's.
+
+SRAMs
+-----
+
+The eight delay-line SRAMs are ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+(416.64 by 191.34 um), SRAM A on the north core edge in R0 and SRAM B on the
+south edge in MX, each placed so that the partition pins that take its
+words lie under its outputs:
+
+=====  =====================  =====================
+path   SRAM A, x of its left  SRAM B, x of its left
+       edge (um)              edge (um)
+=====  =====================  =====================
+0      245.28                 235.68
+1      1,007.04               997.44
+2      1,768.80               1,759.20
+3      2,530.56               2,520.96
+=====  =====================  =====================
+
+Their supply pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are joined by Metal5
+straps over each macro, as in the base. The single port reads or writes at
+one edge and never does both; the write-through of the macro is never used.
+
+Clocks
+------
+
+The chip supplies the same clocks. Every SRAM clock pin (``A_CLK``) is on
+clk_mac and leads the registers by the read lead of the base's read clocks;
+no SRAM clock is gated. The write's address, data and enables come from
+clk_mac registers beside each SRAM.
+Sign-off's clock arrivals at the slow corner are 2.831 ns on clk_mac,
+3.317 ns on clk_conv and 3.147 ns on clk_bb (2.853, 3.244 and 3.251 ns in
+the base), and every target of the base's clock plan holds (README, Targets
+and results).
+
+Power and IR drop
+-----------------
+
+The supply and its pins are the base's. Run 052 gives a static IR drop of
+0.072% per rail at the top (0.078% in the base) and 73.12 mW for the block
+on the workload at the typical corner (72.76 mW in the base), of which
+27.14 mW are the top's own cells and 1.89 mW the eight SRAMs (1.60 mW in the
+base). As for the base, the SRAMs' share rests on the kit's typical-corner
+model and is an estimate.
+
+The hand-off of release 2.1, with both tops named by level, has not been
+built yet; the views above of release 2.0 are the signed-off ones.
+
+
 What the chip must check
 ========================
 

@@ -338,3 +338,50 @@ files named in the first column.
      - none
      - 0
      - as 048
+   * - 050 (first layouts, single-port)
+     - 3c9a423 to e2bc645
+     - ``ics_top_sp``; ``ics_top`` and the partition against 79998f7
+     - GDS three times; partial sign-off: all but electrical (fanout 9 at
+       two ring inverters) passed, then parasitics (two unrouted latch
+       clock nets); the third layout stopped in global routing; ``ics_top``
+       GDS XOR against 79998f7 empty
+     - +0.955 (first layout, sign-off)
+     - 0
+     - +0.088
+     - 794 (third layout)
+     - 0 (first two)
+     - 4.755 mm2 die, 27.28 mW in the top's own cells
+   * - 051 (first closing, 2.1)
+     - e2bc645
+     - all three
+     - ``ics_top_sp`` stopped in global routing (the gap between
+       partitions 1 and 2); stopped by hand during the partition's sign-off
+     - not reached
+     - not reached
+     - not reached
+     - 794
+     - not reached
+     - not reached
+   * - 052 (closing, 2.1)
+     - b276196
+     - all three
+     - GDS; SIGNOFF PASS at all three levels; every project check passed
+       but the single-port top's flat timing at func slow (the check's rule
+       on a clock gate's enable)
+     - +2.109 (partition), +0.795 (``ics_top``), +1.003 (``ics_top_sp``);
+       flat +0.881 and +0.944
+     - 0
+     - +0.074, +0.119, +0.117; flat +0.092 and +0.092
+     - none
+     - 0
+     - ``ics_top_sp``: 4.755 mm2 die, 51,087 placed, 73.12 mW block
+   * - 053 (flat timing, 2.1)
+     - 9d61c35
+     - ``ics_top_sp``, run 052's netlists
+     - flat timing 0 of 6 runs failed
+     - +0.944
+     - 0
+     - +0.092
+     - as 052
+     - as 052
+     - as 052
