@@ -61,6 +61,9 @@ include tests/scan/scan.mk
 # unit testbenches of single modules and their mutant self-test
 include tests/unit/unit.mk
 
+# ring reset during an apply, at the top's ports
+include tests/ringreset/ringreset.mk
+
 # model vectors and the model's own test
 -include tests/cases/vectors.mk
 

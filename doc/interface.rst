@@ -728,20 +728,25 @@ With ``test_mode`` high both are held inactive inside the block.
        in progress waits with busy set and completes after the reset.
    * - ring reset alone (``rst_ring_n`` low for at least 3 clk_ring cycles,
        and for at least 3 clk_bb cycles when clk_bb runs)
-     - Shift registers clear to zero, update registers return to their
-       defaults, the handshake, busy and the refused bits clear. Busy reads 1
-       from the assertion. The shadows keep their values until, after the
-       release, the defaults are applied through the handshake at the next
-       frame boundary. A handshake in progress is abandoned and the defaults
-       are applied instead. With clk_bb running, busy falls at most 15
-       clk_ring cycles after ``rst_ring_n`` rises (12 without metastability).
-       The datapath runs on undisturbed.
+     - Shift registers clear to zero, and the handshake, busy and the
+       refused bits clear. Busy reads 1 from the assertion. An update whose
+       ``ring_apply`` has been raised is still applied whole, in the top and
+       in every canceller. A handshake that has not reached that decision is
+       abandoned. The update registers keep their values through the reset
+       and load the defaults at the first rising clk_ring edge after the ring
+       logic leaves reset, where the handshake raises a request of its own.
+       The defaults are thus applied through the handshake at a frame
+       boundary, as an update sampled at the first rising clk_ring edge after
+       ``rst_ring_n`` rises would be, and the shadows keep their values until
+       then. With clk_bb running, busy falls at most 15 clk_ring cycles after
+       ``rst_ring_n`` rises (12 without metastability). The datapath runs on
+       undisturbed.
    * - both resets (each for its own minimum length, 150 ns covers the
        ring reset)
-     - The shadows return to their defaults at once, and the ring behaves
-       as after a ring reset alone. The default apply that follows leaves
-       the shadows unchanged. The datapath behaves as after a functional
-       reset alone.
+     - The shadows return to their defaults at once, an apply in progress
+       is dropped, and the ring behaves as after a ring reset alone. The
+       default apply that follows leaves the shadows unchanged. The datapath
+       behaves as after a functional reset alone.
 
 A ring reset whose release finds clk_bb stopped by a functional reset applies
 the defaults when clk_bb runs again. A functional reset that stops clk_bb
@@ -807,6 +812,13 @@ port, and its outcome.
        the bit is sticky.
    * - update in the first sampling cycle after a ring reset
      - Refused, because busy is set until the defaults are applied.
+   * - ring reset during a handshake
+     - Before ``ring_apply`` rises the update is abandoned, and every shadow
+       keeps its value until the default apply. From the slot-0 edge at
+       which ``ring_apply`` rises, the update is applied whole at the
+       slot-4 and slot-8 edges as usual. The defaults follow through the
+       handshake after the release in both cases, so a sample never mixes
+       two sets of settings.
    * - ring access during a functional reset, or in the first cycle after it
      - Served as usual. An accepted update waits with busy set while clk_bb
        is stopped and completes after the reset.

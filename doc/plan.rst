@@ -115,15 +115,18 @@ reset               clears
 ==================  ===================================================
 functional (rst_n)  datapath, filters, alignment, delay-line pointers and
                     written-sample count, coefficients, datapath status
-ring (rst_ring_n)   ring shift and update registers, handshake, ring-side
-                    status; functional shadow registers only when the
-                    functional reset is also asserted
+ring (rst_ring_n)   ring shift registers, handshake, ring-side status;
+                    update registers at the first clk_ring edge after the
+                    release; functional shadow registers and ``ring_apply``
+                    only when the functional reset is also asserted
 ==================  ===================================================
 
 A functional reset alone leaves every setting as it was. A ring reset alone
 returns the update registers to their defaults and applies them through the
 normal handshake at a frame boundary, so a sample never mixes old and new
-settings. While rst_n is low the clocks clk_conv and clk_bb are stopped, and a
+settings. An apply that the handshake has already issued completes first, in
+the top and in all four partitions, and a handshake that has not reached its
+decision is abandoned (see Settings handshake). While rst_n is low the clocks clk_conv and clk_bb are stopped, and a
 ring reset alone then takes effect when they run again.
 
 Minimum reset lengths: rst_n must be held low for at least 8 clk_mac cycles
@@ -369,6 +372,26 @@ bb_cycle 0) to its own settings and to all four partitions, which copy their
 update registers into the functional shadow registers. The acknowledge returns
 to clk_ring after the shadow registers and the range check have settled.
 Between the update and the acknowledge the handshake is busy.
+
+A ring reset abandons a handshake only up to its decision. Once
+``ring_apply`` has risen, the apply completes, because ``ring_apply`` and
+each partition's registered copy of it are cleared only by the settings
+reset (both resets together), like the shadows they load. The update
+registers have no reset. They hold through a ring reset, so the partitions
+copy a stable source at the slot-8 edge, and they load the defaults at the
+first clk_ring edge after the release, the edge at which the handshake
+raises the request that applies them. That edge comes at least 250 ns after
+the assertion (the reset's minimum of 150 ns and two clk_ring cycles of the
+synchronizer), and the slot-8 edge of an issued apply at most two clk_bb
+cycles (65.1 ns) after ``ring_apply`` rises, while clk_bb runs. If a functional reset has stopped clk_bb,
+the two resets overlap and the settings reset returns the shadows to their
+defaults anyway. The pending copy of D and F has no reset either, because
+every request reloads it before its decision.
+
+A ring reset that clears ``pending`` close to the decision edge can leave
+``ring_apply`` metastable. It is a single register that drives every
+shadow load, and its first use is a clk_bb cycle later at the slot-4 edge,
+so it settles to one value and the update is applied whole or not at all.
 
 An update that arrives while the handshake is busy is refused: the update
 registers keep the pending values and a sticky refused-while-busy bit is set.
@@ -727,7 +750,8 @@ unit            bits   clock     gates  group, and the edges on which it loads
 ring_head       32     clk_ring  1      shift registers H0 to H3, the edges that act
                                         on a capture or a shift
 ring_head       20     clk_ring  1      D and F update registers, the edge that acts
-                                        on an accepted update
+                                        on an accepted update and the first edge
+                                        after a ring reset
 ring_tail       16     clk_ring  1      shift registers T0 and T1, capture or shift
 ring_handshake  20     clk_bb    1      pending copy of D and F, the clk_bb edge
                                         after a new request
@@ -767,7 +791,8 @@ lms_engine        49     clk_mac   1      frame settings, group, rotation and
                                           e(t - UD), the slot-11 edge
 lms_engine        26     clk_mac   1      stage-1 frame operands, the slot-12 edge
 canceller_ring    32     clk_ring  1      shift registers C0 to C3, capture or shift
-canceller_ring    20     clk_ring  1      update registers, an accepted update
+canceller_ring    20     clk_ring  1      update registers, an accepted update and
+                                          the first edge after a ring reset
 canceller_ring    20     clk_bb    1      shadow registers, the slot-8 edge of the
                                           applying frame
 ================  =====  ========  =====  ===========================================
@@ -783,12 +808,21 @@ assertion as before. A simulation that starts with a reset already asserted
 sees no falling edge on it, however, and then gives a register its reset
 value only at a clock edge while the reset is asserted. The enable registers
 of release 1.2 were clocked at every edge and so took it. The enable of every
-gate of the top's enable groups, and of the partition's ring update and
-shadow gates, whose registers reset to the settings' defaults, is therefore
-also high while the reset of that gate's own registers is asserted. For the
-shadows this is the settings reset (both resets together), so a reset of one
-domain alone opens no gate of another. The stream gates and the partition's
-other gates take no reset term, and their registers reset to zero.
+gate of the top's enable groups, and of the partition's shadow gate, whose
+registers reset to the settings' defaults, is therefore also high while the
+reset of that gate's own registers is asserted. For the shadows this is the
+settings reset (both resets together), so a reset of one domain alone opens
+no gate of another. The stream gates and the partition's other gates take no
+reset term, and their registers reset to zero.
+
+The ring update registers and the pending copy of D and F have no reset and
+no such term. The update gates open at the first clk_ring edge after a ring
+reset's release, which loads the defaults in a simulation that starts in
+reset as well, and the pending gate opens on each request, the first of
+which follows that edge. A register ``startup`` beside each group of update
+registers marks the edge. It samples the synchronized ring reset on every
+clk_ring edge instead of being set by it, so that it changes only on a clock
+edge and the reset's assertion never opens the gate.
 
 Gated branches in the clock trees
 ---------------------------------

@@ -94,7 +94,7 @@ reason = "sticky datapath status carried into clk_ring by a two-register synchro
 [[crossing]]
 scheme = "other"
 from = ["u_ring.control_update*", "u_ring.step_update*", "u_ring.leak_update*"]
-reason = "update registers hold still between an accepted update and its acknowledge, and the shadows load them only on ring_apply, one clk_bb cycle after the top's request synchronizer has settled"
+reason = "update registers change only on an update that the top accepts while no handshake is busy, and at the first clk_ring edge after a ring reset's release, at least 250 ns after its assertion; the shadows load them only on ring_apply, raised after the top's request synchronizer has settled, at most two clk_bb cycles later, and a ring reset does not clear it"
 
 # scan
 [[inserted]]

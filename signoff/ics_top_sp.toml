@@ -83,7 +83,7 @@ reason = "sticky path status carried into clk_ring by a two-register synchronize
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_head.d_update*", "u_ring_head.f_update*"]
-reason = "D and F update registers hold still from an accepted update to its acknowledge; clk_bb copies them only on the request that the request synchronizer delivers"
+reason = "D and F update registers change only on an update accepted while the handshake is idle, and at the first clk_ring edge after a ring reset's release, the edge at which the request toggles; clk_bb copies them only on the request that the request synchronizer delivers"
 
 [[crossing]]
 scheme = "qualified"

@@ -2,8 +2,8 @@
 // Capture loads the update registers and the synchronized status, shift moves
 // one byte a clk_ring cycle, and an update copies C0 to C2 into the update
 // registers. The top sends only accepted updates, so the update registers hold
-// still while a handshake is busy, and ring_apply copies them into the clk_bb
-// shadow registers that drive the datapath.
+// still while a handshake is busy and through a ring reset, and ring_apply
+// copies them into the clk_bb shadow registers that drive the datapath.
 module canceller_ring
   import ics_pkg::*;
 (
@@ -40,6 +40,7 @@ module canceller_ring
   logic [3:0]                   control_update;
   logic [7:0]                   step_update;
   logic [7:0]                   leak_update;
+  logic                         startup;
   logic                         apply_q;
   logic                         settings_rst_n;
 
@@ -66,11 +67,18 @@ module canceller_ring
     end
   end
 
+  // The update registers keep their values through a ring reset and load the
+  // defaults at the first edge after the release, as the top's do. Startup is
+  // sampled from the reset, so the reset's assertion cannot open the gate.
+  always_ff @(posedge clk_ring) begin
+    startup <= !rst_ring_n;
+  end
+
   // register clocks
-  // The update and shadow gates also open while their reset is asserted.
-  // Their defaults are not zero, and a simulation that starts with the reset
-  // already low has no reset edge, so the registers take the defaults from
-  // the clock edges during the reset, as they did without a gate.
+  // The shadow gate also opens while the settings reset is asserted. The
+  // defaults are not zero, and a simulation that starts with the reset already
+  // low has no reset edge, so the shadows take the defaults from the clock
+  // edges during the reset, as they did without a gate.
   logic segment_clk;
   logic update_clk;
   logic shadow_clk;
@@ -84,7 +92,7 @@ module canceller_ring
 
   clock_gate u_update_gate (
     .clk(clk_ring),
-    .enable((update_q && !capture_q && !shift_q) || !rst_ring_n),
+    .enable((update_q && !capture_q && !shift_q) || (startup && rst_ring_n)),
     .test_enable(test_enable),
     .gated_clk(update_clk)
   );
@@ -114,8 +122,8 @@ module canceller_ring
   end
 
   // update registers
-  always_ff @(posedge update_clk or negedge rst_ring_n) begin
-    if (!rst_ring_n) begin
+  always_ff @(posedge update_clk) begin
+    if (startup) begin
       control_update <= CONTROL_DEFAULT[3:0];
       step_update <= STEP_DEFAULT;
       leak_update <= LEAK_DEFAULT;
@@ -135,18 +143,19 @@ module canceller_ring
     end
   end
 
+  // The shadows return to their defaults only while both resets are asserted,
+  // because either reset alone must leave the settings in force. An issued
+  // apply completes through a ring reset, so apply_q shares their reset.
+  assign settings_rst_n = rst_bb_n | rst_ring_bb_n;
+
   // apply input register
-  always_ff @(posedge clk_bb or negedge rst_ring_bb_n) begin
-    if (!rst_ring_bb_n) begin
+  always_ff @(posedge clk_bb or negedge settings_rst_n) begin
+    if (!settings_rst_n) begin
       apply_q <= 1'b0;
     end else begin
       apply_q <= ring_apply;
     end
   end
-
-  // The shadows return to their defaults only while both resets are asserted,
-  // because either reset alone must leave the settings in force.
-  assign settings_rst_n = rst_bb_n | rst_ring_bb_n;
 
   // shadow registers
   always_ff @(posedge shadow_clk or negedge settings_rst_n) begin

@@ -122,7 +122,6 @@ module ring_handshake
     if (!rst_ring_bb_n) begin
       request_seen <= 1'b0;
       pending <= 1'b0;
-      ring_apply <= 1'b0;
       applying <= 1'b0;
       refused_bb <= 1'b0;
       acknowledge_toggle <= 1'b0;
@@ -133,7 +132,6 @@ module ring_handshake
       end else if (decide) begin
         pending <= 1'b0;
       end
-      ring_apply <= decide & in_range;
       if (decide) begin
         refused_bb <= ~in_range;
       end
@@ -148,33 +146,43 @@ module ring_handshake
     end
   end
 
-  // Every gate here is also open while the reset of its registers is
-  // asserted. A simulation that starts with a reset already low sees no falling
-  // edge on it, and the registers then take their reset values only at a clock
-  // edge, as the enable registers that the gates replace did.
-
   // D and F are copied from clk_ring only on a new request, when the update
-  // registers have been still for at least two clk_bb cycles.
+  // registers have been still for at least two clk_bb cycles. The copy has no
+  // reset, because every request reloads it before its decision, including
+  // the one that follows a ring reset.
   clock_gate u_pending_gate (
     .clk(clk_bb),
-    .enable(!rst_ring_bb_n || request_new),
+    .enable(request_new),
     .test_enable(test_enable),
     .gated_clk(pending_clk)
   );
 
-  always_ff @(posedge pending_clk or negedge rst_ring_bb_n) begin
-    if (!rst_ring_bb_n) begin
-      d_pending <= SETTING_WIDTH'(D_DEFAULT);
-      f_pending <= SETTING_WIDTH'(F_DEFAULT);
-    end else begin
-      d_pending <= d_update;
-      f_pending <= f_update;
-    end
+  always_ff @(posedge pending_clk) begin
+    d_pending <= d_update;
+    f_pending <= f_update;
   end
 
   // The shadows return to their defaults only while both resets are asserted,
   // because either reset alone must leave the settings in force.
   assign settings_rst_n = rst_bb_n | rst_ring_bb_n;
+
+  // An apply, once issued, completes in the top and in every partition, so a
+  // ring reset alone does not clear ring_apply. Only an undecided handshake
+  // is abandoned. A ring reset that clears pending at the decision can leave
+  // ring_apply metastable, and it has a clk_bb cycle to settle before the
+  // slot-4 edge, its first use.
+  always_ff @(posedge clk_bb or negedge settings_rst_n) begin
+    if (!settings_rst_n) begin
+      ring_apply <= 1'b0;
+    end else begin
+      ring_apply <= decide & in_range;
+    end
+  end
+
+  // The shadow gate is also open while the settings reset is asserted. A
+  // simulation that starts with a reset already low sees no falling edge on
+  // it, and the registers then take their reset values only at a clock edge,
+  // as the enable registers that the gates replace did.
 
   // D and F shadow registers
   clock_gate u_setting_gate (

@@ -19,6 +19,7 @@ module ring_head
   logic                            update_q;
   logic [RING_WIDTH-1:0]           data_q;
   logic [3:0][RING_WIDTH-1:0]      segment;
+  logic                            startup;
   logic                            segment_clk;
   logic                            update_clk;
 
@@ -37,10 +38,10 @@ module ring_head
     end
   end
 
-  // Every gate here is also open while the reset of its registers is
-  // asserted. A simulation that starts with a reset already low sees no falling
-  // edge on it, and the registers then take their reset values only at a clock
-  // edge, as the enable registers that the gates replace did.
+  // The segment gate is also open while the ring reset is asserted. A
+  // simulation that starts with a reset already low sees no falling edge on
+  // it, and the registers then take their reset values only at a clock edge,
+  // as the enable registers that the gates replace did.
 
   // shift registers
   clock_gate u_segment_gate (
@@ -66,16 +67,25 @@ module ring_head
     end
   end
 
-  // update registers
+  // The update registers keep their values through a ring reset, so an apply
+  // issued before it copies a stable source. They load the defaults at the
+  // first edge after the release, the edge at which the handshake's startup
+  // request toggles. Startup is sampled from the reset rather than set by it,
+  // so that it changes only on a clock edge and the reset's assertion cannot
+  // open the gate.
+  always_ff @(posedge clk_ring) begin
+    startup <= !rst_ring_n;
+  end
+
   clock_gate u_update_gate (
     .clk(clk_ring),
-    .enable(!rst_ring_n || (update_q && !capture_q && !shift_q)),
+    .enable((startup && rst_ring_n) || (update_q && !capture_q && !shift_q)),
     .test_enable(test_enable),
     .gated_clk(update_clk)
   );
 
-  always_ff @(posedge update_clk or negedge rst_ring_n) begin
-    if (!rst_ring_n) begin
+  always_ff @(posedge update_clk) begin
+    if (startup) begin
       d_update <= SETTING_WIDTH'(D_DEFAULT);
       f_update <= SETTING_WIDTH'(F_DEFAULT);
     end else begin
