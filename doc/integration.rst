@@ -289,6 +289,9 @@ because the ring's output registers act on the falling edge of clk_test and
 no single change point suits both edges. The ports keep the shift budgets (10 ns of the period
 outside). Capture at functional speed is not supported.
 
+After the test modes, both resets must be asserted, each for its minimum
+length, before the functional mode.
+
 Worst capture slack in run 048 (release 2.0), from sign-off for each level
 and flat for the whole design:
 
@@ -498,24 +501,72 @@ The block is signed off as a hard macro. These items are left to the chip:
 Pipeline latencies
 ==================
 
-Every path has the same latency whatever phase its converter started in and
-over any number of resets. The testbench measures it on the RTL in its
-latency run (ten resets, two programmed delays) and on the gate-level
-netlists in sign-off's bench (run 031).
+The latency from the ADC port to the DAC port is the group delay of the two
+chains together with their pipelines, and it follows from the offsets given
+below. It is the same in every path, for every phase p and after every reset.
+The testbench measures the latency with an impulse, counted as described
+below the table, on the RTL in its latency run (ten resets, two programmed
+delays) and on the gate-level netlists in sign-off's bench (run 031).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
-     - design
-     - measured
+     - limit
+     - value
    * - clk_mac cycles per sample
      - at most 16
      - 16
    * - ADC port to DAC port, less the programmed delay D
      - at most 2,500 ns
+     - 132 clk_conv cycles (264 clk_mac cycles, 2,148.4 ns), the group delay
+       from the clk_conv cycle in which a sample is on the ADC port to the
+       cycle in which the DAC port carries it
+   * - impulse latency of the testbench, less D
+     - at most 2,500 ns
      - 260 clk_mac cycles (2,115.9 ns) in all four paths after every reset
    * - spread between paths and resets
      - 0 cycles
      - 0 cycles
+
+The testbench counts from the clk_adc edge that captures an impulse, one
+cycle after its port cycle, to the clk_dac edge that launches the peak of
+its response. An impulse's response peaks 131 or 133 cycles after its port
+cycle, depending on where in the frame the impulse falls, and the
+testbench's impulse is one that peaks after 131. The carrier leaves a
+quarter period later than a pure delay of 132 cycles would give, so a
+cross-correlation of the real port signals peaks at 133 cycles.
+
+The two halves of the latency are these, with g0 the conv cycle in which the
+path's first valid word is on the ADC port and p its phase:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - side
+     - offset
+   * - receive
+     - rx(n) of MAC frame n is the decimator output of aligned frame
+       n - 2 - f0, where f0 = (g0 + 9 - p) / 8 is the frame in which a[0]
+       enters after the delay of 8 - p cycles
+   * - transmit
+     - with u_tx[n] = u(n) of MAC frame n, d[8n + j] is on the DAC port in
+       conv cycle 8n + j + 16 + p
+
+Each chain has a group delay of 49 clk_conv cycles (3 in HB1, 10 in HB2 and
+36 in HB3). The newest input of rx[k] is a[8k + 7], so its centre is
+a[8k - 42], and rx(n) is centred on the sample that was on the ADC port in
+cycle 8n - 67 + p. On the transmit side u_tx[n] is centred on d[8n + 49],
+which is on the DAC port in cycle 8n + 65 + p. With the canceller
+transparent, u(n) = rx(n - D), so a sample reaches the DAC port 132 + 8D
+cycles after it was on the ADC port.
+
+The same offsets give the loop latency N0. A forward sample u(m) that
+returns through an echo of L clk_conv cycles at the ports is centred on rx(n)
+with n = m + (132 + L) / 8, so even the shortest echo comes back centred more
+than 16.5 frames later. The two chains spread it over about two and a half
+frames on either side of that centre. In the reference model an echo of one
+cycle puts all but 0.05% of its energy into rx(m + 14) to rx(m + 19), so the
+near window starts at N0 = 14.

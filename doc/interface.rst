@@ -213,9 +213,10 @@ delay, must not exceed -1.0 ns. The latency from the ADC port to the DAC
 port is the same for every path and phase, and its figures are in the
 integration notes (giraffe-ics: integration notes, Pipeline latencies).
 
-``dacN_valid`` is low from a functional reset until the path is aligned and
-its transmit pipeline holds data, and then high in every cycle until the
-next functional reset. A valid gap at the ADC does not lower it.
+``dacN_valid`` rises in conv cycle g0 + 17, where g0 is the cycle in which
+the path's first valid word is on the ADC port, for every p. It stays high in
+every cycle until the next functional reset, and a valid gap at the ADC does
+not lower it. ``dacN_data`` is zero while ``dacN_valid`` is low.
 
 Ring ports
 ----------
@@ -656,7 +657,7 @@ Busy and refusals
 Busy is the live state of the handshake in clk_ring. It is set from the edge
 after an accepted update until the acknowledge returns, and from a ring reset
 until the default settings have been applied. A capture sampled at edge s
-loads busy as it stands after edge s + 1.
+loads busy, refused_busy and refused_range as they stand after edge s + 1.
 
 An update that is sampled while busy is refused. The update registers keep
 the values being applied, nothing is sent to clk_bb, and refused_busy is set
@@ -673,8 +674,13 @@ The datapath status bits (C3, valid_gap and aligned) are sticky single bits,
 set in their own clock domain and cleared by a functional reset. Each comes
 into clk_ring through a two-register synchronizer of its own. A capture
 sampled at edge t returns every such bit that was set at least one clk_ring
-cycle before edge t. Busy, refused_busy and refused_range belong to the
-handshake in clk_ring and are captured as they stand.
+cycle before edge t. The datapath sets aligned 8 - p clk_conv cycles after
+the edge that captures the path's first valid word, and valid_gap one cycle
+after the edge that captures a later word with valid low. It sets a saturation bit
+at most two frames after the start of the frame that computes the saturated
+residual or update. Busy, refused_busy and refused_range belong to the
+handshake in clk_ring and are captured at the edge given in Busy and
+refusals.
 
 .. list-table::
    :header-rows: 1
@@ -709,7 +715,9 @@ Resets
 
 Both resets are asserted asynchronously and released through synchronizers,
 so a port does not accept a transfer while the logic behind it is in reset.
-With ``test_mode`` high both are held inactive inside the block.
+With ``test_mode`` high both are held inactive inside the block. After the
+test modes, both resets must be asserted, each for its minimum length, before
+the functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -743,15 +751,20 @@ With ``test_mode`` high both are held inactive inside the block.
        undisturbed.
    * - both resets (each for its own minimum length, 150 ns covers the
        ring reset)
-     - The shadows return to their defaults at once, an apply in progress
-       is dropped, and the ring behaves as after a ring reset alone. The
-       default apply that follows leaves the shadows unchanged. The datapath
-       behaves as after a functional reset alone.
+     - The shadows return to their defaults, and an apply in progress is
+       dropped, while ``rst_bb_n`` and ``rst_ring_bb_n`` are both asserted.
+       ``rst_bb_n`` is released at the first clk_bb edge after the release
+       of rst_n's synchronizer, the third clk_mac edge after ``rst_n``
+       rises. ``rst_ring_bb_n`` is released at the second clk_bb edge after
+       ``rst_ring_n`` rises. The ring behaves as after a ring reset alone.
+       The default apply that follows leaves the shadows unchanged. The
+       datapath behaves as after a functional reset alone.
 
 A ring reset whose release finds clk_bb stopped by a functional reset applies
 the defaults when clk_bb runs again. A functional reset that stops clk_bb
-while ``ring_apply`` is high finishes that apply in the first clk_bb cycles
-after the reset, outside the usual slots.
+while ``ring_apply`` is high finishes that apply at the first clk_bb edges
+after the reset, so the whole update governs every sample from the first
+after the reset. The acknowledge then toggles at the slot-12 edge of frame 0.
 
 After the functional reset
 --------------------------
