@@ -64,6 +64,9 @@ include tests/unit/unit.mk
 # ring reset during an apply, at the top's ports
 include tests/ringreset/ringreset.mk
 
+# the test modes after functional traffic, and the self-test of that run
+include tests/testmode/testmode.mk
+
 # model vectors and the model's own test
 -include tests/cases/vectors.mk
 

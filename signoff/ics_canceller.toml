@@ -111,7 +111,7 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the partition's scan interface carries test_mode, but its clock multiplexers and reset bypass are at the top, so nothing inside reads it"
+reason = "the partition's scan interface carries test_mode, but its clock multiplexers and reset bypass are at the top, so inside only the coefficient banks' assertions read it, and synthesis removes them"
 
 # Release 2.0, power recovery: the partition's power on the workload run at
 # most 8% below release 1.2's 13.26 mW, and functional setup at the slow

@@ -11,6 +11,7 @@ module coefficient_bank
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         test_enable,
+  input  logic                         test_mode,
   input  logic                         frame_end,
   input  logic                         write_enable,
   input  logic [INDEX_WIDTH-1:0]       write_index,
@@ -101,18 +102,22 @@ module coefficient_bank
     end
   end
 
-  // The check starts with the first reset, because before it the state is
-  // whatever power-up gave. This flag feeds the assertion alone, so synthesis
-  // removes it.
+  // The check starts with the first reset after power-up or a test mode,
+  // because before it the state is whatever power-up or the scan load gave.
+  // It is off in the test modes, where clk_test drives every clock and the
+  // frame schedule does not hold. This flag feeds the assertion alone, so
+  // synthesis removes it.
   bit reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_mode) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
 
-  write_after_read : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  write_after_read : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode)
     write_enable |-> write_allowed);
 
 endmodule

@@ -43,6 +43,7 @@ module delay_line
   input  logic                      rst_mac_n,
   input  logic                      rst_bb_n,
   input  logic                      test_enable,
+  input  logic                      test_mode,
   input  logic                      frame_start,
   input  logic [SETTING_WIDTH-1:0]  d_setting,
   input  logic [SETTING_WIDTH-1:0]  f_setting,
@@ -328,18 +329,22 @@ module delay_line
     end
   end
 
-  // The check starts with the first reset, because before it the state is
-  // whatever power-up gave. This flag feeds the assertion alone, so synthesis
-  // removes it.
+  // The checks start with the first reset after power-up or a test mode,
+  // because before it the state is whatever power-up or the scan load gave.
+  // They are off in the test modes, where clk_test drives every clock root and
+  // the frame schedule does not hold. This flag feeds the assertions alone, so
+  // synthesis removes it.
   bit reset_seen = 1'b0;
 
   always_ff @(posedge clk_mac) begin
-    if (!rst_mac_n) begin
+    if (test_mode) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_mac_n) begin
       reset_seen <= 1'b1;
     end
   end
 
-  one_read_per_sram : assert property (@(posedge clk_mac) disable iff (!rst_mac_n || !reset_seen)
+  one_read_per_sram : assert property (@(posedge clk_mac) disable iff (!rst_mac_n || !reset_seen || test_mode)
     count_a <= 3'd1 && count_b <= 3'd1);
 
   // stream registers
@@ -510,7 +515,7 @@ module delay_line
   end
 
   // A single-port SRAM serves one access a cycle.
-  one_access_per_sram : assert property (@(posedge clk_mac) disable iff (!rst_mac_n || !reset_seen)
+  one_access_per_sram : assert property (@(posedge clk_mac) disable iff (!rst_mac_n || !reset_seen || test_mode)
     !(write_a && enable_a) && !(write_b && enable_b));
 `endif
 

@@ -1,2 +1,2 @@
 # single-port delay line: the write index kept through a functional reset
-502s/write_index <= '0;/write_index <= write_index;/
+507s/write_index <= '0;/write_index <= write_index;/

@@ -35,6 +35,7 @@ module delay_line_sp_tb;
     .rst_mac_n   (rst_mac_n),
     .rst_bb_n    (rst_bb_n),
     .test_enable (1'b0),
+    .test_mode   (1'b0),
     .frame_start (frame_start),
     .d_setting   (d_setting),
     .f_setting   (f_setting),
