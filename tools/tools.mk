@@ -40,6 +40,10 @@ EQUIV_REF = $(SYNTH) ref --top $(1) -f $(2) $(foreach box,$(4),--blackbox $(box)
 # Equivalence job, run inside its own folder. Argument: job file.
 EQUIV_RUN = $(EQUIV) --config $(1)
 
+# A synthesized netlist as JSON, hierarchy kept, for the reset-crossing check.
+# Arguments: top module, output file, Liberty files, netlists.
+NETLIST_JSON = $(SYNTH) json --top $(1) $(foreach lib,$(3),--lib $(lib)) --threads $(THREADS) -o $(2) $(4)
+
 # Gate-level simulation with the cells' timing off. Argument: top module; the file list follows.
 SIM_NETLIST = $(SIM) sim -nospecify --threads $(THREADS) --top $(1) -f
 
