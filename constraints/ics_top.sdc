@@ -90,7 +90,8 @@ if {![info exists ::HOLD_TEST_INPUTS]} {
 }
 
 # asynchronous resets
-# rst_n and rst_ring_n only reach the clear pins of their reset synchronizers.
+# rst_n and rst_ring_n only reach the clear pins of their reset synchronizers
+# and, for rst_n, the data pin of frame_sync1, a synchronizer's first stage.
 # They are bounded to one clk_mac period so that assertion reaches every
 # synchronizer in the same cycle, and have no hold check since release is
 # synchronized.

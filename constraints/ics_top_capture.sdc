@@ -50,7 +50,7 @@ set_output_delay {*}$test_clock -min 0.0 $timed_outputs
 
 # asynchronous resets
 # The resets are held inactive behind their synchronizers in test mode, but
-# the raw inputs still reach the synchronizers' clear pins. They keep the same
-# bound as in the functional mode and no hold check.
+# the raw inputs still reach the synchronizers' clear and first-stage pins.
+# They keep the same bound as in the functional mode and no hold check.
 set_max_delay 8.138 -ignore_clock_latency -from [get_ports {rst_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_n rst_ring_n}]

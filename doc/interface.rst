@@ -729,9 +729,11 @@ the functional mode.
      - The datapath, the filters, the alignment, the delay-line pointers and
        written-sample count, the coefficients and the datapath status bits
        (C3, valid_gap, aligned) clear at the assertion. ``dacN_data`` and
-       ``dacN_valid`` go to zero at once. Within three clk_mac edges clk_conv,
-       clk_bb, ``clk_adc`` and ``clk_dac`` stop low, and no pulse is cut
-       shorter than one clk_mac period. The ring keeps running. Shift, update
+       ``dacN_valid`` go to zero at once. clk_conv, ``clk_adc`` and
+       ``clk_dac`` stop low by the third clk_mac edge after ``rst_n`` falls
+       and clk_bb by the fourth, one edge later if the fall is inside the
+       setup window of the first. No pulse is cut shorter than one clk_mac
+       period. The ring keeps running. Shift, update
        and shadow registers and the handshake keep their state. A handshake
        in progress waits with busy set and completes after the reset.
    * - ring reset alone (``rst_ring_n`` low for at least 3 clk_ring cycles,
@@ -878,6 +880,6 @@ port, and its outcome.
    * - each reset alone and both together
      - See Resets above.
    * - clocks stopping during a functional reset
-     - clk_conv, clk_bb and the forwarded clocks stop low within three
-       clk_mac edges and restart together at slot 0. clk_mac and clk_ring
-       are never stopped by the block.
+     - clk_conv, clk_bb and the forwarded clocks stop low as given under
+       Resets and restart together at slot 0. clk_mac and clk_ring are never
+       stopped by the block.

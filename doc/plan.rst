@@ -78,14 +78,22 @@ Divider stop and restart
 ------------------------
 
 A functional reset must never cut a clock pulse short, because the settings
-registers on clk_bb keep their values through it. The dividers are cleared
-synchronously. While the synchronized clk_mac reset is asserted, clk_conv
-falls at the next edge and clk_bb once it has been high for two edges, and
-both then stay low (the state of slot 3). Any state, an unknown one at power-up
-too, reaches this stop state within two edges. The frame counter holds slot 15 during reset, so both restart
-together: the first edge after the reset ends starts slot 0 with rising edges
-of clk_conv and clk_bb. Every pulse of a divided clock is therefore at least
-one clk_mac period long.
+registers on clk_bb keep their values through it. The dividers stop on
+``frame_reset_n``, a copy of rst_n taken through two clk_mac registers
+without an asynchronous clear (see Resets), so no signal that changes between
+clk_mac edges reaches their next state. While it is asserted, clk_conv falls
+at the next edge and clk_bb once it has been high for two edges, and both then
+stay low (the state of slot 3). Any state, an unknown one at power-up too,
+reaches this stop state within two edges. The frame counter holds slot 15
+during reset, so both restart together: the first edge after the reset ends
+starts slot 0 with rising edges of clk_conv and clk_bb. Every pulse of a
+divided clock is therefore at least one clk_mac period long.
+
+The stop comes two edges after rst_n falls, through the two registers. So
+clk_conv is low from the third clk_mac edge after the fall at the latest, and
+clk_bb from the fourth, which is the case for a fall in the cycle before a
+clk_bb rising edge: that edge still leaves, and the pulse is kept whole. A fall
+inside the setup window of the first edge can add one edge to both.
 
 Converter clocks
 ----------------
@@ -100,11 +108,15 @@ models and samples the DAC ports on these outputs.
 Resets
 ======
 
-``rst_n`` is asynchronous and active low. It is synchronized once, in clk_mac,
-by a two-register ``reset_synchronizer``. The clk_conv and clk_bb resets
-(``rst_conv_n``, ``rst_bb_n``) are made from the synchronized signal by
-registers in their own domains, so every domain leaves reset on a fixed clk_mac
-cycle. ``rst_ring_n`` is synchronized in clk_ring (``rst_ring_sync_n``) and,
+``rst_n`` is asynchronous and active low. In clk_mac it is sampled by two
+registers without a reset (``frame_sync1``, ``frame_sync2``), which give
+``frame_reset_n``, asserted and released synchronously. Only the frame
+counter and the dividers take it. ``rst_mac_n`` is cleared by rst_n at once
+and released by a register that loads ``frame_sync1``, so both signals rise
+at the second clk_mac edge after rst_n rises. The clk_conv and clk_bb resets
+(``rst_conv_n``, ``rst_bb_n``) are made from ``rst_mac_n`` by registers in
+their own domains, so every domain leaves reset on a fixed clk_mac cycle.
+``rst_ring_n`` is synchronized in clk_ring (``rst_ring_sync_n``) and,
 separately, in clk_bb (``rst_ring_bb_n``). The partitions receive
 ``rst_mac_n``, ``rst_bb_n``, ``rst_ring_n`` and ``rst_ring_bb_n`` as ports, so
 all four leave reset on the same cycle. In the test modes (``test_mode`` high)
@@ -121,6 +133,14 @@ ring (rst_ring_n)   ring shift registers, handshake, ring-side status;
                     only when the functional reset is also asserted
 ==================  ===================================================
 
+A register that an asynchronous reset clears is read by a register outside
+that reset only where the reset-crossing check lists the path with its
+reason (``tests/cases/reset_crossings.toml``). In particular ``conv_cycle`` and ``bb_cycle`` have no reset. The divided clocks
+are stopped during a functional reset, and their first edge after it loads
+the values of slot 0. So the handshake's clk_bb registers, which the ring
+reset alone clears, read a frame phase that changes only at their own clock
+edge.
+
 A functional reset alone leaves every setting as it was. A ring reset alone
 returns the update registers to their defaults and applies them through the
 normal handshake at a frame boundary, so a sample never mixes old and new
@@ -130,9 +150,11 @@ decision is abandoned (see Settings handshake). While rst_n is low the clocks cl
 ring reset alone then takes effect when they run again.
 
 Minimum reset lengths: rst_n must be held low for at least 8 clk_mac cycles
-(two for the synchronizer, up to two for the dividers to reach their stop
-state, two for the domain reset registers, and margin). rst_ring_n must be held low for at
-least 3 clk_ring cycles (two for the synchronizer and one for the ring
+(two for the registers that give ``frame_reset_n``, up to two for the
+dividers to reach their stop state, one more for a fall inside the setup
+window, and margin). With 8 cycles the divided clocks stay stopped for at
+least three clk_mac edges before the edge that restarts them. rst_ring_n must
+be held low for at least 3 clk_ring cycles (two for the synchronizer and one for the ring
 registers) and, when clk_bb is running, for at least 3 clk_bb cycles. With the
 slower of the two clocks, 150 ns covers both; the testbench uses exactly these
 lengths.

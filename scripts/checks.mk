@@ -15,7 +15,7 @@ check_sram_macro_ics_top := $(SRAM_MACRO)
 check_sram_macro_ics_top_sp := $(SRAM_MACRO_SP)
 
 # all four on both tops; make -k runs every one past a failure
-project-checks: flat-timing clock-spread four-state outline-check
+project-checks: flat-timing clock-spread four-state outline-check reset-crossing reset-crossing-selftest
 .PHONY: project-checks
 
 # The session picks each level's netlist and SPEF itself: the routed ones
@@ -266,3 +266,77 @@ antenna-check-selftest:
 	fi
 
 .PHONY: antenna-check $(addprefix antenna-check-,$(antenna_levels)) antenna-check-selftest
+
+# reset-domain crossings of the synthesized netlists, against the allowed
+# list in tests/cases; the partition's own, and each top with its partitions
+RESET_CROSSING_DIR := $(CHECKS_DIR)/reset_crossing
+RESET_CROSSING_ALLOW := tests/cases/reset_crossings.toml
+# the tree before the frame logic took rst_n through its own synchronous chain
+RESET_CROSSING_BEFORE := 0603404
+reset_crossing_levels := ics_canceller ics_top ics_top_sp
+reset_crossing_top_ics_canceller := ics_canceller
+reset_crossing_top_ics_top := ics_top
+reset_crossing_top_ics_top_sp := ics_top
+reset_crossing_liberty_ics_canceller = $(STD_LIB_SLOW)
+reset_crossing_liberty_ics_top = $(STD_LIB_SLOW) $(SRAM_LIB_SLOW)
+reset_crossing_liberty_ics_top_sp = $(STD_LIB_SLOW) $(SRAM_LIB_SLOW_SP)
+# Netlists of one level, the partition's last. Arguments: level, build folder.
+reset_crossing_netlists = $(if $(filter ics_canceller,$(1)),,$(2)/$(1)/synth.v) $(2)/ics_canceller/synth.v
+
+# One level. It passes on exit code 0 with the script's PASS line.
+# Arguments: level, build folder, output folder.
+define reset_crossing_run
+mkdir -p $(3); \
+for file in $(call reset_crossing_netlists,$(1),$(2)); do \
+  test -s $$file || { echo "FAIL reset-crossing $(1): missing $$file"; exit 1; }; \
+done; \
+$(call NETLIST_JSON,$(reset_crossing_top_$(1)),$(3)/$(1).json,$(reset_crossing_liberty_$(1)),$(call reset_crossing_netlists,$(1),$(2))) \
+  > $(3)/$(1).json.log 2>&1 || { echo "FAIL reset-crossing $(1): no JSON netlist, see $(3)/$(1).json.log"; exit 1; }; \
+python3 scripts/reset_crossing.py --netlist $(3)/$(1).json --top $(reset_crossing_top_$(1)) --level $(1) \
+  --liberty $(reset_crossing_liberty_$(1)) --allow $(RESET_CROSSING_ALLOW) --report $(3)/$(1).rpt
+endef
+
+reset-crossing: $(addprefix reset-crossing-,$(reset_crossing_levels))
+
+reset-crossing-ics_canceller: $(BUILD)/ics_canceller/synth.v
+reset-crossing-ics_top: $(BUILD)/ics_top/synth.v $(BUILD)/ics_canceller/synth.v
+reset-crossing-ics_top_sp: $(BUILD)/ics_top_sp/synth.v $(BUILD)/ics_canceller/synth.v
+
+$(addprefix reset-crossing-,$(reset_crossing_levels)): reset-crossing-%: scripts/reset_crossing.py $(RESET_CROSSING_ALLOW)
+	@$(call reset_crossing_run,$*,$(BUILD),$(RESET_CROSSING_DIR))
+
+# The check must fail on the RTL of the tree before, where rst_mac_n entered
+# the dividers' next state and cleared bb_cycle, which the handshake reads,
+# and pass on this tree. Both levels of that tree are synthesized here.
+RESET_CROSSING_SELFTEST_DIR := $(RESET_CROSSING_DIR)/selftest
+reset_crossing_before = $(RESET_CROSSING_SELFTEST_DIR)/before
+reset_crossing_expected := "u_frame_counter.bb_cycle[*] -> u_ring_handshake.pending" \
+  "u_frame_counter.bb_cycle[*] -> u_ring_handshake.ring_apply" \
+  "u_reset_control.u_mac_sync.stage2 -> u_clock_generator.u_divider.conv_q" \
+  "u_reset_control.u_mac_sync.stage2 -> u_clock_generator.u_divider.bb_q"
+
+reset-crossing-selftest: reset-crossing-ics_top
+	@rm -rf $(RESET_CROSSING_SELFTEST_DIR) && mkdir -p $(reset_crossing_before)/tree
+	@git archive $(RESET_CROSSING_BEFORE) rtl | tar -x -C $(reset_crossing_before)/tree \
+	  || { echo "FAIL reset-crossing-selftest: no RTL of $(RESET_CROSSING_BEFORE)"; exit 1; }
+	@sed -e 's|^rtl/|$(reset_crossing_before)/tree/rtl/|' $(reset_crossing_before)/tree/rtl/files.f > $(reset_crossing_before)/files.f
+	@for level in ics_canceller ics_top; do \
+	  boxes=$$(test $$level = ics_top && echo ics_canceller); \
+	  mkdir -p $(reset_crossing_before)/synth/$$level $(reset_crossing_before)/$$level; \
+	  $(call SYNTH_RUN,$$level,$(reset_crossing_before)/files.f,constraints/$$level.sdc,$(reset_crossing_before)/synth/$$level,$$boxes,) \
+	    > $(reset_crossing_before)/synth/$$level.log 2>&1 \
+	    || { echo "FAIL reset-crossing-selftest: synthesis of $$level at $(RESET_CROSSING_BEFORE) failed"; exit 1; }; \
+	  cp $(reset_crossing_before)/synth/$$level/synth.v $(reset_crossing_before)/$$level/synth.v; \
+	done
+	@log=$(RESET_CROSSING_SELFTEST_DIR)/before.log; \
+	if ( $(call reset_crossing_run,ics_top,$(reset_crossing_before),$(RESET_CROSSING_SELFTEST_DIR)) ) > $$log 2>&1; then \
+	  echo "FAIL reset-crossing-selftest: the check passed on the RTL of $(RESET_CROSSING_BEFORE)"; exit 1; \
+	fi; \
+	missing=0; \
+	for crossing in $(reset_crossing_expected); do \
+	  grep -qF "UNLISTED $$crossing " $$log || { echo "FAIL reset-crossing-selftest: $$crossing not named"; missing=1; }; \
+	done; \
+	test $$missing = 0; \
+	echo "PASS reset-crossing-selftest: the check fails at $(RESET_CROSSING_BEFORE) on $$(grep -c UNLISTED $$log) unlisted crossings, bb_cycle into the handshake and rst_mac_n into the dividers among them, and passes on this tree"
+
+.PHONY: reset-crossing $(addprefix reset-crossing-,$(reset_crossing_levels)) reset-crossing-selftest

@@ -86,7 +86,7 @@ load_ff = 20
 [[crossing]]
 scheme = "synchroniser"
 from = ["*coef_saturated*", "*residual_saturated*"]
-reason = "sticky datapath status carried into clk_ring by a two-register synchronizer per bit"
+reason = "sticky datapath status carried into clk_ring by a two-register synchronizer per bit; the functional reset clears the bits at any time, which the synchronizer takes as any other change"
 
 # The shadows' load enable comes from the ring_apply port, which the top makes
 # from its request synchronizer, so the partition alone has no synchronizer to

@@ -58,17 +58,30 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 # crossings
+# Reset-domain crossings inside one clock (clock gates opened by the reset of
+# their own registers, the delay-line SRAMs' inputs) are listed with their
+# reasons by the project's reset-crossing check, tests/cases/reset_crossings.toml.
+# rst_n enters clk_mac through frame_sync1 and frame_sync2, which have no
+# reset, and clears mac_release_q, which loads frame_sync1. frame_sync1 thus
+# feeds two second stages, so this entry comes before the reset scheme.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_reset_control.frame_sync1*", "u_reset_control.mac_release_q*"]
+modes = ["func"]
+reason = "outside pin: frame_sync1 and frame_sync2 give frame_reset_n, asserted and released synchronously for the frame counter and the dividers; mac_release_q, cleared by rst_n at once, loads frame_sync1, so rst_mac_n is released at the same edge as frame_reset_n; both second stages load frame_sync1 after a whole clk_mac period to settle"
+
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "rst_ring_n"]
+from = ["rst_ring_n"]
 modes = ["func"]
-reason = "outside pins, released by the reset synchronizers in clk_mac, clk_ring and clk_bb"
+reason = "outside pin, released by the reset synchronizers in clk_ring and clk_bb"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "rst_ring_n"]
 modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizers in shift and capture, and the raw resets reach only their clear pins"
+reason = "test_mode bypasses the reset synchronizers in shift and capture, and holds frame_reset_n inactive; the raw resets reach only the synchronizers' clear pins and frame_sync1"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -78,7 +91,7 @@ reason = "settings handshake: the request toggle into clk_bb and the acknowledge
 [[crossing]]
 scheme = "synchroniser"
 from = ["*valid_gap*", "*aligned*"]
-reason = "sticky path status carried into clk_ring by a two-register synchronizer per bit"
+reason = "sticky path status carried into clk_ring by a two-register synchronizer per bit; the functional reset clears the bits at any time, which the synchronizer takes as any other change"
 
 [[crossing]]
 scheme = "qualified"

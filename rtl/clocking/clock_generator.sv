@@ -4,7 +4,7 @@ module clock_generator (
   input  logic clk_ring,
   input  logic clk_test,
   input  logic test_mode,
-  input  logic rst_mac_n,
+  input  logic frame_reset_n,
   output logic clk_mac_root,
   output logic clk_conv_root,
   output logic clk_bb_root,
@@ -17,10 +17,10 @@ module clock_generator (
   // The divider runs on the port clock ahead of the multiplexer, so the three
   // related roots differ only by its clock-to-output delay.
   clock_divider u_divider (
-    .clk        (clk_mac),
-    .rst_sync_n (rst_mac_n),
-    .clk_conv   (clk_conv_divided),
-    .clk_bb     (clk_bb_divided)
+    .clk          (clk_mac),
+    .sync_reset_n (frame_reset_n),
+    .clk_conv     (clk_conv_divided),
+    .clk_bb       (clk_bb_divided)
   );
 
   // root multiplexers

@@ -2,13 +2,14 @@
 // 16-cycle frame, and conv_cycle and bb_cycle are registers on clk_conv and
 // clk_bb that equal slot / 2 and slot / 4 at every edge. slot stays inside:
 // the partitions and delay lines keep their own counters, locked by the
-// frame_start register. Reset holds slot 15, so the first edge after the
-// release starts slot 0 together with the first edges of the divided clocks.
+// frame_start register. The synchronous frame reset holds slot 15, so the first
+// edge after the release starts slot 0 together with the first edges of the
+// divided clocks.
 module frame_counter (
   input  logic       clk_mac,
   input  logic       clk_conv,
   input  logic       clk_bb,
-  input  logic       rst_mac_n,
+  input  logic       frame_reset_n,
   output logic [2:0] conv_cycle,
   output logic [1:0] bb_cycle,
   output logic       frame_start
@@ -19,8 +20,8 @@ module frame_counter (
   logic [1:0] bb_next;
 
   // clk_mac slot, frame start and the values of slot + 2 for the divided counters
-  always_ff @(posedge clk_mac or negedge rst_mac_n) begin
-    if (!rst_mac_n) begin
+  always_ff @(posedge clk_mac) begin
+    if (!frame_reset_n) begin
       slot <= 4'd15;
       frame_start <= 1'b1;
       conv_next <= 3'd0;
@@ -34,25 +35,16 @@ module frame_counter (
   end
 
   // The divided counters copy a clk_mac register that already holds their
-  // value for the coming edge, so no logic sits between the ratios, and a
-  // counter that an event-driven simulator left unreset (its clock is stopped
-  // and its reset constant from time zero) is right after its first edge.
-  // They are cleared by the clk_mac reset, which is released one clk_mac
-  // period before the first divided edge.
-  always_ff @(posedge clk_conv or negedge rst_mac_n) begin
-    if (!rst_mac_n) begin
-      conv_cycle <= 3'd7;
-    end else begin
-      conv_cycle <= conv_next;
-    end
+  // value for the coming edge, so no logic sits between the ratios. They take
+  // no reset: the handshake's clk_bb registers read bb_cycle through a
+  // functional reset, so it may change only at a clk_bb edge. The divided
+  // clocks stop during the reset, and their first edge after it loads slot 0.
+  always_ff @(posedge clk_conv) begin
+    conv_cycle <= conv_next;
   end
 
-  always_ff @(posedge clk_bb or negedge rst_mac_n) begin
-    if (!rst_mac_n) begin
-      bb_cycle <= 2'd3;
-    end else begin
-      bb_cycle <= bb_next;
-    end
+  always_ff @(posedge clk_bb) begin
+    bb_cycle <= bb_next;
   end
 
 endmodule

@@ -52,6 +52,7 @@ module ics_top
   logic clk_conv_root;
   logic clk_bb_root;
   logic clk_ring_root;
+  logic frame_reset_n;
   logic rst_mac_n;
   logic rst_conv_n;
   logic rst_bb_n;
@@ -176,7 +177,7 @@ module ics_top
     .clk_ring      (clk_ring),
     .clk_test      (clk_test),
     .test_mode     (test_mode),
-    .rst_mac_n     (rst_mac_n),
+    .frame_reset_n (frame_reset_n),
     .clk_mac_root  (clk_mac_root),
     .clk_conv_root (clk_conv_root),
     .clk_bb_root   (clk_bb_root),
@@ -204,6 +205,7 @@ module ics_top
     .rst_n           (rst_n),
     .rst_ring_n      (rst_ring_n),
     .test_mode       (test_mode),
+    .frame_reset_n   (frame_reset_n),
     .rst_mac_n       (rst_mac_n),
     .rst_conv_n      (rst_conv_n),
     .rst_bb_n        (rst_bb_n),
@@ -213,13 +215,13 @@ module ics_top
 
   // frame position
   frame_counter u_frame_counter (
-    .clk_mac     (clk_mac_root),
-    .clk_conv    (clk_conv_root),
-    .clk_bb      (clk_bb_root),
-    .rst_mac_n   (rst_mac_n),
-    .conv_cycle  (conv_cycle),
-    .bb_cycle    (bb_cycle),
-    .frame_start (frame_start)
+    .clk_mac       (clk_mac_root),
+    .clk_conv      (clk_conv_root),
+    .clk_bb        (clk_bb_root),
+    .frame_reset_n (frame_reset_n),
+    .conv_cycle    (conv_cycle),
+    .bb_cycle      (bb_cycle),
+    .frame_start   (frame_start)
   );
 
   // ring port and settings handshake
