@@ -695,9 +695,10 @@ refusals.
      - a far-filter coefficient update saturated since the last functional
        reset
    * - residual_saturated
-     - a residual e(n) saturated since the last functional reset; from
-       release 1.2 the frame that would adapt on that residual adapts
-       neither filter (specification, LMS update)
+     - a residual e(n) saturated since the last functional reset. The frame
+       that would adapt on that residual is held, or adapts with a reduced
+       step after a long run of saturated residuals (specification, LMS
+       update)
    * - busy
      - the settings handshake is in progress (live)
    * - refused_range

@@ -320,23 +320,42 @@ the filter has read it for the current sample, so an update made in frame t
 is first used by sample t + 1 for every tap. The coefficients are cleared by
 the functional reset.
 
-Saturated residual. From release 1.2 (revision 1) a frame adapts only
-on a residual that was not clipped. When either part of e(t - UD) was
-saturated by sat16, which is the event that sets ``residual_saturated``,
-frame t behaves exactly as a frame with both adapt bits clear. No tap of
-either filter is written, neither a step nor a leak is applied, and the frame
-sets no coefficient-saturation status bit. The group order, the leak rotation
-count, the residual sent to the delay line and ``residual_saturated`` itself
-are unchanged. We hold the frame because a clipped residual has the wrong
-size, so its gradient is wrong too, and a burst of strong interference would
-otherwise walk the coefficients away within a few frames. Releases 1.0 and
-1.1 adapt on the clipped residual.
+Saturated residual. A residual clipped by sat16 has the wrong size, so its
+gradient is wrong too, and a burst of strong interference would walk the
+coefficients away within a few frames if the filters adapted on it. Each
+canceller therefore keeps a hold count from 0 to HOLD_LIMIT = 16 and a release
+mode bit, both cleared by the functional reset. In frame t the count rises by
+one if either part of e(t - UD) was clipped (the event that sets
+``residual_saturated``) and falls by one otherwise, and it stops at 0 and at
+16. The mode is set when the count reaches 16 and cleared when it returns
+to 0. A frame whose e(t - UD) was clipped is treated according to the mode as
+it stood before the frame's own count step:
+
+* Mode clear: the frame is held. It behaves exactly as a frame with both adapt
+  bits clear, so no tap of either filter is written, neither a step nor a leak
+  is applied, and it sets no coefficient-saturation status bit.
+* Mode set: the frame adapts on the clipped residual with the reduced step
+  mu' = min(mu + 3, max(mu, 11)) in place of each filter's own mu (mu 2 of
+  C1 = 0x22 becomes 5, mu 9 becomes 11, mu 13 stays 13).
+
+A frame whose e(t - UD) was not clipped adapts with mu in either mode. The
+count runs whatever the adapt bits, and the group order, the leak rotation
+count, the residual sent to the delay line and ``residual_saturated`` are never
+affected. A burst of up to 16 clipped frames after clean traffic (about
+2.1 us) is held throughout, so it moves no coefficient. Once the filters' own
+estimate is what keeps the residual clipped, only an update can change that
+estimate, so the mode lets the path adapt it away. The step is reduced there
+because the delayed update runs in a loop through the delay line that is
+stable only with a small step, and clipped operands give the largest
+products. It is never made smaller than that of mu 11, at which a full-scale
+product still moves a tap.
 
 The frame's adapt settings and e(t - UD) are both taken on the edge that ends
-slot 10 of frame t - 1. The residual register then holds e(t - UD), loaded on
-the edge that ends slot 4, and its saturation condition is still on the
-residual unit's nets until the next slot 3, so the hold needs no register of
-its own.
+slot 10 of frame t - 1, and the count and the mode are updated on the same
+edge. The residual register then holds e(t - UD), loaded on the edge that ends
+slot 4, and its saturation condition is still on the residual unit's nets
+until the next slot 3, so the hold needs no register of its own beyond the
+count and the mode.
 
 Delay line
 ==========

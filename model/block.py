@@ -32,6 +32,7 @@ class PathResult:
     rx: list = field(default_factory=list)         # per frame
     residual: list = field(default_factory=list)   # e(n) per frame
     clipped: list = field(default_factory=list)    # e(n) saturated, per frame
+    held: list = field(default_factory=list)       # frame n held for a saturated e(n - UD)
     forward: list = field(default_factory=list)    # u(n) per frame
     estimate: list = field(default_factory=list)   # acc_near(n) + acc_far(n) per frame, before the shift
     phase: int = None
@@ -138,6 +139,7 @@ class Path:
         result.status_byte = self.canceller.status_byte()
         result.estimate = list(self.canceller.estimates)
         result.clipped = list(self.canceller.clipped)
+        result.held = list(self.canceller.held)
         result.near = [tuple(w) for w in self.canceller.near]
         result.far = [tuple(w) for w in self.canceller.far]
         return result

@@ -12,6 +12,9 @@ F_DEFAULT = 48
 CONTROL_DEFAULT = 0x0F
 STEP_DEFAULT = 0x44
 LEAK_DEFAULT = 0xCC
+HOLD_LIMIT = 16
+SLOW_STEP_OFFSET = 3
+SLOW_STEP_FLOOR = 11
 
 
 @dataclass
@@ -54,6 +57,11 @@ def settings_accepted(delay, far_start, far_taps):
     return delay + far_start + far_taps + latency.UPDATE_DELAY <= DELAY_LINE_WORDS - 1
 
 
+def reduced_step(mu):
+    """Step of a clipped frame that adapts: mu + 3, but not past mu 11 unless mu already is."""
+    return min(mu + SLOW_STEP_OFFSET, max(mu, SLOW_STEP_FLOOR))
+
+
 def update_groups(far_taps):
     taps = [("near", k) for k in range(NEAR_TAPS)] + [("far", k) for k in range(far_taps)]
     return [taps[i:i + 16] for i in range(0, len(taps), 16)]
@@ -88,6 +96,9 @@ class Canceller:
         self.forward = []
         self.estimates = []
         self.clipped = []
+        self.held = []
+        self.hold_count = 0
+        self.release_mode = False
         self.residual_saturated = False
         self.near_coef_saturated = False
         self.far_coef_saturated = False
@@ -146,9 +157,21 @@ class Canceller:
     def update(self, t, n, far_words, path):
         ud = latency.UPDATE_DELAY
 
-        # A frame whose e(n - UD) was saturated is held exactly as if both
-        # adapt bits were clear: no write, no step, no leak, no status.
-        if n - ud >= 0 and self.clipped[n - ud]:
+        # A clipped e(n - UD) holds the frame as if both adapt bits were
+        # clear (no write, no step, no leak, no status). The count rises on
+        # clipped and falls on clean frames. From the frame after it reaches
+        # HOLD_LIMIT until it is back at zero, clipped frames adapt with the
+        # reduced step instead.
+        clipped = n - ud >= 0 and self.clipped[n - ud]
+        held = clipped and not self.release_mode
+        slow = clipped and self.release_mode
+        if clipped:
+            self.hold_count = min(self.hold_count + 1, HOLD_LIMIT)
+        else:
+            self.hold_count = max(self.hold_count - 1, 0)
+        self.release_mode = (self.release_mode or self.hold_count == HOLD_LIMIT) and self.hold_count != 0
+        self.held.append(held)
+        if held:
             return
 
         group = self.groups[t % len(self.groups)]
@@ -159,7 +182,7 @@ class Canceller:
                 if not path.near_adapt:
                     continue
                 reference = self.forward_sample(n - ud - latency.NEAR_OFFSET - k)
-                mu = path.step & 15
+                mu = reduced_step(path.step & 15) if slow else path.step & 15
                 leak = path.leak & 15
                 weights = self.near[k]
             else:
@@ -167,7 +190,7 @@ class Canceller:
                     continue
                 # the far reference is read again in this frame, with this frame's D and F
                 reference = far_words[k + ud]
-                mu = path.step >> 4
+                mu = reduced_step(path.step >> 4) if slow else path.step >> 4
                 leak = path.leak >> 4
                 weights = self.far[k]
             xr, xi = (x10(v) for v in reference)

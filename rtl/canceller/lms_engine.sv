@@ -5,7 +5,9 @@
 // written at the edge on which the filter reads that tap, so the filter uses
 // it from sample t + 1 on. Settings, group and leak rotation of frame t are
 // taken at the slot-11 edge of frame t - 1, before its first capture. A frame
-// whose e(t - 2) was saturated by the residual unit adapts neither filter.
+// whose e(t - 2) was saturated by the residual unit is held, unless a long
+// run of clipped residuals has put the engine in its release mode, where the
+// frame adapts with a smaller step.
 module lms_engine
   import ics_pkg::*;
 #(
@@ -45,6 +47,7 @@ module lms_engine
   localparam int PRODUCT_WIDTH = 2 * OPERAND_WIDTH + 2;
   localparam int DELTA_WIDTH = 2 * OPERAND_WIDTH - 7;
   localparam int STEP_LIMIT = 2 * OPERAND_WIDTH - 7;
+  localparam int HOLD_LIMIT = 16;
 
   // frame settings
   logic [2*OW-1:0]             error_operand;
@@ -55,6 +58,11 @@ module lms_engine
   logic [ROTATION_WIDTH-1:0]   rotation_next;
   logic                        adapt_near_frame;
   logic                        adapt_far_frame;
+  logic [$clog2(HOLD_LIMIT):0] hold_count;
+  logic [$clog2(HOLD_LIMIT):0] hold_count_next;
+  logic                        release_mode;
+  logic                        hold_frame;
+  logic                        slow_frame;
   logic [3:0]                  mu_near_frame;
   logic [3:0]                  mu_far_frame;
   logic                        leak_near_frame;
@@ -81,6 +89,33 @@ module lms_engine
     end
   end
 
+  function automatic logic [3:0] reduced_step(input logic [3:0] mu);
+    if (mu >= 4'd11) begin
+      return mu;
+    end else if (mu >= 4'd8) begin
+      return 4'd11;
+    end else begin
+      return mu + 4'd3;
+    end
+  endfunction
+
+  // saturated-residual hold
+  // A clipped residual has the wrong size, so its frame is held as if both
+  // adapt bits were clear. The count rises on clipped and falls on clean
+  // frames. Once it reaches HOLD_LIMIT the filters' own estimate may be what
+  // keeps the residual clipped, so clipped frames adapt again, with a smaller
+  // step, until the count is back at zero.
+  always_comb begin
+    if (residual_clipped) begin
+      hold_count_next = (int'(hold_count) == HOLD_LIMIT) ? hold_count : hold_count + 1'b1;
+    end else begin
+      hold_count_next = (hold_count == '0) ? hold_count : hold_count - 1'b1;
+    end
+  end
+
+  assign hold_frame = residual_clipped && !release_mode;
+  assign slow_frame = residual_clipped && release_mode;
+
   // group and rotation describe the frame whose updates are being taken;
   // reset leaves frame 0 there
   logic frame_clk;
@@ -99,6 +134,8 @@ module lms_engine
       rotation <= '0;
       adapt_near_frame <= 1'b0;
       adapt_far_frame <= 1'b0;
+      hold_count <= '0;
+      release_mode <= 1'b0;
       mu_near_frame <= '0;
       mu_far_frame <= '0;
       leak_near_frame <= 1'b0;
@@ -107,12 +144,12 @@ module lms_engine
       error_frame <= error_operand;
       group <= group_next;
       rotation <= rotation_next;
-      // A saturated residual has the wrong size: the frame that would use it
-      // is held, exactly as if both adapt bits were clear.
-      adapt_near_frame <= near_adapt && !residual_clipped;
-      adapt_far_frame <= far_adapt && !residual_clipped;
-      mu_near_frame <= mu_near;
-      mu_far_frame <= mu_far;
+      adapt_near_frame <= near_adapt && !hold_frame;
+      adapt_far_frame <= far_adapt && !hold_frame;
+      hold_count <= hold_count_next;
+      release_mode <= (release_mode || int'(hold_count_next) == HOLD_LIMIT) && hold_count_next != '0;
+      mu_near_frame <= slow_frame ? reduced_step(mu_near) : mu_near;
+      mu_far_frame <= slow_frame ? reduced_step(mu_far) : mu_far;
       leak_near_frame <= leak_rotation(leak_near, rotation_next);
       leak_far_frame <= leak_rotation(leak_far, rotation_next);
     end

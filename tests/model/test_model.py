@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Self-test of the reference model against properties of the specification."""
 
+import concurrent.futures
 import copy
 import math
 import pathlib
@@ -12,13 +13,15 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2]))
 
 from model import latency  # noqa: E402
-from model.arith import x10  # noqa: E402
-from model.block import Apply, EchoPath, loop_response, run_block  # noqa: E402
+from model.arith import round_shift, x10  # noqa: E402
+from model.block import Apply, EchoPath, Path, loop_response, run_block  # noqa: E402
+from model import canceller  # noqa: E402
 from model.canceller import Canceller, PathSettings, Settings, settings_accepted, update_groups  # noqa: E402
 from model.chain import HB1, HB2, HB3  # noqa: E402
 from model.signals import carrier, tone  # noqa: E402
 
 TESTS = []
+HOLD_LIMIT = 16
 
 
 def test(function):
@@ -162,37 +165,196 @@ def settings_apply_timing():
 @test
 def saturated_residual_holds_the_frame():
     # Twin cancellers from the same large taps: the first adapts in every
-    # frame, the second has both adapt bits clear in exactly the frames whose
-    # e(n - 2) saturated in the first. Taps, residuals and status must stay
-    # equal. A copy of the first that forgets that saturation shows what the
-    # held update would have done, and some of them would have saturated a
-    # coefficient.
+    # frame, the second has both adapt bits clear in exactly the frames that
+    # the hold rule holds. Taps, residuals and status must stay equal. A copy
+    # of the first that forgets the saturation shows what a held update would
+    # have done, and some of them would have saturated a coefficient. In the
+    # release mode a clipped frame must update as an unclipped one with the
+    # reduced step. Every other stretch of 40 frames is weak with the filters
+    # off, so that the count also empties.
     rng = np.random.default_rng(11)
     adapting = PathSettings(control=0x0F, step=0x00, leak=0x11)
+    slower = PathSettings(control=0x0F, step=0x33, leak=0x11)
     cleared = PathSettings(control=0x0C, step=0x00, leak=0x11)
+    off = PathSettings(control=0x00, step=0x00, leak=0x11)
     first = Canceller(16)
     first.near = [[int(v) for v in rng.integers(-7000, 7001, size=2)] for _ in range(16)]
     first.far = [[int(v) for v in rng.integers(-7000, 7001, size=2)] for _ in range(16)]
     second = copy.deepcopy(first)
-    held = dict(near=0, far=0, saturating=0)
-    for n in range(160):
-        rx = tuple(int(v) for v in rng.integers(-12000, 12001, size=2))
-        hold = n >= latency.UPDATE_DELAY and first.clipped[n - latency.UPDATE_DELAY]
+    held = dict(near=0, far=0, saturating=0, slow=0, mode_cleared=0)
+    count = 0
+    mode = False
+    for n in range(400):
+        strong = (n // 40) % 2 == 0
+        level = 12000 if strong else 300
+        rx = tuple(int(v) for v in rng.integers(-level, level + 1, size=2))
+        clipped = n >= latency.UPDATE_DELAY and first.clipped[n - latency.UPDATE_DELAY]
+        hold = clipped and not mode
+        slow = clipped and mode
+        count = min(count + 1, HOLD_LIMIT) if clipped else max(count - 1, 0)
+        held["mode_cleared"] += int(mode and count == 0)
+        mode = (mode or count == HOLD_LIMIT) and count != 0
         if hold:
             held["near" if n % 2 == 0 else "far"] += 1
             unheld = copy.deepcopy(first)
             unheld.clipped[n - latency.UPDATE_DELAY] = False
-            unheld.frame(n, rx, 2, 30, adapting)
-        e1, u1 = first.frame(n, rx, 2, 30, adapting)
-        e2, u2 = second.frame(n, rx, 2, 30, cleared if hold else adapting)
-        if hold and unheld.status_byte() & ~first.status_byte() & 3:
+            unheld.near_coef_saturated = unheld.far_coef_saturated = False
+            unheld.frame(n, rx, 2, 30, adapting if strong else off)
+        if slow and strong:
+            held["slow"] += 1
+            plain = copy.deepcopy(first)
+            plain.clipped[n - latency.UPDATE_DELAY] = False
+            plain.frame(n, rx, 2, 30, slower)
+        e1, u1 = first.frame(n, rx, 2, 30, adapting if strong else off)
+        e2, u2 = second.frame(n, rx, 2, 30, off if not strong else cleared if hold else adapting)
+        if hold and unheld.status_byte() & 3:
             held["saturating"] += 1
+        if slow and strong:
+            assert first.near == plain.near and first.far == plain.far, n
+        assert first.held[n] == hold, n
         assert (e1, u1) == (e2, u2), (n, e1, e2)
         assert first.near == second.near and first.far == second.far, n
         assert first.status_byte() == second.status_byte(), (n, first.status_byte(), second.status_byte())
-    print("    held frames %s" % held)
-    assert held["near"] and held["far"] and held["saturating"], held
+    print("    frames %s" % held)
+    assert all(held.values()), held
     assert first.status_byte() & 4
+
+
+@test
+def reduced_step():
+    # mu + 3, but never a smaller step than mu 11 unless mu is already there
+    assert [canceller.reduced_step(mu) for mu in range(16)] == [3, 4, 5, 6, 7, 8, 9, 10, 11, 11, 11, 11, 12, 13, 14, 15]
+
+
+class FadingEcho:
+    """The path's own DAC word back on its ADC after a lag, with a gain that
+    rises linearly, stays and then drops to zero."""
+
+    def __init__(self, lag, rise, stay, peak):
+        self.lag = lag
+        self.rise = rise
+        self.stay = stay
+        self.peak = peak
+
+    def gain(self, frame):
+        if frame < self.rise:
+            return int(round(256 * self.peak * frame / self.rise))
+        if frame < self.rise + self.stay:
+            return int(round(256 * self.peak))
+        return 0
+
+    def sum(self, dac_value, cycle):
+        return round_shift(self.gain(cycle // 8) * dac_value(cycle - self.lag), 8)
+
+
+class AlwaysHeld(Canceller):
+    """A canceller that holds every frame on a clipped residual."""
+
+    def update(self, t, n, far_words, path):
+        self.release_mode = False
+        super().update(t, n, far_words, path)
+
+
+ECHO_RISE = 5000
+ECHO_STAY = 1000
+ECHO_REMOVAL = ECHO_RISE + ECHO_STAY
+CARRIER_FRAMES = 9000
+
+
+def fading_echo_run(step, echo, frames, seed, always_held=False):
+    """Path 0 alone at C0 = 0x0F, the given C1 and no leak, D = 10, F = 48,
+    on a 400 rms carrier and the given echo: DAC data and clipped frames."""
+    # Beyond frame 9,000 the carrier comes from a second seed, so that a
+    # longer run repeats the first 9,000 frames exactly.
+    samples = carrier(np.random.default_rng(seed), 8 * min(frames, CARRIER_FRAMES), 400)
+    if frames > CARRIER_FRAMES:
+        samples += carrier(np.random.default_rng(1000 + seed), 8 * (frames - CARRIER_FRAMES), 400)
+    start = 19
+    lines = [(0, 0)] * start + [(v, 1) for v in samples[:8 * frames - start]]
+    path_settings = PathSettings(control=0x0F, step=step, leak=0x00)
+    settings = Settings(delay=10, far_start=48, paths=[path_settings] * 4)
+    if echo is None:
+        path = Path(frames, 16, inputs=lines)
+    else:
+        path = Path(frames, 16, carrier=lines, echo=echo)
+    if always_held:
+        path.canceller = AlwaysHeld(16)
+    for _ in range(latency.TX_FRAMES):
+        path.transmit((0, 0))
+    for frame in range(frames):
+        path.receive(frame)
+        path.transmit(path.cancel(frame, settings, path_settings))
+    result = path.finish()
+    dac = np.array([d for d, v in result.dac], dtype=float)
+    return dac, result.clipped
+
+
+def echo_removed(step, seed, always_held=False):
+    """Window result of the removed echo: clipped frames with the echo, clipped
+    frames and DAC rms against the carrier alone in the last 1,500 of 3,000
+    frames after the removal."""
+    frames = ECHO_REMOVAL + 3000
+    dac, clipped = fading_echo_run(step, FadingEcho(28, ECHO_RISE, ECHO_STAY, 2.4), frames, seed, always_held)
+    quiet, _ = fading_echo_run(step, None, frames, seed)
+    last = slice(8 * (frames - 1500), 8 * frames)
+    rms = math.sqrt(np.mean(dac[last] ** 2))
+    carrier_rms = math.sqrt(np.mean(quiet[last] ** 2))
+    clipped_before = sum(clipped[:ECHO_REMOVAL])
+    clipped_last = sum(clipped[frames - 1500:])
+    print("    C1 0x%02x, seed %d%s: %d clipped frames with the echo, %d of the last 1,500; "
+          "DAC rms %.0f against %.0f with the carrier alone" % (
+              step, seed, ", every clipped frame held" if always_held else "", clipped_before, clipped_last, rms, carrier_rms))
+    return clipped_before, clipped_last, rms, carrier_rms
+
+
+# An echo of gain 2.4, 28 clk_conv cycles late, is tracked while it rises over
+# 5,000 frames and stays for 1,000, and is then removed. The filters' estimate,
+# fed back through the delay line, then drives the residual into sat16. The
+# path must leave that state by itself: of the last 1,500 of 3,000 frames after
+# the removal at most 15 may have a clipped residual, and the DAC rms must be
+# within 25% of a run with the carrier alone. If every clipped frame were held,
+# the path would stay clipped.
+
+@test
+def removed_echo_releases_the_hold():
+    before, last, rms, carrier_rms = echo_removed(0x22, 21)
+    assert before < 10, before
+    assert last <= 15 and rms < 1.25 * carrier_rms, (last, rms, carrier_rms)
+    before, last, rms, carrier_rms = echo_removed(0x22, 21, always_held=True)
+    assert last == 1500 and rms > 2 * carrier_rms, (last, rms, carrier_rms)
+
+
+@test
+def removed_echo_releases_the_hold_mu3():
+    before, last, rms, carrier_rms = echo_removed(0x33, 21)
+    assert before < 10, before
+    assert last <= 15 and rms < 1.25 * carrier_rms, (last, rms, carrier_rms)
+
+
+RECOVERY_FRAMES = 12000
+RECOVERY_SEEDS = range(1, 31)
+
+
+def recovery(seed):
+    frames = ECHO_REMOVAL + RECOVERY_FRAMES
+    _, clipped = fading_echo_run(0x22, FadingEcho(28, ECHO_RISE, ECHO_STAY, 2.4), frames, seed)
+    window = sum(clipped[ECHO_REMOVAL + 1500:ECHO_REMOVAL + 3000])
+    last = max([n for n in range(ECHO_REMOVAL, frames) if clipped[n]], default=ECHO_REMOVAL)
+    return seed, window, last - ECHO_REMOVAL, sum(clipped[frames - 1500:])
+
+
+@test
+def removed_echo_recovers_every_seed():
+    # The same case at C1 = 0x22 for 30 carriers, 12,000 frames after the
+    # removal. Some carriers still clip in the 3,000-frame window, but every
+    # path must be clean in the last 1,500 frames.
+    with concurrent.futures.ProcessPoolExecutor(max_workers=6) as pool:
+        results = list(pool.map(recovery, RECOVERY_SEEDS))
+    slow = ["seed %d (%d clipped, last at %d)" % (seed, window, last) for seed, window, last, _ in results if window > 15]
+    print("    last clipped frame after the removal: worst %d, median %d; over 15 clipped in the window: %s" % (
+        max(r[2] for r in results), sorted(r[2] for r in results)[len(results) // 2], ", ".join(slow) or "none"))
+    stuck = [(seed, tail) for seed, _, _, tail in results if tail]
+    assert not stuck, stuck
 
 
 def echo_depth(frames, gain, mu):

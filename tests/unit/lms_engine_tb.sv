@@ -14,6 +14,7 @@ module lms_engine_tb;
   localparam int COEF_VALUES = 1 << CW;
   localparam int RANDOM_FRAMES = 150;
   localparam int MAX_FRAMES = 1 << 14;
+  localparam int HOLD_LIMIT = 16;
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -116,6 +117,8 @@ module lms_engine_tb;
   // taken at the slot-10 edge of frame a and govern the updates of frame a + 1.
   logic [2*SAMPLE_WIDTH-1:0] e_of [MAX_FRAMES];
   bit clipped_of [MAX_FRAMES];
+  bit held_of [MAX_FRAMES + 2];
+  bit slow_of [MAX_FRAMES + 2];
   bit near_adapt_of [MAX_FRAMES + 1];
   bit far_adapt_of [MAX_FRAMES + 1];
   int mu_near_of [MAX_FRAMES + 1];
@@ -125,6 +128,28 @@ module lms_engine_tb;
 
   typedef enum {SWEEP, RANDOM} mode_type;
   mode_type mode = SWEEP;
+
+  // In segments with bursts, clipped residuals come in runs of 1 to 40
+  // frames, with short gaps that leave the hold count up and long ones that
+  // empty it, so that the release mode is set and cleared.
+  bit bursts = 1'b0;
+  int burst_left = 0;
+  int gap_left = 0;
+
+  function automatic bit next_clipped();
+    if (!bursts)
+      return $urandom_range(0, 7) == 0;
+    if (burst_left == 0 && gap_left == 0) begin
+      burst_left = $urandom_range(0, 1) ? $urandom_range(HOLD_LIMIT - 2, HOLD_LIMIT + 4) : $urandom_range(1, 40);
+      gap_left = $urandom_range(0, 1) ? $urandom_range(1, 3) : $urandom_range(12, 40);
+    end
+    if (burst_left > 0) begin
+      burst_left--;
+      return 1'b1;
+    end
+    gap_left--;
+    return 1'b0;
+  endfunction
 
   // The sweep runs four residuals whose steps are +2040 or -2040 in one part
   // and 0 in the other, two frames each, so that every group meets each.
@@ -137,12 +162,44 @@ module lms_engine_tb;
     endcase
   endfunction
 
+  function automatic logic [15:0] full_scale();
+    return $urandom_range(0, 1) ? 16'h7fff : 16'h8000;
+  endfunction
+
   function automatic logic [15:0] random_sample();
     case ($urandom_range(0, 5))
       0: return 16'h7fff;
       1: return 16'h8000;
       default: return 16'($urandom);
     endcase
+  endfunction
+
+  // hold rule
+  // Frame t is held or slowed by e(t - 2), so both are known when e(t - 2) is
+  // drawn. The count and mode are the state before frame t.
+  int hold_count = 0;
+  bit release_mode = 1'b0;
+  int count_at_limit = 0;
+  int mode_sets = 0;
+  int mode_clears = 0;
+
+  task automatic hold_step(input int t, input bit clipped);
+    held_of[t] = clipped && !release_mode;
+    slow_of[t] = clipped && release_mode;
+    if (clipped && hold_count == HOLD_LIMIT)
+      count_at_limit++;
+    hold_count = clipped ? (hold_count < HOLD_LIMIT ? hold_count + 1 : HOLD_LIMIT) : (hold_count > 0 ? hold_count - 1 : 0);
+    if (!release_mode && hold_count == HOLD_LIMIT)
+      mode_sets++;
+    if (release_mode && hold_count == 0)
+      mode_clears++;
+    release_mode = (release_mode || hold_count == HOLD_LIMIT) && hold_count != 0;
+  endtask
+
+  function automatic int reduced_step(input int mu);
+    if (mu + 3 < 11)
+      return mu + 3;
+    return mu > 11 ? mu : 11;
   endfunction
 
   // The residual register loads e(n) at the edge that ends slot 4 of frame
@@ -164,8 +221,9 @@ module lms_engine_tb;
       int next;
       next = frame + 1;
       if (mode == RANDOM) begin
-        e_of[next] = {random_sample(), random_sample()};
-        clipped_of[next] = ($urandom_range(0, 7) == 0);
+        clipped_of[next] = next_clipped();
+        e_of[next] = (bursts && clipped_of[next]) ? {full_scale(), full_scale()} : {random_sample(), random_sample()};
+        hold_step(next + 2, clipped_of[next]);
         near_adapt_of[next + 1] = ($urandom_range(0, 5) != 0);
         far_adapt_of[next + 1] = ($urandom_range(0, 5) != 0);
         mu_near_of[next + 1] = ($urandom_range(0, 3) == 0) ? $urandom_range(0, 15) : $urandom_range(0, 3);
@@ -216,6 +274,12 @@ module lms_engine_tb;
     endcase
   endfunction
 
+  function automatic int frame_mu(input int t, input bit far);
+    int mu;
+    mu = far ? mu_far_of[t] : mu_near_of[t];
+    return slow_of[t] ? reduced_step(mu) : mu;
+  endfunction
+
   // expected step of one part for one tap and frame
   function automatic int expected_step(input int t, input bit far, input int tap, input int which);
     int e_re;
@@ -235,7 +299,7 @@ module lms_engine_tb;
       product = longint'(e_re) * x_re + longint'(e_im) * x_im;
     else
       product = longint'(e_im) * x_re - longint'(e_re) * x_im;
-    return step(product, far ? mu_far_of[t] : mu_near_of[t]);
+    return step(product, frame_mu(t, far));
   endfunction
 
   // picks the old value of a tap for its next update, in frame t + GROUPS
@@ -260,6 +324,8 @@ module lms_engine_tb;
   int saturated_writes = 0;
   int leaked_writes = 0;
   int held_frames = 0;
+  int slow_frames = 0;
+  int slow_writes [16];
   int near_saturations = 0;
   int far_saturations = 0;
   int writes_in_frame [2][32];
@@ -273,7 +339,7 @@ module lms_engine_tb;
 
   // A frame t updates group t mod GROUPS (near 0 to 15, then far), at most
   // once per tap, and writes nothing for a filter whose adapt bit is clear or
-  // in a frame whose e(t - 2) was clipped.
+  // in a held frame.
   function automatic bit in_group(input int t, input bit far, input int tap);
     int position;
     position = far ? NEAR_TAPS + tap : tap;
@@ -281,7 +347,7 @@ module lms_engine_tb;
   endfunction
 
   function automatic bit frame_held(input int t);
-    return t >= 2 && clipped_of[t - 2];
+    return t >= 2 && held_of[t];
   endfunction
 
   // Each group's taps must all be written once in a frame that adapts.
@@ -291,6 +357,10 @@ module lms_engine_tb;
       bit adapting;
       taps = far ? FAR_TAPS : NEAR_TAPS;
       adapting = (far ? far_adapt_of[t] : near_adapt_of[t]) && !frame_held(t);
+      if (far == 0 && frame_held(t) && (near_adapt_of[t] || far_adapt_of[t]))
+        held_frames++;
+      if (far == 0 && t >= 2 && slow_of[t] && (near_adapt_of[t] || far_adapt_of[t]))
+        slow_frames++;
       for (int tap = 0; tap < taps; tap++) begin
         int wanted;
         wanted = (t >= 2 && adapting && in_group(t, far, tap)) ? 1 : 0;
@@ -364,6 +434,10 @@ module lms_engine_tb;
               value[which]++;
           end
           writes_checked++;
+          // No product moves a tap beyond mu 11, so from mu 12 on any write counts.
+          if (slow_of[frame] && (frame_mu(frame, far) > 11 || expected_step(frame, far, tap, 0) != 0
+                                 || expected_step(frame, far, tap, 1) != 0))
+            slow_writes[far ? mu_far_of[frame] : mu_near_of[frame]]++;
           if (saturated)
             saturated_writes++;
           if (leak_rotation)
@@ -397,6 +471,13 @@ module lms_engine_tb;
     end
   end
 
+  // Segments with bursts use full-scale references and clipped residuals, so
+  // that a product of a slowed frame still moves a tap at mu 11 and the
+  // step of each mu shows in the written value.
+  function automatic logic [OW-1:0] full_operand();
+    return $urandom_range(0, 1) ? OW'(511) : OW'(-511);
+  endfunction
+
   // resets
   // The functional reset clears the coefficients, and the status bits at its
   // assertion. A random segment's operands change while it is asserted.
@@ -404,7 +485,11 @@ module lms_engine_tb;
     wait (rst_n && slot == 4'(in_slot));
     #($urandom_range(5, 75) * MAC_PERIOD / 100.0);
     rst_n = 1'b0;
-    if (mode == RANDOM) begin
+    if (mode == RANDOM && bursts) begin
+      near_reference = {full_operand(), full_operand()};
+      low_reference = {full_operand(), full_operand()};
+      high_reference = {full_operand(), full_operand()};
+    end else if (mode == RANDOM) begin
       near_reference = {OW'($urandom_range(0, 1022) - 511), OW'($urandom_range(0, 1022) - 511)};
       low_reference = {OW'($urandom_range(0, 1022) - 511), OW'($urandom_range(0, 1022) - 511)};
       high_reference = {OW'($urandom_range(0, 1022) - 511), OW'($urandom_range(0, 1022) - 511)};
@@ -413,6 +498,8 @@ module lms_engine_tb;
     if (checking && (near_coef_saturated !== 1'b0 || far_coef_saturated !== 1'b0))
       report("status bits not cleared at the reset's assertion");
     checked_frame = -1;
+    hold_count = 0;
+    release_mode = 1'b0;
     for (int far = 0; far < 2; far++)
       for (int tap = 0; tap < 32; tap++)
         writes_in_frame[far][tap] = 0;
@@ -454,6 +541,12 @@ module lms_engine_tb;
       e_of[n] = sweep_residual(n);
       clipped_of[n] = 1'b0;
     end
+    for (int t = 0; t < MAX_FRAMES + 2; t++) begin
+      held_of[t] = 1'b0;
+      slow_of[t] = 1'b0;
+    end
+    for (int mu = 0; mu < 16; mu++)
+      slow_writes[mu] = 0;
     for (int t = 0; t <= MAX_FRAMES; t++) begin
       near_adapt_of[t] = 1'b1;
       far_adapt_of[t] = 1'b1;
@@ -480,13 +573,25 @@ module lms_engine_tb;
     // segment, clipped residuals, adapt bits, steps and leaks
     mode = RANDOM;
     for (int reset_slot = 0; reset_slot < 16; reset_slot++) begin
+      bursts = reset_slot % 2;
+      burst_left = 0;
+      gap_left = 0;
       functional_reset(reset_slot);
       run_frames(RANDOM_FRAMES);
     end
 
+    // The hold must have been seen in every part of its rule, and clipped
+    // frames in the release mode must have written with mu 10, 11 and 12, and
+    // moved a tap with mu 10 and 11.
+    if (held_frames == 0 || slow_frames == 0 || count_at_limit == 0 || mode_sets == 0 || mode_clears == 0
+        || slow_writes[10] == 0 || slow_writes[11] == 0 || slow_writes[12] == 0)
+      report($sformatf("hold coverage: %0d held, %0d slowed, %0d at the limit, mode set %0d and cleared %0d times, slowed writes at mu 10/11/12 %0d/%0d/%0d",
+                       held_frames, slow_frames, count_at_limit, mode_sets, mode_clears,
+                       slow_writes[10], slow_writes[11], slow_writes[12]));
+
     if (errors == 0 && writes_checked > 0 && saturated_writes > 0 && leaked_writes > 0)
-      $display("UNIT PASS lms_engine: %0d updates checked, %0d saturated, %0d leaked",
-               writes_checked, saturated_writes, leaked_writes);
+      $display("UNIT PASS lms_engine: %0d updates checked, %0d saturated, %0d leaked, %0d frames held, %0d slowed, mode set %0d and cleared %0d times",
+               writes_checked, saturated_writes, leaked_writes, held_frames, slow_frames, mode_sets, mode_clears);
     else
       $display("UNIT FAIL lms_engine: %0d errors, %0d updates checked, %0d saturated, %0d leaked",
                errors, writes_checked, saturated_writes, leaked_writes);

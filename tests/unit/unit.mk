@@ -109,13 +109,15 @@ sp-access-table-check:
 
 .PHONY: sp-access-table sp-access-table-check
 
-# mutants, one sed script each in tests/cases: the sign-off survivors and
-# mutants of the single-port write
+# mutants, one sed script each in tests/cases: the sign-off survivors,
+# mutants of the single-port write and of the saturated-residual hold
 # Each unit testbench must fail on the mutants that it is meant to catch. The
 # equivalent ones are run too, and the testbench must pass on them, since the
 # README argues that no output shows them.
 unit_mutants := ring_tail_gate_reset delay_line_read_a \
-  delay_line_sp_write_swap delay_line_sp_write_twice delay_line_sp_write_late delay_line_sp_index_reset
+  delay_line_sp_write_swap delay_line_sp_write_twice delay_line_sp_write_late delay_line_sp_index_reset \
+  lms_hold_count_decay lms_hold_count_limit lms_hold_count_adapt lms_hold_mode_clear lms_hold_step_reduce \
+  lms_hold_step_floor
 unit_equivalent_mutants := lms_sum_bit3 lms_frame_taken_reset delay_line_sp_pending_reset
 
 unit_mutant_bench_ring_tail_gate_reset := ring_tail
@@ -148,6 +150,18 @@ unit_mutant_bench_delay_line_sp_pending_reset := delay_line_sp
 unit_mutant_file_delay_line_sp_pending_reset := rtl/top/delay_line.sv
 unit_mutant_models_delay_line_sp_pending_reset = $(SIM_MODELS_SP)
 
+unit_mutant_bench_lms_hold_count_decay := lms_engine
+unit_mutant_file_lms_hold_count_decay := rtl/canceller/lms_engine.sv
+unit_mutant_bench_lms_hold_count_limit := lms_engine
+unit_mutant_file_lms_hold_count_limit := rtl/canceller/lms_engine.sv
+unit_mutant_bench_lms_hold_count_adapt := lms_engine
+unit_mutant_file_lms_hold_count_adapt := rtl/canceller/lms_engine.sv
+unit_mutant_bench_lms_hold_mode_clear := lms_engine
+unit_mutant_file_lms_hold_mode_clear := rtl/canceller/lms_engine.sv
+unit_mutant_bench_lms_hold_step_reduce := lms_engine
+unit_mutant_file_lms_hold_step_reduce := rtl/canceller/lms_engine.sv
+unit_mutant_bench_lms_hold_step_floor := lms_engine
+unit_mutant_file_lms_hold_step_floor := rtl/canceller/lms_engine.sv
 unit_mutant_bench_lms_sum_bit3 := lms_engine
 unit_mutant_file_lms_sum_bit3 := rtl/canceller/lms_engine.sv
 unit_mutant_bench_lms_frame_taken_reset := lms_engine
