@@ -199,10 +199,12 @@ module ring_reset_tb;
   endfunction
 
   // frame position from the forwarded converter clock: its first edge after a
-  // functional reset starts slot 0, and a frame is eight of its cycles
+  // functional reset starts slot 0, and a frame is eight of its cycles. The
+  // count restarts at the release, because the clock may still rise once
+  // after the assertion before it stops.
   int conv_index = -1;
   realtime frame_start_time = 0.0;
-  always @(negedge rst_n)
+  always @(posedge rst_n)
     conv_index = -1;
   always @(posedge clk_adc) begin
     conv_index++;
