@@ -95,6 +95,11 @@ if {![info exists ::HOLD_TEST_INPUTS]} {
 # They are bounded to one clk_mac period so that assertion reaches every
 # synchronizer in the same cycle, and have no hold check since release is
 # synchronized.
+# rst_n also reaches the data pin of frame_sync1, an endpoint that counts as
+# unconstrained without a launching clock, so it is launched at the clock's
+# edge; the maximum delay below still sets its bound.
+set_input_delay {*}$mac_clock -max 0.0 [get_ports rst_n]
+set_input_delay {*}$mac_clock -min 0.0 [get_ports rst_n]
 set_max_delay 8.138 -ignore_clock_latency -from [get_ports {rst_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_n rst_ring_n}]
 

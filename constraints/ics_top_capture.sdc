@@ -52,5 +52,10 @@ set_output_delay {*}$test_clock -min 0.0 $timed_outputs
 # The resets are held inactive behind their synchronizers in test mode, but
 # the raw inputs still reach the synchronizers' clear and first-stage pins.
 # They keep the same bound as in the functional mode and no hold check.
+# rst_n also reaches the data pin of frame_sync1, an endpoint that counts as
+# unconstrained without a launching clock, so it is launched at the clock's
+# edge; the maximum delay below still sets its bound.
+set_input_delay {*}$test_clock -max 0.0 [get_ports rst_n]
+set_input_delay {*}$test_clock -min 0.0 [get_ports rst_n]
 set_max_delay 8.138 -ignore_clock_latency -from [get_ports {rst_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_n rst_ring_n}]
