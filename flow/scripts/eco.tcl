@@ -66,82 +66,125 @@ if {[info exists ::env(LAYOUT_ECO_HOLD_MARGIN)]} {
   set eco_hold_margin $::env(LAYOUT_ECO_HOLD_MARGIN)
 }
 
-# SRAM clock chains
-# An SRAM's clock must lead its read registers (sram_clock_lead), but the tree
-# ends every SRAM clock pin in buffers that drive nothing else, and three of
-# them can put 0.39 ns ahead of a read clock, which then lags instead. The
-# chain of a pin whose paths miss the stage's setup margin is taken out, and
-# the pin joined to the net ahead of it. Other pins keep theirs, since every
-# lead widens the clock's skew.
-proc sram_clock_chains {margin} {
+# SRAM clock pins
+# The tree's lead of the SRAM clocks is set on placement estimates, and the
+# tree ends every SRAM clock pin in buffers that drive nothing else, so a read
+# clock can lag its registers instead (three such buffers put 0.39 ns ahead of
+# one). It is mended here on the extracted wires by moving the clock pin up its
+# own tree, to the output net of a buffer above it. Buffers left with no load
+# on the way are taken out.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+# Nets above a clock pin, nearest first, each with its driver's output pin,
+# through buffers only.
+proc nets_above {iterm} {
+  set nets {}
+  set net [$iterm getNet]
+  for {set level 0} {$level < 8} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq {} || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+    set above [net_driver $net]
+    if {$above eq {}} break
+    foreach term [$above getITerms] {
+      if {[$term getNet] eq $net} {
+        lappend nets [list $net "[$above getName]/[[$term getMTerm] getName]"]
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+proc move_clock_pin {iterm net} {
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  set taken {}
+  while {$old ne "NULL" && $old ne $net && [llength [$old getITerms]] == 1} {
+    set driver [net_driver $old]
+    if {$driver eq {} || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+    set next [[$driver findITerm A] getNet]
+    lappend taken [$driver getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    set old $next
+  }
+  return $taken
+}
+
+# An SRAM clock pin whose paths miss the stage's setup margin moves up until
+# it leads the earliest register that it launches to by its lead, at the slow
+# corner. Other pins stay, since every lead widens the clock's skew.
+proc sram_clock_moves {margin} {
   global block is_top sram_master sram_clock_lead
-  set chains {}
+  set moves {}
   if {!$is_top} {
-    return $chains
+    return $moves
   }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
     foreach port [dict keys $sram_clock_lead] {
-      set pin [$inst findITerm $port]
-      set net [$pin getNet]
-      set buffers {}
-      while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
-        set driver {}
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-          }
-        }
-        if {$driver eq {} || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
-        lappend buffers $driver
-        set net [[$driver findITerm A] getNet]
-      }
-      if {[llength $buffers] == 0 || $net eq "NULL"} continue
-      set slack {}
-      foreach path [find_timing_paths -from [get_pins [$inst getName]/$port] -path_delay max -group_path_count 1] {
-        set path_slack [get_property $path slack]
-        if {$slack eq {} || $path_slack < $slack} {
-          set slack $path_slack
+      set pin [get_pins [$inst getName]/$port]
+      set paths [find_timing_paths -from $pin -path_delay max -corner slow -group_path_count 64 -endpoint_path_count 1]
+      if {[llength $paths] == 0} continue
+      set slack [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+      if {$slack >= $margin} continue
+      set clock [get_name [get_property [lindex $paths 0] startpoint_clock]]
+      set earliest {}
+      foreach path $paths {
+        set register [get_cells -of_objects [get_property $path endpoint]]
+        set arrival [clock_arrival $clock [get_pins [get_full_name $register]/CLK] slow]
+        if {$earliest eq {} || $arrival < $earliest} {
+          set earliest $arrival
         }
       }
-      if {$slack ne {} && $slack < $margin} {
-        puts [format "eco: %s/%s launches at %.3f ns of slack" [$inst getName] $port $slack]
-        lappend chains [list $pin $buffers $net]
+      set target [expr {$earliest - [dict get $sram_clock_lead $port]}]
+      set now [clock_arrival $clock $pin slow]
+      set chosen {}
+      foreach above [nets_above [$inst findITerm $port]] {
+        lassign $above net output
+        set chosen $net
+        set now [clock_arrival $clock [get_pins $output] slow]
+        if {$now <= $target} break
+      }
+      puts [format "eco: %s/%s launches at %.3f ns of slack, its registers' clock at %.3f ns, lead to %.3f ns" \
+        [$inst getName] $port $slack $earliest $now]
+      if {$chosen ne {}} {
+        lappend moves [list [$inst findITerm $port] $chosen]
       }
     }
   }
-  return $chains
+  return $moves
 }
 
-proc remove_sram_clock_chains {chains} {
-  foreach chain $chains {
-    lassign $chain pin buffers head
-    set names [lmap buffer $buffers {$buffer getName}]
-    puts "eco: [[$pin getInst] getName]/[[$pin getMTerm] getName] joined to [$head getName], buffers taken out: $names"
-    $pin disconnect
-    foreach buffer $buffers {
-      set net [[$buffer findITerm X] getNet]
-      odb::dbInst_destroy $buffer
-      if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
-        odb::dbNet_destroy $net
-      }
-    }
-    $pin connect $head
+proc apply_clock_moves {moves} {
+  foreach move $moves {
+    lassign $move iterm net
+    set taken [move_clock_pin $iterm $net]
+    puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] joined to [$net getName], buffers taken out: $taken"
   }
 }
 
-set chains [sram_clock_chains $eco_setup_margin]
+set moves [sram_clock_moves $eco_setup_margin]
 set setup_before [worst_slack max]
 set hold_before [worst_slack min]
-puts [format "eco: worst setup %.3f ns, hold %.3f ns, targets %.3f and %.3f ns, %d SRAM clock chains" \
-  $setup_before $hold_before $eco_setup_margin $eco_hold_margin [llength $chains]]
+puts [format "eco: worst setup %.3f ns, hold %.3f ns, targets %.3f and %.3f ns, %d clock pins to move" \
+  $setup_before $hold_before $eco_setup_margin $eco_hold_margin [llength $moves]]
 
-if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && [llength $chains] == 0} {
+if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && [llength $moves] == 0} {
   puts "eco: nothing to mend"
 } else {
   set before [net_signatures]
   global_route -start_incremental
-  remove_sram_clock_chains $chains
+  apply_clock_moves $moves
   estimate_parasitics -global_routing
   repair_area_price
   repair_timing -setup -setup_margin $eco_setup_margin
