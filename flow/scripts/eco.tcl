@@ -122,9 +122,13 @@ proc move_clock_pin {iterm net} {
 
 # An SRAM clock pin whose paths miss the stage's setup margin moves up until
 # it leads the earliest register that it launches to by its lead, at the slow
-# corner. Other pins stay, since every lead widens the clock's skew.
+# corner, but not to a net earlier than the clock's latest register less the
+# skew that the pin may add (the specification's 0.8 ns, less 0.05 ns for the
+# wires). Other pins stay, since every lead widens the clock's skew.
+set sram_clock_skew 0.75
+
 proc sram_clock_moves {margin} {
-  global block is_top sram_master sram_clock_lead
+  global block is_top sram_master sram_clock_lead sram_clock_skew
   set moves {}
   if {!$is_top} {
     return $moves
@@ -147,16 +151,23 @@ proc sram_clock_moves {margin} {
         }
       }
       set target [expr {$earliest - [dict get $sram_clock_lead $port]}]
+      set leaves [clock_leaf_figures $clock slow]
+      if {![dict exists $leaves max]} {
+        error "no register arrivals of $clock at the slow corner"
+      }
+      set floor [expr {[dict get $leaves max] - $sram_clock_skew}]
       set now [clock_arrival $clock $pin slow]
       set chosen {}
       foreach above [nets_above [$inst findITerm $port]] {
         lassign $above net output
+        set arrival [clock_arrival $clock [get_pins $output] slow]
+        if {$arrival < $floor} break
         set chosen $net
-        set now [clock_arrival $clock [get_pins $output] slow]
+        set now $arrival
         if {$now <= $target} break
       }
-      puts [format "eco: %s/%s launches at %.3f ns of slack, its registers' clock at %.3f ns, lead to %.3f ns" \
-        [$inst getName] $port $slack $earliest $now]
+      puts [format "eco: %s/%s launches at %.3f ns of slack, its registers' clock at %.3f ns, aim %.3f ns, floor %.3f ns, lead to %.3f ns" \
+        [$inst getName] $port $slack $earliest $target $floor $now]
       if {$chosen ne {}} {
         lappend moves [list [$inst findITerm $port] $chosen]
       }
