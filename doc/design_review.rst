@@ -639,3 +639,83 @@ state column come from the runs named there.
      - passed, run 052 (sweep of 1,785,544 frames with no fault; unit
        testbench counts equal to the table's; bench at FAR_TAPS 8 and 24,
        12 of 12 runs each)
+
+RTL defects of release 2.1 before its release
+=============================================
+
+Four defects were found in the RTL of release 2.1 at the block's ports and in
+its reset crossings after its closing run 052. Each changed the specification
+or the interface, and each is entered here with the test that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 8 30 25 10
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - R38
+     - An echo of gain 2.4 that is then removed leaves the filters' own
+       estimate driving the residual into sat16 through the delay line. Every
+       frame is then held, the step and leak that could change the estimate
+       never act, and dac0 carries a full-scale loop until the next
+       functional reset (C1 = 0x22, D = 10, F = 48).
+     - high
+     - A hold count (0 to 16, up on a clipped e(t - 2), down otherwise) and
+       a release mode (set at 16, cleared at 0). Outside the mode a clipped
+       frame is held, inside it adapts with the step of
+       min(mu + 3, max(mu, 11)).
+     - model tests of the echo case (window at C1 = 0x22 and 0x33, recovery
+       of 30 carriers), lms_engine unit testbench with six mutants, the
+       bench's saturation_hold and overload runs with their vectors
+     - passed in the model, unit and bench tests (the echo case recovers in
+       the window at C1 = 0x22 for 19 of 30 carriers and within 8,253
+       frames for all 30, and at 0x33 and 0x44 for every carrier; bench 17
+       of 17 at all three levels, run 055); laid out in run 055
+   * - R39
+     - A ring reset 4 to 7 clk_mac cycles after the slot-0 edge at which
+       ring_apply rises lets the top's D and F shadows load at slot 4 while
+       the partitions, whose apply register and update registers the reset
+       clears, keep their old enables, steps and leaks for two or three
+       frames.
+     - high
+     - ring_apply and the partitions' apply registers are cleared only by
+       both resets, the update registers keep their values through a ring
+       reset and load the defaults at the first clk_ring edge after the
+       release, and the pending copy of D and F has no reset. An issued
+       apply completes whole; an undecided handshake is abandoned.
+     - ring reset test at 105 instants in both configurations with four
+       mutants; reset-crossing check; the bench's ring and reset runs
+     - passed (ring reset test 105 of 105 instants in both configurations,
+       its four mutants caught; the bench's ring and reset runs); laid out
+       in run 055
+   * - R40
+     - rst_n asserted just after a clk_mac edge that starts slot 4, 8 or 12
+       clears bb_cycle while that clk_bb edge still crosses the tree to the
+       handshake, which only the ring reset clears, so pending can clear
+       while ring_apply stays low and busy stays set for good. The same
+       asynchronous signal in the dividers' next state can put a runt on
+       clk_conv or clk_bb.
+     - high
+     - The frame counter and the dividers take rst_n only through two
+       clk_mac registers without a clear (frame_reset_n); bb_cycle and
+       conv_cycle have no reset; rst_mac_n is released from the same chain
+       at the same edge.
+     - reset-crossing check of the synthesized netlists (fails on the RTL
+       of 0603404 with 46 unlisted crossings); the bench's reset runs;
+       sign-off crossings
+     - passed (reset-crossing check: 21, 173 and 169 listed crossings, 46
+       unlisted at 0603404; sign-off crossings, run 055)
+   * - R41
+     - After traffic, a legal shift with clk_mac and clk_ring held low stops
+       the simulation within ten clk_test pulses on one_read_per_sram, and
+       capture stops it on write_after_read.
+     - low
+     - The three design assertions take test_mode into their disable
+       condition and restart at the first reset after a test mode.
+     - test-mode assertion run in both configurations with its self-test
+     - passed (6 of 6 runs, and the self-test's failures without the
+       test-mode term)

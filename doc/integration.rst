@@ -365,11 +365,13 @@ Revision
 
 Bits 7:4 of status position T1 read the revision of the function, 0x1 from
 release 1.2 and 0x0 in releases 1.0 and 1.1 (interface description,
-Register map). Release 2.0 has the function of release 1.2 and reads 0x1 as
-well, and the hand-off manifest names the release. In release 1.2 a frame
-whose e(t - 2) was saturated adapts neither filter, where 1.1 adapted on the
-clipped residual (specification, LMS update). Software reads T1 after reset
-to learn which of the two functions it drives.
+Register map). Releases 2.0 and 2.1 read 0x1 as well, and the hand-off
+manifest names the release. From release 1.2 a frame whose e(t - 2) was
+saturated is held, where 1.1 adapted on the clipped residual. Release 2.1
+adds the release mode, in which a long run of clipped residuals is adapted
+at a reduced step, so that a path cannot stay held (specification, LMS
+update). T1 tells 1.0 and 1.1 from the later releases; the manifest tells
+2.1 from 1.2 and 2.0.
 
 Hand-off views
 ==============

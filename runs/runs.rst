@@ -385,3 +385,30 @@ files named in the first column.
      - as 052
      - as 052
      - as 052
+   * - 054 (closing, after the mends)
+     - 7c08872
+     - all three
+     - GDS; SIGNOFF PASS partition; ``ics_top`` failed the setup floor
+       (SRAM A read clock of delay line 1 late); ``ics_top_sp`` not signed
+       off, flat hold failed (partitions' clk_bb pins late); stopped in the
+       project checks
+     - +2.242 (partition), +0.391 (``ics_top``)
+     - 0
+     - +0.080, +0.113; flat ``ics_top_sp`` -0.190
+     - none
+     - 0
+     - partition 18,997 placed, 0.560 mm2 die; ``ics_top`` 5.217 mm2
+   * - 055 (closing, after the mends)
+     - 85bd67a
+     - all three, tops from their ECO stage
+     - GDS; SIGNOFF PASS partition; ``ics_top`` failed the setup floor on a
+       scan input link and the clock-spread check (moved SRAM clock);
+       ``ics_top_sp`` SIGNOFF FAIL (one netlist run with a random power-up
+       state, the setup floor on a scan input link), flat timing and clock
+       spread failed
+     - +2.242, +0.572, +0.233
+     - 0
+     - +0.080, +0.116; flat ``ics_top_sp`` -0.190
+     - none
+     - 0
+     - ``ics_top`` 53,490 placed, 72.22 mW block

@@ -2,19 +2,19 @@ name,figure,value
 ics_canceller,bench_cycles_per_sample,16
 ics_canceller,bench_fixed_latency_ns,2116
 ics_canceller,bench_latency_spread_cycles,0
-ics_canceller,cell_area_um2,340396
-ics_canceller,core_area_um2,537228
-ics_canceller,die_area_um2,556159
+ics_canceller,cell_area_um2,344990
+ics_canceller,core_area_um2,541392
+ics_canceller,die_area_um2,560392
 ics_canceller,excepted_endpoints,54
 ics_canceller,exceptions,7
-ics_canceller,hold_slack_ns,0.074352
+ics_canceller,hold_slack_ns,0.080171
 ics_canceller,max_delays_ns,8.138
 ics_canceller,period_ns,8.138
-ics_canceller,power_mw,11.4952
-ics_canceller,setup_slack_ns,2.10903
-ics_canceller,synth_cells,16099
-ics_canceller,timed_endpoints,28996
-ics_canceller,wire_length_um,754922
+ics_canceller,power_mw,11.3897
+ics_canceller,setup_slack_ns,2.24154
+ics_canceller,synth_cells,16157
+ics_canceller,timed_endpoints,29003
+ics_canceller,wire_length_um,748641
 ics_canceller_eco1,bench_cycles_per_sample,16
 ics_canceller_eco1,bench_fixed_latency_ns,2116
 ics_canceller_eco1,bench_latency_spread_cycles,0
@@ -34,19 +34,19 @@ ics_canceller_eco1,wire_length_um,755806
 ics_top,bench_cycles_per_sample,16
 ics_top,bench_fixed_latency_ns,2116
 ics_top,bench_latency_spread_cycles,0
-ics_top,cell_area_um2,970399
-ics_top,core_area_um2,5.08809e+06
-ics_top,die_area_um2,5.19314e+06
+ics_top,cell_area_um2,973509
+ics_top,core_area_um2,5.11166e+06
+ics_top,die_area_um2,5.21695e+06
 ics_top,excepted_endpoints,114
 ics_top,exceptions,15
-ics_top,hold_slack_ns,0.118714
+ics_top,hold_slack_ns,0.115858
 ics_top,max_delays_ns,8.138
 ics_top,period_ns,8.138
-ics_top,power_mw,72.7636
-ics_top,setup_slack_ns,0.795094
-ics_top,synth_cells,35660
-ics_top,timed_endpoints,65832
-ics_top,wire_length_um,2.89519e+06
+ics_top,power_mw,72.2221
+ics_top,setup_slack_ns,0.5719
+ics_top,synth_cells,35845
+ics_top,timed_endpoints,65804
+ics_top,wire_length_um,2.88456e+06
 ics_top_eco1,bench_cycles_per_sample,16
 ics_top_eco1,bench_fixed_latency_ns,2116
 ics_top_eco1,bench_latency_spread_cycles,0
