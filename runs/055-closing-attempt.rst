@@ -90,7 +90,9 @@ Its sign-off ran after the others, on its own:
 With the third random power-up state, the synthesized netlist of the ring
 run reads residual_saturated set in all four cancellers after power-up. The
 other seeds, the RTL and every other netlist run pass, and ``ics_top``'s 24
-netlist runs pass. The registers that the mends left without a reset (the
+netlist runs pass. Rerun by hand from sign-off's compiled netlist bench, the
+ring run failed with 2 of 14 power-up states (seeds 3 to 16: 3 and 11, in
+three or four cancellers) and ``ics_top``'s with none of seeds 10 to 16. The registers that the mends left without a reset (the
 frame phase counters, the synchronous reset chain, the pending copy of D and
 F, the update registers and their startup registers) are the first
 suspects; the cause was not found in this session. Its setup floor fails on
