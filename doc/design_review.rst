@@ -719,3 +719,17 @@ or the interface, and each is entered here with the test that now covers it.
      - test-mode assertion run in both configurations with its self-test
      - passed (6 of 6 runs, and the self-test's failures without the
        test-mode term)
+   * - R42
+     - The synthesized single-port top's ring run with random power-up state
+       reads residual_saturated set in the cancellers' status after power-up
+       (sign-off's third power-up seed, run 055). The top's release register
+       can start at 0, so the partitions' resets are low from time zero, and
+       a register behind a gate that opens only in its own slot keeps its
+       power-up value until then.
+     - medium
+     - Every clock gate of the partition is also open while the reset of its
+       registers is asserted, as the top's enable groups are.
+     - unit testbench of the partition's power-up; gate-level runs with
+       random power-up state in sign-off
+     - unit testbench passed (fails on the earlier RTL with 85 errors); the
+       sign-off gate-level runs follow in the next closing run

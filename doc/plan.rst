@@ -849,12 +849,20 @@ assertion as before. A simulation that starts with a reset already asserted
 sees no falling edge on it, however, and then gives a register its reset
 value only at a clock edge while the reset is asserted. The enable registers
 of release 1.2 were clocked at every edge and so took it. The enable of every
-gate of the top's enable groups, and of the partition's shadow gate, whose
-registers reset to the settings' defaults, is therefore also high while the
-reset of that gate's own registers is asserted. For the shadows this is the
-settings reset (both resets together), so a reset of one domain alone opens
-no gate of another. The stream gates and the partition's other gates take no
-reset term, and their registers reset to zero.
+gate of the top's enable groups and of every gate of the partition is
+therefore also high while the reset of that gate's own registers is
+asserted. For the partition's shadows this is the settings reset (both
+resets together), so a reset of one domain alone opens no gate of another.
+The top's stream gates take no reset term, and their registers reset to
+zero.
+
+A partition gate without the term kept its registers' power-up values until
+its slot came. With the top's release register starting at 0, the
+partition's resets are low from time zero, and a canceller whose sticky
+residual_saturated started at 1 read it in its status after power-up. The
+unit testbench of the partition's power-up (tests/unit) starts its gated
+registers at nonzero values under resets that never fall and checks that
+each reads zero at the release.
 
 The ring update registers and the pending copy of D and F have no reset and
 no such term. The update gates open at the first clk_ring edge after a ring

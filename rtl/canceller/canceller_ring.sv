@@ -75,17 +75,18 @@ module canceller_ring
   end
 
   // register clocks
-  // The shadow gate also opens while the settings reset is asserted. The
-  // defaults are not zero, and a simulation that starts with the reset already
-  // low has no reset edge, so the shadows take the defaults from the clock
-  // edges during the reset, as they did without a gate.
+  // The segment and shadow gates also open while their registers' reset is
+  // asserted. A simulation that starts with a reset already low has no reset
+  // edge, so those registers take their reset values, the shadows' non-zero
+  // defaults among them, from the clock edges during the reset, as they did
+  // without a gate.
   logic segment_clk;
   logic update_clk;
   logic shadow_clk;
 
   clock_gate u_segment_gate (
     .clk(clk_ring),
-    .enable(capture_q || shift_q),
+    .enable(!rst_ring_n || capture_q || shift_q),
     .test_enable(test_enable),
     .gated_clk(segment_clk)
   );

@@ -30,10 +30,13 @@ module coefficient_bank
   logic [TAPS-1:0]                   tap_clk;
 
   // taps
+  // A tap's gate is also open while the reset is asserted, so that a
+  // simulation whose reset is low from time zero, without a falling edge,
+  // still clears the tap at a clock edge.
   for (genvar k = 0; k < TAPS; k++) begin : g_tap
     clock_gate u_gate (
       .clk(clk),
-      .enable(write_enable && (write_index == INDEX_WIDTH'(k))),
+      .enable(!rst_n || (write_enable && (write_index == INDEX_WIDTH'(k)))),
       .test_enable(test_enable),
       .gated_clk(tap_clk[k])
     );

@@ -122,7 +122,7 @@ module lms_engine
 
   clock_gate u_frame_gate (
     .clk(clk),
-    .enable(slot == 4'd10),
+    .enable(!rst_n || slot == 4'd10),
     .test_enable(test_enable),
     .gated_clk(frame_clk)
   );
@@ -236,7 +236,7 @@ module lms_engine
 
   clock_gate u_operand_gate (
     .clk(clk),
-    .enable(frame_taken),
+    .enable(!rst_n || frame_taken),
     .test_enable(test_enable),
     .gated_clk(operand_clk)
   );

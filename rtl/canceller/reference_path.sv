@@ -150,6 +150,9 @@ module reference_path
   // register loads only before a slot that reads it, and every word that a
   // select picks is the one it took before. The other slots see no
   // difference, because their select picks the other stream or zero.
+  // Every gate of this module is also open while its registers' reset is
+  // asserted, because a simulation whose reset is low from time zero has no
+  // falling edge to clear them.
   logic                    a_wanted_up;
   logic                    b_wanted_up;
   logic                    a_clk;
@@ -162,14 +165,14 @@ module reference_path
 
   clock_gate u_a_gate (
     .clk(clk_mac),
-    .enable(a_wanted_up),
+    .enable(!rst_mac_n || a_wanted_up),
     .test_enable(test_enable),
     .gated_clk(a_clk)
   );
 
   clock_gate u_b_gate (
     .clk(clk_mac),
-    .enable(b_wanted_up),
+    .enable(!rst_mac_n || b_wanted_up),
     .test_enable(test_enable),
     .gated_clk(b_clk)
   );
@@ -278,7 +281,7 @@ module reference_path
 
   clock_gate u_forward_gate (
     .clk(clk_mac),
-    .enable(forward_here),
+    .enable(!rst_mac_n || forward_here),
     .test_enable(test_enable),
     .gated_clk(forward_clk)
   );
@@ -304,7 +307,7 @@ module reference_path
 
   clock_gate u_shift_gate (
     .clk(clk_mac),
-    .enable(slot == 4'd15),
+    .enable(!rst_mac_n || slot == 4'd15),
     .test_enable(test_enable),
     .gated_clk(shift_clk)
   );
@@ -341,7 +344,7 @@ module reference_path
 
   clock_gate u_output_gate (
     .clk(clk_bb),
-    .enable(output_window),
+    .enable(!rst_bb_n || output_window),
     .test_enable(test_enable),
     .gated_clk(output_clk)
   );

@@ -56,6 +56,9 @@ module residual_unit
   end
 
   // frame clocks
+  // Each gate is also open while the reset of its registers is asserted, so
+  // that a simulation whose reset is low from time zero, without a falling
+  // edge, still clears them at a clock edge.
   logic rx_clk;
   logic low_clk;
   logic high_clk;
@@ -64,35 +67,35 @@ module residual_unit
 
   clock_gate u_rx_gate (
     .clk(clk_mac),
-    .enable(slot == 4'd5),
+    .enable(!rst_mac_n || slot == 4'd5),
     .test_enable(test_enable),
     .gated_clk(rx_clk)
   );
 
   clock_gate u_low_gate (
     .clk(clk_mac),
-    .enable(slot == 4'd2),
+    .enable(!rst_mac_n || slot == 4'd2),
     .test_enable(test_enable),
     .gated_clk(low_clk)
   );
 
   clock_gate u_high_gate (
     .clk(clk_mac),
-    .enable(slot == 4'd3),
+    .enable(!rst_mac_n || slot == 4'd3),
     .test_enable(test_enable),
     .gated_clk(high_clk)
   );
 
   clock_gate u_residual_gate (
     .clk(clk_mac),
-    .enable(slot == 4'd4),
+    .enable(!rst_mac_n || slot == 4'd4),
     .test_enable(test_enable),
     .gated_clk(residual_clk)
   );
 
   clock_gate u_output_gate (
     .clk(clk_bb),
-    .enable(output_window),
+    .enable(!rst_bb_n || output_window),
     .test_enable(test_enable),
     .gated_clk(output_clk)
   );

@@ -2,7 +2,7 @@
 
 UNIT_DIR ?= $(BUILD)/unit
 UNIT_TIMEOUT ?= 120
-unit_benches := ring_tail delay_line lms_engine
+unit_benches := ring_tail delay_line lms_engine canceller_powerup
 
 unit_rtl_ring_tail := rtl/ics_pkg.sv rtl/clocking/clock_gate.sv rtl/clocking/synchronizer.sv \
   rtl/ring/ring_tail.sv
@@ -10,6 +10,11 @@ unit_rtl_delay_line := rtl/ics_pkg.sv rtl/clocking/clock_gate.sv rtl/top/sram_2p
   rtl/top/delay_line.sv
 unit_rtl_lms_engine := rtl/ics_pkg.sv rtl/clocking/clock_gate.sv rtl/canceller/carry_save_tree.sv \
   rtl/canceller/signed_dot_product.sv rtl/canceller/operand_round.sv rtl/canceller/lms_engine.sv
+unit_rtl_canceller_powerup := rtl/ics_pkg.sv rtl/clocking/clock_gate.sv rtl/clocking/synchronizer.sv \
+  rtl/canceller/canceller_ring.sv rtl/canceller/canceller_sequencer.sv rtl/canceller/carry_save_tree.sv \
+  rtl/canceller/coefficient_bank.sv rtl/canceller/complex_mac.sv rtl/canceller/lms_engine.sv \
+  rtl/canceller/operand_round.sv rtl/canceller/reference_path.sv rtl/canceller/residual_unit.sv \
+  rtl/canceller/signed_dot_product.sv rtl/canceller/ics_canceller.sv
 
 # One simulation with the kit's cell and SRAM models. It sets outcome to pass
 # (exit 0 and the bench's PASS line), fail (the bench's FAIL line) or error
