@@ -9,6 +9,10 @@ proc layout_trial_undo {} {
   end_trial -undo
 }
 
+proc layout_trial_keep {} {
+  end_trial -keep
+}
+
 # extraction rules for the repairs' estimates on routed wires
 proc layout_extraction_rules {file} {
   set_extraction_rules_file $file
