@@ -121,6 +121,10 @@ set clock_root_muxes {
 # and their lead is most of clk_test skew; the read paths kept +1.03 ns at the
 # slow corner with 0.5 ns, so the lead is 0.4 ns.
 set sram_clock_lead {A_CLK 0.25 B_CLK 0.4}
+# After the tree an SRAM clock pin stays within this of its clock's latest
+# register at the slow corner: the specification's skew limit of 0.8 ns less
+# 0.1 ns, which routing and the repairs added to the spread in run 055.
+set sram_tree_skew 0.7
 # Buffers on the clk_test branch of these root multiplexers. With none,
 # clk_test reaches the divided roots about 0.3 ns (slow) and 0.12 ns (fast)
 # earlier against clk_mac than the dividers do in func, and clk_test skew stays
@@ -154,16 +158,18 @@ set forwarded_clocks {
 }
 set forwarded_clock_tolerance 0.1
 # Windows of each partition's clock pins after its lead pin, which the
-# partition repairs hold for, and the mode that each is judged in. clk_bb is
-# aimed low because the partition's own trees add about 0.2 ns (slow) between
-# the two. clk_ring matters only in the test modes, where clk_test drives
+# partition repairs hold for, and the mode that each is judged in, with the
+# aim on the tree stage's global routes. clk_bb is aimed low because the
+# partition's own trees add about 0.2 ns (slow) between the two, and because
+# sign-off put the pins 0.07 to 0.11 ns later than those global routes (run
+# 055), where the fast corner reads up to 0.1 ns more than the slow one. clk_ring matters only in the test modes, where clk_test drives
 # every pin; there it is aimed at the same instance's clk_bb pin, since the
 # partition's clk_ring registers exchange data with its clk_bb registers, and
 # the clk_bb pin itself lands wherever the test branch puts it. It is aimed
 # at the middle of its window: with the extraction rules kept in the
 # estimate, routing moved the clk_ring pins up to 0.05 ns earlier against it.
 set partition_pin_offsets {
-  clk_mac clk_bb   -0.10 0.20 0.05 func
+  clk_mac clk_bb   -0.10 0.20 -0.05 func
   clk_bb  clk_ring -0.10 0.20 0.05 capture
 }
 

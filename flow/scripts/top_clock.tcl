@@ -84,7 +84,7 @@ proc leaf_latencies {clocks} {
 # the middle of a window. A pair of clocks whose registers exchange data in one
 # place only is judged on those registers, the earliest and the latest of
 # their differences; the others on the means of their trees.
-proc related_state {pairs} {
+proc related_state {pairs {errors {}}} {
   global timing_corners exchanges
   set clocks {}
   foreach {lead follower low high mode leaves} $pairs {
@@ -112,6 +112,9 @@ proc related_state {pairs} {
       }
       foreach offset $found {
         set offset [expr {$offset + $correction}]
+        if {[llength $errors] > 0} {
+          set offset [expr {$offset + [lindex $errors [expr {[llength $offsets] / 4}]]}]
+        }
         lappend offsets $follower $lead $corner $offset
         set distance [expr {max($distance, abs($offset - ($low + $high) / 2.0))}]
       }
@@ -243,6 +246,23 @@ proc related_inside {pairs offsets} {
   return 1
 }
 
+# The placement estimate misses the detours that the clock trunks take around
+# the partitions: in run 055 it put the single-port top's clk_bb leaves 0.34 ns
+# after the clk_mac leaves (slow), and sign-off 0.61 ns. So the estimate's
+# error is measured on a global route of the whole top, and the offsets of
+# the tries are corrected by it. A buffer at a root moves a whole tree and
+# leaves its trunk as it is, so the error is measured once. Measured at each
+# step, it swung by up to 0.6 ns as the routes of the trunks through the gaps
+# between partitions changed with the other nets.
+proc related_errors {pairs} {
+  global_route
+  estimate_parasitics -global_routing
+  set routed [lindex [related_state $pairs] 1]
+  estimate_parasitics -placement
+  set placed [lindex [related_state $pairs] 1]
+  return [lmap {f1 l1 c1 after} $routed {f2 l2 c2 before} $placed {expr {$after - $before}}]
+}
+
 set all_offsets {}
 foreach phase {func test} {
   set pairs {}
@@ -258,10 +278,12 @@ foreach phase {func test} {
   }
   if {[llength $pairs] == 0} continue
   set related_tries [lsort -unique $related_tries]
+  set errors [related_errors $pairs]
   for {set added 0} {1} {incr added} {
-    lassign [related_state $pairs] distance offsets
-    foreach {follower lead corner offset} $offsets {
-      puts [format "clock %s after %s at %s: %.3f ns with %d root buffers" $follower $lead $corner $offset $added]
+    lassign [related_state $pairs $errors] distance offsets
+    foreach {follower lead corner offset} $offsets error $errors {
+      puts [format "clock %s after %s at %s: %.3f ns on global routes (%+.3f ns from placement) with %d root buffers" \
+        $follower $lead $corner $offset $error $added]
     }
     if {$added >= $clock_delay_limit} break
     if {[related_inside $pairs $offsets]} break
@@ -273,7 +295,7 @@ foreach phase {func test} {
           -buffer_name ${clock}_trial -net_name ${clock}_trial
       }
       estimate_parasitics -placement
-      set trial [lindex [related_state $pairs] 0]
+      set trial [lindex [related_state $pairs $errors] 0]
       layout_trial_undo
       if {$trial < $distance - 0.005 && ($best eq {} || $trial < [lindex $best 1])} {
         set best [list $try $trial]
@@ -501,24 +523,125 @@ foreach {lead follower low high mode leaves} $top_related_clocks {
   }
 }
 
+# SRAM clock pins
+# The tree builds each SRAM clock's lead from the latency set ahead of it, but
+# it may end the pin behind buffers that drive nothing else, so that the read
+# clock lags the registers it launches to (0.28 ns behind them in run 054), or
+# put it so early that the clock's skew passes the specification's 0.8 ns
+# (0.85 ns in run 055). Each pin is moved up its own tree toward its lead on
+# the earliest of those registers, or put behind delay cells, so that it stays
+# within sram_tree_skew of the clock's latest register. The skew limit wins
+# where the two cannot both be met. Buffers that a move leaves without load
+# are taken out.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+proc sram_pin_up {iterm} {
+  set old [$iterm getNet]
+  set driver [net_driver $old]
+  if {$driver eq {} || ![is_clock_buffer $driver]} {
+    return 0
+  }
+  $iterm disconnect
+  $iterm connect [[$driver findITerm A] getNet]
+  if {[llength [$old getITerms]] == 1} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+  }
+  return 1
+}
+
+set srams [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq $sram_master ? $inst : [continue]}
+}]
+foreach inst $srams {
+  foreach {port lead} $sram_clock_lead {
+    set name [$inst getName]/$port
+    set paths [find_timing_paths -from [get_pins $name] -path_delay max -corner slow \
+      -group_path_count 64 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      puts $clock_figures "$name: no read path, left as built"
+      continue
+    }
+    set clock [get_name [get_property [lindex $paths 0] startpoint_clock]]
+    set arrivals {}
+    foreach path $paths {
+      set register [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+      set clock_pin [get_pins -quiet [string map {[ \\[ ] \\]} $register]/CLK]
+      if {[llength $clock_pin] == 1} {
+        lappend arrivals [clock_arrival $clock $clock_pin slow]
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      error "no register among the endpoints of $name"
+    }
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set aim [expr {$earliest - $lead}]
+    set floor [expr {[dict get [clock_leaf_figures $clock slow] max] - $sram_tree_skew}]
+    set label [regsub -all {[^A-Za-z0-9_]} $name _]
+    for {set step 0} {$step < $clock_delay_limit} {incr step} {
+      set now [clock_arrival $clock [exact_pin $name] slow]
+      if {$now < $floor} {
+        insert_buffer -load_pins [exact_pin $name] -buffer_cell $clock_delay_cell \
+          -buffer_name ${label}_delay$step -net_name ${label}_delay$step
+      } elseif {$now > $aim + 0.05} {
+        set driver [net_driver [[lever_iterm $name] getNet]]
+        if {$driver eq {} || ![is_clock_buffer $driver]} break
+        if {[clock_arrival $clock [get_pins [$driver getName]/A] slow] < $floor} break
+        if {![sram_pin_up [lever_iterm $name]]} break
+      } else {
+        break
+      }
+      estimate_parasitics -placement
+    }
+    set now [clock_arrival $clock [exact_pin $name] slow]
+    puts $clock_figures [format "%s: %.3f ns, its registers from %.3f ns, aim %.3f ns, floor %.3f ns, after %d steps" \
+      $name $now $earliest $aim $floor $step]
+  }
+}
+
 # partition clock pins
 # Each partition's own tree puts its clk_bb registers about 0.2 ns (slow) after
 # its clk_mac registers when both pins switch together, so its pins are held
 # near the low end of their window. Each step tries a plain buffer ahead of
 # either pin and a move of either pin one level up its tree, and keeps the try
 # that brings the offset nearest the aim at both corners.
-proc pin_offset_distance {inst lead follower aim mode} {
+# The estimate on placement misses the detours that the clock trunks take
+# around the partitions. In run 055 it put the single-port top's clk_bb pins
+# +0.05 to +0.10 ns after their clk_mac pins, where a global route of the
+# tree stage put them +0.26 to +0.30 ns and sign-off +0.37 to +0.41 ns (slow).
+# So each step measures the estimate's error on a global route of the whole
+# top and corrects its tries by it. The tries stay on placement, since a
+# global route takes seconds.
+proc pin_offset_distance {inst lead follower aim mode errors} {
   global timing_corners
   set offsets {}
   set distance 0.0
-  foreach corner $timing_corners {
+  foreach corner $timing_corners error $errors {
     set offset [expr {[clock_arrival $follower [get_pins [$inst getName]/$follower] $corner] - \
       [clock_arrival $lead [get_pins [$inst getName]/$lead] $corner] + \
-      [mode_correction $follower $mode $corner] - [mode_correction $lead $mode $corner]}]
+      [mode_correction $follower $mode $corner] - [mode_correction $lead $mode $corner] + $error}]
     lappend offsets $offset
     set distance [expr {max($distance, abs($offset - $aim))}]
   }
   return [list $distance $offsets]
+}
+
+proc routed_errors {inst lead follower mode} {
+  global timing_corners
+  set none [lrepeat [llength $timing_corners] 0.0]
+  global_route
+  estimate_parasitics -global_routing
+  set routed [lindex [pin_offset_distance $inst $lead $follower 0.0 $mode $none] 1]
+  estimate_parasitics -placement
+  set placed [lindex [pin_offset_distance $inst $lead $follower 0.0 $mode $none] 1]
+  return [lmap after $routed before $placed {expr {$after - $before}}]
 }
 
 # Only the first pair may move its lead pin, so that a later pair keeps the
@@ -529,11 +652,24 @@ foreach {lead follower low high aim mode} $partition_pin_offsets {
   incr pair_index
   foreach inst [$block getInsts] {
     if {![regexp "^${partition_pattern}\$" [$inst getName]]} continue
+    set previous {}
     for {set step 0} {1} {incr step} {
-      lassign [pin_offset_distance $inst $lead $follower $aim $mode] distance offsets
-      set line [format "%s %s after %s: %s ns after %d steps" [$inst getName] $follower $lead \
-        [join [lmap offset $offsets {format %.3f $offset}] /] $step]
+      set errors [routed_errors $inst $lead $follower $mode]
+      lassign [pin_offset_distance $inst $lead $follower $aim $mode $errors] distance offsets
+      set line [format "%s %s after %s: %s ns on global routes (%s ns from placement) after %d steps" \
+        [$inst getName] $follower $lead [join [lmap offset $offsets {format %.3f $offset}] /] \
+        [join [lmap error $errors {format %+.3f $error}] /] $step]
       puts "clock $line"
+      # A step that the global route shows no better is taken back.
+      if {$previous ne {}} {
+        if {$distance >= [lindex $previous 0] - 0.005} {
+          layout_trial_undo
+          lassign $previous distance offsets line
+          puts "clock step $step taken back"
+          break
+        }
+        layout_trial_keep
+      }
       if {$step >= $clock_delay_limit} break
       set best {}
       foreach pin $movable {
@@ -547,7 +683,7 @@ foreach {lead follower low high aim mode} $partition_pin_offsets {
             set moved [llength [clock_pin_up [$inst findITerm $pin]]]
           }
           estimate_parasitics -placement
-          set trial [lindex [pin_offset_distance $inst $lead $follower $aim $mode] 0]
+          set trial [lindex [pin_offset_distance $inst $lead $follower $aim $mode $errors] 0]
           layout_trial_undo
           if {$moved && $trial < $distance - 0.005 && ($best eq {} || $trial < [lindex $best 2])} {
             set best [list $pin $kind $trial]
@@ -556,6 +692,8 @@ foreach {lead follower low high aim mode} $partition_pin_offsets {
       }
       if {$best eq {}} break
       lassign $best pin kind
+      set previous [list $distance $offsets $line]
+      layout_trial_begin
       if {$kind eq "buffer"} {
         insert_buffer -load_pins [list [$inst getName]/$pin] -buffer_cell $clock_delay_cell \
           -buffer_name [$inst getName]_${pin}_delay$step -net_name [$inst getName]_${pin}_delay$step
@@ -564,12 +702,14 @@ foreach {lead follower low high aim mode} $partition_pin_offsets {
       }
       estimate_parasitics -placement
     }
+    estimate_parasitics -placement
     puts $clock_figures $line
     if {[tcl::mathfunc::min {*}$offsets] < $low || [tcl::mathfunc::max {*}$offsets] > $high} {
       puts $clock_figures [format "%s %s after %s leaves the window %.2f to %.2f ns" [$inst getName] $follower $lead $low $high]
     }
   }
 }
+estimate_parasitics -placement
 
 # forwarded clocks
 # The forwarded clock carries the name of its port.
