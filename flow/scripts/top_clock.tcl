@@ -254,8 +254,10 @@ proc related_inside {pairs offsets} {
 # leaves its trunk as it is, so the error is measured once. Measured at each
 # step, it swung by up to 0.6 ns as the routes of the trunks through the gaps
 # between partitions changed with the other nets.
+# The route only measures the clock trunks, so congestion elsewhere, which the
+# routing stages mend, does not stop it.
 proc related_errors {pairs} {
-  global_route
+  global_route -allow_congestion
   estimate_parasitics -global_routing
   set routed [lindex [related_state $pairs] 1]
   estimate_parasitics -placement
@@ -636,7 +638,7 @@ proc pin_offset_distance {inst lead follower aim mode errors} {
 proc routed_errors {inst lead follower mode} {
   global timing_corners
   set none [lrepeat [llength $timing_corners] 0.0]
-  global_route
+  global_route -allow_congestion
   estimate_parasitics -global_routing
   set routed [lindex [pin_offset_distance $inst $lead $follower 0.0 $mode $none] 1]
   estimate_parasitics -placement
