@@ -23,3 +23,12 @@ set south_channel 132.0
 # One port reads and writes on clk_mac. The reads need the base's lead, and
 # the writes' address, data and enables come from registers beside the SRAM.
 set sram_clock_lead {A_CLK 0.4}
+set partition_pin_tries {buffer up up2}
+
+# routing
+# Global routing ends with overflow at the mouths of the gaps between
+# partitions, where a gcell holds a strip of a partition's edge (471 short
+# gcell edges, up to 177% beside u_canceller2), and stops there. The same
+# database accepted with the overflow routed in detail with no marker in
+# 2 minutes, and its extracted timing read +1.058 ns setup and +0.105 ns hold.
+set route_allow_congestion 1

@@ -22,7 +22,13 @@ if {[info exists route_prepare_script]} {
   source [file join $flow_dir scripts $route_prepare_script]
 }
 
-global_route -congestion_report_file $results/route_global.congestion.rpt -verbose
+# A level may accept a global route that ends with overflow, where detailed
+# routing was seen to clear it.
+set route_options {}
+if {[info exists route_allow_congestion] && $route_allow_congestion} {
+  lappend route_options -allow_congestion
+}
+global_route {*}$route_options -congestion_report_file $results/route_global.congestion.rpt -verbose
 estimate_parasitics -global_routing
 reread_constraints $modes
 estimate_parasitics -global_routing
