@@ -674,7 +674,8 @@ or the interface, and each is entered here with the test that now covers it.
      - passed in the model, unit and bench tests (the echo case recovers in
        the window at C1 = 0x22 for 19 of 30 carriers and within 8,253
        frames for all 30, and at 0x33 and 0x44 for every carrier; bench 17
-       of 17 at all three levels, run 055); laid out in run 055
+       of 17 at all three levels, runs 055 and 056); signed off at all three
+       levels in run 056
    * - R39
      - A ring reset 4 to 7 clk_mac cycles after the slot-0 edge at which
        ring_apply rises lets the top's D and F shadows load at slot 4 while
@@ -690,8 +691,8 @@ or the interface, and each is entered here with the test that now covers it.
      - ring reset test at 105 instants in both configurations with four
        mutants; reset-crossing check; the bench's ring and reset runs
      - passed (ring reset test 105 of 105 instants in both configurations,
-       its four mutants caught; the bench's ring and reset runs); laid out
-       in run 055
+       its four mutants caught; the bench's ring and reset runs); signed
+       off at all three levels in run 056
    * - R40
      - rst_n asserted just after a clk_mac edge that starts slot 4, 8 or 12
        clears bb_cycle while that clk_bb edge still crosses the tree to the
@@ -708,7 +709,7 @@ or the interface, and each is entered here with the test that now covers it.
        of 0603404 with 46 unlisted crossings); the bench's reset runs;
        sign-off crossings
      - passed (reset-crossing check: 21, 173 and 169 listed crossings, 46
-       unlisted at 0603404; sign-off crossings, run 055)
+       unlisted at 0603404; sign-off crossings, runs 055 and 056)
    * - R41
      - After traffic, a legal shift with clk_mac and clk_ring held low stops
        the simulation within ten clk_test pulses on one_read_per_sram, and
@@ -731,5 +732,5 @@ or the interface, and each is entered here with the test that now covers it.
        registers is asserted, as the top's enable groups are.
      - unit testbench of the partition's power-up; gate-level runs with
        random power-up state in sign-off
-     - unit testbench passed (fails on the earlier RTL with 85 errors); the
-       sign-off gate-level runs follow in the next closing run
+     - passed: the unit testbench (85 errors on the earlier RTL), and the
+       gate-level runs of all three levels, 24 of 24 each, run 056

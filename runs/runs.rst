@@ -412,3 +412,16 @@ files named in the first column.
      - none
      - 0
      - ``ics_top`` 53,490 placed, 72.22 mW block
+   * - 056 (closing, after the power-up mend)
+     - c4ed0a5 to 9c443e0
+     - all three from the RTL
+     - GDS; SIGNOFF PASS at all three levels; project checks pass but for
+       ``ics_top_sp``'s clock spread (clk_ring tree late in the test modes,
+       clk_mac skew 0.868 ns)
+     - +2.061, +0.714, +0.952
+     - 0
+     - +0.097, +0.122, +0.118; flat +0.080 and +0.077
+     - none (``ics_top_sp`` global route accepted with 471 short edges)
+     - 0
+     - ``ics_top`` 52,065 placed, 73.55 mW block; ``ics_top_sp`` 53,221
+       placed, 74.69 mW

@@ -2,19 +2,19 @@ name,figure,value
 ics_canceller,bench_cycles_per_sample,16
 ics_canceller,bench_fixed_latency_ns,2116
 ics_canceller,bench_latency_spread_cycles,0
-ics_canceller,cell_area_um2,344990
-ics_canceller,core_area_um2,541392
-ics_canceller,die_area_um2,560392
-ics_canceller,excepted_endpoints,54
+ics_canceller,cell_area_um2,349290
+ics_canceller,core_area_um2,542110
+ics_canceller,die_area_um2,561125
+ics_canceller,excepted_endpoints,58
 ics_canceller,exceptions,7
-ics_canceller,hold_slack_ns,0.080171
+ics_canceller,hold_slack_ns,0.096868
 ics_canceller,max_delays_ns,8.138
 ics_canceller,period_ns,8.138
-ics_canceller,power_mw,11.3897
-ics_canceller,setup_slack_ns,2.24154
-ics_canceller,synth_cells,16157
+ics_canceller,power_mw,11.6851
+ics_canceller,setup_slack_ns,2.06071
+ics_canceller,synth_cells,16223
 ics_canceller,timed_endpoints,29003
-ics_canceller,wire_length_um,748641
+ics_canceller,wire_length_um,760421
 ics_canceller_eco1,bench_cycles_per_sample,16
 ics_canceller_eco1,bench_fixed_latency_ns,2116
 ics_canceller_eco1,bench_latency_spread_cycles,0
@@ -34,19 +34,19 @@ ics_canceller_eco1,wire_length_um,755806
 ics_top,bench_cycles_per_sample,16
 ics_top,bench_fixed_latency_ns,2116
 ics_top,bench_latency_spread_cycles,0
-ics_top,cell_area_um2,973509
-ics_top,core_area_um2,5.11166e+06
-ics_top,die_area_um2,5.21695e+06
+ics_top,cell_area_um2,962243
+ics_top,core_area_um2,5.11778e+06
+ics_top,die_area_um2,5.22316e+06
 ics_top,excepted_endpoints,114
 ics_top,exceptions,15
-ics_top,hold_slack_ns,0.115858
+ics_top,hold_slack_ns,0.122095
 ics_top,max_delays_ns,8.138
 ics_top,period_ns,8.138
-ics_top,power_mw,72.2221
-ics_top,setup_slack_ns,0.5719
+ics_top,power_mw,73.5463
+ics_top,setup_slack_ns,0.714078
 ics_top,synth_cells,35845
-ics_top,timed_endpoints,65804
-ics_top,wire_length_um,2.88456e+06
+ics_top,timed_endpoints,65795
+ics_top,wire_length_um,3.0523e+06
 ics_top_eco1,bench_cycles_per_sample,16
 ics_top_eco1,bench_fixed_latency_ns,2116
 ics_top_eco1,bench_latency_spread_cycles,0
@@ -66,16 +66,16 @@ ics_top_eco1,wire_length_um,2.5597e+06
 ics_top_sp,bench_cycles_per_sample,16
 ics_top_sp,bench_fixed_latency_ns,2116
 ics_top_sp,bench_latency_spread_cycles,0
-ics_top_sp,cell_area_um2,967503
-ics_top_sp,core_area_um2,4.653e+06
-ics_top_sp,die_area_um2,4.75531e+06
-ics_top_sp,excepted_endpoints,110
+ics_top_sp,cell_area_um2,989127
+ics_top_sp,core_area_um2,4.6812e+06
+ics_top_sp,die_area_um2,4.78383e+06
+ics_top_sp,excepted_endpoints,120
 ics_top_sp,exceptions,15
-ics_top_sp,hold_slack_ns,0.116751
+ics_top_sp,hold_slack_ns,0.118492
 ics_top_sp,max_delays_ns,8.138
 ics_top_sp,period_ns,8.138
-ics_top_sp,power_mw,73.1212
-ics_top_sp,setup_slack_ns,1.00278
-ics_top_sp,synth_cells,35679
-ics_top_sp,timed_endpoints,66712
-ics_top_sp,wire_length_um,2.9476e+06
+ics_top_sp,power_mw,74.6917
+ics_top_sp,setup_slack_ns,0.951907
+ics_top_sp,synth_cells,36047
+ics_top_sp,timed_endpoints,66672
+ics_top_sp,wire_length_um,3.32191e+06
