@@ -23,13 +23,7 @@ set south_channel 132.0
 # One port reads and writes on clk_mac. The reads need the base's lead, and
 # the writes' address, data and enables come from registers beside the SRAM.
 set sram_clock_lead {A_CLK 0.4}
-set partition_pin_tries {buffer up tap2}
-set clock_pin_tap_cell sg13g2_buf_8
-# After the tree an SRAM clock pin stays within this of the latest clk_mac
-# register at the slow corner. Routing moved that register 0.17 ns later
-# against the SRAM clocks in run 056 (skew 0.868 ns against 0.8 ns), so the
-# single-port top keeps 0.25 ns in hand where the base keeps 0.1 ns.
-set sram_tree_skew 0.55
+set partition_pin_tries {buffer up up2}
 
 # routing
 # Global routing ends with overflow at the mouths of the gaps between

@@ -646,36 +646,19 @@ proc routed_errors {inst lead follower mode} {
   return [lmap after $routed before $placed {expr {$after - $before}}]
 }
 
-# A move of two levels at once behind a buffer of its own (tap2) is tried
-# where a level's settings name it (partition_pin_tries): one level can land
-# the pin on the net of a root delay cell, whose weak drive takes back what
-# the move gains (in the single-port top a clk_ring pin read 0.60 ns against
-# its clk_bb pin in capture before a move of one level and 0.61 ns after).
-# The buffer, placed beside that net's driver, keeps the pin's long wire off
-# the net: hung on the delay cells themselves, the partitions' clk_ring pins
-# put the top's clk_ring leaves 0.96 ns after the clk_bb leaves they exchange
-# with in capture (slow), where the steps before had left them within
-# 0.05 ns (run 056).
+# A move of two levels at once is tried where a level's settings name it
+# (partition_pin_tries): one level can land the pin on the net of a root delay
+# cell, whose weak drive takes back what the move gains (in the single-port
+# top a clk_ring pin read 0.60 ns against its clk_bb pin in capture before a
+# move of one level and 0.61 ns after, and 0.14 ns after one of two).
 if {![info exists partition_pin_tries]} {
   set partition_pin_tries {buffer up}
 }
 
-proc pin_up_levels {iterm levels label} {
-  global clock_pin_tap_cell
+proc pin_up_levels {iterm levels} {
   for {set level 0} {$level < $levels} {incr level} {
     if {[llength [clock_pin_up $iterm]] == 0} {
       return 0
-    }
-  }
-  if {$levels > 1} {
-    set driver [pin_driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set tap [insert_buffer -load_pins [list $name] -buffer_cell $clock_pin_tap_cell \
-      -buffer_name ${label}_tap -net_name ${label}_tap]
-    # beside the net's driver, so that the long wire hangs on the tap
-    if {$driver ne "NULL"} {
-      lassign [$driver getLocation] x y
-      $tap setLocation $x $y
     }
   }
   return 1
@@ -717,8 +700,7 @@ foreach {lead follower low high aim mode} $partition_pin_offsets {
               -buffer_name [$inst getName]_${pin}_trial -net_name [$inst getName]_${pin}_trial
             set moved 1
           } else {
-            set moved [pin_up_levels [$inst findITerm $pin] [expr {$kind eq "tap2" ? 2 : 1}] \
-              [$inst getName]_${pin}_trial]
+            set moved [pin_up_levels [$inst findITerm $pin] [expr {$kind eq "up2" ? 2 : 1}]]
           }
           estimate_parasitics -placement
           set trial [lindex [pin_offset_distance $inst $lead $follower $aim $mode $errors] 0]
@@ -736,8 +718,7 @@ foreach {lead follower low high aim mode} $partition_pin_offsets {
         insert_buffer -load_pins [list [$inst getName]/$pin] -buffer_cell $clock_delay_cell \
           -buffer_name [$inst getName]_${pin}_delay$step -net_name [$inst getName]_${pin}_delay$step
       } else {
-        pin_up_levels [$inst findITerm $pin] [expr {$kind eq "tap2" ? 2 : 1}] \
-          [$inst getName]_${pin}_step$step
+        pin_up_levels [$inst findITerm $pin] [expr {$kind eq "up2" ? 2 : 1}]
       }
       estimate_parasitics -placement
     }
