@@ -425,3 +425,15 @@ files named in the first column.
      - 0
      - ``ics_top`` 52,065 placed, 73.55 mW block; ``ics_top_sp`` 53,221
        placed, 74.69 mW
+   * - 057 (single-port top's test-mode clocks, taken back)
+     - 899709b
+     - ``ics_top_sp`` from its floorplan
+     - GDS; sign-off failed electrical (a repair buffer's slew 2.726 ns);
+       clk_mac skew mended (0.705 ns) but the test-mode clk_ring pins worse
+       (+0.60 to +0.80 ns); commit 250e582 returns to run 056's flow
+     - +1.109
+     - 0
+     - +0.112; flat +0.080
+     - none
+     - 0
+     - 74.52 mW; not recorded
