@@ -23,7 +23,16 @@ set south_channel 132.0
 # One port reads and writes on clk_mac. The reads need the base's lead, and
 # the writes' address, data and enables come from registers beside the SRAM.
 set sram_clock_lead {A_CLK 0.4}
-set partition_pin_tries {buffer up up2}
+# Routing moved the latest clk_mac register 0.17 ns later than the tree stage
+# put it, and a floor 0.7 ns below it left the skew at 0.868 ns (run 056);
+# 0.55 ns left 0.705 ns (run 057).
+set sram_tree_skew 0.55
+# At the tree stage the top's clk_ring registers come about 0.85 ns (slow)
+# before the clk_bb registers they exchange with in capture, and the
+# partitions' clk_ring pins 0.5 to 0.8 ns before their clk_bb pins. So the
+# test phase's root buffers go ahead of the top's own registers only, and
+# the partition pin step delays each partition's pin on its own.
+set related_test_roots top
 
 # routing
 # Global routing ends with overflow at the mouths of the gaps between

@@ -265,6 +265,76 @@ proc related_errors {pairs} {
   return [lmap {f1 l1 c1 after} $routed {f2 l2 c2 before} $placed {expr {$after - $before}}]
 }
 
+proc is_clock_buffer {inst} {
+  return [expr {$inst ne "NULL" && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+
+# A pin by its full name, whose brackets are no pattern.
+proc exact_pin {name} {
+  return [get_pins [string map {[ \\[ ] \\]} $name]]
+}
+
+# Where the test phase's root buffers go (related_test_roots in a level's
+# settings): ahead of the whole tree (whole), or ahead of the top's own
+# registers only (top), where the root's first split also feeds the
+# partitions' pins. The partitions' clk_ring pins keep their own pair with
+# their clk_bb pins, which the partition pin step below sets; delayed by the
+# root buffers with the top's registers, they came 0.4 to 0.8 ns late in the
+# single-port top (slow), and the pin step then moved them up onto the
+# buffers' own nets, whose 2 mm of wire to the four partitions slowed the
+# whole clk_ring tree by 1.4 ns (run 056).
+if {![info exists related_test_roots]} {
+  set related_test_roots whole
+}
+
+# whether a load of a clock net reaches a partition's pin through buffers
+proc feeds_partition {iterm} {
+  global partition_pattern
+  set inst [$iterm getInst]
+  if {[regexp "^${partition_pattern}\$" [$inst getName]]} {
+    return 1
+  }
+  if {![is_clock_buffer $inst]} {
+    return 0
+  }
+  foreach load [[[$inst findITerm X] getNet] getITerms] {
+    if {[$load isInputSignal] && [feeds_partition $load]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The loads of a root's first split, below any buffers that drive one load
+# alone, that reach no partition pin.
+proc top_root_loads {clock} {
+  set net [root_net $clock]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [is_clock_buffer [[lindex $loads 0] getInst]]} {
+      set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+      continue
+    }
+    break
+  }
+  set own [lmap iterm $loads {expr {[feeds_partition $iterm] ? [continue] : $iterm}}]
+  if {[llength $own] == 0 || [llength $own] == [llength $loads]} {
+    error "the first split of the $clock tree ([$net getName]) does not divide the top's registers from the partitions' pins"
+  }
+  return [lmap iterm $own {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+
+proc insert_root_buffer {clock phase name} {
+  global related_test_roots clock_delay_cell
+  if {$phase eq "test" && $related_test_roots eq "top"} {
+    insert_buffer -load_pins [lmap pin [top_root_loads $clock] {exact_pin $pin}] \
+      -buffer_cell $clock_delay_cell -buffer_name $name -net_name $name
+  } else {
+    insert_buffer -net [[root_net $clock] getName] -buffer_cell $clock_delay_cell \
+      -buffer_name $name -net_name $name
+  }
+}
+
 set all_offsets {}
 foreach phase {func test} {
   set pairs {}
@@ -293,8 +363,7 @@ foreach phase {func test} {
     foreach try $related_tries {
       layout_trial_begin
       foreach clock $try {
-        insert_buffer -net [[root_net $clock] getName] -buffer_cell $clock_delay_cell \
-          -buffer_name ${clock}_trial -net_name ${clock}_trial
+        insert_root_buffer $clock $phase ${clock}_trial
       }
       estimate_parasitics -placement
       set trial [lindex [related_state $pairs $errors] 0]
@@ -305,8 +374,7 @@ foreach phase {func test} {
     }
     if {$best eq {}} break
     foreach clock [lindex $best 0] {
-      insert_buffer -net [[root_net $clock] getName] -buffer_cell $clock_delay_cell \
-        -buffer_name ${clock}_delay$phase$added -net_name ${clock}_delay$phase$added
+      insert_root_buffer $clock $phase ${clock}_delay$phase$added
     }
     estimate_parasitics -placement
   }
@@ -367,10 +435,6 @@ proc pin_driver {pin_name} {
   return NULL
 }
 
-proc is_clock_buffer {inst} {
-  return [expr {$inst ne "NULL" && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
-}
-
 # The pin that moves a register's clock: the clock pin of the gate that its
 # branch hangs from, or else the input of its leaf buffer.
 proc clock_lever {pin_name} {
@@ -388,11 +452,6 @@ proc clock_lever {pin_name} {
     set driver [pin_driver [$driver getName]/A]
   }
   return $lever
-}
-
-# A pin by its full name, whose brackets are no pattern.
-proc exact_pin {name} {
-  return [get_pins [string map {[ \\[ ] \\]} $name]]
 }
 
 proc lever_iterm {lever} {
