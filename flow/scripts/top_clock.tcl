@@ -705,24 +705,6 @@ proc routed_errors {inst lead follower mode} {
   return [lmap after $routed before $placed {expr {$after - $before}}]
 }
 
-# A move of two levels at once is tried where a level's settings name it
-# (partition_pin_tries): one level can land the pin on the net of a root delay
-# cell, whose weak drive takes back what the move gains (in the single-port
-# top a clk_ring pin read 0.60 ns against its clk_bb pin in capture before a
-# move of one level and 0.61 ns after, and 0.14 ns after one of two).
-if {![info exists partition_pin_tries]} {
-  set partition_pin_tries {buffer up}
-}
-
-proc pin_up_levels {iterm levels} {
-  for {set level 0} {$level < $levels} {incr level} {
-    if {[llength [clock_pin_up $iterm]] == 0} {
-      return 0
-    }
-  }
-  return 1
-}
-
 # Only the first pair may move its lead pin, so that a later pair keeps the
 # offsets that an earlier one set.
 set pair_index 0
@@ -752,14 +734,14 @@ foreach {lead follower low high aim mode} $partition_pin_offsets {
       if {$step >= $clock_delay_limit} break
       set best {}
       foreach pin $movable {
-        foreach kind $partition_pin_tries {
+        foreach kind {buffer up} {
           layout_trial_begin
           if {$kind eq "buffer"} {
             insert_buffer -load_pins [list [$inst getName]/$pin] -buffer_cell $clock_delay_cell \
               -buffer_name [$inst getName]_${pin}_trial -net_name [$inst getName]_${pin}_trial
             set moved 1
           } else {
-            set moved [pin_up_levels [$inst findITerm $pin] [expr {$kind eq "up2" ? 2 : 1}]]
+            set moved [llength [clock_pin_up [$inst findITerm $pin]]]
           }
           estimate_parasitics -placement
           set trial [lindex [pin_offset_distance $inst $lead $follower $aim $mode $errors] 0]
@@ -777,7 +759,7 @@ foreach {lead follower low high aim mode} $partition_pin_offsets {
         insert_buffer -load_pins [list [$inst getName]/$pin] -buffer_cell $clock_delay_cell \
           -buffer_name [$inst getName]_${pin}_delay$step -net_name [$inst getName]_${pin}_delay$step
       } else {
-        pin_up_levels [$inst findITerm $pin] [expr {$kind eq "up2" ? 2 : 1}]
+        clock_pin_up [$inst findITerm $pin]
       }
       estimate_parasitics -placement
     }
