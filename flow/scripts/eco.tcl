@@ -184,18 +184,118 @@ proc apply_clock_moves {moves} {
   }
 }
 
+# drivers over their load limit
+# The timer holds test_mode, scan_en and the ties constant in each mode and
+# checks no load limit on their nets, so repair builds and leaves them
+# unchecked: in run 058 an inverter of size 1 drove 2.8 mm of the test_mode
+# net to the clock root multiplexers, 0.57 pF against its limit of 0.3 pF,
+# which sign-off timed at a slew of 3.76 ns against 2.51 ns. Each long net's
+# load at the slow corner is read from the extraction, and a buffer or
+# inverter that drives more than its Liberty limit is replaced by the
+# smallest of its kind that holds the load with the routing stages' margin.
+proc liberty_load_limits {path} {
+  set limits {}
+  set file [open $path]
+  set cell {}
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> cell]} continue
+    if {$cell ne {} && ![dict exists $limits $cell]
+        && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      dict set limits $cell $value
+    }
+  }
+  close $file
+  if {[dict size $limits] == 0} {
+    error "no max_capacitance found in $path"
+  }
+  return $limits
+}
+
+proc overloaded_drivers {} {
+  global block kit route_load_margin
+  set limits [liberty_load_limits $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+  set margin [expr {[info exists route_load_margin] ? $route_load_margin / 100.0 : 0.2}]
+  set dbu [$block getDbUnitsPerMicron]
+  set resizes {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    # 0.3 pF, the smallest limit, takes about 1.5 mm of wire
+    if {$wire eq "NULL" || [$wire getLength] < 400 * $dbu} continue
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} continue
+    set master [[$driver getMaster] getName]
+    if {![dict exists $limits $master]} continue
+    with_output_to_variable text [list report_net -scene slow -digits 4 [string map {[ \\[ ] \\]} [$net getName]]]
+    if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+      error "no capacitance reported for net [$net getName]"
+    }
+    set load [expr {$high eq {} ? $low : $high}]
+    set limit [dict get $limits $master]
+    if {$load <= $limit} continue
+    set choice {}
+    if {[regexp {^(sg13g2_(?:buf|inv)_)([0-9]+)$} $master -> kind size]} {
+      foreach larger {2 4 8 16} {
+        if {$larger > $size && [dict exists $limits $kind$larger]
+            && $load <= (1.0 - $margin) * [dict get $limits $kind$larger]} {
+          set choice $kind$larger
+          break
+        }
+      }
+    }
+    puts [format "eco: net %s loads %s (%s) with %.3f pF against %.3f pF, %s" [$net getName] [$driver getName] \
+      $master $load $limit [expr {$choice eq {} ? "left: no larger cell of its kind holds it" : "to $choice"}]]
+    if {$choice ne {}} {
+      lappend resizes [list [$driver getName] $choice]
+    }
+  }
+  return $resizes
+}
+
+proc apply_resizes {resizes} {
+  global block
+  foreach resize $resizes {
+    lassign $resize name master
+    replace_cell $name $master
+  }
+}
+
+# nets of the resized cells, whose pins change shape
+proc resized_nets {resizes} {
+  global block
+  set names {}
+  foreach resize $resizes {
+    foreach iterm [[$block findInst [lindex $resize 0]] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+set resizes [overloaded_drivers]
 set moves [sram_clock_moves $eco_setup_margin]
 set setup_before [worst_slack max]
 set hold_before [worst_slack min]
-puts [format "eco: worst setup %.3f ns, hold %.3f ns, targets %.3f and %.3f ns, %d clock pins to move" \
-  $setup_before $hold_before $eco_setup_margin $eco_hold_margin [llength $moves]]
+puts [format "eco: worst setup %.3f ns, hold %.3f ns, targets %.3f and %.3f ns, %d clock pins to move, %d drivers to resize" \
+  $setup_before $hold_before $eco_setup_margin $eco_hold_margin [llength $moves] [llength $resizes]]
 
-if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && [llength $moves] == 0} {
+if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && [llength $moves] == 0
+    && [llength $resizes] == 0} {
   puts "eco: nothing to mend"
 } else {
   set before [net_signatures]
   global_route -start_incremental
   apply_clock_moves $moves
+  apply_resizes $resizes
+  set reshaped [resized_nets $resizes]
   estimate_parasitics -global_routing
   repair_area_price
   repair_timing -setup -setup_margin $eco_setup_margin
@@ -205,7 +305,7 @@ if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && [l
 
   set touched 0
   dict for {name pins} [net_signatures] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins && $name ni $reshaped} continue
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
