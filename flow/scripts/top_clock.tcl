@@ -667,6 +667,104 @@ foreach inst $srams {
   }
 }
 
+# partition clock latency
+# The tree balances each partition's clock pins by the insertion delay of the
+# partition's timing view, and in the single-port top it left the registers
+# of three partitions 0.3 to 0.4 ns before the top's clk_mac registers, and
+# the fourth, whose clk_mac pin the pin step below had buffered, among them;
+# in the test modes, where clk_test reaches every tree at once, those early
+# registers put clk_test skew at 0.876 ns against 0.8 ns (run 058). Where a
+# level's settings name it (partition_latency_tolerance), each partition's
+# clk_mac pin, plus the mean latency of its own tree at each corner from the
+# partition's latency report, is brought within the tolerance of the mean of
+# the top's clk_mac registers, by delay cells ahead of the pin where it is
+# early or a move up its tree where it is late, judged on a global route of
+# the whole top. The pin step below then sets the other pins against it.
+proc partition_latency {clock corner} {
+  set path $::env(LAYOUT_PARTITION_DIR)/abstract.$corner.latency.rpt
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set at [string first "Clock $clock\n" $text]
+  if {$at < 0 || ![regexp {\n\s*([0-9.]+)\s+([0-9.]+)\s+latency\n} [string range $text $at end] -> low high]} {
+    error "no latency of $clock in $path"
+  }
+  return [expr {($low + $high) / 2.0}]
+}
+
+proc top_register_mean {clock corner} {
+  global sram_master
+  set times {}
+  dict for {pin time} [dict get [clock_leaf_latencies $clock] $corner] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne $sram_master} {
+      lappend times $time
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Offsets of a partition's registers after the top's, at each corner, with
+# the global route's corrections of the pin and of the top's mean.
+proc partition_latency_offsets {inst clock errors} {
+  global timing_corners
+  return [lmap corner $timing_corners error $errors {
+    expr {[clock_arrival $clock [get_pins [$inst getName]/$clock] $corner] + [partition_latency $clock $corner] \
+      - [top_register_mean $clock $corner] + $error}
+  }]
+}
+
+proc partition_latency_errors {inst clock} {
+  global timing_corners
+  set none [lrepeat [llength $timing_corners] 0.0]
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set routed [partition_latency_offsets $inst $clock $none]
+  estimate_parasitics -placement
+  set placed [partition_latency_offsets $inst $clock $none]
+  return [lmap after $routed before $placed {expr {$after - $before}}]
+}
+
+if {[info exists partition_latency_tolerance]} {
+  foreach inst [$block getInsts] {
+    if {![regexp "^${partition_pattern}\$" [$inst getName]]} continue
+    set clock clk_mac
+    set pin [$inst getName]/$clock
+    set errors [partition_latency_errors $inst $clock]
+    set offsets [partition_latency_offsets $inst $clock $errors]
+    for {set step 0} {$step < $clock_delay_limit} {incr step} {
+      if {[worst_distance $offsets 0.0] <= $partition_latency_tolerance} break
+      set kind [expr {[tcl::mathfunc::max {*}$offsets] > 0 ? "up" : "buffer"}]
+      layout_trial_begin
+      if {$kind eq "up"} {
+        set moved [llength [clock_pin_up [$inst findITerm $clock]]]
+      } else {
+        insert_buffer -load_pins [list $pin] -buffer_cell $clock_delay_cell \
+          -buffer_name [$inst getName]_${clock}_latency_trial -net_name [$inst getName]_${clock}_latency_trial
+        set moved 1
+      }
+      estimate_parasitics -placement
+      set trial [partition_latency_offsets $inst $clock $errors]
+      layout_trial_undo
+      estimate_parasitics -placement
+      if {!$moved || [worst_distance $trial 0.0] >= [worst_distance $offsets 0.0] - 0.005} break
+      if {$kind eq "up"} {
+        clock_pin_up [$inst findITerm $clock]
+      } else {
+        insert_buffer -load_pins [list $pin] -buffer_cell $clock_delay_cell \
+          -buffer_name [$inst getName]_${clock}_latency$step -net_name [$inst getName]_${clock}_latency$step
+      }
+      estimate_parasitics -placement
+      set offsets $trial
+    }
+    set errors [partition_latency_errors $inst $clock]
+    set offsets [partition_latency_offsets $inst $clock $errors]
+    puts $clock_figures [format "%s %s registers after the top's: %s ns on global routes after %d steps" \
+      [$inst getName] $clock [join [lmap offset $offsets {format %+.3f $offset}] /] $step]
+    puts [format "clock %s %s registers after the top's: %s ns on global routes after %d steps" \
+      [$inst getName] $clock [join [lmap offset $offsets {format %+.3f $offset}] /] $step]
+  }
+}
+
 # partition clock pins
 # Each partition's own tree puts its clk_bb registers about 0.2 ns (slow) after
 # its clk_mac registers when both pins switch together, so its pins are held
@@ -706,10 +804,12 @@ proc routed_errors {inst lead follower mode} {
 }
 
 # Only the first pair may move its lead pin, so that a later pair keeps the
-# offsets that an earlier one set.
+# offsets that an earlier one set, and not even the first where the latency
+# step above has set the clk_mac pins.
 set pair_index 0
 foreach {lead follower low high aim mode} $partition_pin_offsets {
-  set movable [expr {$pair_index == 0 ? [list $lead $follower] : [list $follower]}]
+  set movable [expr {$pair_index == 0 && ![info exists partition_latency_tolerance] \
+    ? [list $lead $follower] : [list $follower]}]
   incr pair_index
   foreach inst [$block getInsts] {
     if {![regexp "^${partition_pattern}\$" [$inst getName]]} continue
