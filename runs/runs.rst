@@ -437,3 +437,27 @@ files named in the first column.
      - none
      - 0
      - 74.52 mW; not recorded
+   * - 058 (single-port top's clk_ring tree and test_mode net)
+     - 4582b3d to 09a988b
+     - ``ics_top_sp`` from its tree stage
+     - GDS; SIGNOFF PASS (its first sign-off failed electrical on the
+       test_mode net, mended by the ECO stage's driver check); clock spread
+       3 of 6 sessions failing (clk_test skew 0.878 ns, one clk_bb pin
+       0.002 ns below its window), every clk_ring pair passing
+     - +0.923
+     - 0
+     - +0.119; flat +0.080
+     - none (global route accepted with 507 short edges)
+     - 0
+     - 52,788 placed, 74.63 mW
+   * - 059 (single-port top's partition latency and SRAM clock floor)
+     - 08b129f
+     - ``ics_top_sp`` from its tree stage
+     - GDS; SIGNOFF PASS; every project check passing (clk_conv and
+       clk_test skew 0.799 ns against 0.8 ns)
+     - +0.890
+     - 0
+     - +0.073; flat +0.050
+     - none (global route accepted with 3,587 short edges)
+     - 0
+     - 52,121 placed, 74.89 mW

@@ -66,16 +66,16 @@ ics_top_eco1,wire_length_um,2.5597e+06
 ics_top_sp,bench_cycles_per_sample,16
 ics_top_sp,bench_fixed_latency_ns,2116
 ics_top_sp,bench_latency_spread_cycles,0
-ics_top_sp,cell_area_um2,989127
+ics_top_sp,cell_area_um2,984813
 ics_top_sp,core_area_um2,4.6812e+06
 ics_top_sp,die_area_um2,4.78383e+06
-ics_top_sp,excepted_endpoints,120
+ics_top_sp,excepted_endpoints,114
 ics_top_sp,exceptions,15
-ics_top_sp,hold_slack_ns,0.118492
+ics_top_sp,hold_slack_ns,0.072634
 ics_top_sp,max_delays_ns,8.138
 ics_top_sp,period_ns,8.138
-ics_top_sp,power_mw,74.6917
-ics_top_sp,setup_slack_ns,0.951907
+ics_top_sp,power_mw,74.8922
+ics_top_sp,setup_slack_ns,0.889928
 ics_top_sp,synth_cells,36047
-ics_top_sp,timed_endpoints,66672
-ics_top_sp,wire_length_um,3.32191e+06
+ics_top_sp,timed_endpoints,66669
+ics_top_sp,wire_length_um,3.38425e+06
