@@ -45,10 +45,10 @@ their clk_mac pins and the clk_ring pins +0.027 to +0.090 ns (slow) after
 their clk_bb pins in capture, on a global route. Each SRAM clock pin took
 two delay cells and sat 0.002 to 0.054 ns above its floor of 2.555 ns.
 
-Global routing accepted 3,587 short gcell edges (507 in run 058), at the
-mouths of the gaps between partitions and in the channels that the delay
-cells ahead of the partitions' pins share with the top's logic; detailed
-routing left no marker. The flow's own timing read +0.765 ns setup and
+Global routing accepted 3,587 short gcell edges (507 in run 058), the
+tightest in the gap between ``u_canceller1`` and ``u_canceller2``, 212 % of
+what detailed routing can fill near its north mouth; the rest of the map
+was not read. Detailed routing left no marker. The flow's own timing read +0.765 ns setup and
 +0.100 ns hold at the end; the ECO stage found nothing to mend and no
 driver over its load limit.
 
