@@ -19,10 +19,10 @@ registers came 0.81 to 0.88 ns (slow) before the clk_bb registers that they
 exchange data with, so the related-clock step put nine root buffers
 (``sg13g2_buf_2``) ahead of the whole tree. That delayed the partitions'
 clk_ring pins too, 0.47 to 0.88 ns past their clk_bb pins, and the
-partition pin step then moved each pin up, three steps at a time, until all
+partition pin step then moved each pin up, three steps each, until all
 four hung on one root buffer's output, four buffers above the tree. Their
-2 mm of wire on that ``sg13g2_buf_2`` made the root buffers' chain 2.26 ns long where 0.85 ns
-had been measured, so every clk_ring leaf trailed, as run 056's sign-off
+2 mm of wire on that ``sg13g2_buf_2`` made the root buffers' chain 2.26 ns
+long where 0.85 ns had been measured, so every clk_ring leaf trailed, as run 056's sign-off
 read. The step judged each partition on its own pair, so it did not see
 the others move. Timed directly in capture, the tree-stage database read the
 same figures as the step's model (functional arrivals plus the root
@@ -45,7 +45,7 @@ Changes
   it any more.
 - The ECO stage replaces a buffer or inverter whose extracted load passes
   its Liberty limit. Its first sign-off failed the electrical check: an
-  ``sg13g2_inv_1`` that setup repair had put on the test_mode net drove
+  ``sg13g2_inv_1`` that repair had put on the test_mode net drove
   2.8 mm to the clock root multiplexers, 0.57 pF against 0.3 pF, and
   sign-off timed 3.76 ns of slew against 2.51 ns. The router's timer holds
   test_mode constant in every mode and checks no limit on its net. The
