@@ -856,13 +856,13 @@ resets together), so a reset of one domain alone opens no gate of another.
 The top's stream gates take no reset term, and their registers reset to
 zero.
 
-A partition gate without the term kept its registers' power-up values until
-its slot came. With the top's release register starting at 0, the
-partition's resets are low from time zero, and a canceller whose sticky
-residual_saturated started at 1 read it in its status after power-up. The
-unit testbench of the partition's power-up (tests/unit) starts its gated
-registers at nonzero values under resets that never fall and checks that
-each reads zero at the release.
+The top's release register may start at 0, so the partition's resets can be
+low from time zero. Every gated register of the partition, the sticky
+residual_saturated among them, then takes its reset value at the first clock
+edge of its domain while the reset is asserted, whatever slot its gate
+serves. The unit testbench of the partition's power-up (tests/unit) starts
+its gated registers at nonzero values under resets that never fall and
+checks that each reads zero at the release.
 
 The ring update registers and the pending copy of D and F have no reset and
 no such term. The update gates open at the first clk_ring edge after a ring
