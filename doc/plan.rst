@@ -858,9 +858,9 @@ zero.
 
 The top's release register may start at 0, so the partition's resets can be
 low from time zero. Every gated register of the partition, the sticky
-residual_saturated among them, then takes its reset value at the first clock
-edge of its domain while the reset is asserted, whatever slot its gate
-serves. The unit testbench of the partition's power-up (tests/unit) starts
+residual_saturated among them, then takes its reset value at the latest at
+the first clock edge of its domain while the reset is asserted, in a
+simulation too, whatever slot its gate serves. The unit testbench of the partition's power-up (tests/unit) starts
 its gated registers at nonzero values under resets that never fall and
 checks that each reads zero at the release.
 
