@@ -23,6 +23,7 @@ module ring_handshake
   input  logic [SETTING_WIDTH-1:0] d_update,
   input  logic [SETTING_WIDTH-1:0] f_update,
   input  logic [1:0]               bb_cycle,
+  input  logic                     restart,
   output logic                     ring_apply,
   output logic [SETTING_WIDTH-1:0] d_setting,
   output logic [SETTING_WIDTH-1:0] f_setting
@@ -43,6 +44,7 @@ module ring_handshake
   logic                            request_seen;
   logic                            request_new;
   logic                            pending;
+  logic [1:0]                      frame_phase;
   logic                            frame_end;
   logic                            decide;
   logic                            applying;
@@ -113,8 +115,13 @@ module ring_handshake
   assign in_range = (d_pending >= SETTING_WIDTH'(D_MINIMUM)) & (f_pending >= SETTING_WIDTH'(F_MINIMUM)) & (span <= (SETTING_WIDTH + 1)'(SPAN_MAXIMUM));
 
   // apply side, clk_bb
+  // These registers are outside the functional reset, so they run at the
+  // first clk_bb edge after it, where bb_cycle still holds its value from the
+  // last edge before the stop. That edge starts slot 0, and restart, high only
+  // there, gives them the phase of slot 15 for it.
   assign request_new = request_bb ^ request_seen;
-  assign frame_end = bb_cycle == 2'd3;
+  assign frame_phase = restart ? 2'd3 : bb_cycle;
+  assign frame_end = frame_phase == 2'd3;
   assign decide = pending & frame_end;
 
   // request, decision and acknowledge
@@ -137,10 +144,10 @@ module ring_handshake
       end
       if (decide) begin
         applying <= 1'b1;
-      end else if (bb_cycle == 2'd2) begin
+      end else if (frame_phase == 2'd2) begin
         applying <= 1'b0;
       end
-      if (applying && bb_cycle == 2'd2) begin
+      if (applying && frame_phase == 2'd2) begin
         acknowledge_toggle <= ~acknowledge_toggle;
       end
     end

@@ -60,6 +60,7 @@ module ics_top
   logic rst_ring_bb_n;
   logic [2:0] conv_cycle;
   logic [1:0] bb_cycle;
+  logic       frame_restart;
   logic frame_start;
 
   // ring and settings
@@ -221,7 +222,8 @@ module ics_top
     .frame_reset_n (frame_reset_n),
     .conv_cycle    (conv_cycle),
     .bb_cycle      (bb_cycle),
-    .frame_start   (frame_start)
+    .frame_start   (frame_start),
+    .restart       (frame_restart)
   );
 
   // ring port and settings handshake
@@ -255,6 +257,7 @@ module ics_top
     .d_update        (d_update),
     .f_update        (f_update),
     .bb_cycle        (bb_cycle),
+    .restart         (frame_restart),
     .ring_apply      (ring_apply),
     .d_setting       (d_setting),
     .f_setting       (f_setting)
