@@ -64,6 +64,9 @@ include tests/unit/unit.mk
 # ring reset during an apply, at the top's ports
 include tests/ringreset/ringreset.mk
 
+# a waiting request and an apply across a functional reset, at the top's ports
+include tests/framereset/framereset.mk
+
 # the test modes after functional traffic, and the self-test of that run
 include tests/testmode/testmode.mk
 
