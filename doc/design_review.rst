@@ -643,9 +643,10 @@ state column come from the runs named there.
 RTL defects of release 2.1 before its release
 =============================================
 
-Four defects were found in the RTL of release 2.1 at the block's ports and in
-its reset crossings after its closing run 052. Each changed the specification
-or the interface, and each is entered here with the test that now covers it.
+These defects were found in the RTL of release 2.1 after its closing run 052:
+at the block's ports, in its reset crossings and in sign-off's gate-level
+runs. Each changed the RTL, the specification or the interface, and each is
+entered here with the test that now covers it.
 
 .. list-table::
    :header-rows: 1
@@ -734,3 +735,20 @@ or the interface, and each is entered here with the test that now covers it.
        random power-up state in sign-off
      - passed: the unit testbench (85 errors on the earlier RTL), and the
        gate-level runs of all three levels, 24 of 24 each, run 056
+   * - R43
+     - A settings request waits for its frame boundary and rst_n stops clk_bb
+       after the slot-0, 4 or 8 edge. At the first clk_bb edge after the
+       reset, bb_cycle still holds its value from before the stop, so the
+       handshake does not decide there: ring_apply comes a frame late, and
+       busy falls a frame late. An apply stopped after its slot-8 edge
+       acknowledges at the first edge after the reset.
+     - medium
+     - A clk_mac register, restart, marks the first divided edge after a
+       functional reset, steady on both sides of every divided edge, and
+       the handshake takes the phase of slot 15 from it there. Every other
+       reader of conv_cycle and bb_cycle is cleared by rst_conv_n or
+       rst_bb_n, which release at that edge.
+     - frame reset test in both configurations at FAR_TAPS 16 and 24 with
+       two mutants (55 errors in each configuration at 03f6d1d); the
+       closing run of all three levels
+     - open: the closing run has not been recorded

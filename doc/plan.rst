@@ -21,7 +21,8 @@ Frame and clocks
 The block runs in a 16-cycle frame of clk_mac. One frame is 16 clk_mac
 cycles, 8 clk_conv cycles, 4 clk_bb cycles and exactly one complex sample of
 every path. Every domain keeps its own copy of the frame position, and the
-three copies agree at every edge:
+three copies agree at every edge but the first divided edge after a
+functional reset (see Divider stop and restart):
 
 ============  ==============  ===========  ======================
 domain        counter         range        relation
@@ -89,6 +90,25 @@ during reset, so both restart together: the first edge after the reset ends
 starts slot 0 with rising edges of clk_conv and clk_bb. Every pulse of a
 divided clock is therefore at least one clk_mac period long.
 
+``conv_cycle`` and ``bb_cycle`` are registers on the divided clocks without
+a reset, each loaded from a clk_mac register that holds its value for the
+coming edge (``conv_next``, ``bb_next``). That value is steady on both sides
+of the divided edge, so the divided registers take it whatever the order of
+the two trees. While the divided clocks are stopped the counters keep the
+values of their last edge before the stop, so at the first edge after the
+reset they do not hold slot / 2 and slot / 4 yet; they load slot 0 there. A
+clk_mac register ``restart`` marks that edge. It rises at the edge at which
+the frame reset stops the dividers and falls at the edge after the one that
+restarts them, so it is high on both sides of that edge and low on both
+sides of every other divided edge. A register outside the functional reset
+that reads the frame position takes the phase of slot 15 from ``restart``
+at that edge: the settings handshake's clk_bb registers are the only ones
+(see Settings handshake). Every other register that reads ``conv_cycle`` or
+``bb_cycle``, in the chains' interfaces, converters and filters and behind
+their clock gates, is cleared by ``rst_conv_n`` or ``rst_bb_n``. These are
+released at that same edge, so those registers first load at the next edge
+of their clock, when the counters hold the frame position.
+
 The stop comes two edges after rst_n falls, through the two registers. So
 clk_conv is low from the third clk_mac edge after the fall at the latest, and
 clk_bb from the fourth, which is the case for a fall in the cycle before a
@@ -135,11 +155,13 @@ ring (rst_ring_n)   ring shift registers, handshake, ring-side status;
 
 A register that an asynchronous reset clears is read by a register outside
 that reset only where the reset-crossing check lists the path with its
-reason (``tests/cases/reset_crossings.toml``). In particular ``conv_cycle`` and ``bb_cycle`` have no reset. The divided clocks
-are stopped during a functional reset, and their first edge after it loads
-the values of slot 0. So the handshake's clk_bb registers, which the ring
-reset alone clears, read a frame phase that changes only at their own clock
-edge.
+reason (``tests/cases/reset_crossings.toml``). In particular ``conv_cycle``
+and ``bb_cycle`` have no reset. The divided clocks are stopped during a
+functional reset, and their first edge after it loads the values of slot 0.
+So the handshake's clk_bb registers, which the ring reset alone clears, read
+a frame phase that changes only at their own clock edge, and at that first
+edge they take it from ``restart``, a clk_mac register that the frame reset
+sets (see Divider stop and restart).
 
 A functional reset alone leaves every setting as it was. A ring reset alone
 returns the update registers to their defaults and applies them through the
@@ -413,6 +435,14 @@ bb_cycle 0) to its own settings and to all four partitions, which copy their
 update registers into the functional shadow registers. The acknowledge returns
 to clk_ring after the shadow registers and the range check have settled.
 Between the update and the acknowledge the handshake is busy.
+
+The handshake decides at an edge that starts slot 0 and acknowledges at an
+edge that starts slot 12. It reads the frame position of each edge from
+``bb_cycle``, and at the first clk_bb edge after a functional reset, where
+``bb_cycle`` still holds its value from before the stop, from ``restart``,
+which gives slot 15. So a request that waits across a functional reset is
+decided at that first edge, which starts slot 0 of frame 0, and an apply
+that the reset interrupted acknowledges at the slot-12 edge of frame 0.
 
 A ring reset abandons a handshake only up to its decision. Once
 ``ring_apply`` has risen, the apply completes, because ``ring_apply`` and
