@@ -15,7 +15,8 @@ check_sram_macro_ics_top := $(SRAM_MACRO)
 check_sram_macro_ics_top_sp := $(SRAM_MACRO_SP)
 
 # all four on both tops; make -k runs every one past a failure
-project-checks: flat-timing clock-spread four-state outline-check reset-crossing reset-crossing-selftest
+project-checks: flat-timing clock-spread four-state outline-check reset-crossing reset-crossing-selftest \
+  frame-phase-readers frame-phase-readers-selftest
 .PHONY: project-checks
 
 # The session picks each level's netlist and SPEF itself: the routed ones
@@ -340,3 +341,63 @@ reset-crossing-selftest: reset-crossing-ics_top
 	echo "PASS reset-crossing-selftest: the check fails at $(RESET_CROSSING_BEFORE) on $$(grep -c UNLISTED $$log) unlisted crossings, bb_cycle into the handshake and rst_mac_n into the dividers among them, and passes on this tree"
 
 .PHONY: reset-crossing $(addprefix reset-crossing-,$(reset_crossing_levels)) reset-crossing-selftest
+
+# readers of the frame counters in each synthesized top: every register that
+# reads conv_cycle or bb_cycle, or sits behind a gate that does, is held by
+# rst_conv_n or rst_bb_n at the first divided edge after a functional reset,
+# or also reads restart (specification, Divider stop and restart)
+FRAME_PHASE_DIR := $(CHECKS_DIR)/frame_phase
+# the tree before restart, whose handshake read bb_cycle alone
+FRAME_PHASE_BEFORE := 03f6d1d
+frame_phase_levels := ics_top ics_top_sp
+
+# One level. Arguments: level, build folder, output folder.
+define frame_phase_run
+mkdir -p $(3); \
+for file in $(call reset_crossing_netlists,$(1),$(2)); do \
+  test -s $$file || { echo "FAIL frame-phase-readers $(1): missing $$file"; exit 1; }; \
+done; \
+$(call NETLIST_JSON,$(reset_crossing_top_$(1)),$(3)/$(1).json,$(reset_crossing_liberty_$(1)),$(call reset_crossing_netlists,$(1),$(2))) \
+  > $(3)/$(1).json.log 2>&1 || { echo "FAIL frame-phase-readers $(1): no JSON netlist, see $(3)/$(1).json.log"; exit 1; }; \
+python3 scripts/frame_phase_readers.py --netlist $(3)/$(1).json --top $(reset_crossing_top_$(1)) --level $(1) \
+  --liberty $(reset_crossing_liberty_$(1)) --report $(3)/$(1).rpt
+endef
+
+frame-phase-readers: $(addprefix frame-phase-readers-,$(frame_phase_levels))
+
+frame-phase-readers-ics_top: $(BUILD)/ics_top/synth.v $(BUILD)/ics_canceller/synth.v
+frame-phase-readers-ics_top_sp: $(BUILD)/ics_top_sp/synth.v $(BUILD)/ics_canceller/synth.v
+
+$(addprefix frame-phase-readers-,$(frame_phase_levels)): frame-phase-readers-%: scripts/frame_phase_readers.py scripts/reset_crossing.py
+	@$(call frame_phase_run,$*,$(BUILD),$(FRAME_PHASE_DIR))
+
+# The check must fail on the top of the tree before restart, naming the
+# handshake's registers, and pass on this tree. That top is synthesized here
+# with this tree's partition netlist.
+FRAME_PHASE_SELFTEST_DIR := $(FRAME_PHASE_DIR)/selftest
+frame_phase_before = $(FRAME_PHASE_SELFTEST_DIR)/before
+frame_phase_expected := u_ring_handshake.pending u_ring_handshake.applying u_ring_handshake.acknowledge_toggle
+
+frame-phase-readers-selftest: frame-phase-readers-ics_top
+	@rm -rf $(FRAME_PHASE_SELFTEST_DIR) && mkdir -p $(frame_phase_before)/tree $(frame_phase_before)/ics_top $(frame_phase_before)/ics_canceller
+	@git archive $(FRAME_PHASE_BEFORE) rtl | tar -x -C $(frame_phase_before)/tree \
+	  || { echo "FAIL frame-phase-readers-selftest: no RTL of $(FRAME_PHASE_BEFORE)"; exit 1; }
+	@sed -e 's|^rtl/|$(frame_phase_before)/tree/rtl/|' $(frame_phase_before)/tree/rtl/files.f > $(frame_phase_before)/files.f
+	@mkdir -p $(frame_phase_before)/synth/ics_top; \
+	$(call SYNTH_RUN,ics_top,$(frame_phase_before)/files.f,constraints/ics_top.sdc,$(frame_phase_before)/synth/ics_top,ics_canceller,) \
+	  > $(frame_phase_before)/synth/ics_top.log 2>&1 \
+	  || { echo "FAIL frame-phase-readers-selftest: synthesis of ics_top at $(FRAME_PHASE_BEFORE) failed"; exit 1; }; \
+	cp $(frame_phase_before)/synth/ics_top/synth.v $(frame_phase_before)/ics_top/synth.v; \
+	cp $(BUILD)/ics_canceller/synth.v $(frame_phase_before)/ics_canceller/synth.v
+	@log=$(FRAME_PHASE_SELFTEST_DIR)/before.log; \
+	if ( $(call frame_phase_run,ics_top,$(frame_phase_before),$(FRAME_PHASE_SELFTEST_DIR)) ) > $$log 2>&1; then \
+	  echo "FAIL frame-phase-readers-selftest: the check passed on the RTL of $(FRAME_PHASE_BEFORE)"; exit 1; \
+	fi; \
+	missing=0; \
+	for register in $(frame_phase_expected); do \
+	  grep -qE "^FAIL frame-phase-readers ics_top: $$register \(" $$log || { echo "FAIL frame-phase-readers-selftest: $$register not named"; missing=1; }; \
+	done; \
+	test $$missing = 0; \
+	echo "PASS frame-phase-readers-selftest: the check fails at $(FRAME_PHASE_BEFORE) on $$(grep -c 'reads the frame counters' $$log) registers of the handshake, and passes on this tree"
+
+.PHONY: frame-phase-readers $(addprefix frame-phase-readers-,$(frame_phase_levels)) frame-phase-readers-selftest

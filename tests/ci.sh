@@ -3,7 +3,7 @@
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-steps=(${CI_STEPS:-model-test bench-signoff synth-canceller place-canceller equiv-placed-canceller early-signoff check-floorplan place_detail-ics_canceller scan-check-ics_canceller scan-selftest vectors-check-selftest unit-tests-selftest ring-reset-test-selftest frame-reset-test-selftest testmode-assertions-selftest sp-access-table-check reset-crossing})
+steps=(${CI_STEPS:-model-test bench-signoff synth-canceller place-canceller equiv-placed-canceller early-signoff check-floorplan place_detail-ics_canceller scan-check-ics_canceller scan-selftest vectors-check-selftest unit-tests-selftest ring-reset-test-selftest frame-reset-test-selftest testmode-assertions-selftest sp-access-table-check reset-crossing frame-phase-readers-selftest})
 passed=0
 failed=0
 failures=""
