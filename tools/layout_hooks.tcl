@@ -34,8 +34,9 @@ proc layout_failing_paths {file} {
 }
 
 # timing and limits repaired on extracted wires, with the changed nets routed again
-proc layout_repair_routed {rules_file hold_margin} {
-  repair_routed_timing -extract_args [list -ext_model_file $rules_file] -hold_margin $hold_margin
+proc layout_repair_routed {rules_file hold_margin {setup_margin 0}} {
+  repair_routed_timing -extract_args [list -ext_model_file $rules_file] -hold_margin $hold_margin \
+    -setup_margin $setup_margin
 }
 
 # Clock trees from the given root nets, or from the clocks' sources where
