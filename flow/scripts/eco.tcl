@@ -280,15 +280,62 @@ proc resized_nets {resizes} {
   return [lsort -unique $names]
 }
 
+# hold cells that cost setup
+# Hold repair before detailed routing times the trees and wires as they are
+# estimated then, and can lay far more delay than the routed design needs: in
+# run 060 six delay cells (3.7 ns at the slow corner) stood ahead of a scan
+# lockup latch whose hold then had 0.95 ns to spare at the fast corner, and
+# nine on the paths from the frame counter's restart into the settings
+# handshake, which left 0.06 and 0.46 ns of setup. A hold repair's cell
+# (named hold, a buffer or delay cell) on a path below the setup margin in
+# any scene is taken out here, and hold is repaired again on the extracted
+# wires once the change is routed, within the setup margin.
+proc setup_costly_hold_cells {margin} {
+  global scenes
+  set names {}
+  foreach scene $scenes {
+    foreach path [find_timing_paths -path_delay max -corner $scene -slack_max $margin \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set inst [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$inst eq {}} continue
+        set name [get_full_name $inst]
+        if {[regexp {^hold[0-9]+$} $name]
+            && [regexp {^sg13g2_(dlygate4sd[123]|buf)_[0-9]+$} [get_property $inst ref_name]]} {
+          dict set names $name [format "%s, %.3f ns at %s in %s" [get_property $inst ref_name] \
+            [get_property $path slack] [get_full_name [get_property $path endpoint]] $scene]
+        }
+      }
+    }
+  }
+  return $names
+}
+
+proc remove_hold_cells {cells} {
+  global block
+  set names [dict keys $cells]
+  foreach name $names {
+    if {[$block findInst $name] eq "NULL"} {
+      error "hold cell $name is not in the design"
+    }
+    puts "eco: hold cell $name taken out ([dict get $cells $name])"
+  }
+  # remove_buffers with no name would take out every buffer, the clock trees too
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+}
+
 set resizes [overloaded_drivers]
 set moves [sram_clock_moves $eco_setup_margin]
+set hold_cells [setup_costly_hold_cells $eco_setup_margin]
 set setup_before [worst_slack max]
 set hold_before [worst_slack min]
-puts [format "eco: worst setup %.3f ns, hold %.3f ns, targets %.3f and %.3f ns, %d clock pins to move, %d drivers to resize" \
-  $setup_before $hold_before $eco_setup_margin $eco_hold_margin [llength $moves] [llength $resizes]]
+puts [format "eco: worst setup %.3f ns, hold %.3f ns, targets %.3f and %.3f ns, %d clock pins to move, %d drivers to resize, %d hold cells to take out" \
+  $setup_before $hold_before $eco_setup_margin $eco_hold_margin [llength $moves] [llength $resizes] [dict size $hold_cells]]
 
 if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && [llength $moves] == 0
-    && [llength $resizes] == 0} {
+    && [llength $resizes] == 0 && [dict size $hold_cells] == 0} {
   puts "eco: nothing to mend"
 } else {
   set before [net_signatures]
@@ -296,10 +343,16 @@ if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && [l
   apply_clock_moves $moves
   apply_resizes $resizes
   set reshaped [resized_nets $resizes]
+  remove_hold_cells $hold_cells
   estimate_parasitics -global_routing
   repair_area_price
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+  # With hold cells taken out, hold is repaired after routing, on the
+  # extracted wires of the routed trees, since the estimates here are what
+  # laid those cells.
+  if {[dict size $hold_cells] == 0} {
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+  }
   detailed_placement
   check_placement -verbose
 
@@ -318,6 +371,11 @@ if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && [l
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
   puts "eco: [detailed_route_num_drvs] router markers"
   extract_for_timing
+  if {[dict size $hold_cells] > 0} {
+    puts [format "eco: worst setup %.3f ns, hold %.3f ns routed without the hold cells" [worst_slack max] [worst_slack min]]
+    layout_repair_routed $platform/rcx_patterns.rules $eco_hold_margin $eco_setup_margin
+    extract_for_timing
+  }
   puts [format "eco: worst setup %.3f ns, hold %.3f ns after" [worst_slack max] [worst_slack min]]
 }
 check_antennas -report_file $results/eco.antenna.rpt
