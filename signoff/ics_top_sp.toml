@@ -83,6 +83,21 @@ from = ["rst_n", "rst_ring_n"]
 modes = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizers in shift and capture, and holds frame_reset_n inactive; the raw resets reach only the synchronizers' clear pins and frame_sync1"
 
+# Stitching joins registers of any tree to the partitions' scan inputs. In
+# the functional mode scan_en holds every such link off, and shift, their only
+# use, runs on clk_test alone. The partitions' chains end on clk_mac registers,
+# so their scan outputs reach the ports in the port budget's own clock. The
+# entry comes before the synchronisers, since the first entry that matches
+# takes a crossing, and a synchroniser's source pattern can name the last
+# register before a partition's scan input (*aligned* also names the ADC
+# interfaces' aligned_sample registers).
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["u_canceller*.scan_in"]
+modes = ["func"]
+reason = "scan links into the partitions, which only the shift mode uses"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_handshake.request*", "u_ring_handshake.acknowledge*"]
@@ -102,17 +117,6 @@ reason = "D and F update registers change only on an update accepted while the h
 scheme = "qualified"
 from = ["u_ring_handshake.refused_bb*"]
 reason = "the range check's result is stable in clk_bb before the acknowledge toggles, and clk_ring loads it only on the acknowledge that its synchronizer delivers"
-
-# Stitching joins registers of any tree to the partitions' scan inputs. In
-# this mode scan_en holds every such link off, and shift, their only use, runs
-# on clk_test alone. The partitions' chains end on clk_mac registers, so their
-# scan outputs reach the ports in the port budget's own clock.
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["u_canceller*.scan_in"]
-modes = ["func"]
-reason = "scan links into the partitions, which only the shift mode uses"
 
 # scan
 [[inserted]]
