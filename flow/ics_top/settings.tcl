@@ -218,3 +218,14 @@ set slow_capacitance_scale 1.12
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# A clock buffer later than its tree level's mean by more than this, once
+# routed, whose driver lies across the partitions' row, takes its input from a
+# buffer of its tree on its own side (ECO stage). Its leaves then gain the
+# row's crossing, about 0.3 ns at the slow corner in run 060.
+set clock_level_tolerance 0.2
+
+# SRAM clock pins no earlier in shift than the latest register less this
+# (ECO stage): the specification's 0.8 ns of clk_test skew, less 0.1 ns for
+# sign-off's extraction, which read up to 0.08 ns more than the flow's.
+set sram_test_skew 0.7

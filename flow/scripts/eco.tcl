@@ -326,36 +326,205 @@ proc remove_hold_cells {cells} {
   }
 }
 
-set resizes [overloaded_drivers]
-set moves [sram_clock_moves $eco_setup_margin]
-set hold_cells [setup_costly_hold_cells $eco_setup_margin]
-set setup_before [worst_slack max]
-set hold_before [worst_slack min]
-puts [format "eco: worst setup %.3f ns, hold %.3f ns, targets %.3f and %.3f ns, %d clock pins to move, %d drivers to resize, %d hold cells to take out" \
-  $setup_before $hold_before $eco_setup_margin $eco_hold_margin [llength $moves] [llength $resizes] [dict size $hold_cells]]
-
-if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && [llength $moves] == 0
-    && [llength $resizes] == 0 && [dict size $hold_cells] == 0} {
-  puts "eco: nothing to mend"
-} else {
-  set before [net_signatures]
-  global_route -start_incremental
-  apply_clock_moves $moves
-  apply_resizes $resizes
-  set reshaped [resized_nets $resizes]
-  remove_hold_cells $hold_cells
-  estimate_parasitics -global_routing
-  repair_area_price
-  repair_timing -setup -setup_margin $eco_setup_margin
-  # With hold cells taken out, hold is repaired after routing, on the
-  # extracted wires of the routed trees, since the estimates here are what
-  # laid those cells.
-  if {[dict size $hold_cells] == 0} {
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+# clock branches that cross the partitions' row back
+# The tree builder splits a top's sinks by place and does not see the row of
+# partitions between the two channels, so a branch can cross the row and come
+# back. In run 060 a level-7 clk_bb buffer south of the row drove two level-8
+# buffers north of it over 3.3 mm of wire, and their leaves (the settings
+# handshake's and decimator 2's registers) came 0.3 ns later than the rest of
+# their level once routed. A clock buffer later than the mean of its tree's
+# level by more than clock_level_tolerance, whose driver lies across the row,
+# takes its input instead from the buffer of its tree on its own side of the
+# row, within 400 um, whose arrival is nearest to its driver's, if that is
+# within the tolerance of it. A branch that clocks an SRAM stays, since the
+# SRAM clocks lead their registers by design and set the early end of skew.
+proc partition_row {} {
+  global block
+  set low {}
+  set high {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    if {[string match RM_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    if {$low eq {} || [$box yMin] < $low} { set low [$box yMin] }
+    if {$high eq {} || [$box yMax] > $high} { set high [$box yMax] }
   }
-  detailed_placement
-  check_placement -verbose
+  return [list $low $high]
+}
 
+proc row_side {inst row} {
+  lassign $row low high
+  set y [lindex [$inst getLocation] 1]
+  if {$y < $low} { return south }
+  if {$y > $high} { return north }
+  return row
+}
+
+proc net_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { incr count }
+  }
+  return $count
+}
+
+proc clock_row_moves {} {
+  global block is_top clock_level_tolerance
+  set moves {}
+  if {!$is_top || ![info exists clock_level_tolerance]} {
+    return $moves
+  }
+  set row [partition_row]
+  if {[lindex $row 0] eq {}} {
+    error "no partition found for the row of clock branches"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  # numbered clock buffers by tree and level, with their arrival at the slow corner
+  set buffers {}
+  set levels {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^clkbuf_(\d+)_\d+_.*__([^_]+_)$} $name -> level tree]} continue
+    set pin [get_pins $name/X]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0} continue
+    set arrival [clock_arrival [get_name [lindex $clocks 0]] $pin slow]
+    dict set buffers $name [list $inst $tree $level $arrival]
+    dict lappend levels "$tree $level" $arrival
+  }
+  set added {}
+  dict for {name entry} $buffers {
+    lassign $entry inst tree level arrival
+    set times [dict get $levels "$tree $level"]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$arrival - $mean <= $clock_level_tolerance} continue
+    set input [[$inst findITerm A] getNet]
+    set driver [net_driver $input]
+    if {$driver eq {} || ![dict exists $buffers [$driver getName]]} continue
+    set side [row_side $inst $row]
+    if {$side eq "row" || [row_side $driver $row] eq "row" || [row_side $driver $row] eq $side} continue
+    if {[branch_has_sram $inst]} {
+      puts [format "eco: clock buffer %s at %.3f ns, %.3f ns after its level's mean, stays: its branch clocks an SRAM" \
+        $name $arrival [expr {$arrival - $mean}]]
+      continue
+    }
+    set driver_arrival [lindex [dict get $buffers [$driver getName]] 3]
+    lassign [$inst getLocation] x y
+    set best {}
+    dict for {other candidate} $buffers {
+      lassign $candidate cinst ctree clevel carrival
+      if {$ctree ne $tree || $clevel >= $level || $cinst eq $driver} continue
+      if {[row_side $cinst $row] ne $side} continue
+      lassign [$cinst getLocation] cx cy
+      if {abs($cx - $x) + abs($cy - $y) > 400 * $dbu} continue
+      set net [[$cinst findITerm X] getNet]
+      set loads [expr {[net_loads $net] + ([dict exists $added $other] ? [llength [dict get $added $other]] : 0)}]
+      if {$loads >= 8} continue
+      set gap [expr {abs($carrival - $driver_arrival)}]
+      if {$gap > $clock_level_tolerance} continue
+      if {$best eq {} || $gap < [lindex $best 1]} {
+        set best [list $other $gap $net $carrival]
+      }
+    }
+    puts [format "eco: clock buffer %s (%s) at %.3f ns, %.3f ns after its level's mean, driven across the row by %s at %.3f ns%s" \
+      $name $side $arrival [expr {$arrival - $mean}] [$driver getName] $driver_arrival \
+      [expr {$best eq {} ? ", no buffer of its tree near it on its side" : [format ", to %s at %.3f ns" [lindex $best 0] [lindex $best 3]]}]]
+    if {$best ne {}} {
+      lappend moves [list [$inst findITerm A] [lindex $best 2]]
+      dict lappend added [lindex $best 0] $name
+    }
+  }
+  return $moves
+}
+
+# Whether a clock buffer's branch reaches an SRAM clock pin, whose lead the
+# tree stage and the SRAM clock moves set: such a branch stays.
+proc branch_has_sram {inst} {
+  global sram_master
+  set nets [list [[$inst findITerm X] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      if {[[$load getMaster] getName] eq $sram_master} {
+        return 1
+      }
+      # on through buffers, inverters, delay cells and clock gates
+      if {![regexp {^sg13g2_(buf|inv|dlygate4sd[123]|lgcp|slgcp)_[0-9]+$} [[$load getMaster] getName]]} continue
+      foreach out [$load getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc apply_clock_row_moves {moves} {
+  foreach move $moves {
+    lassign $move iterm net
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# SRAM clock pins in the test modes
+# In shift and capture one clock, clk_test, reaches every tree, and the SRAM
+# clocks, which lead their registers for the read paths, set the early end of
+# its skew. An SRAM clock pin earlier at the slow corner than the latest
+# register of the shift mode less sram_test_skew takes buffers ahead of it,
+# about 0.1 ns each, until it is not. In run 060 the base top's earliest read
+# clock stood 0.79 ns before the latest clk_test register on the flow's
+# extraction, which sign-off reads up to 0.08 ns wider, against the
+# specification's 0.8 ns.
+set sram_test_buffer sg13g2_buf_1
+set sram_test_buffer_delay 0.1
+
+proc sram_test_delays {} {
+  global block is_top sram_master sram_test_skew sram_test_buffer_delay
+  set delays {}
+  if {!$is_top || ![info exists sram_test_skew]} {
+    return $delays
+  }
+  set_mode shift
+  set leaves [dict get [::clock_arrival::sinks clk_test] shift_slow]
+  set latest [tcl::mathfunc::max {*}[dict values $leaves]]
+  set floor [expr {$latest - $sram_test_skew}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    foreach port {A_CLK B_CLK} {
+      set iterm [$inst findITerm $port]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set pin [get_pins [$inst getName]/$port]
+      set arrival [clock_arrival clk_test $pin shift_slow]
+      if {$arrival >= $floor} continue
+      set count [expr {int(ceil(($floor - $arrival) / $sram_test_buffer_delay))}]
+      puts [format "eco: %s/%s at %.3f ns in shift, floor %.3f ns (latest register %.3f ns), %d buffers ahead of it" \
+        [$inst getName] $port $arrival $floor $latest $count]
+      lappend delays [list [$inst getName]/$port $count]
+    }
+  }
+  set_mode func
+  return $delays
+}
+
+proc apply_sram_test_delays {delays} {
+  global sram_test_buffer
+  foreach delay $delays {
+    lassign $delay pin count
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $sram_test_buffer -load_pins [get_pins $pin] \
+        -buffer_name sram_test_delay -net_name sram_test_delay
+    }
+  }
+}
+
+# Routes the nets whose pins changed since the given signatures, and those
+# of resized cells, and extracts the result.
+proc route_changes {before reshaped} {
+  global block results min_routing_layer max_routing_layer
   set touched 0
   dict for {name pins} [net_signatures] {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins && $name ni $reshaped} continue
@@ -371,8 +540,61 @@ if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && [l
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
   puts "eco: [detailed_route_num_drvs] router markers"
   extract_for_timing
-  if {[dict size $hold_cells] > 0} {
-    puts [format "eco: worst setup %.3f ns, hold %.3f ns routed without the hold cells" [worst_slack max] [worst_slack min]]
+}
+
+set resizes [overloaded_drivers]
+set moves [sram_clock_moves $eco_setup_margin]
+set row_moves [clock_row_moves]
+set test_delays [sram_test_delays]
+set hold_cells [setup_costly_hold_cells $eco_setup_margin]
+set setup_before [worst_slack max]
+set hold_before [worst_slack min]
+puts [format "eco: worst setup %.3f ns, hold %.3f ns, targets %.3f and %.3f ns, %d clock pins to move, %d drivers to resize, %d hold cells to take out, %d clock branches to move, %d SRAM clock pins below the test floor" \
+  $setup_before $hold_before $eco_setup_margin $eco_hold_margin [llength $moves] [llength $resizes] [dict size $hold_cells] \
+  [llength $row_moves] [llength $test_delays]]
+# Hold cells taken out, clock branches moved or SRAM clocks delayed: hold is
+# repaired after routing, on the extracted wires of the routed trees, since
+# estimates before routing laid those cells and do not see the new clock wires.
+set routed_hold [expr {[dict size $hold_cells] > 0 || [llength $row_moves] > 0 || [llength $test_delays] > 0}]
+
+if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && [llength $moves] == 0
+    && [llength $resizes] == 0 && [dict size $hold_cells] == 0 && [llength $row_moves] == 0
+    && [llength $test_delays] == 0} {
+  puts "eco: nothing to mend"
+} else {
+  set before [net_signatures]
+  global_route -start_incremental
+  apply_clock_moves $moves
+  apply_resizes $resizes
+  set reshaped [resized_nets $resizes]
+  remove_hold_cells $hold_cells
+  apply_clock_row_moves $row_moves
+  # The SRAM clocks' floor is taken again once the moved branches are routed.
+  if {[llength $row_moves] == 0} {
+    apply_sram_test_delays $test_delays
+  }
+  estimate_parasitics -global_routing
+  repair_area_price
+  repair_timing -setup -setup_margin $eco_setup_margin
+  if {!$routed_hold} {
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+  }
+  detailed_placement
+  check_placement -verbose
+  route_changes $before $reshaped
+  if {[llength $row_moves] > 0} {
+    set test_delays [sram_test_delays]
+    if {[llength $test_delays] > 0} {
+      set before [net_signatures]
+      global_route -start_incremental
+      apply_sram_test_delays $test_delays
+      detailed_placement
+      check_placement -verbose
+      route_changes $before {}
+    }
+  }
+  if {$routed_hold} {
+    puts [format "eco: worst setup %.3f ns, hold %.3f ns routed before the hold repair" [worst_slack max] [worst_slack min]]
     layout_repair_routed $platform/rcx_patterns.rules $eco_hold_margin $eco_setup_margin
     extract_for_timing
   }
