@@ -461,3 +461,16 @@ files named in the first column.
      - none (global route accepted with 3,587 short edges)
      - 0
      - 52,121 placed, 74.89 mW
+   * - 060 (closing, frame-phase mend; the ECO stage's hold cells, clock
+       branches across the partitions' row and SRAM test floor)
+     - 6e2542d to 4d6c57f
+     - all three levels (the partition's databases from run 056)
+     - GDS; SIGNOFF PASS at all three levels; every project check passing
+       (``ics_top``'s first layout failed clock spread 5 of 6 before the
+       ECO stage's clock steps)
+     - +2.061 / +0.690 / +0.699
+     - 0
+     - +0.097 / +0.091 / +0.119; flat +0.078 / +0.069
+     - none (``ics_top_sp``'s global route ended one gcell edge short)
+     - 0
+     - 19,127 / 53,960 / 51,841 placed; 11.69 / 74.47 / 74.10 mW

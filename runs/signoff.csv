@@ -34,19 +34,19 @@ ics_canceller_eco1,wire_length_um,755806
 ics_top,bench_cycles_per_sample,16
 ics_top,bench_fixed_latency_ns,2116
 ics_top,bench_latency_spread_cycles,0
-ics_top,cell_area_um2,962243
+ics_top,cell_area_um2,986001
 ics_top,core_area_um2,5.11778e+06
 ics_top,die_area_um2,5.22316e+06
 ics_top,excepted_endpoints,114
 ics_top,exceptions,15
-ics_top,hold_slack_ns,0.122095
+ics_top,hold_slack_ns,0.091183
 ics_top,max_delays_ns,8.138
 ics_top,period_ns,8.138
-ics_top,power_mw,73.5463
-ics_top,setup_slack_ns,0.714078
-ics_top,synth_cells,35845
-ics_top,timed_endpoints,65795
-ics_top,wire_length_um,3.0523e+06
+ics_top,power_mw,74.4746
+ics_top,setup_slack_ns,0.689697
+ics_top,synth_cells,35925
+ics_top,timed_endpoints,65802
+ics_top,wire_length_um,3.00528e+06
 ics_top_eco1,bench_cycles_per_sample,16
 ics_top_eco1,bench_fixed_latency_ns,2116
 ics_top_eco1,bench_latency_spread_cycles,0
@@ -66,16 +66,16 @@ ics_top_eco1,wire_length_um,2.5597e+06
 ics_top_sp,bench_cycles_per_sample,16
 ics_top_sp,bench_fixed_latency_ns,2116
 ics_top_sp,bench_latency_spread_cycles,0
-ics_top_sp,cell_area_um2,984813
+ics_top_sp,cell_area_um2,964103
 ics_top_sp,core_area_um2,4.6812e+06
 ics_top_sp,die_area_um2,4.78383e+06
 ics_top_sp,excepted_endpoints,114
 ics_top_sp,exceptions,15
-ics_top_sp,hold_slack_ns,0.072634
+ics_top_sp,hold_slack_ns,0.119334
 ics_top_sp,max_delays_ns,8.138
 ics_top_sp,period_ns,8.138
-ics_top_sp,power_mw,74.8922
-ics_top_sp,setup_slack_ns,0.889928
-ics_top_sp,synth_cells,36047
-ics_top_sp,timed_endpoints,66669
-ics_top_sp,wire_length_um,3.38425e+06
+ics_top_sp,power_mw,74.103
+ics_top_sp,setup_slack_ns,0.69921
+ics_top_sp,synth_cells,36101
+ics_top_sp,timed_endpoints,66676
+ics_top_sp,wire_length_um,2.88187e+06
