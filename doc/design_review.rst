@@ -750,5 +750,10 @@ entered here with the test that now covers it.
        rst_bb_n, which release at that edge.
      - frame reset test in both configurations at FAR_TAPS 16 and 24 with
        two mutants (55 errors in each configuration at 03f6d1d); the
-       closing run of all three levels
-     - open: the closing run has not been recorded
+       frame-phase readers check of both synthesized tops; the closing run
+       of all three levels
+     - passed: the frame reset test, 30 cases in each configuration (55
+       errors in each at 03f6d1d), its two mutants caught; the frame-phase
+       readers check on both tops (5 readers take restart, 5,036 held;
+       it fails at 03f6d1d); all three levels signed off with every project
+       check passing, run 060
