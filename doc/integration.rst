@@ -363,15 +363,16 @@ the four are one hardened block.
 Revision
 ========
 
-Bits 7:4 of status position T1 read the revision of the function, 0x1 from
-release 1.2 and 0x0 in releases 1.0 and 1.1 (interface description,
-Register map). Releases 2.0 and 2.1 read 0x1 as well, and the hand-off
-manifest names the release. From release 1.2 a frame whose e(t - 2) was
-saturated is held, where 1.1 adapted on the clipped residual. Release 2.1
-adds the release mode, in which a long run of clipped residuals is adapted
-at a reduced step, so that a path cannot stay held (specification, LMS
-update). T1 tells 1.0 and 1.1 from the later releases; the manifest tells
-2.1 from 1.2 and 2.0.
+Bits 7:4 of status position T1 read the revision, 0x0 in releases 1.0 and
+1.1 and 0x1 from release 1.2 on, this tree included (interface description,
+Register map). In releases 1.2, 2.0 and 2.1 a frame whose e(t - 2) was
+saturated is always held, where 1.1 adapted on the clipped residual. The
+release mode, in which a long run of clipped residuals is adapted at a
+reduced step so that a path cannot stay held (specification, LMS update), is
+in this tree, after release 2.1, and in no release yet. T1 reads 0x1 here as
+in releases 1.2 to 2.1, so it tells only 1.0 and 1.1 from the later
+releases and trees; the hand-off manifest's release and commit tell the
+rest apart.
 
 Hand-off views
 ==============

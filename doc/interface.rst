@@ -549,10 +549,11 @@ other settings belong to the canceller that holds them. The shift registers
 themselves clear to zero on a ring reset, so ``ring_out`` reads 0x00 until the
 first capture or shift.
 
-The revision in T1 is a constant that capture loads. It names the function:
-0x1 from release 1.2 (release 2.0 keeps it), so T1 reads 0x10 after reset. In
-releases 1.0 and 1.1 bits 7:4 of T1 are reserved and read 0, and T1's reset
-value is 0x00.
+The revision in T1 is a constant that capture loads: 0x1 from release 1.2
+on, this tree included; it does not tell the hold's release mode apart (the
+hand-off manifest names the release and the commit). T1 reads 0x10 after
+reset. In releases 1.0 and 1.1 bits 7:4 of T1 are reserved and read 0, and
+T1's reset value is 0x00.
 
 Control timing
 --------------

@@ -478,11 +478,10 @@ capture always returns status no older than three clk_ring cycles, with or
 without a settings update. The refused bit of a range check is the result of
 a handshake and is loaded into clk_ring with its acknowledge.
 
-Bits 7:4 of status position T1 hold the revision of the function, a
-constant that capture loads like the status bits. It reads 0x1 from release
-1.2, which added the saturated-residual hold, and 0x0 in releases 1.0 and
-1.1. Release 2.0 keeps the function of 1.2 and so reads 0x1 as well; the
-hand-off manifest names the release.
+Bits 7:4 of status position T1 hold the revision, a constant that capture
+loads like the status bits. Its value in each release and in this tree, and
+what it does not tell apart, are given in the interface description,
+Register map.
 
 Sizing
 ======
@@ -680,7 +679,7 @@ the same workload. Every port of the block and of the partition carries the
 same words and valid bits on the same edges as in release 1.2, so every
 latency stays as the integration notes give it (giraffe-ics: integration
 notes, Pipeline latencies), in every path and after every reset. Bits 7:4 of
-T1 name the revision of the function and therefore still read 0x1 (Status).
+T1 still read 0x1 (interface description, Register map).
 The testbench and its vectors are release 1.2's, unchanged. Release 2.0 is
 not a metal-only change. Its RTL changes, both levels are laid out again,
 and the outline is derived again from the new synthesis (RTL freeze).
