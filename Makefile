@@ -7,8 +7,9 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 BUILD := build
-# the release that this tree builds, named in the hand-off manifest
-RELEASE := 2.1
+# the release that this tree builds, named in the hand-off manifest; this tree
+# is in no release, so its views are marked unreleased
+RELEASE := unreleased
 FILE_LIST := rtl/files.f
 RTL_FILES := $(filter-out +% -%,$(shell sed -e 's|//.*||' -e 's|#.*||' $(FILE_LIST) 2>/dev/null))
 # the single-port configuration of the top: the base's files, its SRAM wrapper and a define
